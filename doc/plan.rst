@@ -1,0 +1,233 @@
+ILION-SED specification
+=======================
+
+ILION-SED is the detection path of the wide-angle darkfield channel of an unpatterned-wafer inspection ASIC. Eight photomultiplier anode lanes deliver one column of 12-bit samples per cycle. You get one event on a 64-bit AXI4-Stream for every scattering cluster that the block has followed across one or more revolutions of the wafer. The block is hardened flat on IHP SG13G2 at 120 MHz and holds seven SRAM macros.
+
+The ports and registers are given in the interface description (the companion document "ILION-SED interface"). This document gives the behaviour, the clocking and resets, the floorplan and the main sizes.
+
+Data flow
+---------
+
+Every cycle of ``clk_core`` one column enters the port registers and moves down a fixed pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``sed_capture``
+     - port registers, per-lane baseline and correction, angle and strobe alignment, the core copy of the settings
+   * - ``sed_matched_filter``
+     - eight lanes of a symmetric ``TAPS``-tap FIR along track
+   * - ``sed_peak_finder``
+     - 3x3 local maximum over lanes and columns above the threshold
+   * - ``sed_compaction``
+     - packs the peaks of one column into four candidate slots
+   * - ``sed_ring_merge``
+     - matches candidates against the records of the previous revolution, keeps the two record rings
+   * - ``sed_event_path``
+     - close queue, size-table lookup, event FIFO and the stream output
+   * - ``sed_registers``
+     - AXI4-Lite slave and register file on ``clk_axil``
+
+Columns
+~~~~~~~
+
+A column is the content of the sample port registers in one cycle. A cycle in which ``smp_valid`` was low gives a blank column. The front end advances every cycle, so the latency of every column is the same whatever the pattern of ``smp_valid``.
+
+- A valid column carries ``smp_data``, ``smp_angle`` and ``smp_revolution`` as sampled.
+- A blank column has every corrected sample at zero, leaves the baselines unchanged, carries the angle of the last valid column (zero after a core reset) and never carries a strobe.
+
+A valid column with ``smp_revolution`` high is a strobe column and starts a revolution. The angle is a 20-bit count of the spindle position, and one revolution is 2\ :sup:`20` counts. Within a revolution the angles of successive valid columns are expected to increase. The block does not check this.
+
+Baseline
+~~~~~~~~
+
+Each lane keeps an 18-bit accumulator ``A`` that holds 64 times its baseline, cleared by a core reset. For a valid column with sample ``x`` the lane computes, from the accumulator value before the column:
+
+- the baseline ``b = floor(A / 64)``,
+- the corrected sample ``s = x - b`` if ``x > b``, else 0,
+- the next accumulator ``A' = A + x - b``.
+
+This is a running average of weight 1/64, floored. ``A`` never exceeds 64 x 4095, so 18 bits suffice. A blank column leaves ``A`` unchanged and has ``s = 0``.
+
+Settings by revolution
+~~~~~~~~~~~~~~~~~~~~~~
+
+The threshold, tolerance, coefficients and both shifts are written through AXI4-Lite into the register file. When a strobe column is captured, ``sed_capture`` copies them. The merge takes its copy of the tolerance only at a strobe that it accepts (see Revolution change). Each later unit takes its own copy of the values that it uses when that strobe column reaches it, so every setting applies exactly to the columns of the revolution that the strobe starts, at every stage. A setting written during a revolution therefore takes effect at the next strobe. After a core reset the copies hold the register reset values until the first strobe. A reset of the register domain alone changes the register file but none of the copies.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The filter has ``TAPS`` taps, with ``TAPS`` odd and from 5 to 9 (7 in this implementation), and ``k = (TAPS - 1) / 2``. The coefficients are 6-bit unsigned values ``c0`` (centre) to ``c4``. ``c(j)`` for ``j > k`` is ignored. For lane ``n`` and column ``t`` the raw sum is
+
+``raw(n, t) = sum over j from -k to k of c(|j|) x s(n, t + j)``
+
+where ``s(n, t)`` is the corrected sample of column ``t``. Columns before the first one after a core reset count as zero. With the filter shift ``S`` (0 to 15) the output is
+
+``f(n, t) = min(65535, (raw + R) >> S)``, with ``R = 2^(S - 1)`` for ``S > 0`` and ``R = 0`` for ``S = 0``.
+
+This rounds half up and saturates to 16 bits. The coefficients and shift are those of the revolution of column ``t``. The largest raw sum is 9 x 63 x 4095, which fits in 22 bits.
+
+Peak rule
+~~~~~~~~~
+
+The filter outputs are ordered by column first and lane second: ``(t1, n1)`` comes before ``(t2, n2)`` when ``t1 < t2``, or ``t1 = t2`` and ``n1 < n2``. The output ``f(n, t)`` is a peak when
+
+- ``f(n, t)`` is greater than the threshold of the revolution of column ``t``, and
+- for each neighbour ``(m, u)`` with ``|m - n| <= 1``, ``|u - t| <= 1``, ``0 <= m <= 7`` and ``(m, u) /= (n, t)``: ``f(n, t) > f(m, u)`` if the neighbour comes first in the order, and ``f(n, t) >= f(m, u)`` if it comes later.
+
+Lanes 0 and 7 have only the neighbours that exist. Blank columns are columns like any other, so a blank column can hold a peak, and it then carries the angle of the last valid column. Exactly one output of a plateau of equal values wins, the first in the order. Two adjacent lanes of one column can never both be peaks, so a column holds at most four.
+
+Compaction
+~~~~~~~~~~
+
+The peaks of one column fill candidate slots 0 to 3 in increasing lane order. Each slot carries a valid bit, the lane (0 to 7) and the amplitude ``f``. The column's angle and strobe travel with the slots.
+
+Latency
+~~~~~~~
+
+A column is on the sample ports in cycle 0 and in the port registers in cycle 1. Its candidates are in the compaction output registers in cycle ``8 + k``. The stages are the port register, the baseline, ``k`` columns of filter look-ahead, three filter arithmetic stages, one column of peak look-ahead, the peak decision and the compaction. This gives 10, 11 and 12 cycles at 5, 7 and 9 taps, inside the specification's limit of 13 cycles. The latency does not depend on ``smp_valid``.
+
+Records and matching
+--------------------
+
+A record follows one scattering cluster from one revolution to the next. It is one 64-bit word.
+
+.. list-table:: Record word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - angle
+     - angle of the candidate that opened the record
+   * - 22:20
+     - lane
+     - lane of the last candidate that extended the record
+   * - 38:23
+     - peak
+     - largest amplitude of the cluster
+   * - 58:39
+     - sum
+     - summed amplitude, saturating at 2\ :sup:`20` - 1
+   * - 62:59
+     - count
+     - number of revolutions that saw the cluster, saturating at 15
+   * - 63
+     - closed
+     - the record has closed and waits for the event path
+
+Matching rule
+~~~~~~~~~~~~~
+
+The merge starts at the first strobe after a core reset. Candidates of earlier columns are dropped without being counted. In each revolution the records of the previous revolution form the previous list ``P``, in ring order. Let ``T`` be the revolution's tolerance (0 to 65535). A candidate with angle ``a`` and lane ``l`` matches a record of ``P`` with angle ``b`` and lane ``L`` when
+
+- the angle difference ``d = a - b``, taken modulo 2\ :sup:`20` into the range -2\ :sup:`19` to 2\ :sup:`19` - 1, lies between ``-T`` and ``T``, and
+- ``L - l`` is 3, 4 or 5.
+
+``L`` is the lane that the record had in ``P``, whatever the revolution has done to it since. A record in lanes 0 to 2 can never match. A candidate that matches several records goes to the oldest, which is the one with the largest ``d``. Records of equal angle are taken in ring order. The choice of one candidate never depends on the others, so the order of candidates within a column does not matter.
+
+A record that gets candidates is extended: its peak is the largest of its peak and their amplitudes, its sum is increased by their amplitudes, its count is increased by one for the revolution, and its lane becomes the lane of the last of its candidates in column and slot order. Its angle does not change. A candidate that matches no record opens a new record with its own angle, lane and amplitude as peak and sum, and a count of one.
+
+At the end of the revolution each extended record and each new record belongs to the current list ``C``, and each record of ``P`` that got no candidate closes and becomes an event. ``C`` is ordered by angle. Among records of equal angle the extended records come first, in their ``P`` order, followed by the new records in the order of their candidates. ``C`` is the list ``P`` of the next revolution.
+
+This rule matches across the index in both directions. A record of angle 2\ :sup:`20` - 2 matches a candidate of angle 3 in the next revolution when ``T >= 5``. A record of angle 2 matches candidates at the start of the next revolution and candidates within ``T`` of its angle at the end of it.
+
+Records rings
+~~~~~~~~~~~~~
+
+``C`` and ``P`` live in two rings, A and B, of 1,024 records each. A ring is two banks of one ``RM_IHPSG13_1P_512x64_c2_bm_bist``, with record ``i`` in bank ``i mod 2`` at address ``i / 2``, so two records can be read or written in one cycle. During a revolution the previous ring is read and the current ring is written, and the roles swap at each accepted strobe.
+
+Seam records are records whose angle lies within ``T`` of the index (``b <= T`` or ``b >= 2^20 - T``). They do not go into the rings. They stay in seam entries next to the window, four for the head of the revolution and four for its tail, for the whole revolution, and are matched there by the same rule. A seam record that finds no free entry goes into the ring instead and is counted in ``SEAM_LOST``. It can then miss a match across the index. A record is classified by the tolerance of the revolution that writes it, so a change of tolerance can also cost matches across the index in the first revolution after it.
+
+Window
+~~~~~~
+
+Candidates meet the previous records in a window of eight entries. Each cycle the four candidate slots are compared with all eight window entries and with the eight seam entries. Records enter the window in ring order through read-ahead registers at the SRAM outputs and never move inside it. A head pointer retires up to two records per cycle, once the record's angle plus the tolerance is below the angle of the column being matched. An extended record is written to the current ring when it retires. A record that retires without candidates closes.
+
+Records in lanes 0 to 2 and records marked closed can never match. When the close queue has room they go straight to it as they are read, without taking a window entry.
+
+The window has a second bank of eight entries that collects a copy of the first eight records written into the current ring. At an accepted strobe the banks swap, so the next revolution starts with a full window, and the reads of the new previous ring continue behind it while the last writes of the finished revolution complete. Reads of a ring have priority over its writes.
+
+A record is lost to the window when it is due (its angle minus the tolerance has reached the column's angle) while all eight entries are taken. It is counted once in ``WINDOW_LOST``, enters the window when an entry frees, and can miss matches. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records of lanes 3 to 7 that are not seam records. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
+
+New records and the ring writer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new record must not be written ahead of a previous record of smaller angle, so it waits in a queue of 16 entries until every previous record that could come before it has retired. The ring writer merges the retired records and the new records by angle and writes up to two per cycle. A candidate that finds the new-record queue full is dropped and counted in ``CANDIDATE_LOST``. A record that finds its ring full (1,024 records) is dropped and counted in ``RING_LOST``.
+
+Revolution change
+~~~~~~~~~~~~~~~~~
+
+At an accepted strobe the revolution ends. The window entries and seam entries of the finished revolution retire at once in ring order, followed by the records of the previous ring that were never read. Extended ones are written to the current ring, the others close. This drain finishes within 48 cycles when the revolution's columns covered the angles of the previous records, which is the normal case. A strobe that arrives while the drain of the previous one still runs is ignored: its column is an ordinary column of the running revolution, and ``STROBE_IGNORED`` counts it. Strobes at least 64 columns apart are always accepted in the normal case.
+
+Closing and events
+------------------
+
+A record closes when it retires without candidates, at the drain, or as it is read if it is already marked closed or lies in lanes 0 to 2. A closing record enters the close queue of the event path, which takes up to two records per cycle. When the queue has no room, the record is instead carried into the current ring with its closed bit set, at its place in angle order, and it closes again when the next revolution reads it. A closed record that finds both the queue and its ring full is lost and counted in ``EVENT_LOST``.
+
+The event path takes one record per cycle from the queue, looks up its size code and writes the event into the event FIFO, two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` of 256 words. The FIFO feeds a registered AXI4-Stream slice at the east edge. The size-table index is
+
+``index = min(255, sum >> Z)``
+
+where ``Z`` is the size shift (0 to 15), and the size code is the table's 16-bit entry at that index. An AXI4-Lite access to the size table takes the table SRAM for one core cycle, and the lookup waits for that cycle.
+
+.. list-table:: Event word on ``evt_tdata``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - angle of the record
+   * - 22:20
+     - lane of the record
+   * - 23
+     - zero
+   * - 27:24
+     - count
+   * - 31:28
+     - zero
+   * - 47:32
+     - peak
+   * - 63:48
+     - size code
+
+Events leave in the order in which their records close, which is ring order within a revolution. A record carried as closed leaves one revolution later. You should therefore treat the order of events as free.
+
+With ``evt_tready`` high the stream takes one event per cycle. In a steady load of two records per column, one of which closes per column on average, nothing is lost. When a whole ring closes in one revolution with no new records, the close queue and FIFO take what the stream cannot, and the rest is carried into the current ring as closed records and leaves in the next revolution, without loss.
+
+Clocks
+------
+
+``clk_core`` runs at 8.333 ns (120 MHz) at the slow corner. ``sed_clock_divider`` makes ``clk_axil`` at 16.666 ns with an ``sg13g2_slgcp_1`` clock gate opened on every other core cycle, so both clocks share one tree and every path between them is synchronous. While the divider is in reset its gate stays open, so ``clk_axil`` then follows ``clk_core``. The gate output is forwarded to the output ``axil_aclk``, and the AXI4-Lite ports are timed against that pin.
+
+Register groups with a load enable are clocked through ``sed_clock_gate`` (an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``).
+
+Resets
+------
+
+Each reset has its own ``sed_reset_sync`` with two outputs. The synchronous copy asserts and releases through two flip-flops of its clock and resets every flip-flop of its domain, so a reset never changes a flip-flop under a sampling edge of the other domain or the input of an SRAM inside its setup window. The asynchronous copy asserts at once and releases through the same two flip-flops. It resets only the port handshake flip-flops (``evt_tvalid`` and the AXI4-Lite ``ready`` and ``valid`` outputs), so no port accepts or offers a transfer while the logic behind it is in reset. In scan mode both copies follow the reset port.
+
+The divider has its own synchronizer on ``clk_core``, fed by both resets together, so it is held only while both are asserted and restarts two core cycles after either is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_core_n``
+     - capture, filter, peak finder, merge, rings (pointers), window, seam entries, close queue, event FIFO pointers, loss counters, core copies of the settings
+     - 8 cycles of ``clk_core``
+   * - ``rst_axil_n``
+     - AXI4-Lite slave and register file
+     - 8 cycles of ``clk_core`` (four of ``clk_axil``)
+
+The SRAM contents, the size table among them, are never cleared. While ``rst_core_n`` is asserted the AXI4-Lite slave does not accept size-table accesses, and a size-table access already accepted completes after the core reset ends. Register accesses are served during a core reset. A reset of the register domain alone changes the detection only from the next strobe.
+
+Test modes
+----------
+
+Scan is full, in eight chains balanced within one flip-flop and stitched by placement. In the ``shift`` mode ``scan_en`` and ``scan_mode`` are high, shift runs at 25 MHz (40 ns), every clock gate is open through its test enable, the divider gate is held open and ``clk_axil`` equals ``clk_core``. No flip-flop uses the falling edge, so no lockup latches are needed.
