@@ -112,7 +112,9 @@ module ilion_sed
 
   assign core_in_reset = ~reset_core_n;
 
-  sed_registers u_registers (
+  sed_registers #(
+    .TAPS (TAPS)
+  ) u_registers (
     .clk_axil         (clk_axil),
     .reset_n          (reset_axil_n),
     .reset_port_n     (reset_axil_port_n),
