@@ -140,18 +140,18 @@ Records rings
 
 ``C`` and ``P`` live in two rings, A and B, of 1,024 records each. A ring is two banks of one ``RM_IHPSG13_1P_512x64_c2_bm_bist``, with record ``i`` in bank ``i mod 2`` at address ``i / 2``, so two records can be read or written in one cycle. During a revolution the previous ring is read and the current ring is written, and the roles swap at each accepted strobe.
 
-Seam records are records whose angle lies within ``T`` of the index (``b <= T`` or ``b >= 2^20 - T``). They do not go into the rings. They stay in seam entries next to the window, four for the head of the revolution and four for its tail, for the whole revolution, and are matched there by the same rule. A seam record that finds no free entry goes into the ring instead and is counted in ``SEAM_LOST``. It can then miss a match across the index. A record is classified by the tolerance of the revolution that writes it, so a change of tolerance can also cost matches across the index in the first revolution after it.
+Seam records are records whose angle lies within ``T`` of the index (``b <= T`` or ``b >= 2^20 - T``). They do not go into the rings. They stay in seam entries next to the window for the whole revolution and are matched there by the same rule. Each end of the revolution has a pool of eight entries, shared by the records of the previous revolution and the new seam records of the running one, so at least four are always free for each. A seam record that finds no free entry goes into the ring instead and is counted in ``SEAM_LOST``. It can then miss a match across the index. A record is classified by the tolerance of the revolution that writes it, so a change of tolerance can also cost matches across the index in the first revolution after it.
 
 Window
 ~~~~~~
 
 Candidates meet the previous records in a window of eight entries. Each cycle the four candidate slots are compared with all eight window entries and with the eight seam entries. Records enter the window in ring order through read-ahead registers at the SRAM outputs and never move inside it. A head pointer retires up to two records per cycle, once the record's angle plus the tolerance is below the angle of the column being matched. An extended record is written to the current ring when it retires. A record that retires without candidates closes.
 
-Records in lanes 0 to 2 and records marked closed can never match. When the close queue has room they go straight to it as they are read, without taking a window entry.
+Records in lanes 0 to 2 and records marked closed can never match. They go to the close queue as they are read, without taking a window entry, through a small buffer that waits for room in the queue. For the same reason a record whose latest lane is 0 to 2 closes when it is written, if the close queue has room, instead of waiting for the next revolution. Its event is the same, and it leaves one revolution earlier.
 
 The window has a second bank of eight entries that collects a copy of the first eight records written into the current ring. At an accepted strobe the banks swap, so the next revolution starts with a full window, and the reads of the new previous ring continue behind it while the last writes of the finished revolution complete. Reads of a ring have priority over its writes.
 
-A record is lost to the window when it is due (its angle minus the tolerance has reached the column's angle) while all eight entries are taken. It is counted once in ``WINDOW_LOST``, enters the window when an entry frees, and can miss matches. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records of lanes 3 to 7 that are not seam records. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
+A record is lost to the window when it has been read, is due at the next column (its angle minus the tolerance has reached that column's angle) and finds all eight entries taken. It is counted once in ``WINDOW_LOST``, enters the window when an entry frees, and can miss matches. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records of lanes 3 to 7 that are not seam records. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
 
 New records and the ring writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,7 +194,7 @@ where ``Z`` is the size shift (0 to 15), and the size code is the table's 16-bit
    * - 63:48
      - size code
 
-Events leave in the order in which their records close, which is ring order within a revolution. A record carried as closed leaves one revolution later. You should therefore treat the order of events as free.
+Events leave in the order in which their records close, which is ring order within a revolution. A record carried as closed leaves when the next revolution reads it, so it needs one more full revolution of columns. You should therefore treat the order of events as free, and end a scan with at least two revolutions that cover the whole angle range if you need every cluster reported.
 
 With ``evt_tready`` high the stream takes one event per cycle. In a steady load of two records per column, one of which closes per column on average, nothing is lost. When a whole ring closes in one revolution with no new records, the close queue and FIFO take what the stream cannot, and the rest is carried into the current ring as closed records and leaves in the next revolution, without loss.
 

@@ -1,0 +1,2430 @@
+// ILION-SED top-level testbench
+
+`timescale 1ns/1ps
+
+module sed_tb;
+
+  import sed_model::*;
+
+  // register map
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONFIG_ADDRESS = 12'h004;
+  localparam logic [11:0] THRESHOLD_ADDRESS = 12'h010;
+  localparam logic [11:0] TOLERANCE_ADDRESS = 12'h014;
+  localparam logic [11:0] COEFFICIENTS_ADDRESS = 12'h018;
+  localparam logic [11:0] SHIFTS_ADDRESS = 12'h01C;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h020;
+  localparam logic [11:0] CANDIDATE_LOST_ADDRESS = 12'h030;
+  localparam logic [11:0] WINDOW_LOST_ADDRESS = 12'h034;
+  localparam logic [11:0] SEAM_LOST_ADDRESS = 12'h038;
+  localparam logic [11:0] RING_LOST_ADDRESS = 12'h03C;
+  localparam logic [11:0] STROBE_IGNORED_ADDRESS = 12'h040;
+  localparam logic [11:0] EVENT_LOST_ADDRESS = 12'h044;
+  localparam logic [11:0] TABLE_ADDRESS = 12'h400;
+  localparam logic [31:0] ID_VALUE = 32'h53454401;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // run control
+  real period_ns;
+  string test_name;
+  int seed;
+  int errors = 0;
+  int unsigned cycle = 0;
+  int unsigned watchdog_cycles = 100000;
+  bit trace = 1'b0;
+
+  // ports
+  logic        clk_core = 1'b0;
+  wire         axil_aclk;
+  logic        rst_core_n = 1'b0;
+  logic        rst_axil_n = 1'b0;
+  logic        smp_valid = 1'b0;
+  logic [95:0] smp_data = '0;
+  logic [19:0] smp_angle = '0;
+  logic        smp_revolution = 1'b0;
+  wire         evt_tvalid;
+  logic        evt_tready = 1'b1;
+  wire  [63:0] evt_tdata;
+  logic        s_axil_awvalid = 1'b0;
+  wire         s_axil_awready;
+  logic [11:0] s_axil_awaddr = '0;
+  logic        s_axil_wvalid = 1'b0;
+  wire         s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  wire         s_axil_bvalid;
+  logic        s_axil_bready = 1'b1;
+  wire  [1:0]  s_axil_bresp;
+  logic        s_axil_arvalid = 1'b0;
+  wire         s_axil_arready;
+  logic [11:0] s_axil_araddr = '0;
+  wire         s_axil_rvalid;
+  logic        s_axil_rready = 1'b1;
+  wire  [31:0] s_axil_rdata;
+  wire  [1:0]  s_axil_rresp;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  ilion_sed dut (
+    .clk_core       (clk_core),
+    .axil_aclk      (axil_aclk),
+    .rst_core_n     (rst_core_n),
+    .rst_axil_n     (rst_axil_n),
+    .smp_valid      (smp_valid),
+    .smp_data       (smp_data),
+    .smp_angle      (smp_angle),
+    .smp_revolution (smp_revolution),
+    .evt_tvalid     (evt_tvalid),
+    .evt_tready     (evt_tready),
+    .evt_tdata      (evt_tdata),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Reporting
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%0d] BENCH FAIL %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition) begin
+      fail(text);
+    end
+  endfunction
+
+  // Clock and cycle count
+
+  initial begin
+    period_ns = 8.333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // Step to the drive point of the next core cycle
+  task automatic core_cycles(int count);
+    repeat (count) begin
+      @(posedge clk_core);
+    end
+    #1;
+  endtask
+
+  // Step to the drive point of the next register clock cycle
+  task automatic axil_cycle();
+    @(posedge axil_aclk);
+    #1;
+  endtask
+
+  // Port monitor, sampled in the middle of each core cycle
+
+  logic        seen_awready;
+  logic        seen_wready;
+  logic        seen_bvalid;
+  logic [1:0]  seen_bresp;
+  logic        seen_arready;
+  logic        seen_rvalid;
+  logic [31:0] seen_rdata;
+  logic [1:0]  seen_rresp;
+  logic        held_rvalid = 1'b0;
+  logic [33:0] held_read = '0;
+  logic        held_bvalid = 1'b0;
+  logic [1:0]  held_bresp = '0;
+  logic        held_event = 1'b0;
+  logic [63:0] held_data = '0;
+  logic        core_reset_seen = 1'b0;
+  logic        axil_reset_seen = 1'b0;
+  int          core_reset_age = 0;
+  int          write_outstanding = 0;
+  int          read_outstanding = 0;
+  bit [63:0]   received [$];
+  int unsigned events_total = 0;
+  int unsigned last_event_cycle = 0;
+  int unsigned axil_edges = 0;
+  int write_accept_edge = -1;
+  int read_accept_edge = -1;
+  bit monitor_armed = 1'b0;
+
+  always @(posedge axil_aclk) begin
+    axil_edges <= axil_edges + 1;
+  end
+
+  always @(negedge clk_core) begin
+    if (monitor_armed) begin
+      sample_ports();
+    end
+  end
+
+  task automatic sample_ports();
+    // register port
+    seen_awready = s_axil_awready;
+    seen_wready = s_axil_wready;
+    seen_bvalid = s_axil_bvalid;
+    seen_bresp = s_axil_bresp;
+    seen_arready = s_axil_arready;
+    seen_rvalid = s_axil_rvalid;
+    seen_rdata = s_axil_rdata;
+    seen_rresp = s_axil_rresp;
+    if (!rst_axil_n) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
+        fail("register port handshake high during the register reset");
+      end
+      axil_reset_seen = 1'b1;
+    end
+    if (s_axil_awready && !s_axil_awvalid) fail("awready without awvalid");
+    if (s_axil_wready && !s_axil_wvalid) fail("wready without wvalid");
+    if (s_axil_arready && !s_axil_arvalid) fail("arready without arvalid");
+    if (s_axil_awready != s_axil_wready) fail("awready and wready differ");
+    if (s_axil_bvalid && write_outstanding == 0) fail("bvalid without a write");
+    if (s_axil_rvalid && read_outstanding == 0) fail("rvalid without a read");
+    if (s_axil_bvalid && s_axil_bresp != OKAY && s_axil_bresp != SLVERR) fail($sformatf("bresp %b", s_axil_bresp));
+    if (s_axil_rvalid && s_axil_rresp != OKAY && s_axil_rresp != SLVERR) fail($sformatf("rresp %b", s_axil_rresp));
+    if (held_rvalid && !axil_reset_seen && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != held_read)) begin
+      fail("read response changed before rready");
+    end
+    if (held_bvalid && !axil_reset_seen && (!s_axil_bvalid || s_axil_bresp != held_bresp)) begin
+      fail("write response changed before bready");
+    end
+    if (!rst_core_n) begin
+      core_reset_age++;
+    end else begin
+      core_reset_age = 0;
+    end
+    if (core_reset_age > 4 && s_axil_awready && s_axil_awaddr >= TABLE_ADDRESS && s_axil_awaddr < 12'h800) begin
+      fail("size-table write accepted during the core reset");
+    end
+    if (core_reset_age > 4 && s_axil_arready && s_axil_araddr >= TABLE_ADDRESS && s_axil_araddr < 12'h800) begin
+      fail("size-table read accepted during the core reset");
+    end
+    held_rvalid = s_axil_rvalid && !s_axil_rready;
+    held_read = {s_axil_rresp, s_axil_rdata};
+    held_bvalid = s_axil_bvalid && !s_axil_bready;
+    held_bresp = s_axil_bresp;
+    axil_reset_seen = !rst_axil_n;
+
+    // event stream
+    if (!rst_core_n) begin
+      if (evt_tvalid) fail("evt_tvalid high during the core reset");
+      core_reset_seen = 1'b1;
+    end
+    if (held_event && !core_reset_seen) begin
+      if (!evt_tvalid) fail("evt_tvalid dropped before evt_tready");
+      else if (evt_tdata != held_data) fail("evt_tdata changed while waiting for evt_tready");
+    end
+    if (evt_tvalid && evt_tready && rst_core_n) begin
+      if (trace) note($sformatf("event %s", describe_event(evt_tdata)));
+      received.push_back(evt_tdata);
+      events_total++;
+    end
+    if (evt_tvalid) begin
+      last_event_cycle = cycle;
+    end
+    held_event = evt_tvalid && !evt_tready;
+    held_data = evt_tdata;
+    core_reset_seen = !rst_core_n;
+    if (s_axil_awvalid && s_axil_awready) write_accept_edge = int'(axil_edges);
+    if (s_axil_arvalid && s_axil_arready) read_accept_edge = int'(axil_edges);
+  endtask
+
+  // AXI4-Lite master
+
+  bit axil_random_ready = 1'b0;
+  bit axil_manual = 1'b0;
+  bit write_idle = 1'b1;
+  bit read_idle = 1'b1;
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } axil_request_t;
+
+  axil_request_t write_requests [$];
+  axil_request_t read_requests [$];
+  int write_issued = 0;
+  int write_finished = 0;
+  int read_issued = 0;
+  int read_finished = 0;
+  logic [1:0] write_response_log [int];
+  bit write_completed_log [int];
+  logic [1:0] read_response_log [int];
+  logic [31:0] read_data_log [int];
+  bit read_completed_log [int];
+
+  function automatic logic random_ready();
+    return axil_random_ready ? logic'($urandom_range(0, 1)) : 1'b1;
+  endfunction
+
+  // Serve the write requests in order; a register reset abandons one
+  initial begin
+    axil_request_t request;
+    int waited;
+    logic ready_before;
+    logic [1:0] response;
+    bit completed;
+    forever begin
+      wait (write_requests.size() != 0 && !axil_manual);
+      write_idle = 1'b0;
+      request = write_requests.pop_front();
+      completed = 1'b0;
+      response = 2'bxx;
+      axil_cycle();
+      s_axil_awaddr = request.address;
+      s_axil_wdata = request.data;
+      s_axil_wstrb = request.strobe;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      write_outstanding++;
+      waited = 0;
+      forever begin
+        axil_cycle();
+        if (!rst_axil_n || (seen_awready && seen_wready) || waited > 4000) break;
+        waited++;
+      end
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      if (waited > 4000) fail($sformatf("write to 0x%03h not accepted", request.address));
+      if (rst_axil_n && waited <= 4000) begin
+        s_axil_awaddr = 12'($urandom);
+        s_axil_wdata = $urandom;
+        s_axil_wstrb = 4'($urandom);
+        s_axil_bready = random_ready();
+        waited = 0;
+        forever begin
+          ready_before = s_axil_bready;
+          axil_cycle();
+          if (!rst_axil_n) break;
+          if (seen_bvalid && ready_before) begin
+            response = seen_bresp;
+            completed = 1'b1;
+            break;
+          end
+          s_axil_bready = random_ready();
+          waited++;
+          if (waited > 4000) begin
+            fail($sformatf("no write response for 0x%03h", request.address));
+            break;
+          end
+        end
+      end
+      write_outstanding--;
+      s_axil_bready = 1'b1;
+      write_response_log[write_finished] = response;
+      write_completed_log[write_finished] = completed;
+      write_finished++;
+      write_idle = 1'b1;
+    end
+  end
+
+  // Serve the read requests in order; a register reset abandons one
+  initial begin
+    axil_request_t request;
+    int waited;
+    logic ready_before;
+    logic [1:0] response;
+    logic [31:0] data;
+    bit completed;
+    forever begin
+      wait (read_requests.size() != 0 && !axil_manual);
+      read_idle = 1'b0;
+      request = read_requests.pop_front();
+      completed = 1'b0;
+      response = 2'bxx;
+      data = 'x;
+      axil_cycle();
+      s_axil_araddr = request.address;
+      s_axil_arvalid = 1'b1;
+      read_outstanding++;
+      waited = 0;
+      forever begin
+        axil_cycle();
+        if (!rst_axil_n || seen_arready || waited > 4000) break;
+        waited++;
+      end
+      s_axil_arvalid = 1'b0;
+      if (waited > 4000) fail($sformatf("read of 0x%03h not accepted", request.address));
+      if (rst_axil_n && waited <= 4000) begin
+        s_axil_araddr = 12'($urandom);
+        s_axil_rready = random_ready();
+        waited = 0;
+        forever begin
+          ready_before = s_axil_rready;
+          axil_cycle();
+          if (!rst_axil_n) break;
+          if (seen_rvalid && ready_before) begin
+            data = seen_rdata;
+            response = seen_rresp;
+            completed = 1'b1;
+            break;
+          end
+          s_axil_rready = random_ready();
+          waited++;
+          if (waited > 4000) begin
+            fail($sformatf("no read response for 0x%03h", request.address));
+            break;
+          end
+        end
+      end
+      read_outstanding--;
+      s_axil_rready = 1'b1;
+      read_response_log[read_finished] = response;
+      read_data_log[read_finished] = data;
+      read_completed_log[read_finished] = completed;
+      read_finished++;
+      read_idle = 1'b1;
+    end
+  end
+
+  // Queue requests without waiting, so that both channels can start together
+  function automatic int issue_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    write_requests.push_back('{address: address, data: data, strobe: strobe});
+    return write_issued++;
+  endfunction
+
+  function automatic int issue_read(logic [11:0] address);
+    read_requests.push_back('{address: address, data: '0, strobe: '0});
+    return read_issued++;
+  endfunction
+
+  // Write one word; completed is low when a register reset abandons it
+  task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [1:0] response, output bit completed);
+    int id;
+    id = write_issued++;
+    write_requests.push_back('{address: address, data: data, strobe: strobe});
+    wait (write_finished > id);
+    response = write_response_log[id];
+    completed = write_completed_log[id];
+  endtask
+
+  // Read one word; completed is low when a register reset abandons it
+  task automatic axil_read_raw(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                               output bit completed);
+    int id;
+    id = read_issued++;
+    read_requests.push_back('{address: address, data: '0, strobe: '0});
+    wait (read_finished > id);
+    data = read_data_log[id];
+    response = read_response_log[id];
+    completed = read_completed_log[id];
+  endtask
+
+  // Take the register port for a hand-driven sequence
+  task automatic take_register_port();
+    wait (write_requests.size() == 0 && read_requests.size() == 0 && write_idle && read_idle);
+    axil_manual = 1'b1;
+  endtask
+
+  // Register file as the specification defines it
+
+  logic [31:0] register_value [logic [11:0]];
+  logic [15:0] table_value [256];
+  bit          table_known [256];
+
+  function automatic logic [31:0] writable_mask(logic [11:0] address);
+    case (address)
+      THRESHOLD_ADDRESS:    return 32'h0000FFFF;
+      TOLERANCE_ADDRESS:    return 32'h0000FFFF;
+      COEFFICIENTS_ADDRESS: return 32'h3FFFFFFF;
+      SHIFTS_ADDRESS:       return 32'h00000F0F;
+      default:              return 32'h00000000;
+    endcase
+  endfunction
+
+  function automatic bit is_register(logic [11:0] address);
+    case (address)
+      ID_ADDRESS, CONFIG_ADDRESS, THRESHOLD_ADDRESS, TOLERANCE_ADDRESS, COEFFICIENTS_ADDRESS, SHIFTS_ADDRESS,
+      STATUS_ADDRESS, CANDIDATE_LOST_ADDRESS, WINDOW_LOST_ADDRESS, SEAM_LOST_ADDRESS, RING_LOST_ADDRESS,
+      STROBE_IGNORED_ADDRESS, EVENT_LOST_ADDRESS:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit is_table(logic [11:0] address);
+    return address >= TABLE_ADDRESS && address < 12'h800;
+  endfunction
+
+  function automatic void reset_registers();
+    register_value[THRESHOLD_ADDRESS] = 32'h00000400;
+    register_value[TOLERANCE_ADDRESS] = 32'h00000040;
+    register_value[COEFFICIENTS_ADDRESS] = 32'h0229EDFF;
+    register_value[SHIFTS_ADDRESS] = 32'h00000408;
+  endfunction
+
+  function automatic model_settings_t register_settings();
+    model_settings_t settings;
+    settings.threshold = register_value[THRESHOLD_ADDRESS][15:0];
+    settings.tolerance = register_value[TOLERANCE_ADDRESS][15:0];
+    settings.coefficients = register_value[COEFFICIENTS_ADDRESS][29:0];
+    settings.filter_shift = register_value[SHIFTS_ADDRESS][3:0];
+    settings.size_shift = register_value[SHIFTS_ADDRESS][11:8];
+    return settings;
+  endfunction
+
+  // Apply a completed write to the expected register file
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [11:0] word;
+    logic [31:0] bytes;
+    word = {address[11:2], 2'b00};
+    if (writable_mask(word) != 0) begin
+      bytes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      register_value[word] = ((register_value[word] & ~bytes) | (data & bytes)) & writable_mask(word);
+    end else if (is_table(word) && strobe[1:0] == 2'b11) begin
+      table_value[(word - TABLE_ADDRESS) >> 2] = data[15:0];
+      table_known[(word - TABLE_ADDRESS) >> 2] = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [1:0] expected_write_response(logic [11:0] address, logic [3:0] strobe);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (is_register(word)) return OKAY;
+    if (is_table(word)) return (strobe[1:0] == 2'b11) ? OKAY : SLVERR;
+    return SLVERR;
+  endfunction
+
+  // Check a finished write and apply it to the expected register file
+  function automatic void check_write(int id, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [1:0] response;
+    response = write_response_log[id];
+    if (!write_completed_log[id]) begin
+      fail($sformatf("write to 0x%03h abandoned", address));
+      return;
+    end
+    if (response !== expected_write_response(address, strobe)) begin
+      fail($sformatf("write to 0x%03h strobe %b: bresp %b, expected %b", address, strobe, response,
+                     expected_write_response(address, strobe)));
+    end
+    apply_write(address, data, strobe);
+  endfunction
+
+  // Write and check the response
+  task automatic axil_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'b1111);
+    int id;
+    id = issue_write(address, data, strobe);
+    wait (write_finished > id);
+    check_write(id, address, data, strobe);
+  endtask
+
+  // Check a finished read against the expected register file
+  function automatic void check_read(int id, logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [11:0] word;
+    data = read_data_log[id];
+    response = read_response_log[id];
+    if (!read_completed_log[id]) begin
+      fail($sformatf("read of 0x%03h abandoned", address));
+      return;
+    end
+    word = {address[11:2], 2'b00};
+    if (is_register(word) || is_table(word)) begin
+      if (response !== OKAY) fail($sformatf("read of 0x%03h: rresp %b", address, response));
+    end else begin
+      if (response !== SLVERR) fail($sformatf("read of unmapped 0x%03h: rresp %b", address, response));
+      if (data !== 32'h0) fail($sformatf("read of unmapped 0x%03h: data 0x%08h", address, data));
+    end
+    if (writable_mask(word) != 0 && data !== register_value[word]) begin
+      fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h", address, data, register_value[word]));
+    end
+    if (is_table(word) && table_known[(word - TABLE_ADDRESS) >> 2] && data !== {16'h0, table_value[(word - TABLE_ADDRESS) >> 2]}) begin
+      fail($sformatf("read of size table 0x%03h: 0x%08h, expected 0x%04h", address, data,
+                     table_value[(word - TABLE_ADDRESS) >> 2]));
+    end
+    if (word == ID_ADDRESS && data !== ID_VALUE) fail($sformatf("ID reads 0x%08h", data));
+  endfunction
+
+  // Read and check against the expected register file
+  task automatic axil_read(logic [11:0] address, output logic [31:0] data);
+    int id;
+    id = issue_read(address);
+    wait (read_finished > id);
+    check_read(id, address);
+    data = read_data_log[id];
+  endtask
+
+  function automatic void expect_value(int id, logic [31:0] expected, string what);
+    if (read_data_log[id] !== expected) begin
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, read_data_log[id], expected));
+    end
+  endfunction
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    axil_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s at 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+    end
+  endtask
+
+  // Write every size-table entry with a random code
+  task automatic fill_table();
+    for (int i = 0; i < 256; i++) begin
+      axil_write(TABLE_ADDRESS + 12'(4 * i), $urandom, 4'b1111);
+    end
+    for (int i = 0; i < 256; i++) begin
+      model.size_table[i] = table_value[i];
+    end
+  endtask
+
+  task automatic write_settings(int threshold, int tolerance, logic [29:0] coefficients, int filter_shift,
+                                int size_shift);
+    axil_write(THRESHOLD_ADDRESS, 32'(threshold));
+    axil_write(TOLERANCE_ADDRESS, 32'(tolerance));
+    axil_write(COEFFICIENTS_ADDRESS, 32'(coefficients));
+    axil_write(SHIFTS_ADDRESS, {20'h0, 4'(size_shift), 4'h0, 4'(filter_shift)});
+  endtask
+
+  function automatic logic [29:0] pack_coefficients(int c0, int c1, int c2, int c3, int c4);
+    return {6'(c4), 6'(c3), 6'(c2), 6'(c1), 6'(c0)};
+  endfunction
+
+  // Sample driver
+
+  typedef struct {
+    bit        valid;
+    bit [95:0] data;
+    bit [19:0] angle;
+    bit        revolution;
+    bit        ignored;
+  } stimulus_t;
+
+  sed_reference model;
+  stimulus_t column_queue [$];
+  int unsigned columns_driven = 0;
+  int reported = 0;
+  int last_strobe_index = -1;
+  bit hold_columns = 1'b0;
+  int hold_release = 0;
+  int unsigned last_strobe_cycle = 0;
+
+  function automatic void push_column(bit valid, bit [95:0] data, bit [19:0] angle, bit revolution, bit ignored = 0);
+    stimulus_t column;
+    column.valid = valid;
+    column.data = data;
+    column.angle = angle;
+    column.revolution = revolution;
+    column.ignored = ignored;
+    column_queue.push_back(column);
+  endfunction
+
+  initial begin
+    stimulus_t column;
+    model = new();
+    forever begin
+      @(posedge clk_core);
+      #1;
+      if (hold_release > 0) begin
+        hold_release--;
+        if (hold_release == 0) hold_columns = 1'b0;
+      end
+      if (column_queue.size() > 0 && !hold_columns) begin
+        column = column_queue.pop_front();
+      end else begin
+        column.valid = 1'b0;
+        column.ignored = 1'b0;
+      end
+
+      // Drive noise on a blank column, which the block must ignore
+      if (!column.valid) begin
+        column.data = {$urandom, $urandom, $urandom};
+        column.angle = 20'($urandom);
+        column.revolution = 1'($urandom);
+      end
+      smp_valid = column.valid;
+      smp_data = column.data;
+      smp_angle = column.angle;
+      smp_revolution = column.revolution;
+      columns_driven++;
+      if (rst_core_n) begin
+        model.add_column(column.valid, column.data, column.angle, column.revolution, column.ignored,
+                         register_settings());
+        if (column.valid && column.revolution) begin
+          if (trace) note($sformatf("strobe at angle %0d%s", column.angle, column.ignored ? ", to be ignored" : ""));
+          last_strobe_index = model.columns.size() - 1;
+          last_strobe_cycle = cycle;
+        end
+      end
+    end
+  end
+
+  task automatic wait_columns();
+    while (column_queue.size() != 0) begin
+      core_cycles(1);
+    end
+    core_cycles(1);
+  endtask
+
+  // Column plan of one revolution
+  int plan_amplitude [];
+  bit plan_blank [];
+  int plan_length = 0;
+
+  function automatic void plan_start(int length);
+    plan_length = length;
+    plan_amplitude = new[length * 8];
+    plan_blank = new[length];
+    foreach (plan_amplitude[i]) plan_amplitude[i] = 0;
+    foreach (plan_blank[i]) plan_blank[i] = 1'b0;
+  endfunction
+
+  function automatic void plan_put(int column, int lane, int value);
+    if (column >= 0 && column < plan_length && lane >= 0 && lane < 8) begin
+      plan_amplitude[column * 8 + lane] = value;
+    end
+  endfunction
+
+  function automatic bit [95:0] plan_data(int column);
+    bit [95:0] data;
+    for (int n = 0; n < 8; n++) begin
+      data[12*n +: 12] = 12'(plan_amplitude[column * 8 + n]);
+    end
+    return data;
+  endfunction
+
+  // Queue the plan as one revolution with its strobe on the first column
+  function automatic void plan_push(int step, int base, bit strobe = 1'b1, int ignored_column = -1);
+    for (int i = 0; i < plan_length; i++) begin
+      push_column(!plan_blank[i], plan_data(i), 20'(base + i * step), (strobe && i == 0) || i == ignored_column,
+                  i == ignored_column);
+    end
+  endfunction
+
+  // Queue revolutions without signal
+  function automatic void push_empty(int length, int step, int base);
+    for (int i = 0; i < length; i++) begin
+      push_column(1'b1, '0, 20'(base + i * step), i == 0);
+    end
+  endfunction
+
+  // Events against the model
+
+  // Wait until the stream has been idle for a while
+  task automatic wait_drain(int quiet = 300);
+    int unsigned start;
+    wait_columns();
+    start = cycle;
+    while (cycle - last_event_cycle < quiet || column_queue.size() != 0) begin
+      core_cycles(1);
+      if (cycle - start > 20000) begin
+        fail("the event stream does not drain");
+        break;
+      end
+    end
+  endtask
+
+  // Count the differences between the model's new closes and the events received
+  function automatic void diff_events(string label, bit report, output int missing, output int extra, output int total);
+    int expected_count [bit [63:0]];
+    total = 0;
+    for (int i = reported; i < model.closes.size(); i++) begin
+      expected_count[model.close_word(model.closes[i])]++;
+      total++;
+    end
+    foreach (received[i]) begin
+      expected_count[received[i]]--;
+    end
+    missing = 0;
+    extra = 0;
+    foreach (expected_count[word]) begin
+      if (expected_count[word] > 0) begin
+        if (report && missing < 5) fail($sformatf("%s: missing event %s", label, describe_event(word)));
+        missing += expected_count[word];
+      end else if (expected_count[word] < 0) begin
+        if (report && extra < 5) fail($sformatf("%s: unexpected event %s", label, describe_event(word)));
+        extra -= expected_count[word];
+      end
+    end
+  endfunction
+
+  function automatic void settle_events();
+    reported = model.closes.size();
+    received.delete();
+  endfunction
+
+  function automatic void check_scenario(string label);
+    if (model.promise_misses != 0) begin
+      fail($sformatf("%s: scenario outside the stated limits:%s", label, model.promise_report));
+    end
+    if (model.open_records() != 0) begin
+      fail($sformatf("%s: %0d records still open, flush too short", label, model.open_records()));
+    end
+  endfunction
+
+  // Compare the events received since the last check with the model's closes
+  function automatic void compare_events(string label);
+    int missing;
+    int extra;
+    int total;
+    model.evaluate();
+    diff_events(label, 1'b1, missing, extra, total);
+    note($sformatf("%s: %0d events expected, %0d received, %0d missing, %0d unexpected", label, total,
+                   received.size(), missing, extra));
+    if (missing != 0 || extra != 0) begin
+      fail($sformatf("%s: events differ from the model", label));
+    end
+    check_scenario(label);
+    settle_events();
+  endfunction
+
+  // Report the events of a run that exceeds the stated limits
+  function automatic void count_events(string label, output int missing, output int extra);
+    int total;
+    model.evaluate();
+    diff_events(label, trace, missing, extra, total);
+    note($sformatf("%s: %0d events from the unlimited model, %0d received, %0d missing, %0d unexpected", label,
+                   total, received.size(), missing, extra));
+    settle_events();
+  endfunction
+
+  // Compare when a strobe may have copied either of two settings
+  function automatic void compare_events_either(string label, int strobe_index, model_settings_t other);
+    int missing;
+    int extra;
+    int total;
+    model_settings_t recorded;
+    model.evaluate();
+    diff_events(label, 1'b0, missing, extra, total);
+    if (missing == 0 && extra == 0) begin
+      note($sformatf("%s: %0d events as the model with the settings seen at the strobe", label, total));
+      check_scenario(label);
+      settle_events();
+      return;
+    end
+    recorded = model.columns[strobe_index].settings;
+    model.columns[strobe_index].settings = other;
+    model.evaluate();
+    diff_events(label, 1'b0, missing, extra, total);
+    if (missing == 0 && extra == 0) begin
+      note($sformatf("%s: %0d events as the model with the other settings at the strobe", label, total));
+      check_scenario(label);
+      settle_events();
+      return;
+    end
+    model.columns[strobe_index].settings = recorded;
+    model.evaluate();
+    diff_events(label, 1'b1, missing, extra, total);
+    fail($sformatf("%s: events match neither the old nor the reset settings at the strobe", label));
+    settle_events();
+  endfunction
+
+  // Check the events received before a core reset cut the segment
+  function automatic void check_cut(string label);
+    int possible_count [bit [63:0]];
+    int early_count [bit [63:0]];
+    int extra;
+    int early;
+    model.cut(reported);
+    foreach (model.possible_closes[i]) begin
+      possible_count[model.close_word(model.possible_closes[i])]++;
+    end
+    foreach (model.early_closes[i]) begin
+      early_count[model.close_word(model.early_closes[i])]++;
+    end
+    extra = 0;
+    early = 0;
+    foreach (received[i]) begin
+      if (possible_count.exists(received[i]) && possible_count[received[i]] > 0) begin
+        possible_count[received[i]]--;
+      end else if (early_count.exists(received[i]) && early_count[received[i]] > 0) begin
+        early_count[received[i]]--;
+        if (early < 5) fail($sformatf("%s: event of a record that is still open until the next revolution %s", label,
+                                      describe_event(received[i])));
+        early++;
+      end else begin
+        if (extra < 5) fail($sformatf("%s: event that no record could give %s", label, describe_event(received[i])));
+        extra++;
+      end
+    end
+    note($sformatf("%s: %0d events before the core reset, %0d possible, %0d still open, %0d unexplained", label,
+                   received.size(), model.possible_closes.size(), early, extra));
+    received.delete();
+    reported = 0;
+  endfunction
+
+  task automatic read_losses(output int losses [6]);
+    logic [31:0] data;
+    for (int i = 0; i < 6; i++) begin
+      axil_read(CANDIDATE_LOST_ADDRESS + 12'(4 * i), data);
+      if (data[31:16] != 0) fail($sformatf("loss counter %0d has bits above 15: 0x%08h", i, data));
+      losses[i] = int'(data[15:0]);
+    end
+  endtask
+
+  task automatic expect_losses(string label, int candidate, int window, int seam, int ring, int strobe, int event_lost);
+    int losses [6];
+    int expected [6];
+    string names [6];
+    names = '{"CANDIDATE_LOST", "WINDOW_LOST", "SEAM_LOST", "RING_LOST", "STROBE_IGNORED", "EVENT_LOST"};
+    expected = '{candidate, window, seam, ring, strobe, event_lost};
+    read_losses(losses);
+    for (int i = 0; i < 6; i++) begin
+      if (losses[i] != expected[i]) begin
+        fail($sformatf("%s: %s reads %0d, expected %0d", label, names[i], losses[i], expected[i]));
+      end
+    end
+  endtask
+
+  // Resets
+
+  // Blank the sample port around a core reset, since its release takes a few cycles
+  task automatic assert_core_reset();
+    @(posedge clk_core);
+    #2;
+    rst_core_n = 1'b0;
+    hold_columns = 1'b1;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk_core);
+    #2;
+    rst_core_n = 1'b1;
+    hold_release = 4;
+  endtask
+
+  task automatic assert_axil_reset();
+    @(posedge clk_core);
+    #2;
+    rst_axil_n = 1'b0;
+    reset_registers();
+  endtask
+
+  task automatic release_axil_reset();
+    @(posedge clk_core);
+    #2;
+    rst_axil_n = 1'b1;
+  endtask
+
+  // Cut the model at a core reset and start a new segment after it
+  task automatic core_reset(int length, string label);
+    assert_core_reset();
+    core_cycles(1);
+    check_cut(label);
+    core_cycles(length - 1);
+    release_core_reset();
+    restart_model();
+  endtask
+
+  task automatic restart_model();
+    model.clear();
+    reported = 0;
+  endtask
+
+  // Reset both domains together and bring the block up
+  task automatic start_block();
+    rst_core_n = 1'b1;
+    rst_axil_n = 1'b1;
+    core_cycles(6);
+    rst_core_n = 1'b0;
+    rst_axil_n = 1'b0;
+    reset_registers();
+    monitor_armed = 1'b1;
+    core_cycles(12);
+    release_axil_reset();
+    release_core_reset();
+    core_cycles(8);
+    model.clear();
+    received.delete();
+    reported = 0;
+  endtask
+
+  task automatic read_identity();
+    logic [31:0] data;
+    expect_read(ID_ADDRESS, ID_VALUE, "ID");
+    axil_read(CONFIG_ADDRESS, data);
+    if (data[31:4] != 0 || !(data[3:0] inside {4'd5, 4'd7, 4'd9})) begin
+      fail($sformatf("CONFIG reads 0x%08h", data));
+    end
+    if (data[3:0] != 4'd7) fail($sformatf("CONFIG gives %0d taps, the implementation has 7", data[3:0]));
+    model.taps = int'(data[3:0]);
+  endtask
+
+  // Scenario helpers
+
+  // Random amplitude between the bounds
+  function automatic int random_between(int low, int high);
+    return int'($urandom_range(high, low));
+  endfunction
+
+  // Flush every open record with empty revolutions and wait for the stream
+  task automatic flush(int length, int step, int base, int full_revolutions = 2);
+    int more;
+    more = 0;
+    void'($value$plusargs("flush_more=%d", more));
+    for (int r = 0; r < full_revolutions + more; r++) begin
+      push_empty(length, step, base);
+    end
+    push_empty(100, step, base);
+    wait_columns();
+    wait_drain();
+  endtask
+
+  // Tests
+
+  bit side_done = 1'b0;
+
+  // Standard settings of the traffic runs
+  task automatic write_traffic_settings(int tolerance, int size_shift = 5);
+    write_settings(256, tolerance, pack_coefficients(63, 20, 5, 1, 0), 6, size_shift);
+    core_cycles(8);
+  endtask
+
+  // Plan peaks in lanes 1, 3, 5 and 7 on every even column
+  function automatic void plan_two_per_column(int length);
+    plan_start(length);
+    for (int c = 0; c < length; c += 2) begin
+      for (int lane = 1; lane < 8; lane += 2) begin
+        plan_put(c, lane, random_between(3500, 4095));
+      end
+    end
+  endfunction
+
+  // Plan random defects that move four lanes per revolution
+  int carried_column [$];
+  int carried_lane [$];
+
+  function automatic void plan_defects(int length, int spacing, int percent, int jitter);
+    int next_column [$];
+    int next_lane [$];
+    plan_start(length);
+    for (int region = 0; region * spacing + spacing <= length; region++) begin
+      int column;
+      int lane;
+      int index;
+      column = region * spacing + spacing / 2;
+      index = -1;
+      foreach (carried_column[i]) begin
+        if (carried_column[i] == column) index = i;
+      end
+      if (index >= 0 && carried_lane[index] >= 3) begin
+        lane = carried_lane[index] - random_between(3, 5);
+        if (lane < 0) lane = 0;
+        plan_put(column + random_between(-jitter, jitter), lane, random_between(1500, 4095));
+        next_column.push_back(column);
+        next_lane.push_back(lane);
+      end else if (random_between(0, 99) < percent) begin
+        lane = random_between(0, 7);
+        plan_put(column, lane, random_between(1500, 4095));
+        next_column.push_back(column);
+        next_lane.push_back(lane);
+      end
+    end
+    carried_column = next_column;
+    carried_lane = next_lane;
+  endfunction
+
+  // Read the loss counters while traffic runs
+  bit poll_stop = 1'b0;
+  bit poll_done = 1'b1;
+  int poll_clean_columns = 0;
+  int poll_first_loss = -1;
+  int poll_start_columns = 0;
+  int poll_interval = 200;
+  bit poll_run = 1'b0;
+
+  task automatic start_polling(int interval);
+    void'($value$plusargs("poll=%d", interval));
+    poll_stop = 1'b0;
+    poll_done = 1'b0;
+    poll_first_loss = -1;
+    poll_start_columns = int'(columns_driven);
+    poll_clean_columns = 0;
+    poll_interval = interval;
+    poll_run = 1'b1;
+  endtask
+
+  // Read the loss counters at intervals while polling is on
+  initial begin
+    int losses [6];
+    int prior;
+    int shown;
+    forever begin
+      wait (poll_run);
+      shown = 0;
+      while (!poll_stop) begin
+        prior = int'(columns_driven) - poll_start_columns;
+        read_losses(losses);
+        if (losses.sum() != shown) begin
+          note($sformatf("loss counters now %0d %0d %0d %0d %0d %0d", losses[0], losses[1], losses[2], losses[3],
+                         losses[4], losses[5]));
+          shown = losses.sum();
+        end
+        if (losses.sum() != 0) begin
+          if (poll_first_loss < 0) poll_first_loss = poll_clean_columns;
+        end else if (poll_first_loss < 0) begin
+          poll_clean_columns = prior;
+        end
+        core_cycles(poll_interval);
+      end
+      poll_run = 1'b0;
+      poll_done = 1'b1;
+    end
+  end
+
+  task automatic stop_polling();
+    poll_stop = 1'b1;
+    wait (poll_done);
+  endtask
+
+  // Sustained two records per column across several strobes
+  task automatic test_workload();
+    int losses [6];
+    int length;
+    int step;
+    int window;
+    int missing;
+    int extra;
+    int total;
+    int clean;
+    int figure;
+    length = 384;
+    step = 2730;
+    start_block();
+    read_identity();
+    fill_table();
+    write_traffic_settings(512);
+    for (int r = 0; r < 8; r++) begin
+      plan_two_per_column(length);
+      plan_push(step, 0);
+    end
+    start_polling(200);
+    flush(length, step, 0);
+    window = int'(columns_driven) - poll_start_columns;
+    stop_polling();
+    model.evaluate();
+    diff_events("workload", 1'b1, missing, extra, total);
+    note($sformatf("workload: %0d events expected, %0d received, %0d missing, %0d unexpected", total,
+                   received.size(), missing, extra));
+    if (missing != 0 || extra != 0) fail("workload: events differ from the model");
+    check_scenario("workload");
+    note($sformatf("workload: %0d candidates (%0d before the first strobe), %0d records over %0d revolutions",
+                   model.candidates_total, model.candidates_dropped, model.records_total, model.strobes_accepted));
+    note($sformatf("workload: densest window %0d records, %0d seam records at one end", model.worst_window,
+                   model.worst_seam));
+    settle_events();
+    read_losses(losses);
+    if (losses.sum() != 0) begin
+      fail($sformatf("workload: loss counters %0d %0d %0d %0d %0d %0d, expected all zero", losses[0], losses[1],
+                     losses[2], losses[3], losses[4], losses[5]));
+    end
+
+    // Count the columns up to the last reading with every loss counter at zero
+    if (poll_first_loss >= 0) clean = poll_first_loss;
+    else if (losses.sum() != 0) clean = poll_clean_columns;
+    else clean = window;
+    if (total > 0) begin
+      figure = int'((longint'(1000) * clean / window) * (total - missing) / total);
+    end else begin
+      figure = 0;
+    end
+    $display("FIGURE columns_per_kcycle %0d", figure);
+  endtask
+
+  // Two records per column with defects in the first and last columns
+  task automatic test_dr1();
+    int length;
+    int step;
+    length = 385;
+    step = 2720;
+    start_block();
+    read_identity();
+    fill_table();
+    write_traffic_settings(step);
+
+    // Separate the last column from the next strobe column by a blank one
+    for (int r = 0; r < 6; r++) begin
+      plan_two_per_column(length + 1);
+      plan_blank[length] = 1'b1;
+      plan_push(step, 0);
+    end
+    flush(length, step, 0);
+    compare_events("first and last columns");
+    expect_model_event("defect in the first column", 20'd0, 3, 2);
+    expect_model_event("defect in the last column", 20'(384 * step), 3, 2);
+    expect_losses("first and last columns", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // A full ring closing at once, then the size table read under load
+  task automatic test_dr2();
+    int table_reads [$];
+    int length;
+    int step;
+    int base;
+    int overflow;
+    int missing;
+    int extra;
+    int losses [6];
+    logic [31:0] data;
+    length = 512;
+    step = 2044;
+    base = 1024;
+    start_block();
+    read_identity();
+    fill_table();
+    write_traffic_settings(64, 4);
+
+    // Close a whole ring in one revolution
+    plan_two_per_column(length);
+    plan_push(step, base);
+    flush(length, step, base, 3);
+    compare_events("full ring");
+    note($sformatf("full ring: %0d records in the ring", model.worst_ring));
+    check(model.worst_ring == 1024, "full ring: the scenario does not fill the ring");
+    expect_losses("full ring", 0, 0, 0, 0, 0, 0);
+
+    // Clear any record still carried, so that the next part stands alone
+    core_reset(8, "after the full ring");
+
+    // Overfill the ring in one longer revolution
+    plan_two_per_column(600);
+    plan_push(1744, base);
+    flush(600, 1744, base, 3);
+    model.evaluate();
+    overflow = model.worst_ring - 1024;
+    count_events("ring overflow", missing, extra);
+    read_losses(losses);
+    note($sformatf("ring overflow: %0d records over the ring, RING_LOST %0d", overflow, losses[3]));
+    check(overflow > 0, "ring overflow: the scenario does not overfill the ring");
+    check(losses[3] == overflow, "ring overflow: RING_LOST does not count every dropped record");
+    check(extra == 0 && missing == overflow, "ring overflow: events other than the records that fit");
+    core_reset(8, "after the ring overflow");
+
+    // Read the size table during one close per column
+    for (int r = 0; r < 4; r++) begin
+      plan_start(length);
+      for (int c = 0; c < length; c++) begin
+        plan_put(c, (c % 2 == 0) ? 7 : 4, random_between(2000, 4095));
+      end
+      plan_push(step, base);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 256; i++) begin
+        table_reads.push_back(issue_read(TABLE_ADDRESS + 12'(4 * i)));
+      end
+    end
+    flush(length, step, base);
+    wait (read_finished >= read_issued);
+    foreach (table_reads[i]) begin
+      check_read(table_reads[i], TABLE_ADDRESS + 12'(4 * (i % 256)));
+    end
+    compare_events("table reads under load");
+    expect_losses("table reads under load", 0, 0, 0, 0, 0, 0);
+
+    // Close a full ring into the next one with the stream stopped, over longer revolutions
+    core_reset(8, "before the stopped stream");
+    core_cycles(1);
+    evt_tready = 1'b0;
+    plan_start(1024);
+    for (int c = 0; c < 1024; c++) begin
+      plan_put(c, (c % 2 == 0) ? 7 : 4, random_between(3000, 4095));
+    end
+    plan_push(1020, base);
+    plan_start(1024);
+    for (int c = 0; c < 1024; c += 2) begin
+      plan_put(c, 7, random_between(3000, 4095));
+    end
+    plan_push(1020, base);
+    push_empty(100, 1020, base);
+    wait_columns();
+    evt_tready = 1'b1;
+    flush(1024, 1020, base, 3);
+    count_events("both rings full", missing, extra);
+    read_losses(losses);
+    note($sformatf("both rings full: losses %0d %0d %0d %0d %0d %0d", losses[0], losses[1], losses[2], losses[3],
+                   losses[4], losses[5]));
+    check(losses[5] > 0, "both rings full: EVENT_LOST did not count");
+  endtask
+
+  // Two peaks of one cluster in adjacent columns, and defects across the index
+  task automatic test_dr3();
+    int length;
+    int step;
+    length = 256;
+    step = 4096;
+    start_block();
+    read_identity();
+    fill_table();
+    write_traffic_settings(step);
+    carried_column.delete();
+    carried_lane.delete();
+
+    // First revolution opens the records
+    plan_quiet_defects(length);
+    plan_put(100, 7, 3000);
+    plan_put(50, 7, 2800);
+    plan_put(255, 7, 3100);
+    plan_put(0, 5, 3300);
+    plan_put(160, 5, 3400);
+    plan_put(160, 7, 3200);
+    plan_put(170, 7, 3000);
+    plan_put(172, 6, 3600);
+    plan_push(step, 0);
+
+    // Second revolution extends them across columns and across the index
+    plan_quiet_defects(length);
+    plan_put(100, 2, 2500);
+    plan_put(101, 4, 3500);
+    plan_put(50, 4, 2900);
+    plan_put(0, 2, 2700);
+    plan_put(255, 1, 3200);
+    plan_put(160, 2, 3100);
+    plan_put(171, 2, 2900);
+    plan_push(step, 0);
+
+    // Change the tolerance during the second revolution, which must wait for the next strobe
+    wait_strobes(2);
+    core_cycles(20);
+    axil_write(TOLERANCE_ADDRESS, 32'd0);
+
+    // Third revolution extends the lane 4 record once more
+    plan_quiet_defects(length);
+    plan_put(50, 1, 3000);
+    plan_push(step, 0);
+    wait_strobes(1);
+    axil_write(TOLERANCE_ADDRESS, 32'(step));
+    flush(length, step, 0);
+    compare_events("clusters and index");
+    expect_model_event("cluster in adjacent columns", 20'(100 * step), 4, 2);
+    expect_model_event("index forwards", 20'(255 * step), 2, 2);
+    expect_model_event("index backwards", 20'd0, 1, 2);
+    expect_model_event("three revolutions", 20'(50 * step), 1, 3);
+    expect_model_event("equal angles in ring order, first", 20'(160 * step), 2, 2);
+    expect_model_event("equal angles in ring order, second", 20'(160 * step), 7, 1);
+    expect_model_event("oldest record", 20'(170 * step), 2, 2);
+    expect_model_event("younger record", 20'(172 * step), 6, 1);
+    expect_losses("clusters and index", 0, 0, 0, 0, 0, 0);
+
+    // Saturate the sum with many candidates on one record
+    write_settings(1000, 65535, pack_coefficients(63, 0, 0, 0, 0), 0, 4);
+    core_cycles(8);
+    plan_start(length);
+    plan_put(128, 7, 4095);
+    plan_push(step, 0);
+    plan_start(length);
+    for (int c = 116; c <= 140; c += 2) begin
+      plan_put(c, 2, 4095);
+      plan_put(c, 4, 4095);
+    end
+    plan_push(step, 0);
+    flush(length, step, 0);
+    compare_events("saturated sum");
+    expect_model_event("saturated sum", 20'(128 * step), 4, 2);
+    expect_losses("saturated sum", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Check whether the model gives a record with this angle, lane and peak
+  function automatic void expect_model_peak(string label, int angle, int lane, int peak, bit present);
+    bit found;
+    found = 1'b0;
+    foreach (model.closes[i]) begin
+      if (model.closes[i].record.angle == 20'(angle) && model.closes[i].record.lane == lane &&
+          (peak < 0 || model.closes[i].record.peak == peak)) begin
+        found = 1'b1;
+      end
+    end
+    if (found != present) fail($sformatf("%s: the stimulus does not give the intended case", label));
+  endfunction
+
+  // Plan random defects away from the directed cases
+  function automatic void plan_quiet_defects(int length);
+    plan_defects(length, 8, 40, 0);
+    for (int c = 0; c < length; c++) begin
+      if (c < 8 || (c >= 44 && c < 60) || (c >= 92 && c < 112) || (c >= 152 && c < 180) || c >= 240) begin
+        for (int n = 0; n < 8; n++) plan_put(c, n, 0);
+      end
+    end
+  endfunction
+
+  // Check that the model itself gives a directed case's event
+  function automatic void expect_model_event(string label, bit [19:0] angle, int lane, int count);
+    bit found;
+    found = 1'b0;
+    foreach (model.closes[i]) begin
+      if (model.closes[i].record.angle == angle && model.closes[i].record.lane == lane &&
+          model.closes[i].record.count == count) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) fail($sformatf("%s: the stimulus does not give the intended event at angle %0d", label, angle));
+  endfunction
+
+  // The largest stated tolerance at full density, then beyond it
+  task automatic test_dr4();
+    int length;
+    int step;
+    int losses [6];
+    int missing;
+    int extra;
+    logic [31:0] data;
+    length = 385;
+    step = 2720;
+    start_block();
+    read_identity();
+    fill_table();
+
+    // One column pitch at two records per column
+    write_traffic_settings(step);
+    for (int r = 0; r < 5; r++) begin
+      plan_two_per_column(length);
+      plan_push(step, 0);
+    end
+    flush(length, step, 0);
+    compare_events("tolerance of one pitch");
+    note($sformatf("tolerance of one pitch: densest window %0d records", model.worst_window));
+    check(model.worst_window == 6, "tolerance of one pitch: the scenario does not reach six records");
+    expect_losses("tolerance of one pitch", 0, 0, 0, 0, 0, 0);
+
+    // Three column pitches at the same density
+    write_traffic_settings(3 * step);
+    for (int r = 0; r < 3; r++) begin
+      plan_two_per_column(length);
+      plan_push(step, 0);
+    end
+    flush(length, step, 0);
+    count_events("tolerance of three pitches", missing, extra);
+    read_losses(losses);
+    note($sformatf("tolerance of three pitches: losses %0d %0d %0d %0d %0d %0d", losses[0], losses[1], losses[2],
+                   losses[3], losses[4], losses[5]));
+    check(losses[1] > 0, "tolerance of three pitches: WINDOW_LOST did not count");
+    check(losses[2] > 0, "tolerance of three pitches: SEAM_LOST did not count eight head records");
+
+    // Keep the counters through a register reset
+    assert_axil_reset();
+    core_cycles(8);
+    release_axil_reset();
+    axil_read(WINDOW_LOST_ADDRESS, data);
+    check(int'(data) == losses[1], "WINDOW_LOST changed by the register reset");
+
+    // Hold new records behind the largest tolerance until their queue overflows
+    write_traffic_settings(65535);
+    for (int r = 0; r < 2; r++) begin
+      plan_two_per_column(length);
+      plan_push(step, 0);
+    end
+    flush(length, step, 0);
+    count_events("largest tolerance", missing, extra);
+    read_losses(losses);
+    note($sformatf("largest tolerance: losses %0d %0d %0d %0d %0d %0d", losses[0], losses[1], losses[2],
+                   losses[3], losses[4], losses[5]));
+    check(losses[0] > 0, "largest tolerance: CANDIDATE_LOST did not count");
+
+    // Clear the counters with a core reset
+    core_reset(8, "after the window losses");
+    core_cycles(4);
+    expect_losses("after the core reset", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Blank columns at random, and a scan that stops in mid-revolution
+  task automatic test_dr6();
+    int length;
+    int step;
+    length = 300;
+    step = 3000;
+    start_block();
+    read_identity();
+    fill_table();
+    write_traffic_settings(step);
+    carried_column.delete();
+    carried_lane.delete();
+    for (int r = 0; r < 5; r++) begin
+      plan_defects(length, 6, 50, 1);
+      for (int c = 1; c < length; c++) begin
+        plan_blank[c] = random_between(0, 99) < 20;
+      end
+      plan_push(step, 0);
+    end
+
+    // Stop the scan half way through a revolution
+    plan_defects(length, 6, 50, 1);
+    for (int c = 1; c < length; c++) begin
+      plan_blank[c] = random_between(0, 99) < 20;
+    end
+    for (int c = 142; c < 150; c++) begin
+      plan_blank[c] = 1'b0;
+      for (int n = 0; n < 8; n++) plan_put(c, n, 0);
+    end
+    plan_put(147, 3, 3900);
+    plan_put(147, 6, 3700);
+    plan_length = 150;
+    plan_push(step, 0);
+    wait_columns();
+    core_cycles(400);
+
+    // Start the next scan with signal on the same lanes
+    plan_start(length);
+    plan_put(1, 3, 3800);
+    plan_put(1, 6, 3600);
+    plan_put(2, 0, 3000);
+    plan_push(step, 0);
+    flush(length, step, 0);
+    compare_events("blank columns");
+    expect_model_peak("last column of a stopped scan", 147 * step, 3, -1, 1'b1);
+    expect_model_peak("last column of a stopped scan", 147 * step, 6, -1, 1'b1);
+    expect_losses("blank columns", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Plan pairs of columns that give peaks under the reset settings too
+  function automatic void plan_pairs(int length);
+    plan_start(length);
+    for (int c = 4; c + 1 < length; c += 8) begin
+      plan_put(c, 1, random_between(3000, 4095));
+      plan_put(c + 1, 1, random_between(3000, 4095));
+      plan_put(c, 5, random_between(3000, 4095));
+      plan_put(c + 1, 5, random_between(3000, 4095));
+      plan_put(c + 4, 3, random_between(3000, 4095));
+      plan_put(c + 5, 3, random_between(3000, 4095));
+      plan_put(c + 4, 7, random_between(3000, 4095));
+      plan_put(c + 5, 7, random_between(3000, 4095));
+    end
+  endfunction
+
+  function automatic void push_blanks(int count);
+    for (int i = 0; i < count; i++) begin
+      push_column(1'b0, '0, '0, 1'b0);
+    end
+  endfunction
+
+  // Wait until the queue has this many columns left
+  task automatic wait_queue(int remaining);
+    while (column_queue.size() > remaining) begin
+      core_cycles(1);
+    end
+  endtask
+
+  // Each reset alone in mid-traffic, and an access right after it
+  task automatic test_resets();
+    int length;
+    int step;
+    int read_id;
+    int write_id;
+    int unsigned edges;
+    int unsigned events_before;
+    int unsigned release_cycle;
+    logic [31:0] data;
+    length = 256;
+    step = 4096;
+    start_block();
+    read_identity();
+    fill_table();
+    write_settings(300, 1000, pack_coefficients(63, 20, 5, 1, 0), 6, 4);
+    core_cycles(8);
+
+    // Reset the register domain alone with events waiting
+    for (int r = 0; r < 4; r++) begin
+      plan_pairs(length);
+      plan_push(step, 0);
+    end
+    wait_queue(2 * length + length / 2 + 60);
+    evt_tready = 1'b0;
+    wait_queue(2 * length + length / 2);
+    edges = axil_edges;
+    assert_axil_reset();
+    core_cycles(10);
+    note($sformatf("register reset: %0d register clock edges in 10 core cycles", axil_edges - edges));
+    check(axil_edges - edges >= 4 && axil_edges - edges <= 6, "register clock not divided during the register reset");
+    check(evt_tvalid, "no event waiting when the register reset ends");
+    events_before = events_total;
+    release_axil_reset();
+    read_id = issue_read(COEFFICIENTS_ADDRESS);
+    write_id = issue_write(THRESHOLD_ADDRESS, 32'd320, 4'b1111);
+    core_cycles(1);
+    evt_tready = 1'b1;
+    @(negedge clk_core);
+    #1;
+    check(events_total == events_before + 1, "no event taken in the first cycle after the register reset");
+    wait (read_finished > read_id && write_finished > write_id);
+    check_read(read_id, COEFFICIENTS_ADDRESS);
+    expect_value(read_id, 32'h0229EDFF, "COEFFICIENTS after the register reset");
+    check_write(write_id, THRESHOLD_ADDRESS, 32'd320, 4'b1111);
+    expect_read(THRESHOLD_ADDRESS, 32'd320, "THRESHOLD written in the first cycle after the register reset");
+    expect_read(TOLERANCE_ADDRESS, 32'h00000040, "TOLERANCE after the register reset");
+    flush(length, step, 0);
+    compare_events("register reset alone");
+    expect_losses("register reset alone", 0, 0, 0, 0, 0, 0);
+
+    // Reset the core alone in mid-traffic
+    write_settings(300, 1000, pack_coefficients(63, 20, 5, 1, 0), 6, 4);
+    core_cycles(8);
+    for (int r = 0; r < 4; r++) begin
+      plan_pairs(length);
+      plan_push(step, 0);
+    end
+    wait_queue(2 * length + length / 2);
+    assert_core_reset();
+    core_cycles(1);
+    check_cut("core reset alone");
+    expect_read(STATUS_ADDRESS, 32'h1, "STATUS during the core reset");
+    expect_read(THRESHOLD_ADDRESS, 32'd300, "THRESHOLD during the core reset");
+    read_id = issue_read(TABLE_ADDRESS + 12'h10);
+    core_cycles(30);
+    release_core_reset();
+    restart_model();
+    release_cycle = cycle;
+    events_before = events_total;
+    axil_write(TOLERANCE_ADDRESS, 32'd900);
+    wait (read_finished > read_id);
+    check_read(read_id, TABLE_ADDRESS + 12'h10);
+    wait (last_strobe_cycle > release_cycle);
+    core_cycles(20);
+    check(events_total == events_before, "event prior the first revolution after the core reset");
+    expect_read(STATUS_ADDRESS, 32'h0, "STATUS after the core reset");
+    expect_losses("after the core reset", 0, 0, 0, 0, 0, 0);
+    flush(length, step, 0);
+    compare_events("core reset alone");
+    expect_losses("core reset alone", 0, 0, 0, 0, 0, 0);
+
+    // Hold both resets, then release the register reset alone
+    assert_core_reset();
+    rst_axil_n = 1'b0;
+    reset_registers();
+    core_cycles(1);
+    check_cut("both resets");
+    edges = axil_edges;
+    core_cycles(12);
+    note($sformatf("both resets: %0d register clock edges in 12 core cycles", axil_edges - edges));
+    check(axil_edges - edges >= 9, "register clock does not follow the core clock while both resets are held");
+    release_axil_reset();
+    release_cycle = cycle;
+    read_id = issue_read(THRESHOLD_ADDRESS);
+    write_id = issue_write(TOLERANCE_ADDRESS, 32'h00000077, 4'b1111);
+    wait (read_finished > read_id && write_finished > write_id);
+    check_read(read_id, THRESHOLD_ADDRESS);
+    expect_value(read_id, 32'h00000400, "THRESHOLD after the register reset alone");
+    check_write(write_id, TOLERANCE_ADDRESS, 32'h00000077, 4'b1111);
+    expect_read(TOLERANCE_ADDRESS, 32'h00000077, "TOLERANCE written in the first cycle after the register reset");
+    edges = axil_edges;
+    core_cycles(20);
+    note($sformatf("register reset released alone: %0d register clock edges in 20 core cycles", axil_edges - edges));
+    check(axil_edges - edges == 10, "register clock not divided after the register reset ends alone");
+    axil_write(THRESHOLD_ADDRESS, 32'd300);
+    expect_read(THRESHOLD_ADDRESS, 32'd300, "THRESHOLD written during the core reset");
+    expect_read(STATUS_ADDRESS, 32'h1, "STATUS while the core reset is held");
+    data = $urandom;
+    write_id = issue_write(TABLE_ADDRESS + 12'h20, data, 4'b1111);
+    core_cycles(40);
+    release_core_reset();
+    restart_model();
+    wait (write_finished > write_id);
+    check_write(write_id, TABLE_ADDRESS + 12'h20, data, 4'b1111);
+    model.size_table[8] = table_value[8];
+    expect_read(TABLE_ADDRESS + 12'h20, {16'h0, table_value[8]}, "size table entry written across the core reset");
+    write_settings(300, 1000, pack_coefficients(63, 20, 5, 1, 0), 6, 4);
+    core_cycles(8);
+    for (int r = 0; r < 2; r++) begin
+      plan_pairs(length);
+      plan_push(step, 0);
+    end
+    flush(length, step, 0);
+    compare_events("after both resets");
+    expect_losses("after both resets", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Shortest resets around a settings copy and a size-table write
+  task automatic test_dr8();
+    int write_id;
+    int length;
+    int step;
+    int mark;
+    int strobe_index;
+    model_settings_t chosen;
+    model_settings_t other;
+    logic [1:0] response;
+    bit completed;
+    logic [31:0] data;
+    logic [15:0] old_code;
+    logic [15:0] new_code;
+    int index;
+    length = 96;
+    step = 10000;
+    start_block();
+    read_identity();
+    fill_table();
+    core_cycles(random_between(0, 20));
+
+    // Reset the register domain in each cycle around a strobe
+    for (int offset = -6; offset <= 2; offset++) begin
+      write_settings(200, 500, pack_coefficients(63, 20, 5, 1, 0), 6, 4);
+      core_cycles(6);
+      chosen = register_settings();
+      mark = int'(columns_driven);
+      push_blanks(12);
+      plan_pairs(length);
+      plan_push(step, 0);
+      while (int'(columns_driven) < mark + 12 + offset) core_cycles(1);
+      assert_axil_reset();
+      while (int'(columns_driven) < mark + 14) core_cycles(1);
+      strobe_index = last_strobe_index;
+      while (int'(columns_driven) < mark + 12 + offset + 8) core_cycles(1);
+      release_axil_reset();
+      other = (model.columns[strobe_index].settings == chosen) ? RESET_SETTINGS : chosen;
+      flush(length, step, 0);
+      compare_events_either($sformatf("register reset at strobe %0d", offset), strobe_index, other);
+      expect_read(THRESHOLD_ADDRESS, 32'h00000400, "THRESHOLD after the shortest register reset");
+      expect_read(SHIFTS_ADDRESS, 32'h00000408, "SHIFTS after the shortest register reset");
+    end
+
+    // Reset the core in each cycle around a strobe
+    for (int offset = -3; offset <= 3; offset++) begin
+      write_settings(150 + 10 * offset, 700, pack_coefficients(50, 25, 7, 2, 0), 6, 4);
+      core_cycles(6);
+      mark = int'(columns_driven);
+      push_blanks(12);
+      plan_pairs(length);
+      plan_push(step, 0);
+      while (int'(columns_driven) < mark + 12 + offset) core_cycles(1);
+      core_reset(8, $sformatf("core reset at strobe %0d", offset));
+      push_blanks(12);
+      plan_pairs(length);
+      plan_push(step, 0);
+      flush(length, step, 0);
+      compare_events($sformatf("after the core reset at strobe %0d", offset));
+      expect_losses("after the shortest core reset", 0, 0, 0, 0, 0, 0);
+    end
+
+    // Reset both domains in each cycle around a strobe
+    for (int offset = -2; offset <= 2; offset++) begin
+      write_settings(220, 600, pack_coefficients(63, 20, 5, 1, 0), 6, 4);
+      core_cycles(6);
+      mark = int'(columns_driven);
+      push_blanks(12);
+      plan_pairs(length);
+      plan_push(step, 0);
+      while (int'(columns_driven) < mark + 12 + offset) core_cycles(1);
+      @(posedge clk_core);
+      #2;
+      rst_core_n = 1'b0;
+      rst_axil_n = 1'b0;
+      hold_columns = 1'b1;
+      reset_registers();
+      core_cycles(1);
+      check_cut($sformatf("both resets at strobe %0d", offset));
+      core_cycles(7);
+      @(posedge clk_core);
+      #2;
+      rst_core_n = 1'b1;
+      rst_axil_n = 1'b1;
+      core_cycles(4);
+      hold_columns = 1'b0;
+      restart_model();
+      push_blanks(12);
+      plan_pairs(length);
+      plan_push(step, 0);
+      flush(length, step, 0);
+      compare_events($sformatf("after both resets at strobe %0d", offset));
+      expect_read(TOLERANCE_ADDRESS, 32'h00000040, "TOLERANCE after both resets");
+    end
+
+    // Reset each domain in each cycle of a size-table write
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        index = 32 + 2 * offset + kind;
+        old_code = table_value[index];
+        new_code = 16'($urandom);
+        write_id = issue_write(TABLE_ADDRESS + 12'(4 * index), {16'($urandom), new_code}, 4'b1111);
+        core_cycles(offset);
+        if (kind == 0) begin
+          assert_core_reset();
+          core_cycles(8);
+          release_core_reset();
+        end else begin
+          assert_axil_reset();
+          core_cycles(8);
+          release_axil_reset();
+        end
+        wait (write_finished > write_id);
+        response = write_response_log[write_id];
+        completed = write_completed_log[write_id];
+        if (kind == 0) begin
+          check(completed && response == OKAY, $sformatf("table write across a core reset at %0d: not completed", offset));
+          table_value[index] = new_code;
+          expect_read(TABLE_ADDRESS + 12'(4 * index), {16'h0, new_code}, "table entry written across a core reset");
+        end else begin
+          axil_read_raw(TABLE_ADDRESS + 12'(4 * index), data, response, completed);
+          if (completed && response == OKAY && data[31:16] == 0 && (data[15:0] == old_code || data[15:0] == new_code)) begin
+            table_value[index] = data[15:0];
+          end else begin
+            fail($sformatf("table entry %0d after a register reset at %0d: 0x%08h, old 0x%04h, new 0x%04h", index,
+                           offset, data, old_code, new_code));
+          end
+        end
+      end
+    end
+    restart_model();
+
+    // Check the whole table, then its use by the event path
+    for (int i = 0; i < 256; i++) begin
+      axil_read(TABLE_ADDRESS + 12'(4 * i), data);
+      model.size_table[i] = table_value[i];
+    end
+    write_settings(200, 500, pack_coefficients(63, 20, 5, 1, 0), 6, 4);
+    core_cycles(6);
+    for (int r = 0; r < 2; r++) begin
+      plan_pairs(256);
+      plan_push(4096, 0);
+    end
+    flush(256, 4096, 0);
+    compare_events("after the table writes");
+    expect_losses("after the table writes", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Present a write with the address and data channels apart
+  task automatic write_channels_apart(logic [11:0] address, logic [31:0] data, bit address_first, int gap);
+    int waited;
+    take_register_port();
+    write_outstanding++;
+    axil_cycle();
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'b1111;
+    if (address_first) s_axil_awvalid = 1'b1;
+    else s_axil_wvalid = 1'b1;
+    repeat (gap) begin
+      axil_cycle();
+      check(!seen_awready && !seen_wready, "write taken with one channel valid");
+    end
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    waited = 0;
+    do begin
+      axil_cycle();
+      waited++;
+    end while (!(seen_awready && seen_wready) && waited < 100);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    waited = 0;
+    do begin
+      axil_cycle();
+      waited++;
+    end while (!seen_bvalid && waited < 100);
+    check(seen_bvalid && seen_bresp == OKAY, "write with channels apart: no OKAY response");
+    apply_write(address, data, 4'b1111);
+    write_outstanding--;
+    axil_manual = 1'b0;
+  endtask
+
+  // Hold a response and check that no second request is taken meanwhile
+  task automatic hold_responses();
+    int waited;
+    take_register_port();
+
+    // Write with bready low, then offer a second write
+    axil_cycle();
+    s_axil_bready = 1'b0;
+    s_axil_awaddr = THRESHOLD_ADDRESS;
+    s_axil_wdata = 32'h1234;
+    s_axil_wstrb = 4'b1111;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    write_outstanding++;
+    waited = 0;
+    do begin
+      axil_cycle();
+      waited++;
+    end while (!seen_awready && waited < 100);
+    apply_write(THRESHOLD_ADDRESS, 32'h1234, 4'b1111);
+    s_axil_awaddr = TOLERANCE_ADDRESS;
+    s_axil_wdata = 32'h0777;
+    repeat (6) begin
+      axil_cycle();
+      check(!seen_awready, "second write taken while a write response waits");
+    end
+    check(seen_bvalid && seen_bresp == OKAY, "write response not held");
+    s_axil_bready = 1'b1;
+    write_outstanding++;
+    waited = 0;
+    do begin
+      axil_cycle();
+      waited++;
+    end while (!seen_awready && waited < 100);
+    write_outstanding--;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    apply_write(TOLERANCE_ADDRESS, 32'h0777, 4'b1111);
+    repeat (6) axil_cycle();
+    write_outstanding--;
+
+    // Read with rready low, then offer a second read
+    s_axil_rready = 1'b0;
+    s_axil_araddr = THRESHOLD_ADDRESS;
+    s_axil_arvalid = 1'b1;
+    read_outstanding++;
+    waited = 0;
+    do begin
+      axil_cycle();
+      waited++;
+    end while (!seen_arready && waited < 100);
+    s_axil_araddr = ID_ADDRESS;
+    repeat (6) begin
+      axil_cycle();
+      check(!seen_arready, "second read taken while read data waits");
+    end
+    check(seen_rvalid && seen_rdata == 32'h1234 && seen_rresp == OKAY, "held read data wrong");
+    s_axil_rready = 1'b1;
+    read_outstanding++;
+    waited = 0;
+    do begin
+      axil_cycle();
+      waited++;
+    end while (!seen_arready && waited < 100);
+    s_axil_arvalid = 1'b0;
+    read_outstanding--;
+    do begin
+      axil_cycle();
+    end while (!seen_rvalid);
+    check(seen_rdata == ID_VALUE, "second read after a held response");
+    repeat (4) axil_cycle();
+    read_outstanding--;
+    axil_manual = 1'b0;
+  endtask
+
+  // Start a read and a write at the same register clock edge
+  task automatic read_and_write(logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
+                                output int write_edge, output int read_edge);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_completed;
+    bit read_completed;
+    int write_id;
+    int read_id;
+    write_accept_edge = -1;
+    read_accept_edge = -1;
+    write_id = issue_write(address, data, 4'b1111);
+    read_id = issue_read(address);
+    wait (write_finished > write_id && read_finished > read_id);
+    write_response = write_response_log[write_id];
+    write_completed = write_completed_log[write_id];
+    read_response = read_response_log[read_id];
+    read_completed = read_completed_log[read_id];
+    read_data = read_data_log[read_id];
+    check(write_completed && write_response == expected_write_response(address, 4'b1111), "write of the pair failed");
+    check(read_completed && read_response == OKAY, "read of the pair failed");
+    write_edge = write_accept_edge;
+    read_edge = read_accept_edge;
+    apply_write(address, data, 4'b1111);
+  endtask
+
+  // Register reset values and access policies
+  task automatic test_registers();
+    logic [11:0] read_write [4];
+    logic [11:0] read_only [9];
+    logic [11:0] unmapped [$];
+    logic [31:0] values [logic [11:0]];
+    logic [31:0] data;
+    logic [31:0] prior;
+    logic [1:0] response;
+    bit completed;
+    int write_edge;
+    int read_edge;
+    read_write = '{THRESHOLD_ADDRESS, TOLERANCE_ADDRESS, COEFFICIENTS_ADDRESS, SHIFTS_ADDRESS};
+    read_only = '{ID_ADDRESS, CONFIG_ADDRESS, STATUS_ADDRESS, CANDIDATE_LOST_ADDRESS, WINDOW_LOST_ADDRESS,
+                  SEAM_LOST_ADDRESS, RING_LOST_ADDRESS, STROBE_IGNORED_ADDRESS, EVENT_LOST_ADDRESS};
+    start_block();
+
+    // Check every reset value
+    note("reset values");
+    expect_read(ID_ADDRESS, ID_VALUE, "ID");
+    expect_read(CONFIG_ADDRESS, 32'd7, "CONFIG");
+    expect_read(THRESHOLD_ADDRESS, 32'h00000400, "THRESHOLD");
+    expect_read(TOLERANCE_ADDRESS, 32'h00000040, "TOLERANCE");
+    expect_read(COEFFICIENTS_ADDRESS, 32'h0229EDFF, "COEFFICIENTS");
+    expect_read(SHIFTS_ADDRESS, 32'h00000408, "SHIFTS");
+    expect_read(STATUS_ADDRESS, 32'h0, "STATUS");
+    expect_losses("reset values", 0, 0, 0, 0, 0, 0);
+
+    // Write and read back every read-write register
+    note("read-write registers");
+    foreach (read_write[i]) begin
+      axil_write(read_write[i], 32'hFFFFFFFF);
+      expect_read(read_write[i], writable_mask(read_write[i]), "all ones");
+      axil_write(read_write[i], 32'h0);
+      expect_read(read_write[i], 32'h0, "all zeros");
+      for (int k = 0; k < 4; k++) begin
+        axil_write(read_write[i], $urandom, 4'($urandom));
+        axil_read(read_write[i], data);
+      end
+      for (int b = 0; b < 4; b++) begin
+        axil_write(read_write[i], $urandom, 4'(1 << b));
+        axil_read(read_write[i], data);
+      end
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        axil_write(read_write[i], 32'(1) << bit_index);
+        axil_read(read_write[i], data);
+      end
+    end
+
+    // Write the read-only registers and check that nothing changes
+    note("read-only registers");
+    foreach (read_write[i]) begin
+      axil_write(read_write[i], $urandom);
+    end
+    foreach (read_only[i]) begin
+      axil_read(read_only[i], prior);
+      axil_write(read_only[i], 32'hFFFFFFFF);
+      axil_write(read_only[i], 32'h0);
+      expect_read(read_only[i], prior, "read-only register after writes");
+    end
+    foreach (read_write[i]) begin
+      axil_read(read_write[i], data);
+    end
+
+    // Answer unmapped addresses with SLVERR
+    note("unmapped addresses");
+    unmapped = '{12'h008, 12'h00C, 12'h024, 12'h028, 12'h02C, 12'h048, 12'h04C, 12'h100, 12'h3FC, 12'h800,
+                 12'hA00, 12'hFFC};
+    for (int i = 0; i < 8; i++) begin
+      unmapped.push_back({12'(random_between(12'h048 >> 2, 12'h3FC >> 2)), 2'b00});
+      unmapped.push_back({12'(random_between(12'h800 >> 2, 12'hFFC >> 2)), 2'b00});
+    end
+    foreach (unmapped[i]) begin
+      axil_read(unmapped[i], data);
+      axil_write(unmapped[i], $urandom);
+    end
+    foreach (read_write[i]) begin
+      axil_read(read_write[i], data);
+    end
+    expect_read(ID_ADDRESS, ID_VALUE, "ID after unmapped writes");
+
+    // Ignore address bits 1 and 0
+    note("byte addresses");
+    axil_write(TOLERANCE_ADDRESS + 12'd3, 32'h0000ABCD);
+    expect_read(TOLERANCE_ADDRESS + 12'd1, 32'h0000ABCD, "TOLERANCE by byte address");
+    expect_read(ID_ADDRESS + 12'd2, ID_VALUE, "ID by byte address");
+
+    // Write the size table with every strobe pattern
+    note("size table");
+    for (int i = 0; i < 256; i++) begin
+      axil_write(TABLE_ADDRESS + 12'(4 * i), $urandom, 4'b0011);
+    end
+    for (int s = 0; s < 16; s++) begin
+      int index;
+      index = random_between(0, 255);
+      axil_write(TABLE_ADDRESS + 12'(4 * index) + 12'(s % 4), $urandom, 4'(s));
+      axil_read(TABLE_ADDRESS + 12'(4 * index), data);
+    end
+    for (int i = 0; i < 256; i++) begin
+      axil_read(TABLE_ADDRESS + 12'(4 * i), data);
+    end
+
+    // Hold responses and split the write channels
+    note("handshakes");
+    hold_responses();
+    axil_read(THRESHOLD_ADDRESS, data);
+    axil_read(TOLERANCE_ADDRESS, data);
+    write_channels_apart(SHIFTS_ADDRESS, 32'h00000A05, 1'b1, 3);
+    write_channels_apart(SHIFTS_ADDRESS, 32'h00000306, 1'b0, 2);
+    axil_read(SHIFTS_ADDRESS, data);
+    axil_random_ready = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      axil_write(read_write[i % 4], $urandom);
+      axil_read(read_write[(i + 1) % 4], data);
+      axil_read(TABLE_ADDRESS + 12'(4 * random_between(0, 255)), data);
+    end
+    axil_random_ready = 1'b0;
+
+    // Meet a read and a write on one address
+    note("read during write");
+    prior = register_value[THRESHOLD_ADDRESS];
+    read_and_write(THRESHOLD_ADDRESS, 32'h00005A5A, data, write_edge, read_edge);
+    note($sformatf("register pair: write taken at edge %0d, read at edge %0d", write_edge, read_edge));
+    if (write_edge == read_edge) begin
+      check(data == prior, $sformatf("read with a write in the same cycle returned 0x%08h, expected 0x%08h", data, prior));
+    end else begin
+      check(data == ((read_edge < write_edge) ? prior : 32'h00005A5A), "read and write of one register out of order");
+    end
+    expect_read(THRESHOLD_ADDRESS, 32'h00005A5A, "THRESHOLD after the pair");
+    prior = {16'h0, table_value[77]};
+    read_and_write(TABLE_ADDRESS + 12'(4 * 77), 32'h0000C3C3, data, write_edge, read_edge);
+    note($sformatf("table pair: write taken at edge %0d, read at edge %0d", write_edge, read_edge));
+    check(data == 32'h0000C3C3, $sformatf("table read with a write arriving together returned 0x%08h", data));
+
+    // Show the core reset in STATUS and serve registers meanwhile
+    note("core reset");
+    assert_core_reset();
+    core_cycles(4);
+    expect_read(STATUS_ADDRESS, 32'h1, "STATUS during the core reset");
+    axil_write(THRESHOLD_ADDRESS, 32'h00000111);
+    expect_read(THRESHOLD_ADDRESS, 32'h00000111, "THRESHOLD during the core reset");
+    release_core_reset();
+    core_cycles(6);
+    expect_read(STATUS_ADDRESS, 32'h0, "STATUS after the core reset");
+    expect_read(THRESHOLD_ADDRESS, 32'h00000111, "THRESHOLD kept through the core reset");
+
+    // Clear the read-write registers with the register reset alone
+    note("register reset");
+    foreach (read_write[i]) begin
+      axil_write(read_write[i], $urandom);
+    end
+    assert_axil_reset();
+    core_cycles(8);
+    release_axil_reset();
+    expect_read(THRESHOLD_ADDRESS, 32'h00000400, "THRESHOLD after the register reset");
+    expect_read(TOLERANCE_ADDRESS, 32'h00000040, "TOLERANCE after the register reset");
+    expect_read(COEFFICIENTS_ADDRESS, 32'h0229EDFF, "COEFFICIENTS after the register reset");
+    expect_read(SHIFTS_ADDRESS, 32'h00000408, "SHIFTS after the register reset");
+    for (int i = 0; i < 256; i += 17) begin
+      axil_read(TABLE_ADDRESS + 12'(4 * i), data);
+    end
+  endtask
+
+  bit ready_stop = 1'b0;
+  bit ready_run = 1'b0;
+
+  // Drive evt_tready at random, with one long stall
+  initial begin
+    int phase;
+    wait (ready_run);
+    phase = 0;
+    while (!ready_stop) begin
+      core_cycles(1);
+      phase++;
+      if (phase < 560) evt_tready = logic'(random_between(0, 99) < 50);
+      else if (phase < 1460) evt_tready = 1'b0;
+      else evt_tready = logic'(random_between(0, 99) < 90);
+    end
+    evt_tready = 1'b1;
+    side_done = 1'b1;
+  end
+
+  // Random evt_tready with the stream rules checked in every cycle
+  task automatic test_backpressure();
+    int length;
+    int step;
+    length = 256;
+    step = 4096;
+    start_block();
+    read_identity();
+    fill_table();
+    write_traffic_settings(1000);
+    carried_column.delete();
+    carried_lane.delete();
+    for (int r = 0; r < 2; r++) begin
+      plan_defects(length, 6, 70, 0);
+      plan_push(step, 0);
+    end
+
+    // Stall the stream while one record closes every other column, so that the ring writer keeps up
+    for (int r = 0; r < 4; r++) begin
+      plan_start(length);
+      for (int c = 0; c < length; c += 2) begin
+        plan_put(c, ((c / 2) % 2 == 0) ? 7 : 6, random_between(3000, 4095));
+      end
+      plan_push(step, 0);
+    end
+    ready_stop = 1'b0;
+    side_done = 1'b0;
+    ready_run = 1'b1;
+    axil_random_ready = 1'b1;
+    start_polling(150);
+    flush(length, step, 0, 3);
+    stop_polling();
+    ready_stop = 1'b1;
+    wait (side_done);
+    axil_random_ready = 1'b0;
+    wait_drain();
+    compare_events("backpressure");
+    expect_losses("backpressure", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // A second strobe during the drain of the first
+  task automatic test_dr9();
+    int length;
+    int step;
+    length = 256;
+    step = 4096;
+    start_block();
+    read_identity();
+    fill_table();
+    write_traffic_settings(1000, 4);
+
+    // Fill a ring, end the next revolution early, then strobe again during the drain
+    plan_two_per_column(length);
+    plan_push(step, 0);
+    push_empty(20, step, 0);
+    plan_start(512);
+    for (int c = 320; c < 500; c += 6) begin
+      plan_put(c, random_between(0, 7), random_between(2000, 4095));
+    end
+    plan_push(2048, 0, 1'b1, 40);
+
+    // Raise the threshold between the two strobes; the ignored one still copies it for the front end
+    wait_strobes(3);
+    axil_write(THRESHOLD_ADDRESS, 32'd3200);
+    check(cycle - last_strobe_cycle < 36, "threshold write did not finish before the ignored strobe");
+    start_polling(100);
+    flush(length, step, 0);
+    stop_polling();
+    compare_events("strobe during a drain");
+    expect_losses("strobe during a drain", 0, 0, 0, 0, 1, 0);
+  endtask
+
+  // Directed filter and peak cases
+  task automatic wait_strobes(int count);
+    int unsigned start;
+    start = last_strobe_cycle;
+    for (int i = 0; i < count; i++) begin
+      wait (last_strobe_cycle != start);
+      start = last_strobe_cycle;
+    end
+    core_cycles(4);
+  endtask
+
+  task automatic test_frontend();
+    int length;
+    int step;
+    length = 512;
+    step = 2048;
+    start_block();
+    read_identity();
+    fill_table();
+
+    // Centre tap alone, no shift, threshold at 63 x 500
+    write_settings(63 * 500, 0, pack_coefficients(63, 0, 0, 0, 0), 0, 6);
+    core_cycles(8);
+    plan_start(length);
+    plan_put(20, 3, 4000);
+    plan_put(21, 2, 4000);
+    plan_put(60, 5, 1000);
+    plan_put(60, 6, 1000);
+    plan_put(60, 7, 1000);
+    plan_put(100, 0, 2000);
+    plan_put(140, 7, 2000);
+    plan_put(200, 1, 3200);
+    plan_put(201, 1, 3250);
+    plan_put(240, 2, 700);
+    plan_put(241, 3, 700);
+    plan_put(300, 4, 500);
+    plan_put(340, 0, 502);
+    plan_put(380, 6, 500);
+    plan_put(420, 0, 900);
+    plan_put(420, 1, 900);
+    plan_put(460, 7, 900);
+    plan_put(460, 6, 901);
+    plan_push(step, 0);
+    wait_strobes(1);
+
+    // Centre tap of one with a shift of one rounds half up
+    write_settings(0, 0, pack_coefficients(1, 0, 0, 0, 0), 1, 6);
+    plan_start(length);
+    for (int c = 10; c < 500; c += 8) begin
+      plan_put(c, (c / 8) % 8, random_between(1, 40));
+    end
+    plan_put(511, 4, 3000);
+    plan_push(step, 1);
+    wait_strobes(1);
+
+    // Default taps with the largest shift, changed at the strobe
+    write_settings(0, 0, pack_coefficients(63, 55, 30, 10, 2), 15, 6);
+    plan_start(length);
+    plan_put(0, 4, 4095);
+    plan_put(1, 4, 4095);
+    for (int c = 20; c < 500; c += 10) begin
+      plan_put(c, (c / 10) % 8, 4095);
+      plan_put(c + 1, (c / 10) % 8, random_between(2000, 4095));
+    end
+    plan_put(510, 2, 4000);
+    plan_push(step, 2);
+    wait_strobes(1);
+
+    // Default taps and shift with blank columns inside a peak
+    write_settings(1024, 0, pack_coefficients(63, 55, 30, 10, 2), 8, 6);
+    plan_start(length);
+    plan_put(0, 2, 3000);
+    plan_put(1, 2, 3000);
+    plan_put(100, 5, 4000);
+    plan_blank[101] = 1'b1;
+    plan_put(102, 5, 4000);
+    plan_put(200, 1, 4000);
+    plan_blank[201] = 1'b1;
+    plan_blank[202] = 1'b1;
+    plan_put(203, 1, 4000);
+    plan_put(300, 6, 4095);
+    plan_put(301, 6, 4095);
+    plan_put(302, 6, 4095);
+    plan_put(400, 3, 4095);
+    plan_put(401, 4, 4095);
+    plan_put(402, 3, 4095);
+    plan_push(step, 3);
+    wait_strobes(1);
+
+    // Wide taps ignored beyond the filter length
+    write_settings(2000, 0, pack_coefficients(40, 30, 20, 10, 63), 6, 6);
+    plan_start(length);
+    for (int c = 30; c < 500; c += 12) begin
+      plan_put(c, (c / 12) % 8, random_between(1000, 4095));
+    end
+    plan_push(step, 5);
+    wait_strobes(1);
+    write_settings(1024, 0, pack_coefficients(63, 55, 30, 10, 2), 8, 6);
+    flush(length, step, 0);
+    compare_events("front end");
+    expect_model_peak("diagonal tie, earlier column", 20 * step, 3, 65535, 1'b1);
+    expect_model_peak("diagonal tie, later column", 21 * step, 2, -1, 1'b0);
+    expect_model_peak("plateau across lanes, first lane", 60 * step, 5, 63000, 1'b1);
+    expect_model_peak("plateau across lanes, second lane", 60 * step, 6, -1, 1'b0);
+    expect_model_peak("plateau along the lane, later column", 201 * step, 1, -1, 1'b0);
+    expect_model_peak("threshold, equal", 300 * step, 4, -1, 1'b0);
+    expect_model_peak("threshold, one above", 340 * step, 0, 31563, 1'b1);
+    expect_model_peak("blank column peak", 3 + 100 * step, 5, -1, 1'b1);
+    expect_losses("front end", 0, 0, 0, 0, 0, 0);
+  endtask
+
+
+  // Run selection and watchdog
+
+  // Run each test in its own process to keep the processes small
+  string test_names [12] = '{"workload", "dr1", "dr2", "dr3", "dr4", "dr6", "resets", "dr8", "registers", "backpressure", "dr9", "frontend"};
+  int test_index = -2;
+  bit test_done = 1'b0;
+
+  initial begin
+    wait (test_index == 0);
+    test_workload();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 1);
+    test_dr1();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 2);
+    test_dr2();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 3);
+    test_dr3();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 4);
+    test_dr4();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 5);
+    test_dr6();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 6);
+    test_resets();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 7);
+    test_dr8();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 8);
+    test_registers();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 9);
+    test_backpressure();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 10);
+    test_dr9();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_index == 11);
+    test_frontend();
+    test_done = 1'b1;
+  end
+
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      foreach (test_name[i]) begin
+        seed = seed * 31 + int'(test_name[i]);
+      end
+    end
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    reset_registers();
+    foreach (table_known[i]) table_known[i] = 1'b0;
+    note($sformatf("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns));
+    test_index = -1;
+    foreach (test_names[i]) begin
+      if (test_names[i] == test_name) test_index = i;
+    end
+    if (test_index < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+    end else begin
+      wait (test_done);
+    end
+    note($sformatf("%0d core cycles, %0d events", cycle, events_total));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog after %0d cycles", cycle));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
