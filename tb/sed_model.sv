@@ -127,7 +127,9 @@ package sed_model;
     string promise_report;
     int worst_window;
     int worst_seam;
+    int seam_excess;
     int worst_ring;
+    int early_ring;
     int records_total;
     int candidates_total;
     int candidates_dropped;
@@ -387,7 +389,10 @@ package sed_model;
         seam_tail += tail && !head;
         is_seam.push_back(head || tail);
         ring += !(head || tail);
+        early_ring += !(head || tail) && previous[i].lane < 3;
       end
+      seam_excess += (seam_head > SEAM_ENTRIES) ? seam_head - SEAM_ENTRIES : 0;
+      seam_excess += (seam_tail > SEAM_ENTRIES) ? seam_tail - SEAM_ENTRIES : 0;
       if (seam_head > worst_seam) worst_seam = seam_head;
       if (seam_tail > worst_seam) worst_seam = seam_tail;
       if (ring > worst_ring) worst_ring = ring;
@@ -395,6 +400,7 @@ package sed_model;
         promise_misses++;
         promise_report = {promise_report, $sformatf(" revolution %0d seam %0d/%0d;", revolution, seam_head, seam_tail)};
       end
+      // Records of lanes 0 to 2 count here too, since they take ring space whenever the close queue is full.
       if (ring > RING_RECORDS) begin
         promise_misses++;
         promise_report = {promise_report, $sformatf(" revolution %0d ring %0d;", revolution, ring)};
@@ -463,7 +469,9 @@ package sed_model;
       promise_report = "";
       worst_window = 0;
       worst_seam = 0;
+      seam_excess = 0;
       worst_ring = 0;
+      early_ring = 0;
       records_total = 0;
       candidates_total = 0;
       candidates_dropped = 0;
@@ -493,7 +501,7 @@ package sed_model;
         end
       end
 
-      // records of lanes 0 to 2 that the running revolution still holds open
+      // records of lanes 0 to 2, which may close as they are written
       early_closes.delete();
       foreach (previous[i]) begin
         if (started && is_extended[i] && extended[i].lane < 3) begin

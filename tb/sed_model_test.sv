@@ -195,6 +195,22 @@ module sed_model_test;
       failures++;
     end
 
+    // Check the seam and ring counts of a written list
+    model = new();
+    model.begin_revolution(100, 4'd4);
+    for (int i = 0; i < 6; i++) begin
+      model.offer(20'(10 * i), 3'd6, 16'd100);
+    end
+    model.offer(20'd500, 3'd1, 16'd100);
+    model.offer(20'd600, 3'd6, 16'd100);
+    model.offer(20'hFFFC0, 3'd2, 16'd100);
+    model.end_revolution();
+    expect_int("classify: head seam records", model.seam_head, 6);
+    expect_int("classify: tail seam records", model.seam_tail, 1);
+    expect_int("classify: seam records beyond four", model.seam_excess, 2);
+    expect_int("classify: ring records", model.worst_ring, 2);
+    expect_int("classify: ring records of lanes 0 to 2", model.early_ring, 1);
+
     if (failures == 0) begin
       $display("MODEL PASS");
     end else begin

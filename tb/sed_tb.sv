@@ -865,15 +865,13 @@ module sed_tb;
         possible_count[received[i]]--;
       end else if (early_count.exists(received[i]) && early_count[received[i]] > 0) begin
         early_count[received[i]]--;
-        if (early < 5) fail($sformatf("%s: event of a record that is still open until the next revolution %s", label,
-                                      describe_event(received[i])));
         early++;
       end else begin
         if (extra < 5) fail($sformatf("%s: event that no record could give %s", label, describe_event(received[i])));
         extra++;
       end
     end
-    note($sformatf("%s: %0d events before the core reset, %0d possible, %0d still open, %0d unexplained", label,
+    note($sformatf("%s: %0d events before the core reset, %0d possible, %0d closed early, %0d unexplained", label,
                    received.size(), model.possible_closes.size(), early, extra));
     received.delete();
     reported = 0;
@@ -986,13 +984,29 @@ module sed_tb;
   // Flush every open record with empty revolutions and wait for the stream
   task automatic flush(int length, int step, int base, int full_revolutions = 2);
     int more;
+    int unsigned start;
+    int extra;
+    bit quiet;
     more = 0;
     void'($value$plusargs("flush_more=%d", more));
     for (int r = 0; r < full_revolutions + more; r++) begin
       push_empty(length, step, base);
     end
-    push_empty(100, step, base);
     wait_columns();
+
+    // Add empty revolutions until one passes with evt_tvalid low throughout. Carried closed records leave at the
+    // stream's rate, which can take several revolutions.
+    quiet = 1'b0;
+    extra = 0;
+    while (extra < 8 && !quiet) begin
+      extra++;
+      start = cycle;
+      push_empty(length, step, base);
+      wait_columns();
+      quiet = last_event_cycle < start;
+    end
+    if (!quiet) fail("events still arrive after eight more empty revolutions");
+    else note($sformatf("flush: %0d more empty revolutions until the stream was quiet", extra));
     wait_drain();
   endtask
 
@@ -1012,6 +1026,17 @@ module sed_tb;
     for (int c = 0; c < length; c += 2) begin
       for (int lane = 1; lane < 8; lane += 2) begin
         plan_put(c, lane, random_between(3500, 4095));
+      end
+    end
+  endfunction
+
+  // Plan peaks in lanes 3, 5 and 7 of the even columns, up to a number of records
+  function automatic void plan_ring_records(int length, int records);
+    plan_start(length);
+    for (int c = 0; c < length && records > 0; c += 2) begin
+      for (int lane = 7; lane >= 3 && records > 0; lane -= 2) begin
+        plan_put(c, lane, random_between(3500, 4095));
+        records--;
       end
     end
   endfunction
@@ -1200,28 +1225,29 @@ module sed_tb;
     fill_table();
     write_traffic_settings(64, 4);
 
-    // Close a whole ring in one revolution
-    plan_two_per_column(length);
-    plan_push(step, base);
-    flush(length, step, base, 3);
+    // Close a whole ring in one revolution. Plan lanes 3 to 7 only, because records of lanes 0 to 2 close as they are
+    // written and take no ring space.
+    plan_ring_records(684, 1024);
+    plan_push(1530, base);
+    flush(684, 1530, base, 3);
     compare_events("full ring");
     note($sformatf("full ring: %0d records in the ring", model.worst_ring));
-    check(model.worst_ring == 1024, "full ring: the scenario does not fill the ring");
+    check(model.worst_ring == 1024 && model.early_ring == 0, "full ring: the scenario does not fill the ring");
     expect_losses("full ring", 0, 0, 0, 0, 0, 0);
 
     // Clear any record still carried, so that the next part stands alone
     core_reset(8, "after the full ring");
 
     // Overfill the ring in one longer revolution
-    plan_two_per_column(600);
-    plan_push(1744, base);
-    flush(600, 1744, base, 3);
+    plan_ring_records(800, 1200);
+    plan_push(1300, base);
+    flush(800, 1300, base, 3);
     model.evaluate();
     overflow = model.worst_ring - 1024;
     count_events("ring overflow", missing, extra);
     read_losses(losses);
     note($sformatf("ring overflow: %0d records over the ring, RING_LOST %0d", overflow, losses[3]));
-    check(overflow > 0, "ring overflow: the scenario does not overfill the ring");
+    check(overflow > 0 && model.early_ring == 0, "ring overflow: the scenario does not overfill the ring");
     check(losses[3] == overflow, "ring overflow: RING_LOST does not count every dropped record");
     check(extra == 0 && missing == overflow, "ring overflow: events other than the records that fit");
     core_reset(8, "after the ring overflow");
@@ -1270,6 +1296,15 @@ module sed_tb;
     note($sformatf("both rings full: losses %0d %0d %0d %0d %0d %0d", losses[0], losses[1], losses[2], losses[3],
                    losses[4], losses[5]));
     check(losses[5] > 0, "both rings full: EVENT_LOST did not count");
+
+    // Account for every missing event by a dropped record or a lost close
+    check(extra == 0 && missing == losses[3] + losses[5], "both rings full: events lost beyond RING_LOST and EVENT_LOST");
+    note($sformatf("both rings full: densest window %0d records, %0d seam records at one end", model.worst_window,
+                   model.worst_seam));
+    check(model.worst_window <= WINDOW_PROMISE && model.worst_seam <= SEAM_ENTRIES,
+          "both rings full: the scenario is outside the window and seam limits");
+    check(losses[0] == 0 && losses[1] == 0 && losses[2] == 0 && losses[4] == 0,
+          "both rings full: a stopped stream cost candidates, window entries, seam entries or strobes");
   endtask
 
   // Two peaks of one cluster in adjacent columns, and defects across the index
@@ -1347,7 +1382,42 @@ module sed_tb;
     compare_events("saturated sum");
     expect_model_event("saturated sum", 20'(128 * step), 4, 2);
     expect_losses("saturated sum", 0, 0, 0, 0, 0, 0);
+
+    // Close records of lanes 0 to 2 as they are written, with the stream idle
+    plan_start(length);
+    plan_put(100, 1, 4000);
+    plan_put(150, 6, 4000);
+    plan_put(200, 5, 4000);
+    plan_put(220, 7, 4000);
+    plan_push(step, 0);
+    plan_start(length);
+    plan_put(200, 1, 4000);
+    plan_put(220, 4, 4000);
+    plan_push(step, 0);
+    push_empty(length, step, 0);
+    wait_strobes(2);
+    check(has_event(100 * step, 1, 1) && !has_event(150 * step, 6, 1),
+          "early close: a new record of lane 1 did not leave in its own revolution, or one of lane 6 left");
+    wait_strobes(1);
+    check(has_event(200 * step, 1, 2) && has_event(150 * step, 6, 1) && !has_event(220 * step, 4, 2),
+          "early close: an extended record of lane 1 did not leave in its own revolution, or one of lane 4 left");
+    flush(length, step, 0);
+    compare_events("early close");
+    expect_model_event("early close, new record", 20'(100 * step), 1, 1);
+    expect_model_event("early close, extended record", 20'(200 * step), 1, 2);
+    expect_model_event("open record", 20'(220 * step), 4, 2);
+    expect_losses("early close", 0, 0, 0, 0, 0, 0);
   endtask
+
+  // Find a received event by its angle, lane and count
+  function automatic bit has_event(int angle, int lane, int count);
+    foreach (received[i]) begin
+      if (received[i][19:0] == 20'(angle) && received[i][22:20] == 3'(lane) && received[i][27:24] == 4'(count)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Check whether the model gives a record with this angle, lane and peak
   function automatic void expect_model_peak(string label, int angle, int lane, int peak, bit present);
@@ -1425,6 +1495,10 @@ module sed_tb;
     check(losses[1] > 0, "tolerance of three pitches: WINDOW_LOST did not count");
     check(losses[2] > 0, "tolerance of three pitches: SEAM_LOST did not count eight head records");
 
+    // Bound SEAM_LOST by four free seam entries per end and revolution
+    note($sformatf("tolerance of three pitches: at most %0d seam records beyond four free entries", model.seam_excess));
+    check(losses[2] <= model.seam_excess, "tolerance of three pitches: SEAM_LOST beyond the shared seam entries");
+
     // Keep the counters through a register reset
     assert_axil_reset();
     core_cycles(8);
@@ -1444,6 +1518,7 @@ module sed_tb;
     note($sformatf("largest tolerance: losses %0d %0d %0d %0d %0d %0d", losses[0], losses[1], losses[2],
                    losses[3], losses[4], losses[5]));
     check(losses[0] > 0, "largest tolerance: CANDIDATE_LOST did not count");
+    check(losses[2] <= model.seam_excess, "largest tolerance: SEAM_LOST beyond the shared seam entries");
 
     // Clear the counters with a core reset
     core_reset(8, "after the window losses");
@@ -2114,6 +2189,8 @@ module sed_tb;
     while (!ready_stop) begin
       core_cycles(1);
       phase++;
+      if (phase == 560) note("backpressure: stream stopped");
+      if (phase == 1460) note("backpressure: stream running again");
       if (phase < 560) evt_tready = logic'(random_between(0, 99) < 50);
       else if (phase < 1460) evt_tready = 1'b0;
       else evt_tready = logic'(random_between(0, 99) < 90);
