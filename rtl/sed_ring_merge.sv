@@ -1,0 +1,736 @@
+// Ring merge
+
+module sed_ring_merge
+  import sed_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // candidates of one column
+  input  logic [3:0]  candidate_valid,
+  input  logic [11:0] candidate_lane,
+  input  logic [63:0] candidate_amplitude,
+  input  logic [19:0] candidate_angle,
+  input  logic        candidate_strobe,
+  input  settings_t   column_settings,
+
+  // closes to the event path
+  output logic [1:0]  close_valid,
+  output record_t     close_record_0,
+  output record_t     close_record_1,
+  input  logic        close_ready,
+  output logic [1:0]  close_dropped,
+
+  // loss counters
+  output logic [15:0] candidate_lost,
+  output logic [15:0] window_lost,
+  output logic [15:0] seam_lost,
+  output logic [15:0] ring_lost,
+  output logic [15:0] strobe_ignored
+);
+
+  // Accept a strobe unless a drain still runs
+  logic               started_q;
+  logic               active_q;
+  logic               draining_q;
+  logic [ANGLE_W-1:0] tolerance_q;
+  logic               swap;
+  logic               first_swap;
+  logic               strobe_ignore;
+  logic               drain_done;
+  logic [ANGLE_W-1:0] tolerance_next;
+
+  assign swap = candidate_strobe & (~started_q | ~draining_q);
+  assign first_swap = swap & ~started_q;
+  assign strobe_ignore = candidate_strobe & started_q & draining_q;
+  assign tolerance_next = swap ? column_settings.tolerance : tolerance_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      started_q <= 1'b0;
+      active_q <= 1'b0;
+      draining_q <= 1'b0;
+      tolerance_q <= '0;
+    end else begin
+      tolerance_q <= tolerance_next;
+      if (first_swap) begin
+        started_q <= 1'b1;
+      end else if (swap) begin
+        active_q <= ~active_q;
+        draining_q <= 1'b1;
+      end else if (drain_done) begin
+        draining_q <= 1'b0;
+      end
+    end
+  end
+
+  logic       draining_bank;
+  logic [1:0] bank_active;
+  logic [1:0] bank_draining;
+  logic [1:0] become_active;
+  logic [1:0] become_draining;
+
+  assign draining_bank = ~active_q;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      bank_active[e] = started_q & (active_q == 1'(e));
+      bank_draining[e] = draining_q & (active_q != 1'(e));
+      become_active[e] = swap & (first_swap ? (e == 0) : (active_q != 1'(e)));
+      become_draining[e] = swap & ~first_swap & (active_q == 1'(e));
+    end
+  end
+
+  // Register the slots at the edge of the merge
+  logic [3:0]         column_valid;
+  logic [3:0][2:0]    column_lane;
+  logic [3:0][15:0]   column_amplitude;
+  logic [ANGLE_W-1:0] column_angle;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      column_valid <= '0;
+      column_lane <= '0;
+      column_amplitude <= '0;
+      column_angle <= '0;
+    end else begin
+      column_valid <= candidate_valid & {4{started_q | swap}};
+      column_lane <= candidate_lane;
+      column_amplitude <= candidate_amplitude;
+      column_angle <= candidate_angle;
+    end
+  end
+
+  // Window banks
+  logic [1:0][2:0]       bank_head;
+  record_t [1:0][7:0]    bank_record;
+  logic [1:0][7:0][2:0]  bank_match_lane;
+  logic [1:0][7:0]       bank_usable;
+  logic [1:0][7:0]       bank_matched;
+  logic [1:0][7:0]       bank_update_enable;
+  record_t [7:0]         window_update;
+  logic [1:0][1:0]       bank_new_valid;
+  record_t [1:0]         queue_record;
+  logic [1:0][1:0]       bank_new_take;
+  logic [1:0][1:0]       bank_close_slots;
+  logic [1:0]            bank_close_defer;
+  logic [1:0][1:0]       bank_close_valid;
+  record_t [1:0][1:0]    bank_close_record;
+  logic [1:0][1:0]       bank_close_demand;
+  logic [1:0][1:0]       bank_read_request;
+  logic [1:0][1:0][8:0]  bank_read_address;
+  record_t [1:0][1:0]    ring_read_data;
+  logic [1:0][1:0]       bank_write_request;
+  logic [1:0][1:0][8:0]  bank_write_address;
+  record_t [1:0][1:0]    bank_write_data;
+  logic [1:0][1:0]       ring_written_valid;
+  logic [1:0][1:0][10:0] ring_written_index;
+  record_t [1:0][1:0]    ring_written_record;
+  logic [1:0][10:0]      bank_write_count;
+  logic [1:0][10:0]      bank_read_pointer;
+  logic [1:0]            bank_reads_issued;
+  logic [1:0]            bank_drain_empty;
+  logic [1:0]            bank_window_lost;
+  logic [1:0][1:0]       bank_ring_lost;
+  logic [1:0][1:0]       bank_close_dropped;
+
+  for (genvar e = 0; e < 2; e++) begin : g_bank
+    sed_window_bank u_bank (
+      .clk                 (clk),
+      .reset_n             (reset_n),
+      .scan_en             (scan_en),
+      .active              (bank_active[e]),
+      .draining            (bank_draining[e]),
+      .become_active       (become_active[e]),
+      .become_draining     (become_draining[e]),
+      .tolerance_next      (tolerance_next),
+      .column_angle_next   (candidate_angle),
+      .other_write_count   (bank_write_count[1-e]),
+      .other_draining      (bank_draining[1-e]),
+      .other_read_pointer  (bank_read_pointer[1-e]),
+      .other_reads_issued  (bank_reads_issued[1-e]),
+      .head                (bank_head[e]),
+      .entry_record        (bank_record[e]),
+      .entry_match_lane    (bank_match_lane[e]),
+      .entry_usable        (bank_usable[e]),
+      .entry_matched       (bank_matched[e]),
+      .update_enable       (bank_update_enable[e]),
+      .update_record       (window_update),
+      .new_valid           (bank_new_valid[e]),
+      .new_record          (queue_record),
+      .new_take            (bank_new_take[e]),
+      .close_slots         (bank_close_slots[e]),
+      .close_defer         (bank_close_defer[e]),
+      .close_valid         (bank_close_valid[e]),
+      .close_record        (bank_close_record[e]),
+      .close_demand        (bank_close_demand[e]),
+      .read_request        (bank_read_request[e]),
+      .read_address        (bank_read_address[e]),
+      .read_data           (ring_read_data[e]),
+      .write_blocked       (bank_read_request[1-e]),
+      .write_request       (bank_write_request[e]),
+      .write_address       (bank_write_address[e]),
+      .write_data          (bank_write_data[e]),
+      .copy_valid          (ring_written_valid[e]),
+      .copy_index          (ring_written_index[e]),
+      .copy_record         (ring_written_record[e]),
+      .write_count         (bank_write_count[e]),
+      .read_pointer        (bank_read_pointer[e]),
+      .reads_issued        (bank_reads_issued[e]),
+      .drain_empty         (bank_drain_empty[e]),
+      .window_lost_pulse   (bank_window_lost[e]),
+      .ring_lost_pulse     (bank_ring_lost[e]),
+      .close_dropped_pulse (bank_close_dropped[e])
+    );
+  end
+
+  // Seam entries
+  logic [1:0][3:0]      seam_allocate;
+  record_t              seam_new_record;
+  logic [1:0][3:0]      seam_allocated;
+  logic [1:0][7:0]      seam_pending;
+  logic [1:0][7:0]      seam_update_enable;
+  record_t [1:0][7:0]   seam_update;
+  logic [1:0][1:0]      seam_close_grant;
+  logic [1:0][1:0]      seam_closing_valid;
+  record_t [1:0][1:0]   seam_closing_record;
+  record_t [1:0][7:0]   seam_record;
+  logic [1:0][7:0][2:0] seam_match_lane;
+  logic [1:0][7:0]      seam_usable;
+  logic [1:0][7:0]      seam_matched;
+  logic [1:0][7:0][7:0] seam_ahead;
+  logic [1:0]           seam_busy;
+
+  for (genvar side = 0; side < 2; side++) begin : g_seam
+    sed_seam_pool u_pool (
+      .clk                (clk),
+      .reset_n            (reset_n),
+      .scan_en            (scan_en),
+      .swap               (swap & ~first_swap),
+      .allocate           (seam_allocate[side]),
+      .allocate_record    (seam_new_record),
+      .allocate_lane      (column_lane),
+      .allocate_amplitude (column_amplitude),
+      .allocated          (seam_allocated[side]),
+      .pending            (seam_pending[side]),
+      .update_enable      (seam_update_enable[side]),
+      .update_record      (seam_update[side]),
+      .close_grant        (seam_close_grant[side]),
+      .closing_valid      (seam_closing_valid[side]),
+      .closing_record     (seam_closing_record[side]),
+      .entry_record       (seam_record[side]),
+      .entry_match_lane   (seam_match_lane[side]),
+      .entry_usable       (seam_usable[side]),
+      .entry_matched      (seam_matched[side]),
+      .ahead              (seam_ahead[side]),
+      .busy               (seam_busy[side])
+    );
+  end
+
+  // Test the column angle against every entry
+  logic [ANGLE_W:0] double_tolerance;
+  logic [7:0]       window_near;
+  logic [1:0][7:0]  seam_near;
+
+  assign double_tolerance = {tolerance_q, 1'b0};
+
+  function automatic logic angle_near(logic [ANGLE_W-1:0] a, logic [ANGLE_W-1:0] b, logic [ANGLE_W-1:0] t,
+                                      logic [ANGLE_W:0] t2);
+    logic [ANGLE_W-1:0] shifted;
+    shifted = a - b + t;
+    return {1'b0, shifted} <= t2;
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      window_near[e] = angle_near(column_angle, bank_record[active_q][e].angle, tolerance_q, double_tolerance);
+      for (int side = 0; side < 2; side++) begin
+        seam_near[side][e] = angle_near(column_angle, seam_record[side][e].angle, tolerance_q, double_tolerance);
+      end
+    end
+  end
+
+  // Match every slot against the window and the seam entries
+  function automatic logic lane_reaches(logic [2:0] record_lane, logic [2:0] slot_lane);
+    logic [3:0] difference;
+    difference = {1'b0, record_lane} - {1'b0, slot_lane};
+    return (difference == 4'd3) | (difference == 4'd4) | (difference == 4'd5);
+  endfunction
+
+  logic [3:0]      slot_hit;
+  logic [3:0][1:0] slot_group;
+  logic [3:0][2:0] slot_index;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [7:0]      window_match;
+      logic [1:0][7:0] seam_match;
+      logic            window_found;
+      logic [2:0]      window_index;
+      logic [1:0]      seam_found;
+      logic [1:0][2:0] seam_index;
+
+      // Find the candidates of this slot
+      for (int e = 0; e < 8; e++) begin
+        window_match[e] = column_valid[s] & bank_usable[active_q][e] & window_near[e]
+                        & lane_reaches(bank_match_lane[active_q][e], column_lane[s]);
+        for (int side = 0; side < 2; side++) begin
+          seam_match[side][e] = column_valid[s] & seam_usable[side][e] & seam_near[side][e]
+                              & lane_reaches(seam_match_lane[side][e], column_lane[s]);
+        end
+      end
+
+      // Take the window entry nearest the head
+      window_found = 1'b0;
+      window_index = 3'd0;
+      for (int p = 7; p >= 0; p--) begin
+        logic [2:0] position;
+        position = bank_head[active_q] + 3'(p);
+        if (window_match[position]) begin
+          window_found = 1'b1;
+          window_index = position;
+        end
+      end
+
+      // Take the seam entry with no matching entry ahead of it
+      for (int side = 0; side < 2; side++) begin
+        seam_found[side] = 1'b0;
+        seam_index[side] = 3'd0;
+        for (int e = 0; e < 8; e++) begin
+          logic [7:0] rivals;
+          for (int j = 0; j < 8; j++) begin
+            rivals[j] = seam_match[side][j] & seam_ahead[side][j][e];
+          end
+          if (seam_match[side][e] & ~|rivals) begin
+            seam_found[side] = 1'b1;
+            seam_index[side] = 3'(e);
+          end
+        end
+      end
+
+      // Order the groups by age for this half of the revolution
+      slot_hit[s] = window_found | seam_found[0] | seam_found[1];
+      slot_group[s] = 2'd0;
+      slot_index[s] = window_index;
+      if (!column_angle[ANGLE_W-1]) begin
+        if (seam_found[1]) begin
+          slot_group[s] = 2'd2;
+          slot_index[s] = seam_index[1];
+        end else if (seam_found[0]) begin
+          slot_group[s] = 2'd1;
+          slot_index[s] = seam_index[0];
+        end
+      end else begin
+        if (window_found) begin
+          slot_group[s] = 2'd0;
+          slot_index[s] = window_index;
+        end else if (seam_found[1]) begin
+          slot_group[s] = 2'd2;
+          slot_index[s] = seam_index[1];
+        end else begin
+          slot_group[s] = 2'd1;
+          slot_index[s] = seam_index[0];
+        end
+      end
+    end
+  end
+
+  // Open new records, seam ones beside the window
+  logic [3:0]       slot_new;
+  logic             column_head_seam;
+  logic             column_tail_seam;
+  logic [ANGLE_W:0] column_reach;
+  logic [3:0]       seam_taken;
+  logic [3:0]       seam_overflow;
+  logic [3:0]       queue_push;
+  logic [3:0]       queue_accepted;
+  logic [1:0]       queue_head_valid;
+  logic [1:0]       queue_head_bank;
+  logic [1:0]       queue_pop;
+
+  assign slot_new = column_valid & ~slot_hit;
+  assign column_reach = {1'b0, column_angle} + {1'b0, tolerance_q};
+  assign column_head_seam = {1'b0, column_angle} <= {1'b0, tolerance_q};
+  assign column_tail_seam = column_reach[ANGLE_W] & ~column_head_seam;
+  assign seam_allocate[0] = slot_new & {4{column_head_seam}};
+  assign seam_allocate[1] = slot_new & {4{column_tail_seam}};
+  assign seam_taken = seam_allocated[0] | seam_allocated[1];
+  assign seam_overflow = (seam_allocate[0] | seam_allocate[1]) & ~seam_taken;
+  assign queue_push = slot_new & ~seam_taken;
+
+  always_comb begin
+    seam_new_record = '0;
+    seam_new_record.count = 4'd1;
+    seam_new_record.angle = column_angle;
+  end
+
+  sed_ring_queue u_queue (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .push           (queue_push),
+    .push_angle     (column_angle),
+    .push_lane      (column_lane),
+    .push_amplitude (column_amplitude),
+    .push_bank      (active_q),
+    .accepted       (queue_accepted),
+    .head_valid     (queue_head_valid),
+    .head_bank      (queue_head_bank),
+    .head_record    (queue_record),
+    .pop            (queue_pop)
+  );
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      bank_new_valid[e][0] = queue_head_valid[0] & (queue_head_bank[0] == 1'(e));
+      bank_new_valid[e][1] = bank_new_valid[e][0] & queue_head_valid[1] & (queue_head_bank[1] == 1'(e));
+    end
+  end
+
+  assign queue_pop = bank_new_take[0] | bank_new_take[1];
+
+  // Hold the assignments until the reduction has landed
+  logic [3:0]       assigned;
+  logic [3:0][1:0]  assigned_group;
+  logic [3:0][2:0]  assigned_index;
+  logic [3:0][15:0] assigned_amplitude;
+  logic [3:0][2:0]  assigned_lane;
+  logic             assigned_bank;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      assigned <= '0;
+      assigned_group <= '0;
+      assigned_index <= '0;
+      assigned_amplitude <= '0;
+      assigned_lane <= '0;
+      assigned_bank <= 1'b0;
+    end else begin
+      assigned <= slot_hit & column_valid;
+      assigned_group <= slot_group;
+      assigned_index <= slot_index;
+      assigned_amplitude <= column_amplitude;
+      assigned_lane <= column_lane;
+      assigned_bank <= active_q;
+    end
+  end
+
+  // Gather the slots that share one entry
+  logic [3:0][3:0]  same_entry;
+  logic [3:0]       leader;
+  logic [3:0][15:0] group_peak;
+  logic [3:0][17:0] group_sum;
+  logic [3:0][2:0]  group_lane;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        same_entry[s][t] = assigned[s] & assigned[t] & (assigned_group[s] == assigned_group[t])
+                         & (assigned_index[s] == assigned_index[t]);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      leader[s] = assigned[s];
+      for (int t = 0; t < s; t++) begin
+        leader[s] = leader[s] & ~same_entry[t][s];
+      end
+      group_peak[s] = 16'd0;
+      group_sum[s] = 18'd0;
+      group_lane[s] = assigned_lane[s];
+      for (int t = 0; t < 4; t++) begin
+        if (same_entry[s][t]) begin
+          group_sum[s] = group_sum[s] + 18'(assigned_amplitude[t]);
+          group_lane[s] = assigned_lane[t];
+          if (assigned_amplitude[t] > group_peak[s]) begin
+            group_peak[s] = assigned_amplitude[t];
+          end
+        end
+      end
+    end
+  end
+
+  // Update every entry that a leader points at
+  logic [2:0][7:0]  entry_pending;
+  logic [2:0][7:0]  entry_update;
+  logic [2:0][7:0][15:0] entry_group_peak;
+  logic [2:0][7:0][17:0] entry_group_sum;
+  logic [2:0][7:0][2:0]  entry_group_lane;
+
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      for (int e = 0; e < 8; e++) begin
+        entry_pending[g][e] = 1'b0;
+        entry_update[g][e] = 1'b0;
+        entry_group_peak[g][e] = '0;
+        entry_group_sum[g][e] = '0;
+        entry_group_lane[g][e] = '0;
+        for (int s = 0; s < 4; s++) begin
+          if (assigned[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
+            entry_pending[g][e] = 1'b1;
+          end
+          if (leader[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
+            entry_update[g][e] = 1'b1;
+            entry_group_peak[g][e] = entry_group_peak[g][e] | group_peak[s];
+            entry_group_sum[g][e] = entry_group_sum[g][e] | group_sum[s];
+            entry_group_lane[g][e] = entry_group_lane[g][e] | group_lane[s];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_update
+    sed_ring_update u_window (
+      .record_in  (bank_record[assigned_bank][e]),
+      .matched    (bank_matched[assigned_bank][e]),
+      .group_peak (entry_group_peak[0][e]),
+      .group_sum  (entry_group_sum[0][e]),
+      .group_lane (entry_group_lane[0][e]),
+      .record_out (window_update[e])
+    );
+
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      sed_ring_update u_seam (
+        .record_in  (seam_record[side][e]),
+        .matched    (seam_matched[side][e]),
+        .group_peak (entry_group_peak[side+1][e]),
+        .group_sum  (entry_group_sum[side+1][e]),
+        .group_lane (entry_group_lane[side+1][e]),
+        .record_out (seam_update[side][e])
+      );
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      bank_update_enable[e] = (assigned_bank == 1'(e)) ? entry_update[0] : 8'd0;
+    end
+    for (int side = 0; side < 2; side++) begin
+      seam_pending[side] = entry_pending[side+1];
+      seam_update_enable[side] = entry_update[side+1];
+    end
+  end
+
+  // Share the close port by the closes waiting in registers, the drain first, then the
+  // seam entries that close, then the running revolution. A close is carried into the ring
+  // only while the event path has no room, and never by the running revolution while the
+  // drain runs, so that records closed at the head of a fresh window are not carried
+  // round again.
+  logic [1:0] close_quota;
+  logic [1:0] drain_slots;
+  logic [1:0] seam_slots;
+  logic [2:0] seam_total;
+  logic [1:0] seam_waiting;
+  logic [1:0] head_closes;
+  logic [1:0] tail_closes;
+
+  always_comb begin
+    close_quota = close_ready ? 2'd2 : 2'd0;
+    seam_total = 3'(seam_closing_valid[0][0]) + 3'(seam_closing_valid[0][1]) + 3'(seam_closing_valid[1][0])
+               + 3'(seam_closing_valid[1][1]);
+    seam_waiting = (seam_total >= 3'd2) ? 2'd2 : seam_total[1:0];
+    if (draining_q) begin
+      drain_slots = (bank_close_demand[draining_bank] < close_quota) ? bank_close_demand[draining_bank] : close_quota;
+      seam_slots = (seam_waiting < close_quota - drain_slots) ? seam_waiting : close_quota - drain_slots;
+    end else begin
+      drain_slots = 2'd0;
+      seam_slots = 2'd0;
+    end
+    for (int e = 0; e < 2; e++) begin
+      bank_close_defer[e] = (~draining_q | bank_draining[e]) & ~close_ready;
+      if (bank_draining[e]) begin
+        bank_close_slots[e] = drain_slots;
+      end else if (bank_active[e]) begin
+        bank_close_slots[e] = close_quota - drain_slots - seam_slots;
+      end else begin
+        bank_close_slots[e] = 2'd0;
+      end
+    end
+    head_closes = (seam_slots < 2'(seam_closing_valid[0][0]) + 2'(seam_closing_valid[0][1]))
+                ? seam_slots : 2'(seam_closing_valid[0][0]) + 2'(seam_closing_valid[0][1]);
+    tail_closes = seam_slots - head_closes;
+    seam_close_grant[0] = {head_closes == 2'd2, head_closes != 2'd0};
+    seam_close_grant[1] = {tail_closes == 2'd2, tail_closes != 2'd0};
+  end
+
+  always_comb begin
+    logic [7:0]    offer;
+    record_t [7:0] offer_record;
+    logic [1:0]    filled;
+    offer[0] = bank_close_valid[draining_bank][0];
+    offer[1] = bank_close_valid[draining_bank][1];
+    offer[2] = seam_close_grant[0][0];
+    offer[3] = seam_close_grant[0][1];
+    offer[4] = seam_close_grant[1][0];
+    offer[5] = seam_close_grant[1][1];
+    offer[6] = bank_close_valid[active_q][0];
+    offer[7] = bank_close_valid[active_q][1];
+    offer_record[0] = bank_close_record[draining_bank][0];
+    offer_record[1] = bank_close_record[draining_bank][1];
+    offer_record[2] = seam_closing_record[0][0];
+    offer_record[3] = seam_closing_record[0][1];
+    offer_record[4] = seam_closing_record[1][0];
+    offer_record[5] = seam_closing_record[1][1];
+    offer_record[6] = bank_close_record[active_q][0];
+    offer_record[7] = bank_close_record[active_q][1];
+    close_valid = 2'b00;
+    close_record_0 = '0;
+    close_record_1 = '0;
+    filled = 2'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (offer[k] & (filled == 2'd0)) begin
+        close_valid[0] = 1'b1;
+        close_record_0 = offer_record[k];
+        filled = 2'd1;
+      end else if (offer[k] & (filled == 2'd1)) begin
+        close_valid[1] = 1'b1;
+        close_record_1 = offer_record[k];
+        filled = 2'd2;
+      end
+    end
+  end
+
+  // Finish the drain once the finished revolution has left every store
+  assign drain_done = draining_q & bank_drain_empty[draining_bank]
+                    & ~(queue_head_valid[0] & (queue_head_bank[0] == draining_bank))
+                    & ~seam_busy[0] & ~seam_busy[1];
+
+  // Drive the ring SRAMs from registers, reads before writes
+  logic [3:0]        sram_enable;
+  logic [3:0]        sram_write_enable;
+  logic [3:0][8:0]   sram_address;
+  record_t [3:0]     sram_write_data;
+  record_t [3:0]     sram_read_data;
+
+  for (genvar ring = 0; ring < 2; ring++) begin : g_ring
+    for (genvar b = 0; b < 2; b++) begin : g_port
+      logic read;
+      logic write;
+
+      assign read = bank_read_request[ring][b];
+      assign write = bank_write_request[1-ring][b];
+
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          sram_enable[ring*2+b] <= 1'b0;
+          sram_write_enable[ring*2+b] <= 1'b0;
+          sram_address[ring*2+b] <= '0;
+        end else begin
+          sram_enable[ring*2+b] <= read | write;
+          sram_write_enable[ring*2+b] <= ~read & write;
+          sram_address[ring*2+b] <= read ? bank_read_address[ring][b] : bank_write_address[1-ring][b];
+        end
+      end
+
+      sed_ring_register #(.WIDTH(64)) u_write_data (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .scan_en (scan_en),
+        .enable  (~read & write),
+        .d       (bank_write_data[1-ring][b]),
+        .q       (sram_write_data[ring*2+b])
+      );
+
+      assign ring_read_data[ring][b] = sram_read_data[ring*2+b];
+
+      // Let the reading bank copy the write from the SRAM input registers, which cuts the
+      // path from one bank's merge into the other bank's entries
+      assign ring_written_valid[ring][b] = sram_enable[ring*2+b] & sram_write_enable[ring*2+b];
+      assign ring_written_index[ring][b] = {1'b0, sram_address[ring*2+b], 1'(b)};
+      assign ring_written_record[ring][b] = sram_write_data[ring*2+b];
+    end
+  end
+
+  sed_sram_1p_512x64 u_ring_a_even (
+    .clk          (clk),
+    .enable       (sram_enable[0]),
+    .write_enable (sram_write_enable[0]),
+    .address      (sram_address[0]),
+    .write_data   (sram_write_data[0]),
+    .read_data    (sram_read_data[0])
+  );
+
+  sed_sram_1p_512x64 u_ring_a_odd (
+    .clk          (clk),
+    .enable       (sram_enable[1]),
+    .write_enable (sram_write_enable[1]),
+    .address      (sram_address[1]),
+    .write_data   (sram_write_data[1]),
+    .read_data    (sram_read_data[1])
+  );
+
+  sed_sram_1p_512x64 u_ring_b_even (
+    .clk          (clk),
+    .enable       (sram_enable[2]),
+    .write_enable (sram_write_enable[2]),
+    .address      (sram_address[2]),
+    .write_data   (sram_write_data[2]),
+    .read_data    (sram_read_data[2])
+  );
+
+  sed_sram_1p_512x64 u_ring_b_odd (
+    .clk          (clk),
+    .enable       (sram_enable[3]),
+    .write_enable (sram_write_enable[3]),
+    .address      (sram_address[3]),
+    .write_data   (sram_write_data[3]),
+    .read_data    (sram_read_data[3])
+  );
+
+  // Report closed records lost at a full ring
+  logic [2:0] dropped_total;
+
+  assign dropped_total = 3'(bank_close_dropped[0][0]) + 3'(bank_close_dropped[0][1])
+                       + 3'(bank_close_dropped[1][0]) + 3'(bank_close_dropped[1][1]);
+  assign close_dropped = {dropped_total >= 3'd2, dropped_total != 3'd0};
+
+  // Count the losses
+  logic [2:0] candidate_lost_step;
+  logic [2:0] seam_lost_step;
+  logic [2:0] ring_lost_step;
+
+  logic [3:0] queue_refused;
+
+  assign queue_refused = queue_push & ~queue_accepted;
+  assign candidate_lost_step = 3'(queue_refused[0]) + 3'(queue_refused[1]) + 3'(queue_refused[2]) + 3'(queue_refused[3]);
+  assign seam_lost_step = 3'(seam_overflow[0]) + 3'(seam_overflow[1]) + 3'(seam_overflow[2]) + 3'(seam_overflow[3]);
+  assign ring_lost_step = 3'(bank_ring_lost[0][0]) + 3'(bank_ring_lost[0][1])
+                        + 3'(bank_ring_lost[1][0]) + 3'(bank_ring_lost[1][1]);
+
+  sed_ring_counter u_candidate_lost (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .step    (candidate_lost_step),
+    .count   (candidate_lost)
+  );
+
+  sed_ring_counter u_window_lost (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .step    (3'(bank_window_lost[0]) + 3'(bank_window_lost[1])),
+    .count   (window_lost)
+  );
+
+  sed_ring_counter u_seam_lost (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .step    (seam_lost_step),
+    .count   (seam_lost)
+  );
+
+  sed_ring_counter u_ring_lost (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .step    (ring_lost_step),
+    .count   (ring_lost)
+  );
+
+  sed_ring_counter u_strobe_ignored (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .step    (3'(strobe_ignore)),
+    .count   (strobe_ignored)
+  );
+
+endmodule

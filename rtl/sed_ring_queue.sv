@@ -1,0 +1,114 @@
+// New-record queue of the merge
+
+module sed_ring_queue
+  import sed_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               scan_en,
+
+  // new records of one column, in slot order
+  input  logic [3:0]         push,
+  input  logic [ANGLE_W-1:0] push_angle,
+  input  logic [3:0][2:0]    push_lane,
+  input  logic [3:0][15:0]   push_amplitude,
+  input  logic               push_bank,
+  output logic [3:0]         accepted,
+
+  // head of the queue
+  output logic [1:0]         head_valid,
+  output logic [1:0]         head_bank,
+  output record_t [1:0]      head_record,
+  input  logic [1:0]         pop
+);
+
+  localparam int ENTRIES = 16;
+
+  typedef struct packed {
+    logic               bank;
+    logic [15:0]        amplitude;
+    logic [2:0]         lane;
+    logic [ANGLE_W-1:0] angle;
+  } queue_entry_t;
+
+  queue_entry_t [ENTRIES-1:0] entries;
+  logic [3:0]                 read_q;
+  logic [3:0]                 write_q;
+  logic [4:0]                 count_q;
+
+  // Rank the pushes against the free entries
+  logic [3:0][2:0] rank;
+  logic [2:0]      pushed;
+  logic [4:0]      room;
+
+  assign room = 5'(ENTRIES) - count_q;
+
+  always_comb begin
+    logic [2:0] requests;
+    requests = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      rank[s] = requests;
+      accepted[s] = push[s] & ({2'd0, requests} < room);
+      requests = requests + 3'(push[s]);
+    end
+    pushed = 3'(accepted[0]) + 3'(accepted[1]) + 3'(accepted[2]) + 3'(accepted[3]);
+  end
+
+  // Write each accepted record behind the tail
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic         load;
+    queue_entry_t entry_d;
+
+    always_comb begin
+      load = 1'b0;
+      entry_d = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (accepted[s] & (write_q + 4'(rank[s]) == 4'(k))) begin
+          load = 1'b1;
+          entry_d.bank = push_bank;
+          entry_d.amplitude = push_amplitude[s];
+          entry_d.lane = push_lane[s];
+          entry_d.angle = push_angle;
+        end
+      end
+    end
+
+    sed_ring_register #(.WIDTH($bits(queue_entry_t))) u_entry (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .scan_en (scan_en),
+      .enable  (load),
+      .d       (entry_d),
+      .q       (entries[k])
+    );
+  end
+
+  // Present the two oldest records
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      queue_entry_t entry;
+      entry = entries[read_q + 4'(i)];
+      head_valid[i] = count_q > 5'(i);
+      head_bank[i] = entry.bank;
+      head_record[i].closed = 1'b0;
+      head_record[i].count = 4'd1;
+      head_record[i].sum = {4'd0, entry.amplitude};
+      head_record[i].peak = entry.amplitude;
+      head_record[i].lane = entry.lane;
+      head_record[i].angle = entry.angle;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_q <= '0;
+      write_q <= '0;
+      count_q <= '0;
+    end else begin
+      read_q <= read_q + 4'(pop[0]) + 4'(pop[1]);
+      write_q <= write_q + 4'(pushed);
+      count_q <= count_q + 5'(pushed) - 5'(pop[0]) - 5'(pop[1]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,806 @@
+// Window bank with its ring reader and writer
+
+module sed_window_bank
+  import sed_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset_n,
+  input  logic                     scan_en,
+
+  // revolution control
+  input  logic                     active,
+  input  logic                     draining,
+  input  logic                     become_active,
+  input  logic                     become_draining,
+  input  logic [ANGLE_W-1:0]       tolerance_next,
+  input  logic [ANGLE_W-1:0]       column_angle_next,
+
+  // the other bank, which writes the ring this bank reads and reads the ring it writes
+  input  logic [10:0]              other_write_count,
+  input  logic                     other_draining,
+  input  logic [10:0]              other_read_pointer,
+  input  logic                     other_reads_issued,
+
+  // entries seen by the match
+  output logic [2:0]               head,
+  output record_t [7:0]            entry_record,
+  output logic [7:0][2:0]          entry_match_lane,
+  output logic [7:0]               entry_usable,
+  output logic [7:0]               entry_matched,
+
+  // updates from the reduction
+  input  logic [7:0]               update_enable,
+  input  record_t [7:0]            update_record,
+
+  // new records at the head of the queue
+  input  logic [1:0]               new_valid,
+  input  record_t [1:0]            new_record,
+  output logic [1:0]               new_take,
+
+  // closes
+  input  logic [1:0]               close_slots,
+  input  logic                     close_defer,
+  output logic [1:0]               close_valid,
+  output record_t [1:0]            close_record,
+  output logic [1:0]               close_demand,
+
+  // read ring, one port per bank
+  output logic [1:0]               read_request,
+  output logic [1:0][8:0]          read_address,
+  input  record_t [1:0]            read_data,
+
+  // write ring, one port per bank
+  input  logic [1:0]               write_blocked,
+  output logic [1:0]               write_request,
+  output logic [1:0][8:0]          write_address,
+  output record_t [1:0]            write_data,
+
+  // writes into the ring this bank reads, one per bank, as registered for the SRAM
+  input  logic [1:0]               copy_valid,
+  input  logic [1:0][10:0]         copy_index,
+  input  record_t [1:0]            copy_record,
+
+  // status and losses
+  output logic [10:0]              write_count,
+  output logic [10:0]              read_pointer,
+  output logic                     reads_issued,
+  output logic                     drain_empty,
+  output logic                     window_lost_pulse,
+  output logic [1:0]               ring_lost_pulse,
+  output logic [1:0]               close_dropped_pulse
+);
+
+  // A read takes five cycles from issue to intake, so five records per bank keep one per cycle
+  localparam int DEPTH = 5;
+  localparam int COPIES = 8 + 2 * DEPTH;
+  localparam int RETIRE_DEPTH = 4;
+  localparam int HELD_DEPTH = 4;
+  localparam int YIELD_LEVEL = 3;
+
+  // window state
+  record_t [7:0]    entries;
+  logic [7:0][2:0]  match_lanes;
+  logic [7:0]       unmatchable;
+  logic [7:0]       matched;
+  logic [7:0]       expired;
+  logic [2:0]       head_q;
+  logic [3:0]       count_q;
+  logic [3:0]       drain_left_q;
+
+  // reader state
+  logic [10:0]              read_pointer_q;
+  logic [10:0]              read_limit_q;
+  logic                     intake_parity_q;
+  logic [1:0]               issue_stage1;
+  logic [1:0]               issue_stage2;
+  logic [1:0]               issue_stage3;
+  record_t [1:0][DEPTH-1:0] fifo;
+  logic [1:0][2:0]          fifo_read_q;
+  logic [1:0][2:0]          fifo_write_q;
+  logic [1:0][2:0]          fifo_count_q;
+  logic                     due_counted_q;
+
+  // retired records waiting for the writer, in ring order
+  record_t [RETIRE_DEPTH-1:0] retired;
+  logic [RETIRE_DEPTH-1:0]    retired_matched;
+  logic [1:0]                 retired_read_q;
+  logic [2:0]                 retired_count_q;
+
+  // unmatchable records waiting for the close port
+  record_t [HELD_DEPTH-1:0] held;
+  logic [1:0]               held_read_q;
+  logic [2:0]               held_count_q;
+
+  // writer state
+  logic [10:0]      write_count_q;
+  logic [4:0]       copy_count_q;
+
+  assign head = head_q;
+  assign entry_record = entries;
+  assign entry_match_lane = match_lanes;
+  assign entry_matched = matched;
+  assign write_count = write_count_q;
+  assign read_pointer = read_pointer_q;
+
+  // Mark the entries inside the window
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      logic [2:0] position;
+      position = 3'(e) - head_q;
+      entry_usable[e] = active & ({1'b0, position} < count_q) & ~unmatchable[e];
+    end
+  end
+
+  // Issue reads while the read-ahead has room
+  logic [10:0]     read_limit;
+  logic [1:0][2:0] reserved;
+  logic [1:0]      credit;
+  logic [10:0]     read_index_1;
+  logic            issue_0;
+  logic            issue_1;
+  logic            reading;
+
+  assign read_limit = active ? other_write_count : read_limit_q;
+  assign reading = active | draining;
+  assign read_index_1 = read_pointer_q + 11'd1;
+
+  // Leave a bank to the late writes of the drain while the read-ahead of that bank is
+  // comfortable, because at two records a column the reads would otherwise take every cycle
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      reserved[b] = fifo_count_q[b] + 3'(issue_stage1[b]) + 3'(issue_stage2[b]) + 3'(issue_stage3[b]);
+      credit[b] = (reserved[b] < 3'(DEPTH)) & ~(active & other_draining & (reserved[b] >= 3'(YIELD_LEVEL)));
+    end
+  end
+
+  assign issue_0 = reading & (read_pointer_q < read_limit) & credit[read_pointer_q[0]];
+  assign issue_1 = issue_0 & (read_index_1 < read_limit) & credit[read_index_1[0]];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      read_request[b] = (issue_0 & (read_pointer_q[0] == 1'(b))) | (issue_1 & (read_index_1[0] == 1'(b)));
+      read_address[b] = (read_pointer_q[0] == 1'(b)) ? read_pointer_q[9:1] : read_index_1[9:1];
+    end
+  end
+
+  assign reads_issued = read_pointer_q == read_limit;
+
+  // Present the next two records of the read-ahead in ring order
+  logic [1:0]      next_valid;
+  record_t [1:0]   next_record;
+  logic [1:0]      next_unmatchable;
+  logic            reads_empty;
+  logic            previous_exhausted;
+
+  assign next_valid[0] = fifo_count_q[intake_parity_q] != 3'd0;
+  assign next_valid[1] = next_valid[0] & (fifo_count_q[~intake_parity_q] != 3'd0);
+  assign next_record[0] = fifo[intake_parity_q][fifo_read_q[intake_parity_q]];
+  assign next_record[1] = fifo[~intake_parity_q][fifo_read_q[~intake_parity_q]];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      next_unmatchable[k] = next_record[k].closed | (next_record[k].lane < 3'd3);
+    end
+  end
+
+  assign reads_empty = (issue_stage1 == 2'b00) & (issue_stage2 == 2'b00) & (issue_stage3 == 2'b00)
+                     & (fifo_count_q[0] == 3'd0) & (fifo_count_q[1] == 3'd0);
+  assign previous_exhausted = reads_issued & reads_empty & ~(active & other_draining);
+  assign drain_empty = (drain_left_q == 4'd0) & reads_issued & reads_empty
+                     & (retired_count_q == 3'd0) & (held_count_q == 3'd0);
+
+  // Retire expired records from the head on registered flags alone
+  logic [3:0]      window_records;
+  logic [1:0][2:0] head_slot;
+  logic [1:0]      retire_ready;
+  logic [1:0]      retire_from_window;
+  logic [1:0]      retire;
+  record_t [1:0]   retire_record;
+  logic [1:0]      retire_matched;
+  logic [1:0]      window_retired;
+  logic [1:0]      fifo_retired;
+  logic [2:0]      retired_room;
+
+  assign window_records = draining ? drain_left_q : (active ? count_q : 4'd0);
+  assign retired_room = 3'(RETIRE_DEPTH) - retired_count_q;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      head_slot[i] = head_q + 3'(i);
+      retire_from_window[i] = window_records > 4'(i);
+      if (retire_from_window[i]) begin
+        retire_ready[i] = draining | unmatchable[head_slot[i]] | expired[head_slot[i]];
+      end else if (draining) begin
+        retire_ready[i] = (i == 0) ? next_valid[0] : (window_records == 4'd1 ? next_valid[0] : next_valid[1]);
+      end else begin
+        retire_ready[i] = 1'b0;
+      end
+    end
+    retire[0] = retire_ready[0] & (retired_room >= 3'd1);
+    retire[1] = retire[0] & retire_ready[1] & (retired_room >= 3'd2);
+    window_retired = 2'(retire[0] & retire_from_window[0]) + 2'(retire[1] & retire_from_window[1]);
+    fifo_retired = 2'(retire[0]) + 2'(retire[1]) - window_retired;
+  end
+
+  // Forward the update that lands at this edge into the retired copy
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [2:0] slot;
+      slot = head_slot[i];
+      if (retire_from_window[i]) begin
+        retire_record[i] = update_enable[slot] ? update_record[slot] : entries[slot];
+        retire_matched[i] = matched[slot] | update_enable[slot];
+      end else begin
+        retire_record[i] = (i == 1 && window_records == 4'd0) ? next_record[1] : next_record[0];
+        retire_matched[i] = 1'b0;
+      end
+    end
+  end
+
+  // Take read-ahead records into freed entries, holding unmatchable ones for the close port
+  logic [3:0]      count_after;
+  logic [2:0]      tail;
+  logic [1:0]      intake;
+  logic [1:0]      hold;
+  logic [1:0][1:0] enter_offset;
+
+  assign count_after = count_q - 4'(window_retired);
+  assign tail = head_q + count_q[2:0];
+
+  always_comb begin
+    logic       stop;
+    logic [1:0] entered;
+    logic [2:0] held_after;
+    logic [3:0] room;
+    intake = 2'b00;
+    hold = 2'b00;
+    enter_offset = '0;
+    entered = 2'd0;
+    held_after = held_count_q;
+    room = 4'd8 - count_after;
+    stop = ~active;
+    for (int k = 0; k < 2; k++) begin
+      if (stop | ~next_valid[k]) begin
+        stop = 1'b1;
+      end else if (next_unmatchable[k] & (held_after < 3'(HELD_DEPTH))) begin
+        hold[k] = 1'b1;
+        held_after = held_after + 3'd1;
+      end else if ({2'd0, entered} < room) begin
+        intake[k] = 1'b1;
+        enter_offset[k] = entered;
+        entered = entered + 2'd1;
+      end else begin
+        stop = 1'b1;
+      end
+    end
+  end
+
+  // Find the previous record that follows the retired ones
+  logic               beyond_valid;
+  logic [ANGLE_W-1:0] beyond_angle;
+
+  always_comb begin
+    if (window_records != 4'd0) begin
+      beyond_valid = 1'b1;
+      beyond_angle = entries[head_q].angle;
+    end else begin
+      beyond_valid = next_valid[0];
+      beyond_angle = next_record[0].angle;
+    end
+  end
+
+  // Compare queued new records with the previous records ahead of them
+  logic [2:0]               retired_valid;
+  record_t [2:0]            retired_head;
+  logic [2:0]               retired_head_matched;
+  logic [1:0][2:0]          new_before;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic [1:0] slot;
+      slot = retired_read_q + 2'(i);
+      retired_valid[i] = retired_count_q > 3'(i);
+      retired_head[i] = retired[slot];
+      retired_head_matched[i] = retired_matched[slot];
+    end
+    for (int j = 0; j < 2; j++) begin
+      for (int i = 0; i < 3; i++) begin
+        if (retired_valid[i]) begin
+          new_before[j][i] = new_record[j].angle < retired_head[i].angle;
+        end else if (beyond_valid) begin
+          new_before[j][i] = new_record[j].angle < beyond_angle;
+        end else begin
+          new_before[j][i] = previous_exhausted & (window_records == 4'd0);
+        end
+      end
+    end
+  end
+
+  // Find the write slots that the banks and the reader leave free
+  logic [10:0] write_index_1;
+  logic [1:0]  write_full;
+  logic [1:0]  write_free;
+  logic [1:0]  slot_free;
+
+  assign write_index_1 = write_count_q + 11'd1;
+  assign write_full[0] = write_count_q[10];
+  assign write_full[1] = write_index_1[10];
+  assign write_free[0] = ~write_blocked[write_count_q[0]]
+                       & (~other_draining | other_reads_issued | (write_count_q < other_read_pointer));
+  assign write_free[1] = ~write_blocked[write_index_1[0]]
+                       & (~other_draining | other_reads_issued | (write_index_1 < other_read_pointer));
+  assign slot_free[0] = write_full[0] | write_free[0];
+  assign slot_free[1] = slot_free[0] & (write_full[1] | write_free[1]);
+
+  // Merge retired and new records, up to two writes and two closes per cycle
+  logic [1:0]    taken;
+  logic [1:0]    new_count;
+  logic [1:0]    write_used;
+  logic [1:0]    close_used;
+  record_t [1:0] slot_record;
+  record_t [1:0] merge_close;
+
+  // A record left in lanes 0 to 2 can never be matched again, so it closes here when the
+  // port has room instead of taking a write now and a read in the next revolution
+  always_comb begin
+    logic stop;
+    logic new_close;
+    logic new_ready;
+    logic item_ready;
+    taken = 2'd0;
+    new_count = 2'd0;
+    write_used = 2'd0;
+    close_used = 2'd0;
+    slot_record = '0;
+    merge_close = '0;
+    stop = 1'b0;
+    for (int step = 0; step < 4; step++) begin
+      new_close = ~new_count[1] & new_valid[new_count[0]] & (new_record[new_count[0]].lane < 3'd3)
+                & (close_used < close_slots);
+      new_ready = ~new_count[1] & ~write_used[1] & new_valid[new_count[0]]
+                & new_before[new_count[0]][taken] & slot_free[write_used[0]];
+      item_ready = ~taken[1] & retired_valid[taken];
+      if (stop) begin
+      end else if (new_close) begin
+        merge_close[close_used[0]] = new_record[new_count[0]];
+        merge_close[close_used[0]].closed = 1'b1;
+        new_count = new_count + 2'd1;
+        close_used = close_used + 2'd1;
+      end else if (new_ready) begin
+        slot_record[write_used[0]] = new_record[new_count[0]];
+        new_count = new_count + 2'd1;
+        write_used = write_used + 2'd1;
+      end else if (item_ready & retired_head_matched[taken] & (retired_head[taken].lane < 3'd3)
+                   & (close_used < close_slots)) begin
+        merge_close[close_used[0]] = retired_head[taken];
+        merge_close[close_used[0]].closed = 1'b1;
+        taken = taken + 2'd1;
+        close_used = close_used + 2'd1;
+      end else if (item_ready & retired_head_matched[taken]) begin
+        if (~write_used[1] & slot_free[write_used[0]]) begin
+          slot_record[write_used[0]] = retired_head[taken];
+          slot_record[write_used[0]].closed = 1'b0;
+          taken = taken + 2'd1;
+          write_used = write_used + 2'd1;
+        end else begin
+          stop = 1'b1;
+        end
+      end else if (item_ready) begin
+        if (close_used < close_slots) begin
+          merge_close[close_used[0]] = retired_head[taken];
+          merge_close[close_used[0]].closed = 1'b1;
+          taken = taken + 2'd1;
+          close_used = close_used + 2'd1;
+        end else if (close_defer & ~write_used[1] & slot_free[write_used[0]]) begin
+          slot_record[write_used[0]] = retired_head[taken];
+          slot_record[write_used[0]].closed = 1'b1;
+          taken = taken + 2'd1;
+          write_used = write_used + 2'd1;
+        end else begin
+          stop = 1'b1;
+        end
+      end else begin
+        stop = 1'b1;
+      end
+    end
+  end
+
+  assign new_take = {new_count == 2'd2, new_count != 2'd0};
+
+  // Close held records in the slots that the merge leaves
+  logic [1:0]    held_closed;
+  logic [1:0]    all_closes;
+  record_t [1:0] all_close_record;
+
+  always_comb begin
+    all_closes = close_used;
+    all_close_record = merge_close;
+    held_closed = 2'd0;
+    for (int k = 0; k < 2; k++) begin
+      if ((held_count_q > 3'(k)) & (all_closes < close_slots)) begin
+        all_close_record[all_closes[0]] = held[held_read_q + 2'(k)];
+        all_close_record[all_closes[0]].closed = 1'b1;
+        all_closes = all_closes + 2'd1;
+        held_closed = held_closed + 2'd1;
+      end
+    end
+  end
+
+  assign close_valid = {all_closes == 2'd2, all_closes != 2'd0};
+
+  // Tell the port how many closes are waiting, from registered state alone
+  logic [1:0] retired_closing;
+  logic [2:0] waiting;
+
+  assign retired_closing = retired_valid[1:0] & ~retired_head_matched[1:0];
+  assign waiting = 3'(retired_closing[0]) + 3'(retired_closing[1]) + held_count_q;
+  assign close_demand = (waiting >= 3'd2) ? 2'd2 : waiting[1:0];
+  assign close_record = all_close_record;
+
+  // Drive the write ports and report drops at a full ring
+  logic [1:0] slot_used;
+  logic [1:0] slot_write;
+
+  always_comb begin
+    slot_used = {write_used == 2'd2, write_used != 2'd0};
+    slot_write = slot_used & ~write_full;
+    write_request = 2'b00;
+    write_address = '0;
+    write_data = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (write_count_q[0] == 1'(b)) begin
+        write_request[b] = slot_write[0];
+        write_address[b] = write_count_q[9:1];
+        write_data[b] = slot_record[0];
+      end else begin
+        write_request[b] = slot_write[1];
+        write_address[b] = write_index_1[9:1];
+        write_data[b] = slot_record[1];
+      end
+    end
+    for (int w = 0; w < 2; w++) begin
+      ring_lost_pulse[w] = slot_used[w] & write_full[w] & ~slot_record[w].closed;
+      close_dropped_pulse[w] = slot_used[w] & write_full[w] & slot_record[w].closed;
+    end
+  end
+
+  // Take copies of the first records written into the ring that this bank reads next,
+  // the first eight into entries and the next ones into the read-ahead
+  logic [1:0]      copy_take;
+  logic [1:0]      copy_to_window;
+  logic [1:0]      copy_push;
+  record_t [1:0]   copy_push_record;
+
+  logic [1:0]    copy_hold;
+  logic [1:0]    copy_enter;
+  record_t [1:0] copy_ordered;
+
+  always_comb begin
+    logic       chain;
+    logic [3:0] window_room;
+    logic [2:0] held_after;
+    logic [1:0] fifo_room;
+    chain = ~active;
+    window_room = 4'd8 - count_q;
+    held_after = held_count_q;
+    fifo_room[0] = ~draining & (fifo_count_q[0] < 3'(DEPTH));
+    fifo_room[1] = ~draining & (fifo_count_q[1] < 3'(DEPTH));
+    copy_push = 2'b00;
+    copy_hold = 2'b00;
+    copy_enter = 2'b00;
+    copy_push_record = copy_record;
+    for (int k = 0; k < 2; k++) begin
+      logic [10:0] expected;
+      expected = {6'd0, copy_count_q} + 11'(k);
+      copy_ordered[k] = copy_record[expected[0]];
+      copy_to_window[k] = expected < 11'd8;
+      copy_take[k] = 1'b0;
+      if (chain & copy_valid[expected[0]] & (copy_index[expected[0]] == expected)) begin
+        if (copy_to_window[k] & ~draining & (copy_ordered[k].closed | (copy_ordered[k].lane < 3'd3))
+            & (held_after < 3'(HELD_DEPTH))) begin
+          copy_take[k] = 1'b1;
+          copy_hold[k] = 1'b1;
+          held_after = held_after + 3'd1;
+        end else if (copy_to_window[k] & (window_room > 4'(copy_enter[0]))) begin
+          copy_take[k] = 1'b1;
+          copy_enter[k] = 1'b1;
+        end else if (~copy_to_window[k] & (expected < 11'(COPIES)) & fifo_room[expected[0]]) begin
+          copy_take[k] = 1'b1;
+          copy_push[expected[0]] = 1'b1;
+          copy_push_record[expected[0]] = copy_ordered[k];
+        end
+      end
+      chain = copy_take[k];
+    end
+  end
+
+  // Load the entries
+  logic [1:0]      fill;
+  record_t [1:0]   fill_record;
+  logic [1:0][1:0] fill_offset;
+  logic [7:0]      load;
+  record_t [7:0]   load_record;
+
+  assign fill = active ? intake : copy_enter;
+  assign fill_record = active ? next_record : copy_ordered;
+  assign fill_offset = active ? enter_offset : {2'(copy_enter[0]), 2'd0};
+
+  logic [7:0] load_second;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      load[e] = 1'b0;
+      load_second[e] = 1'b0;
+      load_record[e] = fill_record[0];
+      for (int k = 0; k < 2; k++) begin
+        if (fill[k] & (tail + 3'(fill_offset[k]) == 3'(e))) begin
+          load[e] = 1'b1;
+          load_second[e] = k == 1;
+          load_record[e] = fill_record[k];
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic [3:0] flags_d;
+    logic [3:0] flags_q;
+    record_t    record_d;
+
+    assign record_d = load[e] ? load_record[e] : update_record[e];
+    assign flags_d = {load_record[e].closed | (load_record[e].lane < 3'd3), load_record[e].lane};
+
+    sed_ring_register #(.WIDTH(64)) u_record (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .scan_en (scan_en),
+      .enable  (load[e] | update_enable[e]),
+      .d       (record_d),
+      .q       (entries[e])
+    );
+
+    sed_ring_register #(.WIDTH(4)) u_flags (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .scan_en (scan_en),
+      .enable  (load[e]),
+      .d       (flags_d),
+      .q       (flags_q)
+    );
+
+    assign unmatchable[e] = flags_q[3];
+    assign match_lanes[e] = flags_q[2:0];
+  end
+
+  // Test expiry against the next column for the kept and the incoming records alike
+  logic [7:0] expires_held;
+  logic [1:0] expires_fill;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      expires_held[e] = ({1'b0, entries[e].angle} + {1'b0, tolerance_next}) < {1'b0, column_angle_next};
+    end
+    for (int k = 0; k < 2; k++) begin
+      expires_fill[k] = ({1'b0, fill_record[k].angle} + {1'b0, tolerance_next}) < {1'b0, column_angle_next};
+    end
+  end
+
+  // Track the match flags and expiry one column ahead
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      matched <= '0;
+      expired <= '0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        expired[e] <= load[e] ? expires_fill[load_second[e]] : expires_held[e];
+        if (load[e]) begin
+          matched[e] <= 1'b0;
+        end else if (update_enable[e]) begin
+          matched[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Count a record that falls due at the next column while the window is full, once
+  logic due;
+
+  assign due = {1'b0, next_record[0].angle} <= ({1'b0, column_angle_next} + {1'b0, tolerance_next});
+  assign window_lost_pulse = active & next_valid[0] & ~intake[0] & ~hold[0] & due & ~due_counted_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      head_q <= '0;
+      count_q <= '0;
+      drain_left_q <= '0;
+      due_counted_q <= 1'b0;
+    end else begin
+      head_q <= head_q + 3'(window_retired);
+      count_q <= count_after + 4'(fill[0]) + 4'(fill[1]);
+      if (become_draining) begin
+        drain_left_q <= count_after + 4'(fill[0]) + 4'(fill[1]);
+      end else if (draining) begin
+        drain_left_q <= drain_left_q - 4'(window_retired);
+      end
+      if (intake[0] | hold[0] | become_active | become_draining) begin
+        due_counted_q <= 1'b0;
+      end else if (window_lost_pulse) begin
+        due_counted_q <= 1'b1;
+      end
+    end
+  end
+
+  // Keep the retired records in ring order
+  for (genvar k = 0; k < RETIRE_DEPTH; k++) begin : g_retired
+    logic       load_retired;
+    record_t    retired_d;
+    logic [1:0] write_slot;
+
+    assign write_slot = retired_read_q + retired_count_q[1:0];
+
+    always_comb begin
+      load_retired = 1'b0;
+      retired_d = retire_record[0];
+      for (int i = 0; i < 2; i++) begin
+        if (retire[i] & (write_slot + 2'(i) == 2'(k))) begin
+          load_retired = 1'b1;
+          retired_d = retire_record[i];
+        end
+      end
+    end
+
+    sed_ring_register #(.WIDTH(64)) u_record (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .scan_en (scan_en),
+      .enable  (load_retired),
+      .d       (retired_d),
+      .q       (retired[k])
+    );
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        retired_matched[k] <= 1'b0;
+      end else if (load_retired) begin
+        retired_matched[k] <= (retire[0] & (write_slot == 2'(k))) ? retire_matched[0] : retire_matched[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      retired_read_q <= '0;
+      retired_count_q <= '0;
+    end else begin
+      retired_read_q <= retired_read_q + taken;
+      retired_count_q <= retired_count_q + 3'(retire[0]) + 3'(retire[1]) - 3'(taken);
+    end
+  end
+
+  // Hold unmatchable records until the port has room
+  logic [1:0]    hold_any;
+  record_t [1:0] hold_record;
+
+  assign hold_any = active ? hold : copy_hold;
+  assign hold_record = active ? next_record : copy_ordered;
+
+  for (genvar k = 0; k < HELD_DEPTH; k++) begin : g_held
+    logic       load_held;
+    record_t    held_d;
+    logic [1:0] write_slot;
+
+    assign write_slot = held_read_q + held_count_q[1:0];
+
+    always_comb begin
+      load_held = 1'b0;
+      held_d = hold_record[0];
+      if (hold_any[0] & (write_slot == 2'(k))) begin
+        load_held = 1'b1;
+        held_d = hold_record[0];
+      end
+      if (hold_any[1] & (write_slot + 2'(hold_any[0]) == 2'(k))) begin
+        load_held = 1'b1;
+        held_d = hold_record[1];
+      end
+    end
+
+    sed_ring_register #(.WIDTH(64)) u_record (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .scan_en (scan_en),
+      .enable  (load_held),
+      .d       (held_d),
+      .q       (held[k])
+    );
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      held_read_q <= '0;
+      held_count_q <= '0;
+    end else begin
+      held_read_q <= held_read_q + held_closed;
+      held_count_q <= held_count_q + 3'(hold_any[0]) + 3'(hold_any[1]) - 3'(held_closed);
+    end
+  end
+
+  // Advance the reader and the writer
+  logic [1:0] pops;
+  logic [1:0] fifo_pop;
+  logic [4:0] copy_count_next;
+
+  assign pops = active ? (2'(intake[0] | hold[0]) + 2'(intake[1] | hold[1])) : (draining ? fifo_retired : 2'd0);
+  assign copy_count_next = copy_count_q + 5'(copy_take[0]) + 5'(copy_take[1]);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      fifo_pop[b] = (intake_parity_q == 1'(b)) ? (pops != 2'd0) : (pops == 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_pointer_q <= '0;
+      read_limit_q <= '0;
+      intake_parity_q <= 1'b0;
+      issue_stage1 <= '0;
+      issue_stage2 <= '0;
+      issue_stage3 <= '0;
+      write_count_q <= '0;
+      copy_count_q <= '0;
+    end else begin
+      issue_stage1 <= read_request;
+      issue_stage2 <= issue_stage1;
+      issue_stage3 <= issue_stage2;
+      if (become_active) begin
+        read_pointer_q <= {6'd0, copy_count_next};
+        intake_parity_q <= copy_count_next[0] & ~copy_count_next[4] & ~copy_count_next[3];
+        write_count_q <= '0;
+        copy_count_q <= copy_count_next;
+      end else begin
+        read_pointer_q <= read_pointer_q + 11'(issue_0) + 11'(issue_1);
+        intake_parity_q <= intake_parity_q ^ (pops == 2'd1);
+        write_count_q <= write_count_q + 11'(slot_write[0]) + 11'(slot_write[1]);
+        copy_count_q <= become_draining ? 5'd0 : copy_count_next;
+      end
+      if (become_draining) begin
+        read_limit_q <= other_write_count;
+      end
+    end
+  end
+
+  // Keep the read-ahead queues, one per bank
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic push;
+
+    assign push = issue_stage3[b] | copy_push[b];
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        fifo_read_q[b] <= '0;
+        fifo_write_q[b] <= '0;
+        fifo_count_q[b] <= '0;
+      end else begin
+        if (fifo_pop[b]) begin
+          fifo_read_q[b] <= (fifo_read_q[b] == 3'(DEPTH - 1)) ? 3'd0 : fifo_read_q[b] + 3'd1;
+        end
+        if (push) begin
+          fifo_write_q[b] <= (fifo_write_q[b] == 3'(DEPTH - 1)) ? 3'd0 : fifo_write_q[b] + 3'd1;
+        end
+        fifo_count_q[b] <= fifo_count_q[b] + 3'(push) - 3'(fifo_pop[b]);
+      end
+    end
+
+    for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+      sed_ring_register #(.WIDTH(64)) u_slot (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .scan_en (scan_en),
+        .enable  (push & (fifo_write_q[b] == 3'(k))),
+        .d       (copy_push[b] ? copy_push_record[b] : read_data[b]),
+        .q       (fifo[b][k])
+      );
+    end
+  end
+
+endmodule
