@@ -22,3 +22,49 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axil_n"]
+modes = ["func"]
+reason = "outside resets, released through their reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axil_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
+
+# scan ports in functional operation, where only the chain tails carry data
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+# scan shift at 40 ns, 40% of the period each way
+[[timing.port]]
+name = ["scan_in*", "smp_*", "evt_tready"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_out*", "evt_tvalid", "evt_tdata*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]

@@ -1,0 +1,112 @@
+# ILION-SED build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES ?= 8
+
+include flow/config.mk
+include flow/settings.mk
+
+BUILD = build/flow
+export RESULTS_DIR = $(abspath $(BUILD)/results)
+export REPORTS_DIR = $(abspath $(BUILD)/reports)
+export LOG_DIR = $(abspath $(BUILD)/logs)
+export OBJECTS_DIR = $(abspath $(BUILD)/objects)
+
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+VERILOG_FILES ?= $(DESIGN_FILES)
+FLOW_SDC = flow/sdc/ilion_sed_func.sdc flow/sdc/ilion_sed_shift.sdc
+STAGE = flow/scripts/run_stage.sh
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+COMMON = flow/config.mk flow/settings.mk flow/scripts/setup.tcl $(FLOW_SDC)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(BUILD)/orfs) RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(LOG_DIR) \
+  REPORTS_DIR=$(REPORTS_DIR) OBJECTS_DIR=$(OBJECTS_DIR) NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(abspath $(VERILOG_FILES))"
+
+.PHONY: all test synth floorplan scan grid global_place repair placed ci-flow check-design \
+  check-design-func check-design-shift check-floorplan check-floorplan-cases signoff-early \
+  flow-reports clean-flow
+
+all: placed
+
+# the project's test entry point; the flow part runs through global placement
+test: ci-flow
+
+# synthesis
+synth:
+	@$(STAGE) synth $(RESULTS_DIR)/1_synth.v $(VERILOG_FILES) flow/config.mk -- \
+	  sh -c '$(ORFS) do-yosys-canonicalize do-yosys && cp $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.v'
+
+# floorplan: outline, keep-out, macros, pins, tracks
+floorplan: synth
+	@$(STAGE) floorplan $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/1_synth.v $(COMMON) flow/scripts/floorplan.tcl -- \
+	  $(OPENROAD) flow/scripts/floorplan.tcl
+
+# scan flops in place of plain flops
+scan: floorplan
+	@$(STAGE) scan $(RESULTS_DIR)/3_scan.odb $(RESULTS_DIR)/2_floorplan.odb $(COMMON) flow/scripts/scan.tcl -- \
+	  $(OPENROAD) flow/scripts/scan.tcl
+
+# power grid
+grid: scan
+	@$(STAGE) grid $(RESULTS_DIR)/4_grid.odb $(RESULTS_DIR)/3_scan.odb $(COMMON) flow/scripts/grid.tcl -- \
+	  $(OPENROAD) flow/scripts/grid.tcl
+
+# global placement and scan stitching by location
+global_place: grid
+	@$(STAGE) global_place $(RESULTS_DIR)/5_global_place.odb $(RESULTS_DIR)/4_grid.odb $(COMMON) \
+	  flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl -- \
+	  $(OPENROAD) flow/scripts/global_place.tcl
+
+# placement repair
+repair: global_place
+	@$(STAGE) repair $(RESULTS_DIR)/6_repair.odb $(RESULTS_DIR)/5_global_place.odb $(COMMON) flow/scripts/repair.tcl -- \
+	  $(OPENROAD) flow/scripts/repair.tcl
+
+# detailed placement and reports
+placed: repair
+	@$(STAGE) detail_place $(RESULTS_DIR)/7_placed.odb $(RESULTS_DIR)/6_repair.odb $(COMMON) flow/scripts/detail_place.tcl -- \
+	  $(OPENROAD) flow/scripts/detail_place.tcl
+
+# constraints in each mode, macro legality and supply connections
+CHECK_ODB ?= $(RESULTS_DIR)/7_placed.odb
+check-design: check-design-func check-design-shift
+
+check-design-func check-design-shift:
+	CHECK_MODE=$(subst check-design-,,$@) CHECK_ODB=$(CHECK_ODB) $(OPENROAD) flow/scripts/check_design.tcl
+
+# floorplan and scan rules on the placed design
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# placed timing, cells by unit and a layout picture
+flow-reports: placed
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/layout_image.tcl
+	@cat $(REPORTS_DIR)/placed_timing.txt $(REPORTS_DIR)/placed_cells_by_unit.txt
+
+# the check must reject each bad case with the failure that the case names
+check-floorplan-cases:
+	@for case in tests/cases/floorplan_*; do \
+	  log=$(BUILD)/logs/$$(basename $$case).log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1 || true; \
+	  if grep -q "^FAIL: $$expect" $$log; then \
+	    echo "PASS: $$case rejected ($$expect)"; \
+	  else \
+	    echo "FAIL: $$case not rejected with '$$expect', see $$log"; exit 1; \
+	  fi; \
+	done
+
+# constraints and taps before routing
+signoff-early:
+	signoff run signoff/ilion_sed.toml --early $(CHECK_ODB) --out build/signoff-early -j $(NUM_CORES)
+
+# continuous integration: synthesis through global placement, then the checks side by side
+CI_CHECKS = check-design-func check-design-shift check-floorplan check-floorplan-cases signoff-early
+ci-flow: global_place
+	$(MAKE) --no-print-directory -j 5 --output-sync=target $(CI_CHECKS) \
+	  CHECK_ODB=$(RESULTS_DIR)/5_global_place.odb CHECK_UNLEGALIZED=1 NUM_CORES=3
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs $(BUILD)/stamps

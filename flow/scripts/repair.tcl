@@ -1,0 +1,27 @@
+# Placement repair
+
+source [file dirname [info script]]/setup.tcl
+read_db $results/5_global_place.odb
+read_sdc flow/sdc/ilion_sed_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# buffer every port that switches
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# The test controls sit under case analysis in this mode, which buffer_ports skips.
+foreach port {scan_en scan_mode} {
+  insert_buffer -net [get_nets $port] -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer
+}
+
+# slew, capacitance and fanout
+repair_design
+
+# worst setup paths only
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_last_gasp
+
+global_connect
+report_worst_slack -max
+report_tns
+write_db $results/6_repair.odb
