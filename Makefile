@@ -24,14 +24,23 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow
   REPORTS_DIR=$(REPORTS_DIR) OBJECTS_DIR=$(OBJECTS_DIR) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 
-.PHONY: all test synth floorplan scan grid global_place repair placed ci-flow check-design \
+.PHONY: all test signoff-ci checks synth floorplan scan grid global_place repair placed ci-flow check-design \
   check-design-func check-design-shift check-floorplan check-floorplan-cases signoff-early \
   flow-reports clean-flow
 
 all: placed
 
-# the project's test entry point; the flow part runs through global placement
-test: ci-flow
+# the project's test entry point: sign-off's function checks, the own checks,
+# and the flow through global placement
+test: signoff-ci checks ci-flow
+
+# sign-off's lock, design and bench checks
+signoff-ci:
+	signoff run signoff/ilion_sed.toml --only lock,design,bench --out build/signoff-ci -j $(NUM_CORES)
+
+# the project's own checks on the RTL, each with its bad case
+checks:
+	scripts/run_checks.sh latency four_state
 
 # synthesis
 synth:

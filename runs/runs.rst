@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is a flow run that decided something. Timing is at the slow corner with scan flip-flops, clock gates, 5% derates and 250 ps of setup uncertainty. The records beside this table give the report lines, the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - ``trial-synth``
+     - ``b45280b``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 117,092
+     - 2,258,142
+   * - ``trial-placed``
+     - ``b45280b``
+     - detailed placement
+     - -13.468
+     - -33,408
+     - not repaired
+     - not run
+     - not run
+     - 155,327
+     - 1,976,511 cells and 821,070 macros
+
+Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

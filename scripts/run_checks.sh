@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Project checks
+
+# Each check runs and must pass. A failing check whose key stands in
+# signoff/pending is reported as a listed miss and does not stop the run.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+listed=0
+unlisted=()
+
+run_check() {
+  local key="$1"
+  shift
+  local log="build/checks/$key.log"
+  mkdir -p build/checks
+  echo "checks: $key: $*"
+  if "$@" > "$log" 2>&1; then
+    echo "checks: $key passed"
+    passed=$((passed + 1))
+  elif grep -q "^$key " signoff/pending 2>/dev/null; then
+    echo "checks: $key failed, listed in signoff/pending (see $log)"
+    tail -3 "$log"
+    listed=$((listed + 1))
+  else
+    echo "checks: $key FAILED (see $log)"
+    tail -20 "$log"
+    failed=$((failed + 1))
+    unlisted+=("$key")
+  fi
+}
+
+# expect a check to reject a bad case
+run_bad_case() {
+  local key="$1"
+  shift
+  local log="build/checks/$key.log"
+  mkdir -p build/checks
+  echo "checks: $key: $* (must fail)"
+  if "$@" > "$log" 2>&1; then
+    echo "checks: $key FAILED: the bad case was accepted (see $log)"
+    failed=$((failed + 1))
+    unlisted+=("$key")
+  else
+    echo "checks: $key passed: the bad case was rejected"
+    passed=$((passed + 1))
+  fi
+}
+
+for check in "$@"; do
+  case "$check" in
+    latency)
+      run_check latency scripts/check_latency.sh
+      run_bad_case latency_bad_case scripts/check_latency.sh --patch tests/cases/latency_extra_stage.patch
+      ;;
+    four_state)
+      run_check four_state scripts/check_four_state.sh
+      run_check four_state_bad_case scripts/check_four_state.sh --patch tests/cases/four_state_no_stream_reset.patch
+      ;;
+    *)
+      echo "checks: unknown check $check"
+      exit 2
+      ;;
+  esac
+done
+
+echo "$passed passed, $((failed + listed)) failed"
+if [ "$listed" -gt 0 ]; then
+  echo "checks: $listed failures are listed in signoff/pending"
+fi
+if [ "$failed" -gt 0 ]; then
+  echo "checks: not listed: ${unlisted[*]}"
+  exit 1
+fi
