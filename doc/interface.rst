@@ -138,7 +138,7 @@ A write updates only the bytes whose ``wstrb`` bits are set. The size table take
      - RO
      - 3:0
      - ``TAPS``
-     - filter length of this implementation (7)
+     - filter length of this implementation (5)
    * - ``0x010``
      - ``THRESHOLD``
      - RW

@@ -59,7 +59,7 @@ The threshold, tolerance, coefficients and both shifts are written through AXI4-
 Matched filter
 ~~~~~~~~~~~~~~
 
-The filter has ``TAPS`` taps, with ``TAPS`` odd and from 5 to 9 (7 in this implementation), and ``k = (TAPS - 1) / 2``. The coefficients are 6-bit unsigned values ``c0`` (centre) to ``c4``. ``c(j)`` for ``j > k`` is ignored. For lane ``n`` and column ``t`` the raw sum is
+The filter has ``TAPS`` taps, with ``TAPS`` odd and from 5 to 9 (5 in this implementation, chosen at the first synthesis), and ``k = (TAPS - 1) / 2``. The coefficients are 6-bit unsigned values ``c0`` (centre) to ``c4``. ``c(j)`` for ``j > k`` is ignored. For lane ``n`` and column ``t`` the raw sum is
 
 ``raw(n, t) = sum over j from -k to k of c(|j|) x s(n, t + j)``
 

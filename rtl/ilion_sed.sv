@@ -3,7 +3,7 @@
 module ilion_sed
   import sed_pkg::*;
 #(
-  parameter int TAPS = 7
+  parameter int TAPS = 5
 ) (
   // clocks and resets
   input  logic        clk_core,

@@ -96,7 +96,7 @@ package sed_model;
 
   class sed_reference;
 
-    int taps = 7;
+    int taps = 5;
     bit verbose = 0;
     bit [15:0] size_table [256];
 

@@ -66,8 +66,28 @@ module sed_model_test;
     expect_int("gap: s(5,12)", model.corrected[12*8 + 5], 3938);
     expect_int("gap: candidates", model.candidates.size(), 1);
     expect_int("gap: column", model.candidates[0].column, 11);
+    // Only c1 reaches both samples, (55 x (4000 + 3938) + 128) >> 8
     expect_int("gap: amplitude", model.candidates[0].amplitude, 1705);
     expect_int("gap: angle of the last valid column", model.candidates[0].angle, 160);
+
+    // Check that five taps ignore c3 and c4
+    model = new();
+    settings = RESET_SETTINGS;
+    settings.coefficients = {6'd50, 6'd63, 6'd20, 6'd30, 6'd40};
+    settings.filter_shift = 4'd6;
+    settings.threshold = 16'd2000;
+    for (int t = 0; t < 20; t++) begin
+      model.add_column(1, (t == 10) ? lane_sample(2, 4000) : '0, 20'(t * 16), t == 0, 0, settings);
+    end
+    model.evaluate();
+    expect_int("wide taps: taps", model.taps, 5);
+    expect_int("wide taps: (40 x 4000 + 32) >> 6", model.filtered[10*8 + 2], 2500);
+    expect_int("wide taps: (30 x 4000 + 32) >> 6", model.filtered[11*8 + 2], 1875);
+    expect_int("wide taps: (20 x 4000 + 32) >> 6", model.filtered[8*8 + 2], 1250);
+    expect_int("wide taps: c3 ignored", model.filtered[13*8 + 2], 0);
+    expect_int("wide taps: c4 ignored", model.filtered[6*8 + 2], 0);
+    expect_int("wide taps: candidates", model.candidates.size(), 1);
+    expect_int("wide taps: amplitude", model.candidates[0].amplitude, 2500);
 
     // Check rounding half up and saturation
     model = new();

@@ -970,7 +970,7 @@ module sed_tb;
     if (data[31:4] != 0 || !(data[3:0] inside {4'd5, 4'd7, 4'd9})) begin
       fail($sformatf("CONFIG reads 0x%08h", data));
     end
-    if (data[3:0] != 4'd7) fail($sformatf("CONFIG gives %0d taps, the implementation has 7", data[3:0]));
+    if (data[3:0] != 4'd5) fail($sformatf("CONFIG gives %0d taps, the implementation has 5", data[3:0]));
     model.taps = int'(data[3:0]);
   endtask
 
@@ -2035,7 +2035,7 @@ module sed_tb;
     // Check every reset value
     note("reset values");
     expect_read(ID_ADDRESS, ID_VALUE, "ID");
-    expect_read(CONFIG_ADDRESS, 32'd7, "CONFIG");
+    expect_read(CONFIG_ADDRESS, 32'd5, "CONFIG");
     expect_read(THRESHOLD_ADDRESS, 32'h00000400, "THRESHOLD");
     expect_read(TOLERANCE_ADDRESS, 32'h00000040, "TOLERANCE");
     expect_read(COEFFICIENTS_ADDRESS, 32'h0229EDFF, "COEFFICIENTS");
@@ -2360,12 +2360,14 @@ module sed_tb;
     plan_push(step, 3);
     wait_strobes(1);
 
-    // Wide taps ignored beyond the filter length
-    write_settings(2000, 0, pack_coefficients(40, 30, 20, 10, 63), 6, 6);
+    // Wide taps ignored beyond the filter length. The largest coefficients sit in c3 and c4, so a filter that used
+    // them would raise extra peaks three and four columns from each sample.
+    write_settings(2000, 0, pack_coefficients(40, 30, 20, 63, 50), 6, 6);
     plan_start(length);
     for (int c = 30; c < 500; c += 12) begin
       plan_put(c, (c / 12) % 8, random_between(1000, 4095));
     end
+    plan_put(474, 7, 4095);
     plan_push(step, 5);
     wait_strobes(1);
     write_settings(1024, 0, pack_coefficients(63, 55, 30, 10, 2), 8, 6);
@@ -2377,8 +2379,10 @@ module sed_tb;
     expect_model_peak("plateau across lanes, second lane", 60 * step, 6, -1, 1'b0);
     expect_model_peak("plateau along the lane, later column", 201 * step, 1, -1, 1'b0);
     expect_model_peak("threshold, equal", 300 * step, 4, -1, 1'b0);
+    // Lane 0's baseline falls from 31 after column 100 to 1 at column 340, so 63 x (502 - 1) = 31563
     expect_model_peak("threshold, one above", 340 * step, 0, 31563, 1'b1);
     expect_model_peak("blank column peak", 3 + 100 * step, 5, -1, 1'b1);
+    expect_model_peak("wide taps, centre peak", 5 + 474 * step, 7, -1, 1'b1);
     expect_losses("front end", 0, 0, 0, 0, 0, 0);
   endtask
 

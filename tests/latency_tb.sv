@@ -8,6 +8,7 @@ module latency_tb;
 
   localparam int COLUMNS = 4000;
   localparam int LIMIT = 13;
+  localparam int TAPS = 5;
 
   int seed = 1;
   int gap_percent = 30;
@@ -141,7 +142,8 @@ module latency_tb;
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($urandom(seed));
     model = new();
-    $display("latency: seed %0d, %0d columns, %0d%% blank", seed, COLUMNS, gap_percent);
+    model.taps = TAPS;
+    $display("latency: seed %0d, %0d columns, %0d%% blank, %0d taps", seed, COLUMNS, gap_percent, TAPS);
 
     // Reset both domains
     repeat (4) @(posedge clk_core);
