@@ -29,8 +29,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan: stitching [llength $flops] flops into $chain_count chains"
 
-# A synchronizer's first stage samples a reset port or a constant. Its second stage follows it in the
-# chain, so no chain ends on a first stage and its output reaches only the second stage.
+# A synchronizer's first stage samples a reset port or a constant, through at most four gates and
+# port buffers. Its second stage follows it in the chain, so no chain ends on a first stage and its
+# output reaches only the second stage.
 proc is_reset_source {net depth} {
   if {$net eq "NULL"} {
     return 0
@@ -62,7 +63,7 @@ proc is_reset_source {net depth} {
 }
 set follower [dict create]
 foreach inst $flops {
-  if {![is_reset_source [[flop_pin $inst D] getNet] 2]} {
+  if {![is_reset_source [[flop_pin $inst D] getNet] 4]} {
     continue
   }
   set q_net [[flop_pin $inst Q] getNet]
