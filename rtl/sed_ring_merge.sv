@@ -87,18 +87,23 @@ module sed_ring_merge
   logic [3:0][2:0]    column_lane;
   logic [3:0][15:0]   column_amplitude;
   logic [ANGLE_W-1:0] column_angle;
+  logic [ANGLE_W:0]   column_reach;
 
+  // Add the tolerance to the angle before the column register, which takes one adder off
+  // every angle test of the match
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       column_valid <= '0;
       column_lane <= '0;
       column_amplitude <= '0;
       column_angle <= '0;
+      column_reach <= '0;
     end else begin
       column_valid <= candidate_valid & {4{started_q | swap}};
       column_lane <= candidate_lane;
       column_amplitude <= candidate_amplitude;
       column_angle <= candidate_angle;
+      column_reach <= {1'b0, candidate_angle} + {1'b0, tolerance_next};
     end
   end
 
@@ -235,18 +240,17 @@ module sed_ring_merge
 
   assign double_tolerance = {tolerance_q, 1'b0};
 
-  function automatic logic angle_near(logic [ANGLE_W-1:0] a, logic [ANGLE_W-1:0] b, logic [ANGLE_W-1:0] t,
-                                      logic [ANGLE_W:0] t2);
+  function automatic logic angle_near(logic [ANGLE_W-1:0] reach, logic [ANGLE_W-1:0] b, logic [ANGLE_W:0] t2);
     logic [ANGLE_W-1:0] shifted;
-    shifted = a - b + t;
+    shifted = reach - b;
     return {1'b0, shifted} <= t2;
   endfunction
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      window_near[e] = angle_near(column_angle, bank_record[active_q][e].angle, tolerance_q, double_tolerance);
+      window_near[e] = angle_near(column_reach[ANGLE_W-1:0], bank_record[active_q][e].angle, double_tolerance);
       for (int side = 0; side < 2; side++) begin
-        seam_near[side][e] = angle_near(column_angle, seam_record[side][e].angle, tolerance_q, double_tolerance);
+        seam_near[side][e] = angle_near(column_reach[ANGLE_W-1:0], seam_record[side][e].angle, double_tolerance);
       end
     end
   end
@@ -336,28 +340,24 @@ module sed_ring_merge
     end
   end
 
-  // Open new records, seam ones beside the window
-  logic [3:0]       slot_new;
+  // Classify the column for seam records
   logic             column_head_seam;
   logic             column_tail_seam;
-  logic [ANGLE_W:0] column_reach;
-  logic [3:0]       seam_taken;
-  logic [3:0]       seam_overflow;
-  logic [3:0]       queue_push;
-  logic [3:0]       queue_accepted;
-  logic [1:0]       queue_head_valid;
-  logic [1:0]       queue_head_bank;
-  logic [1:0]       queue_pop;
 
-  assign slot_new = column_valid & ~slot_hit;
-  assign column_reach = {1'b0, column_angle} + {1'b0, tolerance_q};
   assign column_head_seam = {1'b0, column_angle} <= {1'b0, tolerance_q};
   assign column_tail_seam = column_reach[ANGLE_W] & ~column_head_seam;
+
+  // Open new seam records beside the window at once, so that the first column of the next
+  // revolution can match them
+  logic [3:0] slot_new;
+  logic [3:0] seam_taken;
+  logic [3:0] seam_overflow;
+
+  assign slot_new = column_valid & ~slot_hit;
   assign seam_allocate[0] = slot_new & {4{column_head_seam}};
   assign seam_allocate[1] = slot_new & {4{column_tail_seam}};
   assign seam_taken = seam_allocated[0] | seam_allocated[1];
   assign seam_overflow = (seam_allocate[0] | seam_allocate[1]) & ~seam_taken;
-  assign queue_push = slot_new & ~seam_taken;
 
   always_comb begin
     seam_new_record = '0;
@@ -365,15 +365,56 @@ module sed_ring_merge
     seam_new_record.angle = column_angle;
   end
 
+  // Hold the assignments and the other new records for one cycle
+  logic [3:0]       assigned;
+  logic [3:0][1:0]  assigned_group;
+  logic [3:0][2:0]  assigned_index;
+  logic [3:0][15:0] assigned_amplitude;
+  logic [3:0][2:0]  assigned_lane;
+  logic             assigned_bank;
+  logic [3:0]         new_slots;
+  logic [ANGLE_W-1:0] new_angle;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      assigned <= '0;
+      assigned_group <= '0;
+      assigned_index <= '0;
+      assigned_amplitude <= '0;
+      assigned_lane <= '0;
+      assigned_bank <= 1'b0;
+      new_slots <= '0;
+      new_angle <= '0;
+    end else begin
+      new_slots <= slot_new & ~seam_taken;
+      new_angle <= column_angle;
+      assigned <= slot_hit & column_valid;
+      assigned_group <= slot_group;
+      assigned_index <= slot_index;
+      assigned_amplitude <= column_amplitude;
+      assigned_lane <= column_lane;
+      assigned_bank <= active_q;
+    end
+  end
+
+  // Queue the other new records from registers
+  logic [1:0]       queue_head_valid;
+  logic [1:0]       queue_head_bank;
+  logic [1:0]       queue_pop;
+  logic [3:0]       queue_push;
+  logic [3:0]       queue_accepted;
+
+  assign queue_push = new_slots;
+
   sed_ring_queue u_queue (
     .clk            (clk),
     .reset_n        (reset_n),
     .scan_en        (scan_en),
     .push           (queue_push),
-    .push_angle     (column_angle),
-    .push_lane      (column_lane),
-    .push_amplitude (column_amplitude),
-    .push_bank      (active_q),
+    .push_angle     (new_angle),
+    .push_lane      (assigned_lane),
+    .push_amplitude (assigned_amplitude),
+    .push_bank      (assigned_bank),
     .accepted       (queue_accepted),
     .head_valid     (queue_head_valid),
     .head_bank      (queue_head_bank),
@@ -389,32 +430,6 @@ module sed_ring_merge
   end
 
   assign queue_pop = bank_new_take[0] | bank_new_take[1];
-
-  // Hold the assignments until the reduction has landed
-  logic [3:0]       assigned;
-  logic [3:0][1:0]  assigned_group;
-  logic [3:0][2:0]  assigned_index;
-  logic [3:0][15:0] assigned_amplitude;
-  logic [3:0][2:0]  assigned_lane;
-  logic             assigned_bank;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      assigned <= '0;
-      assigned_group <= '0;
-      assigned_index <= '0;
-      assigned_amplitude <= '0;
-      assigned_lane <= '0;
-      assigned_bank <= 1'b0;
-    end else begin
-      assigned <= slot_hit & column_valid;
-      assigned_group <= slot_group;
-      assigned_index <= slot_index;
-      assigned_amplitude <= column_amplitude;
-      assigned_lane <= column_lane;
-      assigned_bank <= active_q;
-    end
-  end
 
   // Gather the slots that share one entry
   logic [3:0][3:0]  same_entry;
@@ -514,9 +529,8 @@ module sed_ring_merge
 
   // Share the close port by the closes waiting in registers, the drain first, then the
   // seam entries that close, then the running revolution. A close is carried into the ring
-  // only while the event path has no room, and never by the running revolution while the
-  // drain runs, so that records closed at the head of a fresh window are not carried
-  // round again.
+  // while the event path has no room. Seam entries have no ring to go to, so they wait for
+  // the port, also after the drain has ended.
   logic [1:0] close_quota;
   logic [1:0] drain_slots;
   logic [1:0] seam_slots;
@@ -525,20 +539,67 @@ module sed_ring_merge
   logic [1:0] head_closes;
   logic [1:0] tail_closes;
 
+  // Stage the closes in output registers, which the event path takes whole
+  logic [1:0] close_offer;
+  record_t    offer_record_0;
+  record_t    offer_record_1;
+  logic [1:0] close_dropped_next;
+  logic       close_stage_free;
+
+  logic [1:0] stage_valid;
+  record_t    stage_record_0;
+  record_t    stage_record_1;
+
+  assign close_stage_free = (stage_valid == 2'b00) | close_ready;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage_valid <= 2'b00;
+      close_dropped <= 2'b00;
+    end else begin
+      close_dropped <= close_dropped_next;
+      if (close_stage_free) begin
+        stage_valid <= close_offer;
+      end
+    end
+  end
+
+  // Present a single close on port 0
+  assign close_valid = {&stage_valid, |stage_valid};
+  assign close_record_0 = stage_valid[0] ? stage_record_0 : stage_record_1;
+  assign close_record_1 = stage_record_1;
+
+  sed_ring_register #(.WIDTH(64)) u_close_record_0 (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .scan_en (scan_en),
+    .enable  (close_stage_free),
+    .d       (offer_record_0),
+    .q       (stage_record_0)
+  );
+
+  sed_ring_register #(.WIDTH(64)) u_close_record_1 (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .scan_en (scan_en),
+    .enable  (close_stage_free),
+    .d       (offer_record_1),
+    .q       (stage_record_1)
+  );
+
   always_comb begin
-    close_quota = close_ready ? 2'd2 : 2'd0;
+    close_quota = close_stage_free ? 2'd2 : 2'd0;
     seam_total = 3'(seam_closing_valid[0][0]) + 3'(seam_closing_valid[0][1]) + 3'(seam_closing_valid[1][0])
                + 3'(seam_closing_valid[1][1]);
     seam_waiting = (seam_total >= 3'd2) ? 2'd2 : seam_total[1:0];
     if (draining_q) begin
       drain_slots = (bank_close_demand[draining_bank] < close_quota) ? bank_close_demand[draining_bank] : close_quota;
-      seam_slots = (seam_waiting < close_quota - drain_slots) ? seam_waiting : close_quota - drain_slots;
     end else begin
       drain_slots = 2'd0;
-      seam_slots = 2'd0;
     end
+    seam_slots = (seam_waiting < close_quota - drain_slots) ? seam_waiting : close_quota - drain_slots;
     for (int e = 0; e < 2; e++) begin
-      bank_close_defer[e] = (~draining_q | bank_draining[e]) & ~close_ready;
+      bank_close_defer[e] = ~close_stage_free;
       if (bank_draining[e]) begin
         bank_close_slots[e] = drain_slots;
       end else if (bank_active[e]) begin
@@ -554,47 +615,53 @@ module sed_ring_merge
     seam_close_grant[1] = {tail_closes == 2'd2, tail_closes != 2'd0};
   end
 
+  // Fill each stage slot from the source that owns it. The owners follow from the quotas
+  // alone, so no slot waits for the close counts of the sources before it.
+  record_t [1:0] seam_offer;
+
   always_comb begin
-    logic [7:0]    offer;
-    record_t [7:0] offer_record;
-    logic [1:0]    filled;
-    offer[0] = bank_close_valid[draining_bank][0];
-    offer[1] = bank_close_valid[draining_bank][1];
-    offer[2] = seam_close_grant[0][0];
-    offer[3] = seam_close_grant[0][1];
-    offer[4] = seam_close_grant[1][0];
-    offer[5] = seam_close_grant[1][1];
-    offer[6] = bank_close_valid[active_q][0];
-    offer[7] = bank_close_valid[active_q][1];
-    offer_record[0] = bank_close_record[draining_bank][0];
-    offer_record[1] = bank_close_record[draining_bank][1];
-    offer_record[2] = seam_closing_record[0][0];
-    offer_record[3] = seam_closing_record[0][1];
-    offer_record[4] = seam_closing_record[1][0];
-    offer_record[5] = seam_closing_record[1][1];
-    offer_record[6] = bank_close_record[active_q][0];
-    offer_record[7] = bank_close_record[active_q][1];
-    close_valid = 2'b00;
-    close_record_0 = '0;
-    close_record_1 = '0;
-    filled = 2'd0;
-    for (int k = 0; k < 8; k++) begin
-      if (offer[k] & (filled == 2'd0)) begin
-        close_valid[0] = 1'b1;
-        close_record_0 = offer_record[k];
-        filled = 2'd1;
-      end else if (offer[k] & (filled == 2'd1)) begin
-        close_valid[1] = 1'b1;
-        close_record_1 = offer_record[k];
-        filled = 2'd2;
-      end
+    seam_offer[0] = (head_closes != 2'd0) ? seam_closing_record[0][0] : seam_closing_record[1][0];
+    case (head_closes)
+      2'd0: seam_offer[1] = seam_closing_record[1][1];
+      2'd1: seam_offer[1] = seam_closing_record[1][0];
+      default: seam_offer[1] = seam_closing_record[0][1];
+    endcase
+    if (drain_slots != 2'd0) begin
+      close_offer[0] = bank_close_valid[draining_bank][0];
+      offer_record_0 = bank_close_record[draining_bank][0];
+    end else if (seam_slots != 2'd0) begin
+      close_offer[0] = 1'b1;
+      offer_record_0 = seam_offer[0];
+    end else begin
+      close_offer[0] = bank_close_valid[active_q][0];
+      offer_record_0 = bank_close_record[active_q][0];
+    end
+    if (drain_slots == 2'd2) begin
+      close_offer[1] = bank_close_valid[draining_bank][1];
+      offer_record_1 = bank_close_record[draining_bank][1];
+    end else if ((drain_slots == 2'd1) & (seam_slots != 2'd0)) begin
+      close_offer[1] = 1'b1;
+      offer_record_1 = seam_offer[0];
+    end else if (drain_slots == 2'd1) begin
+      close_offer[1] = bank_close_valid[active_q][0];
+      offer_record_1 = bank_close_record[active_q][0];
+    end else if (seam_slots == 2'd2) begin
+      close_offer[1] = 1'b1;
+      offer_record_1 = seam_offer[1];
+    end else if (seam_slots == 2'd1) begin
+      close_offer[1] = bank_close_valid[active_q][0];
+      offer_record_1 = bank_close_record[active_q][0];
+    end else begin
+      close_offer[1] = bank_close_valid[active_q][1];
+      offer_record_1 = bank_close_record[active_q][1];
     end
   end
 
   // Finish the drain once the finished revolution has left every store
   assign drain_done = draining_q & bank_drain_empty[draining_bank]
                     & ~(queue_head_valid[0] & (queue_head_bank[0] == draining_bank))
-                    & ~seam_busy[0] & ~seam_busy[1];
+                    & ~seam_busy[0] & ~seam_busy[1]
+                    & ~((new_slots != 4'd0) & (assigned_bank == draining_bank));
 
   // Drive the ring SRAMs from registers, reads before writes
   logic [3:0]        sram_enable;
@@ -683,7 +750,7 @@ module sed_ring_merge
 
   assign dropped_total = 3'(bank_close_dropped[0][0]) + 3'(bank_close_dropped[0][1])
                        + 3'(bank_close_dropped[1][0]) + 3'(bank_close_dropped[1][1]);
-  assign close_dropped = {dropped_total >= 3'd2, dropped_total != 3'd0};
+  assign close_dropped_next = {dropped_total >= 3'd2, dropped_total != 3'd0};
 
   // Count the losses
   logic [2:0] candidate_lost_step;
@@ -698,31 +765,51 @@ module sed_ring_merge
   assign ring_lost_step = 3'(bank_ring_lost[0][0]) + 3'(bank_ring_lost[0][1])
                         + 3'(bank_ring_lost[1][0]) + 3'(bank_ring_lost[1][1]);
 
+  // Register the steps, so that the counters sit off the paths that cause the losses
+  logic [2:0] candidate_lost_late;
+  logic [2:0] window_lost_late;
+  logic [2:0] seam_lost_late;
+  logic [2:0] ring_lost_late;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      candidate_lost_late <= '0;
+      window_lost_late <= '0;
+      seam_lost_late <= '0;
+      ring_lost_late <= '0;
+    end else begin
+      candidate_lost_late <= candidate_lost_step;
+      window_lost_late <= 3'(bank_window_lost[0]) + 3'(bank_window_lost[1]);
+      seam_lost_late <= seam_lost_step;
+      ring_lost_late <= ring_lost_step;
+    end
+  end
+
   sed_ring_counter u_candidate_lost (
     .clk     (clk),
     .reset_n (reset_n),
-    .step    (candidate_lost_step),
+    .step    (candidate_lost_late),
     .count   (candidate_lost)
   );
 
   sed_ring_counter u_window_lost (
     .clk     (clk),
     .reset_n (reset_n),
-    .step    (3'(bank_window_lost[0]) + 3'(bank_window_lost[1])),
+    .step    (window_lost_late),
     .count   (window_lost)
   );
 
   sed_ring_counter u_seam_lost (
     .clk     (clk),
     .reset_n (reset_n),
-    .step    (seam_lost_step),
+    .step    (seam_lost_late),
     .count   (seam_lost)
   );
 
   sed_ring_counter u_ring_lost (
     .clk     (clk),
     .reset_n (reset_n),
-    .step    (ring_lost_step),
+    .step    (ring_lost_late),
     .count   (ring_lost)
   );
 

@@ -32,7 +32,7 @@ module sed_ring_queue
   } queue_entry_t;
 
   queue_entry_t [ENTRIES-1:0] entries;
-  logic [3:0]                 read_q;
+  logic [1:0][ENTRIES-1:0]    read_select_q;
   logic [3:0]                 write_q;
   logic [4:0]                 count_q;
 
@@ -83,11 +83,14 @@ module sed_ring_queue
     );
   end
 
-  // Present the two oldest records
+  // Present the two oldest records through one-hot copies of the read pointer
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       queue_entry_t entry;
-      entry = entries[read_q + 4'(i)];
+      entry = '0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        entry = entry | (entries[k] & {$bits(queue_entry_t){read_select_q[i][k]}});
+      end
       head_valid[i] = count_q > 5'(i);
       head_bank[i] = entry.bank;
       head_record[i].closed = 1'b0;
@@ -101,11 +104,18 @@ module sed_ring_queue
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      read_q <= '0;
+      read_select_q[0] <= ENTRIES'(1);
+      read_select_q[1] <= ENTRIES'(2);
       write_q <= '0;
       count_q <= '0;
     end else begin
-      read_q <= read_q + 4'(pop[0]) + 4'(pop[1]);
+      for (int i = 0; i < 2; i++) begin
+        case ({pop[1], pop[0]})
+          2'b01: read_select_q[i] <= {read_select_q[i][ENTRIES-2:0], read_select_q[i][ENTRIES-1]};
+          2'b11: read_select_q[i] <= {read_select_q[i][ENTRIES-3:0], read_select_q[i][ENTRIES-1:ENTRIES-2]};
+          default: read_select_q[i] <= read_select_q[i];
+        endcase
+      end
       write_q <= write_q + 4'(pushed);
       count_q <= count_q + 5'(pushed) - 5'(pop[0]) - 5'(pop[1]);
     end

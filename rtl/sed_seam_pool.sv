@@ -61,7 +61,7 @@ module sed_seam_pool
   always_comb begin
     busy = 1'b0;
     for (int e = 0; e < 8; e++) begin
-      busy = busy | closing[e] | (state[e] == OLD);
+      busy = busy | (state[e] == OLD);
     end
   end
 
@@ -89,35 +89,43 @@ module sed_seam_pool
     for (int s = 0; s < 4; s++) begin
       allocated[s] = allocate[s] & ({1'b0, request_rank[s]} < free_total);
     end
-    for (int e = 0; e < 8; e++) begin
-      take[e] = 1'b0;
-      take_slot[e] = 2'd0;
+  end
+
+  // Give the n-th free entry the n-th request, selecting by the registered free ranks
+  logic [3:0]      requested;
+  logic [3:0][1:0] rank_slot;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      requested[r] = 1'b0;
+      rank_slot[r] = 2'd0;
       for (int s = 0; s < 4; s++) begin
-        if (free[e] & allocate[s] & ({1'b0, request_rank[s]} == free_rank[e])) begin
-          take[e] = 1'b1;
-          take_slot[e] = 2'(s);
+        if (allocate[s] & (request_rank[s] == 3'(r))) begin
+          requested[r] = 1'b1;
+          rank_slot[r] = 2'(s);
         end
       end
     end
+    for (int e = 0; e < 8; e++) begin
+      take[e] = free[e] & ~free_rank[e][3] & ~free_rank[e][2] & requested[free_rank[e][1:0]];
+      take_slot[e] = rank_slot[free_rank[e][1:0]];
+    end
   end
 
-  // Pick the two lowest closing entries
-  logic [1:0][2:0] close_index;
+  // Pick the two lowest closing entries with one-hot selects
+  logic [1:0][7:0] close_select;
 
   always_comb begin
-    logic [2:0] found;
-    found = 3'd0;
-    close_index = '0;
-    closing_valid = 2'b00;
-    for (int e = 0; e < 8; e++) begin
-      if (closing[e] & (found < 3'd2)) begin
-        close_index[found[0]] = 3'(e);
-        closing_valid[found[0]] = 1'b1;
-        found = found + 3'd1;
-      end
-    end
+    logic [7:0] later;
+    later = closing;
     for (int k = 0; k < 2; k++) begin
-      closing_record[k] = entry_record[close_index[k]];
+      close_select[k] = later & ~(later - 8'd1);
+      later = later & ~close_select[k];
+      closing_valid[k] = |close_select[k];
+      closing_record[k] = '0;
+      for (int e = 0; e < 8; e++) begin
+        closing_record[k] = closing_record[k] | (entry_record[e] & {64{close_select[k][e]}});
+      end
       closing_record[k].closed = 1'b1;
     end
   end
@@ -198,7 +206,7 @@ module sed_seam_pool
               end
             end
             CLOSING: begin
-              if ((close_grant[0] & (close_index[0] == 3'(e))) | (close_grant[1] & (close_index[1] == 3'(e)))) begin
+              if ((close_grant[0] & close_select[0][e]) | (close_grant[1] & close_select[1][e])) begin
                 state[e] <= FREE;
               end
             end

@@ -79,6 +79,7 @@ module sed_window_bank
 
   // window state
   record_t [7:0]    entries;
+  logic [1:0][7:0]  head_select_q;
   logic [7:0][2:0]  match_lanes;
   logic [7:0]       unmatchable;
   logic [7:0]       matched;
@@ -95,7 +96,7 @@ module sed_window_bank
   logic [1:0]               issue_stage2;
   logic [1:0]               issue_stage3;
   record_t [1:0][DEPTH-1:0] fifo;
-  logic [1:0][2:0]          fifo_read_q;
+  logic [1:0][DEPTH-1:0]    fifo_read_q;
   logic [1:0][2:0]          fifo_write_q;
   logic [1:0][2:0]          fifo_count_q;
   logic                     due_counted_q;
@@ -104,11 +105,13 @@ module sed_window_bank
   record_t [RETIRE_DEPTH-1:0] retired;
   logic [RETIRE_DEPTH-1:0]    retired_matched;
   logic [1:0]                 retired_read_q;
+  logic [2:0][RETIRE_DEPTH-1:0] retired_select_q;
   logic [2:0]                 retired_count_q;
 
   // unmatchable records waiting for the close port
   record_t [HELD_DEPTH-1:0] held;
   logic [1:0]               held_read_q;
+  logic [1:0][HELD_DEPTH-1:0] held_select_q;
   logic [2:0]               held_count_q;
 
   // writer state
@@ -174,8 +177,20 @@ module sed_window_bank
 
   assign next_valid[0] = fifo_count_q[intake_parity_q] != 3'd0;
   assign next_valid[1] = next_valid[0] & (fifo_count_q[~intake_parity_q] != 3'd0);
-  assign next_record[0] = fifo[intake_parity_q][fifo_read_q[intake_parity_q]];
-  assign next_record[1] = fifo[~intake_parity_q][fifo_read_q[~intake_parity_q]];
+  // Read each bank's oldest record through its one-hot pointer, then order the two banks
+  record_t [1:0] fifo_head;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      fifo_head[b] = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        fifo_head[b] = fifo_head[b] | (fifo[b][k] & {64{fifo_read_q[b][k]}});
+      end
+    end
+  end
+
+  assign next_record[0] = intake_parity_q ? fifo_head[1] : fifo_head[0];
+  assign next_record[1] = intake_parity_q ? fifo_head[0] : fifo_head[1];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -189,9 +204,9 @@ module sed_window_bank
   assign drain_empty = (drain_left_q == 4'd0) & reads_issued & reads_empty
                      & (retired_count_q == 3'd0) & (held_count_q == 3'd0);
 
-  // Retire expired records from the head on registered flags alone
+  // Retire expired records from the head on registered flags alone, through one-hot copies
+  // of the head and the entry behind it
   logic [3:0]      window_records;
-  logic [1:0][2:0] head_slot;
   logic [1:0]      retire_ready;
   logic [1:0]      retire_from_window;
   logic [1:0]      retire;
@@ -206,10 +221,9 @@ module sed_window_bank
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      head_slot[i] = head_q + 3'(i);
       retire_from_window[i] = window_records > 4'(i);
       if (retire_from_window[i]) begin
-        retire_ready[i] = draining | unmatchable[head_slot[i]] | expired[head_slot[i]];
+        retire_ready[i] = draining | (|((unmatchable | expired) & head_select_q[i]));
       end else if (draining) begin
         retire_ready[i] = (i == 0) ? next_valid[0] : (window_records == 4'd1 ? next_valid[0] : next_valid[1]);
       end else begin
@@ -225,11 +239,13 @@ module sed_window_bank
   // Forward the update that lands at this edge into the retired copy
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [2:0] slot;
-      slot = head_slot[i];
       if (retire_from_window[i]) begin
-        retire_record[i] = update_enable[slot] ? update_record[slot] : entries[slot];
-        retire_matched[i] = matched[slot] | update_enable[slot];
+        retire_record[i] = '0;
+        for (int e = 0; e < 8; e++) begin
+          retire_record[i] = retire_record[i]
+                           | ((update_enable[e] ? update_record[e] : entries[e]) & {64{head_select_q[i][e]}});
+        end
+        retire_matched[i] = |((matched | update_enable) & head_select_q[i]);
       end else begin
         retire_record[i] = (i == 1 && window_records == 4'd0) ? next_record[1] : next_record[0];
         retire_matched[i] = 1'b0;
@@ -282,14 +298,18 @@ module sed_window_bank
   always_comb begin
     if (window_records != 4'd0) begin
       beyond_valid = 1'b1;
-      beyond_angle = entries[head_q].angle;
+      beyond_angle = '0;
+      for (int e = 0; e < 8; e++) begin
+        beyond_angle = beyond_angle | (entries[e].angle & {ANGLE_W{head_select_q[0][e]}});
+      end
     end else begin
       beyond_valid = next_valid[0];
       beyond_angle = next_record[0].angle;
     end
   end
 
-  // Compare queued new records with the previous records ahead of them
+  // Compare queued new records with the previous records ahead of them, reading the retired
+  // records through one-hot copies of the read pointer
   logic [2:0]               retired_valid;
   record_t [2:0]            retired_head;
   logic [2:0]               retired_head_matched;
@@ -297,11 +317,12 @@ module sed_window_bank
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      logic [1:0] slot;
-      slot = retired_read_q + 2'(i);
       retired_valid[i] = retired_count_q > 3'(i);
-      retired_head[i] = retired[slot];
-      retired_head_matched[i] = retired_matched[slot];
+      retired_head[i] = '0;
+      for (int k = 0; k < RETIRE_DEPTH; k++) begin
+        retired_head[i] = retired_head[i] | (retired[k] & {64{retired_select_q[i][k]}});
+      end
+      retired_head_matched[i] = |(retired_matched & retired_select_q[i]);
     end
     for (int j = 0; j < 2; j++) begin
       for (int i = 0; i < 3; i++) begin
@@ -332,7 +353,23 @@ module sed_window_bank
   assign slot_free[0] = write_full[0] | write_free[0];
   assign slot_free[1] = slot_free[0] & (write_full[1] | write_free[1]);
 
-  // Merge retired and new records, up to two writes and two closes per cycle
+  // Leave the merge the close slots that the held records do not take
+  logic [1:0] held_closed;
+  logic [1:0] merge_slots;
+
+  always_comb begin
+    if (held_count_q >= 3'(close_slots)) begin
+      held_closed = close_slots;
+    end else begin
+      held_closed = held_count_q[1:0];
+    end
+    merge_slots = close_slots - held_closed;
+  end
+
+  // Merge retired and new records, up to two writes and two closes per cycle. The merge is a
+  // walk over the states (new records taken, retired records taken, closes used). Every state
+  // decides its step in parallel, and a one-hot reach vector then follows the walk, so the
+  // depth is four small AND-OR stages instead of four chained priority steps.
   logic [1:0]    taken;
   logic [1:0]    new_count;
   logic [1:0]    write_used;
@@ -340,90 +377,145 @@ module sed_window_bank
   record_t [1:0] slot_record;
   record_t [1:0] merge_close;
 
+  logic [1:0]          new_low;
+  logic [1:0]          retired_low;
+  logic [2:0][2:0][2:0] close_new;
+  logic [2:0][2:0][2:0] write_new;
+  logic [2:0][2:0][2:0] close_old;
+  logic [2:0][2:0][2:0] write_old;
+  logic [2:0][2:0][2:0] reach;
+  logic [2:0][2:0][2:0] rest;
+
   // A record left in lanes 0 to 2 can never be matched again, so it closes here when the
   // port has room instead of taking a write now and a read in the next revolution
   always_comb begin
-    logic stop;
-    logic new_close;
-    logic new_ready;
-    logic item_ready;
+    for (int k = 0; k < 2; k++) begin
+      new_low[k] = new_record[k].lane < 3'd3;
+      retired_low[k] = retired_head[k].lane < 3'd3;
+    end
+  end
+
+  // Decide the step of every state
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      for (int t = 0; t < 3; t++) begin
+        for (int c = 0; c < 3; c++) begin
+          logic new_here;
+          logic old_here;
+          logic close_free;
+          logic write_free_here;
+          int   w;
+          w = n + t - c;
+          new_here = (n < 2) && new_valid[n % 2];
+          old_here = (t < 2) && retired_valid[t % 2];
+          close_free = 2'(c) < merge_slots;
+          write_free_here = (w >= 0) && (w < 2) && slot_free[w % 2];
+          close_new[n][t][c] = new_here & new_low[n % 2] & close_free;
+          write_new[n][t][c] = new_here & ~close_new[n][t][c] & new_before[n % 2][t] & write_free_here;
+          rest[n][t][c] = ~close_new[n][t][c] & ~write_new[n][t][c] & old_here;
+          if (retired_head_matched[t % 2]) begin
+            close_old[n][t][c] = rest[n][t][c] & retired_low[t % 2] & close_free;
+            write_old[n][t][c] = rest[n][t][c] & ~close_old[n][t][c] & write_free_here;
+          end else begin
+            close_old[n][t][c] = rest[n][t][c] & close_free;
+            write_old[n][t][c] = rest[n][t][c] & ~close_free & close_defer & write_free_here;
+          end
+        end
+      end
+    end
+  end
+
+  // Follow the walk from the empty state
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      for (int t = 0; t < 3; t++) begin
+        for (int c = 0; c < 3; c++) begin
+          reach[n][t][c] = (n == 0) && (t == 0) && (c == 0);
+          if (n > 0 && c > 0) begin
+            reach[n][t][c] = reach[n][t][c] | (reach[(n+2)%3][t][(c+2)%3] & close_new[(n+2)%3][t][(c+2)%3]);
+          end
+          if (n > 0) begin
+            reach[n][t][c] = reach[n][t][c] | (reach[(n+2)%3][t][c] & write_new[(n+2)%3][t][c]);
+          end
+          if (t > 0 && c > 0) begin
+            reach[n][t][c] = reach[n][t][c] | (reach[n][(t+2)%3][(c+2)%3] & close_old[n][(t+2)%3][(c+2)%3]);
+          end
+          if (t > 0) begin
+            reach[n][t][c] = reach[n][t][c] | (reach[n][(t+2)%3][c] & write_old[n][(t+2)%3][c]);
+          end
+        end
+      end
+    end
+  end
+
+  // Read the counts and the records off the states passed
+  always_comb begin
     taken = 2'd0;
     new_count = 2'd0;
     write_used = 2'd0;
     close_used = 2'd0;
     slot_record = '0;
     merge_close = '0;
-    stop = 1'b0;
-    for (int step = 0; step < 4; step++) begin
-      new_close = ~new_count[1] & new_valid[new_count[0]] & (new_record[new_count[0]].lane < 3'd3)
-                & (close_used < close_slots);
-      new_ready = ~new_count[1] & ~write_used[1] & new_valid[new_count[0]]
-                & new_before[new_count[0]][taken] & slot_free[write_used[0]];
-      item_ready = ~taken[1] & retired_valid[taken];
-      if (stop) begin
-      end else if (new_close) begin
-        merge_close[close_used[0]] = new_record[new_count[0]];
-        merge_close[close_used[0]].closed = 1'b1;
-        new_count = new_count + 2'd1;
-        close_used = close_used + 2'd1;
-      end else if (new_ready) begin
-        slot_record[write_used[0]] = new_record[new_count[0]];
-        new_count = new_count + 2'd1;
-        write_used = write_used + 2'd1;
-      end else if (item_ready & retired_head_matched[taken] & (retired_head[taken].lane < 3'd3)
-                   & (close_used < close_slots)) begin
-        merge_close[close_used[0]] = retired_head[taken];
-        merge_close[close_used[0]].closed = 1'b1;
-        taken = taken + 2'd1;
-        close_used = close_used + 2'd1;
-      end else if (item_ready & retired_head_matched[taken]) begin
-        if (~write_used[1] & slot_free[write_used[0]]) begin
-          slot_record[write_used[0]] = retired_head[taken];
-          slot_record[write_used[0]].closed = 1'b0;
-          taken = taken + 2'd1;
-          write_used = write_used + 2'd1;
-        end else begin
-          stop = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      for (int t = 0; t < 3; t++) begin
+        for (int c = 0; c < 3; c++) begin
+          int w;
+          w = n + t - c;
+          if (reach[n][t][c] & ~close_new[n][t][c] & ~write_new[n][t][c] & ~close_old[n][t][c] & ~write_old[n][t][c]) begin
+            taken = taken | 2'(t);
+            new_count = new_count | 2'(n);
+            close_used = close_used | 2'(c);
+            write_used = write_used | 2'(w);
+          end
+          if (c < 2) begin
+            if (reach[n][t][c] & close_new[n][t][c]) begin
+              merge_close[c % 2] = merge_close[c % 2] | new_record[n % 2];
+            end
+            if (reach[n][t][c] & close_old[n][t][c]) begin
+              merge_close[c % 2] = merge_close[c % 2] | retired_head[t % 2];
+            end
+          end
+          if (w >= 0 && w < 2) begin
+            if (reach[n][t][c] & write_new[n][t][c]) begin
+              slot_record[w % 2] = slot_record[w % 2] | new_record[n % 2];
+            end
+            if (reach[n][t][c] & write_old[n][t][c]) begin
+              slot_record[w % 2] = slot_record[w % 2] | {~retired_head_matched[t % 2], retired_head[t % 2][62:0]};
+            end
+          end
         end
-      end else if (item_ready) begin
-        if (close_used < close_slots) begin
-          merge_close[close_used[0]] = retired_head[taken];
-          merge_close[close_used[0]].closed = 1'b1;
-          taken = taken + 2'd1;
-          close_used = close_used + 2'd1;
-        end else if (close_defer & ~write_used[1] & slot_free[write_used[0]]) begin
-          slot_record[write_used[0]] = retired_head[taken];
-          slot_record[write_used[0]].closed = 1'b1;
-          taken = taken + 2'd1;
-          write_used = write_used + 2'd1;
-        end else begin
-          stop = 1'b1;
-        end
-      end else begin
-        stop = 1'b1;
       end
     end
+    merge_close[0].closed = 1'b1;
+    merge_close[1].closed = 1'b1;
   end
 
   assign new_take = {new_count == 2'd2, new_count != 2'd0};
 
-  // Close held records in the slots that the merge leaves
-  logic [1:0]    held_closed;
+  // Close held records first, so that their count is known before the merge runs
   logic [1:0]    all_closes;
   record_t [1:0] all_close_record;
+  record_t [1:0] held_head;
 
   always_comb begin
-    all_closes = close_used;
-    all_close_record = merge_close;
-    held_closed = 2'd0;
-    for (int k = 0; k < 2; k++) begin
-      if ((held_count_q > 3'(k)) & (all_closes < close_slots)) begin
-        all_close_record[all_closes[0]] = held[held_read_q + 2'(k)];
-        all_close_record[all_closes[0]].closed = 1'b1;
-        all_closes = all_closes + 2'd1;
-        held_closed = held_closed + 2'd1;
+    for (int i = 0; i < 2; i++) begin
+      held_head[i] = '0;
+      for (int k = 0; k < HELD_DEPTH; k++) begin
+        held_head[i] = held_head[i] | (held[k] & {64{held_select_q[i][k]}});
       end
     end
+  end
+
+  always_comb begin
+    all_closes = held_closed + close_used;
+    all_close_record[0] = (held_closed != 2'd0) ? held_head[0] : merge_close[0];
+    case (held_closed)
+      2'd0: all_close_record[1] = merge_close[1];
+      2'd1: all_close_record[1] = merge_close[0];
+      default: all_close_record[1] = held_head[1];
+    endcase
+    all_close_record[0].closed = 1'b1;
+    all_close_record[1].closed = 1'b1;
   end
 
   assign close_valid = {all_closes == 2'd2, all_closes != 2'd0};
@@ -602,20 +694,30 @@ module sed_window_bank
     end
   end
 
-  // Count a record that falls due at the next column while the window is full, once
+  // Count a record that falls due at the next column while the window is full, once. A record
+  // that can never match needs no entry, so it is not counted while it waits for the held buffer.
   logic due;
 
   assign due = {1'b0, next_record[0].angle} <= ({1'b0, column_angle_next} + {1'b0, tolerance_next});
-  assign window_lost_pulse = active & next_valid[0] & ~intake[0] & ~hold[0] & due & ~due_counted_q;
+  assign window_lost_pulse = active & next_valid[0] & ~next_unmatchable[0] & ~intake[0] & due & ~due_counted_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       head_q <= '0;
+      head_select_q[0] <= 8'b0000_0001;
+      head_select_q[1] <= 8'b0000_0010;
       count_q <= '0;
       drain_left_q <= '0;
       due_counted_q <= 1'b0;
     end else begin
       head_q <= head_q + 3'(window_retired);
+      for (int i = 0; i < 2; i++) begin
+        case (window_retired)
+          2'd1: head_select_q[i] <= {head_select_q[i][6:0], head_select_q[i][7]};
+          2'd2: head_select_q[i] <= {head_select_q[i][5:0], head_select_q[i][7:6]};
+          default: head_select_q[i] <= head_select_q[i];
+        endcase
+      end
       count_q <= count_after + 4'(fill[0]) + 4'(fill[1]);
       if (become_draining) begin
         drain_left_q <= count_after + 4'(fill[0]) + 4'(fill[1]);
@@ -670,9 +772,19 @@ module sed_window_bank
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       retired_read_q <= '0;
+      for (int i = 0; i < 3; i++) begin
+        retired_select_q[i] <= RETIRE_DEPTH'(1) << i;
+      end
       retired_count_q <= '0;
     end else begin
       retired_read_q <= retired_read_q + taken;
+      for (int i = 0; i < 3; i++) begin
+        case (taken)
+          2'd1: retired_select_q[i] <= {retired_select_q[i][RETIRE_DEPTH-2:0], retired_select_q[i][RETIRE_DEPTH-1]};
+          2'd2: retired_select_q[i] <= {retired_select_q[i][RETIRE_DEPTH-3:0], retired_select_q[i][RETIRE_DEPTH-1:RETIRE_DEPTH-2]};
+          default: retired_select_q[i] <= retired_select_q[i];
+        endcase
+      end
       retired_count_q <= retired_count_q + 3'(retire[0]) + 3'(retire[1]) - 3'(taken);
     end
   end
@@ -717,9 +829,18 @@ module sed_window_bank
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       held_read_q <= '0;
+      held_select_q[0] <= HELD_DEPTH'(1);
+      held_select_q[1] <= HELD_DEPTH'(2);
       held_count_q <= '0;
     end else begin
       held_read_q <= held_read_q + held_closed;
+      for (int i = 0; i < 2; i++) begin
+        case (held_closed)
+          2'd1: held_select_q[i] <= {held_select_q[i][HELD_DEPTH-2:0], held_select_q[i][HELD_DEPTH-1]};
+          2'd2: held_select_q[i] <= {held_select_q[i][HELD_DEPTH-3:0], held_select_q[i][HELD_DEPTH-1:HELD_DEPTH-2]};
+          default: held_select_q[i] <= held_select_q[i];
+        endcase
+      end
       held_count_q <= held_count_q + 3'(hold_any[0]) + 3'(hold_any[1]) - 3'(held_closed);
     end
   end
@@ -777,12 +898,12 @@ module sed_window_bank
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
-        fifo_read_q[b] <= '0;
+        fifo_read_q[b] <= DEPTH'(1);
         fifo_write_q[b] <= '0;
         fifo_count_q[b] <= '0;
       end else begin
         if (fifo_pop[b]) begin
-          fifo_read_q[b] <= (fifo_read_q[b] == 3'(DEPTH - 1)) ? 3'd0 : fifo_read_q[b] + 3'd1;
+          fifo_read_q[b] <= {fifo_read_q[b][DEPTH-2:0], fifo_read_q[b][DEPTH-1]};
         end
         if (push) begin
           fifo_write_q[b] <= (fifo_write_q[b] == 3'(DEPTH - 1)) ? 3'd0 : fifo_write_q[b] + 3'd1;
