@@ -166,7 +166,7 @@ At an accepted strobe the revolution ends. The window entries and seam entries o
 Closing and events
 ------------------
 
-A record closes when it retires without candidates, at the drain, or as it is read if it is already marked closed or lies in lanes 0 to 2. A closing record enters the close queue of the event path, which takes up to two records per cycle. When the queue has no room, the record is instead carried into the current ring with its closed bit set, at its place in angle order, and it closes again when the next revolution reads it. A closed record that finds both the queue and its ring full is lost and counted in ``EVENT_LOST``.
+A record closes when it retires without candidates, at the drain, or as it is read if it is already marked closed or lies in lanes 0 to 2. A closing record enters the close queue of the event path, which takes up to two records per cycle. When the queue has no room, the record is instead carried into the current ring with its closed bit set, at its place in angle order, and it closes again when the next revolution reads it. A closed record that finds both the queue and its ring full is lost and counted in ``EVENT_LOST``. A seam record that closes is never carried into a ring: it waits in its seam entry until the queue has room, and the entry is free again once it has left.
 
 The event path takes one record per cycle from the queue, looks up its size code and writes the event into the event FIFO, two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` of 256 words. The FIFO feeds a registered AXI4-Stream slice at the east edge. The size-table index is
 
