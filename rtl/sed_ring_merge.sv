@@ -249,9 +249,13 @@ module sed_ring_merge
   always_comb begin
     for (int e = 0; e < 8; e++) begin
       window_near[e] = angle_near(column_reach[ANGLE_W-1:0], bank_record[active_q][e].angle, double_tolerance);
-      for (int side = 0; side < 2; side++) begin
-        seam_near[side][e] = angle_near(column_reach[ANGLE_W-1:0], seam_record[side][e].angle, double_tolerance);
+    end
+    for (int side = 0; side < 2; side++) begin
+      logic [7:0] near;
+      for (int e = 0; e < 8; e++) begin
+        near[e] = angle_near(column_reach[ANGLE_W-1:0], seam_record[side][e].angle, double_tolerance);
       end
+      seam_near[side] = near;
     end
   end
 
@@ -268,6 +272,8 @@ module sed_ring_merge
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
+      logic [7:0]      window_usable;
+      logic [7:0][2:0] window_match_lane;
       logic [7:0]      window_match;
       logic [1:0][7:0] seam_match;
       logic            window_found;
@@ -276,13 +282,24 @@ module sed_ring_merge
       logic [1:0][2:0] seam_index;
 
       // Find the candidates of this slot
+      window_usable = bank_usable[active_q];
+      window_match_lane = bank_match_lane[active_q];
       for (int e = 0; e < 8; e++) begin
-        window_match[e] = column_valid[s] & bank_usable[active_q][e] & window_near[e]
-                        & lane_reaches(bank_match_lane[active_q][e], column_lane[s]);
-        for (int side = 0; side < 2; side++) begin
-          seam_match[side][e] = column_valid[s] & seam_usable[side][e] & seam_near[side][e]
-                              & lane_reaches(seam_match_lane[side][e], column_lane[s]);
+        window_match[e] = column_valid[s] & window_usable[e] & window_near[e]
+                        & lane_reaches(window_match_lane[e], column_lane[s]);
+      end
+      for (int side = 0; side < 2; side++) begin
+        logic [7:0]      usable;
+        logic [7:0]      near;
+        logic [7:0][2:0] match_lane;
+        logic [7:0]      match;
+        usable = seam_usable[side];
+        near = seam_near[side];
+        match_lane = seam_match_lane[side];
+        for (int e = 0; e < 8; e++) begin
+          match[e] = column_valid[s] & usable[e] & near[e] & lane_reaches(match_lane[e], column_lane[s]);
         end
+        seam_match[side] = match;
       end
 
       // Take the window entry nearest the head
@@ -299,14 +316,20 @@ module sed_ring_merge
 
       // Take the seam entry with no matching entry ahead of it
       for (int side = 0; side < 2; side++) begin
+        logic [7:0]      match;
+        logic [7:0][7:0] ahead;
+        match = seam_match[side];
+        ahead = seam_ahead[side];
         seam_found[side] = 1'b0;
         seam_index[side] = 3'd0;
         for (int e = 0; e < 8; e++) begin
           logic [7:0] rivals;
           for (int j = 0; j < 8; j++) begin
-            rivals[j] = seam_match[side][j] & seam_ahead[side][j][e];
+            logic [7:0] behind;
+            behind = ahead[j];
+            rivals[j] = match[j] & behind[e];
           end
-          if (seam_match[side][e] & ~|rivals) begin
+          if (match[e] & ~|rivals) begin
             seam_found[side] = 1'b1;
             seam_index[side] = 3'(e);
           end
@@ -424,8 +447,10 @@ module sed_ring_merge
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      bank_new_valid[e][0] = queue_head_valid[0] & (queue_head_bank[0] == 1'(e));
-      bank_new_valid[e][1] = bank_new_valid[e][0] & queue_head_valid[1] & (queue_head_bank[1] == 1'(e));
+      logic [1:0] valid;
+      valid[0] = queue_head_valid[0] & (queue_head_bank[0] == 1'(e));
+      valid[1] = valid[0] & queue_head_valid[1] & (queue_head_bank[1] == 1'(e));
+      bank_new_valid[e] = valid;
     end
   end
 
@@ -440,21 +465,27 @@ module sed_ring_merge
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
+      logic [3:0] same;
       for (int t = 0; t < 4; t++) begin
-        same_entry[s][t] = assigned[s] & assigned[t] & (assigned_group[s] == assigned_group[t])
-                         & (assigned_index[s] == assigned_index[t]);
+        same[t] = assigned[s] & assigned[t] & (assigned_group[s] == assigned_group[t])
+                & (assigned_index[s] == assigned_index[t]);
       end
+      same_entry[s] = same;
     end
     for (int s = 0; s < 4; s++) begin
+      logic [3:0] same;
       leader[s] = assigned[s];
       for (int t = 0; t < s; t++) begin
-        leader[s] = leader[s] & ~same_entry[t][s];
+        logic [3:0] earlier;
+        earlier = same_entry[t];
+        leader[s] = leader[s] & ~earlier[s];
       end
+      same = same_entry[s];
       group_peak[s] = 16'd0;
       group_sum[s] = 18'd0;
       group_lane[s] = assigned_lane[s];
       for (int t = 0; t < 4; t++) begin
-        if (same_entry[s][t]) begin
+        if (same[t]) begin
           group_sum[s] = group_sum[s] + 18'(assigned_amplitude[t]);
           group_lane[s] = assigned_lane[t];
           if (assigned_amplitude[t] > group_peak[s]) begin
@@ -474,31 +505,47 @@ module sed_ring_merge
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin
+      logic [7:0]       pending;
+      logic [7:0]       update;
+      logic [7:0][15:0] peak;
+      logic [7:0][17:0] sum;
+      logic [7:0][2:0]  lane;
       for (int e = 0; e < 8; e++) begin
-        entry_pending[g][e] = 1'b0;
-        entry_update[g][e] = 1'b0;
-        entry_group_peak[g][e] = '0;
-        entry_group_sum[g][e] = '0;
-        entry_group_lane[g][e] = '0;
+        pending[e] = 1'b0;
+        update[e] = 1'b0;
+        peak[e] = '0;
+        sum[e] = '0;
+        lane[e] = '0;
         for (int s = 0; s < 4; s++) begin
           if (assigned[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
-            entry_pending[g][e] = 1'b1;
+            pending[e] = 1'b1;
           end
           if (leader[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
-            entry_update[g][e] = 1'b1;
-            entry_group_peak[g][e] = entry_group_peak[g][e] | group_peak[s];
-            entry_group_sum[g][e] = entry_group_sum[g][e] | group_sum[s];
-            entry_group_lane[g][e] = entry_group_lane[g][e] | group_lane[s];
+            update[e] = 1'b1;
+            peak[e] = peak[e] | group_peak[s];
+            sum[e] = sum[e] | group_sum[s];
+            lane[e] = lane[e] | group_lane[s];
           end
         end
       end
+      entry_pending[g] = pending;
+      entry_update[g] = update;
+      entry_group_peak[g] = peak;
+      entry_group_sum[g] = sum;
+      entry_group_lane[g] = lane;
     end
   end
 
+  record_t [7:0] assigned_bank_record;
+  logic [7:0]    assigned_bank_matched;
+
+  assign assigned_bank_record = bank_record[assigned_bank];
+  assign assigned_bank_matched = bank_matched[assigned_bank];
+
   for (genvar e = 0; e < 8; e++) begin : g_update
     sed_ring_update u_window (
-      .record_in  (bank_record[assigned_bank][e]),
-      .matched    (bank_matched[assigned_bank][e]),
+      .record_in  (assigned_bank_record[e]),
+      .matched    (assigned_bank_matched[e]),
       .group_peak (entry_group_peak[0][e]),
       .group_sum  (entry_group_sum[0][e]),
       .group_lane (entry_group_lane[0][e]),
@@ -620,6 +667,14 @@ module sed_ring_merge
   record_t [1:0] seam_offer;
 
   always_comb begin
+    logic [1:0]    draining_valid;
+    record_t [1:0] draining_record;
+    logic [1:0]    running_valid;
+    record_t [1:0] running_record;
+    draining_valid = bank_close_valid[draining_bank];
+    draining_record = bank_close_record[draining_bank];
+    running_valid = bank_close_valid[active_q];
+    running_record = bank_close_record[active_q];
     seam_offer[0] = (head_closes != 2'd0) ? seam_closing_record[0][0] : seam_closing_record[1][0];
     case (head_closes)
       2'd0: seam_offer[1] = seam_closing_record[1][1];
@@ -627,33 +682,33 @@ module sed_ring_merge
       default: seam_offer[1] = seam_closing_record[0][1];
     endcase
     if (drain_slots != 2'd0) begin
-      close_offer[0] = bank_close_valid[draining_bank][0];
-      offer_record_0 = bank_close_record[draining_bank][0];
+      close_offer[0] = draining_valid[0];
+      offer_record_0 = draining_record[0];
     end else if (seam_slots != 2'd0) begin
       close_offer[0] = 1'b1;
       offer_record_0 = seam_offer[0];
     end else begin
-      close_offer[0] = bank_close_valid[active_q][0];
-      offer_record_0 = bank_close_record[active_q][0];
+      close_offer[0] = running_valid[0];
+      offer_record_0 = running_record[0];
     end
     if (drain_slots == 2'd2) begin
-      close_offer[1] = bank_close_valid[draining_bank][1];
-      offer_record_1 = bank_close_record[draining_bank][1];
+      close_offer[1] = draining_valid[1];
+      offer_record_1 = draining_record[1];
     end else if ((drain_slots == 2'd1) & (seam_slots != 2'd0)) begin
       close_offer[1] = 1'b1;
       offer_record_1 = seam_offer[0];
     end else if (drain_slots == 2'd1) begin
-      close_offer[1] = bank_close_valid[active_q][0];
-      offer_record_1 = bank_close_record[active_q][0];
+      close_offer[1] = running_valid[0];
+      offer_record_1 = running_record[0];
     end else if (seam_slots == 2'd2) begin
       close_offer[1] = 1'b1;
       offer_record_1 = seam_offer[1];
     end else if (seam_slots == 2'd1) begin
-      close_offer[1] = bank_close_valid[active_q][0];
-      offer_record_1 = bank_close_record[active_q][0];
+      close_offer[1] = running_valid[0];
+      offer_record_1 = running_record[0];
     end else begin
-      close_offer[1] = bank_close_valid[active_q][1];
-      offer_record_1 = bank_close_record[active_q][1];
+      close_offer[1] = running_valid[1];
+      offer_record_1 = running_record[1];
     end
   end
 

@@ -86,38 +86,48 @@ module sed_ring_queue
   // Present the two oldest records through one-hot copies of the read pointer
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      queue_entry_t entry;
+      logic [ENTRIES-1:0] select;
+      queue_entry_t       entry;
+      record_t            record;
+      select = read_select_q[i];
       entry = '0;
       for (int k = 0; k < ENTRIES; k++) begin
-        entry = entry | (entries[k] & {$bits(queue_entry_t){read_select_q[i][k]}});
+        entry = entry | (entries[k] & {$bits(queue_entry_t){select[k]}});
       end
       head_valid[i] = count_q > 5'(i);
       head_bank[i] = entry.bank;
-      head_record[i].closed = 1'b0;
-      head_record[i].count = 4'd1;
-      head_record[i].sum = {4'd0, entry.amplitude};
-      head_record[i].peak = entry.amplitude;
-      head_record[i].lane = entry.lane;
-      head_record[i].angle = entry.angle;
+      record.closed = 1'b0;
+      record.count = 4'd1;
+      record.sum = {4'd0, entry.amplitude};
+      record.peak = entry.amplitude;
+      record.lane = entry.lane;
+      record.angle = entry.angle;
+      head_record[i] = record;
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      read_select_q[0] <= ENTRIES'(1);
-      read_select_q[1] <= ENTRIES'(2);
       write_q <= '0;
       count_q <= '0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
+      write_q <= write_q + 4'(pushed);
+      count_q <= count_q + 5'(pushed) - 5'(pop[0]) - 5'(pop[1]);
+    end
+  end
+
+  // Rotate the one-hot copies of the read pointer
+  for (genvar i = 0; i < 2; i++) begin : g_read_select
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        read_select_q[i] <= ENTRIES'(1) << i;
+      end else begin
         case ({pop[1], pop[0]})
           2'b01: read_select_q[i] <= {read_select_q[i][ENTRIES-2:0], read_select_q[i][ENTRIES-1]};
           2'b11: read_select_q[i] <= {read_select_q[i][ENTRIES-3:0], read_select_q[i][ENTRIES-1:ENTRIES-2]};
           default: read_select_q[i] <= read_select_q[i];
         endcase
       end
-      write_q <= write_q + 4'(pushed);
-      count_q <= count_q + 5'(pushed) - 5'(pop[0]) - 5'(pop[1]);
     end
   end
 

@@ -107,8 +107,10 @@ module sed_seam_pool
       end
     end
     for (int e = 0; e < 8; e++) begin
-      take[e] = free[e] & ~free_rank[e][3] & ~free_rank[e][2] & requested[free_rank[e][1:0]];
-      take_slot[e] = rank_slot[free_rank[e][1:0]];
+      logic [3:0] rank;
+      rank = free_rank[e];
+      take[e] = free[e] & ~rank[3] & ~rank[2] & requested[rank[1:0]];
+      take_slot[e] = rank_slot[rank[1:0]];
     end
   end
 
@@ -119,14 +121,18 @@ module sed_seam_pool
     logic [7:0] later;
     later = closing;
     for (int k = 0; k < 2; k++) begin
-      close_select[k] = later & ~(later - 8'd1);
-      later = later & ~close_select[k];
-      closing_valid[k] = |close_select[k];
-      closing_record[k] = '0;
+      logic [7:0] lowest;
+      record_t    chosen;
+      lowest = later & ~(later - 8'd1);
+      close_select[k] = lowest;
+      later = later & ~lowest;
+      closing_valid[k] = |lowest;
+      chosen = '0;
       for (int e = 0; e < 8; e++) begin
-        closing_record[k] = closing_record[k] | (entry_record[e] & {64{close_select[k][e]}});
+        chosen = chosen | (entry_record[e] & {64{lowest[e]}});
       end
-      closing_record[k].closed = 1'b1;
+      chosen.closed = 1'b1;
+      closing_record[k] = chosen;
     end
   end
 
@@ -219,11 +225,11 @@ module sed_seam_pool
   end
 
   // Order the entries by angle, then by age
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      ahead <= '0;
-    end else begin
-      for (int e = 0; e < 8; e++) begin
+  for (genvar e = 0; e < 8; e++) begin : g_ahead
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        ahead[e] <= '0;
+      end else begin
         for (int j = 0; j < 8; j++) begin
           if (e == j) begin
             ahead[e][j] <= 1'b0;

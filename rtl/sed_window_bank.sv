@@ -182,9 +182,13 @@ module sed_window_bank
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      record_t [DEPTH-1:0] slots;
+      logic [DEPTH-1:0]    read_select;
+      slots = fifo[b];
+      read_select = fifo_read_q[b];
       fifo_head[b] = '0;
       for (int k = 0; k < DEPTH; k++) begin
-        fifo_head[b] = fifo_head[b] | (fifo[b][k] & {64{fifo_read_q[b][k]}});
+        fifo_head[b] = fifo_head[b] | (slots[k] & {64{read_select[k]}});
       end
     end
   end
@@ -239,11 +243,13 @@ module sed_window_bank
   // Forward the update that lands at this edge into the retired copy
   always_comb begin
     for (int i = 0; i < 2; i++) begin
+      logic [7:0] select;
+      select = head_select_q[i];
       if (retire_from_window[i]) begin
         retire_record[i] = '0;
         for (int e = 0; e < 8; e++) begin
           retire_record[i] = retire_record[i]
-                           | ((update_enable[e] ? update_record[e] : entries[e]) & {64{head_select_q[i][e]}});
+                           | ((update_enable[e] ? update_record[e] : entries[e]) & {64{select[e]}});
         end
         retire_matched[i] = |((matched | update_enable) & head_select_q[i]);
       end else begin
@@ -317,23 +323,27 @@ module sed_window_bank
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
+      logic [RETIRE_DEPTH-1:0] select;
+      select = retired_select_q[i];
       retired_valid[i] = retired_count_q > 3'(i);
       retired_head[i] = '0;
       for (int k = 0; k < RETIRE_DEPTH; k++) begin
-        retired_head[i] = retired_head[i] | (retired[k] & {64{retired_select_q[i][k]}});
+        retired_head[i] = retired_head[i] | (retired[k] & {64{select[k]}});
       end
-      retired_head_matched[i] = |(retired_matched & retired_select_q[i]);
+      retired_head_matched[i] = |(retired_matched & select);
     end
     for (int j = 0; j < 2; j++) begin
+      logic [2:0] earlier;
       for (int i = 0; i < 3; i++) begin
         if (retired_valid[i]) begin
-          new_before[j][i] = new_record[j].angle < retired_head[i].angle;
+          earlier[i] = new_record[j].angle < retired_head[i].angle;
         end else if (beyond_valid) begin
-          new_before[j][i] = new_record[j].angle < beyond_angle;
+          earlier[i] = new_record[j].angle < beyond_angle;
         end else begin
-          new_before[j][i] = previous_exhausted & (window_records == 4'd0);
+          earlier[i] = previous_exhausted & (window_records == 4'd0);
         end
       end
+      new_before[j] = earlier;
     end
   end
 
@@ -377,14 +387,19 @@ module sed_window_bank
   record_t [1:0] slot_record;
   record_t [1:0] merge_close;
 
-  logic [1:0]          new_low;
-  logic [1:0]          retired_low;
-  logic [2:0][2:0][2:0] close_new;
-  logic [2:0][2:0][2:0] write_new;
-  logic [2:0][2:0][2:0] close_old;
-  logic [2:0][2:0][2:0] write_old;
-  logic [2:0][2:0][2:0] reach;
-  logic [2:0][2:0][2:0] rest;
+  logic [1:0]  new_low;
+  logic [1:0]  retired_low;
+  logic [26:0] close_new;
+  logic [26:0] write_new;
+  logic [26:0] close_old;
+  logic [26:0] write_old;
+  logic [26:0] reach;
+  logic [26:0] rest;
+
+  // Number the states in the step and reach vectors
+  function automatic logic [4:0] state_bit(int n, int t, int c);
+    return 5'(9 * n + 3 * t + c);
+  endfunction
 
   // A record left in lanes 0 to 2 can never be matched again, so it closes here when the
   // port has room instead of taking a write now and a read in the next revolution
@@ -400,25 +415,29 @@ module sed_window_bank
     for (int n = 0; n < 3; n++) begin
       for (int t = 0; t < 3; t++) begin
         for (int c = 0; c < 3; c++) begin
-          logic new_here;
-          logic old_here;
-          logic close_free;
-          logic write_free_here;
-          int   w;
+          logic       new_here;
+          logic       old_here;
+          logic       close_free;
+          logic       write_free_here;
+          logic [2:0] earlier;
+          int         w;
+          logic [4:0] s;
           w = n + t - c;
+          s = state_bit(n, t, c);
+          earlier = new_before[n % 2];
           new_here = (n < 2) && new_valid[n % 2];
           old_here = (t < 2) && retired_valid[t % 2];
           close_free = 2'(c) < merge_slots;
           write_free_here = (w >= 0) && (w < 2) && slot_free[w % 2];
-          close_new[n][t][c] = new_here & new_low[n % 2] & close_free;
-          write_new[n][t][c] = new_here & ~close_new[n][t][c] & new_before[n % 2][t] & write_free_here;
-          rest[n][t][c] = ~close_new[n][t][c] & ~write_new[n][t][c] & old_here;
+          close_new[s] = new_here & new_low[n % 2] & close_free;
+          write_new[s] = new_here & ~close_new[s] & earlier[t] & write_free_here;
+          rest[s] = ~close_new[s] & ~write_new[s] & old_here;
           if (retired_head_matched[t % 2]) begin
-            close_old[n][t][c] = rest[n][t][c] & retired_low[t % 2] & close_free;
-            write_old[n][t][c] = rest[n][t][c] & ~close_old[n][t][c] & write_free_here;
+            close_old[s] = rest[s] & retired_low[t % 2] & close_free;
+            write_old[s] = rest[s] & ~close_old[s] & write_free_here;
           end else begin
-            close_old[n][t][c] = rest[n][t][c] & close_free;
-            write_old[n][t][c] = rest[n][t][c] & ~close_free & close_defer & write_free_here;
+            close_old[s] = rest[s] & close_free;
+            write_old[s] = rest[s] & ~close_free & close_defer & write_free_here;
           end
         end
       end
@@ -430,18 +449,28 @@ module sed_window_bank
     for (int n = 0; n < 3; n++) begin
       for (int t = 0; t < 3; t++) begin
         for (int c = 0; c < 3; c++) begin
-          reach[n][t][c] = (n == 0) && (t == 0) && (c == 0);
+          logic [4:0] s;
+          logic [4:0] from_close_new;
+          logic [4:0] from_write_new;
+          logic [4:0] from_close_old;
+          logic [4:0] from_write_old;
+          s = state_bit(n, t, c);
+          from_close_new = state_bit((n+2)%3, t, (c+2)%3);
+          from_write_new = state_bit((n+2)%3, t, c);
+          from_close_old = state_bit(n, (t+2)%3, (c+2)%3);
+          from_write_old = state_bit(n, (t+2)%3, c);
+          reach[s] = (n == 0) && (t == 0) && (c == 0);
           if (n > 0 && c > 0) begin
-            reach[n][t][c] = reach[n][t][c] | (reach[(n+2)%3][t][(c+2)%3] & close_new[(n+2)%3][t][(c+2)%3]);
+            reach[s] = reach[s] | (reach[from_close_new] & close_new[from_close_new]);
           end
           if (n > 0) begin
-            reach[n][t][c] = reach[n][t][c] | (reach[(n+2)%3][t][c] & write_new[(n+2)%3][t][c]);
+            reach[s] = reach[s] | (reach[from_write_new] & write_new[from_write_new]);
           end
           if (t > 0 && c > 0) begin
-            reach[n][t][c] = reach[n][t][c] | (reach[n][(t+2)%3][(c+2)%3] & close_old[n][(t+2)%3][(c+2)%3]);
+            reach[s] = reach[s] | (reach[from_close_old] & close_old[from_close_old]);
           end
           if (t > 0) begin
-            reach[n][t][c] = reach[n][t][c] | (reach[n][(t+2)%3][c] & write_old[n][(t+2)%3][c]);
+            reach[s] = reach[s] | (reach[from_write_old] & write_old[from_write_old]);
           end
         end
       end
@@ -459,28 +488,33 @@ module sed_window_bank
     for (int n = 0; n < 3; n++) begin
       for (int t = 0; t < 3; t++) begin
         for (int c = 0; c < 3; c++) begin
-          int w;
+          int         w;
+          logic [4:0] s;
+          record_t    old_record;
           w = n + t - c;
-          if (reach[n][t][c] & ~close_new[n][t][c] & ~write_new[n][t][c] & ~close_old[n][t][c] & ~write_old[n][t][c]) begin
+          s = state_bit(n, t, c);
+          old_record = retired_head[t % 2];
+          old_record.closed = ~retired_head_matched[t % 2];
+          if (reach[s] & ~close_new[s] & ~write_new[s] & ~close_old[s] & ~write_old[s]) begin
             taken = taken | 2'(t);
             new_count = new_count | 2'(n);
             close_used = close_used | 2'(c);
             write_used = write_used | 2'(w);
           end
           if (c < 2) begin
-            if (reach[n][t][c] & close_new[n][t][c]) begin
+            if (reach[s] & close_new[s]) begin
               merge_close[c % 2] = merge_close[c % 2] | new_record[n % 2];
             end
-            if (reach[n][t][c] & close_old[n][t][c]) begin
+            if (reach[s] & close_old[s]) begin
               merge_close[c % 2] = merge_close[c % 2] | retired_head[t % 2];
             end
           end
           if (w >= 0 && w < 2) begin
-            if (reach[n][t][c] & write_new[n][t][c]) begin
+            if (reach[s] & write_new[s]) begin
               slot_record[w % 2] = slot_record[w % 2] | new_record[n % 2];
             end
-            if (reach[n][t][c] & write_old[n][t][c]) begin
-              slot_record[w % 2] = slot_record[w % 2] | {~retired_head_matched[t % 2], retired_head[t % 2][62:0]};
+            if (reach[s] & write_old[s]) begin
+              slot_record[w % 2] = slot_record[w % 2] | old_record;
             end
           end
         end
@@ -499,9 +533,11 @@ module sed_window_bank
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
+      logic [HELD_DEPTH-1:0] select;
+      select = held_select_q[i];
       held_head[i] = '0;
       for (int k = 0; k < HELD_DEPTH; k++) begin
-        held_head[i] = held_head[i] | (held[k] & {64{held_select_q[i][k]}});
+        held_head[i] = held_head[i] | (held[k] & {64{select[k]}});
       end
     end
   end
@@ -704,20 +740,11 @@ module sed_window_bank
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       head_q <= '0;
-      head_select_q[0] <= 8'b0000_0001;
-      head_select_q[1] <= 8'b0000_0010;
       count_q <= '0;
       drain_left_q <= '0;
       due_counted_q <= 1'b0;
     end else begin
       head_q <= head_q + 3'(window_retired);
-      for (int i = 0; i < 2; i++) begin
-        case (window_retired)
-          2'd1: head_select_q[i] <= {head_select_q[i][6:0], head_select_q[i][7]};
-          2'd2: head_select_q[i] <= {head_select_q[i][5:0], head_select_q[i][7:6]};
-          default: head_select_q[i] <= head_select_q[i];
-        endcase
-      end
       count_q <= count_after + 4'(fill[0]) + 4'(fill[1]);
       if (become_draining) begin
         drain_left_q <= count_after + 4'(fill[0]) + 4'(fill[1]);
@@ -728,6 +755,21 @@ module sed_window_bank
         due_counted_q <= 1'b0;
       end else if (window_lost_pulse) begin
         due_counted_q <= 1'b1;
+      end
+    end
+  end
+
+  // Rotate the one-hot copies of the head and the entry behind it
+  for (genvar i = 0; i < 2; i++) begin : g_head_select
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        head_select_q[i] <= 8'b0000_0001 << i;
+      end else begin
+        case (window_retired)
+          2'd1: head_select_q[i] <= {head_select_q[i][6:0], head_select_q[i][7]};
+          2'd2: head_select_q[i] <= {head_select_q[i][5:0], head_select_q[i][7:6]};
+          default: head_select_q[i] <= head_select_q[i];
+        endcase
       end
     end
   end
@@ -772,20 +814,24 @@ module sed_window_bank
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       retired_read_q <= '0;
-      for (int i = 0; i < 3; i++) begin
-        retired_select_q[i] <= RETIRE_DEPTH'(1) << i;
-      end
       retired_count_q <= '0;
     end else begin
       retired_read_q <= retired_read_q + taken;
-      for (int i = 0; i < 3; i++) begin
+      retired_count_q <= retired_count_q + 3'(retire[0]) + 3'(retire[1]) - 3'(taken);
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_retired_select
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        retired_select_q[i] <= RETIRE_DEPTH'(1) << i;
+      end else begin
         case (taken)
           2'd1: retired_select_q[i] <= {retired_select_q[i][RETIRE_DEPTH-2:0], retired_select_q[i][RETIRE_DEPTH-1]};
           2'd2: retired_select_q[i] <= {retired_select_q[i][RETIRE_DEPTH-3:0], retired_select_q[i][RETIRE_DEPTH-1:RETIRE_DEPTH-2]};
           default: retired_select_q[i] <= retired_select_q[i];
         endcase
       end
-      retired_count_q <= retired_count_q + 3'(retire[0]) + 3'(retire[1]) - 3'(taken);
     end
   end
 
@@ -829,19 +875,24 @@ module sed_window_bank
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       held_read_q <= '0;
-      held_select_q[0] <= HELD_DEPTH'(1);
-      held_select_q[1] <= HELD_DEPTH'(2);
       held_count_q <= '0;
     end else begin
       held_read_q <= held_read_q + held_closed;
-      for (int i = 0; i < 2; i++) begin
+      held_count_q <= held_count_q + 3'(hold_any[0]) + 3'(hold_any[1]) - 3'(held_closed);
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_held_select
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        held_select_q[i] <= HELD_DEPTH'(1) << i;
+      end else begin
         case (held_closed)
           2'd1: held_select_q[i] <= {held_select_q[i][HELD_DEPTH-2:0], held_select_q[i][HELD_DEPTH-1]};
           2'd2: held_select_q[i] <= {held_select_q[i][HELD_DEPTH-3:0], held_select_q[i][HELD_DEPTH-1:HELD_DEPTH-2]};
           default: held_select_q[i] <= held_select_q[i];
         endcase
       end
-      held_count_q <= held_count_q + 3'(hold_any[0]) + 3'(hold_any[1]) - 3'(held_closed);
     end
   end
 
