@@ -34,9 +34,9 @@ all: placed
 # and the flow through global placement
 test: signoff-ci checks ci-flow
 
-# sign-off's lock, design and bench checks
+# sign-off's lock, design, bench and mutant checks
 signoff-ci:
-	signoff run signoff/ilion_sed.toml --only lock,design,bench --out build/signoff-ci -j $(NUM_CORES)
+	signoff run signoff/ilion_sed.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(NUM_CORES)
 
 # the project's own checks on the RTL, each with its bad case
 checks:
@@ -119,3 +119,6 @@ ci-flow: global_place
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs $(BUILD)/stamps
+
+# back end, from the placed database to GDS and the hand-off views
+include flow/backend.mk

@@ -37,4 +37,25 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 155,327
      - 1,976,511 cells and 821,070 macros
 
+   * - ``placed-5taps``
+     - ``46580d3``
+     - detailed placement
+     - -7.469
+     - -16,248
+     - not repaired
+     - not run
+     - not run
+     - 131,505
+     - 1,282,939 cells and 821,070 macros
+   * - ``backend-trial``
+     - ``b45280b``
+     - global route (stopped)
+     - -13.27 after the tree
+     - -35,879
+     - 0.043 slow, 0.030 fast
+     - did not converge
+     - not run
+     - 155,327 before the tree
+     - 2,943,876 with macros
+
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

@@ -154,6 +154,21 @@ if {$top > $core_y1} {
   error "floorplan: the east column ends above the core"
 }
 
+# Block placement in the gaps between the east pairs and above the top pair. Cells placed there
+# pull nets across the macros, which block Metal1 to Metal4, and overflowed global routing.
+set gap_x [expr {$track_x - [um $::env(MACRO_HALO)]}]
+set gap_bottoms [list [expr {$core_y0 + 2 * $fifo_height + $fifo_channel}] [expr {$ring_a_y + 2 * $track_height + $track_channel}] $top]
+set gap_tops [list $ring_a_y $ring_b_y $core_y1]
+foreach bottom $gap_bottoms gap_top $gap_tops {
+  set y0 [expr {$bottom + [um $::env(MACRO_HALO)]}]
+  set y1 [expr {$gap_top == $core_y1 ? $core_y1 : $gap_top - [um $::env(MACRO_HALO)]}]
+  if {$y1 > $y0} {
+    odb::dbBlockage_create $block $gap_x $y0 $core_x1 $y1
+    puts [format "floorplan: placement blockage between pairs %.2f %.2f %.2f %.2f um" \
+      [expr {double($gap_x) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($core_x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  }
+}
+
 # size table on the south edge, east of the keep-out, pins facing north
 set table_x [snap_x [expr {$keepout_x + [um $::env(MACRO_HALO)] + $site_width - 1}]]
 put_macro [lindex $table_srams 0] $table_x $core_y0 MX

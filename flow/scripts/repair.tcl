@@ -15,11 +15,19 @@ foreach port {scan_en scan_mode} {
   insert_buffer -net [get_nets $port] -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer
 }
 
-# slew, capacitance and fanout
-repair_design
+# Split the SRAM wrappers' tie nets, which reach up to 189 pins each.
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
-# worst setup paths only
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_last_gasp
+# Repair slew, capacitance and fanout with the test controls free. Under case analysis
+# repair_design leaves the scan enable, with its ten thousand loads, unbuffered.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Repair the worst setup paths only, and never clone a gate: a cloned clock gate leaves registers
+# that the tree builder does not reach.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_last_gasp -skip_gate_cloning
 
 global_connect
 report_worst_slack -max

@@ -1,0 +1,100 @@
+# Back end, from the placed database to GDS and the hand-off views
+
+export FINAL_DIR = $(abspath $(BUILD)/final)
+export VIEWS_DIR = $(abspath $(BUILD)/views)
+export QT_QPA_PLATFORM = offscreen
+export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_NDR = root_only
+export CTS_REPAIR_TNS = 0
+export CTS_REPAIR_PASSES = 20
+export SRAM_CLOCK_LEAD = 0.65
+export TAP_BUFFER = sg13g2_buf_8
+export TAP_BUFFER_DELAY = 0.15
+export CLOCK_BALANCE_TOLERANCE = 0.1
+export HOLD_SLACK_MARGIN = 0.03
+
+# global route
+export GRT_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GRT_CONGESTION_ITERATIONS = 100
+export GRT_REPAIR_TNS = 0
+export GRT_REPAIR_PASSES = 20
+export DIODE_CELL = sg13g2_antennanp
+
+# detailed route and fill
+export DRT_END_ITERATION = 64
+# Only the plain spacers, which hold no devices. The wide ones cut the filler count about fourfold,
+# which the layout checks' run time follows.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# routed timing fixes
+export ECO_REPAIR_TNS = 0
+export ECO_REPAIR_PASSES = 20
+
+# extraction and stream-out
+# The kit's rules are nominal. The slow corner takes the maximum RC and the fast corner the minimum,
+# 12% either side in capacitance.
+export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+export RC_SCALE_SLOW = 1.12
+export RC_SCALE_FAST = 0.88
+export KLAYOUT_TECH = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+export KLAYOUT_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+export CELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+export SRAM_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+BACKEND = $(COMMON) flow/backend.mk
+
+.PHONY: cts global_route detail_route fill eco final gds views layout check-clock-tree
+
+# clock tree, early SRAM clocks, repair at both corners
+cts: placed
+	@$(STAGE) cts $(RESULTS_DIR)/8_cts.odb $(RESULTS_DIR)/7_placed.odb $(BACKEND) flow/scripts/cts.tcl -- \
+	  $(OPENROAD) flow/scripts/cts.tcl
+
+# global route, repair with routed parasitics, antenna diodes
+global_route: cts
+	@$(STAGE) global_route $(RESULTS_DIR)/9_global_route.odb $(RESULTS_DIR)/8_cts.odb $(BACKEND) flow/scripts/global_route.tcl -- \
+	  $(OPENROAD) flow/scripts/global_route.tcl
+
+# detailed route
+detail_route: global_route
+	@$(STAGE) detail_route $(RESULTS_DIR)/10_detail_route.odb $(RESULTS_DIR)/9_global_route.odb $(BACKEND) flow/scripts/detail_route.tcl -- \
+	  $(OPENROAD) flow/scripts/detail_route.tcl
+
+# filler cells
+fill: detail_route
+	@$(STAGE) fill $(RESULTS_DIR)/11_fill.odb $(RESULTS_DIR)/10_detail_route.odb $(BACKEND) flow/scripts/fill.tcl -- \
+	  $(OPENROAD) flow/scripts/fill.tcl
+
+# last timing fixes on the routed database
+eco: fill
+	@$(STAGE) eco $(RESULTS_DIR)/12_eco.odb $(RESULTS_DIR)/11_fill.odb $(BACKEND) flow/scripts/eco.tcl -- \
+	  $(OPENROAD) flow/scripts/eco.tcl
+
+# final database, DEF, netlist and reports
+final: eco
+	@$(STAGE) final $(FINAL_DIR)/ilion_sed.odb $(RESULTS_DIR)/12_eco.odb $(BACKEND) flow/scripts/final.tcl -- \
+	  $(OPENROAD) flow/scripts/final.tcl
+
+# stream-out with the kit's cell and SRAM layouts
+gds: final
+	@$(STAGE) gds $(FINAL_DIR)/ilion_sed.gds $(FINAL_DIR)/ilion_sed.odb $(FINAL_DIR)/ilion_sed.def flow/backend.mk flow/scripts/gds.py -- \
+	  klayout -zz -r flow/scripts/gds.py -rd def_file=$(FINAL_DIR)/ilion_sed.def -rd gds_file=$(FINAL_DIR)/ilion_sed.gds
+
+# hand-off views, one session for each corner
+views: gds
+	@$(STAGE) views $(VIEWS_DIR)/ilion_sed_fast.lib $(FINAL_DIR)/ilion_sed.odb $(FINAL_DIR)/ilion_sed.gds $(BACKEND) flow/scripts/views.tcl -- \
+	  sh -c 'VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl'
+
+layout: gds
+
+# clock skew, insertion delay and the SRAM clock lead at each corner
+check-clock-tree:
+	CHECK_CORNER=slow $(OPENROAD) scripts/check_clock_tree.tcl
+	CHECK_CORNER=fast $(OPENROAD) scripts/check_clock_tree.tcl

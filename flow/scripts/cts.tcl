@@ -1,0 +1,275 @@
+# Clock tree
+
+fconfigure stdout -buffering line
+source [file dirname [info script]]/setup.tcl
+read_db $results/7_placed.odb
+read_sdc flow/sdc/ilion_sed_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# every register must be clocked
+# A copied clock gate drives its registers with no clock of the constraints, and they then go untimed.
+proc check_clocked {step} {
+  set unclocked 0
+  foreach pin [all_registers -clock_pins] {
+    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]] \
+        && [llength [get_property $pin clocks]] == 0} {
+      incr unclocked
+    }
+  }
+  if {$unclocked > 0} {
+    error "cts: $unclocked registers have no clock $step, look for a copied clock gate"
+  }
+}
+check_clocked "before the tree"
+
+# take the SRAM clock pins off the clock net
+# The tree builder would balance the macros to the registers on a branch of their own. They are hung
+# on an earlier point of the register tree once it is built.
+set sram_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend sram_clock_pins $inst $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength [concat {*}[dict values $sram_clock_pins]]] SRAM clock pins taken off the tree"
+
+# take the forwarded clock port buffer off the register clock
+# The tree builder skips a clock net that already drives a buffer, which would leave the register
+# clock unbuffered. The port buffer is hung on the built tree instead.
+set port_buffer ""
+foreach iterm [[[$block findBTerm axil_aclk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq "" || ![string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
+  error "cts: axil_aclk has no port buffer"
+}
+set axil_root [[$port_buffer findITerm A] getNet]
+[$port_buffer findITerm A] disconnect
+puts "cts: [$port_buffer getName] taken off [$axil_root getName]"
+
+# take the divider's clock gate off the core clock
+# The tree builder balances the gate as a sink of the core tree and chained some 30 delay buffers
+# ahead of it, which put the register clock 4 ns behind the core registers. The gate is hung on the
+# core tree by hand once both trees are built.
+set divider_gate [$block findInst [get_full_name [get_cells -hierarchical \
+  -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_clock_divider/*"]]]
+set divider_clock [$divider_gate findITerm CLK]
+$divider_clock disconnect
+puts "cts: [$divider_gate getName] taken off the core clock"
+
+# build the tree
+# The Liberty fanout limit of 8 holds on clock nets too, so no leaf cluster may exceed it.
+clock_tree_synthesis -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -root_buf $::env(CTS_ROOT_BUF) \
+  -apply_ndr $::env(CTS_NDR) \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_clocked "after the tree"
+
+# mean arrival at the registers of one clock, at the slow corner
+proc rise_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc register_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {$clock in [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+      lappend arrivals [rise_arrival [get_full_name $pin]]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "cts: $clock reaches no register"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "cts: %-8s %5d registers, mean clock arrival %.3f ns at the slow corner" $clock [llength $arrivals] $mean]
+  return $mean
+}
+
+# the buffer nets of a tree below a net, with their drivers and the arrival there
+proc tree_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm X]
+    set next [$output getNet]
+    if {$next eq "NULL"} {
+      continue
+    }
+    lappend found [list $next $output [rise_arrival [[$iterm getInst] getName]/X]]
+    lappend found {*}[tree_nets $next]
+  }
+  return $found
+}
+
+# connect a clock input to the tap whose arrival, plus the delay behind the input, comes nearest the target
+# A tap must stay under the fanout limit. The wire to the input is rated at 0.2 ps per um, and a far
+# tap pays a small penalty, so that among equal taps the nearest wins.
+proc hang_on_tree {input taps delay target} {
+  lassign [$input getAvgXY] found x y
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net driver arrival
+    if {[llength [$net getITerms]] >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+    set estimate [expr {$arrival + $delay + 0.0002 * $distance}]
+    set cost [expr {abs($estimate - $target) + 0.0005 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance $estimate]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tap for [[$input getInst] getName]"
+  }
+  lassign $best net arrival distance estimate
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  puts [format "cts: %-40s on %-50s arrival %.3f ns, %.0f um away, expected %.3f ns for %.3f ns" \
+    [[$input getInst] getName] [$net getName] $arrival $distance $estimate $target]
+  return $estimate
+}
+
+# a clock buffer at a place, driving the given loads
+proc clock_buffer {name loads x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(TAP_BUFFER)] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  foreach load $loads {
+    $load connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# hang the divider's gate so that the register clock registers meet the core register mean
+# Its delay to those registers is measured first with the gate on the clock root.
+set core_mean [register_mean clk_core]
+set core_net [[$block findBTerm clk_core] getNet]
+$divider_clock connect $core_net
+estimate_parasitics -placement
+set divider_clock_name [$divider_gate getName]/CLK
+set delay [expr {[register_mean clk_axil] - [rise_arrival $divider_clock_name]}]
+puts [format "cts: register clock tree %.3f ns from the divider's clock pin" $delay]
+for {set round 0} {$round < 3} {incr round} {
+  set expected [hang_on_tree $divider_clock [tree_nets $core_net] $delay $core_mean]
+  estimate_parasitics -placement
+  set axil_mean [register_mean clk_axil]
+  if {abs($axil_mean - $core_mean) < $::env(CLOCK_BALANCE_TOLERANCE)} {
+    break
+  }
+  set delay [expr {$delay + $axil_mean - $expected}]
+}
+
+# hang each SRAM ahead of the core registers
+set core_taps [tree_nets $core_net]
+puts "cts: [llength $core_taps] buffer nets on the ungated core clock tree"
+set index 0
+dict for {inst pins} $sram_clock_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set buffer [clock_buffer sram_clock_$index $pins $x $y]
+  hang_on_tree [$buffer findITerm A] $core_taps $::env(TAP_BUFFER_DELAY) [expr {$core_mean - $::env(SRAM_CLOCK_LEAD)}]
+  incr index
+}
+
+# move the port buffer under its port and hang it level with the register clock registers
+set axil_taps [tree_nets $axil_root]
+lappend axil_taps [list $axil_root [$divider_gate findITerm GCLK] [rise_arrival [$divider_gate getName]/GCLK]]
+set port_box [[lindex [[$block findBTerm axil_aclk] getBPins] 0] getBBox]
+$port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {min([$port_box yMin], [[$block getCoreArea] yMax] - 10 * $dbu)}]
+$port_buffer setPlacementStatus PLACED
+hang_on_tree [$port_buffer findITerm A] $axil_taps $::env(TAP_BUFFER_DELAY) $axil_mean
+
+# legalize the new buffers
+detailed_placement
+estimate_parasitics -placement
+
+# report the hung clocks against the register means
+set core_mean [register_mean clk_core]
+set axil_mean [register_mean clk_axil]
+dict for {inst pins} $sram_clock_pins {
+  foreach iterm $pins {
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    puts [format "cts: %-50s arrival %.3f ns, %.3f ns ahead of the core register mean" $name [rise_arrival $name] \
+      [expr {$core_mean - [rise_arrival $name]}]]
+  }
+}
+puts [format "cts: axil_aclk buffer output arrival %.3f ns, register clock mean %.3f ns" \
+  [rise_arrival [$port_buffer getName]/X] $axil_mean]
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc flow/sdc/ilion_sed_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow
+report_worst_slack -max
+report_worst_slack -min
+
+# repair setup, then hold at both corners
+# Setup repair is bounded by passes: the remaining setup misses lie in deep logic that sizing alone
+# does not close, and an unbounded search ran for hours without moving the worst slack. Gates are
+# not copied, since a copied clock gate leaves its registers without a clock.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
+  -max_passes $::env(CTS_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# legalize
+detailed_placement
+check_placement -verbose
+global_connect
+check_clocked "after repair"
+
+# clock tree and timing figures
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow > $reports/cts_skew.txt
+report_clock_skew -hold -scenes fast >> $reports/cts_skew.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/cts_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/cts_hold_fast.txt
+set summary [open $reports/cts_timing.txt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "%-5s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %8.3f ns" $corner \
+    [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
+close $summary
+puts [exec cat $reports/cts_timing.txt]
+report_design_area
+
+write_db $results/8_cts.odb
