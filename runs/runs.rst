@@ -47,6 +47,16 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 131,505
      - 1,282,939 cells and 821,070 macros
+   * - ``placed-gaps``
+     - ``817efb8``
+     - detailed placement
+     - -7.296
+     - -17,161
+     - not repaired
+     - see ``placed_gaps.rst``
+     - not run
+     - 135,547
+     - 1,280,034 cells and 821,070 macros
    * - ``backend-trial``
      - ``b45280b``
      - global route (stopped)

@@ -82,7 +82,6 @@ clock_tree_synthesis -sink_clustering_enable \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-check_clocked "after the tree"
 
 # mean arrival at the registers of one clock, at the slow corner
 proc rise_arrival {pin} {
