@@ -1407,6 +1407,77 @@ module sed_tb;
     expect_model_event("early close, extended record", 20'(200 * step), 1, 2);
     expect_model_event("open record", 20'(220 * step), 4, 2);
     expect_losses("early close", 0, 0, 0, 0, 0, 0);
+    seam_cases(length, step);
+  endtask
+
+  // Seam records that share one pool, from clear seam entries
+  task automatic seam_cases(int length, int step);
+    core_reset(8, "before the seam cases");
+    write_settings(1000, 8 * step, pack_coefficients(63, 0, 0, 0, 0), 6, 4);
+    core_cycles(8);
+
+    // Fill the first four head entries
+    plan_start(length);
+    plan_put(0, 5, 3000);
+    plan_put(2, 7, 3100);
+    plan_put(4, 5, 3200);
+    plan_put(6, 6, 3300);
+    plan_push(step, 0);
+
+    // Extend the second head record while three new head records take entries four to six
+    plan_start(length);
+    plan_put(0, 7, 2900);
+    plan_put(2, 4, 3000);
+    plan_put(4, 7, 3100);
+    plan_put(8, 6, 3200);
+    plan_push(step, 0);
+
+    // Match the second and the seventh entry with one candidate, which the older takes. Then extend the seventh
+    // entry twice, the second time on its lane of the previous revolution. Refill two freed head entries and fill
+    // three tail entries.
+    plan_start(length);
+    plan_put(4, 7, 3200);
+    plan_put(6, 6, 3100);
+    plan_put(9, 1, 3300);
+    plan_put(11, 1, 3400);
+    plan_put(13, 1, 3500);
+    plan_put(252, 6, 3400);
+    plan_put(254, 5, 3500);
+    plan_put(255, 7, 3600);
+    plan_push(step, 0);
+
+    // Extend the refilled third head entry twice in the same way, and the third tail record alone. Open three tail
+    // records behind it.
+    plan_start(length);
+    plan_put(8, 1, 3300);
+    plan_put(10, 1, 3400);
+    plan_put(248, 7, 3500);
+    plan_put(250, 6, 3600);
+    plan_put(252, 7, 3700);
+    plan_put(255, 4, 3700);
+    plan_push(step, 0);
+
+    // Open three tail records in the first and the last two free tail entries
+    plan_start(length);
+    plan_put(248, 7, 3800);
+    plan_put(250, 6, 3900);
+    plan_put(252, 7, 4000);
+    plan_push(step, 0);
+
+    // Match the first and the third of them with the third slot of a column, which the older takes
+    plan_start(length);
+    plan_put(250, 0, 3000);
+    plan_put(250, 2, 3100);
+    plan_put(250, 4, 3200);
+    plan_push(step, 0);
+    flush(length, step, 0);
+    compare_events("seam pools");
+    expect_model_event("older of two head records", 20'(2 * step), 1, 3);
+    expect_model_event("seventh head entry extended twice", 20'(8 * step), 1, 2);
+    expect_model_event("refilled head entry extended twice", 20'(6 * step), 1, 2);
+    expect_model_event("third tail entry extended", 20'(255 * step), 4, 2);
+    expect_model_event("older of two tail records for the third slot", 20'(248 * step), 4, 2);
+    expect_losses("seam pools", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Find a received event by its angle, lane and count
@@ -2015,6 +2086,104 @@ module sed_tb;
     apply_write(address, data, 4'b1111);
   endtask
 
+  // Offer a size-table read, then a size-table write some register cycles later
+  task automatic read_then_write_table(int index, int gap);
+    logic [11:0] address;
+    logic [15:0] old_code;
+    logic [15:0] new_code;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    bit read_taken;
+    bit write_taken;
+    bit read_answered;
+    bit write_answered;
+    int read_edge;
+    int write_edge;
+    int waited;
+    address = TABLE_ADDRESS + 12'(4 * index);
+    old_code = table_value[index];
+    new_code = ~old_code;
+    take_register_port();
+    axil_cycle();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    read_outstanding++;
+    write_outstanding++;
+    read_taken = 1'b0;
+    write_taken = 1'b0;
+    read_answered = 1'b0;
+    write_answered = 1'b0;
+    read_edge = -1;
+    write_edge = -1;
+    waited = 0;
+    if (gap == 0) begin
+      s_axil_awaddr = address;
+      s_axil_wdata = {16'h0, new_code};
+      s_axil_wstrb = 4'b1111;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+    end
+    while (!(read_answered && write_answered) && waited < 200) begin
+      axil_cycle();
+      waited++;
+      if (waited == gap && gap > 0) begin
+        s_axil_awaddr = address;
+        s_axil_wdata = {16'h0, new_code};
+        s_axil_wstrb = 4'b1111;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+      end
+      if (s_axil_arvalid && seen_arready) begin
+        s_axil_arvalid = 1'b0;
+        read_taken = 1'b1;
+        read_edge = waited;
+      end
+      if (s_axil_awvalid && seen_awready) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        write_taken = 1'b1;
+        write_edge = waited;
+      end
+      if (read_taken && !read_answered && seen_rvalid && read_edge < waited) begin
+        read_answered = 1'b1;
+        read_data = seen_rdata;
+        read_response = seen_rresp;
+        read_outstanding--;
+      end
+      if (write_taken && !write_answered && seen_bvalid && write_edge < waited) begin
+        write_answered = 1'b1;
+        write_response = seen_bresp;
+        write_outstanding--;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    repeat (4) axil_cycle();
+    if (!read_answered || !write_answered) begin
+      fail($sformatf("table read with a write %0d cycles later: read answered %0b, write answered %0b", gap,
+                     read_answered, write_answered));
+      if (!read_answered) read_outstanding--;
+      if (!write_answered) write_outstanding--;
+    end else begin
+      note($sformatf("table read with a write %0d cycles later: read taken at edge %0d, write at edge %0d", gap,
+                     read_edge, write_edge));
+      check(write_response == OKAY, $sformatf("table write %0d cycles after a read: bresp %b", gap, write_response));
+      check(read_response == OKAY, $sformatf("table read %0d cycles before a write: rresp %b", gap, read_response));
+      if (read_edge < write_edge) begin
+        check(read_data == {16'h0, old_code}, $sformatf("table read taken before the write returned 0x%08h, expected 0x%04h",
+                                                        read_data, old_code));
+      end else begin
+        check(read_data == {16'h0, new_code}, $sformatf("table read taken with the write returned 0x%08h, expected 0x%04h",
+                                                        read_data, new_code));
+      end
+    end
+    table_value[index] = new_code;
+    table_known[index] = 1'b1;
+    axil_manual = 1'b0;
+  endtask
+
   // Register reset values and access policies
   task automatic test_registers();
     logic [11:0] read_write [4];
@@ -2148,6 +2317,12 @@ module sed_tb;
     read_and_write(TABLE_ADDRESS + 12'(4 * 77), 32'h0000C3C3, data, write_edge, read_edge);
     note($sformatf("table pair: write taken at edge %0d, read at edge %0d", write_edge, read_edge));
     check(data == 32'h0000C3C3, $sformatf("table read with a write arriving together returned 0x%08h", data));
+
+    // Offer the write in each register cycle after a table read
+    for (int gap = 0; gap < 4; gap++) begin
+      read_then_write_table(90 + gap, gap);
+      expect_read(TABLE_ADDRESS + 12'(4 * (90 + gap)), {16'h0, table_value[90 + gap]}, "table entry after a staggered pair");
+    end
 
     // Show the core reset in STATUS and serve registers meanwhile
     note("core reset");
