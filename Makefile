@@ -122,3 +122,10 @@ clean-flow:
 
 # back end, from the placed database to GDS and the hand-off views
 include flow/backend.mk
+
+# the whole sign-off from a clean checkout: layout, views, the command, and the own checks
+.PHONY: signoff
+signoff: views
+	signoff run signoff/ilion_sed.toml --out build/signoff -j $(NUM_CORES); status=$$?; \
+	  scripts/run_checks.sh latency four_state topmetal2 clock_tree || status=1; \
+	  exit $$status

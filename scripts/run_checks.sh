@@ -60,6 +60,14 @@ for check in "$@"; do
       run_check four_state scripts/check_four_state.sh
       run_check four_state_bad_case scripts/check_four_state.sh --patch tests/cases/four_state_no_stream_reset.patch
       ;;
+    topmetal2)
+      run_check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final/ilion_sed.gds
+      run_bad_case topmetal2_bad_case "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final/ilion_sed.gds \
+        --add-shapes tests/cases/topmetal2_strap.txt
+      ;;
+    clock_tree)
+      run_check clock_tree make --no-print-directory check-clock-tree
+      ;;
     *)
       echo "checks: unknown check $check"
       exit 2
