@@ -227,6 +227,61 @@ The divider has its own synchronizer on ``clk_core``, fed by both resets togethe
 
 The SRAM contents, the size table among them, are never cleared. While ``rst_core_n`` is asserted the AXI4-Lite slave does not accept size-table accesses, and a size-table access already accepted completes after the core reset ends. Register accesses are served during a core reset. A reset of the register domain alone changes the detection only from the next strobe.
 
+Floorplan
+---------
+
+The block is a rectangle wider east-west, with the south-west third of each adjoining edge kept out for the chip's process monitor. The keep-out has a hard placement blockage and a routing obstruction on every layer, and the power grid stays out of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - East edge
+     - the track SRAMs in two facing pairs, ring A below ring B, and the event FIFO pair below them at the south-east corner
+   * - South edge, east of the keep-out
+     - the size table, mirrored with its pins facing north
+   * - West, above the keep-out
+     - capture and the filter lanes, beside the sample pins
+   * - Middle
+     - peak finder, compaction and the ring merge, at the west mouths of the track channels
+   * - North
+     - the register file, under its pins
+
+In each facing pair the lower macro is mirrored (``MX``, pins up) and the upper one unrotated (``R0``, pins down), around a channel that opens west: 120 um for the track pairs and 100 um for the FIFO pair. No macro is rotated. The macros have halos of 20 um, and the gaps between the pairs carry hard placement blockages, because cells placed there pull nets across macros that block Metal1 to Metal4.
+
+Pins: ``smp_`` on the west edge in its upper two thirds, ``evt_`` on the east edge, ``s_axil_``, ``clk_core`` and ``axil_aclk`` on the north edge, ``rst_`` and ``scan_`` on the south edge. Signals route on Metal1 to Metal5.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Track SRAMs, 4 x 784.48 x 191.34 um
+     - 600,410 um2
+   * - FIFO SRAMs, 2 x 702.83 x 136.97 um
+     - 192,533 um2
+   * - Size table, 236.80 x 118.78 um
+     - 28,127 um2
+   * - All macros
+     - 821,070 um2
+   * - East column, 2 x 136.97 + 100 + 4 x 191.34 + 2 x 120 um
+     - 1,379 um high
+   * - Standard cells after synthesis (run ``placed-gaps``)
+     - 1,280,034 um2
+   * - Standard cells after placement and repair (run ``placed-gaps``)
+     - 1,766,039 um2
+
+Utilization is standard-cell area (no fill or decap) plus macro area, over the core less the keep-out, and must be 46% at RTL freeze. At the placed area of run ``placed-gaps`` that asks for 5,624,000 um2 of core less keep-out, which is about 2,870 by 2,210 um of core at 1.3:1. The trial outline of 2,990 by 2,300 um was sized for the first, larger ring merge and reads 34.3% on the synthesized area and 42.3% on the placed area. The outline is fixed at RTL freeze, which has not been declared.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 follow-pins feed the rows, and vertical TopMetal1 stripes of 4 um at a pitch of 100.8 um are the block's supply pins, for the chip to strap from TopMetal2, which the block never uses. Horizontal Metal5 stripes cross the SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) in a macro grid. Over the rows the grid has no Metal5 stripes: horizontal Metal5 above the horizontal Metal1 rails cut the rails off from TopMetal1 in the grid generator (PDN-0178), so the rails are joined to TopMetal1 directly. The static IR drop target is 3% per rail and has not been measured yet.
+
 Test modes
 ----------
 

@@ -14,4 +14,4 @@ From the reports::
     slow  setup WNS   -7.296 ns  TNS -17161.092 ns
     fast  setup WNS    1.623 ns  TNS      0.000 ns
 
-The gaps are empty now and the channels hold only the cells that serve the SRAM pins. Timing is unchanged within noise from ``placed-5taps``: the ring merge is still 7.3 ns short at the slow corner. Utilization is 34.3% because the outline was kept at the trial size; it is fixed at RTL freeze, which has not been declared.
+The gaps are empty now and the channels hold only the cells that serve the SRAM pins. Timing is unchanged within noise from ``placed-5taps``: the ring merge is still 7.3 ns short at the slow corner. Utilization is 34.3% on the synthesized area and 42.3% on the placed area (1,766,039 um2 of cells), because the outline was kept at the trial size; it is fixed at RTL freeze, which has not been declared.
