@@ -1,8 +1,8 @@
 # ILION-SED stage settings
 
 # floorplan
-export CORE_WIDTH = 2990
-export CORE_HEIGHT = 2300
+export CORE_WIDTH = 2850
+export CORE_HEIGHT = 2190
 export CORE_MARGIN = 10
 export KEEPOUT_FRACTION = 0.3333
 export MACRO_HALO = 20
