@@ -275,7 +275,7 @@ Sizes
    * - Standard cells after placement and repair (run ``placed-gaps``)
      - 1,766,039 um2
 
-Utilization is standard-cell area (no fill or decap) plus macro area, over the core less the keep-out, and must be 46% at RTL freeze. At the placed area of run ``placed-gaps`` that asks for 5,624,000 um2 of core less keep-out, which is about 2,870 by 2,210 um of core at 1.3:1. The trial outline of 2,990 by 2,300 um was sized for the first, larger ring merge and reads 34.3% on the synthesized area and 42.3% on the placed area. The outline is fixed at RTL freeze, which has not been declared.
+Utilization is standard-cell area (no fill or decap) plus macro area, over the core less the keep-out, and must be 46% at RTL freeze. At the placed area of run ``placed-gaps`` that asks for 5,624,000 um2 of core less keep-out, which is about 2,870 by 2,210 um of core at 1.3:1. The trial outline of 2,990 by 2,300 um was sized for the first, larger ring merge and read 34.3% on the synthesized area and 42.3% on the placed area, so the core is now 2,850 by 2,190 um (die 2,870 by 2,210 um, commit ``ee67d20``). The outline is fixed at RTL freeze, which has not been declared.
 
 Power grid
 ~~~~~~~~~~
