@@ -57,6 +57,16 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 135,547
      - 1,280,034 cells and 821,070 macros
+   * - ``ci-outline``
+     - ``ee67d20``
+     - global placement
+     - not reported
+     -
+     -
+     -
+     -
+     -
+     - 1,735,067 cells and 821,070 macros, 46.1%
    * - ``backend-trial``
      - ``b45280b``
      - global route (stopped)

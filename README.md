@@ -15,7 +15,7 @@ The picture is the placement of commit `817efb8` (run `placed-gaps`): the keep-o
 | Core clock, slow corner | 8.333 ns | placed WNS -7.296 ns, TNS -17,161 ns (fast corner +1.623 ns) | `placed-gaps`, `817efb8` |
 | Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `12d3893` |
 | Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `12d3893` |
-| Utilization at RTL freeze | 46% | 42.3% on the placed area in the trial outline of 2,990 x 2,300 um; the core is now 2,850 x 2,190 um for 46%, measured in CI at global placement; no freeze yet | `placed-gaps`, `817efb8`; `ee67d20` |
+| Utilization at RTL freeze | 46% | 46.1% after global placement in a core of 2,850 x 2,190 um; no freeze yet | CI run of `ee67d20` |
 | Placed cells | about 32,000 (estimate) | 135,547, of which 104,922 in the ring merge | `placed-gaps`, `817efb8` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
 | Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | in the SDCs; the early sign-off passes `sdc`, `constrained` and `exceptions` | CI, `12d3893` |
