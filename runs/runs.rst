@@ -67,6 +67,16 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      -
      -
      - 1,735,067 cells and 821,070 macros, 46.1%
+   * - ``cts-clone``
+     - ``0de85e7``
+     - clock tree (stopped)
+     - not reported
+     -
+     -
+     - not run
+     - not run
+     - 135,547 before the tree
+     -
    * - ``backend-trial``
      - ``b45280b``
      - global route (stopped)
