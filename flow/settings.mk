@@ -8,6 +8,8 @@ export KEEPOUT_FRACTION = 0.3333
 export MACRO_HALO = 20
 export TRACK_CHANNEL = 120
 export FIFO_CHANNEL = 100
+export MOUTH_DEPTH = 150
+export MOUTH_DENSITY = 40
 export UTILIZATION_TARGET = 46
 
 # scan
