@@ -18,6 +18,7 @@ export SRAM_CLOCK_LEAD = 0.65
 export TAP_BUFFER = sg13g2_buf_8
 export TAP_BUFFER_DELAY = 0.15
 export CLOCK_BALANCE_TOLERANCE = 0.1
+export CLOCK_SINK_SPREAD = 300
 export HOLD_SLACK_MARGIN = 0.03
 
 # global route
@@ -29,6 +30,8 @@ export DIODE_CELL = sg13g2_antennanp
 
 # detailed route and fill
 export DRT_END_ITERATION = 64
+# Each antenna round runs the router's first passes again on the whole block.
+export DRT_ANTENNA_ROUNDS = 1
 # Only the plain spacers, which hold no devices. The wide ones cut the filler count about fourfold,
 # which the layout checks' run time follows.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

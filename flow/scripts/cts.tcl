@@ -70,6 +70,30 @@ set divider_clock [$divider_gate findITerm CLK]
 $divider_clock disconnect
 puts "cts: [$divider_gate getName] taken off the core clock"
 
+# gather the register clock's sinks beside the register file
+# Global placement leaves the register domain's reset synchronizer, and the divider gate with it,
+# beside the reset pin on the south edge, 1.9 mm from the register file. The tree builder then
+# copies the gate, and the copy carries no generated clock. The gate and every sink far from the
+# middle of the register clock's sinks move next to the register file instead.
+set divider_output [[$divider_gate findITerm GCLK] getNet]
+set sinks {}
+foreach iterm [$divider_output getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
+    lappend sinks [$iterm getInst]
+  }
+}
+set middle_x [lindex [lsort -integer [lmap inst $sinks {lindex [$inst getLocation] 0}]] [expr {[llength $sinks] / 2}]]
+set middle_y [lindex [lsort -integer [lmap inst $sinks {lindex [$inst getLocation] 1}]] [expr {[llength $sinks] / 2}]]
+foreach inst [concat $sinks [list $divider_gate]] {
+  lassign [$inst getLocation] x y
+  if {abs($x - $middle_x) + abs($y - $middle_y) > $::env(CLOCK_SINK_SPREAD) * $dbu} {
+    puts [format "cts: %s moved %.0f um to the register file" [$inst getName] \
+      [expr {(abs($x - $middle_x) + abs($y - $middle_y)) / double($dbu)}]]
+    $inst setLocation $middle_x $middle_y
+  }
+}
+detailed_placement
+
 # build the tree
 # The Liberty fanout limit of 8 holds on clock nets too, so no leaf cluster may exceed it.
 clock_tree_synthesis -sink_clustering_enable \
@@ -80,8 +104,30 @@ clock_tree_synthesis -sink_clustering_enable \
   -root_buf $::env(CTS_ROOT_BUF) \
   -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets
+
+# merge the tree builder's copies of the divider gate back into it
+# The builder copies the gate to split the register clock's loads. The copy carries no generated
+# clock, so its 135 registers would go untimed; its loads move back to the gate's own output.
+set divider_output [[$divider_gate findITerm GCLK] getNet]
+foreach inst [$block getInsts] {
+  if {$inst eq $divider_gate || [$inst getMaster] ne [$divider_gate getMaster]
+      || ![string match *clone* [$inst getName]]} {
+    continue
+  }
+  set copy_output [[$inst findITerm GCLK] getNet]
+  foreach iterm [$copy_output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $divider_output
+    }
+  }
+  puts "cts: [$inst getName] merged back into [$divider_gate getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $copy_output
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+check_clocked "after the tree"
 
 # mean arrival at the registers of one clock, at the slow corner
 proc rise_arrival {pin} {

@@ -15,7 +15,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 
 # diodes where the routed wires break the antenna rules, then route those nets again
 set round 0
-while {[check_antennas -report_file $reports/detail_route_antennas.txt] > 0 && $round < 3} {
+while {[check_antennas -report_file $reports/detail_route_antennas.txt] > 0 && $round < $::env(DRT_ANTENNA_ROUNDS)} {
   incr round
   puts "detail_route: antenna repair, round $round"
   repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10
