@@ -127,5 +127,5 @@ include flow/backend.mk
 .PHONY: signoff
 signoff: views
 	signoff run signoff/ilion_sed.toml --out build/signoff -j $(NUM_CORES); status=$$?; \
-	  scripts/run_checks.sh latency four_state topmetal2 clock_tree || status=1; \
+	  scripts/run_checks.sh latency four_state topmetal2 clock_tree scan_shift || status=1; \
 	  exit $$status

@@ -65,6 +65,10 @@ for check in "$@"; do
       run_bad_case topmetal2_bad_case "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final/ilion_sed.gds \
         --add-shapes tests/cases/topmetal2_strap.txt
       ;;
+    scan_shift)
+      run_check scan_shift scripts/check_scan_shift.sh
+      run_check scan_shift_bad_case scripts/check_scan_shift.sh --case tests/cases/scan_chain_swapped.tcl
+      ;;
     clock_tree)
       run_check clock_tree make --no-print-directory check-clock-tree
       ;;
