@@ -75,10 +75,27 @@ module sed_ring_merge
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      bank_active[e] = started_q & (active_q == 1'(e));
-      bank_draining[e] = draining_q & (active_q != 1'(e));
       become_active[e] = swap & (first_swap ? (e == 0) : (active_q != 1'(e)));
       become_draining[e] = swap & ~first_swap & (active_q == 1'(e));
+    end
+  end
+
+  // Keep the bank roles in their own flip-flops, because they fan out to most of each bank
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_active <= '0;
+      bank_draining <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (swap) begin
+          bank_active[e] <= become_active[e];
+        end
+        if (swap & ~first_swap) begin
+          bank_draining[e] <= become_draining[e];
+        end else if (drain_done) begin
+          bank_draining[e] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -88,9 +105,21 @@ module sed_ring_merge
   logic [3:0][15:0]   column_amplitude;
   logic [ANGLE_W-1:0] column_angle;
   logic [ANGLE_W:0]   column_reach;
+  logic signed [22:0] column_low;
+  logic signed [22:0] column_wrap_low;
 
-  // Add the tolerance to the angle before the column register, which takes one adder off
-  // every angle test of the match
+  // Find the lowest record angle in reach before the column register, so that every angle
+  // test of the match is a set of parallel compares. The reach wraps at the index, and the
+  // low bound is then taken one revolution down.
+  localparam logic signed [22:0] REVOLUTION = 23'sd1048576;
+
+  logic [ANGLE_W:0]   reach_next;
+  logic signed [22:0] low_next;
+
+  assign reach_next = {1'b0, candidate_angle} + {1'b0, tolerance_next};
+  assign low_next = $signed({3'd0, candidate_angle}) - $signed({3'd0, tolerance_next})
+                  - (reach_next[ANGLE_W] ? REVOLUTION : 23'sd0);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       column_valid <= '0;
@@ -98,14 +127,25 @@ module sed_ring_merge
       column_amplitude <= '0;
       column_angle <= '0;
       column_reach <= '0;
+      column_low <= '0;
+      column_wrap_low <= '0;
     end else begin
       column_valid <= candidate_valid & {4{started_q | swap}};
       column_lane <= candidate_lane;
       column_amplitude <= candidate_amplitude;
       column_angle <= candidate_angle;
-      column_reach <= {1'b0, candidate_angle} + {1'b0, tolerance_next};
+      column_reach <= reach_next;
+      column_low <= low_next;
+      column_wrap_low <= low_next + REVOLUTION;
     end
   end
+
+  // Registered reduced updates
+  logic [2:0][7:0]       apply_hit;
+  logic [2:0][7:0][15:0] apply_peak;
+  logic [2:0][7:0][17:0] apply_sum;
+  logic [2:0][7:0][2:0]  apply_lane;
+  logic [7:0]            apply_bank;
 
   // Window banks
   logic [1:0][2:0]       bank_head;
@@ -115,6 +155,7 @@ module sed_ring_merge
   logic [1:0][7:0]       bank_matched;
   logic [1:0][7:0]       bank_update_enable;
   record_t [7:0]         window_update;
+  logic [1:0][7:0]       bank_pending;
   logic [1:0][1:0]       bank_new_valid;
   record_t [1:0]         queue_record;
   logic [1:0][1:0]       bank_new_take;
@@ -122,7 +163,7 @@ module sed_ring_merge
   logic [1:0]            bank_close_defer;
   logic [1:0][1:0]       bank_close_valid;
   record_t [1:0][1:0]    bank_close_record;
-  logic [1:0][1:0]       bank_close_demand;
+  logic [1:0][1:0]       bank_close_demand_next;
   logic [1:0][1:0]       bank_read_request;
   logic [1:0][1:0][8:0]  bank_read_address;
   record_t [1:0][1:0]    ring_read_data;
@@ -162,6 +203,10 @@ module sed_ring_merge
       .entry_matched       (bank_matched[e]),
       .update_enable       (bank_update_enable[e]),
       .update_record       (window_update),
+      .update_peak         (apply_peak[0]),
+      .update_sum          (apply_sum[0]),
+      .update_lane         (apply_lane[0]),
+      .pending             (bank_pending[e]),
       .new_valid           (bank_new_valid[e]),
       .new_record          (queue_record),
       .new_take            (bank_new_take[e]),
@@ -169,7 +214,7 @@ module sed_ring_merge
       .close_defer         (bank_close_defer[e]),
       .close_valid         (bank_close_valid[e]),
       .close_record        (bank_close_record[e]),
-      .close_demand        (bank_close_demand[e]),
+      .close_demand_next   (bank_close_demand_next[e]),
       .read_request        (bank_read_request[e]),
       .read_address        (bank_read_address[e]),
       .read_data           (ring_read_data[e]),
@@ -191,14 +236,18 @@ module sed_ring_merge
   end
 
   // Seam entries
+  logic [3:0][15:0]     assigned_amplitude;
+  logic [3:0][2:0]      assigned_lane;
+  logic [ANGLE_W-1:0]   new_angle;
   logic [1:0][3:0]      seam_allocate;
-  record_t              seam_new_record;
   logic [1:0][3:0]      seam_allocated;
   logic [1:0][7:0]      seam_pending;
+  logic [1:0][7:0][2:0] seam_pending_lane;
   logic [1:0][7:0]      seam_update_enable;
   record_t [1:0][7:0]   seam_update;
   logic [1:0][1:0]      seam_close_grant;
   logic [1:0][1:0]      seam_closing_valid;
+  logic [1:0][1:0]      seam_closing_next;
   record_t [1:0][1:0]   seam_closing_record;
   record_t [1:0][7:0]   seam_record;
   logic [1:0][7:0][2:0] seam_match_lane;
@@ -214,15 +263,18 @@ module sed_ring_merge
       .scan_en            (scan_en),
       .swap               (swap & ~first_swap),
       .allocate           (seam_allocate[side]),
-      .allocate_record    (seam_new_record),
-      .allocate_lane      (column_lane),
-      .allocate_amplitude (column_amplitude),
+      .allocate_angle     (column_angle),
       .allocated          (seam_allocated[side]),
+      .fill_angle         (new_angle),
+      .fill_lane          (assigned_lane),
+      .fill_amplitude     (assigned_amplitude),
       .pending            (seam_pending[side]),
+      .pending_lane       (seam_pending_lane[side]),
       .update_enable      (seam_update_enable[side]),
       .update_record      (seam_update[side]),
       .close_grant        (seam_close_grant[side]),
       .closing_valid      (seam_closing_valid[side]),
+      .closing_next       (seam_closing_next[side]),
       .closing_record     (seam_closing_record[side]),
       .entry_record       (seam_record[side]),
       .entry_match_lane   (seam_match_lane[side]),
@@ -234,26 +286,25 @@ module sed_ring_merge
   end
 
   // Test the column angle against every entry
-  logic [ANGLE_W:0] double_tolerance;
   logic [7:0]       window_near;
   logic [1:0][7:0]  seam_near;
 
-  assign double_tolerance = {tolerance_q, 1'b0};
-
-  function automatic logic angle_near(logic [ANGLE_W-1:0] reach, logic [ANGLE_W-1:0] b, logic [ANGLE_W:0] t2);
-    logic [ANGLE_W-1:0] shifted;
-    shifted = reach - b;
-    return {1'b0, shifted} <= t2;
+  function automatic logic angle_near(logic [ANGLE_W-1:0] reach, logic signed [22:0] low,
+                                      logic signed [22:0] wrap_low, logic [ANGLE_W-1:0] b);
+    logic signed [22:0] angle;
+    angle = $signed({3'd0, b});
+    return (b <= reach) ? (angle >= low) : (angle >= wrap_low);
   endfunction
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      window_near[e] = angle_near(column_reach[ANGLE_W-1:0], bank_record[active_q][e].angle, double_tolerance);
+      window_near[e] = angle_near(column_reach[ANGLE_W-1:0], column_low, column_wrap_low,
+                                  bank_record[active_q][e].angle);
     end
     for (int side = 0; side < 2; side++) begin
       logic [7:0] near;
       for (int e = 0; e < 8; e++) begin
-        near[e] = angle_near(column_reach[ANGLE_W-1:0], seam_record[side][e].angle, double_tolerance);
+        near[e] = angle_near(column_reach[ANGLE_W-1:0], column_low, column_wrap_low, seam_record[side][e].angle);
       end
       seam_near[side] = near;
     end
@@ -336,8 +387,9 @@ module sed_ring_merge
         end
       end
 
-      // Order the groups by age for this half of the revolution
-      slot_hit[s] = window_found | seam_found[0] | seam_found[1];
+      // Order the groups by age for this half of the revolution. A slot hits when any entry
+      // matches, because the seam entries are totally ordered and one of them always wins.
+      slot_hit[s] = (|window_match) | (|seam_match[0]) | (|seam_match[1]);
       slot_group[s] = 2'd0;
       slot_index[s] = window_index;
       if (!column_angle[ANGLE_W-1]) begin
@@ -382,21 +434,12 @@ module sed_ring_merge
   assign seam_taken = seam_allocated[0] | seam_allocated[1];
   assign seam_overflow = (seam_allocate[0] | seam_allocate[1]) & ~seam_taken;
 
-  always_comb begin
-    seam_new_record = '0;
-    seam_new_record.count = 4'd1;
-    seam_new_record.angle = column_angle;
-  end
-
   // Hold the assignments and the other new records for one cycle
   logic [3:0]       assigned;
   logic [3:0][1:0]  assigned_group;
   logic [3:0][2:0]  assigned_index;
-  logic [3:0][15:0] assigned_amplitude;
-  logic [3:0][2:0]  assigned_lane;
   logic             assigned_bank;
   logic [3:0]         new_slots;
-  logic [ANGLE_W-1:0] new_angle;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -473,82 +516,129 @@ module sed_ring_merge
       same_entry[s] = same;
     end
     for (int s = 0; s < 4; s++) begin
-      logic [3:0] same;
       leader[s] = assigned[s];
       for (int t = 0; t < s; t++) begin
         logic [3:0] earlier;
         earlier = same_entry[t];
         leader[s] = leader[s] & ~earlier[s];
       end
-      same = same_entry[s];
-      group_peak[s] = 16'd0;
-      group_sum[s] = 18'd0;
-      group_lane[s] = assigned_lane[s];
-      for (int t = 0; t < 4; t++) begin
-        if (same[t]) begin
-          group_sum[s] = group_sum[s] + 18'(assigned_amplitude[t]);
-          group_lane[s] = assigned_lane[t];
-          if (assigned_amplitude[t] > group_peak[s]) begin
-            group_peak[s] = assigned_amplitude[t];
-          end
-        end
+    end
+  end
+
+  // Find each group's peak from pairwise compares
+  logic [3:0][3:0] not_less;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int u = 0; u < 4; u++) begin
+        not_less[t][u] = assigned_amplitude[t] >= assigned_amplitude[u];
       end
     end
   end
 
-  // Update every entry that a leader points at
-  logic [2:0][7:0]  entry_pending;
-  logic [2:0][7:0]  entry_update;
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [3:0]       same;
+      logic [3:0]       top;
+      logic [3:0][17:0] member;
+      same = same_entry[s];
+      group_peak[s] = 16'd0;
+      group_lane[s] = assigned_lane[s];
+      for (int t = 0; t < 4; t++) begin
+        logic [3:0] beats;
+        beats = not_less[t];
+        top[t] = same[t] & &(beats | ~same);
+        group_peak[s] = group_peak[s] | (assigned_amplitude[t] & {16{top[t]}});
+        member[t] = same[t] ? 18'(assigned_amplitude[t]) : 18'd0;
+        if (same[t]) begin
+          group_lane[s] = assigned_lane[t];
+        end
+      end
+      group_sum[s] = (member[0] + member[1]) + (member[2] + member[3]);
+    end
+  end
+
+  // Reduce the leaders onto the entries they point at
+  logic [2:0][7:0]       entry_hit;
   logic [2:0][7:0][15:0] entry_group_peak;
   logic [2:0][7:0][17:0] entry_group_sum;
   logic [2:0][7:0][2:0]  entry_group_lane;
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin
-      logic [7:0]       pending;
-      logic [7:0]       update;
+      logic [7:0]       hit;
       logic [7:0][15:0] peak;
       logic [7:0][17:0] sum;
       logic [7:0][2:0]  lane;
       for (int e = 0; e < 8; e++) begin
-        pending[e] = 1'b0;
-        update[e] = 1'b0;
+        hit[e] = 1'b0;
         peak[e] = '0;
         sum[e] = '0;
         lane[e] = '0;
         for (int s = 0; s < 4; s++) begin
-          if (assigned[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
-            pending[e] = 1'b1;
-          end
           if (leader[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
-            update[e] = 1'b1;
+            hit[e] = 1'b1;
             peak[e] = peak[e] | group_peak[s];
             sum[e] = sum[e] | group_sum[s];
             lane[e] = lane[e] | group_lane[s];
           end
         end
       end
-      entry_pending[g] = pending;
-      entry_update[g] = update;
+      entry_hit[g] = hit;
       entry_group_peak[g] = peak;
       entry_group_sum[g] = sum;
       entry_group_lane[g] = lane;
     end
   end
 
-  record_t [7:0] assigned_bank_record;
-  logic [7:0]    assigned_bank_matched;
+  // Register the reduced updates and apply them one cycle later. The match reads only the
+  // loaded angle and lane, which an update never changes, so the match may run ahead.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      apply_hit <= '0;
+      apply_bank <= '0;
+    end else begin
+      apply_hit <= entry_hit;
+      for (int e = 0; e < 8; e++) begin
+        if (entry_hit[0][e]) begin
+          apply_bank[e] <= assigned_bank;
+        end
+      end
+    end
+  end
 
-  assign assigned_bank_record = bank_record[assigned_bank];
-  assign assigned_bank_matched = bank_matched[assigned_bank];
+  for (genvar g = 0; g < 3; g++) begin : g_apply
+    for (genvar e = 0; e < 8; e++) begin : g_entry
+      sed_ring_register #(.WIDTH(37)) u_reduced (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .scan_en (scan_en),
+        .enable  (entry_hit[g][e]),
+        .d       ({entry_group_lane[g][e], entry_group_sum[g][e], entry_group_peak[g][e]}),
+        .q       ({apply_lane[g][e], apply_sum[g][e], apply_peak[g][e]})
+      );
+    end
+  end
+
+  // Update the entries from the registered reduction
+  record_t [7:0] apply_bank_record;
+  logic [7:0]    apply_bank_matched;
+
+  // Select each entry's bank by its own flag, which keeps each select to one record
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      apply_bank_record[e] = bank_record[apply_bank[e]][e];
+      apply_bank_matched[e] = bank_matched[apply_bank[e]][e];
+    end
+  end
 
   for (genvar e = 0; e < 8; e++) begin : g_update
     sed_ring_update u_window (
-      .record_in  (assigned_bank_record[e]),
-      .matched    (assigned_bank_matched[e]),
-      .group_peak (entry_group_peak[0][e]),
-      .group_sum  (entry_group_sum[0][e]),
-      .group_lane (entry_group_lane[0][e]),
+      .record_in  (apply_bank_record[e]),
+      .matched    (apply_bank_matched[e]),
+      .group_peak (apply_peak[0][e]),
+      .group_sum  (apply_sum[0][e]),
+      .group_lane (apply_lane[0][e]),
       .record_out (window_update[e])
     );
 
@@ -556,21 +646,43 @@ module sed_ring_merge
       sed_ring_update u_seam (
         .record_in  (seam_record[side][e]),
         .matched    (seam_matched[side][e]),
-        .group_peak (entry_group_peak[side+1][e]),
-        .group_sum  (entry_group_sum[side+1][e]),
-        .group_lane (entry_group_lane[side+1][e]),
+        .group_peak (apply_peak[side+1][e]),
+        .group_sum  (apply_sum[side+1][e]),
+        .group_lane (apply_lane[side+1][e]),
         .record_out (seam_update[side][e])
       );
     end
   end
 
+  // Find the entries with an update in the reduction straight from the assignments, which
+  // keeps the leader chain off the retire and seam paths
+  logic [2:0][7:0]      entry_pending;
+  logic [2:0][7:0][2:0] entry_pending_lane;
+
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      bank_update_enable[e] = (assigned_bank == 1'(e)) ? entry_update[0] : 8'd0;
+    for (int g = 0; g < 3; g++) begin
+      for (int e = 0; e < 8; e++) begin
+        entry_pending[g][e] = 1'b0;
+        entry_pending_lane[g][e] = '0;
+        for (int s = 0; s < 4; s++) begin
+          if (assigned[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
+            entry_pending[g][e] = 1'b1;
+            entry_pending_lane[g][e] = assigned_lane[s];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_update_enable[b] = apply_hit[0] & ~(apply_bank ^ {8{1'(b)}});
+      bank_pending[b] = (assigned_bank == 1'(b)) ? entry_pending[0] : 8'd0;
     end
     for (int side = 0; side < 2; side++) begin
       seam_pending[side] = entry_pending[side+1];
-      seam_update_enable[side] = entry_update[side+1];
+      seam_pending_lane[side] = entry_pending_lane[side+1];
+      seam_update_enable[side] = apply_hit[side+1];
     end
   end
 
@@ -578,9 +690,8 @@ module sed_ring_merge
   // seam entries that close, then the running revolution. A close is carried into the ring
   // while the event path has no room. Seam entries have no ring to go to, so they wait for
   // the port, also after the drain has ended.
-  logic [1:0] close_quota;
-  logic [1:0] drain_slots;
-  logic [1:0] seam_slots;
+  logic [1:0] drain_share;
+  logic [1:0] seam_share;
   logic [2:0] seam_total;
   logic [1:0] seam_waiting;
   logic [1:0] head_closes;
@@ -594,26 +705,30 @@ module sed_ring_merge
   logic       close_stage_free;
 
   logic [1:0] stage_valid;
+  logic       stage_second;
   record_t    stage_record_0;
   record_t    stage_record_1;
 
   assign close_stage_free = (stage_valid == 2'b00) | close_ready;
 
+  // Present a single close on port 0, selected by a flag of its own so that the valid bits
+  // do not drive the record multiplexer
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stage_valid <= 2'b00;
+      stage_second <= 1'b0;
       close_dropped <= 2'b00;
     end else begin
       close_dropped <= close_dropped_next;
       if (close_stage_free) begin
         stage_valid <= close_offer;
+        stage_second <= close_offer == 2'b10;
       end
     end
   end
 
-  // Present a single close on port 0
   assign close_valid = {&stage_valid, |stage_valid};
-  assign close_record_0 = stage_valid[0] ? stage_record_0 : stage_record_1;
+  assign close_record_0 = stage_second ? stage_record_1 : stage_record_0;
   assign close_record_1 = stage_record_1;
 
   sed_ring_register #(.WIDTH(64)) u_close_record_0 (
@@ -634,35 +749,54 @@ module sed_ring_merge
     .q       (stage_record_1)
   );
 
+  // Split the two slots a cycle ahead as if the stage were free, from the closes that will
+  // wait at the next edge, and apply the stage state last. Only the slot counts and the
+  // grants then wait for the port.
+  logic       draining_next;
+  logic       active_next;
+  logic [1:0] drain_share_next;
+
+  assign active_next = (swap & ~first_swap) ? ~active_q : active_q;
+  assign draining_next = first_swap ? draining_q : (swap | (draining_q & ~drain_done));
+
   always_comb begin
-    close_quota = close_stage_free ? 2'd2 : 2'd0;
-    seam_total = 3'(seam_closing_valid[0][0]) + 3'(seam_closing_valid[0][1]) + 3'(seam_closing_valid[1][0])
-               + 3'(seam_closing_valid[1][1]);
+    seam_total = 3'(seam_closing_next[0][0]) + 3'(seam_closing_next[0][1]) + 3'(seam_closing_next[1][0])
+               + 3'(seam_closing_next[1][1]);
     seam_waiting = (seam_total >= 3'd2) ? 2'd2 : seam_total[1:0];
-    if (draining_q) begin
-      drain_slots = (bank_close_demand[draining_bank] < close_quota) ? bank_close_demand[draining_bank] : close_quota;
+    drain_share_next = draining_next ? bank_close_demand_next[~active_next] : 2'd0;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drain_share <= 2'd0;
+      seam_share <= 2'd0;
     end else begin
-      drain_slots = 2'd0;
+      drain_share <= drain_share_next;
+      seam_share <= (seam_waiting < 2'd2 - drain_share_next) ? seam_waiting : 2'd2 - drain_share_next;
     end
-    seam_slots = (seam_waiting < close_quota - drain_slots) ? seam_waiting : close_quota - drain_slots;
+  end
+
+  always_comb begin
     for (int e = 0; e < 2; e++) begin
       bank_close_defer[e] = ~close_stage_free;
-      if (bank_draining[e]) begin
-        bank_close_slots[e] = drain_slots;
+      if (!close_stage_free) begin
+        bank_close_slots[e] = 2'd0;
+      end else if (bank_draining[e]) begin
+        bank_close_slots[e] = drain_share;
       end else if (bank_active[e]) begin
-        bank_close_slots[e] = close_quota - drain_slots - seam_slots;
+        bank_close_slots[e] = 2'd2 - drain_share - seam_share;
       end else begin
         bank_close_slots[e] = 2'd0;
       end
     end
-    head_closes = (seam_slots < 2'(seam_closing_valid[0][0]) + 2'(seam_closing_valid[0][1]))
-                ? seam_slots : 2'(seam_closing_valid[0][0]) + 2'(seam_closing_valid[0][1]);
-    tail_closes = seam_slots - head_closes;
-    seam_close_grant[0] = {head_closes == 2'd2, head_closes != 2'd0};
-    seam_close_grant[1] = {tail_closes == 2'd2, tail_closes != 2'd0};
+    head_closes = (seam_share < 2'(seam_closing_valid[0][0]) + 2'(seam_closing_valid[0][1]))
+                ? seam_share : 2'(seam_closing_valid[0][0]) + 2'(seam_closing_valid[0][1]);
+    tail_closes = seam_share - head_closes;
+    seam_close_grant[0] = {head_closes == 2'd2, head_closes != 2'd0} & {2{close_stage_free}};
+    seam_close_grant[1] = {tail_closes == 2'd2, tail_closes != 2'd0} & {2{close_stage_free}};
   end
 
-  // Fill each stage slot from the source that owns it. The owners follow from the quotas
+  // Fill each stage slot from the source that owns it. The owners follow from the shares
   // alone, so no slot waits for the close counts of the sources before it.
   record_t [1:0] seam_offer;
 
@@ -681,29 +815,29 @@ module sed_ring_merge
       2'd1: seam_offer[1] = seam_closing_record[1][0];
       default: seam_offer[1] = seam_closing_record[0][1];
     endcase
-    if (drain_slots != 2'd0) begin
+    if (drain_share != 2'd0) begin
       close_offer[0] = draining_valid[0];
       offer_record_0 = draining_record[0];
-    end else if (seam_slots != 2'd0) begin
+    end else if (seam_share != 2'd0) begin
       close_offer[0] = 1'b1;
       offer_record_0 = seam_offer[0];
     end else begin
       close_offer[0] = running_valid[0];
       offer_record_0 = running_record[0];
     end
-    if (drain_slots == 2'd2) begin
+    if (drain_share == 2'd2) begin
       close_offer[1] = draining_valid[1];
       offer_record_1 = draining_record[1];
-    end else if ((drain_slots == 2'd1) & (seam_slots != 2'd0)) begin
+    end else if ((drain_share == 2'd1) & (seam_share != 2'd0)) begin
       close_offer[1] = 1'b1;
       offer_record_1 = seam_offer[0];
-    end else if (drain_slots == 2'd1) begin
+    end else if (drain_share == 2'd1) begin
       close_offer[1] = running_valid[0];
       offer_record_1 = running_record[0];
-    end else if (seam_slots == 2'd2) begin
+    end else if (seam_share == 2'd2) begin
       close_offer[1] = 1'b1;
       offer_record_1 = seam_offer[1];
-    end else if (seam_slots == 2'd1) begin
+    end else if (seam_share == 2'd1) begin
       close_offer[1] = running_valid[0];
       offer_record_1 = running_record[0];
     end else begin

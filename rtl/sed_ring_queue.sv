@@ -106,13 +106,22 @@ module sed_ring_queue
     end
   end
 
+  // Add the pushes before the pops arrive from the ring writer
+  logic [4:0] filled;
+
+  assign filled = count_q + 5'(pushed);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_q <= '0;
       count_q <= '0;
     end else begin
       write_q <= write_q + 4'(pushed);
-      count_q <= count_q + 5'(pushed) - 5'(pop[0]) - 5'(pop[1]);
+      case ({pop[1], pop[0]})
+        2'b01, 2'b10: count_q <= filled - 5'd1;
+        2'b11: count_q <= filled - 5'd2;
+        default: count_q <= filled;
+      endcase
     end
   end
 

@@ -12,19 +12,24 @@ module sed_seam_pool
 
   // new seam records of one column, in slot order
   input  logic [3:0]         allocate,
-  input  record_t            allocate_record,
-  input  logic [3:0][2:0]    allocate_lane,
-  input  logic [3:0][15:0]   allocate_amplitude,
+  input  logic [ANGLE_W-1:0] allocate_angle,
   output logic [3:0]         allocated,
 
-  // updates from the reduction
+  // the same column one cycle later, which fills the entries taken for it
+  input  logic [ANGLE_W-1:0] fill_angle,
+  input  logic [3:0][2:0]    fill_lane,
+  input  logic [3:0][15:0]   fill_amplitude,
+
+  // updates reduced in this cycle, and the registered ones that land at this edge
   input  logic [7:0]         pending,
+  input  logic [7:0][2:0]    pending_lane,
   input  logic [7:0]         update_enable,
   input  record_t [7:0]      update_record,
 
   // closes at the drain
   input  logic [1:0]         close_grant,
   output logic [1:0]         closing_valid,
+  output logic [1:0]         closing_next,
   output record_t [1:0]      closing_record,
 
   // entries seen by the match
@@ -53,7 +58,7 @@ module sed_seam_pool
     for (int e = 0; e < 8; e++) begin
       free[e] = state[e] == FREE;
       closing[e] = state[e] == CLOSING;
-      entry_usable[e] = (state[e] == PREVIOUS) | ((state[e] == OLD) & (matched[e] | pending[e]));
+      entry_usable[e] = (state[e] == PREVIOUS) | ((state[e] == OLD) & (matched[e] | update_enable[e] | pending[e]));
     end
   end
 
@@ -91,26 +96,32 @@ module sed_seam_pool
     end
   end
 
-  // Give the n-th free entry the n-th request, selecting by the registered free ranks
-  logic [3:0]      requested;
-  logic [3:0][1:0] rank_slot;
+  // Give the n-th free entry the n-th request
+  logic [7:0][3:0] pick;
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      requested[r] = 1'b0;
-      rank_slot[r] = 2'd0;
-      for (int s = 0; s < 4; s++) begin
-        if (allocate[s] & (request_rank[s] == 3'(r))) begin
-          requested[r] = 1'b1;
-          rank_slot[r] = 2'(s);
-        end
-      end
-    end
     for (int e = 0; e < 8; e++) begin
       logic [3:0] rank;
+      logic [3:0] serves;
       rank = free_rank[e];
-      take[e] = free[e] & ~rank[3] & ~rank[2] & requested[rank[1:0]];
-      take_slot[e] = rank_slot[rank[1:0]];
+      for (int r = 0; r < 4; r++) begin
+        serves[r] = free[e] & (rank == 4'(r));
+      end
+      pick[e][0] = allocate[0] & serves[0];
+      pick[e][1] = allocate[1] & (allocate[0] ? serves[1] : serves[0]);
+      case ({allocate[1], allocate[0]})
+        2'b00: pick[e][2] = allocate[2] & serves[0];
+        2'b11: pick[e][2] = allocate[2] & serves[2];
+        default: pick[e][2] = allocate[2] & serves[1];
+      endcase
+      case (3'(allocate[0]) + 3'(allocate[1]) + 3'(allocate[2]))
+        3'd0: pick[e][3] = allocate[3] & serves[0];
+        3'd1: pick[e][3] = allocate[3] & serves[1];
+        3'd2: pick[e][3] = allocate[3] & serves[2];
+        default: pick[e][3] = allocate[3] & serves[3];
+      endcase
+      take[e] = |pick[e];
+      take_slot[e] = {pick[e][3] | pick[e][2], pick[e][3] | pick[e][1]};
     end
   end
 
@@ -136,46 +147,122 @@ module sed_seam_pool
     end
   end
 
-  // Hold the records
+  // Fill a taken entry one cycle later from the registered slot, which keeps the request
+  // ranking off the record multiplexers. The angle is passed around the register for that
+  // cycle, since the next column may already match the entry.
+  logic [7:0]      filling_q;
+  logic [7:0][1:0] fill_slot_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      filling_q <= '0;
+      fill_slot_q <= '0;
+    end else begin
+      filling_q <= take;
+      fill_slot_q <= take_slot;
+    end
+  end
+
   for (genvar e = 0; e < 8; e++) begin : g_entry
     record_t new_record;
     record_t record_d;
+    record_t stored;
 
     always_comb begin
-      new_record = allocate_record;
-      new_record.lane = allocate_lane[take_slot[e]];
-      new_record.peak = allocate_amplitude[take_slot[e]];
-      new_record.sum = {4'd0, allocate_amplitude[take_slot[e]]};
+      new_record = '0;
+      new_record.count = 4'd1;
+      new_record.angle = fill_angle;
+      new_record.lane = fill_lane[fill_slot_q[e]];
+      new_record.peak = fill_amplitude[fill_slot_q[e]];
+      new_record.sum = {4'd0, fill_amplitude[fill_slot_q[e]]};
     end
 
-    assign record_d = take[e] ? new_record : update_record[e];
+    assign record_d = filling_q[e] ? new_record : update_record[e];
 
     sed_ring_register #(.WIDTH(64)) u_record (
       .clk     (clk),
       .reset_n (reset_n),
       .scan_en (scan_en),
-      .enable  (take[e] | update_enable[e]),
+      .enable  (filling_q[e] | update_enable[e]),
       .d       (record_d),
-      .q       (entry_record[e])
+      .q       (stored)
     );
+
+    always_comb begin
+      entry_record[e] = stored;
+      if (filling_q[e]) begin
+        entry_record[e].angle = fill_angle;
+      end
+    end
 
     // Match an entry that passes into the next revolution on its latest lane
     logic [2:0] latest_lane;
     logic [2:0] lane_d;
     logic [2:0] lane_q;
 
-    assign latest_lane = update_enable[e] ? update_record[e].lane : entry_record[e].lane;
-    assign lane_d = take[e] ? new_record.lane : latest_lane;
-    assign entry_match_lane[e] = (state[e] == OLD) ? latest_lane : lane_q;
+    // Take the lane of an update still in the reduction, so that the first column of the
+    // next revolution matches on the lane left by the last column of this one
+    always_comb begin
+      if (pending[e]) begin
+        latest_lane = pending_lane[e];
+      end else if (update_enable[e]) begin
+        latest_lane = update_record[e].lane;
+      end else begin
+        latest_lane = entry_record[e].lane;
+      end
+    end
+
+    assign lane_d = filling_q[e] ? new_record.lane : latest_lane;
+
+    always_comb begin
+      if (state[e] == OLD) begin
+        entry_match_lane[e] = latest_lane;
+      end else if (filling_q[e]) begin
+        entry_match_lane[e] = new_record.lane;
+      end else begin
+        entry_match_lane[e] = lane_q;
+      end
+    end
 
     sed_ring_register #(.WIDTH(3)) u_lane (
       .clk     (clk),
       .reset_n (reset_n),
       .scan_en (scan_en),
-      .enable  (take[e] | (state[e] == OLD)),
+      .enable  (filling_q[e] | (state[e] == OLD)),
       .d       (lane_d),
       .q       (lane_q)
     );
+  end
+
+  // Mark the cycle after an entry leaves OLD, when the last update of the finished
+  // revolution lands and must still count against that revolution
+  logic old_q;
+  logic settle_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      old_q <= 1'b0;
+      settle_q <= 1'b0;
+    end else begin
+      old_q <= swap;
+      settle_q <= old_q;
+    end
+  end
+
+  // Count the entries that will be closing at the next edge, up to two
+  logic [7:0] closing_d;
+  logic [3:0] closing_total;
+
+  always_comb begin
+    closing_total = 4'd0;
+    for (int e = 0; e < 8; e++) begin
+      logic granted;
+      granted = (close_grant[0] & close_select[0][e]) | (close_grant[1] & close_select[1][e]);
+      closing_d[e] = ((state[e] == OLD) & ~(matched[e] | update_enable[e] | pending[e]))
+                   | ((state[e] == CLOSING) & ~granted);
+      closing_total = closing_total + 4'(closing_d[e]);
+    end
+    closing_next = {closing_total >= 4'd2, closing_total != 4'd0};
   end
 
   // Move the entries between revolutions
@@ -199,13 +286,17 @@ module sed_seam_pool
               if (swap) begin
                 state[e] <= OLD;
               end
-              if (update_enable[e]) begin
+              if (settle_q) begin
+                matched[e] <= 1'b0;
+              end else if (update_enable[e]) begin
                 matched[e] <= 1'b1;
               end
             end
             OLD: begin
-              matched[e] <= 1'b0;
-              if (matched[e] | pending[e]) begin
+              if (update_enable[e]) begin
+                matched[e] <= 1'b1;
+              end
+              if (matched[e] | update_enable[e] | pending[e]) begin
                 state[e] <= PREVIOUS;
               end else begin
                 state[e] <= CLOSING;
@@ -236,9 +327,9 @@ module sed_seam_pool
           end else if (take[e] & take[j]) begin
             ahead[e][j] <= take_slot[e] < take_slot[j];
           end else if (take[e]) begin
-            ahead[e][j] <= allocate_record.angle < entry_record[j].angle;
+            ahead[e][j] <= allocate_angle < entry_record[j].angle;
           end else if (take[j]) begin
-            ahead[e][j] <= ~(allocate_record.angle < entry_record[e].angle);
+            ahead[e][j] <= ~(allocate_angle < entry_record[e].angle);
           end
         end
       end

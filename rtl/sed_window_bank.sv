@@ -28,9 +28,13 @@ module sed_window_bank
   output logic [7:0]               entry_usable,
   output logic [7:0]               entry_matched,
 
-  // updates from the reduction
+  // registered updates that land at this edge, and the hits still in the reduction
   input  logic [7:0]               update_enable,
   input  record_t [7:0]            update_record,
+  input  logic [7:0][15:0]         update_peak,
+  input  logic [7:0][17:0]         update_sum,
+  input  logic [7:0][2:0]          update_lane,
+  input  logic [7:0]               pending,
 
   // new records at the head of the queue
   input  logic [1:0]               new_valid,
@@ -42,7 +46,7 @@ module sed_window_bank
   input  logic                     close_defer,
   output logic [1:0]               close_valid,
   output record_t [1:0]            close_record,
-  output logic [1:0]               close_demand,
+  output logic [1:0]               close_demand_next,
 
   // read ring, one port per bank
   output logic [1:0]               read_request,
@@ -73,7 +77,7 @@ module sed_window_bank
   // A read takes five cycles from issue to intake, so five records per bank keep one per cycle
   localparam int DEPTH = 5;
   localparam int COPIES = 8 + 2 * DEPTH;
-  localparam int RETIRE_DEPTH = 4;
+  localparam int RETIRE_DEPTH = 6;
   localparam int HELD_DEPTH = 4;
   localparam int YIELD_LEVEL = 3;
 
@@ -87,6 +91,8 @@ module sed_window_bank
   logic [2:0]       head_q;
   logic [3:0]       count_q;
   logic [3:0]       drain_left_q;
+  logic [1:0]       window_has_q;
+  logic [1:0]       window_short_q;
 
   // reader state
   logic [10:0]              read_pointer_q;
@@ -104,11 +110,21 @@ module sed_window_bank
   // retired records waiting for the writer, in ring order
   record_t [RETIRE_DEPTH-1:0] retired;
   logic [RETIRE_DEPTH-1:0]    retired_matched;
-  logic [1:0]                 retired_read_q;
-  logic [2:0][RETIRE_DEPTH-1:0] retired_select_q;
+  logic [1:0][7:0]            retired_source_q;
+  logic [1:0]                 late_q;
+  logic [1:0]                 late_counted_q;
+  logic [1:0][RETIRE_DEPTH-1:0] late_slot_q;
+  logic [RETIRE_DEPTH-1:0]    unsettled;
+  logic [7:0]                 moved_q;
+  logic [7:0]                 apply;
+  logic [1:0][RETIRE_DEPTH-1:0] retired_write_q;
+  logic [3:0][RETIRE_DEPTH-1:0] retired_select_q;
+  logic [RETIRE_DEPTH-1:0]    retired_matched_d;
   logic [2:0]                 retired_count_q;
 
   // unmatchable records waiting for the close port
+  logic [1:0]               hold_any;
+  record_t [1:0]            hold_record;
   record_t [HELD_DEPTH-1:0] held;
   logic [1:0]               held_read_q;
   logic [1:0][HELD_DEPTH-1:0] held_select_q;
@@ -122,6 +138,10 @@ module sed_window_bank
   assign entry_record = entries;
   assign entry_match_lane = match_lanes;
   assign entry_matched = matched;
+
+  // Drop the update of an entry that retired at the last edge, because the update belongs
+  // to the retired copy and the entry may hold a new record
+  assign apply = update_enable & ~moved_q;
   assign write_count = write_count_q;
   assign read_pointer = read_pointer_q;
 
@@ -210,26 +230,26 @@ module sed_window_bank
 
   // Retire expired records from the head on registered flags alone, through one-hot copies
   // of the head and the entry behind it
-  logic [3:0]      window_records;
   logic [1:0]      retire_ready;
   logic [1:0]      retire_from_window;
   logic [1:0]      retire;
   record_t [1:0]   retire_record;
   logic [1:0]      retire_matched;
+  logic [1:0]      retire_counted;
+  logic [1:0]      retire_pending;
   logic [1:0]      window_retired;
   logic [1:0]      fifo_retired;
   logic [2:0]      retired_room;
 
-  assign window_records = draining ? drain_left_q : (active ? count_q : 4'd0);
   assign retired_room = 3'(RETIRE_DEPTH) - retired_count_q;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      retire_from_window[i] = window_records > 4'(i);
+      retire_from_window[i] = window_has_q[i];
       if (retire_from_window[i]) begin
         retire_ready[i] = draining | (|((unmatchable | expired) & head_select_q[i]));
       end else if (draining) begin
-        retire_ready[i] = (i == 0) ? next_valid[0] : (window_records == 4'd1 ? next_valid[0] : next_valid[1]);
+        retire_ready[i] = (i == 0) ? next_valid[0] : (window_has_q[0] ? next_valid[0] : next_valid[1]);
       end else begin
         retire_ready[i] = 1'b0;
       end
@@ -245,17 +265,43 @@ module sed_window_bank
     for (int i = 0; i < 2; i++) begin
       logic [7:0] select;
       select = head_select_q[i];
-      if (retire_from_window[i]) begin
+      if (window_short_q[i]) begin
+        retire_record[i] = (i == 1 && window_short_q[0]) ? next_record[1] : next_record[0];
+      end else begin
         retire_record[i] = '0;
         for (int e = 0; e < 8; e++) begin
           retire_record[i] = retire_record[i]
-                           | ((update_enable[e] ? update_record[e] : entries[e]) & {64{select[e]}});
+                           | ((apply[e] ? update_record[e] : entries[e]) & {64{select[e]}});
         end
-        retire_matched[i] = |((matched | update_enable) & head_select_q[i]);
-      end else begin
-        retire_record[i] = (i == 1 && window_records == 4'd0) ? next_record[1] : next_record[0];
-        retire_matched[i] = 1'b0;
       end
+      if (retire_from_window[i]) begin
+        retire_counted[i] = |((matched | apply) & select);
+        retire_pending[i] = |(pending & select);
+      end else begin
+        retire_counted[i] = 1'b0;
+        retire_pending[i] = 1'b0;
+      end
+      retire_matched[i] = retire_counted[i] | retire_pending[i];
+    end
+  end
+
+  // Note the retiring entries
+  logic [7:0] retiring;
+
+  always_comb begin
+    retiring = '0;
+    for (int i = 0; i < 2; i++) begin
+      retiring = retiring | (head_select_q[i] & {8{retire[i] & retire_from_window[i]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      moved_q <= '0;
+      retired_source_q <= '0;
+    end else begin
+      moved_q <= retiring;
+      retired_source_q <= head_select_q;
     end
   end
 
@@ -269,32 +315,59 @@ module sed_window_bank
   assign count_after = count_q - 4'(window_retired);
   assign tail = head_q + count_q[2:0];
 
+  // Decide the intake for each retire count
+  logic [2:0][1:0]      intake_for;
+  logic [2:0][1:0]      hold_for;
+  logic [2:0][1:0][1:0] enter_offset_for;
+
   always_comb begin
-    logic       stop;
-    logic [1:0] entered;
-    logic [2:0] held_after;
-    logic [3:0] room;
-    intake = 2'b00;
-    hold = 2'b00;
-    enter_offset = '0;
-    entered = 2'd0;
-    held_after = held_count_q;
-    room = 4'd8 - count_after;
-    stop = ~active;
-    for (int k = 0; k < 2; k++) begin
-      if (stop | ~next_valid[k]) begin
-        stop = 1'b1;
-      end else if (next_unmatchable[k] & (held_after < 3'(HELD_DEPTH))) begin
-        hold[k] = 1'b1;
-        held_after = held_after + 3'd1;
-      end else if ({2'd0, entered} < room) begin
-        intake[k] = 1'b1;
-        enter_offset[k] = entered;
-        entered = entered + 2'd1;
-      end else begin
-        stop = 1'b1;
+    for (int w = 0; w < 3; w++) begin
+      logic       stop;
+      logic [1:0] entered;
+      logic [2:0] held_after;
+      logic [3:0] room;
+      intake_for[w] = 2'b00;
+      hold_for[w] = 2'b00;
+      enter_offset_for[w] = '0;
+      entered = 2'd0;
+      held_after = held_count_q;
+      room = 4'd8 - count_q + 4'(w);
+      stop = ~active;
+      for (int k = 0; k < 2; k++) begin
+        if (stop | ~next_valid[k]) begin
+          stop = 1'b1;
+        end else if (next_unmatchable[k] & (held_after < 3'(HELD_DEPTH))) begin
+          hold_for[w][k] = 1'b1;
+          held_after = held_after + 3'd1;
+        end else if ({2'd0, entered} < room) begin
+          intake_for[w][k] = 1'b1;
+          enter_offset_for[w][k] = entered;
+          entered = entered + 2'd1;
+        end else begin
+          stop = 1'b1;
+        end
       end
     end
+  end
+
+  always_comb begin
+    case (window_retired)
+      2'd1: begin
+        intake = intake_for[1];
+        hold = hold_for[1];
+        enter_offset = enter_offset_for[1];
+      end
+      2'd2: begin
+        intake = intake_for[2];
+        hold = hold_for[2];
+        enter_offset = enter_offset_for[2];
+      end
+      default: begin
+        intake = intake_for[0];
+        hold = hold_for[0];
+        enter_offset = enter_offset_for[0];
+      end
+    endcase
   end
 
   // Find the previous record that follows the retired ones
@@ -302,7 +375,7 @@ module sed_window_bank
   logic [ANGLE_W-1:0] beyond_angle;
 
   always_comb begin
-    if (window_records != 4'd0) begin
+    if (window_has_q[0]) begin
       beyond_valid = 1'b1;
       beyond_angle = '0;
       for (int e = 0; e < 8; e++) begin
@@ -319,6 +392,7 @@ module sed_window_bank
   logic [2:0]               retired_valid;
   record_t [2:0]            retired_head;
   logic [2:0]               retired_head_matched;
+  logic [1:0]               retired_ready;
   logic [1:0][2:0]          new_before;
 
   always_comb begin
@@ -331,6 +405,9 @@ module sed_window_bank
         retired_head[i] = retired_head[i] | (retired[k] & {64{select[k]}});
       end
       retired_head_matched[i] = |(retired_matched & select);
+      if (i < 2) begin
+        retired_ready[i] = retired_valid[i] & ~|(unsettled & select);
+      end
     end
     for (int j = 0; j < 2; j++) begin
       logic [2:0] earlier;
@@ -340,7 +417,7 @@ module sed_window_bank
         end else if (beyond_valid) begin
           earlier[i] = new_record[j].angle < beyond_angle;
         end else begin
-          earlier[i] = previous_exhausted & (window_records == 4'd0);
+          earlier[i] = previous_exhausted & ~window_has_q[0];
         end
       end
       new_before[j] = earlier;
@@ -354,6 +431,14 @@ module sed_window_bank
   logic [1:0]  slot_free;
 
   assign write_index_1 = write_count_q + 11'd1;
+
+  // Prepare the next write counts ahead of the merge
+  logic [3:0][10:0] write_step;
+
+  assign write_step[0] = write_count_q;
+  assign write_step[1] = write_index_1;
+  assign write_step[2] = write_index_1;
+  assign write_step[3] = write_count_q + 11'd2;
   assign write_full[0] = write_count_q[10];
   assign write_full[1] = write_index_1[10];
   assign write_free[0] = ~write_blocked[write_count_q[0]]
@@ -426,7 +511,7 @@ module sed_window_bank
           s = state_bit(n, t, c);
           earlier = new_before[n % 2];
           new_here = (n < 2) && new_valid[n % 2];
-          old_here = (t < 2) && retired_valid[t % 2];
+          old_here = (t < 2) && retired_ready[t % 2];
           close_free = 2'(c) < merge_slots;
           write_free_here = (w >= 0) && (w < 2) && slot_free[w % 2];
           close_new[s] = new_here & new_low[n % 2] & close_free;
@@ -556,13 +641,30 @@ module sed_window_bank
 
   assign close_valid = {all_closes == 2'd2, all_closes != 2'd0};
 
-  // Tell the port how many closes are waiting, from registered state alone
-  logic [1:0] retired_closing;
-  logic [2:0] waiting;
+  // Count the closes that will wait at the next edge, so that the port can share its slots
+  // from registers without reading the retired records
+  logic [2:0] retired_count_d;
+  logic [2:0] held_count_d;
+  logic [1:0] closing_d;
+  logic [2:0] waiting_d;
 
-  assign retired_closing = retired_valid[1:0] & ~retired_head_matched[1:0];
-  assign waiting = 3'(retired_closing[0]) + 3'(retired_closing[1]) + held_count_q;
-  assign close_demand = (waiting >= 3'd2) ? 2'd2 : waiting[1:0];
+  assign retired_count_d = retired_count_q + 3'(retire[0]) + 3'(retire[1]) - 3'(taken);
+  assign held_count_d = held_count_q + 3'(hold_any[0]) + 3'(hold_any[1]) - 3'(held_closed);
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      logic [RETIRE_DEPTH-1:0] select;
+      case (taken)
+        2'd1: select = retired_select_q[j+1];
+        2'd2: select = retired_select_q[j+2];
+        default: select = retired_select_q[j];
+      endcase
+      closing_d[j] = (retired_count_d > 3'(j)) & ~|(retired_matched_d & select);
+    end
+  end
+
+  assign waiting_d = 3'(closing_d[0]) + 3'(closing_d[1]) + held_count_d;
+  assign close_demand_next = (waiting_d >= 3'd2) ? 2'd2 : waiting_d[1:0];
   assign close_record = all_close_record;
 
   // Drive the write ports and report drops at a full ring
@@ -682,7 +784,7 @@ module sed_window_bank
       .clk     (clk),
       .reset_n (reset_n),
       .scan_en (scan_en),
-      .enable  (load[e] | update_enable[e]),
+      .enable  (load[e] | apply[e]),
       .d       (record_d),
       .q       (entries[e])
     );
@@ -700,16 +802,20 @@ module sed_window_bank
     assign match_lanes[e] = flags_q[2:0];
   end
 
-  // Test expiry against the next column for the kept and the incoming records alike
-  logic [7:0] expires_held;
-  logic [1:0] expires_fill;
+  // Test expiry against the next column for the kept and the incoming records alike. The
+  // tolerance is taken off the column once, so each record needs only a compare.
+  logic [ANGLE_W:0] expiry_bound;
+  logic [7:0]       expires_held;
+  logic [1:0]       expires_fill;
+
+  assign expiry_bound = {1'b0, column_angle_next} - {1'b0, tolerance_next};
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      expires_held[e] = ({1'b0, entries[e].angle} + {1'b0, tolerance_next}) < {1'b0, column_angle_next};
+      expires_held[e] = ~expiry_bound[ANGLE_W] & (entries[e].angle < expiry_bound[ANGLE_W-1:0]);
     end
     for (int k = 0; k < 2; k++) begin
-      expires_fill[k] = ({1'b0, fill_record[k].angle} + {1'b0, tolerance_next}) < {1'b0, column_angle_next};
+      expires_fill[k] = ~expiry_bound[ANGLE_W] & (fill_record[k].angle < expiry_bound[ANGLE_W-1:0]);
     end
   end
 
@@ -723,7 +829,7 @@ module sed_window_bank
         expired[e] <= load[e] ? expires_fill[load_second[e]] : expires_held[e];
         if (load[e]) begin
           matched[e] <= 1'b0;
-        end else if (update_enable[e]) begin
+        end else if (apply[e]) begin
           matched[e] <= 1'b1;
         end
       end
@@ -737,11 +843,28 @@ module sed_window_bank
   assign due = {1'b0, next_record[0].angle} <= ({1'b0, column_angle_next} + {1'b0, tolerance_next});
   assign window_lost_pulse = active & next_valid[0] & ~next_unmatchable[0] & ~intake[0] & due & ~due_counted_q;
 
+  // Count the window entries that the next cycle retires from, and flag the first two apart
+  // from the count. The inverse flags select the retired records, which keeps the record
+  // multiplexers off the flags that the retirement decisions use.
+  logic [3:0] window_records_d;
+
+  always_comb begin
+    if (draining) begin
+      window_records_d = drain_left_q - 4'(window_retired);
+    end else if (active | become_active) begin
+      window_records_d = count_after + 4'(fill[0]) + 4'(fill[1]);
+    end else begin
+      window_records_d = 4'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       head_q <= '0;
       count_q <= '0;
       drain_left_q <= '0;
+      window_has_q <= '0;
+      window_short_q <= '1;
       due_counted_q <= 1'b0;
     end else begin
       head_q <= head_q + 3'(window_retired);
@@ -751,6 +874,8 @@ module sed_window_bank
       end else if (draining) begin
         drain_left_q <= drain_left_q - 4'(window_retired);
       end
+      window_has_q <= {window_records_d > 4'd1, window_records_d != 4'd0};
+      window_short_q <= {window_records_d <= 4'd1, window_records_d == 4'd0};
       if (intake[0] | hold[0] | become_active | become_draining) begin
         due_counted_q <= 1'b0;
       end else if (window_lost_pulse) begin
@@ -774,22 +899,79 @@ module sed_window_bank
     end
   end
 
+  // Finish the records retired at the last edge with an update still in the reduction. The
+  // writer does not take them before.
+  logic [1:0][15:0]             late_peak;
+  logic [1:0][17:0]             late_sum;
+  logic [1:0][2:0]              late_lane;
+  record_t [1:0]                late_record;
+  record_t [1:0]                settled_record;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      late_q <= '0;
+      late_counted_q <= '0;
+      late_slot_q <= '0;
+    end else begin
+      late_q <= retire & retire_pending;
+      late_counted_q <= retire_counted;
+      late_slot_q <= retired_write_q;
+    end
+  end
+
+  always_comb begin
+    unsettled = (late_slot_q[0] & {RETIRE_DEPTH{late_q[0]}}) | (late_slot_q[1] & {RETIRE_DEPTH{late_q[1]}});
+    for (int i = 0; i < 2; i++) begin
+      logic [7:0]              source;
+      logic [RETIRE_DEPTH-1:0] slot;
+      logic [15:0]             peak;
+      logic [17:0]             sum;
+      logic [2:0]              lane;
+      source = retired_source_q[i];
+      slot = late_slot_q[i];
+      peak = '0;
+      sum = '0;
+      lane = '0;
+      for (int e = 0; e < 8; e++) begin
+        peak = peak | (update_peak[e] & {16{source[e]}});
+        sum = sum | (update_sum[e] & {18{source[e]}});
+        lane = lane | (update_lane[e] & {3{source[e]}});
+      end
+      late_record[i] = '0;
+      for (int k = 0; k < RETIRE_DEPTH; k++) begin
+        late_record[i] = late_record[i] | (retired[k] & {64{slot[k]}});
+      end
+      late_peak[i] = peak;
+      late_sum[i] = sum;
+      late_lane[i] = lane;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_late
+    sed_ring_update u_settle (
+      .record_in  (late_record[i]),
+      .matched    (late_counted_q[i]),
+      .group_peak (late_peak[i]),
+      .group_sum  (late_sum[i]),
+      .group_lane (late_lane[i]),
+      .record_out (settled_record[i])
+    );
+  end
+
   // Keep the retired records in ring order
   for (genvar k = 0; k < RETIRE_DEPTH; k++) begin : g_retired
-    logic       load_retired;
-    record_t    retired_d;
-    logic [1:0] write_slot;
+    logic    load_retired;
+    logic    first;
+    record_t retired_d;
 
-    assign write_slot = retired_read_q + retired_count_q[1:0];
+    assign first = retire[0] & retired_write_q[0][k];
+    assign load_retired = first | (retire[1] & retired_write_q[1][k]);
 
     always_comb begin
-      load_retired = 1'b0;
-      retired_d = retire_record[0];
-      for (int i = 0; i < 2; i++) begin
-        if (retire[i] & (write_slot + 2'(i) == 2'(k))) begin
-          load_retired = 1'b1;
-          retired_d = retire_record[i];
-        end
+      if (load_retired) begin
+        retired_d = first ? retire_record[0] : retire_record[1];
+      end else begin
+        retired_d = (late_q[0] & late_slot_q[0][k]) ? settled_record[0] : settled_record[1];
       end
     end
 
@@ -797,31 +979,46 @@ module sed_window_bank
       .clk     (clk),
       .reset_n (reset_n),
       .scan_en (scan_en),
-      .enable  (load_retired),
+      .enable  (load_retired | unsettled[k]),
       .d       (retired_d),
       .q       (retired[k])
     );
 
+    assign retired_matched_d[k] = load_retired ? (first ? retire_matched[0] : retire_matched[1]) : retired_matched[k];
+
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         retired_matched[k] <= 1'b0;
-      end else if (load_retired) begin
-        retired_matched[k] <= (retire[0] & (write_slot == 2'(k))) ? retire_matched[0] : retire_matched[1];
+      end else begin
+        retired_matched[k] <= retired_matched_d[k];
       end
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      retired_read_q <= '0;
       retired_count_q <= '0;
     end else begin
-      retired_read_q <= retired_read_q + taken;
-      retired_count_q <= retired_count_q + 3'(retire[0]) + 3'(retire[1]) - 3'(taken);
+      retired_count_q <= retired_count_d;
     end
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_retired_select
+  // Rotate the one-hot copies of the write slot and the slot behind it
+  for (genvar i = 0; i < 2; i++) begin : g_retired_write
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        retired_write_q[i] <= RETIRE_DEPTH'(1) << i;
+      end else begin
+        case (2'(retire[0]) + 2'(retire[1]))
+          2'd1: retired_write_q[i] <= {retired_write_q[i][RETIRE_DEPTH-2:0], retired_write_q[i][RETIRE_DEPTH-1]};
+          2'd2: retired_write_q[i] <= {retired_write_q[i][RETIRE_DEPTH-3:0], retired_write_q[i][RETIRE_DEPTH-1:RETIRE_DEPTH-2]};
+          default: retired_write_q[i] <= retired_write_q[i];
+        endcase
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_retired_select
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         retired_select_q[i] <= RETIRE_DEPTH'(1) << i;
@@ -836,8 +1033,6 @@ module sed_window_bank
   end
 
   // Hold unmatchable records until the port has room
-  logic [1:0]    hold_any;
-  record_t [1:0] hold_record;
 
   assign hold_any = active ? hold : copy_hold;
   assign hold_record = active ? next_record : copy_ordered;
@@ -878,7 +1073,7 @@ module sed_window_bank
       held_count_q <= '0;
     end else begin
       held_read_q <= held_read_q + held_closed;
-      held_count_q <= held_count_q + 3'(hold_any[0]) + 3'(hold_any[1]) - 3'(held_closed);
+      held_count_q <= held_count_d;
     end
   end
 
@@ -932,7 +1127,7 @@ module sed_window_bank
       end else begin
         read_pointer_q <= read_pointer_q + 11'(issue_0) + 11'(issue_1);
         intake_parity_q <= intake_parity_q ^ (pops == 2'd1);
-        write_count_q <= write_count_q + 11'(slot_write[0]) + 11'(slot_write[1]);
+        write_count_q <= write_step[slot_write];
         copy_count_q <= become_draining ? 5'd0 : copy_count_next;
       end
       if (become_draining) begin
