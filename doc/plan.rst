@@ -147,7 +147,7 @@ Window
 
 Candidates meet the previous records in a window of eight entries. Each cycle the four candidate slots are compared with all eight window entries and with the eight seam entries. Records enter the window in ring order through read-ahead registers at the SRAM outputs and never move inside it. A head pointer retires up to two records per cycle, once the record's angle plus the tolerance is below the angle of the column being matched. An extended record is written to the current ring when it retires. A record that retires without candidates closes.
 
-Records in lanes 0 to 2 and records marked closed can never match. They go to the close queue as they are read, without taking a window entry, through a small buffer that waits for room in the queue. For the same reason a record whose latest lane is 0 to 2 closes when it is written, if the close queue has room, instead of waiting for the next revolution. Its event is the same, and it leaves one revolution earlier.
+Records in lanes 0 to 2 and records marked closed can never match. They are read into a buffer of four records without taking a window entry, and they close from it as soon as the close queue has room. A buffered record that is still waiting when every record read before it has retired, and the columns have passed its angle, retires in its place like any other record: it enters the close queue if the queue has room, and is otherwise carried into the current ring as described under Closing and events. When the buffer is full, such a record takes a window entry instead and retires from it when it expires. For the same reason a record whose latest lane is 0 to 2 closes when it is written, if the close queue has room, instead of waiting for the next revolution. Its event is the same, and it leaves one revolution earlier.
 
 The window has a second bank of eight entries that collects a copy of the first eight records written into the current ring. At an accepted strobe the banks swap, so the next revolution starts with a full window, and the reads of the new previous ring continue behind it while the last writes of the finished revolution complete. Reads of a ring have priority over its writes.
 

@@ -129,6 +129,19 @@ module sed_window_bank
   logic [1:0]               held_read_q;
   logic [1:0][HELD_DEPTH-1:0] held_select_q;
   logic [2:0]               held_count_q;
+  logic [HELD_DEPTH-1:0][3:0] held_ahead_q;
+  logic                     held_first_q;
+  logic                     held_one_q;
+  logic [1:0]               slot_held_q;
+  logic [1:0]               slot_due_q;
+  logic [1:0]               from_window_q;
+  logic                     second_from_head_q;
+  logic [1:0]               pick_window_q;
+  logic                     pick_held_head_q;
+  logic                     pick_tail_q;
+  logic [1:0]               held_due_q;
+  logic [HELD_DEPTH-1:0]    held_expires;
+  record_t [1:0]            held_head;
 
   // writer state
   logic [10:0]      write_count_q;
@@ -238,17 +251,32 @@ module sed_window_bank
   logic [1:0]      retire_counted;
   logic [1:0]      retire_pending;
   logic [1:0]      window_retired;
+  logic [1:0]      held_retired;
   logic [1:0]      fifo_retired;
   logic [2:0]      retired_room;
 
   assign retired_room = 3'(RETIRE_DEPTH) - retired_count_q;
 
+  // A held record whose predecessors have all left the window retires in their place once the
+  // column has passed it, so that the writer carries it in ring order when the port has no
+  // room. Slot 0 takes the held head when no entry is ahead of it, and slot 1 takes the held
+  // record that follows slot 0 in ring order. The window never retires past a held record, and
+  // the read-ahead waits for all of them. A record that can never match also waits for its
+  // expiry in the window, because a record carried early would be written ahead of new records
+  // of smaller angle.
+  logic [1:0][7:0] slot_select;
+  record_t [1:0]   window_record;
+
   always_comb begin
+    retire_from_window = from_window_q;
+    slot_select[0] = head_select_q[0];
+    slot_select[1] = second_from_head_q ? head_select_q[0] : head_select_q[1];
     for (int i = 0; i < 2; i++) begin
-      retire_from_window[i] = window_has_q[i];
-      if (retire_from_window[i]) begin
-        retire_ready[i] = draining | (|((unmatchable | expired) & head_select_q[i]));
-      end else if (draining) begin
+      if (slot_held_q[i]) begin
+        retire_ready[i] = slot_due_q[i];
+      end else if (retire_from_window[i]) begin
+        retire_ready[i] = draining | (|(expired & slot_select[i]));
+      end else if (draining & (held_count_q == 3'd0)) begin
         retire_ready[i] = (i == 0) ? next_valid[0] : (window_has_q[0] ? next_valid[0] : next_valid[1]);
       end else begin
         retire_ready[i] = 1'b0;
@@ -257,22 +285,33 @@ module sed_window_bank
     retire[0] = retire_ready[0] & (retired_room >= 3'd1);
     retire[1] = retire[0] & retire_ready[1] & (retired_room >= 3'd2);
     window_retired = 2'(retire[0] & retire_from_window[0]) + 2'(retire[1] & retire_from_window[1]);
-    fifo_retired = 2'(retire[0]) + 2'(retire[1]) - window_retired;
+    held_retired = 2'(retire[0] & slot_held_q[0]) + 2'(retire[1] & slot_held_q[1]);
+    fifo_retired = 2'(retire[0]) + 2'(retire[1]) - window_retired - held_retired;
   end
 
-  // Forward the update that lands at this edge into the retired copy
+  // Forward the update that lands at this edge into the retired copy. The record multiplexers
+  // take their own inverse copies of the source flags, which keeps them off the flags that
+  // the retirement decisions use.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       logic [7:0] select;
       select = head_select_q[i];
-      if (window_short_q[i]) begin
+      window_record[i] = '0;
+      for (int e = 0; e < 8; e++) begin
+        window_record[i] = window_record[i] | ((apply[e] ? update_record[e] : entries[e]) & {64{select[e]}});
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      logic [7:0] select;
+      select = slot_select[i];
+      if (!pick_window_q[i]) begin
+        retire_record[i] = (i == 1 && !pick_held_head_q) ? held_head[1] : held_head[0];
+      end else if (i == 1 && !pick_tail_q) begin
+        retire_record[i] = window_record[0];
+      end else if (window_short_q[i]) begin
         retire_record[i] = (i == 1 && window_short_q[0]) ? next_record[1] : next_record[0];
       end else begin
-        retire_record[i] = '0;
-        for (int e = 0; e < 8; e++) begin
-          retire_record[i] = retire_record[i]
-                           | ((apply[e] ? update_record[e] : entries[e]) & {64{select[e]}});
-        end
+        retire_record[i] = window_record[i];
       end
       if (retire_from_window[i]) begin
         retire_counted[i] = |((matched | apply) & select);
@@ -291,7 +330,7 @@ module sed_window_bank
   always_comb begin
     retiring = '0;
     for (int i = 0; i < 2; i++) begin
-      retiring = retiring | (head_select_q[i] & {8{retire[i] & retire_from_window[i]}});
+      retiring = retiring | (slot_select[i] & {8{retire[i] & retire_from_window[i]}});
     end
   end
 
@@ -301,7 +340,7 @@ module sed_window_bank
       retired_source_q <= '0;
     end else begin
       moved_q <= retiring;
-      retired_source_q <= head_select_q;
+      retired_source_q <= slot_select;
     end
   end
 
@@ -310,7 +349,6 @@ module sed_window_bank
   logic [2:0]      tail;
   logic [1:0]      intake;
   logic [1:0]      hold;
-  logic [1:0][1:0] enter_offset;
 
   assign count_after = count_q - 4'(window_retired);
   assign tail = head_q + count_q[2:0];
@@ -355,17 +393,14 @@ module sed_window_bank
       2'd1: begin
         intake = intake_for[1];
         hold = hold_for[1];
-        enter_offset = enter_offset_for[1];
       end
       2'd2: begin
         intake = intake_for[2];
         hold = hold_for[2];
-        enter_offset = enter_offset_for[2];
       end
       default: begin
         intake = intake_for[0];
         hold = hold_for[0];
-        enter_offset = enter_offset_for[0];
       end
     endcase
   end
@@ -375,7 +410,10 @@ module sed_window_bank
   logic [ANGLE_W-1:0] beyond_angle;
 
   always_comb begin
-    if (window_has_q[0]) begin
+    if (!pick_window_q[0]) begin
+      beyond_valid = 1'b1;
+      beyond_angle = held_head[0].angle;
+    end else if (window_has_q[0]) begin
       beyond_valid = 1'b1;
       beyond_angle = '0;
       for (int e = 0; e < 8; e++) begin
@@ -453,7 +491,9 @@ module sed_window_bank
   logic [1:0] merge_slots;
 
   always_comb begin
-    if (held_count_q >= 3'(close_slots)) begin
+    if ((held_first_q | held_one_q) & held_due_q[0]) begin
+      held_closed = 2'd0;
+    end else if (held_count_q >= 3'(close_slots)) begin
       held_closed = close_slots;
     end else begin
       held_closed = held_count_q[1:0];
@@ -614,7 +654,6 @@ module sed_window_bank
   // Close held records first, so that their count is known before the merge runs
   logic [1:0]    all_closes;
   record_t [1:0] all_close_record;
-  record_t [1:0] held_head;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -649,7 +688,7 @@ module sed_window_bank
   logic [2:0] waiting_d;
 
   assign retired_count_d = retired_count_q + 3'(retire[0]) + 3'(retire[1]) - 3'(taken);
-  assign held_count_d = held_count_q + 3'(hold_any[0]) + 3'(hold_any[1]) - 3'(held_closed);
+  assign held_count_d = held_count_q + 3'(hold_any[0]) + 3'(hold_any[1]) - 3'(held_closed) - 3'(held_retired);
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -747,28 +786,67 @@ module sed_window_bank
   // Load the entries
   logic [1:0]      fill;
   record_t [1:0]   fill_record;
-  logic [1:0][1:0] fill_offset;
   logic [7:0]      load;
   record_t [7:0]   load_record;
 
+  // Select the record sources by a copy of the role of their own, because the role itself
+  // fans out to most of the bank
+  logic copying_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      copying_q <= 1'b1;
+    end else begin
+      copying_q <= ~become_active & (~active | become_draining);
+    end
+  end
+
   assign fill = active ? intake : copy_enter;
-  assign fill_record = active ? next_record : copy_ordered;
-  assign fill_offset = active ? enter_offset : {2'(copy_enter[0]), 2'd0};
+  assign fill_record = copying_q ? copy_ordered : next_record;
 
   logic [7:0] load_second;
 
+  // Place the loads for each retire count ahead of the count, so that only a pick by the
+  // count follows the retirement
+  logic [2:0][7:0] load_for;
+  logic [2:0][7:0] load_second_for;
+
   always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      load[e] = 1'b0;
-      load_second[e] = 1'b0;
-      load_record[e] = fill_record[0];
-      for (int k = 0; k < 2; k++) begin
-        if (fill[k] & (tail + 3'(fill_offset[k]) == 3'(e))) begin
-          load[e] = 1'b1;
-          load_second[e] = k == 1;
-          load_record[e] = fill_record[k];
+    for (int w = 0; w < 3; w++) begin
+      for (int e = 0; e < 8; e++) begin
+        load_for[w][e] = 1'b0;
+        load_second_for[w][e] = 1'b0;
+        for (int k = 0; k < 2; k++) begin
+          logic       fill_here;
+          logic [1:0] offset;
+          fill_here = active ? intake_for[w][k] : copy_enter[k];
+          offset = active ? enter_offset_for[w][k] : ((k == 1) ? 2'(copy_enter[0]) : 2'd0);
+          if (fill_here & (tail + 3'(offset) == 3'(e))) begin
+            load_for[w][e] = 1'b1;
+            load_second_for[w][e] = k == 1;
+          end
         end
       end
+    end
+  end
+
+  always_comb begin
+    case (window_retired)
+      2'd1: begin
+        load = load_for[1];
+        load_second = load_second_for[1];
+      end
+      2'd2: begin
+        load = load_for[2];
+        load_second = load_second_for[2];
+      end
+      default: begin
+        load = load_for[0];
+        load_second = load_second_for[0];
+      end
+    endcase
+    for (int e = 0; e < 8; e++) begin
+      load_record[e] = load_second[e] ? fill_record[1] : fill_record[0];
     end
   end
 
@@ -1032,14 +1110,25 @@ module sed_window_bank
     end
   end
 
-  // Hold unmatchable records until the port has room
+  // Hold unmatchable records until the port has room or their place in the ring comes
 
   assign hold_any = active ? hold : copy_hold;
-  assign hold_record = active ? next_record : copy_ordered;
+  assign hold_record = copying_q ? copy_ordered : next_record;
+
+  // Compare the incoming records with the column before they are placed, which keeps the
+  // compare off the hold decision
+  logic [1:0] hold_passed;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      hold_passed[j] = hold_record[j].angle < column_angle_next;
+    end
+  end
 
   for (genvar k = 0; k < HELD_DEPTH; k++) begin : g_held
     logic       load_held;
     record_t    held_d;
+    logic       passed;
     logic [1:0] write_slot;
 
     assign write_slot = held_read_q + held_count_q[1:0];
@@ -1047,13 +1136,16 @@ module sed_window_bank
     always_comb begin
       load_held = 1'b0;
       held_d = hold_record[0];
+      passed = held[k].angle < column_angle_next;
       if (hold_any[0] & (write_slot == 2'(k))) begin
         load_held = 1'b1;
         held_d = hold_record[0];
+        passed = hold_passed[0];
       end
       if (hold_any[1] & (write_slot + 2'(hold_any[0]) == 2'(k))) begin
         load_held = 1'b1;
         held_d = hold_record[1];
+        passed = hold_passed[1];
       end
     end
 
@@ -1065,15 +1157,91 @@ module sed_window_bank
       .d       (held_d),
       .q       (held[k])
     );
+
+    assign held_expires[k] = passed;
+  end
+
+  // Count the window entries ahead of each held record, by its place in the buffer
+  logic [1:0]                 held_out;
+  logic [2:0]                 held_kept;
+  logic [HELD_DEPTH-1:0][3:0] held_ahead_d;
+
+  assign held_out = held_closed + held_retired;
+  assign held_kept = held_count_q - 3'(held_out);
+
+  always_comb begin
+    for (int j = 0; j < HELD_DEPTH; j++) begin
+      logic [3:0] ahead;
+      ahead = 4'd0;
+      for (int k = j; k < HELD_DEPTH; k++) begin
+        if (2'(k - j) == held_out) begin
+          ahead = held_ahead_q[k];
+        end
+      end
+      held_ahead_d[j] = (ahead > 4'(window_retired)) ? ahead - 4'(window_retired) : 4'd0;
+      if (hold_any[0] & (held_kept == 3'(j))) begin
+        held_ahead_d[j] = count_after;
+      end
+      if (hold_any[1] & (held_kept + 3'(hold_any[0]) == 3'(j))) begin
+        held_ahead_d[j] = count_after + 4'(fill[0]);
+      end
+    end
+  end
+
+  // Find whether the next two held records will have expired, or drain. A bank that neither
+  // reads nor drains never retires them, because its writer is idle.
+  logic       held_first_d;
+  logic [1:0] held_due_d;
+  logic       held_second_d;
+  logic       held_one_d;
+  logic [1:0] slot_held_d;
+  logic [1:0] window_has_d;
+
+  assign held_first_d = (held_count_d != 3'd0) & (held_ahead_d[0] == 4'd0);
+  assign held_second_d = held_first_d & (held_count_d >= 3'd2) & (held_ahead_d[1] == 4'd0);
+  assign held_one_d = (held_count_d != 3'd0) & (held_ahead_d[0] == 4'd1);
+  assign slot_held_d = {held_first_d ? held_second_d : held_one_d, held_first_d};
+  assign window_has_d = {window_records_d > 4'd1, window_records_d != 4'd0};
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [1:0] slot;
+      slot = held_read_q + held_out + 2'(i);
+      held_due_d[i] = held_expires[slot] | become_draining | draining;
+    end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       held_read_q <= '0;
       held_count_q <= '0;
+      held_ahead_q <= '0;
+      held_first_q <= 1'b0;
+      held_one_q <= 1'b0;
+      slot_held_q <= '0;
+      slot_due_q <= '0;
+      from_window_q <= '0;
+      second_from_head_q <= 1'b0;
+      pick_window_q <= '1;
+      pick_held_head_q <= 1'b1;
+      pick_tail_q <= 1'b1;
+      held_due_q <= '0;
     end else begin
-      held_read_q <= held_read_q + held_closed;
+      held_read_q <= held_read_q + held_out;
       held_count_q <= held_count_d;
+      held_ahead_q <= held_ahead_d;
+      held_first_q <= held_first_d;
+      held_one_q <= held_one_d;
+      slot_held_q <= slot_held_d;
+      slot_due_q <= {held_first_d ? held_due_d[1] : held_due_d[0], held_due_d[0]}
+                  & {2{become_active | become_draining | active | draining}};
+      from_window_q[0] <= window_has_d[0] & ~held_first_d;
+      from_window_q[1] <= held_first_d ? (window_has_d[0] & ~held_second_d) : (window_has_d[1] & ~held_one_d);
+      second_from_head_q <= held_first_d & ~held_second_d;
+      pick_window_q <= ~slot_held_d;
+      pick_held_head_q <= ~held_first_d;
+      pick_tail_q <= ~(held_first_d & ~held_second_d);
+      held_due_q <= held_due_d;
     end
   end
 
@@ -1082,7 +1250,7 @@ module sed_window_bank
       if (!reset_n) begin
         held_select_q[i] <= HELD_DEPTH'(1) << i;
       end else begin
-        case (held_closed)
+        case (held_out)
           2'd1: held_select_q[i] <= {held_select_q[i][HELD_DEPTH-2:0], held_select_q[i][HELD_DEPTH-1]};
           2'd2: held_select_q[i] <= {held_select_q[i][HELD_DEPTH-3:0], held_select_q[i][HELD_DEPTH-1:HELD_DEPTH-2]};
           default: held_select_q[i] <= held_select_q[i];

@@ -1591,10 +1591,70 @@ module sed_tb;
     check(losses[0] > 0, "largest tolerance: CANDIDATE_LOST did not count");
     check(losses[2] <= model.seam_excess, "largest tolerance: SEAM_LOST beyond the shared seam entries");
 
+    saturate_candidate_losses();
+
     // Clear the counters with a core reset
     core_reset(8, "after the window losses");
     core_cycles(4);
     expect_losses("after the core reset", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Hold new records behind one old record until CANDIDATE_LOST saturates
+  task automatic saturate_candidate_losses();
+    int losses [6];
+    int prior [6];
+    int missing;
+    int extra;
+    int columns;
+    int counted;
+    int record_angle;
+    bit [95:0] peaks;
+    columns = 34000;
+    record_angle = 150000 + 16 * 10;
+    write_settings(500, 65535, pack_coefficients(63, 0, 0, 0, 0), 6, 4);
+    core_cycles(8);
+    read_losses(prior);
+
+    // Open one record in lane 3, which no candidate of lanes 1, 3, 5 and 7 matches
+    plan_start(64);
+    plan_put(10, 3, 3500);
+    plan_push(16, 150000);
+
+    // Follow it with two peaks per column, one angle count apart and all within the tolerance of the record, so
+    // that every new record waits for it
+    for (int n = 1; n < 8; n += 2) peaks[12*n +: 12] = 12'd3000;
+    for (int c = 0; c < columns; c++) begin
+      push_column(1'b1, (c % 2 == 0) ? peaks : '0, 20'(record_angle + 1 + c), c == 0);
+      if (c % 4096 == 4095) begin
+        wait_queue(2048);
+        counted = prior[0];
+        check_rising("candidate saturation", prior, losses);
+        note($sformatf("candidate saturation: CANDIDATE_LOST %0d after %0d columns", losses[0], c + 1));
+
+        // Count both candidates of every column once the queue is full
+        if (c > 4096 && counted + 8192 < 16'hFFFF) begin
+          check(losses[0] == counted + 8192, $sformatf("candidate saturation: CANDIDATE_LOST rose by %0d in 4,096 columns",
+                                                      losses[0] - counted));
+        end
+      end
+    end
+    wait_columns();
+    check_rising("candidate saturation", prior, losses);
+    check(losses[0] == 16'hFFFF, "candidate saturation: CANDIDATE_LOST does not hold at 0xFFFF");
+
+    // Let the record retire, then check that every event is one of the model's
+    flush(64, 16384, 0);
+    count_events("candidate saturation", missing, extra);
+    check(extra == 0, "candidate saturation: events that the model does not give");
+    check_rising("candidate saturation", prior, losses);
+    check(losses[0] == 16'hFFFF, "candidate saturation: CANDIDATE_LOST left 0xFFFF");
+
+    // Keep the saturated counter through a register reset
+    assert_axil_reset();
+    core_cycles(8);
+    release_axil_reset();
+    check_rising("candidate saturation after the register reset", prior, losses);
+    check(losses[0] == 16'hFFFF, "candidate saturation: CANDIDATE_LOST changed by the register reset");
   endtask
 
   // Blank columns at random, and a scan that stops in mid-revolution
@@ -1800,6 +1860,108 @@ module sed_tb;
     flush(length, step, 0);
     compare_events("after both resets");
     expect_losses("after both resets", 0, 0, 0, 0, 0, 0);
+    scan_mode_resets();
+  endtask
+
+  // Offer a write at a register clock edge and count the edges until it is taken
+  task automatic timed_write(logic [11:0] address, logic [31:0] data, output int waited);
+    take_register_port();
+    axil_cycle();
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'b1111;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    write_outstanding++;
+    waited = 0;
+    do begin
+      axil_cycle();
+      waited++;
+    end while (!(seen_awready && seen_wready) && waited < 100);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    repeat (100) begin
+      if (seen_bvalid) break;
+      axil_cycle();
+    end
+    check(seen_bvalid && seen_bresp == OKAY, $sformatf("timed write to 0x%03h: no OKAY response", address));
+    apply_write(address, data, 4'b1111);
+    axil_cycle();
+    write_outstanding--;
+    axil_manual = 1'b0;
+  endtask
+
+  // Resets in scan mode, which bypasses the reset synchronizers
+  task automatic scan_mode_resets();
+    int unsigned edges;
+    int waited;
+    int functional_waited;
+    int length;
+    int step;
+    length = 256;
+    step = 4096;
+
+    // Time a write offered right after a register reset in functional mode
+    assert_axil_reset();
+    core_cycles(8);
+    release_axil_reset();
+    timed_write(TOLERANCE_ADDRESS, 32'd1000, functional_waited);
+    note($sformatf("functional mode: write taken %0d register clock edges after it was offered", functional_waited));
+
+    note("scan mode resets");
+    scan_mode = 1'b1;
+    core_cycles(4);
+    edges = axil_edges;
+    core_cycles(20);
+    note($sformatf("scan mode: %0d register clock edges in 20 core cycles", axil_edges - edges));
+
+    // Clear the register file at once and take a write at the first edge after the release
+    axil_write(THRESHOLD_ADDRESS, 32'd777);
+    axil_write(SHIFTS_ADDRESS, 32'h00000305);
+    assert_axil_reset();
+    core_cycles(8);
+    check(!s_axil_awready && !s_axil_arready && !s_axil_bvalid && !s_axil_rvalid,
+          "scan mode: register port handshake high during the register reset");
+    release_axil_reset();
+    timed_write(TOLERANCE_ADDRESS, 32'd1000, waited);
+    note($sformatf("scan mode: write taken %0d register clock edges after it was offered", waited));
+    // The monitor samples at the falling edge, so a ready raised by the first edge is seen after the second
+    check(waited == 2 && waited < functional_waited,
+          "scan mode: a write offered after the register reset waits for the synchronizer");
+    expect_read(THRESHOLD_ADDRESS, 32'h00000400, "THRESHOLD after the register reset in scan mode");
+    expect_read(SHIFTS_ADDRESS, 32'h00000408, "SHIFTS after the register reset in scan mode");
+    expect_read(TOLERANCE_ADDRESS, 32'd1000, "TOLERANCE written after the register reset in scan mode");
+
+    // Reset the core in mid-traffic and show it in STATUS
+    write_settings(300, 1000, pack_coefficients(63, 20, 5, 1, 0), 6, 4);
+    core_cycles(8);
+    for (int r = 0; r < 3; r++) begin
+      plan_pairs(length);
+      plan_push(step, 0);
+    end
+    wait_queue(length + length / 2);
+    assert_core_reset();
+    #1;
+    check(!evt_tvalid, "scan mode: evt_tvalid high in the core reset");
+    core_cycles(1);
+    check_cut("core reset in scan mode");
+    expect_read(STATUS_ADDRESS, 32'h1, "STATUS during the core reset in scan mode");
+    core_cycles(8);
+    release_core_reset();
+    restart_model();
+    expect_read(STATUS_ADDRESS, 32'h0, "STATUS after the core reset in scan mode");
+    expect_losses("after the core reset in scan mode", 0, 0, 0, 0, 0, 0);
+
+    // Leave scan mode and run traffic again
+    scan_mode = 1'b0;
+    core_cycles(4);
+    for (int r = 0; r < 2; r++) begin
+      plan_pairs(length);
+      plan_push(step, 0);
+    end
+    flush(length, step, 0);
+    compare_events("after scan mode");
+    expect_losses("after scan mode", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Shortest resets around a settings copy and a size-table write
@@ -2412,6 +2574,68 @@ module sed_tb;
     wait_drain();
     compare_events("backpressure");
     expect_losses("backpressure", 0, 0, 0, 0, 0, 0);
+    saturate_event_losses();
+  endtask
+
+  // Lose closed records with the stream stopped until EVENT_LOST saturates
+  task automatic saturate_event_losses();
+    int losses [6];
+    int prior [6];
+    int revolutions;
+    int quiet;
+    int signal;
+    int base;
+    int counted [6];
+    bit [95:0] peaks;
+    revolutions = 69;
+    quiet = 520;
+    signal = 683;
+    core_reset(8, "before the event saturation");
+    write_settings(500, 0, pack_coefficients(63, 0, 0, 0, 0), 6, 4);
+    core_cycles(8);
+    read_losses(prior);
+    evt_tready = 1'b0;
+    for (int n = 3; n < 8; n += 2) peaks[12*n +: 12] = 12'd3000;
+
+    // Give each revolution 1,026 records of lanes 3, 5 and 7 in an angle band below the one before. A zero tolerance
+    // matches nothing, and no column reaches the previous band, so its records all close at the next strobe and
+    // find the current ring full of new records. The quiet columns at the start leave time for that drain.
+    for (int r = 0; r < revolutions; r++) begin
+      base = 1000000 - 1210 * r;
+      for (int c = 0; c < quiet + signal; c++) begin
+        push_column(1'b1, (c >= quiet && c % 2 == 0) ? peaks : '0, 20'(base + c), c == 0);
+      end
+      wait_queue(100);
+      counted = prior;
+      check_rising("event saturation", prior, losses);
+      if (trace || r % 8 == 0) begin
+        note($sformatf("event saturation: revolution %0d, losses %0d %0d %0d %0d %0d %0d", r, losses[0], losses[1],
+                       losses[2], losses[3], losses[4], losses[5]));
+      end
+
+      // Count a whole ring of lost closes and two new records over the ring in every revolution
+      if (r >= 4 && counted[5] + 1024 < 16'hFFFF) begin
+        check(losses[5] == counted[5] + 1024 && losses[3] == counted[3] + 2 && losses[0] == 0 && losses[4] == 0,
+              $sformatf("event saturation: revolution %0d lost %0d closes and %0d new records", r,
+                        losses[5] - counted[5], losses[3] - counted[3]));
+      end
+    end
+    wait_columns();
+    core_cycles(600);
+    check_rising("event saturation", prior, losses);
+    note($sformatf("event saturation: losses %0d %0d %0d %0d %0d %0d", losses[0], losses[1], losses[2], losses[3],
+                   losses[4], losses[5]));
+    check(received.size() == 0, "event saturation: an event left with evt_tready low");
+    check(losses[5] == 16'hFFFF, "event saturation: EVENT_LOST does not hold at 0xFFFF");
+
+    // Drop the waiting events with a core reset, which also clears the counters
+    assert_core_reset();
+    core_cycles(8);
+    release_core_reset();
+    restart_model();
+    evt_tready = 1'b1;
+    core_cycles(8);
+    expect_losses("after the event saturation", 0, 0, 0, 0, 0, 0);
   endtask
 
   // A second strobe during the drain of the first
@@ -2444,6 +2668,54 @@ module sed_tb;
     stop_polling();
     compare_events("strobe during a drain");
     expect_losses("strobe during a drain", 0, 0, 0, 0, 1, 0);
+    carry_closed_records();
+  endtask
+
+  // Read the loss counters and fail on any that fell, since they saturate instead of wrapping
+  task automatic check_rising(string label, inout int prior [6], output int losses [6]);
+    string names [6];
+    names = '{"CANDIDATE_LOST", "WINDOW_LOST", "SEAM_LOST", "RING_LOST", "STROBE_IGNORED", "EVENT_LOST"};
+    read_losses(losses);
+    for (int i = 0; i < 6; i++) begin
+      if (losses[i] < prior[i]) fail($sformatf("%s: %s fell from %0d to %0d", label, names[i], prior[i], losses[i]));
+    end
+    prior = losses;
+  endtask
+
+  // Carry closed records through several revolutions with the stream stopped
+  task automatic carry_closed_records();
+    int losses [6];
+    int length;
+    int step;
+    int base;
+    length = 1024;
+    step = 1020;
+    base = 1024;
+    core_reset(8, "before the carried records");
+    write_settings(500, 0, pack_coefficients(63, 0, 0, 0, 0), 6, 4);
+    core_cycles(8);
+
+    // Close one ring of records into the queue, the FIFO and the next ring, then run empty revolutions over the
+    // same angles, one record per column at most
+    evt_tready = 1'b0;
+    plan_start(length);
+    for (int c = 0; c < length; c++) begin
+      plan_put(c, (c % 2 == 0) ? 7 : 4, random_between(3000, 4095));
+    end
+    plan_push(step, base);
+    for (int r = 0; r < 5; r++) begin
+      push_empty(length + 1, step, base);
+      wait_queue(length - 100);
+      read_losses(losses);
+      note($sformatf("carried records: stream stopped, revolution %0d, STROBE_IGNORED %0d", r + 1, losses[4]));
+    end
+    wait_columns();
+    read_losses(losses);
+    check(losses[4] == 0, "carried records: strobes 1,025 columns apart ignored while the stream is stopped");
+    evt_tready = 1'b1;
+    flush(length, step, base, 3);
+    compare_events("carried records");
+    expect_losses("carried records", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Directed filter and peak cases
