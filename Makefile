@@ -34,9 +34,9 @@ all: placed
 # and the flow through global placement
 test: signoff-ci checks ci-flow
 
-# sign-off's lock, design, bench and mutant checks
+# sign-off's lock, design, bench, coverage and mutant checks
 signoff-ci:
-	signoff run signoff/ilion_sed.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(NUM_CORES)
+	signoff run signoff/ilion_sed.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
 
 # the project's own checks on the RTL, each with its bad case
 checks:
