@@ -188,7 +188,7 @@ proc hang_on_tree {input taps delay target} {
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
     set estimate [expr {$arrival + $delay + 0.0002 * $distance}]
-    set cost [expr {abs($estimate - $target) + 0.0005 * $distance}]
+    set cost [expr {abs($estimate - $target) + 0.0001 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best [list $net $arrival $distance $estimate]
@@ -251,6 +251,100 @@ dict for {inst pins} $sram_clock_pins {
   incr index
 }
 
+# keep the core clock tree out of the macro column
+# The tree builder joins buffers in different SRAM channels by nets that cross the macros between
+# them, which block every signal layer, and global routing overflowed on such nets. Each buffer in
+# a channel that shares its net with another channel is hung instead on a tap west of the column
+# that feeds no other channel, at the arrival that it had.
+set column_x1 [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMax] : [continue]}}]]
+set column {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && abs([[$inst getBBox] xMax] - $column_x1) <= $dbu} {
+    lappend column $inst
+  }
+}
+set column_x [tcl::mathfunc::min {*}[lmap inst $column {[$inst getBBox] xMin}]]
+proc channel_of {x y} {
+  if {$x < $::column_x} {
+    return -1
+  }
+  set below 0
+  foreach inst $::column {
+    if {[[$inst getBBox] yMax] <= $y} {
+      incr below
+    }
+  }
+  return $below
+}
+
+# the channels of a net's buffer loads, -1 for those west of the column
+proc load_channels {net} {
+  set channels {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend channels [channel_of $x $y]
+    }
+  }
+  return $channels
+}
+proc crossing_buffers {} {
+  set crossing {}
+  foreach tap [tree_nets $::core_net] {
+    lassign $tap net driver arrival
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set keep [channel_of $driver_x $driver_y]
+    if {$keep < 0} {
+      set keep [lindex [lsearch -all -inline -integer -not [load_channels $net] -1] 0]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set channel [channel_of $x $y]
+      if {$channel >= 0 && $channel != $keep} {
+        lappend crossing $iterm
+      }
+    }
+  }
+  return $crossing
+}
+
+# hang each such buffer on a west tap that feeds no other channel
+proc uncross {crossing} {
+  foreach iterm $crossing {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set channel [channel_of $x $y]
+    set output [[$inst findITerm X] getNet]
+    set below [expr {$output eq "NULL" ? {} : [lmap tap [tree_nets $output] {lindex $tap 0}]}]
+    set west_taps {}
+    foreach tap [tree_nets $::core_net] {
+      lassign $tap net driver arrival
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set others [lsearch -all -inline -integer -not [lsearch -all -inline -integer -not [load_channels $net] -1] $channel]
+      if {$driver_x < $::column_x - $::env(MACRO_HALO) * $::dbu && $net ni $below && [llength $others] == 0} {
+        lappend west_taps $tap
+      }
+    }
+    hang_on_tree $iterm $west_taps 0.0 [rise_arrival [$inst getName]/A]
+  }
+}
+# Legalize first: the tree builder drops buffers into halos and gaps, and legalization can move
+# them by over 200 um into another channel.
+detailed_placement
+for {set round 1} {$round <= 3} {incr round} {
+  set crossing [crossing_buffers]
+  puts "cts: round $round, [llength $crossing] clock buffers fed across a macro"
+  if {[llength $crossing] == 0} {
+    break
+  }
+  uncross $crossing
+  estimate_parasitics -placement
+}
+
 # move the port buffer under its port and hang it level with the register clock registers
 set axil_taps [tree_nets $axil_root]
 lappend axil_taps [list $axil_root [$divider_gate findITerm GCLK] [rise_arrival [$divider_gate getName]/GCLK]]
@@ -299,6 +393,24 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_clocked "after repair"
+
+# uncross the tree again where legalization and repair joined channels
+for {set round 1} {$round <= 3} {incr round} {
+  set crossing [crossing_buffers]
+  puts "cts: after repair, round $round, [llength $crossing] clock buffers fed across a macro"
+  if {[llength $crossing] == 0} {
+    break
+  }
+  foreach iterm $crossing {
+    set net [$iterm getNet]
+    puts "cts:   [[$iterm getInst] getName] at [lrange [$iterm getAvgXY] 1 2] on [$net getName], load channels [load_channels $net]"
+  }
+  uncross $crossing
+  detailed_placement
+}
+if {[llength $crossing] > 0} {
+  error "cts: [llength $crossing] clock buffers still fed across a macro"
+}
 
 # clock tree and timing figures
 estimate_parasitics -placement
