@@ -252,10 +252,10 @@ dict for {inst pins} $sram_clock_pins {
 }
 
 # keep the core clock tree out of the macro column
-# The tree builder joins buffers in different SRAM channels by nets that cross the macros between
-# them, which block every signal layer, and global routing overflowed on such nets. Each buffer in
-# a channel that shares its net with another channel is hung instead on a tap west of the column
-# that feeds no other channel, at the arrival that it had.
+# The tree builder joins loads in different SRAM channels by nets that cross the macros between
+# them, which block every signal layer, and global routing overflowed on such nets. Each load in a
+# channel that shares its net with another channel is hung instead on a tap west of the column
+# that feeds no other channel, at the arrival that it had. The SRAM clock pins are left alone.
 set column_x1 [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMax] : [continue]}}]]
 set column {}
@@ -278,11 +278,11 @@ proc channel_of {x y} {
   return $below
 }
 
-# the channels of a net's buffer loads, -1 for those west of the column
+# the channels of a net's loads, -1 for those west of the column
 proc load_channels {net} {
   set channels {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
       lassign [$iterm getAvgXY] found x y
       lappend channels [channel_of $x $y]
     }
@@ -299,7 +299,7 @@ proc crossing_buffers {} {
       set keep [lindex [lsearch -all -inline -integer -not [load_channels $net] -1] 0]
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -312,14 +312,18 @@ proc crossing_buffers {} {
   return $crossing
 }
 
-# hang each such buffer on a west tap that feeds no other channel
+# hang each such load on a west tap that feeds no other channel
+# A load may be a buffer, a dummy load of the tree builder or a register's clock pin.
 proc uncross {crossing} {
   foreach iterm $crossing {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
     set channel [channel_of $x $y]
-    set output [[$inst findITerm X] getNet]
-    set below [expr {$output eq "NULL" ? {} : [lmap tap [tree_nets $output] {lindex $tap 0}]}]
+    set output [$inst findITerm X]
+    set below {}
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set below [lmap tap [tree_nets [$output getNet]] {lindex $tap 0}]
+    }
     set west_taps {}
     foreach tap [tree_nets $::core_net] {
       lassign $tap net driver arrival
@@ -329,7 +333,7 @@ proc uncross {crossing} {
         lappend west_taps $tap
       }
     }
-    hang_on_tree $iterm $west_taps 0.0 [rise_arrival [$inst getName]/A]
+    hang_on_tree $iterm $west_taps 0.0 [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]]
   }
 }
 # Legalize first: the tree builder drops buffers into halos and gaps, and legalization can move
@@ -337,7 +341,7 @@ proc uncross {crossing} {
 detailed_placement
 for {set round 1} {$round <= 3} {incr round} {
   set crossing [crossing_buffers]
-  puts "cts: round $round, [llength $crossing] clock buffers fed across a macro"
+  puts "cts: round $round, [llength $crossing] clock loads fed across a macro"
   if {[llength $crossing] == 0} {
     break
   }
@@ -386,7 +390,15 @@ report_worst_slack -min
 # not copied, since a copied clock gate leaves its registers without a clock.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
   -max_passes $::env(CTS_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning -verbose
+# Leave the register ports out of hold repair. With both corners loaded, the forwarded clock
+# takes the slow corner's latency up to the divider at the fast corner too, and hold repair put
+# some 6 ns of delay cells on each s_axil_ output. Sign-off judges these ports one corner at a time.
+set register_ports [get_ports s_axil_*]
+set_false_path -hold -to $register_ports
+set_false_path -hold -from $register_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_path_exceptions -hold -to $register_ports
+unset_path_exceptions -hold -from $register_ports
 
 # legalize
 detailed_placement
@@ -397,7 +409,7 @@ check_clocked "after repair"
 # uncross the tree again where legalization and repair joined channels
 for {set round 1} {$round <= 3} {incr round} {
   set crossing [crossing_buffers]
-  puts "cts: after repair, round $round, [llength $crossing] clock buffers fed across a macro"
+  puts "cts: after repair, round $round, [llength $crossing] clock loads fed across a macro"
   if {[llength $crossing] == 0} {
     break
   }
@@ -409,7 +421,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
 }
 if {[llength $crossing] > 0} {
-  error "cts: [llength $crossing] clock buffers still fed across a macro"
+  error "cts: [llength $crossing] clock loads still fed across a macro"
 }
 
 # clock tree and timing figures

@@ -54,7 +54,15 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
   -max_passes $::env(GRT_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning -verbose
+# Leave the register ports out of hold repair. With both corners loaded, the forwarded clock
+# takes the slow corner's latency up to the divider at the fast corner too, and hold repair put
+# some 6 ns of delay cells on each s_axil_ output. Sign-off judges these ports one corner at a time.
+set register_ports [get_ports s_axil_*]
+set_false_path -hold -to $register_ports
+set_false_path -hold -from $register_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_path_exceptions -hold -to $register_ports
+unset_path_exceptions -hold -from $register_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
