@@ -87,5 +87,55 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 155,327 before the tree
      - 2,943,876 with macros
+   * - ``placed-unchained``
+     - ``0d097fe``
+     - detailed placement
+     - -7.059
+     - -14,646
+     - not repaired
+     - not run
+     - not run
+     - 135,547
+     - 1,280,034 cells and 821,070 macros
+   * - ``cts-gathered``
+     - ``5a63484``
+     - clock tree
+     - -6.702
+     - -15,253
+     - 0.060 slow, 0.029 fast
+     - 1,418 after 3 rounds (see ``global_route_channels.rst``)
+     - not run
+     - 135,547 before the tree
+     - 2,748,944 with macros
+   * - ``placed-reduction``
+     - ``dc80239``
+     - detailed placement
+     - -2.840
+     - -2,129
+     - not repaired
+     - not run
+     - not run
+     - 137,942
+     - 1,385,469 cells and 821,070 macros
+   * - ``placed-held``
+     - ``4fa746c``
+     - detailed placement
+     - -3.086
+     - -3,676
+     - not repaired
+     - not run
+     - not run
+     - 141,007
+     - 1,406,505 cells and 821,070 macros
+   * - ``cts-held``
+     - ``725b4ad``
+     - clock tree, then global route
+     - -3.562 after the tree
+     - -5,167
+     - 0.029 slow, 0.030 fast
+     - 0 (see ``global_route_channels.rst``)
+     - not run
+     - 141,007 before the tree
+     - 2,876,032 with macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

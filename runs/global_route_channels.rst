@@ -1,0 +1,67 @@
+Global route overflow at the SRAM channels
+==========================================
+
+Global routing was judged on the clock-tree database of run ``cts-gathered`` (RTL of ``99816d4``) with short runs of three rounds of rip-up and reroute, which take five minutes each, before any full run. Usage over the whole block is about a third of the tracks, so the question was where the overflow sits, not how much room the block has.
+
+First run, with the layer reserves of ``5a63484`` (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15)::
+
+    Metal2          423760        218345           51.53%             1 /  5 / 299
+    Metal4         1020432        345884           33.90%             2 /  4 / 737
+    Total          3561747       1311587           36.82%            11 / 10 / 1418
+
+Binned by 100 um, 900 of the 1,418 overflowed edges lay in and around ring A's channel (x 2,200 to 2,600 um, y 700 to 1,100 um), and 1,000 of them were edges of zero capacity over the macros. The layout picture shows the channel interiors packed with the wrappers' read registers, tie cells and hold buffers, so the wires leaving the channel westward ran out of horizontal tracks and the router pushed them over the macros, which block every signal layer, Metal5 included under the macro grid.
+
+A region adjustment over the channels was tried next and made it worse (3,648 edges), with nonsensical resource counts in the router's table, so it was dropped. Lowering the reserves to Metal2 0.45, Metal3 0.35 and 0.1 above gave::
+
+    Total          4226790       1286847           30.45%             6 /  2 / 111
+
+Of those 111 edges, 90 belonged to two nets of the core clock tree, which tied leaf buffers in the event FIFO's channel to buffers in ring A's channel straight across the macros. The tree builder places buffers around the macros but does not route around them. The clock-tree stage now finds every tree net that feeds buffers in more than one SRAM channel and hangs the extra buffers on a tap west of the column that feeds no other channel, at the arrival that they had. Its first version counted only the four ring macros as the column, since the FIFO macros end 50 nm short of the core edge, and so left the FIFO channel joined to ring A's (138 edges, 99 of them two such nets, on the RTL of ``dc80239``). Counting the column to within 1 um fixed the buffers, but a net one level above the leaves still fed two FIFO read registers from ring A's channel (99 edges). The check now covers every clock load of the tree, registers and the tree builder's dummy loads too, and leaves only the SRAM clock pins alone; it runs again after repair and legalization, since legalization moved some buffers by over 200 um into another channel. On the RTL of ``4fa746c`` it moved 22 loads and none remained::
+
+    cts: round 1, 22 clock loads fed across a macro
+    cts: round 2, 0 clock loads fed across a macro
+    cts: after repair, round 1, 0 clock loads fed across a macro
+
+Three rounds then left 22 edges, all horizontal and one track over, at the west ends of the ring channels where the thinned mouths end. The full stage (run ``cts-held``) reached zero in its 14th round::
+
+    Metal1           74789         26756           35.78%             0 /  0 /  0
+    Metal2          662427        326273           49.25%             0 /  0 /  0
+    Metal3         1004567        534120           53.17%             0 /  0 /  0
+    Metal4         1100441        294030           26.72%             0 /  0 /  0
+    Metal5         1377665        258279           18.75%             0 /  0 /  0
+    Total          4219889       1439458           34.11%             0 /  0 /  0
+    global_route: total overflow 0
+    worst slack max -4.35
+
+Detailed routing was not started. The slow corner is 4.35 ns short with global-route parasitics, which is not near enough to closing for a detailed route of this size to decide anything, and the clock tree of this run still carries delay cells on the ``s_axil_`` outputs that hold repair added against a mixed-corner clock latency (fixed in the scripts of ``725b4ad``, not yet rerun).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Reserves
+     - Clock nets across macros
+     - Overflow after three rounds
+   * - ``cts-gathered``
+     - 0.65, 0.5, 0.15
+     - not checked
+     - 1,418
+   * - ``cts-gathered``
+     - 0.65, 0.5, 0.15, channels 0.05
+     - not checked
+     - 3,648
+   * - ``cts-gathered``
+     - 0.45, 0.35, 0.1
+     - 2
+     - 111
+   * - same, tree uncrossed (ring macros only)
+     - 0.45, 0.35, 0.1
+     - 1 (``clknet_2_2_2``)
+     - 89
+   * - ``dc80239``, tree uncrossed (ring macros only)
+     - 0.45, 0.35, 0.1
+     - 2
+     - 138
+   * - ``4fa746c``, all clock loads uncrossed
+     - 0.45, 0.35, 0.1
+     - 0
+     - 22 after three rounds, 0 after 14
