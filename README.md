@@ -4,38 +4,41 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 <img src="doc/layout.png" alt="Placed design" width="360">
 
-The picture is the placement of commit `817efb8` (run `placed-gaps`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge in the middle, the track SRAM pairs and the event FIFO pair on the east edge with the gaps between the pairs kept free, and the size table beside the keep-out.
+The picture is the placement of commit `817efb8` (run `placed-gaps`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge in the middle, the track SRAM pairs and the event FIFO pair on the east edge with the gaps between the pairs kept free, and the size table beside the keep-out. The placement of the current RTL is in `runs/placed_reduction.png`.
 
-**The design is not signed off.** The ring merge is 7.3 ns short of the clock at the slow corner after placement, the RTL is not frozen, and the flow has not yet reached a routed database or a GDS.
+**The design is not signed off.** After the clock tree the ring merge is still 3.6 ns short of the clock at the slow corner, the block is 1.7 times its planned size after synthesis, the RTL is not frozen, and no database has been routed in detail.
 
 ## Targets
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.333 ns | placed WNS -7.296 ns, TNS -17,161 ns (fast corner +1.623 ns) | `placed-gaps`, `817efb8` |
-| Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `12d3893` |
-| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `12d3893` |
-| Utilization at RTL freeze | 46% | 46.1% after global placement in a core of 2,850 x 2,190 um; no freeze yet | CI run of `ee67d20` |
-| Placed cells | about 32,000 (estimate) | 135,547, of which 104,922 in the ring merge | `placed-gaps`, `817efb8` |
+| Core clock, slow corner | 8.333 ns | WNS -3.086 ns after placement, -3.562 ns after the clock tree (TNS -5,167 ns); fast corner +1.999 ns | `placed-held` and `cts-held`, RTL of `4fa746c`, flow of `725b4ad` |
+| Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `4fa746c` |
+| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `12d3893` (the front end is unchanged since) |
+| Utilization at RTL freeze | 46% | 48.1% after global placement in a core of 2,850 x 2,190 um; no freeze yet | `placed-held`, `4fa746c` |
+| Placed cells | about 32,000 (estimate) | 141,007, of which 110,236 in the ring merge; 108,019 after synthesis | `placed-held`, `4fa746c` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
 | Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | in the SDCs; the early sign-off passes `sdc`, `constrained` and `exceptions` | CI, `12d3893` |
-| Hold at the slow and fast corners | met | not judged after routing | |
+| Hold at the slow and fast corners | met | +0.029 ns slow, +0.030 ns fast after the clock tree; not judged after routing | `cts-held`, `725b4ad` |
+| SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean | 0.595 to 0.764 ns at the slow corner after the clock tree | `cts-held`, `725b4ad` |
 | Static IR drop | 3% per rail | not measured | |
-| Global-route overflow before detailed routing | zero | not yet run on the blocked-gap placement | |
+| Global-route overflow before detailed routing | zero | zero, in the router's 14th round (slow-corner WNS -4.35 ns with global-route parasitics) | `cts-held`, flow of `725b4ad` |
 
 ## What is closed and what is open
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every review finding covered by a bench run that passes.
-- The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. signoff's lock, design, bench and mutant checks pass (mutants 26 of 30 and 17 of 20 in control logic, at `12d3893`).
-- Constraints for the `func` and `shift` modes, and the flow through detailed placement with eight scan chains balanced within one flip-flop.
-- The project's own latency, four-state and floorplan checks, each seen to fail on its bad case.
+- The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. signoff's design, bench and coverage checks pass at `4fa746c` (bench 15 of 15 items, lines 99.88%, branches 99.62%), and CI runs coverage.
+- Constraints for the `func` and `shift` modes, and the flow through the clock tree with eight scan chains balanced within one flip-flop. The register clock is balanced to the core clock and the SRAM clocks lead the registers as planned.
+- The project's own latency, four-state, floorplan and scan shift checks, each seen to fail on its bad case. The scan shift simulation passes on a placed database (run `placed-gaps`).
 
 Open:
-- Timing of the ring merge, which is also about nine times its planned size. The worst paths run from the match assignment through the update sums into the window and retired records, and into the seam allocation. The next steps are a pipelined update stage and speculative seam allocation in the RTL.
-- RTL freeze, the final outline at 46% utilization, and coverage in CI.
-- The clock tree, global and detailed routing, GDS, the hand-off views and a whole sign-off run in both modes. The back-end stages exist (`flow/backend.mk`) and the clock tree has run, but no database has been routed.
-- The own checks that need a layout: the scan shift simulation through every chain, no TopMetal2 shape (`scripts/check_topmetal2.py`, not yet run on a GDS), and the clock-tree measurement on the final layout.
+- Mutants: the ring merge of `4fa746c` leaves 25 of 30 caught in the general draw and 13 of 20 in control logic, under the bars of 26 and 14.
+- Timing of the ring merge, which is also about seven times its planned size. The worst paths now run from the window bank's head select through the retire flags into the seam close shares, and from the registered match assignment into the seam pool's read-ahead. The synchronous reset of the core domain reaches every flip-flop from one synchronizer stage and also misses at the slow corner after the tree.
+- The block's size: 108,019 cells after synthesis against the locked planned size of 64,000, over the 1.5 times that sign-off allows.
+- RTL freeze and the final outline at 46% utilization.
+- Detailed routing, GDS, the hand-off views and a whole sign-off run in both modes. The back-end stages exist (`flow/backend.mk`) and global routing reaches zero overflow, but no database has been routed in detail, because setup is still several nanoseconds short.
+- The own checks that need a final layout: the scan shift simulation on the final database, no TopMetal2 shape (`scripts/check_topmetal2.py`, not yet run on a GDS), and the clock-tree measurement on the routed tree.
 
 ## Using the repository
 
@@ -43,7 +46,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD and 
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design, bench and mutant checks, the own checks with their bad cases, and the flow through global placement with the early sign-off |
+| `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and the flow through global placement with the early sign-off |
 | `make placed` | synthesis through detailed placement, each stage redone only when its inputs change |
 | `make layout` | the back end through GDS |
 | `make views` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
