@@ -134,6 +134,11 @@ package sed_model;
     int candidates_total;
     int candidates_dropped;
     int strobes_accepted;
+    int shared_total;
+
+    // column of the candidate on offer, and the last column that matched each previous record
+    int offer_column = -1;
+    int match_column [$];
 
     function new();
       clear();
@@ -279,6 +284,10 @@ package sed_model;
         is_extended.push_back(1'b0);
       end
       fresh.delete();
+      match_column.delete();
+      foreach (previous[i]) begin
+        match_column.push_back(-1);
+      end
       revolution++;
       check_promise();
     endfunction
@@ -309,6 +318,10 @@ package sed_model;
       if (best >= 0) begin
         model_record_t record;
         record = extended[best];
+        if (offer_column >= 0 && match_column[best] == offer_column) begin
+          shared_total++;
+        end
+        match_column[best] = offer_column;
         if (!is_extended[best]) begin
           record.count = (record.count == 4'd15) ? 4'd15 : record.count + 4'd1;
           is_extended[best] = 1'b1;
@@ -453,6 +466,7 @@ package sed_model;
         end
         while (next < candidates.size() && candidates[next].column == t) begin
           if (started) begin
+            offer_column = candidates[next].column;
             offer(candidates[next].angle, candidates[next].lane, candidates[next].amplitude);
           end else begin
             candidates_dropped++;
@@ -476,6 +490,7 @@ package sed_model;
       candidates_total = 0;
       candidates_dropped = 0;
       strobes_accepted = 0;
+      shared_total = 0;
       revolution = 0;
       front_end();
       merge();

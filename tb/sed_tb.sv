@@ -1204,6 +1204,90 @@ module sed_tb;
     expect_model_event("defect in the first column", 20'd0, 3, 2);
     expect_model_event("defect in the last column", 20'(384 * step), 3, 2);
     expect_losses("first and last columns", 0, 0, 0, 0, 0, 0);
+    shared_cases();
+  endtask
+
+  // Corrected sample for a wide amplitude under a centre-only filter
+  function automatic int wide_sample();
+    return random_between(300, 1040);
+  endfunction
+
+  // Several candidates of one column on one record, with amplitudes up to the full 16 bits
+  task automatic shared_cases();
+    int length;
+    int step;
+    int lane [80];
+    length = 256;
+    step = 4096;
+    core_reset(8, "before the shared records");
+    write_settings(1000, step + 2, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+
+    // Open one record every third column
+    plan_start(length);
+    for (int k = 0; k < 80; k++) begin
+      lane[k] = random_between(5, 7);
+      plan_put(3 + 3 * k, lane[k], wide_sample());
+    end
+    plan_push(step, 0);
+
+    // Extend each in the last column that can match it, mostly with several slots
+    plan_start(length);
+    for (int k = 0; k < 80; k++) begin
+      int p;
+      p = 4 + 3 * k;
+      case (lane[k])
+        5: begin
+          plan_put(p, 0, wide_sample());
+          plan_put(p, 2, wide_sample());
+          if (random_between(0, 1) == 1) plan_put(p, 4, wide_sample());
+        end
+        6: begin
+          if (random_between(0, 1) == 1) plan_put(p, 0, wide_sample());
+          plan_put(p, 2 + random_between(0, 1), wide_sample());
+        end
+        default: begin
+          if (random_between(0, 1) == 1) plan_put(p, 0, wide_sample());
+          plan_put(p, 2, wide_sample());
+          plan_put(p, 4, wide_sample());
+        end
+      endcase
+    end
+    plan_push(step, 1);
+
+    // Extend the records left in lanes 3 and 4 once more in the same way
+    plan_start(length);
+    for (int k = 0; k < 80; k++) begin
+      plan_put(4 + 3 * k, random_between(0, 1), wide_sample());
+    end
+    plan_push(step, 2);
+    flush(length, step, 0);
+    compare_events("records shared by slots");
+    note($sformatf("records shared by slots: %0d candidates shared a record with an earlier slot of their column",
+                   model.shared_total));
+    check(model.shared_total >= 40, "records shared by slots: too few slots share a record");
+    expect_losses("records shared by slots", 0, 0, 0, 0, 0, 0);
+
+    // Send the second and third slot of one column to two records, the older taking the second
+    plan_start(length);
+    for (int k = 0; k < 40; k++) begin
+      plan_put(4 + 6 * k, 6, wide_sample());
+      plan_put(6 + 6 * k, 7, wide_sample());
+      if (k % 4 == 3) plan_put(8 + 6 * k, 4, wide_sample());
+    end
+    plan_push(step, 0);
+    plan_start(length);
+    for (int k = 0; k < 40; k++) begin
+      plan_put(5 + 6 * k, 0, wide_sample());
+      plan_put(5 + 6 * k, 2, wide_sample());
+      plan_put(5 + 6 * k, 4, wide_sample());
+    end
+    plan_push(step, 1);
+    flush(length, step, 0);
+    compare_events("second and third slots");
+    expect_model_event("older record for the second slot", 20'(4 * step), 2, 2);
+    expect_model_event("younger record for the third slot", 20'(6 * step), 4, 2);
+    expect_losses("second and third slots", 0, 0, 0, 0, 0, 0);
   endtask
 
   // A full ring closing at once, then the size table read under load
@@ -1478,6 +1562,93 @@ module sed_tb;
     expect_model_event("third tail entry extended", 20'(255 * step), 4, 2);
     expect_model_event("older of two tail records for the third slot", 20'(248 * step), 4, 2);
     expect_losses("seam pools", 0, 0, 0, 0, 0, 0);
+    seam_strobe_cases(length, step);
+  endtask
+
+  // Seam records matched on both sides of a strobe, late in one revolution and early in the next
+  task automatic seam_strobe_cases(int length, int step);
+    core_reset(8, "before the seams across strobes");
+    write_settings(1000, 3 * step, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+
+    // Fill four tail entries
+    plan_start(length);
+    plan_put(253, 3, wide_sample());
+    plan_put(253, 6, wide_sample());
+    plan_put(255, 3, wide_sample());
+    plan_put(255, 7, wide_sample());
+    plan_push(step, 0);
+
+    // Extend three of them across the index, the fourth entry by the second slot of its column, and the first
+    // entry in the last columns only
+    plan_start(length);
+    plan_put(0, 1, wide_sample());
+    plan_put(2, 0, wide_sample());
+    plan_put(2, 4, wide_sample());
+    plan_put(253, 0, wide_sample());
+    plan_put(255, 0, wide_sample());
+    plan_push(step, 0);
+
+    // Extend the fourth entry again late in the next revolution
+    plan_start(length);
+    plan_put(254, 1, wide_sample());
+    plan_push(step, 0);
+    flush(length, step, 0);
+    compare_events("tail across strobes");
+    expect_model_event("tail record of the last columns", 20'(253 * step), 0, 2);
+    expect_model_event("tail record of the strobe column", 20'(253 * step), 1, 2);
+    expect_model_event("tail record of the first slot", 20'(255 * step), 0, 2);
+    expect_model_event("tail record of the second slot, twice", 20'(255 * step), 1, 3);
+    expect_losses("tail across strobes", 0, 0, 0, 0, 0, 0);
+
+    // Fill two head entries
+    plan_start(length);
+    plan_put(1, 5, wide_sample());
+    plan_put(3, 7, wide_sample());
+    plan_push(step, 0);
+
+    // Extend the first for the first time in the last two columns, and the second early
+    plan_start(length);
+    plan_put(4, 4, wide_sample());
+    plan_put(254, 0, wide_sample());
+    plan_put(255, 2, wide_sample());
+    plan_push(step, 0);
+
+    // Extend the second again
+    plan_start(length);
+    plan_put(6, 1, wide_sample());
+    plan_push(step, 0);
+    flush(length, step, 0);
+    compare_events("head across strobes");
+    expect_model_event("head record of the last two columns", 20'(step), 2, 2);
+    expect_model_event("head record extended early, twice", 20'(3 * step), 1, 3);
+    expect_losses("head across strobes", 0, 0, 0, 0, 0, 0);
+
+    // Take the seventh tail entry with the third new record behind four closing ones
+    core_reset(8, "before the seventh tail entry");
+    plan_start(length);
+    plan_put(253, 3, wide_sample());
+    plan_put(253, 7, wide_sample());
+    plan_put(255, 3, wide_sample());
+    plan_put(255, 7, wide_sample());
+    plan_push(step, 0);
+    plan_start(length);
+    plan_put(253, 5, wide_sample());
+    plan_put(253, 7, wide_sample());
+    plan_put(255, 6, wide_sample());
+    plan_push(step, 0);
+
+    // Extend it early in one revolution and late in the next
+    plan_start(length);
+    plan_put(1, 3, wide_sample());
+    plan_push(step, 0);
+    plan_start(length);
+    plan_put(254, 0, wide_sample());
+    plan_push(step, 0);
+    flush(length, step, 0);
+    compare_events("seventh tail entry");
+    expect_model_event("seventh tail entry, twice", 20'(255 * step), 0, 3);
+    expect_losses("seventh tail entry", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Find a received event by its angle, lane and count
@@ -1704,6 +1875,99 @@ module sed_tb;
     expect_model_peak("last column of a stopped scan", 147 * step, 3, -1, 1'b1);
     expect_model_peak("last column of a stopped scan", 147 * step, 6, -1, 1'b1);
     expect_losses("blank columns", 0, 0, 0, 0, 0, 0);
+    stopped_drain();
+    cluster_cases();
+  endtask
+
+  // Clusters of three columns a few angle counts apart, so that retired and new records meet at the ring writer
+  task automatic cluster_cases();
+    int ready_percent;
+    ready_percent = 30;
+    void'($value$plusargs("ready_percent=%d", ready_percent));
+    core_reset(8, "before the clusters");
+    write_settings(1000, 2000, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+    for (int r = 0; r < 6; r++) begin
+      for (int k = 0; k < 60; k++) begin
+        int angle;
+        angle = 8192 + 16384 * k + random_between(0, 3);
+        for (int c = 0; c < 3; c++) begin
+          bit [95:0] data;
+          int lane;
+          data = '0;
+          lane = random_between(0, 7);
+          data[12*lane +: 12] = 12'(wide_sample());
+          if (random_between(0, 1) == 1) begin
+            lane = (lane + random_between(3, 5)) % 8;
+            data[12*lane +: 12] = 12'(wide_sample());
+          end
+          push_column(1'b1, data, 20'(angle), k == 0 && c == 0);
+          angle += random_between(1, 3);
+        end
+        push_column(1'b1, '0, 20'(angle + 8000), 1'b0);
+      end
+      push_column(1'b1, '0, 20'(1000000), 1'b0);
+    end
+
+    // Throttle the stream, so that the close queue is often full
+    while (column_queue.size() != 0) begin
+      evt_tready = random_between(0, 99) < ready_percent;
+      core_cycles(1);
+    end
+    evt_tready = 1'b1;
+    flush(256, 4096, 0);
+    compare_events("clusters");
+    expect_losses("clusters", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Plan three records per two columns, none of them in a seam
+  function automatic void plan_dense(int length);
+    plan_start(length);
+    for (int c = 0; c < length; c++) begin
+      if (c % 2 == 0) begin
+        plan_put(c, 3, random_between(400, 800));
+        plan_put(c, 7, random_between(400, 800));
+      end else begin
+        plan_put(c, 5, random_between(400, 800));
+      end
+    end
+  endfunction
+
+  // Stop a revolution early with the stream stopped, so that the drain still reads its ring while the next
+  // revolution carries closed records into it
+  task automatic stopped_drain();
+    int step;
+    int stop_columns;
+    int fast_columns;
+    step = 4096;
+    stop_columns = 4;
+    fast_columns = 128;
+    void'($value$plusargs("stop_columns=%d", stop_columns));
+    void'($value$plusargs("fast_columns=%d", fast_columns));
+    core_reset(8, "before the stopped drain");
+    write_settings(1000, 64, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+
+    // Open a few hundred records, then close them and open as many again
+    plan_dense(256);
+    plan_push(step, 1000);
+    plan_dense(256);
+    plan_push(step, 3000);
+
+    // Stop the stream after a short revolution
+    plan_dense(stop_columns);
+    plan_push(step, 5000);
+    wait_columns();
+    evt_tready = 1'b0;
+
+    // Retire them unmatched early in a fast revolution while the drain runs
+    push_empty(fast_columns, 1048576 / fast_columns, 0);
+    push_blanks(400);
+    wait_queue(300);
+    evt_tready = 1'b1;
+    flush(256, step, 0);
+    compare_events("stopped drain");
+    expect_losses("stopped drain", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Plan pairs of columns that give peaks under the reset settings too
