@@ -530,9 +530,11 @@ module sed_ring_merge
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
+      logic [3:0] row;
       for (int u = 0; u < 4; u++) begin
-        not_less[t][u] = assigned_amplitude[t] >= assigned_amplitude[u];
+        row[u] = assigned_amplitude[t] >= assigned_amplitude[u];
       end
+      not_less[t] = row;
     end
   end
 
@@ -627,8 +629,8 @@ module sed_ring_merge
   // Select each entry's bank by its own flag, which keeps each select to one record
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      apply_bank_record[e] = bank_record[apply_bank[e]][e];
-      apply_bank_matched[e] = bank_matched[apply_bank[e]][e];
+      apply_bank_record[e] = apply_bank[e] ? bank_record[1][e] : bank_record[0][e];
+      apply_bank_matched[e] = apply_bank[e] ? bank_matched[1][e] : bank_matched[0][e];
     end
   end
 
@@ -661,16 +663,20 @@ module sed_ring_merge
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin
+      logic [7:0]      pending_row;
+      logic [7:0][2:0] lane_row;
+      pending_row = 8'd0;
+      lane_row = '0;
       for (int e = 0; e < 8; e++) begin
-        entry_pending[g][e] = 1'b0;
-        entry_pending_lane[g][e] = '0;
         for (int s = 0; s < 4; s++) begin
           if (assigned[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
-            entry_pending[g][e] = 1'b1;
-            entry_pending_lane[g][e] = assigned_lane[s];
+            pending_row[e] = 1'b1;
+            lane_row[e] = assigned_lane[s];
           end
         end
       end
+      entry_pending[g] = pending_row;
+      entry_pending_lane[g] = lane_row;
     end
   end
 

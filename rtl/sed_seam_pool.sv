@@ -103,25 +103,27 @@ module sed_seam_pool
     for (int e = 0; e < 8; e++) begin
       logic [3:0] rank;
       logic [3:0] serves;
+      logic [3:0] picked;
       rank = free_rank[e];
       for (int r = 0; r < 4; r++) begin
         serves[r] = free[e] & (rank == 4'(r));
       end
-      pick[e][0] = allocate[0] & serves[0];
-      pick[e][1] = allocate[1] & (allocate[0] ? serves[1] : serves[0]);
+      picked[0] = allocate[0] & serves[0];
+      picked[1] = allocate[1] & (allocate[0] ? serves[1] : serves[0]);
       case ({allocate[1], allocate[0]})
-        2'b00: pick[e][2] = allocate[2] & serves[0];
-        2'b11: pick[e][2] = allocate[2] & serves[2];
-        default: pick[e][2] = allocate[2] & serves[1];
+        2'b00: picked[2] = allocate[2] & serves[0];
+        2'b11: picked[2] = allocate[2] & serves[2];
+        default: picked[2] = allocate[2] & serves[1];
       endcase
       case (3'(allocate[0]) + 3'(allocate[1]) + 3'(allocate[2]))
-        3'd0: pick[e][3] = allocate[3] & serves[0];
-        3'd1: pick[e][3] = allocate[3] & serves[1];
-        3'd2: pick[e][3] = allocate[3] & serves[2];
-        default: pick[e][3] = allocate[3] & serves[3];
+        3'd0: picked[3] = allocate[3] & serves[0];
+        3'd1: picked[3] = allocate[3] & serves[1];
+        3'd2: picked[3] = allocate[3] & serves[2];
+        default: picked[3] = allocate[3] & serves[3];
       endcase
-      take[e] = |pick[e];
-      take_slot[e] = {pick[e][3] | pick[e][2], pick[e][3] | pick[e][1]};
+      pick[e] = picked;
+      take[e] = |picked;
+      take_slot[e] = {picked[3] | picked[2], picked[3] | picked[1]};
     end
   end
 

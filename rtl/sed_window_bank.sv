@@ -360,13 +360,16 @@ module sed_window_bank
 
   always_comb begin
     for (int w = 0; w < 3; w++) begin
-      logic       stop;
-      logic [1:0] entered;
-      logic [2:0] held_after;
-      logic [3:0] room;
-      intake_for[w] = 2'b00;
-      hold_for[w] = 2'b00;
-      enter_offset_for[w] = '0;
+      logic            stop;
+      logic [1:0]      entered;
+      logic [2:0]      held_after;
+      logic [3:0]      room;
+      logic [1:0]      intake_row;
+      logic [1:0]      hold_row;
+      logic [1:0][1:0] offset_row;
+      intake_row = 2'b00;
+      hold_row = 2'b00;
+      offset_row = '0;
       entered = 2'd0;
       held_after = held_count_q;
       room = 4'd8 - count_q + 4'(w);
@@ -375,16 +378,19 @@ module sed_window_bank
         if (stop | ~next_valid[k]) begin
           stop = 1'b1;
         end else if (next_unmatchable[k] & (held_after < 3'(HELD_DEPTH))) begin
-          hold_for[w][k] = 1'b1;
+          hold_row[k] = 1'b1;
           held_after = held_after + 3'd1;
         end else if ({2'd0, entered} < room) begin
-          intake_for[w][k] = 1'b1;
-          enter_offset_for[w][k] = entered;
+          intake_row[k] = 1'b1;
+          offset_row[k] = entered;
           entered = entered + 2'd1;
         end else begin
           stop = 1'b1;
         end
       end
+      intake_for[w] = intake_row;
+      hold_for[w] = hold_row;
+      enter_offset_for[w] = offset_row;
     end
   end
 
@@ -813,20 +819,28 @@ module sed_window_bank
 
   always_comb begin
     for (int w = 0; w < 3; w++) begin
+      logic [1:0]      intake_row;
+      logic [1:0][1:0] offset_row;
+      logic [7:0]      load_row;
+      logic [7:0]      second_row;
+      intake_row = intake_for[w];
+      offset_row = enter_offset_for[w];
+      load_row = 8'd0;
+      second_row = 8'd0;
       for (int e = 0; e < 8; e++) begin
-        load_for[w][e] = 1'b0;
-        load_second_for[w][e] = 1'b0;
         for (int k = 0; k < 2; k++) begin
           logic       fill_here;
           logic [1:0] offset;
-          fill_here = active ? intake_for[w][k] : copy_enter[k];
-          offset = active ? enter_offset_for[w][k] : ((k == 1) ? 2'(copy_enter[0]) : 2'd0);
+          fill_here = active ? intake_row[k] : copy_enter[k];
+          offset = active ? offset_row[k] : ((k == 1) ? 2'(copy_enter[0]) : 2'd0);
           if (fill_here & (tail + 3'(offset) == 3'(e))) begin
-            load_for[w][e] = 1'b1;
-            load_second_for[w][e] = k == 1;
+            load_row[e] = 1'b1;
+            second_row[e] = k == 1;
           end
         end
       end
+      load_for[w] = load_row;
+      load_second_for[w] = second_row;
     end
   end
 
