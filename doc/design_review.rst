@@ -18,61 +18,61 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The window has a second bank that collects the first eight records written into the current ring. The banks swap at the strobe, and reads have priority over late writes.
      - bench run ``test=dr1``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - DR-2
      - A full ring of 1,024 records closes in one revolution. Retirement closes two per cycle and the stream takes one, so a 256-word FIFO loses about 250 events. Each AXI access to the size table at one close per column loses one more.
      - high
      - Closes go to a close queue that takes two per cycle. What the queue cannot take is carried into the current ring as closed records and leaves one revolution later. A table access delays the lookup by one cycle and loses nothing.
      - bench run ``test=dr2``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - DR-3
      - A record in lane 7 is extended by a peak in lane 2, and a peak of the same defect in lane 4 one column later no longer matches, because the record now holds lane 2. One defect gives two events.
      - high
      - A window entry matches on the lane it was loaded with and writes the latest lane back.
      - bench run ``test=dr3``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - DR-4
      - At two records per column a tolerance of two columns spans ten records, more than the window holds, so slots miss their records.
      - medium
      - Records in lanes 0 to 2 bypass the window, read-ahead registers refill it, and the specification states the largest tolerance covered. A record due while the window is full is counted in ``WINDOW_LOST``.
      - bench run ``test=dr4``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - DR-5
      - A particle on the index peaks in the last column of one revolution and the first column of the next, and a plan that never matches across the strobe reports two events.
      - medium
      - Angles are compared modulo one revolution, and records within the tolerance of the index are held in seam entries for the whole revolution.
      - bench run ``test=dr3``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - DR-6
      - A front end that advances only on valid columns has a latency that grows with gaps in ``smp_valid`` and exceeds 13 cycles.
      - high
      - The front end advances every cycle, and a cycle without ``smp_valid`` is a blank column. The latency is 8 + k cycles.
      - latency check, bench run ``test=dr6``
-     - both pass at ``46580d3`` (10 cycles at 5 taps)
+     - both pass at ``b73eb63`` (10 cycles at 5 taps)
    * - DR-7
      - Both resets clear the divider and stop ``clk_axil``, so when ``rst_axil_n`` is released alone its synchronizer never sees an edge and the register slave stays in reset.
      - high
      - The divider has its own synchronizer on ``clk_core``, fed by both resets together, and holds its gate open while in reset.
      - bench run ``test=resets``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - DR-8
      - A reset asserted alone just before a sampling edge of the other domain gives a settings copy or an SRAM write with a mix of old and reset bits.
      - medium
      - Flip-flops that the other domain samples, and flip-flops that drive SRAM inputs, take a reset copy that asserts and releases on clock edges. Only the port handshake flip-flops assert at once.
      - bench run ``test=dr8``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - DR-9
      - An early strobe leaves a ring draining, and a second strobe swaps the roles back, so one revolution is closed twice and the next never.
      - medium
      - A strobe that arrives during the drain of the previous one is ignored and counted. The specification gives the spacing at which strobes are always accepted.
      - bench run ``test=dr9``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - DR-10
      - Utilization taken over the core less the keep-out and macros gave a logic region at 74 to 78 percent after the clock tree, which fails to route on Metal1 to Metal4.
      - high
      - Utilization is standard-cell plus macro area over the core less the keep-out, which gives a core of about 2,240 by 1,720 um. The floorplan document states each region's density.
      - floorplan check, global route with zero overflow
-     - the floorplan check passes on the trial placement; global route not yet run on the current RTL (open)
+     - the floorplan check passes after global placement of ``4fa746c`` (48.1%); global route reaches zero overflow in run ``cts-held``; the outline is not yet frozen (open)
    * - DR-11
      - IHP has no full-adder cell, so the filter and the SRAM wrappers are larger than first estimated, and the design is about 40,000 cells at 7 taps.
      - medium
@@ -84,34 +84,34 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - Closing records are sent to the close queue when they retire or, for records that cannot match, as they are read. Nothing is read back. Only what the queue cannot take is carried forward in the rings.
      - bench run ``test=workload``
-     - passes at ``46580d3``, 1000 columns per 1,000 cycles
+     - passes at ``b73eb63``, 1000 columns per 1,000 cycles
    * - R-2
      - A record near angle zero that is held open until the end of the revolution blocks the window head, or is written to the ring out of angle order and missed from the next window.
      - high
      - Seam records never enter the rings or the window. They stay in their own entries, matched beside the window, and move to the next revolution's entries at the strobe.
      - bench run ``test=dr3``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - R-3
      - Two equal saturated peaks on a diagonal (lane 3 in column 10, lane 2 in column 11) both lose under "ties to the lower lane and earlier column", and a bright defect is missed.
      - high
      - One total order decides ties: the earlier column wins, and within a column the lower lane.
      - bench run ``test=frontend``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - R-4
      - A reset that asserts asynchronously reaches flip-flops that reset on a clock edge at different times, so an SRAM write captures its enable and some address bits in different states.
      - high
      - The synchronous reset copy asserts and releases through two flip-flops of its clock. The asynchronous copy reaches only the port handshake flip-flops.
      - bench run ``test=dr8``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - R-5
      - The register slave accepts a size-table write while the core that performs it is in reset, and either answers OKAY without writing or hangs.
      - high
      - The slave holds its ready outputs low for size-table accesses while the core is in reset. An access already accepted stays pending and completes after the reset.
      - bench run ``test=resets``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``
    * - R-6
      - A one-column gap between two equal samples on one lane makes the blank column the largest filter output. Forcing it to zero gives two candidates, and letting it block gives none.
      - medium
      - A blank column competes as a normal column and carries the angle of the last valid column, so the spot gives one candidate.
      - bench run ``test=dr6``
-     - passes at ``46580d3``
+     - passes at ``b73eb63``

@@ -13,12 +13,12 @@ The picture is the placement of commit `817efb8` (run `placed-gaps`): the keep-o
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns | WNS -3.086 ns after placement, -3.562 ns after the clock tree (TNS -5,167 ns); fast corner +1.999 ns | `placed-held` and `cts-held`, RTL of `4fa746c`, flow of `725b4ad` |
-| Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `4fa746c` |
-| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `12d3893` (the front end is unchanged since) |
+| Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `b73eb63` |
+| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `b73eb63` |
 | Utilization at RTL freeze | 46% | 48.1% after global placement in a core of 2,850 x 2,190 um; no freeze yet | `placed-held`, `4fa746c` |
 | Placed cells | about 32,000 (estimate) | 141,007, of which 110,236 in the ring merge; 108,019 after synthesis | `placed-held`, `4fa746c` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
-| Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | in the SDCs; the early sign-off passes `sdc`, `constrained` and `exceptions` | CI, `12d3893` |
+| Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | in the SDCs; the early sign-off passes `sdc`, `constrained`, `exceptions` and `macros` on the clock-tree database | `cts-held` |
 | Hold at the slow and fast corners | met | +0.029 ns slow, +0.030 ns fast after the clock tree; not judged after routing | `cts-held`, `725b4ad` |
 | SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean | 0.595 to 0.764 ns at the slow corner after the clock tree | `cts-held`, `725b4ad` |
 | Static IR drop | 3% per rail | not measured | |
@@ -28,12 +28,13 @@ The picture is the placement of commit `817efb8` (run `placed-gaps`): the keep-o
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every review finding covered by a bench run that passes.
-- The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. signoff's design, bench and coverage checks pass at `4fa746c` (bench 15 of 15 items, lines 99.88%, branches 99.62%), and CI runs coverage.
+- The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. signoff's design, bench, coverage and mutant checks pass at `b73eb63` (bench 15 of 15 items, lines 100%, branches 99.81%, mutants 26 of 30 and 16 of 20), and CI runs all four.
 - Constraints for the `func` and `shift` modes, and the flow through the clock tree with eight scan chains balanced within one flip-flop. The register clock is balanced to the core clock and the SRAM clocks lead the registers as planned.
-- The project's own latency, four-state, floorplan and scan shift checks, each seen to fail on its bad case. The scan shift simulation passes on a placed database (run `placed-gaps`).
+- The project's own latency, four-state, floorplan and scan shift checks, each seen to fail on its bad case. The latency and four-state checks pass at `b73eb63`. The scan shift simulation passes on a placed database (run `placed-gaps`).
 
 Open:
-- Mutants: the ring merge of `4fa746c` leaves 25 of 30 caught in the general draw and 13 of 20 in control logic, under the bars of 26 and 14.
+- Mutants pass at `b73eb63` with no margin in the general draw (26 of 30, bar 26; control 16 of 20, bar 14). Four survivors are believed unreachable from the ports (the track count's saturation, a fourth slot that can never match, the first swap after reset, a drain that ends one cycle earlier); four have no test yet (ring writer slots, seam entries in the cycle after a strobe).
+- Weaknesses found by probes and not yet settled: run `dr6` with `+stop_columns=30` (a revolution stopped after 30 columns, with the stream stalled during the drain) counts 4 in `WINDOW_LOST` although no stretch of twice the tolerance holds more than two records, so either the window rule of the specification or the drain must change (the bench runs the case at 4 columns, which passes). A closing seam record waits for room in the close queue and is never carried, which could hold up a drain while the stream is stopped; only two seam cases with a stopped stream have been run, and they pass.
 - Timing of the ring merge, which is also about seven times its planned size. The worst paths now run from the window bank's head select through the retire flags into the seam close shares, and from the registered match assignment into the seam pool's read-ahead. The synchronous reset of the core domain reaches every flip-flop from one synchronizer stage and also misses at the slow corner after the tree.
 - The block's size: 108,019 cells after synthesis against the locked planned size of 64,000, over the 1.5 times that sign-off allows.
 - RTL freeze and the final outline at 46% utilization.
