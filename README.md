@@ -18,7 +18,7 @@ The picture is the placement of commit `817efb8` (run `placed-gaps`): the keep-o
 | Utilization at RTL freeze | 46% | 48.1% after global placement in a core of 2,850 x 2,190 um; no freeze yet | `placed-held`, `4fa746c` |
 | Placed cells | about 32,000 (estimate) | 141,007, of which 110,236 in the ring merge; 108,019 after synthesis | `placed-held`, `4fa746c` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
-| Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | in the SDCs; the early sign-off passes `sdc`, `constrained`, `exceptions` and `macros` on the clock-tree database | `cts-held` |
+| Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | in the SDCs; the early sign-off passes `sdc`, `constrained` and `exceptions` on the clock-tree database | `cts-held` |
 | Hold at the slow and fast corners | met | +0.029 ns slow, +0.030 ns fast after the clock tree; not judged after routing | `cts-held`, `725b4ad` |
 | SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean | 0.595 to 0.764 ns at the slow corner after the clock tree | `cts-held`, `725b4ad` |
 | Static IR drop | 3% per rail | not measured | |
