@@ -32,7 +32,7 @@ Three rounds then left 22 edges, all horizontal and one track over, at the west 
     global_route: total overflow 0
     worst slack max -4.35
 
-Detailed routing was not started. The slow corner is 4.35 ns short with global-route parasitics, which is not near enough to closing for a detailed route of this size to decide anything, and the clock tree of this run still carries delay cells on the ``s_axil_`` outputs that hold repair added against a mixed-corner clock latency (fixed in the scripts of ``725b4ad``, not yet rerun).
+Setup repair with the global-route parasitics then reached -3.821 ns (``RSZ-0062 Unable to repair all setup violations``, 3,678 failing endpoints). Detailed routing was not started. The slow corner is 4.35 ns short with global-route parasitics, which is not near enough to closing for a detailed route of this size to decide anything, and the clock tree of this run still carries delay cells on the ``s_axil_`` outputs that hold repair added against a mixed-corner clock latency (fixed in the scripts of ``725b4ad``, not yet rerun).
 
 .. list-table::
    :header-rows: 1
