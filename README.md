@@ -4,7 +4,7 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 <img src="doc/layout.png" alt="Placed design" width="360">
 
-The picture is the placement of commit `817efb8` (run `placed-gaps`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge in the middle, the track SRAM pairs and the event FIFO pair on the east edge with the gaps between the pairs kept free, and the size table beside the keep-out. The placement of the current RTL is in `runs/placed_reduction.png`.
+The picture is the placement of the RTL of commit `4fa746c` (run `placed-held`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle and reaching the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge with the gaps between the pairs kept free, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
 **The design is not signed off.** After the clock tree the ring merge is still 3.6 ns short of the clock at the slow corner, the block is 1.7 times its planned size after synthesis, the RTL is not frozen, and no database has been routed in detail.
 
