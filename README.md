@@ -34,7 +34,7 @@ Closed:
 
 Open:
 - Mutants pass at `b73eb63` with no margin in the general draw (26 of 30, bar 26; control 16 of 20, bar 14). Four survivors are believed unreachable from the ports (the track count's saturation, a fourth slot that can never match, the first swap after reset, a drain that ends one cycle earlier); four have no test yet (ring writer slots, seam entries in the cycle after a strobe).
-- Weaknesses found by probes and not yet settled: run `dr6` with `+stop_columns=30` (a revolution stopped after 30 columns, with the stream stalled during the drain) counts 4 in `WINDOW_LOST` although no stretch of twice the tolerance holds more than two records, so either the window rule of the specification or the drain must change (the bench runs the case at 4 columns, which passes). A closing seam record waits for room in the close queue and is never carried, which could hold up a drain while the stream is stopped; only two seam cases with a stopped stream have been run, and they pass.
+- Cases found by probes and a third review, all open and listed as R-7 to R-12 in `doc/design_review.rst`: in a revolution stopped after 10 to 100 columns with the stream stalled during the drain, run `dr6` with `+stop_columns=30` counts 4 in `WINDOW_LOST` although no stretch of twice the tolerance holds more than two records, and with `+stop_columns=60` loses 5 candidates (the bench runs the case at 4 columns, which passes). Four more cases were worked by hand: closed records holding window entries, seam entries held by closed records waiting for the queue, the drain bound against read priority, and event order for buffered closed records.
 - Timing of the ring merge, which is also about seven times its planned size. The worst paths now run from the window bank's head select through the retire flags into the seam close shares, and from the registered match assignment into the seam pool's read-ahead. The synchronous reset of the core domain reaches every flip-flop from one synchronizer stage and also misses at the slow corner after the tree.
 - The block's size: 108,019 cells after synthesis against the locked planned size of 64,000, over the 1.5 times that sign-off allows.
 - RTL freeze and the final outline at 46% utilization.
