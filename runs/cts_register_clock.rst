@@ -42,3 +42,15 @@ After the tree and repair (1,645 hold buffers)::
     fast  setup WNS    1.990 ns  TNS      0.000 ns  hold WNS    0.029 ns  TNS    0.000 ns
 
 Setup is still set by the ring merge, as after placement. The clock-tree check of the project (``scripts/check_clock_tree.tcl``) and the slew of the tree were not measured on this database, since it was not routed.
+
+Run ``cts-final`` repeats placement and the tree on commit ``31984cd`` (the RTL of ``b73eb63``, whose merge is written in forms that Icarus elaborates, with the scripts that leave the register ports out of hold repair). Placement gives -3.563 ns, TNS -3,974 ns (fast +2.517 ns), with 107,623 cells after synthesis and 140,855 placed. After the tree::
+
+    cts: round 1, 30 clock loads fed across a macro
+    cts: round 2, 0 clock loads fed across a macro
+    cts: clk_core 11189 registers, mean clock arrival 3.471 ns at the slow corner
+    cts: clk_axil   139 registers, mean clock arrival 3.414 ns at the slow corner
+    cts: axil_aclk buffer output arrival 3.387 ns, register clock mean 3.414 ns
+    slow  setup WNS   -3.777 ns  TNS  -4536.756 ns  hold WNS   -1.533 ns  TNS -179.966 ns
+    fast  setup WNS    2.190 ns  TNS      0.000 ns  hold WNS   -1.654 ns  TNS -196.505 ns
+
+The hold misses in that table are all on paths to and from the ``s_axil_`` ports, timed in a session with both corners loaded, where the forwarded clock takes the slow corner's latency up to the divider. Timed with one corner loaded, as sign-off does, hold is met everywhere: +0.049 ns at the slow corner and +0.005 ns at the fast one, with +0.11 ns on ``s_axil_rdata`` and +0.05 ns on the register file's inputs at the fast corner. The SRAM clocks lead the register mean by 0.515 to 0.748 ns. Hold repair added 1,627 buffers, against 1,907 when the register ports were repaired too.

@@ -137,5 +137,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 141,007 before the tree
      - 2,876,032 with macros
+   * - ``cts-final``
+     - ``31984cd``
+     - clock tree
+     - -3.777 after the tree (-3.563 placed)
+     - -4,537
+     - 0.049 slow, 0.005 fast, each corner alone
+     - not reported
+     - not run
+     - 140,855 before the tree
+     - 1,404,064 cells and 821,070 macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

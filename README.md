@@ -6,21 +6,21 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the placement of the RTL of commit `4fa746c` (run `placed-held`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle and reaching the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge with the gaps between the pairs kept free, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** After the clock tree the ring merge is still 3.6 ns short of the clock at the slow corner, the block is 1.7 times its planned size after synthesis, the RTL is not frozen, and no database has been routed in detail.
+**The design is not signed off.** After the clock tree the ring merge is still 3.8 ns short of the clock at the slow corner, the block is 1.7 times its planned size after synthesis, the RTL is not frozen, and no database has been routed in detail.
 
 ## Targets
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.333 ns | WNS -3.086 ns after placement, -3.562 ns after the clock tree (TNS -5,167 ns); fast corner +1.999 ns | `placed-held` and `cts-held`, RTL of `4fa746c`, flow of `725b4ad` |
+| Core clock, slow corner | 8.333 ns | WNS -3.563 ns after placement, -3.777 ns after the clock tree (TNS -4,537 ns); fast corner +2.190 ns. The RTL of `4fa746c` placed at -3.086 ns. | `cts-final`, `31984cd` (RTL of `b73eb63`) |
 | Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `b73eb63` |
 | Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `b73eb63` |
 | Utilization at RTL freeze | 46% | 48.1% after global placement in a core of 2,850 x 2,190 um; no freeze yet | `placed-held`, `4fa746c` |
-| Placed cells | about 32,000 (estimate) | 141,007, of which 110,236 in the ring merge; 108,019 after synthesis | `placed-held`, `4fa746c` |
+| Placed cells | about 32,000 (estimate) | 140,855; 107,623 after synthesis, 81,080 of them in the ring merge | `cts-final`, `31984cd` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
 | Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | in the SDCs; the early sign-off passes `sdc`, `constrained` and `exceptions` on the clock-tree database | `cts-held` |
-| Hold at the slow and fast corners | met | +0.029 ns slow, +0.030 ns fast after the clock tree; not judged after routing | `cts-held`, `725b4ad` |
-| SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean | 0.595 to 0.764 ns at the slow corner after the clock tree | `cts-held`, `725b4ad` |
+| Hold at the slow and fast corners | met | +0.049 ns slow and +0.005 ns fast after the clock tree, each corner timed alone; not judged after routing | `cts-final`, `31984cd` |
+| SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean | 0.515 to 0.748 ns at the slow corner after the clock tree | `cts-final`, `31984cd` |
 | Static IR drop | 3% per rail | not measured | |
 | Global-route overflow before detailed routing | zero | zero, in the router's 14th round (slow-corner WNS -4.35 ns with global-route parasitics) | `cts-held`, flow of `725b4ad` |
 
