@@ -65,3 +65,9 @@ Setup repair with the global-route parasitics then reached -3.821 ns (``RSZ-0062
      - 0.45, 0.35, 0.1
      - 0
      - 22 after three rounds, 0 after 14
+
+The same stage on run ``cts-final`` (RTL of ``b73eb63``) had not reached zero overflow after 64 rounds. The router then dropped the non-default rule of a gated clock net of the window bank to relieve congestion and began another 100 rounds, and it was stopped after 16 of those when this run's time ran out::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_ring_merge\/g_bank\[1\].u_bank\/g_bank\[1\].g_slot\[0\].u_slot\/gated_clk
+
+The remaining overflow was not mapped, so whether it again sits at the channel mouths is not known. The next step is a three-round probe of this database, as above, before any change.

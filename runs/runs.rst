@@ -139,11 +139,11 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 2,876,032 with macros
    * - ``cts-final``
      - ``31984cd``
-     - clock tree
+     - clock tree, then global route (stopped)
      - -3.777 after the tree (-3.563 placed)
      - -4,537
      - 0.049 slow, 0.005 fast, each corner alone
-     - not reported
+     - not zero after 80 rounds
      - not run
      - 140,855 before the tree
      - 1,404,064 cells and 821,070 macros

@@ -22,7 +22,7 @@ The picture is the placement of the RTL of commit `4fa746c` (run `placed-held`):
 | Hold at the slow and fast corners | met | +0.049 ns slow and +0.005 ns fast after the clock tree, each corner timed alone; not judged after routing | `cts-final`, `31984cd` |
 | SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean | 0.515 to 0.748 ns at the slow corner after the clock tree | `cts-final`, `31984cd` |
 | Static IR drop | 3% per rail | not measured | |
-| Global-route overflow before detailed routing | zero | zero, in the router's 14th round (slow-corner WNS -4.35 ns with global-route parasitics) | `cts-held`, flow of `725b4ad` |
+| Global-route overflow before detailed routing | zero | zero in the router's 14th round for the RTL of `4fa746c` (slow-corner WNS -4.35 ns with global-route parasitics); for the RTL of `b73eb63` not zero after 80 rounds, when the run was stopped | `cts-held`, flow of `725b4ad`; `cts-final`, `31984cd` |
 
 ## What is closed and what is open
 
@@ -38,7 +38,7 @@ Open:
 - Timing of the ring merge, which is also about seven times its planned size. In the placement of `b73eb63` the worst paths run from the new-record queue's read select into the seam close shares (-3.56 ns), and from the registered match assignment into the seam pool's read-ahead (-3.34 ns). The synchronous reset of the core domain reaches every flip-flop from one synchronizer stage and also misses at the slow corner after the tree.
 - The block's size: 107,980 cells after synthesis by sign-off's count (`4fa746c`, buffers and ties aside) against at most 96,000, 1.5 times the locked planned size of 64,000. It is listed in `signoff/pending`.
 - RTL freeze and the final outline at 46% utilization.
-- Detailed routing, GDS, the hand-off views and a whole sign-off run in both modes. The back-end stages exist (`flow/backend.mk`) and global routing reaches zero overflow, but no database has been routed in detail, because setup is still several nanoseconds short.
+- Detailed routing, GDS, the hand-off views and a whole sign-off run in both modes. The back-end stages exist (`flow/backend.mk`) and global routing reached zero overflow for the RTL of `4fa746c` but not yet for the current RTL, and no database has been routed in detail, because setup is still several nanoseconds short.
 - The own checks that need a final layout: the scan shift simulation on the final database, no TopMetal2 shape (`scripts/check_topmetal2.py`, not yet run on a GDS), and the clock-tree measurement on the routed tree.
 
 ## Using the repository
