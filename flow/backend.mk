@@ -23,8 +23,10 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # global route
 # The reserves of 0.65 and 0.5 on Metal2 and Metal3 overflowed the ring A channel by 1,418 edges
-# after three rounds; these left 111 there, at 37% usage over the block.
-export GRT_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1
+# after three rounds. What overflows is horizontal and inside the two track channels, where Metal3
+# and Metal5 are the only horizontal layers, so those two keep the smallest reserves. Metal5 carries
+# under a fifth of the demand over the block.
+export GRT_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.45 Metal3 0.25 Metal4 0.1 Metal5 0
 export GRT_CONGESTION_ITERATIONS = 100
 export GRT_REPAIR_TNS = 0
 export GRT_REPAIR_PASSES = 20
