@@ -123,9 +123,14 @@ clean-flow:
 # back end, from the placed database to GDS and the hand-off views
 include flow/backend.mk
 
+# IR-drop feed points on the final layout's supply stripes
+.PHONY: power-sources
+power-sources: final
+	POWER_ODB=$(FINAL_DIR)/ilion_sed.odb POWER_TOML=signoff/ilion_sed.power.toml $(OPENROAD) scripts/power_sources.tcl
+
 # the whole sign-off from a clean checkout: layout, views, the command, and the own checks
 .PHONY: signoff
-signoff: views
+signoff: views power-sources
 	signoff run signoff/ilion_sed.toml --out build/signoff -j $(NUM_CORES); status=$$?; \
 	  scripts/run_checks.sh latency four_state topmetal2 clock_tree scan_shift || status=1; \
 	  exit $$status

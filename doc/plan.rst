@@ -280,7 +280,7 @@ Utilization is standard-cell area (no fill or decap) plus macro area, over the c
 Power grid
 ~~~~~~~~~~
 
-Metal1 follow-pins feed the rows, and vertical TopMetal1 stripes of 4 um at a pitch of 100.8 um are the block's supply pins, for the chip to strap from TopMetal2, which the block never uses. Horizontal Metal5 stripes cross the SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) in a macro grid. Over the rows the grid has no Metal5 stripes: horizontal Metal5 above the horizontal Metal1 rails cut the rails off from TopMetal1 in the grid generator (PDN-0178), so the rails are joined to TopMetal1 directly. The static IR drop target is 3% per rail and has not been measured yet.
+Metal1 follow-pins feed the rows, and vertical TopMetal1 stripes of 4 um at a pitch of 100.8 um are the block's supply pins, for the chip to strap from TopMetal2, which the block never uses. Horizontal Metal5 stripes cross the SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) in a macro grid. Over the rows the grid has no Metal5 stripes: horizontal Metal5 above the horizontal Metal1 rails cut the rails off from TopMetal1 in the grid generator (PDN-0178), so the rails are joined to TopMetal1 directly. The static IR drop limit is 3% per rail. The drop is analysed with the block fed where the chip's TopMetal2 straps cross its TopMetal1 stripes. The straps are taken as horizontal at a pitch of 100.8 um, the stripes' own pitch, so the top must strap the block at least that densely. ``make power-sources`` writes these feed points from the final layout into ``signoff/ilion_sed.power.toml``.
 
 Test modes
 ----------

@@ -1,5 +1,7 @@
-include = "signoff/ilion_sed.limits.toml"
+include = ["signoff/ilion_sed.limits.toml", "signoff/ilion_sed.power.toml"]
 design = "design.json"
+# The block has some 140,000 cells, so every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/flow/results/1_synth.v"
