@@ -20,6 +20,12 @@ read_db $database
 set block [ord::get_db_block]
 puts "clock tree: $database at the $corner corner"
 
+# apply a bad case, for the check's own test
+if {[info exists ::env(CHECK_CASE)]} {
+  puts "clock tree: applying $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+
 # routed wires are extracted, placed ones estimated
 set routed 0
 foreach net [$block getNets] {

@@ -50,6 +50,30 @@ run_bad_case() {
   fi
 }
 
+# expect a check to reject a bad case with the failure that the case names
+run_bad_case_expect() {
+  local key="$1"
+  local case="$2"
+  shift 2
+  local log="build/checks/$key.log"
+  local expect
+  expect=$(sed -n 's/^# expect: //p' "$case")
+  mkdir -p build/checks
+  echo "checks: $key: $* (must fail with '$expect')"
+  if "$@" > "$log" 2>&1; then
+    echo "checks: $key FAILED: the bad case was accepted (see $log)"
+    failed=$((failed + 1))
+    unlisted+=("$key")
+  elif grep -q "^FAIL: .*$expect" "$log"; then
+    echo "checks: $key passed: the bad case was rejected"
+    passed=$((passed + 1))
+  else
+    echo "checks: $key FAILED: the bad case stopped the check without '$expect' (see $log)"
+    failed=$((failed + 1))
+    unlisted+=("$key")
+  fi
+}
+
 for check in "$@"; do
   case "$check" in
     latency)
@@ -71,6 +95,8 @@ for check in "$@"; do
       ;;
     clock_tree)
       run_check clock_tree make --no-print-directory check-clock-tree
+      run_bad_case_expect clock_tree_bad_case tests/cases/clock_tree_sram_unclocked.tcl \
+        make --no-print-directory check-clock-tree CHECK_CASE=tests/cases/clock_tree_sram_unclocked.tcl
       ;;
     *)
       echo "checks: unknown check $check"
