@@ -71,3 +71,36 @@ The same stage on run ``cts-final`` (RTL of ``b73eb63``) had not reached zero ov
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_ring_merge\/g_bank\[1\].u_bank\/g_bank\[1\].g_slot\[0\].u_slot\/gated_clk
 
 The remaining overflow was not mapped, so whether it again sits at the channel mouths is not known. The next step is a three-round probe of this database, as above, before any change.
+
+The three-round probe of that database (CTS rerun at ``d319e82``, the same RTL and tree) left 79 edges, 57 of them on Metal5 and 15 on Metal3, every one horizontal and inside the ring A and ring B channels, 170 to 200 um in from their west ends, just past the thinned mouths::
+
+    Metal3         1004567        537690           53.52%             2 /  0 / 15
+    Metal5         1377665        264858           19.23%             3 /  0 / 57
+    Total          4219839       1434077           33.98%             8 /  1 / 79
+
+Inside a channel only Metal3 and Metal5 run east-west, and Metal5 carries under a fifth of the demand over the block, so its reserve cost capacity only where it was short. Three probes of the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserves on Metal1 to Metal5
+     - Overflow after three rounds
+   * - 0.8, 0.45, 0.35, 0.1, 0.1
+     - 79
+   * - 0.8, 0.45, 0.35, 0.1, 0.1, clock non-default rules removed but the root's
+     - 136
+   * - 0.8, 0.45, 0.25, 0.1, 0.1
+     - 15
+   * - 0.8, 0.45, 0.25, 0.1, 0
+     - 0
+
+The last set is the flow's from ``d319e82``.
+
+With those reserves the full stage on the same database (run ``grt-reserves``, ``d319e82``) reached zero overflow in its 7th round, then repaired with global-route parasitics and added antenna diodes until ``check_antennas`` found none::
+
+    Total          4520926       1435018           31.74%             0 /  0 /  0
+    global_route: total overflow 0
+    slow  setup WNS   -4.264 ns  TNS  -4661.367 ns  hold WNS   -1.566 ns  TNS -183.438 ns
+    fast  setup WNS    2.433 ns  TNS      0.000 ns  hold WNS   -1.633 ns  TNS -198.958 ns
+
+The hold figures are those of the two-corner session, in which the forwarded register clock takes mixed-corner latency; the misses are on the ``s_axil_`` ports that hold repair leaves out. The stage took 17 minutes on 8 threads.
