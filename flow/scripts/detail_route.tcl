@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
 }
 
 # route on the guides
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route \
   -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/detail_route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1
 
@@ -19,7 +19,7 @@ while {[check_antennas -report_file $reports/detail_route_antennas.txt] > 0 && $
   incr round
   puts "detail_route: antenna repair, round $round"
   repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  detailed_route \
     -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/detail_route_drc.rpt -verbose 1
 }
 global_connect

@@ -111,7 +111,7 @@ dict for {name places} $pins_after {
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route \
   -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
 
 # rerouted long nets can break the antenna rules again
@@ -120,7 +120,7 @@ while {[check_antennas -report_file $reports/eco_antennas.txt] > 0 && $round < 3
   incr round
   puts "eco: antenna repair, round $round"
   repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  detailed_route \
     -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
 }
 
