@@ -35,7 +35,7 @@ Closed:
 Open:
 - Mutants pass at `b73eb63` with no margin in the general draw (26 of 30, bar 26; control 16 of 20, bar 14). Four survivors are believed unreachable from the ports (the track count's saturation, a fourth slot that can never match, the first swap after reset, a drain that ends one cycle earlier); four have no test yet (ring writer slots, seam entries in the cycle after a strobe).
 - Cases found by probes and a third review, all open and listed as R-7 to R-12 in `doc/design_review.rst`: in a revolution stopped after 10 to 100 columns with the stream stalled during the drain, run `dr6` with `+stop_columns=30` counts 4 in `WINDOW_LOST` although no stretch of twice the tolerance holds more than two records, and with `+stop_columns=60` loses 5 candidates (the bench runs the case at 4 columns, which passes). Four more cases were worked by hand: closed records holding window entries, seam entries held by closed records waiting for the queue, the drain bound against read priority, and event order for buffered closed records.
-- Timing of the ring merge, which is also about seven times its planned size. In the placement of `b73eb63` the worst paths run from the new-record queue's read select into the seam close shares (-3.56 ns), and from the registered match assignment into the seam pool's read-ahead (-3.34 ns). The synchronous reset of the core domain reaches every flip-flop from one synchronizer stage and also misses at the slow corner after the tree.
+- Timing of the ring merge, which is also about seven times its planned size. In the placement of `b73eb63` the worst paths run from the new-record queue's read select into the seam close shares (-3.56 ns), and from the registered match assignment into the seam pool's read-ahead (-3.34 ns). After the tree of run `cts-final` the worst are the held closed records' read into the second close stage and the seam shares (-3.78 ns), and the window head select into the entry clock gates (-3.74 ns). 2,935 endpoints miss after placement, every one in the ring merge. The core domain's synchronous reset, which missed by 1.9 ns in a clock-tree run of `dc80239`, now meets with 1.98 ns to spare after the tree.
 - The block's size: 107,980 cells after synthesis by sign-off's count (`4fa746c`, buffers and ties aside) against at most 96,000, 1.5 times the locked planned size of 64,000. It is listed in `signoff/pending`.
 - RTL freeze and the final outline at 46% utilization.
 - Detailed routing, GDS, the hand-off views and a whole sign-off run in both modes. The back-end stages exist (`flow/backend.mk`) and global routing reached zero overflow for the RTL of `4fa746c` but not yet for the current RTL, and no database has been routed in detail, because setup is still several nanoseconds short.
