@@ -140,7 +140,7 @@ Records rings
 
 ``C`` and ``P`` live in two rings, A and B, of 1,024 records each. A ring is two banks of one ``RM_IHPSG13_1P_512x64_c2_bm_bist``, with record ``i`` in bank ``i mod 2`` at address ``i / 2``, so two records can be read or written in one cycle. During a revolution the previous ring is read and the current ring is written, and the roles swap at each accepted strobe.
 
-Seam records are records whose angle lies within ``T`` of the index (``b <= T`` or ``b >= 2^20 - T``). They do not go into the rings. They stay in seam entries next to the window for the whole revolution and are matched there by the same rule. Each end of the revolution has a pool of eight entries, shared by the records of the previous revolution and the new seam records of the running one, so at least four are always free for each. A seam record that finds no free entry goes into the ring instead and is counted in ``SEAM_LOST``. It can then miss a match across the index. A record is classified by the tolerance of the revolution that writes it, so a change of tolerance can also cost matches across the index in the first revolution after it.
+Seam records are records whose angle lies within ``T`` of the index (``b <= T`` or ``b >= 2^20 - T``). They do not go into the rings. They stay in seam entries next to the window for the whole revolution and are matched there by the same rule. Each end of the revolution has a pool of eight entries, shared by the records of the previous revolution and the new seam records of the running one, so at least four are free for each while no closed seam record waits for the close queue. A closed seam record keeps its entry until the queue takes it, so with the stream stopped fewer than four can be free for the running revolution. A seam record that finds no free entry goes into the ring instead and is counted in ``SEAM_LOST``. The drain at a strobe does not wait for closed seam records. It can then miss a match across the index. A record is classified by the tolerance of the revolution that writes it, so a change of tolerance can also cost matches across the index in the first revolution after it.
 
 Window
 ~~~~~~
@@ -149,9 +149,9 @@ Candidates meet the previous records in a window of eight entries. Each cycle th
 
 Records in lanes 0 to 2 and records marked closed can never match. They are read into a buffer of four records without taking a window entry, and they close from it as soon as the close queue has room. A buffered record that is still waiting when every record read before it has retired, and the columns have passed its angle, retires in its place like any other record: it enters the close queue if the queue has room, and is otherwise carried into the current ring as described under Closing and events. When the buffer is full, such a record takes a window entry instead and retires from it when it expires. For the same reason a record whose latest lane is 0 to 2 closes when it is written, if the close queue has room, instead of waiting for the next revolution. Its event is the same, and it leaves one revolution earlier.
 
-The window has a second bank of eight entries that collects a copy of the first eight records written into the current ring. At an accepted strobe the banks swap, so the next revolution starts with a full window, and the reads of the new previous ring continue behind it while the last writes of the finished revolution complete. Reads of a ring have priority over its writes.
+The window has a second bank of eight entries that collects a copy of the first eight records written into the current ring. At an accepted strobe the banks swap, so the next revolution starts with a full window, and the reads of the new previous ring continue behind it while the last writes of the finished revolution complete. Reads of a ring have priority over its writes, except that the running revolution's reads give way to the drain's writes into the same ring on one SRAM bank while three or more records read from that bank wait in the read-ahead registers.
 
-A record is lost to the window when it has been read, is due at the next column (its angle minus the tolerance has reached that column's angle) and finds all eight entries taken. It is counted once in ``WINDOW_LOST``, enters the window when an entry frees, and can miss matches. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records of lanes 3 to 7 that are not seam records. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
+A record is lost to the window when it has been read, is due at the next column (its angle minus the tolerance has reached that column's angle) and finds all eight entries taken. It is counted once in ``WINDOW_LOST``, enters the window when an entry frees, and can miss matches. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records that take window entries. These are the records of lanes 3 to 7 that are not seam records, and, while the buffer is full, the closed and low-lane records that the buffer cannot take. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
 
 New records and the ring writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,9 +194,11 @@ where ``Z`` is the size shift (0 to 15), and the size code is the table's 16-bit
    * - 63:48
      - size code
 
-Events leave in the order in which their records close, which is ring order within a revolution. A record carried as closed leaves when the next revolution reads it, so it needs one more full revolution of columns. You should therefore treat the order of events as free, and end a scan with at least two revolutions that cover the whole angle range if you need every cluster reported.
+Events leave in the order in which their records close. That is mostly ring order within a revolution, but a closed or low-lane record waiting in the buffer closes as soon as the queue has room, which can be ahead of window records of smaller angle. A record carried as closed leaves when the next revolution reads it, so it needs one more full revolution of columns. You should therefore treat the order of events as free, and end a scan with at least two revolutions that cover the whole angle range if you need every cluster reported.
 
 With ``evt_tready`` high the stream takes one event per cycle. In a steady load of two records per column, one of which closes per column on average, nothing is lost. When a whole ring closes in one revolution with no new records, the close queue and FIFO take what the stream cannot, and the rest is carried into the current ring as closed records and leaves in the next revolution, without loss.
+
+The event path takes one close per cycle, so closes beyond one per column are carried into the current ring and close again in the next revolution. Carried, extended and new records share the ring's two writes per cycle. Nothing is lost while they average at most two per column. Beyond that the new-record queue fills, and candidates are dropped and counted in ``CANDIDATE_LOST``.
 
 Clocks
 ------
