@@ -1649,6 +1649,313 @@ module sed_tb;
     compare_events("seventh tail entry");
     expect_model_event("seventh tail entry, twice", 20'(255 * step), 0, 3);
     expect_losses("seventh tail entry", 0, 0, 0, 0, 0, 0);
+    seam_entry_cases(length, step);
+    seam_traffic(20);
+  endtask
+
+  // The third new head record of a revolution, first extended in the last two columns of the next one
+  task automatic seam_entry_cases(int length, int step);
+    core_reset(8, "before the seam entry cases");
+    write_settings(1000, 5 * step, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+
+    // Take four head entries with records that nothing matches later
+    plan_start(length);
+    plan_put(0, 3, wide_sample());
+    plan_put(0, 5, wide_sample());
+    plan_put(2, 3, wide_sample());
+    plan_put(4, 3, wide_sample());
+    plan_push(step, 0);
+
+    // Open three head records behind them
+    plan_start(length);
+    plan_put(0, 3, wide_sample());
+    plan_put(2, 4, wide_sample());
+    plan_put(3, 7, wide_sample());
+    plan_push(step, 0);
+
+    // Extend the third in the last two columns only
+    plan_start(length);
+    plan_put(length - 2, 4, wide_sample());
+    plan_put(length - 1, 2, wide_sample());
+    plan_push(step, 0);
+    flush(length, step, 0);
+    compare_events("third head entry");
+    expect_model_event("third head entry extended in the last two columns", 20'(3 * step), 2, 2);
+    expect_losses("third head entry", 0, 0, 0, 0, 0, 0);
+
+    // Take four tail entries, then open three tail records behind them
+    core_reset(8, "before the tail entry cases");
+    plan_start(length);
+    plan_put(length - 5, 3, wide_sample());
+    plan_put(length - 5, 5, wide_sample());
+    plan_put(length - 3, 3, wide_sample());
+    plan_put(length - 1, 3, wide_sample());
+    plan_push(step, 0);
+    plan_start(length);
+    plan_put(length - 5, 7, wide_sample());
+    plan_put(length - 3, 7, wide_sample());
+    plan_put(length - 1, 6, wide_sample());
+    plan_push(step, 0);
+
+    // Give the last column three slots, the third on the oldest tail record, and leave the third tail record
+    // without candidates, so that it closes at the next strobe
+    plan_start(length);
+    plan_put(length - 1, 0, wide_sample());
+    plan_put(length - 1, 2, wide_sample());
+    plan_put(length - 1, 4, wide_sample());
+    plan_push(step, 0);
+    plan_start(length);
+    plan_push(step, 0);
+    wait_strobes(4);
+    core_cycles(150);
+    check_timely("third tail entry");
+    flush(length, step, 0);
+    compare_events("third tail entry");
+    expect_model_event("third tail entry closed unmatched", 20'((length - 1) * step), 6, 1);
+    expect_model_event("oldest tail record for two slots", 20'((length - 5) * step), 4, 2);
+    expect_losses("third tail entry", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // New records that reach the ring writer in the cycle where the records around them retire
+  task automatic writer_cases();
+    int length;
+    int step;
+    int angle [];
+    length = 256;
+    step = 4096;
+    angle = new[length];
+    core_reset(8, "before the writer cases");
+    write_settings(1000, 1000, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+    for (int pass = 0; pass < 4; pass++) begin
+
+      // Let the first two passes meet one window bank and the others the other bank
+      if (pass == 0 || pass == 2) begin
+        plan_start(length);
+        plan_push(step, 0);
+      end
+
+      // Open a record of lane 3 in every group, and in every other group one of lane 7 a few counts above it
+      plan_start(length);
+      foreach (angle[c]) angle[c] = c * step;
+      for (int k = 0; k < 30; k++) begin
+        int column;
+        column = 8 + 8 * k;
+        plan_put(column, 3, wide_sample());
+        if (k % 2 == 1) begin
+          angle[column + 1] = column * step + 300;
+          plan_put(column + 1, 7, wide_sample());
+        end
+      end
+      for (int c = 0; c < length; c++) begin
+        push_column(1'b1, plan_data(c), 20'(angle[c]), c == 0);
+      end
+
+      // Place new records just below the record of lane 3, the first in a low lane, or extend the record of lane 7
+      // and place one or two new records between the two. The next column passes both tolerances at once.
+      plan_start(length);
+      foreach (angle[c]) angle[c] = c * step;
+      for (int k = 0; k < 30; k++) begin
+        int column;
+        column = 8 + 8 * k;
+        if (k % 2 == 0) begin
+          angle[column] = column * step - 100 - 50 * pass;
+          plan_put(column, random_between(1, 2), wide_sample());
+          plan_put(column, random_between(5, 7), wide_sample());
+        end else if (k % 4 == 1) begin
+          angle[column] = column * step - 500;
+          angle[column + 1] = column * step + 100 + 50 * pass;
+          angle[column + 2] = column * step + 1500;
+          plan_put(column, 4, wide_sample());
+          plan_put(column + 1, 6, wide_sample());
+        end else begin
+          angle[column] = column * step - 500;
+          angle[column + 1] = column * step - 300;
+          angle[column + 2] = column * step + 100 + 50 * pass;
+          angle[column + 3] = column * step + 1500;
+          plan_put(column, 4, wide_sample());
+          plan_put(column + 2, 5, wide_sample());
+          plan_put(column + 2, 7, wide_sample());
+        end
+      end
+      for (int c = 0; c < length; c++) begin
+        push_column(1'b1, plan_data(c), 20'(angle[c]), c == 0);
+      end
+    end
+    flush(length, step, 0);
+    compare_events("writer meetings");
+    expect_losses("writer meetings", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Check that every close of a finished revolution has left, which with the stream ready and light load happens
+  // within the drain
+  function automatic void check_timely(string label);
+    int expected_count [bit [63:0]];
+    int late;
+    model.evaluate();
+    for (int i = reported; i < model.closes.size(); i++) begin
+      expected_count[model.close_word(model.closes[i])]++;
+    end
+    foreach (received[i]) begin
+      if (expected_count.exists(received[i])) expected_count[received[i]]--;
+    end
+    late = 0;
+    foreach (expected_count[word]) begin
+      if (expected_count[word] > 0) begin
+        if (late < 5) fail($sformatf("%s: event of a finished revolution still missing %s", label, describe_event(word)));
+        late += expected_count[word];
+      end
+    end
+  endfunction
+
+  // Place a peak only where no other planned peak is its neighbour
+  int edge_lanes [$];
+
+  function automatic bit plan_try(int column, int lane, int value);
+    if (column < 0 || column >= plan_length || lane < 0 || lane > 7) return 1'b0;
+    for (int u = column - 1; u <= column + 1; u++) begin
+      for (int m = lane - 1; m <= lane + 1; m++) begin
+        if (u >= 0 && u < plan_length && m >= 0 && m < 8 && plan_amplitude[u * 8 + m] != 0) return 1'b0;
+      end
+    end
+    if (column == 0) begin
+      foreach (edge_lanes[i]) begin
+        if (edge_lanes[i] >= lane - 1 && edge_lanes[i] <= lane + 1) return 1'b0;
+      end
+    end
+    plan_put(column, lane, value);
+    return 1'b1;
+  endfunction
+
+  // Draw peaks around both ends of a revolution, with the last and first columns often carrying several
+  function automatic void plan_seam_revolution(int length);
+    int pattern;
+    int first;
+    int second;
+    plan_start(length);
+
+    // Open new records in high lanes, which nothing can match, and extend some in low lanes
+    for (int k = random_between(0, 5); k > 0; k--) begin
+      void'(plan_try(random_between(0, 5), random_between(5, 7), wide_sample()));
+    end
+    for (int k = random_between(0, 5); k > 0; k--) begin
+      void'(plan_try(random_between(length - 5, length - 3), random_between(5, 7), wide_sample()));
+    end
+    for (int k = random_between(0, 2); k > 0; k--) begin
+      void'(plan_try(random_between(0, 5), random_between(0, 4), wide_sample()));
+      void'(plan_try(random_between(length - 5, length - 3), random_between(0, 4), wide_sample()));
+    end
+
+    // Add a few window records beside the seams
+    for (int k = random_between(0, 3); k > 0; k--) begin
+      void'(plan_try(random_between(6, 12), random_between(0, 7), wide_sample()));
+      void'(plan_try(random_between(length - 13, length - 6), random_between(0, 7), wide_sample()));
+    end
+
+    // Fill the last two columns
+    pattern = random_between(0, 4);
+    first = random_between(0, 2);
+    second = first + random_between(2, 3);
+    case (pattern)
+      0: begin
+        void'(plan_try(length - 2, first, wide_sample()));
+        void'(plan_try(length - 1, second, wide_sample()));
+      end
+      1: begin
+        void'(plan_try(length - 2, second, wide_sample()));
+        void'(plan_try(length - 1, first, wide_sample()));
+      end
+      2: begin
+        void'(plan_try(length - 1, 0, wide_sample()));
+        void'(plan_try(length - 1, 2, wide_sample()));
+        void'(plan_try(length - 1, 4, wide_sample()));
+      end
+      3: begin
+        void'(plan_try(length - 2, random_between(0, 7), wide_sample()));
+        void'(plan_try(length - 1, 1, wide_sample()));
+        void'(plan_try(length - 1, 4, wide_sample()));
+        void'(plan_try(length - 1, 6, wide_sample()));
+      end
+      default: begin
+      end
+    endcase
+
+    // Fill the first two columns
+    pattern = random_between(0, 3);
+    case (pattern)
+      0: begin
+        void'(plan_try(0, first, wide_sample()));
+        void'(plan_try(1, second, wide_sample()));
+      end
+      1: begin
+        void'(plan_try(0, 0, wide_sample()));
+        void'(plan_try(0, 2, wide_sample()));
+        void'(plan_try(0, 4, wide_sample()));
+      end
+      2: begin
+        void'(plan_try(1, random_between(0, 7), wide_sample()));
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Seam records drawn at random over several revolutions, each drawn again until the model finds it inside the
+  // stated limits
+  task automatic seam_traffic(int revolutions);
+    sed_reference shadow;
+    int length;
+    int step;
+    int redrawn;
+    length = 256;
+    step = 4096;
+    core_reset(8, "before the seam traffic");
+    write_settings(1000, 5 * step, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+    shadow = new();
+    shadow.taps = model.taps;
+    edge_lanes.delete();
+    redrawn = 0;
+
+    // Judge each drawn revolution with a strobe behind it, so that its current list is classified
+    for (int r = 0; r < revolutions; r++) begin
+      bit placed;
+      placed = 1'b0;
+      for (int attempt = 0; attempt < 30 && !placed; attempt++) begin
+        plan_seam_revolution(length);
+        if (attempt == 29) plan_start(length);
+        for (int i = 0; i < length; i++) begin
+          shadow.add_column(1'b1, plan_data(i), 20'(i * step), i == 0, 1'b0, register_settings());
+        end
+        shadow.add_column(1'b1, '0, '0, 1'b1, 1'b0, register_settings());
+        shadow.evaluate();
+        void'(shadow.columns.pop_back());
+        placed = shadow.promise_misses == 0;
+        if (!placed) begin
+          redrawn++;
+          repeat (length) void'(shadow.columns.pop_back());
+        end
+      end
+      edge_lanes.delete();
+      for (int n = 0; n < 8; n++) begin
+        if (plan_amplitude[(length - 1) * 8 + n] != 0) edge_lanes.push_back(n);
+      end
+      plan_push(step, 0);
+    end
+    note($sformatf("seam traffic: %0d revolutions, %0d drawn again", revolutions, redrawn));
+
+    // Expect the closes of each revolution before the next one is far along
+    for (int r = 0; r < revolutions; r++) begin
+      wait_strobes(1);
+      core_cycles(150);
+      check_timely($sformatf("seam traffic, revolution %0d", r));
+    end
+    flush(length, step, 0);
+    compare_events("seam traffic");
+    note($sformatf("seam traffic: %0d candidates, %0d records, at most %0d seam records at one end",
+                   model.candidates_total, model.records_total, model.worst_seam));
+    expect_losses("seam traffic", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Find a received event by its angle, lane and count
@@ -1875,7 +2182,8 @@ module sed_tb;
     expect_model_peak("last column of a stopped scan", 147 * step, 3, -1, 1'b1);
     expect_model_peak("last column of a stopped scan", 147 * step, 6, -1, 1'b1);
     expect_losses("blank columns", 0, 0, 0, 0, 0, 0);
-    stopped_drain();
+    stopped_drain(1'b0);
+    stopped_drain(1'b1);
     cluster_cases();
   endtask
 
@@ -1918,6 +2226,7 @@ module sed_tb;
     flush(256, 4096, 0);
     compare_events("clusters");
     expect_losses("clusters", 0, 0, 0, 0, 0, 0);
+    writer_cases();
   endtask
 
   // Plan three records per two columns, none of them in a seam
@@ -1935,7 +2244,7 @@ module sed_tb;
 
   // Stop a revolution early with the stream stopped, so that the drain still reads its ring while the next
   // revolution carries closed records into it
-  task automatic stopped_drain();
+  task automatic stopped_drain(bit other_bank);
     int step;
     int stop_columns;
     int fast_columns;
@@ -1948,7 +2257,9 @@ module sed_tb;
     write_settings(1000, 64, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
     core_cycles(8);
 
-    // Open a few hundred records, then close them and open as many again
+    // Open a few hundred records, then close them and open as many again. An empty revolution ahead of them gives
+    // the drain to the other window bank.
+    if (other_bank) push_empty(256, step, 0);
     plan_dense(256);
     plan_push(step, 1000);
     plan_dense(256);
@@ -1966,8 +2277,8 @@ module sed_tb;
     wait_queue(300);
     evt_tready = 1'b1;
     flush(256, step, 0);
-    compare_events("stopped drain");
-    expect_losses("stopped drain", 0, 0, 0, 0, 0, 0);
+    compare_events($sformatf("stopped drain %0d", other_bank));
+    expect_losses($sformatf("stopped drain %0d", other_bank), 0, 0, 0, 0, 0, 0);
   endtask
 
   // Plan pairs of columns that give peaks under the reset settings too
