@@ -66,12 +66,14 @@ module sed_ring_merge
   end
 
   logic       draining_bank;
+  logic       active_next;
   logic [1:0] bank_active;
   logic [1:0] bank_draining;
   logic [1:0] become_active;
   logic [1:0] become_draining;
 
   assign draining_bank = ~active_q;
+  assign active_next = (swap & ~first_swap) ? ~active_q : active_q;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -105,20 +107,19 @@ module sed_ring_merge
   logic [3:0][15:0]   column_amplitude;
   logic [ANGLE_W-1:0] column_angle;
   logic [ANGLE_W:0]   column_reach;
-  logic signed [22:0] column_low;
-  logic signed [22:0] column_wrap_low;
 
-  // Find the lowest record angle in reach before the column register, so that every angle
-  // test of the match is a set of parallel compares. The reach wraps at the index, and the
-  // low bound is then taken one revolution down.
+  // Find the reach and the lowest record angle in reach of the next column, so that every
+  // angle test is a set of parallel compares. The reach wraps at the index, and the low bound
+  // is then taken one revolution down.
   localparam logic signed [22:0] REVOLUTION = 23'sd1048576;
 
   logic [ANGLE_W:0]   reach_next;
+  logic signed [22:0] difference_next;
   logic signed [22:0] low_next;
 
   assign reach_next = {1'b0, candidate_angle} + {1'b0, tolerance_next};
-  assign low_next = $signed({3'd0, candidate_angle}) - $signed({3'd0, tolerance_next})
-                  - (reach_next[ANGLE_W] ? REVOLUTION : 23'sd0);
+  assign difference_next = $signed({3'd0, candidate_angle}) - $signed({3'd0, tolerance_next});
+  assign low_next = difference_next - (reach_next[ANGLE_W] ? REVOLUTION : 23'sd0);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -127,20 +128,16 @@ module sed_ring_merge
       column_amplitude <= '0;
       column_angle <= '0;
       column_reach <= '0;
-      column_low <= '0;
-      column_wrap_low <= '0;
     end else begin
       column_valid <= candidate_valid & {4{started_q | swap}};
       column_lane <= candidate_lane;
       column_amplitude <= candidate_amplitude;
       column_angle <= candidate_angle;
       column_reach <= reach_next;
-      column_low <= low_next;
-      column_wrap_low <= low_next + REVOLUTION;
     end
   end
 
-  // Registered reduced updates
+  // Reduced updates from the registered groups
   logic [2:0][7:0]       apply_hit;
   logic [2:0][7:0][15:0] apply_peak;
   logic [2:0][7:0][17:0] apply_sum;
@@ -153,6 +150,9 @@ module sed_ring_merge
   logic [1:0][7:0][2:0]  bank_match_lane;
   logic [1:0][7:0]       bank_usable;
   logic [1:0][7:0]       bank_matched;
+  logic [1:0][7:0]       bank_load;
+  logic [1:0][7:0]       bank_load_second;
+  logic [1:0][1:0][ANGLE_W-1:0] bank_fill_angle;
   logic [1:0][7:0]       bank_update_enable;
   record_t [7:0]         window_update;
   logic [1:0][7:0]       bank_pending;
@@ -190,7 +190,8 @@ module sed_ring_merge
       .draining            (bank_draining[e]),
       .become_active       (become_active[e]),
       .become_draining     (become_draining[e]),
-      .tolerance_next      (tolerance_next),
+      .reach_next          (reach_next),
+      .expiry_bound_next   (difference_next[ANGLE_W:0]),
       .column_angle_next   (candidate_angle),
       .other_write_count   (bank_write_count[1-e]),
       .other_draining      (bank_draining[1-e]),
@@ -201,6 +202,9 @@ module sed_ring_merge
       .entry_match_lane    (bank_match_lane[e]),
       .entry_usable        (bank_usable[e]),
       .entry_matched       (bank_matched[e]),
+      .entry_load          (bank_load[e]),
+      .entry_load_second   (bank_load_second[e]),
+      .fill_angle          (bank_fill_angle[e]),
       .update_enable       (bank_update_enable[e]),
       .update_record       (window_update),
       .update_peak         (apply_peak[0]),
@@ -241,6 +245,7 @@ module sed_ring_merge
   logic [ANGLE_W-1:0]   new_angle;
   logic [1:0][3:0]      seam_allocate;
   logic [1:0][3:0]      seam_allocated;
+  logic [1:0][7:0]      seam_free;
   logic [1:0][7:0]      seam_pending;
   logic [1:0][7:0][2:0] seam_pending_lane;
   logic [1:0][7:0]      seam_update_enable;
@@ -265,6 +270,7 @@ module sed_ring_merge
       .allocate           (seam_allocate[side]),
       .allocate_angle     (column_angle),
       .allocated          (seam_allocated[side]),
+      .entry_free         (seam_free[side]),
       .fill_angle         (new_angle),
       .fill_lane          (assigned_lane),
       .fill_amplitude     (assigned_amplitude),
@@ -285,9 +291,12 @@ module sed_ring_merge
     );
   end
 
-  // Test the column angle against every entry
+  // Test the next column's angle against every entry one cycle ahead, as the entries will
+  // hold it at the next edge, so that the match starts from registered flags. A free seam
+  // entry is tested as if this column took it, since only a taken one is ever used.
   logic [7:0]       window_near;
   logic [1:0][7:0]  seam_near;
+  logic signed [22:0] wrap_low_next;
 
   function automatic logic angle_near(logic [ANGLE_W-1:0] reach, logic signed [22:0] low,
                                       logic signed [22:0] wrap_low, logic [ANGLE_W-1:0] b);
@@ -296,17 +305,57 @@ module sed_ring_merge
     return (b <= reach) ? (angle >= low) : (angle >= wrap_low);
   endfunction
 
+  assign wrap_low_next = low_next + REVOLUTION;
+
+  logic [7:0]      window_near_next;
+  logic [1:0][7:0] seam_near_next;
+
   always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      window_near[e] = angle_near(column_reach[ANGLE_W-1:0], column_low, column_wrap_low,
-                                  bank_record[active_q][e].angle);
+    logic [1:0][ANGLE_W-1:0] fills;
+    logic [7:0]              loads;
+    logic [7:0]              seconds;
+    record_t [7:0]           records;
+    logic [1:0]              fill_near;
+    logic                    column_near;
+    fills = bank_fill_angle[active_next];
+    loads = bank_load[active_next];
+    seconds = bank_load_second[active_next];
+    records = bank_record[active_next];
+    for (int k = 0; k < 2; k++) begin
+      fill_near[k] = angle_near(reach_next[ANGLE_W-1:0], low_next, wrap_low_next, fills[k]);
     end
-    for (int side = 0; side < 2; side++) begin
-      logic [7:0] near;
-      for (int e = 0; e < 8; e++) begin
-        near[e] = angle_near(column_reach[ANGLE_W-1:0], column_low, column_wrap_low, seam_record[side][e].angle);
+    for (int e = 0; e < 8; e++) begin
+      if (loads[e]) begin
+        window_near_next[e] = fill_near[seconds[e]];
+      end else begin
+        window_near_next[e] = angle_near(reach_next[ANGLE_W-1:0], low_next, wrap_low_next, records[e].angle);
       end
-      seam_near[side] = near;
+    end
+    column_near = angle_near(reach_next[ANGLE_W-1:0], low_next, wrap_low_next, column_angle);
+    for (int side = 0; side < 2; side++) begin
+      logic [7:0]    free;
+      record_t [7:0] entries;
+      logic [7:0]    near;
+      free = seam_free[side];
+      entries = seam_record[side];
+      for (int e = 0; e < 8; e++) begin
+        if (free[e]) begin
+          near[e] = column_near;
+        end else begin
+          near[e] = angle_near(reach_next[ANGLE_W-1:0], low_next, wrap_low_next, entries[e].angle);
+        end
+      end
+      seam_near_next[side] = near;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_near <= '0;
+      seam_near <= '0;
+    end else begin
+      window_near <= window_near_next;
+      seam_near <= seam_near_next;
     end
   end
 
@@ -317,20 +366,20 @@ module sed_ring_merge
     return (difference == 4'd3) | (difference == 4'd4) | (difference == 4'd5);
   endfunction
 
-  logic [3:0]      slot_hit;
-  logic [3:0][1:0] slot_group;
-  logic [3:0][2:0] slot_index;
+  logic [3:0]           slot_hit;
+  logic [3:0][2:0][7:0] slot_choice;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [7:0]      window_usable;
       logic [7:0][2:0] window_match_lane;
       logic [7:0]      window_match;
+      logic [7:0]      window_first;
       logic [1:0][7:0] seam_match;
+      logic [1:0][7:0] seam_first;
       logic            window_found;
-      logic [2:0]      window_index;
       logic [1:0]      seam_found;
-      logic [1:0][2:0] seam_index;
+      logic [2:0]      use_group;
 
       // Find the candidates of this slot
       window_usable = bank_usable[active_q];
@@ -353,26 +402,23 @@ module sed_ring_merge
         seam_match[side] = match;
       end
 
-      // Take the window entry nearest the head
-      window_found = 1'b0;
-      window_index = 3'd0;
-      for (int p = 7; p >= 0; p--) begin
-        logic [2:0] position;
-        position = bank_head[active_q] + 3'(p);
-        if (window_match[position]) begin
-          window_found = 1'b1;
-          window_index = position;
+      // Take the window entry nearest the head, each entry testing the ones between
+      for (int e = 0; e < 8; e++) begin
+        logic [7:0] between;
+        for (int j = 0; j < 8; j++) begin
+          between[j] = (3'(j) - bank_head[active_q]) < (3'(e) - bank_head[active_q]);
         end
+        window_first[e] = window_match[e] & ~|(window_match & between);
       end
+      window_found = |window_match;
 
       // Take the seam entry with no matching entry ahead of it
       for (int side = 0; side < 2; side++) begin
         logic [7:0]      match;
         logic [7:0][7:0] ahead;
+        logic [7:0]      first;
         match = seam_match[side];
         ahead = seam_ahead[side];
-        seam_found[side] = 1'b0;
-        seam_index[side] = 3'd0;
         for (int e = 0; e < 8; e++) begin
           logic [7:0] rivals;
           for (int j = 0; j < 8; j++) begin
@@ -380,38 +426,26 @@ module sed_ring_merge
             behind = ahead[j];
             rivals[j] = match[j] & behind[e];
           end
-          if (match[e] & ~|rivals) begin
-            seam_found[side] = 1'b1;
-            seam_index[side] = 3'(e);
-          end
+          first[e] = match[e] & ~|rivals;
         end
+        seam_first[side] = first;
+        seam_found[side] = |match;
       end
 
       // Order the groups by age for this half of the revolution. A slot hits when any entry
       // matches, because the seam entries are totally ordered and one of them always wins.
-      slot_hit[s] = (|window_match) | (|seam_match[0]) | (|seam_match[1]);
-      slot_group[s] = 2'd0;
-      slot_index[s] = window_index;
+      slot_hit[s] = window_found | seam_found[0] | seam_found[1];
       if (!column_angle[ANGLE_W-1]) begin
-        if (seam_found[1]) begin
-          slot_group[s] = 2'd2;
-          slot_index[s] = seam_index[1];
-        end else if (seam_found[0]) begin
-          slot_group[s] = 2'd1;
-          slot_index[s] = seam_index[0];
-        end
+        use_group[2] = 1'b1;
+        use_group[1] = ~seam_found[1];
+        use_group[0] = ~seam_found[1] & ~seam_found[0];
       end else begin
-        if (window_found) begin
-          slot_group[s] = 2'd0;
-          slot_index[s] = window_index;
-        end else if (seam_found[1]) begin
-          slot_group[s] = 2'd2;
-          slot_index[s] = seam_index[1];
-        end else begin
-          slot_group[s] = 2'd1;
-          slot_index[s] = seam_index[0];
-        end
+        use_group[0] = 1'b1;
+        use_group[2] = ~window_found;
+        use_group[1] = ~window_found & ~seam_found[1];
       end
+      slot_choice[s] = {seam_first[1] & {8{use_group[2]}}, seam_first[0] & {8{use_group[1]}},
+                        window_first & {8{use_group[0]}}};
     end
   end
 
@@ -435,17 +469,15 @@ module sed_ring_merge
   assign seam_overflow = (seam_allocate[0] | seam_allocate[1]) & ~seam_taken;
 
   // Hold the assignments and the other new records for one cycle
-  logic [3:0]       assigned;
-  logic [3:0][1:0]  assigned_group;
-  logic [3:0][2:0]  assigned_index;
+  logic [3:0]           assigned;
+  logic [3:0][2:0][7:0] assigned_choice;
   logic             assigned_bank;
   logic [3:0]         new_slots;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       assigned <= '0;
-      assigned_group <= '0;
-      assigned_index <= '0;
+      assigned_choice <= '0;
       assigned_amplitude <= '0;
       assigned_lane <= '0;
       assigned_bank <= 1'b0;
@@ -455,8 +487,7 @@ module sed_ring_merge
       new_slots <= slot_new & ~seam_taken;
       new_angle <= column_angle;
       assigned <= slot_hit & column_valid;
-      assigned_group <= slot_group;
-      assigned_index <= slot_index;
+      assigned_choice <= slot_choice;
       assigned_amplitude <= column_amplitude;
       assigned_lane <= column_lane;
       assigned_bank <= active_q;
@@ -510,8 +541,7 @@ module sed_ring_merge
     for (int s = 0; s < 4; s++) begin
       logic [3:0] same;
       for (int t = 0; t < 4; t++) begin
-        same[t] = assigned[s] & assigned[t] & (assigned_group[s] == assigned_group[t])
-                & (assigned_index[s] == assigned_index[t]);
+        same[t] = |(assigned_choice[s] & assigned_choice[t]);
       end
       same_entry[s] = same;
     end
@@ -560,12 +590,52 @@ module sed_ring_merge
     end
   end
 
-  // Reduce the leaders onto the entries they point at
-  logic [2:0][7:0]       entry_hit;
-  logic [2:0][7:0][15:0] entry_group_peak;
-  logic [2:0][7:0][17:0] entry_group_sum;
-  logic [2:0][7:0][2:0]  entry_group_lane;
+  // Register the group of each leader with the entry it points at, and reduce the groups
+  // onto the entries one cycle later. The match reads only the loaded angle and lane, which
+  // an update never changes, so the match may run ahead.
+  logic [3:0][2:0][7:0] leader_choice;
+  logic [3:0][15:0]     leader_peak;
+  logic [3:0][17:0]     leader_sum;
+  logic [3:0][2:0]      leader_lane;
+  logic [7:0]           window_hit;
 
+  always_comb begin
+    window_hit = 8'd0;
+    for (int t = 0; t < 4; t++) begin
+      logic [2:0][7:0] choice;
+      choice = assigned_choice[t];
+      window_hit = window_hit | (choice[0] & {8{leader[t]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      leader_choice <= '0;
+      apply_bank <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        leader_choice[t] <= assigned_choice[t] & {24{leader[t]}};
+      end
+      for (int e = 0; e < 8; e++) begin
+        if (window_hit[e]) begin
+          apply_bank[e] <= assigned_bank;
+        end
+      end
+    end
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_leader
+    sed_ring_register #(.WIDTH(37)) u_group (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .scan_en (scan_en),
+      .enable  (leader[t]),
+      .d       ({group_lane[t], group_sum[t], group_peak[t]}),
+      .q       ({leader_lane[t], leader_sum[t], leader_peak[t]})
+    );
+  end
+
+  // Reduce the registered groups onto the entries they point at
   always_comb begin
     for (int g = 0; g < 3; g++) begin
       logic [7:0]       hit;
@@ -577,48 +647,23 @@ module sed_ring_merge
         peak[e] = '0;
         sum[e] = '0;
         lane[e] = '0;
-        for (int s = 0; s < 4; s++) begin
-          if (leader[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
+        for (int t = 0; t < 4; t++) begin
+          logic [2:0][7:0] choice;
+          logic [7:0]      row;
+          choice = leader_choice[t];
+          row = choice[g];
+          if (row[e]) begin
             hit[e] = 1'b1;
-            peak[e] = peak[e] | group_peak[s];
-            sum[e] = sum[e] | group_sum[s];
-            lane[e] = lane[e] | group_lane[s];
+            peak[e] = peak[e] | leader_peak[t];
+            sum[e] = sum[e] | leader_sum[t];
+            lane[e] = lane[e] | leader_lane[t];
           end
         end
       end
-      entry_hit[g] = hit;
-      entry_group_peak[g] = peak;
-      entry_group_sum[g] = sum;
-      entry_group_lane[g] = lane;
-    end
-  end
-
-  // Register the reduced updates and apply them one cycle later. The match reads only the
-  // loaded angle and lane, which an update never changes, so the match may run ahead.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      apply_hit <= '0;
-      apply_bank <= '0;
-    end else begin
-      apply_hit <= entry_hit;
-      for (int e = 0; e < 8; e++) begin
-        if (entry_hit[0][e]) begin
-          apply_bank[e] <= assigned_bank;
-        end
-      end
-    end
-  end
-
-  for (genvar g = 0; g < 3; g++) begin : g_apply
-    for (genvar e = 0; e < 8; e++) begin : g_entry
-      sed_ring_register #(.WIDTH(37)) u_reduced (
-        .clk     (clk),
-        .reset_n (reset_n),
-        .scan_en (scan_en),
-        .enable  (entry_hit[g][e]),
-        .d       ({entry_group_lane[g][e], entry_group_sum[g][e], entry_group_peak[g][e]}),
-        .q       ({apply_lane[g][e], apply_sum[g][e], apply_peak[g][e]})
-      );
+      apply_hit[g] = hit;
+      apply_peak[g] = peak;
+      apply_sum[g] = sum;
+      apply_lane[g] = lane;
     end
   end
 
@@ -669,7 +714,11 @@ module sed_ring_merge
       lane_row = '0;
       for (int e = 0; e < 8; e++) begin
         for (int s = 0; s < 4; s++) begin
-          if (assigned[s] & (assigned_group[s] == 2'(g)) & (assigned_index[s] == 3'(e))) begin
+          logic [2:0][7:0] choice;
+          logic [7:0]      row;
+          choice = assigned_choice[s];
+          row = choice[g];
+          if (row[e]) begin
             pending_row[e] = 1'b1;
             lane_row[e] = assigned_lane[s];
           end
@@ -757,18 +806,20 @@ module sed_ring_merge
 
   // Split the two slots a cycle ahead as if the stage were free, from the closes that will
   // wait at the next edge, and apply the stage state last. Only the slot counts and the
-  // grants then wait for the port.
+  // grants then wait for the port. The seam share is prepared for each drain share, so that
+  // only a pick by the drain share follows the ring writer.
   logic       draining_next;
-  logic       active_next;
   logic [1:0] drain_share_next;
+  logic [2:0][1:0] seam_share_for;
 
-  assign active_next = (swap & ~first_swap) ? ~active_q : active_q;
   assign draining_next = first_swap ? draining_q : (swap | (draining_q & ~drain_done));
 
   always_comb begin
-    seam_total = 3'(seam_closing_next[0][0]) + 3'(seam_closing_next[0][1]) + 3'(seam_closing_next[1][0])
-               + 3'(seam_closing_next[1][1]);
+    seam_total = 3'(seam_closing_next[0]) + 3'(seam_closing_next[1]);
     seam_waiting = (seam_total >= 3'd2) ? 2'd2 : seam_total[1:0];
+    for (int d = 0; d < 3; d++) begin
+      seam_share_for[d] = (seam_waiting < 2'(2 - d)) ? seam_waiting : 2'(2 - d);
+    end
     drain_share_next = draining_next ? bank_close_demand_next[~active_next] : 2'd0;
   end
 
@@ -778,7 +829,7 @@ module sed_ring_merge
       seam_share <= 2'd0;
     end else begin
       drain_share <= drain_share_next;
-      seam_share <= (seam_waiting < 2'd2 - drain_share_next) ? seam_waiting : 2'd2 - drain_share_next;
+      seam_share <= seam_share_for[drain_share_next];
     end
   end
 

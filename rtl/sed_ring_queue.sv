@@ -83,25 +83,85 @@ module sed_ring_queue
     );
   end
 
-  // Present the two oldest records through one-hot copies of the read pointer
+  // Keep the order fields of the two oldest records in head registers, loaded for each pop
+  // count from the stored entries and the pushes of this cycle, so that only a pick by the
+  // pop count follows the ring writer. The amplitudes are needed late and are read through
+  // the one-hot read pointers.
+  typedef struct packed {
+    logic               bank;
+    logic [2:0]         lane;
+    logic [ANGLE_W-1:0] angle;
+  } head_t;
+
+  head_t [3:0]      stored;
+  head_t [3:0]      pushed_head;
+  head_t [2:0][1:0] head_for;
+  head_t [1:0]      head_q;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      logic [ENTRIES-1:0] select;
+      select = read_select_q[m % 2];
+      stored[m] = '0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        queue_entry_t entry;
+        entry = entries[(k + (m / 2) * 2) % ENTRIES];
+        stored[m] = stored[m] | ({entry.bank, entry.lane, entry.angle} & {$bits(head_t){select[k]}});
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      head_t item;
+      item = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (accepted[s] & (rank[s] == 3'(r))) begin
+          item = {push_bank, push_lane[s], push_angle};
+        end
+      end
+      pushed_head[r] = item;
+    end
+    for (int p = 0; p < 3; p++) begin
+      head_t [1:0] pair;
+      for (int j = 0; j < 2; j++) begin
+        if (count_q > 5'(p + j)) begin
+          pair[j] = stored[p + j];
+        end else begin
+          pair[j] = pushed_head[2'(5'(p + j) - count_q)];
+        end
+      end
+      head_for[p] = pair;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      head_q <= '0;
+    end else begin
+      case ({pop[1], pop[0]})
+        2'b01, 2'b10: head_q <= head_for[1];
+        2'b11: head_q <= head_for[2];
+        default: head_q <= head_for[0];
+      endcase
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       logic [ENTRIES-1:0] select;
-      queue_entry_t       entry;
+      logic [15:0]        amplitude;
       record_t            record;
       select = read_select_q[i];
-      entry = '0;
+      amplitude = '0;
       for (int k = 0; k < ENTRIES; k++) begin
-        entry = entry | (entries[k] & {$bits(queue_entry_t){select[k]}});
+        amplitude = amplitude | (entries[k].amplitude & {16{select[k]}});
       end
       head_valid[i] = count_q > 5'(i);
-      head_bank[i] = entry.bank;
+      head_bank[i] = head_q[i].bank;
       record.closed = 1'b0;
       record.count = 4'd1;
-      record.sum = {4'd0, entry.amplitude};
-      record.peak = entry.amplitude;
-      record.lane = entry.lane;
-      record.angle = entry.angle;
+      record.sum = {4'd0, amplitude};
+      record.peak = amplitude;
+      record.lane = head_q[i].lane;
+      record.angle = head_q[i].angle;
       head_record[i] = record;
     end
   end

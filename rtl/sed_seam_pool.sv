@@ -14,6 +14,7 @@ module sed_seam_pool
   input  logic [3:0]         allocate,
   input  logic [ANGLE_W-1:0] allocate_angle,
   output logic [3:0]         allocated,
+  output logic [7:0]         entry_free,
 
   // the same column one cycle later, which fills the entries taken for it
   input  logic [ANGLE_W-1:0] fill_angle,
@@ -63,6 +64,7 @@ module sed_seam_pool
   end
 
   assign entry_matched = matched;
+  assign entry_free = free;
   always_comb begin
     busy = 1'b0;
     for (int e = 0; e < 8; e++) begin
@@ -252,7 +254,6 @@ module sed_seam_pool
   end
 
   // Count the entries that will be closing at the next edge, up to two
-  logic [7:0] closing_d;
   logic [3:0] closing_total;
 
   always_comb begin
@@ -260,11 +261,10 @@ module sed_seam_pool
     for (int e = 0; e < 8; e++) begin
       logic granted;
       granted = (close_grant[0] & close_select[0][e]) | (close_grant[1] & close_select[1][e]);
-      closing_d[e] = ((state[e] == OLD) & ~(matched[e] | update_enable[e] | pending[e]))
-                   | ((state[e] == CLOSING) & ~granted);
-      closing_total = closing_total + 4'(closing_d[e]);
+      closing_total = closing_total + 4'(((state[e] == OLD) & ~(matched[e] | update_enable[e] | pending[e]))
+                                       | ((state[e] == CLOSING) & ~granted));
     end
-    closing_next = {closing_total >= 4'd2, closing_total != 4'd0};
+    closing_next = (closing_total >= 4'd2) ? 2'd2 : closing_total[1:0];
   end
 
   // Move the entries between revolutions

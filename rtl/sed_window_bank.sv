@@ -12,7 +12,8 @@ module sed_window_bank
   input  logic                     draining,
   input  logic                     become_active,
   input  logic                     become_draining,
-  input  logic [ANGLE_W-1:0]       tolerance_next,
+  input  logic [ANGLE_W:0]         reach_next,
+  input  logic [ANGLE_W:0]         expiry_bound_next,
   input  logic [ANGLE_W-1:0]       column_angle_next,
 
   // the other bank, which writes the ring this bank reads and reads the ring it writes
@@ -27,6 +28,9 @@ module sed_window_bank
   output logic [7:0][2:0]          entry_match_lane,
   output logic [7:0]               entry_usable,
   output logic [7:0]               entry_matched,
+  output logic [7:0]               entry_load,
+  output logic [7:0]               entry_load_second,
+  output logic [1:0][ANGLE_W-1:0]  fill_angle,
 
   // registered updates that land at this edge, and the hits still in the reduction
   input  logic [7:0]               update_enable,
@@ -83,7 +87,9 @@ module sed_window_bank
 
   // window state
   record_t [7:0]    entries;
+  record_t [7:0]    entry_next;
   logic [1:0][7:0]  head_select_q;
+  logic [1:0][7:0]  due_select_q;
   logic [7:0][2:0]  match_lanes;
   logic [7:0]       unmatchable;
   logic [7:0]       matched;
@@ -265,17 +271,20 @@ module sed_window_bank
   // expiry in the window, because a record carried early would be written ahead of new records
   // of smaller angle.
   logic [1:0][7:0] slot_select;
+  logic [1:0][7:0] due_select;
   record_t [1:0]   window_record;
 
   always_comb begin
     retire_from_window = from_window_q;
     slot_select[0] = head_select_q[0];
     slot_select[1] = second_from_head_q ? head_select_q[0] : head_select_q[1];
+    due_select[0] = due_select_q[0];
+    due_select[1] = second_from_head_q ? due_select_q[0] : due_select_q[1];
     for (int i = 0; i < 2; i++) begin
       if (slot_held_q[i]) begin
         retire_ready[i] = slot_due_q[i];
       end else if (retire_from_window[i]) begin
-        retire_ready[i] = draining | (|(expired & slot_select[i]));
+        retire_ready[i] = draining | (|(expired & due_select[i]));
       end else if (draining & (held_count_q == 3'd0)) begin
         retire_ready[i] = (i == 0) ? next_valid[0] : (window_has_q[0] ? next_valid[0] : next_valid[1]);
       end else begin
@@ -298,7 +307,7 @@ module sed_window_bank
       select = head_select_q[i];
       window_record[i] = '0;
       for (int e = 0; e < 8; e++) begin
-        window_record[i] = window_record[i] | ((apply[e] ? update_record[e] : entries[e]) & {64{select[e]}});
+        window_record[i] = window_record[i] | (entry_next[e] & {64{select[e]}});
       end
     end
     for (int i = 0; i < 2; i++) begin
@@ -686,30 +695,31 @@ module sed_window_bank
 
   assign close_valid = {all_closes == 2'd2, all_closes != 2'd0};
 
-  // Count the closes that will wait at the next edge, so that the port can share its slots
-  // from registers without reading the retired records
-  logic [2:0] retired_count_d;
-  logic [2:0] held_count_d;
-  logic [1:0] closing_d;
-  logic [2:0] waiting_d;
+  // Count the closes that will wait at the next edge for each count the merge can take, so
+  // that only a pick by that count follows the merge
+  logic [2:0]      retired_filled;
+  logic [2:0]      retired_count_d;
+  logic [2:0]      held_count_d;
+  logic [2:0][1:0] demand_for;
 
-  assign retired_count_d = retired_count_q + 3'(retire[0]) + 3'(retire[1]) - 3'(taken);
+  assign retired_filled = retired_count_q + 3'(retire[0]) + 3'(retire[1]);
+  assign retired_count_d = retired_filled - 3'(taken);
   assign held_count_d = held_count_q + 3'(hold_any[0]) + 3'(hold_any[1]) - 3'(held_closed) - 3'(held_retired);
 
   always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      logic [RETIRE_DEPTH-1:0] select;
-      case (taken)
-        2'd1: select = retired_select_q[j+1];
-        2'd2: select = retired_select_q[j+2];
-        default: select = retired_select_q[j];
-      endcase
-      closing_d[j] = (retired_count_d > 3'(j)) & ~|(retired_matched_d & select);
+    for (int t = 0; t < 3; t++) begin
+      logic [1:0] closing;
+      logic [2:0] waiting;
+      for (int j = 0; j < 2; j++) begin
+        closing[j] = (retired_filled > 3'(t + j)) & ~|(retired_matched_d & retired_select_q[t + j]);
+      end
+      waiting = 3'(closing[0]) + 3'(closing[1]) + held_count_d;
+      demand_for[t] = (waiting >= 3'd2) ? 2'd2 : waiting[1:0];
     end
   end
 
-  assign waiting_d = 3'(closing_d[0]) + 3'(closing_d[1]) + held_count_d;
-  assign close_demand_next = (waiting_d >= 3'd2) ? 2'd2 : waiting_d[1:0];
+  assign close_demand_next = demand_for[taken];
+
   assign close_record = all_close_record;
 
   // Drive the write ports and report drops at a full ring
@@ -864,19 +874,35 @@ module sed_window_bank
     end
   end
 
+  // Open the entry clock gates at the tail and the entry behind it, where a load can land,
+  // and pick the load in the data. This keeps the retire count off the gate enables.
+  logic [7:0]    may_load;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      may_load[e] = (tail == 3'(e)) | (tail + 3'd1 == 3'(e));
+      entry_next[e] = apply[e] ? update_record[e] : entries[e];
+    end
+  end
+
+  assign entry_load = load;
+  assign entry_load_second = load_second;
+  assign fill_angle[0] = fill_record[0].angle;
+  assign fill_angle[1] = fill_record[1].angle;
+
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic [3:0] flags_d;
     logic [3:0] flags_q;
     record_t    record_d;
 
-    assign record_d = load[e] ? load_record[e] : update_record[e];
-    assign flags_d = {load_record[e].closed | (load_record[e].lane < 3'd3), load_record[e].lane};
+    assign record_d = load[e] ? load_record[e] : entry_next[e];
+    assign flags_d = load[e] ? {load_record[e].closed | (load_record[e].lane < 3'd3), load_record[e].lane} : flags_q;
 
     sed_ring_register #(.WIDTH(64)) u_record (
       .clk     (clk),
       .reset_n (reset_n),
       .scan_en (scan_en),
-      .enable  (load[e] | apply[e]),
+      .enable  (may_load[e] | apply[e]),
       .d       (record_d),
       .q       (entries[e])
     );
@@ -885,7 +911,7 @@ module sed_window_bank
       .clk     (clk),
       .reset_n (reset_n),
       .scan_en (scan_en),
-      .enable  (load[e]),
+      .enable  (may_load[e]),
       .d       (flags_d),
       .q       (flags_q)
     );
@@ -900,7 +926,7 @@ module sed_window_bank
   logic [7:0]       expires_held;
   logic [1:0]       expires_fill;
 
-  assign expiry_bound = {1'b0, column_angle_next} - {1'b0, tolerance_next};
+  assign expiry_bound = expiry_bound_next;
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
@@ -932,7 +958,7 @@ module sed_window_bank
   // that can never match needs no entry, so it is not counted while it waits for the held buffer.
   logic due;
 
-  assign due = {1'b0, next_record[0].angle} <= ({1'b0, column_angle_next} + {1'b0, tolerance_next});
+  assign due = {1'b0, next_record[0].angle} <= reach_next;
   assign window_lost_pulse = active & next_valid[0] & ~next_unmatchable[0] & ~intake[0] & due & ~due_counted_q;
 
   // Count the window entries that the next cycle retires from, and flag the first two apart
@@ -976,16 +1002,27 @@ module sed_window_bank
     end
   end
 
-  // Rotate the one-hot copies of the head and the entry behind it
+  // Rotate the one-hot copies of the head and the entry behind it. The retire decision reads
+  // its own copy, because the record multiplexers load the other one heavily.
   for (genvar i = 0; i < 2; i++) begin : g_head_select
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         head_select_q[i] <= 8'b0000_0001 << i;
+        due_select_q[i] <= 8'b0000_0001 << i;
       end else begin
         case (window_retired)
-          2'd1: head_select_q[i] <= {head_select_q[i][6:0], head_select_q[i][7]};
-          2'd2: head_select_q[i] <= {head_select_q[i][5:0], head_select_q[i][7:6]};
-          default: head_select_q[i] <= head_select_q[i];
+          2'd1: begin
+            head_select_q[i] <= {head_select_q[i][6:0], head_select_q[i][7]};
+            due_select_q[i] <= {due_select_q[i][6:0], due_select_q[i][7]};
+          end
+          2'd2: begin
+            head_select_q[i] <= {head_select_q[i][5:0], head_select_q[i][7:6]};
+            due_select_q[i] <= {due_select_q[i][5:0], due_select_q[i][7:6]};
+          end
+          default: begin
+            head_select_q[i] <= head_select_q[i];
+            due_select_q[i] <= due_select_q[i];
+          end
         endcase
       end
     end
@@ -999,15 +1036,19 @@ module sed_window_bank
   record_t [1:0]                late_record;
   record_t [1:0]                settled_record;
 
+  // Keep a copy of each retired record for one cycle, which saves reading it back out of
+  // the retired records
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       late_q <= '0;
       late_counted_q <= '0;
       late_slot_q <= '0;
+      late_record <= '0;
     end else begin
       late_q <= retire & retire_pending;
       late_counted_q <= retire_counted;
       late_slot_q <= retired_write_q;
+      late_record <= retire_record;
     end
   end
 
@@ -1015,12 +1056,10 @@ module sed_window_bank
     unsettled = (late_slot_q[0] & {RETIRE_DEPTH{late_q[0]}}) | (late_slot_q[1] & {RETIRE_DEPTH{late_q[1]}});
     for (int i = 0; i < 2; i++) begin
       logic [7:0]              source;
-      logic [RETIRE_DEPTH-1:0] slot;
       logic [15:0]             peak;
       logic [17:0]             sum;
       logic [2:0]              lane;
       source = retired_source_q[i];
-      slot = late_slot_q[i];
       peak = '0;
       sum = '0;
       lane = '0;
@@ -1028,10 +1067,6 @@ module sed_window_bank
         peak = peak | (update_peak[e] & {16{source[e]}});
         sum = sum | (update_sum[e] & {18{source[e]}});
         lane = lane | (update_lane[e] & {3{source[e]}});
-      end
-      late_record[i] = '0;
-      for (int k = 0; k < RETIRE_DEPTH; k++) begin
-        late_record[i] = late_record[i] | (retired[k] & {64{slot[k]}});
       end
       late_peak[i] = peak;
       late_sum[i] = sum;
