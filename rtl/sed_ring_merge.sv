@@ -177,6 +177,7 @@ module sed_ring_merge
   logic [1:0][10:0]      bank_read_pointer;
   logic [1:0]            bank_reads_issued;
   logic [1:0]            bank_drain_empty;
+  logic [1:0]            bank_write_backlog;
   logic [1:0]            bank_window_lost;
   logic [1:0][1:0]       bank_ring_lost;
   logic [1:0][1:0]       bank_close_dropped;
@@ -197,6 +198,7 @@ module sed_ring_merge
       .other_draining      (bank_draining[1-e]),
       .other_read_pointer  (bank_read_pointer[1-e]),
       .other_reads_issued  (bank_reads_issued[1-e]),
+      .other_write_backlog (bank_write_backlog[1-e]),
       .head                (bank_head[e]),
       .entry_record        (bank_record[e]),
       .entry_match_lane    (bank_match_lane[e]),
@@ -233,6 +235,7 @@ module sed_ring_merge
       .read_pointer        (bank_read_pointer[e]),
       .reads_issued        (bank_reads_issued[e]),
       .drain_empty         (bank_drain_empty[e]),
+      .write_backlog       (bank_write_backlog[e]),
       .window_lost_pulse   (bank_window_lost[e]),
       .ring_lost_pulse     (bank_ring_lost[e]),
       .close_dropped_pulse (bank_close_dropped[e])
@@ -833,9 +836,12 @@ module sed_ring_merge
     end
   end
 
+  // Carry the running revolution's closes while the drain and the seam entries hold both slots
+  // and its retired records back up, so that its retirement does not wait for the whole drain
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      bank_close_defer[e] = ~close_stage_free;
+      bank_close_defer[e] = ~close_stage_free
+                          | (bank_active[e] & bank_write_backlog[e] & (drain_share + seam_share == 2'd2));
       if (!close_stage_free) begin
         bank_close_slots[e] = 2'd0;
       end else if (bank_draining[e]) begin

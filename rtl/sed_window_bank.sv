@@ -21,6 +21,7 @@ module sed_window_bank
   input  logic                     other_draining,
   input  logic [10:0]              other_read_pointer,
   input  logic                     other_reads_issued,
+  input  logic                     other_write_backlog,
 
   // entries seen by the match
   output logic [2:0]               head,
@@ -73,6 +74,7 @@ module sed_window_bank
   output logic [10:0]              read_pointer,
   output logic                     reads_issued,
   output logic                     drain_empty,
+  output logic                     write_backlog,
   output logic                     window_lost_pulse,
   output logic [1:0]               ring_lost_pulse,
   output logic [1:0]               close_dropped_pulse
@@ -195,7 +197,14 @@ module sed_window_bank
     end
   end
 
-  assign issue_0 = reading & (read_pointer_q < read_limit) & credit[read_pointer_q[0]];
+  // Hold the drain's reads while the running revolution's retired records wait for a write,
+  // unless that write waits for this read pointer. The drain would otherwise read its ring in
+  // every cycle, and the running revolution's retirement would stall behind it.
+  logic drain_yield;
+
+  assign write_backlog = retired_count_q >= 3'(RETIRE_DEPTH - 2);
+  assign drain_yield = draining & other_write_backlog & (other_write_count < read_pointer_q);
+  assign issue_0 = reading & (read_pointer_q < read_limit) & credit[read_pointer_q[0]] & ~drain_yield;
   assign issue_1 = issue_0 & (read_index_1 < read_limit) & credit[read_index_1[0]];
 
   always_comb begin
