@@ -2249,7 +2249,7 @@ module sed_tb;
     int stop_columns;
     int fast_columns;
     step = 4096;
-    stop_columns = 4;
+    stop_columns = 30;
     fast_columns = 128;
     void'($value$plusargs("stop_columns=%d", stop_columns));
     void'($value$plusargs("fast_columns=%d", fast_columns));
