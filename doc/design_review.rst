@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is still open, and R-8 to R-12 are settled by the specification as the rows say. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +118,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R-7
      - A revolution stopped after 10 to 100 columns, with the stream stalled during the drain, counts 1 to 40 in ``WINDOW_LOST`` (4 at 30 columns) although no stretch of twice the tolerance holds more than two records. The drain still reads the ring that the new revolution writes, the writes wait behind the reads, and retirement backs up into the retired queue.
      - high
-     - none in the RTL yet. The drain reads its ring on both banks in every cycle, so the running revolution's retirements into that ring never get a write, its retired queue fills and retirement stops. A fix in two parts (the drain holds its reads while four or more of the running revolution's retired records wait, unless their write waits for the drain's read position, and the running revolution carries its closes while the drain and the seam entries hold both close places) passes the case at 10 and 30 columns in a copy of the RTL, with all twelve bench runs passing.
-     - bench run ``test=dr6`` with ``+stop_columns=30``
-     - fails at ``31984cd`` (the bench runs the case at 4 columns, which passes); open
+     - The drain read its ring on both banks in every cycle, so the running revolution's retirements into that ring never got a write. The drain now holds its reads while four or more of the running revolution's retired records wait, unless their write waits for the drain's read position, and the running revolution carries its closes while the drain and the seam entries hold both close places. The Window and Closing and events sections say so.
+     - bench run ``test=dr6``, which now stops the revolution after 30 columns (also passes at 10)
+     - failed at ``31984cd``; passes at ``09c01c2``
    * - R-8
      - In the same stopped revolution, 1.5 new records per column after a previous revolution of 256 dense columns that all close loses candidates: ``CANDIDATE_LOST`` is 5 at 60 columns and 28 at 100, with the same number of one-track events missing.
      - high

@@ -149,7 +149,7 @@ Candidates meet the previous records in a window of eight entries. Each cycle th
 
 Records in lanes 0 to 2 and records marked closed can never match. They are read into a buffer of four records without taking a window entry, and they close from it as soon as the close queue has room. A buffered record that is still waiting when every record read before it has retired, and the columns have passed its angle, retires in its place like any other record: it enters the close queue if the queue has room, and is otherwise carried into the current ring as described under Closing and events. When the buffer is full, such a record takes a window entry instead and retires from it when it expires. For the same reason a record whose latest lane is 0 to 2 closes when it is written, if the close queue has room, instead of waiting for the next revolution. Its event is the same, and it leaves one revolution earlier.
 
-The window has a second bank of eight entries that collects a copy of the first eight records written into the current ring. At an accepted strobe the banks swap, so the next revolution starts with a full window, and the reads of the new previous ring continue behind it while the last writes of the finished revolution complete. Reads of a ring have priority over its writes, except that the running revolution's reads give way to the drain's writes into the same ring on one SRAM bank while three or more records read from that bank wait in the read-ahead registers.
+The window has a second bank of eight entries that collects a copy of the first eight records written into the current ring. At an accepted strobe the banks swap, so the next revolution starts with a full window, and the reads of the new previous ring continue behind it while the last writes of the finished revolution complete. Reads of a ring have priority over its writes, except that the running revolution's reads give way to the drain's writes into the same ring on one SRAM bank while three or more records read from that bank wait in the read-ahead registers. In turn, the drain's reads give way to the running revolution's writes into the drained ring while four or more of its retired records wait, unless those writes wait for the drain's read position.
 
 A record is lost to the window when it has been read, is due at the next column (its angle minus the tolerance has reached that column's angle) and finds all eight entries taken. It is counted once in ``WINDOW_LOST``, enters the window when an entry frees, and can miss matches. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records that take window entries. These are the records of lanes 3 to 7 that are not seam records, and, while the buffer is full, the closed and low-lane records that the buffer cannot take. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
 
@@ -166,7 +166,7 @@ At an accepted strobe the revolution ends. The window entries and seam entries o
 Closing and events
 ------------------
 
-A record closes when it retires without candidates, at the drain, or as it is read if it is already marked closed or lies in lanes 0 to 2. A closing record enters the close queue of the event path, which takes up to two records per cycle. When the queue has no room, the record is instead carried into the current ring with its closed bit set, at its place in angle order, and it closes again when the next revolution reads it. A closed record that finds both the queue and its ring full is lost and counted in ``EVENT_LOST``. A seam record that closes is never carried into a ring: it waits in its seam entry until the queue has room, and the entry is free again once it has left.
+A record closes when it retires without candidates, at the drain, or as it is read if it is already marked closed or lies in lanes 0 to 2. A closing record enters the close queue of the event path, which takes up to two records per cycle. When the queue has no room, the record is instead carried into the current ring with its closed bit set, at its place in angle order, and it closes again when the next revolution reads it. A closed record that finds both the queue and its ring full is lost and counted in ``EVENT_LOST``. During a drain, a closing record of the running revolution is carried at once when the drain and the seam entries hold both places of the queue and four or more of the revolution's retired records wait. A seam record that closes is never carried into a ring: it waits in its seam entry until the queue has room, and the entry is free again once it has left.
 
 The event path takes one record per cycle from the queue, looks up its size code and writes the event into the event FIFO, two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` of 256 words. The FIFO feeds a registered AXI4-Stream slice at the east edge. The size-table index is
 

@@ -34,7 +34,7 @@ Closed:
 
 Open:
 - Mutants: five survivors. Four are believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the fourth slot's group select (a fourth peak lies in lane 6 or 7, which no record can match), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). One has no test yet: the second ring write slot of window bank 1 forced free for a carried close, which needs a carried close during a drain on the same ring.
-- Cases found by probes and a third review, all open and listed as R-7 to R-12 in `doc/design_review.rst`: in a revolution stopped after 10 to 100 columns with the stream stalled during the drain, run `dr6` with `+stop_columns=30` counts 4 in `WINDOW_LOST` although no stretch of twice the tolerance holds more than two records, and with `+stop_columns=60` loses 5 candidates (the bench runs the case at 4 columns, which passes). Four more cases were worked by hand: closed records holding window entries, seam entries held by closed records waiting for the queue, the drain bound against read priority, and event order for buffered closed records.
+- The third review's cases (`doc/design_review.rst`): R-7, window records lost while a stopped revolution drains with the stream stalled, is fixed in the RTL of `09c01c2` and run by the bench. R-8 to R-12 are settled by the specification. R-8 is a load beyond the rings' two writes per cycle (bench run `dr6` with `+stop_columns=60` still expects no loss and fails, so it is not run), and R-9 and R-10 were shown in bench steps that are not part of the bench.
 - Timing of the ring merge, which is also about seven times its planned size. In the placement of `b73eb63` the worst paths run from the new-record queue's read select into the seam close shares (-3.56 ns), and from the registered match assignment into the seam pool's read-ahead (-3.34 ns). After the tree of run `cts-final` the worst are the held closed records' read into the second close stage and the seam shares (-3.78 ns), and the window head select into the entry clock gates (-3.74 ns). 2,935 endpoints miss after placement, every one in the ring merge. The core domain's synchronous reset, which missed by 1.9 ns in a clock-tree run of `dc80239`, now meets with 1.98 ns to spare after the tree.
 - The block's size: 107,980 cells after synthesis by sign-off's count (`4fa746c`, buffers and ties aside) against at most 96,000, 1.5 times the locked planned size of 64,000. It is listed in `signoff/pending`.
 - RTL freeze and the final outline at 46% utilization.
