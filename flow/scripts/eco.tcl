@@ -36,10 +36,25 @@ proc timing_summary {label} {
   }
 }
 timing_summary before
+
+# decide what to repair
+# Leave the register ports out of hold. With both corners loaded, the forwarded clock takes the slow
+# corner's latency up to the divider at the fast corner too, which shows some 1.6 ns of false hold
+# misses on the s_axil_ ports. Sign-off judges these ports one corner at a time.
+set register_ports [get_ports s_axil_*]
+set_false_path -hold -to $register_ports
+set_false_path -hold -from $register_ports
 set hold_slack [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 set setup_slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-if {$hold_slack >= 0 && $setup_slack >= 0} {
-  puts "eco: no violations, the routed database stands"
+# Repair setup here only when the last paths are within half a nanosecond. A larger miss is the
+# RTL's to fix, and buffers added on the routed database would not close it.
+set setup_window -0.5
+set repair_hold [expr {$hold_slack < 0}]
+set repair_setup [expr {$setup_slack < 0 && $setup_slack >= $setup_window}]
+puts [format "eco: hold %.3f ns, setup %.3f ns, repair hold %s, repair setup %s" $hold_slack $setup_slack \
+  [expr {$repair_hold ? "yes" : "no"}] [expr {$repair_setup ? "yes" : "no"}]]
+if {!$repair_hold && !$repair_setup} {
+  puts "eco: nothing within reach of an ECO, the routed database stands"
   write_db $results/12_eco.odb
   exit
 }
@@ -69,17 +84,15 @@ foreach inst [$block getInsts] {
 # repair hold first, then setup, on the routed parasitics
 remove_fillers
 global_route -start_incremental
-# Leave the register ports out of hold repair. With both corners loaded, the forwarded clock
-# takes the slow corner's latency up to the divider at the fast corner too, and hold repair put
-# some 6 ns of delay cells on each s_axil_ output. Sign-off judges these ports one corner at a time.
-set register_ports [get_ports s_axil_*]
-set_false_path -hold -to $register_ports
-set_false_path -hold -from $register_ports
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 unset_path_exceptions -hold -to $register_ports
 unset_path_exceptions -hold -from $register_ports
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
-  -max_passes $::env(ECO_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning -verbose
+if {$repair_setup} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
+    -max_passes $::env(ECO_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning -verbose
+}
 
 # move only the new and resized cells
 set locked {}
@@ -116,7 +129,7 @@ detailed_route \
 
 # rerouted long nets can break the antenna rules again
 set round 0
-while {[check_antennas -report_file $reports/eco_antennas.txt] > 0 && $round < 3} {
+while {[check_antennas -report_file $reports/eco_antennas.txt] > 0 && $round < $::env(DRT_ANTENNA_ROUNDS)} {
   incr round
   puts "eco: antenna repair, round $round"
   repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10
