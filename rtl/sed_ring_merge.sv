@@ -756,7 +756,6 @@ module sed_ring_merge
   logic [1:0] tail_closes;
 
   // Stage the closes in output registers, which the event path takes whole
-  logic [1:0] close_offer;
   record_t    offer_record_0;
   record_t    offer_record_1;
   logic [1:0] close_dropped_next;
@@ -767,23 +766,65 @@ module sed_ring_merge
   record_t    stage_record_0;
   record_t    stage_record_1;
 
+  // Fill the stage slots from the shares and the valid bits of the sources
+  function automatic logic [1:0] offer_valid(logic [1:0] drain, logic [1:0] seam,
+                                             logic [1:0] draining_valid, logic [1:0] running_valid);
+    logic [1:0] offer;
+    if (drain != 2'd0) begin
+      offer[0] = draining_valid[0];
+    end else if (seam != 2'd0) begin
+      offer[0] = 1'b1;
+    end else begin
+      offer[0] = running_valid[0];
+    end
+    if (drain == 2'd2) begin
+      offer[1] = draining_valid[1];
+    end else if ((drain == 2'd1) & (seam != 2'd0)) begin
+      offer[1] = 1'b1;
+    end else if (drain == 2'd1) begin
+      offer[1] = running_valid[0];
+    end else if (seam == 2'd2) begin
+      offer[1] = 1'b1;
+    end else if (seam == 2'd1) begin
+      offer[1] = running_valid[0];
+    end else begin
+      offer[1] = running_valid[1];
+    end
+    return offer;
+  endfunction
+
+  // Register the shares and the source valid bits, and fill the slots after the register,
+  // so that the valid bits of the closes leave the ring writer's walk at the bank
+  logic [1:0] stage_drain_share_q;
+  logic [1:0] stage_seam_share_q;
+  logic [1:0] stage_draining_valid_q;
+  logic [1:0] stage_running_valid_q;
+
+  assign stage_valid = offer_valid(stage_drain_share_q, stage_seam_share_q, stage_draining_valid_q,
+                                   stage_running_valid_q);
+  assign stage_second = stage_valid == 2'b10;
   assign close_stage_free = (stage_valid == 2'b00) | close_ready;
 
-  // Present a single close on port 0, selected by a flag of its own so that the valid bits
-  // do not drive the record multiplexer
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      stage_valid <= 2'b00;
-      stage_second <= 1'b0;
+      stage_drain_share_q <= 2'd0;
+      stage_seam_share_q <= 2'd0;
+      stage_draining_valid_q <= 2'b00;
+      stage_running_valid_q <= 2'b00;
       close_dropped <= 2'b00;
     end else begin
       close_dropped <= close_dropped_next;
       if (close_stage_free) begin
-        stage_valid <= close_offer;
-        stage_second <= close_offer == 2'b10;
+        stage_drain_share_q <= drain_share;
+        stage_seam_share_q <= seam_share;
+        stage_draining_valid_q <= bank_close_valid[draining_bank];
+        stage_running_valid_q <= bank_close_valid[active_q];
       end
     end
   end
+
+  // Present a single close on port 0, selected by the second flag so that port 0 needs no
+  // record of its own
 
   assign close_valid = {&stage_valid, |stage_valid};
   assign close_record_0 = stage_second ? stage_record_1 : stage_record_0;
@@ -864,13 +905,9 @@ module sed_ring_merge
   record_t [1:0] seam_offer;
 
   always_comb begin
-    logic [1:0]    draining_valid;
     record_t [1:0] draining_record;
-    logic [1:0]    running_valid;
     record_t [1:0] running_record;
-    draining_valid = bank_close_valid[draining_bank];
     draining_record = bank_close_record[draining_bank];
-    running_valid = bank_close_valid[active_q];
     running_record = bank_close_record[active_q];
     seam_offer[0] = (head_closes != 2'd0) ? seam_closing_record[0][0] : seam_closing_record[1][0];
     case (head_closes)
@@ -879,32 +916,23 @@ module sed_ring_merge
       default: seam_offer[1] = seam_closing_record[0][1];
     endcase
     if (drain_share != 2'd0) begin
-      close_offer[0] = draining_valid[0];
       offer_record_0 = draining_record[0];
     end else if (seam_share != 2'd0) begin
-      close_offer[0] = 1'b1;
       offer_record_0 = seam_offer[0];
     end else begin
-      close_offer[0] = running_valid[0];
       offer_record_0 = running_record[0];
     end
     if (drain_share == 2'd2) begin
-      close_offer[1] = draining_valid[1];
       offer_record_1 = draining_record[1];
     end else if ((drain_share == 2'd1) & (seam_share != 2'd0)) begin
-      close_offer[1] = 1'b1;
       offer_record_1 = seam_offer[0];
     end else if (drain_share == 2'd1) begin
-      close_offer[1] = running_valid[0];
       offer_record_1 = running_record[0];
     end else if (seam_share == 2'd2) begin
-      close_offer[1] = 1'b1;
       offer_record_1 = seam_offer[1];
     end else if (seam_share == 2'd1) begin
-      close_offer[1] = running_valid[0];
       offer_record_1 = running_record[0];
     end else begin
-      close_offer[1] = running_valid[1];
       offer_record_1 = running_record[1];
     end
   end
@@ -1005,37 +1033,42 @@ module sed_ring_merge
   assign close_dropped_next = {dropped_total >= 3'd2, dropped_total != 3'd0};
 
   // Count the losses
-  logic [2:0] candidate_lost_step;
-  logic [2:0] seam_lost_step;
-  logic [2:0] ring_lost_step;
-
   logic [3:0] queue_refused;
 
   assign queue_refused = queue_push & ~queue_accepted;
-  assign candidate_lost_step = 3'(queue_refused[0]) + 3'(queue_refused[1]) + 3'(queue_refused[2]) + 3'(queue_refused[3]);
-  assign seam_lost_step = 3'(seam_overflow[0]) + 3'(seam_overflow[1]) + 3'(seam_overflow[2]) + 3'(seam_overflow[3]);
-  assign ring_lost_step = 3'(bank_ring_lost[0][0]) + 3'(bank_ring_lost[0][1])
-                        + 3'(bank_ring_lost[1][0]) + 3'(bank_ring_lost[1][1]);
 
-  // Register the steps, so that the counters sit off the paths that cause the losses
+  // Register the lost records one by one and add them up after the register, so that the
+  // counters and their adders sit off the paths that cause the losses
+  logic [3:0]      candidate_lost_q;
+  logic [1:0]      window_lost_q;
+  logic [3:0]      seam_lost_q;
+  logic [1:0][1:0] ring_lost_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      candidate_lost_q <= '0;
+      window_lost_q <= '0;
+      seam_lost_q <= '0;
+      ring_lost_q <= '0;
+    end else begin
+      candidate_lost_q <= queue_refused;
+      window_lost_q <= bank_window_lost;
+      seam_lost_q <= seam_overflow;
+      ring_lost_q <= bank_ring_lost;
+    end
+  end
+
   logic [2:0] candidate_lost_late;
   logic [2:0] window_lost_late;
   logic [2:0] seam_lost_late;
   logic [2:0] ring_lost_late;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      candidate_lost_late <= '0;
-      window_lost_late <= '0;
-      seam_lost_late <= '0;
-      ring_lost_late <= '0;
-    end else begin
-      candidate_lost_late <= candidate_lost_step;
-      window_lost_late <= 3'(bank_window_lost[0]) + 3'(bank_window_lost[1]);
-      seam_lost_late <= seam_lost_step;
-      ring_lost_late <= ring_lost_step;
-    end
-  end
+  assign candidate_lost_late = 3'(candidate_lost_q[0]) + 3'(candidate_lost_q[1]) + 3'(candidate_lost_q[2])
+                             + 3'(candidate_lost_q[3]);
+  assign window_lost_late = 3'(window_lost_q[0]) + 3'(window_lost_q[1]);
+  assign seam_lost_late = 3'(seam_lost_q[0]) + 3'(seam_lost_q[1]) + 3'(seam_lost_q[2]) + 3'(seam_lost_q[3]);
+  assign ring_lost_late = 3'(ring_lost_q[0][0]) + 3'(ring_lost_q[0][1]) + 3'(ring_lost_q[1][0])
+                        + 3'(ring_lost_q[1][1]);
 
   sed_ring_counter u_candidate_lost (
     .clk     (clk),

@@ -98,8 +98,12 @@ module sed_ring_queue
   head_t [2:0][1:0] head_for;
   head_t [1:0]      head_q;
 
+  // The two oldest stored records are the head registers themselves, so only the third and
+  // the fourth are read through the one-hot pointers
   always_comb begin
-    for (int m = 0; m < 4; m++) begin
+    stored[0] = head_q[0];
+    stored[1] = head_q[1];
+    for (int m = 2; m < 4; m++) begin
       logic [ENTRIES-1:0] select;
       select = read_select_q[m % 2];
       stored[m] = '0;

@@ -87,6 +87,26 @@ module sed_window_bank
   localparam int HELD_DEPTH = 4;
   localparam int YIELD_LEVEL = 3;
 
+  // Compare two angles through a tree of bit pairs, because the ripple form that the area
+  // mapping keeps is too deep for the ring writer's walk
+  function automatic logic angle_below(logic [ANGLE_W:0] a, logic [ANGLE_W:0] b);
+    logic [31:0] below;
+    logic [31:0] equal;
+    below = '0;
+    equal = '1;
+    for (int i = 0; i <= ANGLE_W; i++) begin
+      below[i] = ~a[i] & b[i];
+      equal[i] = a[i] ~^ b[i];
+    end
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 0; i + span < 32; i = i + 2 * span) begin
+        below[i] = below[i+span] | (equal[i+span] & below[i]);
+        equal[i] = equal[i+span] & equal[i];
+      end
+    end
+    return below[0];
+  endfunction
+
   // window state
   record_t [7:0]    entries;
   record_t [7:0]    entry_next;
@@ -111,6 +131,9 @@ module sed_window_bank
   logic [1:0]               issue_stage3;
   record_t [1:0][DEPTH-1:0] fifo;
   logic [1:0][DEPTH-1:0]    fifo_read_q;
+  logic [1:0][ANGLE_W-1:0]  fifo_head_angle_q;
+  logic [1:0][2:0]          fifo_head_lane_q;
+  logic [1:0]               fifo_head_closed_q;
   logic [1:0][2:0]          fifo_write_q;
   logic [1:0][2:0]          fifo_count_q;
   logic                     due_counted_q;
@@ -232,12 +255,17 @@ module sed_window_bank
     for (int b = 0; b < 2; b++) begin
       record_t [DEPTH-1:0] slots;
       logic [DEPTH-1:0]    read_select;
+      record_t             oldest;
       slots = fifo[b];
       read_select = fifo_read_q[b];
-      fifo_head[b] = '0;
+      oldest = '0;
       for (int k = 0; k < DEPTH; k++) begin
-        fifo_head[b] = fifo_head[b] | (slots[k] & {64{read_select[k]}});
+        oldest = oldest | (slots[k] & {64{read_select[k]}});
       end
+      oldest.angle = fifo_head_angle_q[b];
+      oldest.lane = fifo_head_lane_q[b];
+      oldest.closed = fifo_head_closed_q[b];
+      fifo_head[b] = oldest;
     end
   end
 
@@ -475,9 +503,9 @@ module sed_window_bank
       logic [2:0] earlier;
       for (int i = 0; i < 3; i++) begin
         if (retired_valid[i]) begin
-          earlier[i] = new_record[j].angle < retired_head[i].angle;
+          earlier[i] = angle_below({1'b0, new_record[j].angle}, {1'b0, retired_head[i].angle});
         end else if (beyond_valid) begin
-          earlier[i] = new_record[j].angle < beyond_angle;
+          earlier[i] = angle_below({1'b0, new_record[j].angle}, {1'b0, beyond_angle});
         end else begin
           earlier[i] = previous_exhausted & ~window_has_q[0];
         end
@@ -967,7 +995,7 @@ module sed_window_bank
   // that can never match needs no entry, so it is not counted while it waits for the held buffer.
   logic due;
 
-  assign due = {1'b0, next_record[0].angle} <= reach_next;
+  assign due = ~angle_below(reach_next, {1'b0, next_record[0].angle});
   assign window_lost_pulse = active & next_valid[0] & ~next_unmatchable[0] & ~intake[0] & due & ~due_counted_q;
 
   // Count the window entries that the next cycle retires from, and flag the first two apart
@@ -1364,9 +1392,44 @@ module sed_window_bank
 
   // Keep the read-ahead queues, one per bank
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic push;
+    logic             push;
+    record_t          fifo_in;
+    logic [DEPTH-1:0] read_after;
+    logic [DEPTH-1:0] read_next;
+    logic [DEPTH-1:0] write_select;
+    record_t          fifo_second;
 
     assign push = issue_stage3[b] | copy_push[b];
+    assign fifo_in = copy_push[b] ? copy_push_record[b] : read_data[b];
+
+    // Keep the angle, lane and closed bit of the oldest record in registers, loaded from the
+    // slot that is oldest after this edge, so that the walk starts from flops
+    assign read_after = {fifo_read_q[b][DEPTH-2:0], fifo_read_q[b][DEPTH-1]};
+    assign read_next = fifo_pop[b] ? read_after : fifo_read_q[b];
+
+    always_comb begin
+      fifo_second = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        write_select[k] = fifo_write_q[b] == 3'(k);
+        fifo_second = fifo_second | (fifo[b][k] & {64{read_after[k]}});
+      end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        fifo_head_angle_q[b] <= '0;
+        fifo_head_lane_q[b] <= '0;
+        fifo_head_closed_q[b] <= 1'b0;
+      end else if (push & |(write_select & read_next)) begin
+        fifo_head_angle_q[b] <= fifo_in.angle;
+        fifo_head_lane_q[b] <= fifo_in.lane;
+        fifo_head_closed_q[b] <= fifo_in.closed;
+      end else if (fifo_pop[b]) begin
+        fifo_head_angle_q[b] <= fifo_second.angle;
+        fifo_head_lane_q[b] <= fifo_second.lane;
+        fifo_head_closed_q[b] <= fifo_second.closed;
+      end
+    end
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
@@ -1390,7 +1453,7 @@ module sed_window_bank
         .reset_n (reset_n),
         .scan_en (scan_en),
         .enable  (push & (fifo_write_q[b] == 3'(k))),
-        .d       (copy_push[b] ? copy_push_record[b] : read_data[b]),
+        .d       (fifo_in),
         .q       (fifo[b][k])
       );
     end
