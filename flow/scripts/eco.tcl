@@ -8,20 +8,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# extract, with each corner's RC
-define_process_corner -ext_model_index 0 nominal
-proc annotate_parasitics {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::results/12_eco_nominal.spef
-  set nominal [exec cat $::results/12_eco_nominal.spef]
-  foreach {corner scale} [list slow $::env(RC_SCALE_SLOW) fast $::env(RC_SCALE_FAST)] {
-    set spef [open $::results/12_eco_$corner.spef w]
-    puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $spef
-    read_spef -corner $corner $::results/12_eco_$corner.spef
+# extract each corner's RC in a session of its own
+# Extraction in this session would alter the router's patches, and the detailed router then stops on
+# them as non-orthogonal wires (DRT-1010) when it routes the repaired nets.
+proc annotate_parasitics {odb} {
+  set prefix $::results/12_eco_[file rootname [file tail $odb]]
+  exec env EXTRACT_ODB=$odb EXTRACT_PREFIX=$prefix openroad -no_init -threads $::env(NUM_CORES) -exit \
+    flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
-annotate_parasitics
+annotate_parasitics $results/11_fill.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/ilion_sed_func.sdc
 set_propagated_clock [all_clocks]
@@ -144,5 +142,5 @@ global_connect
 write_db $results/12_eco.odb
 
 # slack after the edits, with the new wires extracted
-annotate_parasitics
+annotate_parasitics $results/12_eco.odb
 timing_summary after
