@@ -81,7 +81,7 @@ fill: detail_route
 
 # last timing fixes on the routed database
 eco: fill
-	@$(STAGE) eco $(RESULTS_DIR)/12_eco.odb $(RESULTS_DIR)/11_fill.odb $(BACKEND) flow/scripts/eco.tcl -- \
+	@$(STAGE) eco $(RESULTS_DIR)/12_eco.odb $(RESULTS_DIR)/11_fill.odb $(BACKEND) flow/scripts/eco.tcl flow/scripts/extract.tcl -- \
 	  $(OPENROAD) flow/scripts/eco.tcl
 
 # final database, DEF, netlist and reports

@@ -55,13 +55,6 @@ puts $summary "antenna nets $antenna_nets"
 close $summary
 puts [exec cat $reports/final_timing.txt]
 
-# area and wire length
+# area
+# Sign-off's routing check reports the wire length by layer.
 report_design_area
-set wire_length 0
-foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    incr wire_length [$wire getLength]
-  }
-}
-puts [format "final: signal wire length %.0f um" [expr {double($wire_length) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
