@@ -3,7 +3,7 @@
 
 set block [ord::get_db_block]
 
-# find the scan flop whose scan input a net reaches, through buffers
+# find the scan flop whose scan input a net reaches, through buffers and hold delay cells
 proc next_scan_flop {net} {
   set pending [list $net]
   while {[llength $pending] > 0} {
@@ -17,7 +17,7 @@ proc next_scan_flop {net} {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         return $inst
       }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
