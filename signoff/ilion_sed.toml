@@ -31,6 +31,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
 
+# outputs that the formats hold at zero
+[[allow]]
+what = "constant_output"
+names = ["evt_tdata[23]", "evt_tdata[28]", "evt_tdata[29]", "evt_tdata[30]", "evt_tdata[31]", "s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rdata[31]"]
+reason = "bits 23 and 31:28 of the event word are zero, responses are only OKAY or SLVERR, and no register has a bit 31 that can be one"
+
+# inputs that no register uses
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are 32-bit words at aligned addresses, and no register has bits 31 or 30 that can be written"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axil_n"]
