@@ -163,7 +163,8 @@ module sed_ring_merge
   logic [1:0]            bank_close_defer;
   logic [1:0][1:0]       bank_close_valid;
   record_t [1:0][1:0]    bank_close_record;
-  logic [1:0][1:0]       bank_close_demand_next;
+  logic [1:0][1:0]       bank_close_demand;
+  logic                  close_stage_free;
   logic [1:0][1:0]       bank_read_request;
   logic [1:0][1:0][8:0]  bank_read_address;
   record_t [1:0][1:0]    ring_read_data;
@@ -218,9 +219,10 @@ module sed_ring_merge
       .new_take            (bank_new_take[e]),
       .close_slots         (bank_close_slots[e]),
       .close_defer         (bank_close_defer[e]),
+      .close_stage_load    (close_stage_free),
       .close_valid         (bank_close_valid[e]),
       .close_record        (bank_close_record[e]),
-      .close_demand_next   (bank_close_demand_next[e]),
+      .close_demand        (bank_close_demand[e]),
       .read_request        (bank_read_request[e]),
       .read_address        (bank_read_address[e]),
       .read_data           (ring_read_data[e]),
@@ -756,10 +758,7 @@ module sed_ring_merge
   logic [1:0] tail_closes;
 
   // Stage the closes in output registers, which the event path takes whole
-  record_t    offer_record_0;
-  record_t    offer_record_1;
   logic [1:0] close_dropped_next;
-  logic       close_stage_free;
 
   logic [1:0] stage_valid;
   logic       stage_second;
@@ -793,15 +792,48 @@ module sed_ring_merge
     return offer;
   endfunction
 
-  // Register the shares and the source valid bits, and fill the slots after the register,
-  // so that the valid bits of the closes leave the ring writer's walk at the bank
-  logic [1:0] stage_drain_share_q;
-  logic [1:0] stage_seam_share_q;
-  logic [1:0] stage_draining_valid_q;
-  logic [1:0] stage_running_valid_q;
+  // Register the shares, the bank roles and the seam closes here and the bank closes in their
+  // banks, and fill the slots after the registers, so that the walk of each bank ends at a
+  // register beside it
+  logic [1:0]    stage_drain_share_q;
+  logic [1:0]    stage_seam_share_q;
+  logic          stage_active_q;
+  logic          stage_draining_bank;
+  record_t [1:0] seam_offer;
+  record_t [1:0] seam_stage;
 
-  assign stage_valid = offer_valid(stage_drain_share_q, stage_seam_share_q, stage_draining_valid_q,
-                                   stage_running_valid_q);
+  assign stage_draining_bank = ~stage_active_q;
+  assign stage_valid = offer_valid(stage_drain_share_q, stage_seam_share_q, bank_close_valid[stage_draining_bank],
+                                   bank_close_valid[stage_active_q]);
+
+  // Fill the stage slots with the records of the sources that own them
+  always_comb begin
+    record_t [1:0] draining_record;
+    record_t [1:0] running_record;
+    draining_record = bank_close_record[stage_draining_bank];
+    running_record = bank_close_record[stage_active_q];
+    if (stage_drain_share_q != 2'd0) begin
+      stage_record_0 = draining_record[0];
+    end else if (stage_seam_share_q != 2'd0) begin
+      stage_record_0 = seam_stage[0];
+    end else begin
+      stage_record_0 = running_record[0];
+    end
+    if (stage_drain_share_q == 2'd2) begin
+      stage_record_1 = draining_record[1];
+    end else if ((stage_drain_share_q == 2'd1) & (stage_seam_share_q != 2'd0)) begin
+      stage_record_1 = seam_stage[0];
+    end else if (stage_drain_share_q == 2'd1) begin
+      stage_record_1 = running_record[0];
+    end else if (stage_seam_share_q == 2'd2) begin
+      stage_record_1 = seam_stage[1];
+    end else if (stage_seam_share_q == 2'd1) begin
+      stage_record_1 = running_record[0];
+    end else begin
+      stage_record_1 = running_record[1];
+    end
+  end
+
   assign stage_second = stage_valid == 2'b10;
   assign close_stage_free = (stage_valid == 2'b00) | close_ready;
 
@@ -809,16 +841,14 @@ module sed_ring_merge
     if (!reset_n) begin
       stage_drain_share_q <= 2'd0;
       stage_seam_share_q <= 2'd0;
-      stage_draining_valid_q <= 2'b00;
-      stage_running_valid_q <= 2'b00;
+      stage_active_q <= 1'b0;
       close_dropped <= 2'b00;
     end else begin
       close_dropped <= close_dropped_next;
       if (close_stage_free) begin
         stage_drain_share_q <= drain_share;
         stage_seam_share_q <= seam_share;
-        stage_draining_valid_q <= bank_close_valid[draining_bank];
-        stage_running_valid_q <= bank_close_valid[active_q];
+        stage_active_q <= active_q;
       end
     end
   end
@@ -830,33 +860,22 @@ module sed_ring_merge
   assign close_record_0 = stage_second ? stage_record_1 : stage_record_0;
   assign close_record_1 = stage_record_1;
 
-  sed_ring_register #(.WIDTH(64)) u_close_record_0 (
+  sed_ring_register #(.WIDTH(128)) u_seam_stage (
     .clk     (clk),
     .reset_n (reset_n),
     .scan_en (scan_en),
     .enable  (close_stage_free),
-    .d       (offer_record_0),
-    .q       (stage_record_0)
-  );
-
-  sed_ring_register #(.WIDTH(64)) u_close_record_1 (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .scan_en (scan_en),
-    .enable  (close_stage_free),
-    .d       (offer_record_1),
-    .q       (stage_record_1)
+    .d       (seam_offer),
+    .q       (seam_stage)
   );
 
   // Split the two slots a cycle ahead as if the stage were free, from the closes that will
   // wait at the next edge, and apply the stage state last. Only the slot counts and the
-  // grants then wait for the port. The seam share is prepared for each drain share, so that
-  // only a pick by the drain share follows the ring writer.
-  logic       draining_next;
-  logic [1:0] drain_share_next;
+  // grants then wait for the port. The banks register their close demand, and the seam share
+  // is registered for each drain share, so that only picks by the roles and the drain share
+  // follow the registers.
   logic [2:0][1:0] seam_share_for;
-
-  assign draining_next = first_swap ? draining_q : (swap | (draining_q & ~drain_done));
+  logic [2:0][1:0] seam_share_for_q;
 
   always_comb begin
     seam_total = 3'(seam_closing_next[0]) + 3'(seam_closing_next[1]);
@@ -864,17 +883,24 @@ module sed_ring_merge
     for (int d = 0; d < 3; d++) begin
       seam_share_for[d] = (seam_waiting < 2'(2 - d)) ? seam_waiting : 2'(2 - d);
     end
-    drain_share_next = draining_next ? bank_close_demand_next[~active_next] : 2'd0;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      drain_share <= 2'd0;
-      seam_share <= 2'd0;
+      seam_share_for_q <= '0;
     end else begin
-      drain_share <= drain_share_next;
-      seam_share <= seam_share_for[drain_share_next];
+      seam_share_for_q <= seam_share_for;
     end
+  end
+
+  assign drain_share = draining_q ? bank_close_demand[draining_bank] : 2'd0;
+
+  always_comb begin
+    case (drain_share)
+      2'd0: seam_share = seam_share_for_q[0];
+      2'd1: seam_share = seam_share_for_q[1];
+      default: seam_share = seam_share_for_q[2];
+    endcase
   end
 
   // Carry the running revolution's closes while the drain and the seam entries hold both slots
@@ -900,41 +926,14 @@ module sed_ring_merge
     seam_close_grant[1] = {tail_closes == 2'd2, tail_closes != 2'd0} & {2{close_stage_free}};
   end
 
-  // Fill each stage slot from the source that owns it. The owners follow from the shares
-  // alone, so no slot waits for the close counts of the sources before it.
-  record_t [1:0] seam_offer;
-
+  // Order the seam closes for the stage
   always_comb begin
-    record_t [1:0] draining_record;
-    record_t [1:0] running_record;
-    draining_record = bank_close_record[draining_bank];
-    running_record = bank_close_record[active_q];
     seam_offer[0] = (head_closes != 2'd0) ? seam_closing_record[0][0] : seam_closing_record[1][0];
     case (head_closes)
       2'd0: seam_offer[1] = seam_closing_record[1][1];
       2'd1: seam_offer[1] = seam_closing_record[1][0];
       default: seam_offer[1] = seam_closing_record[0][1];
     endcase
-    if (drain_share != 2'd0) begin
-      offer_record_0 = draining_record[0];
-    end else if (seam_share != 2'd0) begin
-      offer_record_0 = seam_offer[0];
-    end else begin
-      offer_record_0 = running_record[0];
-    end
-    if (drain_share == 2'd2) begin
-      offer_record_1 = draining_record[1];
-    end else if ((drain_share == 2'd1) & (seam_share != 2'd0)) begin
-      offer_record_1 = seam_offer[0];
-    end else if (drain_share == 2'd1) begin
-      offer_record_1 = running_record[0];
-    end else if (seam_share == 2'd2) begin
-      offer_record_1 = seam_offer[1];
-    end else if (seam_share == 2'd1) begin
-      offer_record_1 = running_record[0];
-    end else begin
-      offer_record_1 = running_record[1];
-    end
   end
 
   // Finish the drain once the finished revolution has left every store

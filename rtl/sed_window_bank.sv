@@ -49,9 +49,10 @@ module sed_window_bank
   // closes
   input  logic [1:0]               close_slots,
   input  logic                     close_defer,
+  input  logic                     close_stage_load,
   output logic [1:0]               close_valid,
   output record_t [1:0]            close_record,
-  output logic [1:0]               close_demand_next,
+  output logic [1:0]               close_demand,
 
   // read ring, one port per bank
   output logic [1:0]               read_request,
@@ -207,8 +208,20 @@ module sed_window_bank
   logic            issue_1;
   logic            reading;
 
-  assign read_limit = active ? other_write_count : read_limit_q;
-  assign reading = active | draining;
+  // Steer the reader by a copy of the role of its own, because the role itself fans out to
+  // most of the bank and the read limit leads into the ring writer's walk
+  logic reader_active_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reader_active_q <= 1'b0;
+    end else begin
+      reader_active_q <= become_active | (active & ~become_draining);
+    end
+  end
+
+  assign read_limit = reader_active_q ? other_write_count : read_limit_q;
+  assign reading = reader_active_q | draining;
   assign read_index_1 = read_pointer_q + 11'd1;
 
   // Leave a bank to the late writes of the drain while the read-ahead of that bank is
@@ -216,7 +229,7 @@ module sed_window_bank
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       reserved[b] = fifo_count_q[b] + 3'(issue_stage1[b]) + 3'(issue_stage2[b]) + 3'(issue_stage3[b]);
-      credit[b] = (reserved[b] < 3'(DEPTH)) & ~(active & other_draining & (reserved[b] >= 3'(YIELD_LEVEL)));
+      credit[b] = (reserved[b] < 3'(DEPTH)) & ~(reader_active_q & other_draining & (reserved[b] >= 3'(YIELD_LEVEL)));
     end
   end
 
@@ -280,7 +293,7 @@ module sed_window_bank
 
   assign reads_empty = (issue_stage1 == 2'b00) & (issue_stage2 == 2'b00) & (issue_stage3 == 2'b00)
                      & (fifo_count_q[0] == 3'd0) & (fifo_count_q[1] == 3'd0);
-  assign previous_exhausted = reads_issued & reads_empty & ~(active & other_draining);
+  assign previous_exhausted = reads_issued & reads_empty & ~(reader_active_q & other_draining);
   assign drain_empty = (drain_left_q == 4'd0) & reads_issued & reads_empty
                      & (retired_count_q == 3'd0) & (held_count_q == 3'd0);
 
@@ -705,6 +718,7 @@ module sed_window_bank
 
   // Close held records first, so that their count is known before the merge runs
   logic [1:0]    all_closes;
+  logic [1:0]    close_valid_next;
   record_t [1:0] all_close_record;
 
   always_comb begin
@@ -730,7 +744,7 @@ module sed_window_bank
     all_close_record[1].closed = 1'b1;
   end
 
-  assign close_valid = {all_closes == 2'd2, all_closes != 2'd0};
+  assign close_valid_next = {all_closes == 2'd2, all_closes != 2'd0};
 
   // Count the closes that will wait at the next edge for each count the merge can take, so
   // that only a pick by that count follows the merge
@@ -738,6 +752,7 @@ module sed_window_bank
   logic [2:0]      retired_count_d;
   logic [2:0]      held_count_d;
   logic [2:0][1:0] demand_for;
+  logic [1:0]      close_demand_next;
 
   assign retired_filled = retired_count_q + 3'(retire[0]) + 3'(retire[1]);
   assign retired_count_d = retired_filled - 3'(taken);
@@ -757,7 +772,28 @@ module sed_window_bank
 
   assign close_demand_next = demand_for[taken];
 
-  assign close_record = all_close_record;
+  // Stage the closes and their demand beside the walk, so that only flip-flop outputs cross
+  // to the close port
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      close_valid <= 2'b00;
+      close_demand <= 2'd0;
+    end else begin
+      close_demand <= close_demand_next;
+      if (close_stage_load) begin
+        close_valid <= close_valid_next;
+      end
+    end
+  end
+
+  sed_ring_register #(.WIDTH(128)) u_close_stage (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .scan_en (scan_en),
+    .enable  (close_stage_load),
+    .d       (all_close_record),
+    .q       (close_record)
+  );
 
   // Drive the write ports and report drops at a full ring
   logic [1:0] slot_used;
