@@ -147,5 +147,55 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 140,855 before the tree
      - 1,404,064 cells and 821,070 macros
+   * - ``grt-reserves``
+     - ``d319e82``
+     - global route of the ``cts-final`` tree (RTL of ``b73eb63``)
+     - -4.264 with global-route parasitics
+     - -4,661
+     - met without the register ports (two-corner session)
+     - 0 in the 7th round
+     - not run
+     - 140,855 before the tree
+     - 2,883,930 with macros
+   * - ``routed-first``
+     - ``88c9e01`` (RTL of ``b73eb63``)
+     - GDS, views, whole sign-off run
+     - -5.237 extracted
+     - -7,567
+     - -0.021 in shift at the fast corner (sign-off)
+     - 0
+     - 0 router violations; sign-off drc below
+     - see ``routed_first_pass.rst``
+     - 2,886,744 with macros
+   * - ``placed-retimed``
+     - RTL of ``c57b6b4``, scratch checkout, 4 threads
+     - detailed placement
+     - -2.929
+     - -2,170
+     - not run
+     - not run
+     - not run
+     - 108,918 after synthesis
+     - not recorded
+   * - ``placed-retimed-2``
+     - RTL of ``3f7e93d``, scratch checkout, 4 threads
+     - detailed placement
+     - -2.352
+     - -1,659
+     - not run
+     - not run
+     - not run
+     - merge 81,428 after synthesis
+     - not recorded
+   * - ``placed-retimed-3``
+     - RTL of ``e6a5df0``, scratch checkout, 4 threads
+     - detailed placement
+     - -1.791
+     - -1,404
+     - not run
+     - not run
+     - not run
+     - 108,430 after synthesis
+     - 2,230,779 cells after synthesis
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
