@@ -111,11 +111,13 @@ check-floorplan-cases:
 signoff-early:
 	signoff run signoff/ilion_sed.toml --early $(CHECK_ODB) --out build/signoff-early -j $(NUM_CORES)
 
-# continuous integration: synthesis through global placement, then the checks side by side
+# continuous integration: synthesis through detailed placement, then the checks side by side
+# The checks read the legalized database. Timing repair inside global placement can leave a new
+# buffer deep in the keep-out until the legalizer moves it out.
 CI_CHECKS = check-design-func check-design-shift check-floorplan check-floorplan-cases signoff-early
-ci-flow: global_place
+ci-flow: placed
 	$(MAKE) --no-print-directory -j 5 --output-sync=target $(CI_CHECKS) \
-	  CHECK_ODB=$(RESULTS_DIR)/5_global_place.odb CHECK_UNLEGALIZED=1 NUM_CORES=3
+	  CHECK_ODB=$(RESULTS_DIR)/7_placed.odb NUM_CORES=3
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs $(BUILD)/stamps

@@ -49,7 +49,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD and 
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and the flow through global placement with the early sign-off |
+| `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and the flow through detailed placement with the early sign-off |
 | `make placed` | synthesis through detailed placement, each stage redone only when its inputs change |
 | `make layout` | the back end through GDS |
 | `make views` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
