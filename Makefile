@@ -133,6 +133,6 @@ power-sources: final
 # the whole sign-off from a clean checkout: layout, views, the command, and the own checks
 .PHONY: signoff
 signoff: views power-sources
-	signoff run signoff/ilion_sed.toml --out build/signoff -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/ilion_sed.toml --record --out build/signoff -j $(NUM_CORES); status=$$?; \
 	  scripts/run_checks.sh latency four_state topmetal2 clock_tree scan_shift || status=1; \
 	  exit $$status

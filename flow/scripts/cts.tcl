@@ -105,6 +105,58 @@ clock_tree_synthesis -sink_clustering_enable \
   -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets
 
+# split clock buffers that drive more than the fanout limit
+# The tree builder limits its leaf clusters but not the root buffer below a clock gate, which drove
+# 16 cluster buffers on each 128-register gated clock. Copies of the buffer on the same input take
+# the loads in groups from west to east, so the branch keeps its depth and its delay.
+set limit $::env(CTS_CLUSTER_SIZE)
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $limit || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  set copies [expr {([llength $loads] + $limit - 1) / $limit - 1}]
+  if {[llength [$input getITerms]] - 1 + $copies > $limit} {
+    error "cts: [$driver getName] drives [llength $loads] clock loads and its input net has no room for copies"
+  }
+  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+  for {set index 1} {$index <= $copies} {incr index} {
+    set group [lrange $loads [expr {$index * $limit}] [expr {($index + 1) * $limit - 1}]]
+    set name [$driver getName]_split$index
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+  incr split
+}
+puts "cts: $split clock buffers over the fanout limit split"
+
 # merge the tree builder's copies of the divider gate back into it
 # The builder copies the gate to split the register clock's loads. The copy carries no generated
 # clock, so its 135 registers would go untimed; its loads move back to the gate's own output.
