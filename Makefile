@@ -40,7 +40,7 @@ signoff-ci:
 
 # the project's own checks on the RTL, each with its bad case
 checks:
-	scripts/run_checks.sh latency four_state
+	scripts/run_checks.sh latency four_state undriven
 
 # synthesis
 synth:
@@ -134,5 +134,5 @@ power-sources: final
 .PHONY: signoff
 signoff: views power-sources
 	signoff run signoff/ilion_sed.toml --record --out build/signoff -j $(NUM_CORES); status=$$?; \
-	  scripts/run_checks.sh latency four_state topmetal2 clock_tree scan_shift || status=1; \
+	  scripts/run_checks.sh latency four_state undriven topmetal2 clock_tree scan_shift || status=1; \
 	  exit $$status

@@ -84,6 +84,11 @@ for check in "$@"; do
       run_check four_state scripts/check_four_state.sh
       run_check four_state_bad_case scripts/check_four_state.sh --patch tests/cases/four_state_no_stream_reset.patch
       ;;
+    undriven)
+      run_check undriven scripts/check_undriven.sh
+      run_bad_case_expect undriven_bad_case tests/cases/undriven_late_declaration.patch \
+        scripts/check_undriven.sh --patch tests/cases/undriven_late_declaration.patch
+      ;;
     topmetal2)
       run_check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final/ilion_sed.gds
       run_bad_case topmetal2_bad_case "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final/ilion_sed.gds \
