@@ -40,7 +40,7 @@ Open:
 - The block's size: 107,584 logic cells after synthesis against at most 96,000, 1.5 times the locked planned size of 64,000; the merge is about 82,000 of them (`signoff/pending`).
 - Electrical and clock misses on the routed layout: slew on window bank clock gate enables, SRAM read data pins over their 64 fF limit, gated clock roots with 16 loads, port register skew of 0.581 ns, clock slew at the typical corner, three SRAM clock pins outside the planned lead, and hold in `shift` on the register ports.
 - RTL freeze and the final outline at 46% utilization.
-- Mutants: five survivors. Four are believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the fourth slot's group select (a fourth peak lies in lane 6 or 7, which no record can match), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). One has no test yet: the second ring write slot of window bank 1 forced free for a carried close, which needs a carried close during a drain on the same ring.
+- Mutants: four survivors at the RTL of `e6a5df0` (mutant run of commit `0bad345`, 28 of 30 and 18 of 20). Three are believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). The fourth forces window bank 1's second ring write slot free for a carried record while closes are deferred, in the walk state that has already used a close slot. It is equivalent to the design: the merge gives a bank no close slot while it defers closes, so that state is never reached then. Two k-induction proofs on smtbmc z3 showed this on copies of the merge and the window bank with assertions added, in a scratch area that is not committed. The same fault in the reachable state (a retired record carried into that slot) is caught by bench runs `dr2` and `dr9`.
 - Bench run `dr6` with `+stop_columns=60` still expects no loss for a load beyond the rings' two writes per cycle (review case R-8), so it fails and is not run.
 
 ## Using the repository
