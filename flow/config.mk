@@ -25,6 +25,10 @@ export CORNERS = slow fast
 # synthesis
 export SDC_FILE = $(FLOW_DIR)sdc/ilion_sed_func.sdc
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-export ABC_AREA = 1
+# Flat synthesis with the stock ABC script. Kept hierarchical, the delay script gave 108,400 logic
+# cells against the size bar of 96,000, and the stock script alone lost 1.2 ns at placement, since it
+# cannot map across module boundaries. Flat, the stock script gives 89,400 cells at the same placed
+# slack. Cells made by ABC lose their unit's prefix, so the report by unit counts mainly registers.
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8333

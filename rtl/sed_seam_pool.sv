@@ -181,7 +181,11 @@ module sed_seam_pool
       new_record.sum = {4'd0, fill_amplitude[fill_slot_q[e]]};
     end
 
-    assign record_d = filling_q[e] ? new_record : update_record[e];
+    // Clear the closed flag, which an entry never holds before it leaves the pool
+    always_comb begin
+      record_d = filling_q[e] ? new_record : update_record[e];
+      record_d.closed = 1'b0;
+    end
 
     sed_ring_register #(.WIDTH(64)) u_record (
       .clk     (clk),
@@ -318,22 +322,30 @@ module sed_seam_pool
   end
 
   // Order the entries by angle, then by age
+  // Only the pairs with the lower entry first are stored. Both bits of a pair always load
+  // together with opposite values, and a pair is read only once both entries are taken.
   for (genvar e = 0; e < 8; e++) begin : g_ahead
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n) begin
-        ahead[e] <= '0;
-      end else begin
-        for (int j = 0; j < 8; j++) begin
-          if (e == j) begin
-            ahead[e][j] <= 1'b0;
+    for (genvar j = 0; j < 8; j++) begin : g_pair
+      if (e < j) begin : g_stored
+        logic leads;
+
+        always_ff @(posedge clk or negedge reset_n) begin
+          if (!reset_n) begin
+            leads <= 1'b0;
           end else if (take[e] & take[j]) begin
-            ahead[e][j] <= take_slot[e] < take_slot[j];
+            leads <= take_slot[e] < take_slot[j];
           end else if (take[e]) begin
-            ahead[e][j] <= allocate_angle < entry_record[j].angle;
+            leads <= allocate_angle < entry_record[j].angle;
           end else if (take[j]) begin
-            ahead[e][j] <= ~(allocate_angle < entry_record[e].angle);
+            leads <= ~(allocate_angle < entry_record[e].angle);
           end
         end
+
+        assign ahead[e][j] = leads;
+      end else if (e == j) begin : g_self
+        assign ahead[e][j] = 1'b0;
+      end else begin : g_mirror
+        assign ahead[e][j] = ~ahead[j][e];
       end
     end
   end

@@ -197,5 +197,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 108,430 after synthesis
      - 2,230,779 cells after synthesis
+   * - ``synth-flat``
+     - ``e6a5df0`` RTL with the seam pool change, scratch checkout, 2 threads
+     - detailed placement
+     - -1.758
+     - -1,094
+     - not run
+     - not run
+     - not run
+     - 89,022 logic cells after synthesis
+     - 1,340,029 cells after synthesis
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

@@ -65,7 +65,7 @@ puts "cts: [$port_buffer getName] taken off [$axil_root getName]"
 # ahead of it, which put the register clock 4 ns behind the core registers. The gate is hung on the
 # core tree by hand once both trees are built.
 set divider_gate [$block findInst [get_full_name [get_cells -hierarchical \
-  -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_clock_divider/*"]]]
+  -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_clock_divider*"]]]
 set divider_clock [$divider_gate findITerm CLK]
 $divider_clock disconnect
 puts "cts: [$divider_gate getName] taken off the core clock"

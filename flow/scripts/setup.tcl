@@ -23,7 +23,7 @@ proc report_units {path} {
   set area [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set names [split [$inst getName] /]
+    set names [split [$inst getName] /.]
     set unit [expr {[llength $names] > 1 ? [lindex $names 0] : "top"}]
     if {![dict exists $cells $unit]} {
       dict set cells $unit 0

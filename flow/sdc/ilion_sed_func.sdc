@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk_core -period 8.333 [get_ports clk_core]
 
 # register clock, one core pulse in two at the divider's gate
-set divider_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_clock_divider/*"]
+set divider_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_clock_divider*"]
 set divider_output [get_pins -of_objects $divider_gate -filter "direction == output"]
 create_generated_clock -name clk_axil -source [get_ports clk_core] -edges {1 2 5} $divider_output
 

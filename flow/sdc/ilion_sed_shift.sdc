@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 
 # register clock, every core pulse while scan mode holds the divider's gate open
-set divider_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_clock_divider/*"]
+set divider_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_clock_divider*"]
 set divider_output [get_pins -of_objects $divider_gate -filter "direction == output"]
 create_generated_clock -name clk_axil -source [get_ports clk_core] -divide_by 1 $divider_output
 
