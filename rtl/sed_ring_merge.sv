@@ -82,20 +82,31 @@ module sed_ring_merge
     end
   end
 
-  // Keep the bank roles in their own flip-flops, because they fan out to most of each bank
+  // Keep the bank roles in their own flip-flops, because they fan out to most of each bank.
+  // Each bank also keeps its own copy of the drain role beside its loads.
+  logic [1:0] draining_next;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      if (swap & ~first_swap) begin
+        draining_next[e] = become_draining[e];
+      end else if (drain_done) begin
+        draining_next[e] = 1'b0;
+      end else begin
+        draining_next[e] = bank_draining[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bank_active <= '0;
       bank_draining <= '0;
     end else begin
+      bank_draining <= draining_next;
       for (int e = 0; e < 2; e++) begin
         if (swap) begin
           bank_active[e] <= become_active[e];
-        end
-        if (swap & ~first_swap) begin
-          bank_draining[e] <= become_draining[e];
-        end else if (drain_done) begin
-          bank_draining[e] <= 1'b0;
         end
       end
     end
@@ -159,8 +170,7 @@ module sed_ring_merge
   logic [1:0][1:0]       bank_new_valid;
   record_t [1:0]         queue_record;
   logic [1:0][1:0]       bank_new_take;
-  logic [1:0][1:0]       bank_close_slots;
-  logic [1:0]            bank_close_defer;
+  logic [2:0][1:0]       running_slots_for_q;
   logic [1:0][1:0]       bank_close_valid;
   record_t [1:0][1:0]    bank_close_record;
   logic [1:0][1:0]       bank_close_demand;
@@ -171,8 +181,6 @@ module sed_ring_merge
   logic [1:0][1:0]       bank_write_request;
   logic [1:0][1:0][8:0]  bank_write_address;
   record_t [1:0][1:0]    bank_write_data;
-  logic [1:0][1:0]       ring_written_valid;
-  logic [1:0][1:0][10:0] ring_written_index;
   record_t [1:0][1:0]    ring_written_record;
   logic [1:0][10:0]      bank_write_count;
   logic [1:0][10:0]      bank_read_pointer;
@@ -189,7 +197,7 @@ module sed_ring_merge
       .reset_n             (reset_n),
       .scan_en             (scan_en),
       .active              (bank_active[e]),
-      .draining            (bank_draining[e]),
+      .draining_next       (draining_next[e]),
       .become_active       (become_active[e]),
       .become_draining     (become_draining[e]),
       .reach_next          (reach_next),
@@ -217,8 +225,8 @@ module sed_ring_merge
       .new_valid           (bank_new_valid[e]),
       .new_record          (queue_record),
       .new_take            (bank_new_take[e]),
-      .close_slots         (bank_close_slots[e]),
-      .close_defer         (bank_close_defer[e]),
+      .running_slots_for   (running_slots_for_q),
+      .other_close_demand  (bank_close_demand[1-e]),
       .close_stage_load    (close_stage_free),
       .close_valid         (bank_close_valid[e]),
       .close_record        (bank_close_record[e]),
@@ -230,8 +238,8 @@ module sed_ring_merge
       .write_request       (bank_write_request[e]),
       .write_address       (bank_write_address[e]),
       .write_data          (bank_write_data[e]),
-      .copy_valid          (ring_written_valid[e]),
-      .copy_index          (ring_written_index[e]),
+      .other_write_request (bank_write_request[1-e]),
+      .other_write_address (bank_write_address[1-e]),
       .copy_record         (ring_written_record[e]),
       .write_count         (bank_write_count[e]),
       .read_pointer        (bank_read_pointer[e]),
@@ -835,13 +843,32 @@ module sed_ring_merge
   end
 
   assign stage_second = stage_valid == 2'b10;
-  assign close_stage_free = (stage_valid == 2'b00) | close_ready;
+
+  // Find an empty stage from flags loaded with it, which mark the banks whose first close
+  // valid bit fills a slot. A seam close always fills a slot, and a drain share of two
+  // leaves the running bank out. This keeps the role selects off the free flag that every
+  // walk waits for.
+  logic       stage_quiet_q;
+  logic [1:0] stage_watch_q;
+  logic [1:0] stage_watch;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      stage_watch[e] = (active_q == 1'(e)) ? (drain_share != 2'd2) : (drain_share != 2'd0);
+    end
+  end
+
+  assign close_stage_free = close_ready
+                          | (stage_quiet_q & ~(stage_watch_q[0] & bank_close_valid[0][0])
+                                           & ~(stage_watch_q[1] & bank_close_valid[1][0]));
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stage_drain_share_q <= 2'd0;
       stage_seam_share_q <= 2'd0;
       stage_active_q <= 1'b0;
+      stage_quiet_q <= 1'b1;
+      stage_watch_q <= 2'b01;
       close_dropped <= 2'b00;
     end else begin
       close_dropped <= close_dropped_next;
@@ -849,6 +876,8 @@ module sed_ring_merge
         stage_drain_share_q <= drain_share;
         stage_seam_share_q <= seam_share;
         stage_active_q <= active_q;
+        stage_quiet_q <= seam_share == 2'd0;
+        stage_watch_q <= stage_watch;
       end
     end
   end
@@ -877,23 +906,30 @@ module sed_ring_merge
   logic [2:0][1:0] seam_share_for;
   logic [2:0][1:0] seam_share_for_q;
 
+  logic [2:0][1:0] running_slots_for;
+
   always_comb begin
     seam_total = 3'(seam_closing_next[0]) + 3'(seam_closing_next[1]);
     seam_waiting = (seam_total >= 3'd2) ? 2'd2 : seam_total[1:0];
     for (int d = 0; d < 3; d++) begin
       seam_share_for[d] = (seam_waiting < 2'(2 - d)) ? seam_waiting : 2'(2 - d);
+      running_slots_for[d] = 2'(2 - d) - seam_share_for[d];
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       seam_share_for_q <= '0;
+      running_slots_for_q <= {2'd0, 2'd1, 2'd2};
     end else begin
       seam_share_for_q <= seam_share_for;
+      running_slots_for_q <= running_slots_for;
     end
   end
 
-  assign drain_share = draining_q ? bank_close_demand[draining_bank] : 2'd0;
+  // Take the drain's demand by the bank roles, of which at most one bank drains
+  assign drain_share = (bank_draining[0] ? bank_close_demand[0] : 2'd0)
+                     | (bank_draining[1] ? bank_close_demand[1] : 2'd0);
 
   always_comb begin
     case (drain_share)
@@ -903,22 +939,8 @@ module sed_ring_merge
     endcase
   end
 
-  // Carry the running revolution's closes while the drain and the seam entries hold both slots
-  // and its retired records back up, so that its retirement does not wait for the whole drain
+  // Grant the seam closes their share
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      bank_close_defer[e] = ~close_stage_free
-                          | (bank_active[e] & bank_write_backlog[e] & (drain_share + seam_share == 2'd2));
-      if (!close_stage_free) begin
-        bank_close_slots[e] = 2'd0;
-      end else if (bank_draining[e]) begin
-        bank_close_slots[e] = drain_share;
-      end else if (bank_active[e]) begin
-        bank_close_slots[e] = 2'd2 - drain_share - seam_share;
-      end else begin
-        bank_close_slots[e] = 2'd0;
-      end
-    end
     head_closes = (seam_share < 2'(seam_closing_valid[0][0]) + 2'(seam_closing_valid[0][1]))
                 ? seam_share : 2'(seam_closing_valid[0][0]) + 2'(seam_closing_valid[0][1]);
     tail_closes = seam_share - head_closes;
@@ -980,10 +1002,8 @@ module sed_ring_merge
 
       assign ring_read_data[ring][b] = sram_read_data[ring*2+b];
 
-      // Let the reading bank copy the write from the SRAM input registers, which cuts the
+      // Let the reading bank copy the write data from the SRAM input registers, which cuts the
       // path from one bank's merge into the other bank's entries
-      assign ring_written_valid[ring][b] = sram_enable[ring*2+b] & sram_write_enable[ring*2+b];
-      assign ring_written_index[ring][b] = {1'b0, sram_address[ring*2+b], 1'(b)};
       assign ring_written_record[ring][b] = sram_write_data[ring*2+b];
     end
   end

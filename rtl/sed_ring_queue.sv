@@ -170,10 +170,14 @@ module sed_ring_queue
     end
   end
 
-  // Add the pushes before the pops arrive from the ring writer
-  logic [4:0] filled;
+  // Count the entries for each pop count before the pops arrive from the ring writer
+  logic [2:0][4:0] count_for;
 
-  assign filled = count_q + 5'(pushed);
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      count_for[p] = count_q + 5'(pushed) - 5'(p);
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -182,9 +186,9 @@ module sed_ring_queue
     end else begin
       write_q <= write_q + 4'(pushed);
       case ({pop[1], pop[0]})
-        2'b01, 2'b10: count_q <= filled - 5'd1;
-        2'b11: count_q <= filled - 5'd2;
-        default: count_q <= filled;
+        2'b01, 2'b10: count_q <= count_for[1];
+        2'b11: count_q <= count_for[2];
+        default: count_q <= count_for[0];
       endcase
     end
   end

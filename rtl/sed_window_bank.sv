@@ -9,7 +9,7 @@ module sed_window_bank
 
   // revolution control
   input  logic                     active,
-  input  logic                     draining,
+  input  logic                     draining_next,
   input  logic                     become_active,
   input  logic                     become_draining,
   input  logic [ANGLE_W:0]         reach_next,
@@ -47,8 +47,8 @@ module sed_window_bank
   output logic [1:0]               new_take,
 
   // closes
-  input  logic [1:0]               close_slots,
-  input  logic                     close_defer,
+  input  logic [2:0][1:0]          running_slots_for,
+  input  logic [1:0]               other_close_demand,
   input  logic                     close_stage_load,
   output logic [1:0]               close_valid,
   output record_t [1:0]            close_record,
@@ -65,9 +65,10 @@ module sed_window_bank
   output logic [1:0][8:0]          write_address,
   output record_t [1:0]            write_data,
 
-  // writes into the ring this bank reads, one per bank, as registered for the SRAM
-  input  logic [1:0]               copy_valid,
-  input  logic [1:0][10:0]         copy_index,
+  // writes into the ring this bank reads, one per bank, as requested by the other bank and
+  // as registered for the SRAM
+  input  logic [1:0]               other_write_request,
+  input  logic [1:0][8:0]          other_write_address,
   input  record_t [1:0]            copy_record,
 
   // status and losses
@@ -108,6 +109,23 @@ module sed_window_bank
     return below[0];
   endfunction
 
+  // Compare two ring indices through the same tree
+  function automatic logic index_below(logic [10:0] a, logic [10:0] b);
+    return angle_below((ANGLE_W+1)'(a), (ANGLE_W+1)'(b));
+  endfunction
+
+  // Keep the drain role in a flip-flop beside its loads, because the role fans out to most
+  // of the bank and leads into the copy and the retirement
+  logic draining;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      draining <= 1'b0;
+    end else begin
+      draining <= draining_next;
+    end
+  end
+
   // window state
   record_t [7:0]    entries;
   record_t [7:0]    entry_next;
@@ -122,11 +140,15 @@ module sed_window_bank
   logic [3:0]       drain_left_q;
   logic [1:0]       window_has_q;
   logic [1:0]       window_short_q;
+  logic [ANGLE_W-1:0] head_angle_q;
 
   // reader state
   logic [10:0]              read_pointer_q;
   logic [10:0]              read_limit_q;
+  logic [10:0]              read_index_q;
+  logic [10:0]              write_index_q;
   logic                     intake_parity_q;
+  logic                     intake_even_q;
   logic [1:0]               issue_stage1;
   logic [1:0]               issue_stage2;
   logic [1:0]               issue_stage3;
@@ -208,8 +230,8 @@ module sed_window_bank
   logic            issue_1;
   logic            reading;
 
-  // Steer the reader by a copy of the role of its own, because the role itself fans out to
-  // most of the bank and the read limit leads into the ring writer's walk
+  // Steer the reader and the copy by a copy of the role of their own, because the role itself
+  // fans out to most of the bank and the read limit leads into the ring writer's walk
   logic reader_active_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -222,7 +244,7 @@ module sed_window_bank
 
   assign read_limit = reader_active_q ? other_write_count : read_limit_q;
   assign reading = reader_active_q | draining;
-  assign read_index_1 = read_pointer_q + 11'd1;
+  assign read_index_1 = read_index_q;
 
   // Leave a bank to the late writes of the drain while the read-ahead of that bank is
   // comfortable, because at two records a column the reads would otherwise take every cycle
@@ -239,9 +261,16 @@ module sed_window_bank
   logic drain_yield;
 
   assign write_backlog = retired_count_q >= 3'(RETIRE_DEPTH - 2);
-  assign drain_yield = draining & other_write_backlog & (other_write_count < read_pointer_q);
-  assign issue_0 = reading & (read_pointer_q < read_limit) & credit[read_pointer_q[0]] & ~drain_yield;
-  assign issue_1 = issue_0 & (read_index_1 < read_limit) & credit[read_index_1[0]];
+  assign drain_yield = draining & other_write_backlog & index_below(other_write_count, read_pointer_q);
+
+  // Compare the read pointer with both limits and pick by the role afterwards. The second
+  // read needs only an equality test, because the first one already lies below the limit.
+  logic below_limit;
+
+  assign below_limit = reader_active_q ? index_below(read_pointer_q, other_write_count)
+                                       : index_below(read_pointer_q, read_limit_q);
+  assign issue_0 = reading & below_limit & credit[read_pointer_q[0]] & ~drain_yield;
+  assign issue_1 = issue_0 & (read_index_1 != read_limit) & credit[read_index_1[0]];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -282,8 +311,10 @@ module sed_window_bank
     end
   end
 
-  assign next_record[0] = intake_parity_q ? fifo_head[1] : fifo_head[0];
-  assign next_record[1] = intake_parity_q ? fifo_head[0] : fifo_head[1];
+  // Order the records by an inverted copy of the parity, because the record multiplexers load
+  // it heavily and the parity itself leads into the ring writer's walk
+  assign next_record[0] = intake_even_q ? fifo_head[0] : fifo_head[1];
+  assign next_record[1] = intake_even_q ? fifo_head[1] : fifo_head[0];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -480,10 +511,7 @@ module sed_window_bank
       beyond_angle = held_head[0].angle;
     end else if (window_has_q[0]) begin
       beyond_valid = 1'b1;
-      beyond_angle = '0;
-      for (int e = 0; e < 8; e++) begin
-        beyond_angle = beyond_angle | (entries[e].angle & {ANGLE_W{head_select_q[0][e]}});
-      end
+      beyond_angle = head_angle_q;
     end else begin
       beyond_valid = next_valid[0];
       beyond_angle = next_record[0].angle;
@@ -533,23 +561,54 @@ module sed_window_bank
   logic [1:0]  write_free;
   logic [1:0]  slot_free;
 
-  assign write_index_1 = write_count_q + 11'd1;
+  assign write_index_1 = write_index_q;
 
-  // Prepare the next write counts ahead of the merge
+  // Prepare the next write counts ahead of the merge, and the index behind each of them
   logic [3:0][10:0] write_step;
+  logic [3:0][10:0] write_index_step;
 
   assign write_step[0] = write_count_q;
   assign write_step[1] = write_index_1;
   assign write_step[2] = write_index_1;
   assign write_step[3] = write_count_q + 11'd2;
+  assign write_index_step[0] = write_index_1;
+  assign write_index_step[1] = write_step[3];
+  assign write_index_step[2] = write_step[3];
+  assign write_index_step[3] = write_count_q + 11'd3;
   assign write_full[0] = write_count_q[10];
   assign write_full[1] = write_index_1[10];
   assign write_free[0] = ~write_blocked[write_count_q[0]]
-                       & (~other_draining | other_reads_issued | (write_count_q < other_read_pointer));
+                       & (~other_draining | other_reads_issued | index_below(write_count_q, other_read_pointer));
   assign write_free[1] = ~write_blocked[write_index_1[0]]
-                       & (~other_draining | other_reads_issued | (write_index_1 < other_read_pointer));
+                       & (~other_draining | other_reads_issued | index_below(write_index_1, other_read_pointer));
   assign slot_free[0] = write_full[0] | write_free[0];
   assign slot_free[1] = slot_free[0] & (write_full[1] | write_free[1]);
+
+  // Find this bank's close slots from registers. A running bank picks its share by the
+  // draining bank's demand, and the drain takes its own demand. The running revolution carries
+  // its closes while the drain and the seam entries hold both slots and its retired records
+  // back up, so that its retirement does not wait for the whole drain.
+  logic [1:0] running_slots;
+  logic [1:0] close_slots;
+  logic       close_defer;
+
+  always_comb begin
+    case (other_draining ? other_close_demand : 2'd0)
+      2'd0: running_slots = running_slots_for[0];
+      2'd1: running_slots = running_slots_for[1];
+      default: running_slots = running_slots_for[2];
+    endcase
+    if (!close_stage_load) begin
+      close_slots = 2'd0;
+    end else if (draining) begin
+      close_slots = close_demand;
+    end else if (active) begin
+      close_slots = running_slots;
+    end else begin
+      close_slots = 2'd0;
+    end
+    close_defer = ~close_stage_load | (active & write_backlog & (running_slots == 2'd0));
+  end
 
   // Leave the merge the close slots that the held records do not take
   logic [1:0] held_closed;
@@ -833,12 +892,32 @@ module sed_window_bank
   logic [1:0]    copy_enter;
   record_t [1:0] copy_ordered;
 
+  // Note the other bank's writes into this ring as the SRAM input registers take them, so
+  // that the copy starts from registers beside the entries. The address is that of the write
+  // alone, which is all the copy compares while the write is valid.
+  logic [1:0]       copy_valid;
+  logic [1:0][8:0]  copy_address;
+  logic [1:0][10:0] copy_index;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_valid <= 2'b00;
+      copy_address <= '0;
+    end else begin
+      copy_valid <= ~read_request & other_write_request;
+      copy_address <= other_write_address;
+    end
+  end
+
+  assign copy_index[0] = {1'b0, copy_address[0], 1'b0};
+  assign copy_index[1] = {1'b0, copy_address[1], 1'b1};
+
   always_comb begin
     logic       chain;
     logic [3:0] window_room;
     logic [2:0] held_after;
     logic [1:0] fifo_room;
-    chain = ~active;
+    chain = ~reader_active_q;
     window_room = 4'd8 - count_q;
     held_after = held_count_q;
     fifo_room[0] = ~draining & (fifo_count_q[0] < 3'(DEPTH));
@@ -877,6 +956,7 @@ module sed_window_bank
   record_t [1:0]   fill_record;
   logic [7:0]      load;
   record_t [7:0]   load_record;
+  record_t [7:0]   entry_d;
 
   // Select the record sources by a copy of the role of their own, because the role itself
   // fans out to most of the bank
@@ -966,9 +1046,8 @@ module sed_window_bank
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic [3:0] flags_d;
     logic [3:0] flags_q;
-    record_t    record_d;
 
-    assign record_d = load[e] ? load_record[e] : entry_next[e];
+    assign entry_d[e] = load[e] ? load_record[e] : entry_next[e];
     assign flags_d = load[e] ? {load_record[e].closed | (load_record[e].lane < 3'd3), load_record[e].lane} : flags_q;
 
     sed_ring_register #(.WIDTH(64)) u_record (
@@ -976,7 +1055,7 @@ module sed_window_bank
       .reset_n (reset_n),
       .scan_en (scan_en),
       .enable  (may_load[e] | apply[e]),
-      .d       (record_d),
+      .d       (entry_d[e]),
       .q       (entries[e])
     );
 
@@ -1072,6 +1151,45 @@ module sed_window_bank
       end else if (window_lost_pulse) begin
         due_counted_q <= 1'b1;
       end
+    end
+  end
+
+  // Keep the angle of the head entry in a register, taken from the entry that is the head after
+  // the edge, because the entries' multiplexer runs across the bank into the ring writer's walk.
+  // An update never changes an angle, so the head takes a fill angle when it is loaded and
+  // its stored angle otherwise, which keeps the loads off the wide entry multiplexers.
+  logic [7:0]         head_select_d;
+  logic [ANGLE_W-1:0] head_angle_d;
+  logic [ANGLE_W-1:0] head_kept_angle;
+  logic               head_loaded;
+  logic               head_second;
+
+  always_comb begin
+    case (window_retired)
+      2'd1: head_select_d = {head_select_q[0][6:0], head_select_q[0][7]};
+      2'd2: head_select_d = {head_select_q[0][5:0], head_select_q[0][7:6]};
+      default: head_select_d = head_select_q[0];
+    endcase
+    head_kept_angle = '0;
+    for (int e = 0; e < 8; e++) begin
+      head_kept_angle = head_kept_angle | (entries[e].angle & {ANGLE_W{head_select_d[e]}});
+    end
+    head_loaded = |(head_select_d & load);
+    head_second = |(head_select_d & load_second);
+    if (!head_loaded) begin
+      head_angle_d = head_kept_angle;
+    end else if (head_second) begin
+      head_angle_d = fill_angle[1];
+    end else begin
+      head_angle_d = fill_angle[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      head_angle_q <= '0;
+    end else begin
+      head_angle_q <= head_angle_d;
     end
   end
 
@@ -1395,11 +1513,27 @@ module sed_window_bank
     end
   end
 
+  // Keep the indices one past the read pointer and the write count in registers of their own,
+  // because their increments lie on the paths into the reads and the ring writer's walk
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_index_q <= 11'd1;
+      write_index_q <= 11'd1;
+    end else if (become_active) begin
+      read_index_q <= {6'd0, copy_count_next} + 11'd1;
+      write_index_q <= 11'd1;
+    end else begin
+      read_index_q <= read_index_q + 11'(issue_0) + 11'(issue_1);
+      write_index_q <= write_index_step[slot_write];
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_pointer_q <= '0;
       read_limit_q <= '0;
       intake_parity_q <= 1'b0;
+      intake_even_q <= 1'b1;
       issue_stage1 <= '0;
       issue_stage2 <= '0;
       issue_stage3 <= '0;
@@ -1412,11 +1546,13 @@ module sed_window_bank
       if (become_active) begin
         read_pointer_q <= {6'd0, copy_count_next};
         intake_parity_q <= copy_count_next[0] & ~copy_count_next[4] & ~copy_count_next[3];
+        intake_even_q <= ~(copy_count_next[0] & ~copy_count_next[4] & ~copy_count_next[3]);
         write_count_q <= '0;
         copy_count_q <= copy_count_next;
       end else begin
         read_pointer_q <= read_pointer_q + 11'(issue_0) + 11'(issue_1);
         intake_parity_q <= intake_parity_q ^ (pops == 2'd1);
+        intake_even_q <= ~(intake_parity_q ^ (pops == 2'd1));
         write_count_q <= write_step[slot_write];
         copy_count_q <= become_draining ? 5'd0 : copy_count_next;
       end
