@@ -207,5 +207,25 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 89,022 logic cells after synthesis
      - 1,340,029 cells after synthesis
+   * - ``placed-retimed-4``
+     - RTL of ``c5a1223`` under the hierarchical flow of ``0bad345``, scratch checkout, 3 threads
+     - detailed placement
+     - -0.900
+     - -449
+     - not run
+     - not run
+     - not run
+     - 107,967 after synthesis
+     - not recorded
+   * - ``placed-flat-4``
+     - ``c5a1223``, scratch checkout, 3 threads
+     - detailed placement
+     - -1.199
+     - -588
+     - not run
+     - not run
+     - not run
+     - 91,274 logic cells after synthesis
+     - not recorded
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
