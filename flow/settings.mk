@@ -20,8 +20,13 @@ export GRID_STRAP_WIDTH = 4.0
 export GRID_STRAP_PITCH = 100.8
 
 # placement
-export PLACE_DENSITY = 0.60
+# A target of 0.60 sat on the smallest feasible density (0.58 with the cell padding), so the ring
+# merge was spread over the whole core. At 0.70 it gathers and the free space goes to the edges.
+export PLACE_DENSITY = 0.70
 export SETUP_SLACK_MARGIN = 0.0
+# Placement repair holds every net to this slew. Under the library's 2.5 ns, single-drive gates such
+# as sg13g2_nand4_1 were left driving 300 to 600 um of wire with edges of 1 to 1.6 ns.
+export PLACE_MAX_SLEW = 1.0
 
 # routing
 export MIN_ROUTING_LAYER = Metal1

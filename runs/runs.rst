@@ -227,5 +227,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 91,274 logic cells after synthesis
      - not recorded
+   * - ``placed-dense-4``
+     - ``c5a1223`` with placement density 0.70 and a 1.0 ns slew limit in placement repair, scratch checkout, 3 threads
+     - global route
+     - -1.640 placed
+     - -447 placed
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - not recorded
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

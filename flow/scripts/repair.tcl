@@ -19,6 +19,9 @@ foreach port {scan_en scan_mode} {
 repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tiehi/L_HI
 
+# tighten the slew limit for repair
+set_max_transition $::env(PLACE_MAX_SLEW) [current_design]
+
 # Repair slew, capacitance and fanout with the test controls free. Under case analysis
 # repair_design leaves the scan enable, with its ten thousand loads, unbuffered.
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -28,42 +31,6 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Repair the worst setup paths only, and never clone a gate: a cloned clock gate leaves registers
 # that the tree builder does not reach.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_last_gasp -skip_gate_cloning
-
-# remove chains of setup repair buffers
-# Setup repair strings dozens of single buffers along a side path and then fails on it. On the
-# worst merge path a chain of 30 cost 3.2 ns, so every buffer that drives or is driven by
-# another repair buffer is removed, and slew repair runs again.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [lindex [split [$inst getName] /] end]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isOutputSignal] == [$iterm isInputSignal]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst && [string match rebuffer* [lindex [split [[$other getInst] getName] /] end]]} {
-        lappend chained [$inst getName]
-      }
-    }
-  }
-}
-set chained [lsort -unique $chained]
-puts "repair: [llength $chained] chained repair buffers removed"
-# Look the buffers up one by one, because get_cells misses names with escaped brackets, and an
-# empty list would remove every buffer, the port buffers too.
-if {[llength $chained] > 0} {
-  set buffers [lmap name $chained {sta::find_instance $name}]
-  if {"NULL" in $buffers || "" in $buffers} {
-    error "repair: chained repair buffers not found by name"
-  }
-  rsz::remove_buffers_cmd $buffers
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-}
 
 global_connect
 report_worst_slack -max
