@@ -20,6 +20,7 @@ module sed_matched_filter
   localparam int HALF = (TAPS - 1) / 2;
   localparam int GROUPS = HALF / 2 + 1;
   localparam int PAIR_W = SAMPLE_W + 1;
+  localparam int TRIPLE_W = SAMPLE_W + 3;
   localparam int COEFFICIENT_W = 6;
   localparam int ROUND_W = 15;
   localparam int GROUP_W = $clog2(2 * 63 * 8190 + 2 ** 14 + 1);
@@ -33,10 +34,7 @@ module sed_matched_filter
   logic                     pair_strobe;
   logic [ANGLE_W-1:0]       sum_angle;
   logic                     sum_strobe;
-  logic [COEFFICIENT_W-1:0] coefficient [HALF+1];
-  logic [ROUND_W-1:0]       round;
   logic [3:0]               shift;
-  logic                     coefficient_clk;
   logic                     shift_clk;
 
   // delay angle and strobe to the centre column
@@ -75,32 +73,6 @@ module sed_matched_filter
     end
   end
 
-  // take coefficients and rounding constant when the strobe column is the centre
-  sed_clock_gate u_coefficient_gate (
-    .clk         (clk),
-    .enable      (centre_strobe[HALF-1]),
-    .test_enable (scan_en),
-    .gated_clk   (coefficient_clk)
-  );
-
-  for (genvar j = 0; j <= HALF; j++) begin : g_coefficient
-    always_ff @(posedge coefficient_clk or negedge reset_n) begin
-      if (!reset_n) begin
-        coefficient[j] <= COEFFICIENT_RESET[COEFFICIENT_W*j +: COEFFICIENT_W];
-      end else begin
-        coefficient[j] <= column_settings.coefficients[COEFFICIENT_W*j +: COEFFICIENT_W];
-      end
-    end
-  end
-
-  always_ff @(posedge coefficient_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      round <= ROUND_W'((16'd1 << SHIFT_RESET) >> 1);
-    end else begin
-      round <= ROUND_W'((16'd1 << column_settings.filter_shift) >> 1);
-    end
-  end
-
   // take the shift one stage later, with the strobe column's sums
   sed_clock_gate u_shift_gate (
     .clk         (clk),
@@ -117,16 +89,68 @@ module sed_matched_filter
     end
   end
 
+  // Weigh a pair by a coefficient in base-4 digits, each of which picks a multiple of the pair
+  function automatic logic [GROUP_W-1:0] weigh(logic [PAIR_W-1:0] single, logic [TRIPLE_W-1:0] triple,
+                                               logic [COEFFICIENT_W-1:0] weight);
+    logic [GROUP_W-1:0] product;
+    product = '0;
+    for (int d = 0; d < COEFFICIENT_W / 2; d++) begin
+      logic [GROUP_W-1:0] row;
+      case (weight[2*d +: 2])
+        2'd1: row = GROUP_W'(single);
+        2'd2: row = GROUP_W'(single) << 1;
+        2'd3: row = GROUP_W'(triple);
+        default: row = '0;
+      endcase
+      product = product + (row << (2 * d));
+    end
+    return product;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [SAMPLE_W-1:0] history [2*HALF];
     logic [SAMPLE_W-1:0] newest;
     logic [PAIR_W-1:0]   pair [HALF+1];
+    logic [TRIPLE_W-1:0] pair_triple [HALF+1];
+    logic [TRIPLE_W-1:0] oldest_triple;
     logic [GROUP_W-1:0]  group_next [GROUPS];
     logic [GROUP_W-1:0]  group_sum [GROUPS];
     logic [RAW_W-1:0]    raw;
     logic [RAW_W-1:0]    scaled;
 
     assign newest = sample_data[SAMPLE_W*lane +: SAMPLE_W];
+
+    // Take the coefficients and the rounding constant in each lane when the strobe column is
+    // the centre. Each lane keeps its own registers behind its own gate, because one shared set
+    // fans out across the whole filter and arrives late at the far lanes.
+    logic [COEFFICIENT_W-1:0] coefficient [HALF+1];
+    logic [ROUND_W-1:0]       round;
+    logic                     coefficient_clk;
+
+    sed_clock_gate u_coefficient_gate (
+      .clk         (clk),
+      .enable      (centre_strobe[HALF-1]),
+      .test_enable (scan_en),
+      .gated_clk   (coefficient_clk)
+    );
+
+    for (genvar j = 0; j <= HALF; j++) begin : g_coefficient
+      always_ff @(posedge coefficient_clk or negedge reset_n) begin
+        if (!reset_n) begin
+          coefficient[j] <= COEFFICIENT_RESET[COEFFICIENT_W*j +: COEFFICIENT_W];
+        end else begin
+          coefficient[j] <= column_settings.coefficients[COEFFICIENT_W*j +: COEFFICIENT_W];
+        end
+      end
+    end
+
+    always_ff @(posedge coefficient_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        round <= ROUND_W'((16'd1 << SHIFT_RESET) >> 1);
+      end else begin
+        round <= ROUND_W'((16'd1 << column_settings.filter_shift) >> 1);
+      end
+    end
 
     // shift the column history, oldest column last
     always_ff @(posedge clk or negedge reset_n) begin
@@ -142,17 +166,33 @@ module sed_matched_filter
       end
     end
 
-    // add the symmetric pairs around the centre column
+    // Triple the column that becomes the oldest, so that the newest pair needs only one more
+    // adder row for its triple
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        oldest_triple <= '0;
+      end else begin
+        oldest_triple <= TRIPLE_W'(history[2*HALF-2]) + (TRIPLE_W'(history[2*HALF-2]) << 1);
+      end
+    end
+
+    // add the symmetric pairs around the centre column, and their triples
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         for (int j = 0; j <= HALF; j++) begin
           pair[j] <= '0;
+          pair_triple[j] <= '0;
         end
       end else begin
         pair[0] <= PAIR_W'(history[HALF-1]);
+        pair_triple[0] <= TRIPLE_W'(history[HALF-1]) + (TRIPLE_W'(history[HALF-1]) << 1);
         pair[HALF] <= PAIR_W'(newest) + PAIR_W'(history[2*HALF-1]);
+        pair_triple[HALF] <= TRIPLE_W'(newest) + (TRIPLE_W'(newest) << 1) + oldest_triple;
         for (int j = 1; j < HALF; j++) begin
-          pair[j] <= PAIR_W'(history[HALF-1-j]) + PAIR_W'(history[HALF-1+j]);
+          logic [TRIPLE_W-1:0] sum;
+          sum = TRIPLE_W'(history[HALF-1-j]) + TRIPLE_W'(history[HALF-1+j]);
+          pair[j] <= PAIR_W'(sum);
+          pair_triple[j] <= sum + (sum << 1);
         end
       end
     end
@@ -164,7 +204,7 @@ module sed_matched_filter
         group_next[g] = (g == GROUPS - 1) ? GROUP_W'(round) : '0;
       end
       for (int j = 0; j <= HALF; j++) begin
-        group_next[j/2] = group_next[j/2] + GROUP_W'(pair[j]) * GROUP_W'(coefficient[j]);
+        group_next[j/2] = group_next[j/2] + weigh(pair[j], pair_triple[j], coefficient[j]);
       end
     end
 

@@ -128,9 +128,36 @@ module sed_ring_merge
   logic signed [22:0] difference_next;
   logic signed [22:0] low_next;
 
-  assign reach_next = {1'b0, candidate_angle} + {1'b0, tolerance_next};
-  assign difference_next = $signed({3'd0, candidate_angle}) - $signed({3'd0, tolerance_next});
-  assign low_next = difference_next - (reach_next[ANGLE_W] ? REVOLUTION : 23'sd0);
+  logic signed [22:0] wrap_low_next;
+
+  // Work out the bounds for the kept tolerance and for the new one, and let the strobe pick
+  // afterwards, because the accepted strobe fans out widely and arrives late
+  logic [1:0][ANGLE_W:0] reach_for;
+  logic [1:0][22:0]      difference_for;
+  logic [1:0][22:0]      low_for;
+  logic [1:0][22:0]      wrap_low_for;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [ANGLE_W-1:0] tolerance;
+      logic [ANGLE_W:0]   reach;
+      logic signed [22:0] difference;
+      logic signed [22:0] low;
+      tolerance = (k == 1) ? column_settings.tolerance : tolerance_q;
+      reach = {1'b0, candidate_angle} + {1'b0, tolerance};
+      difference = $signed({3'd0, candidate_angle}) - $signed({3'd0, tolerance});
+      low = difference - (reach[ANGLE_W] ? REVOLUTION : 23'sd0);
+      reach_for[k] = reach;
+      difference_for[k] = difference;
+      low_for[k] = low;
+      wrap_low_for[k] = low + REVOLUTION;
+    end
+  end
+
+  assign reach_next = swap ? reach_for[1] : reach_for[0];
+  assign difference_next = swap ? difference_for[1] : difference_for[0];
+  assign low_next = swap ? low_for[1] : low_for[0];
+  assign wrap_low_next = swap ? wrap_low_for[1] : wrap_low_for[0];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -309,16 +336,12 @@ module sed_ring_merge
   // entry is tested as if this column took it, since only a taken one is ever used.
   logic [7:0]       window_near;
   logic [1:0][7:0]  seam_near;
-  logic signed [22:0] wrap_low_next;
-
   function automatic logic angle_near(logic [ANGLE_W-1:0] reach, logic signed [22:0] low,
                                       logic signed [22:0] wrap_low, logic [ANGLE_W-1:0] b);
     logic signed [22:0] angle;
     angle = $signed({3'd0, b});
     return (b <= reach) ? (angle >= low) : (angle >= wrap_low);
   endfunction
-
-  assign wrap_low_next = low_next + REVOLUTION;
 
   logic [7:0]      window_near_next;
   logic [1:0][7:0] seam_near_next;
@@ -382,6 +405,22 @@ module sed_ring_merge
   logic [3:0]           slot_hit;
   logic [3:0][2:0][7:0] slot_choice;
 
+  // Select the running window for the match by an inverted copy of the role of its own,
+  // because the role fans out across the merge and the match leads into the seam allocation.
+  // Held with the same value, synthesis would merge it into the role register.
+  logic match_idle_bank_q;
+  logic match_bank;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      match_idle_bank_q <= 1'b1;
+    end else begin
+      match_idle_bank_q <= ~active_next;
+    end
+  end
+
+  assign match_bank = ~match_idle_bank_q;
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [7:0]      window_usable;
@@ -395,8 +434,8 @@ module sed_ring_merge
       logic [2:0]      use_group;
 
       // Find the candidates of this slot
-      window_usable = bank_usable[active_q];
-      window_match_lane = bank_match_lane[active_q];
+      window_usable = bank_usable[match_bank];
+      window_match_lane = bank_match_lane[match_bank];
       for (int e = 0; e < 8; e++) begin
         window_match[e] = column_valid[s] & window_usable[e] & window_near[e]
                         & lane_reaches(window_match_lane[e], column_lane[s]);
@@ -419,7 +458,7 @@ module sed_ring_merge
       for (int e = 0; e < 8; e++) begin
         logic [7:0] between;
         for (int j = 0; j < 8; j++) begin
-          between[j] = (3'(j) - bank_head[active_q]) < (3'(e) - bank_head[active_q]);
+          between[j] = (3'(j) - bank_head[match_bank]) < (3'(e) - bank_head[match_bank]);
         end
         window_first[e] = window_match[e] & ~|(window_match & between);
       end
@@ -473,19 +512,47 @@ module sed_ring_merge
   // revolution can match them
   logic [3:0] slot_new;
   logic [3:0] seam_taken;
-  logic [3:0] seam_overflow;
 
   assign slot_new = column_valid & ~slot_hit;
   assign seam_allocate[0] = slot_new & {4{column_head_seam}};
   assign seam_allocate[1] = slot_new & {4{column_tail_seam}};
   assign seam_taken = seam_allocated[0] | seam_allocated[1];
-  assign seam_overflow = (seam_allocate[0] | seam_allocate[1]) & ~seam_taken;
 
   // Hold the assignments and the other new records for one cycle
   logic [3:0]           assigned;
   logic [3:0][2:0][7:0] assigned_choice;
   logic             assigned_bank;
   logic [3:0]         new_slots;
+
+  // Compare and add the amplitudes of the column ahead of the assignment register, so that the
+  // groups only pick among registered results. A leader's group holds the leader and some of
+  // the later slots, so each slot keeps the sums of itself and every set of later slots.
+  logic [3:0][3:0]  not_less_next;
+  logic [3:0][3:0]  not_less;
+  logic [7:0][17:0] later_sum_next [4];
+  logic [7:0][17:0] later_sum [4];
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic [3:0] row;
+      for (int u = 0; u < 4; u++) begin
+        row[u] = column_amplitude[t] >= column_amplitude[u];
+      end
+      not_less_next[t] = row;
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int m = 0; m < 8; m++) begin
+        logic [17:0] total;
+        total = 18'(column_amplitude[s]);
+        for (int k = 0; k < 3; k++) begin
+          if (m[k] && s + 1 + k < 4) begin
+            total = total + 18'(column_amplitude[(s + 1 + k) % 4]);
+          end
+        end
+        later_sum_next[s][m] = total;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -496,6 +563,10 @@ module sed_ring_merge
       assigned_bank <= 1'b0;
       new_slots <= '0;
       new_angle <= '0;
+      not_less <= '1;
+      for (int s = 0; s < 4; s++) begin
+        later_sum[s] <= '0;
+      end
     end else begin
       new_slots <= slot_new & ~seam_taken;
       new_angle <= column_angle;
@@ -504,6 +575,10 @@ module sed_ring_merge
       assigned_amplitude <= column_amplitude;
       assigned_lane <= column_lane;
       assigned_bank <= active_q;
+      not_less <= not_less_next;
+      for (int s = 0; s < 4; s++) begin
+        later_sum[s] <= later_sum_next[s];
+      end
     end
   end
 
@@ -568,24 +643,14 @@ module sed_ring_merge
     end
   end
 
-  // Find each group's peak from pairwise compares
-  logic [3:0][3:0] not_less;
-
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      logic [3:0] row;
-      for (int u = 0; u < 4; u++) begin
-        row[u] = assigned_amplitude[t] >= assigned_amplitude[u];
-      end
-      not_less[t] = row;
-    end
-  end
-
+  // Find each group's peak from the registered compares, and its sum by the later slots that
+  // share the entry. The sum is exact for a leader, the only group that is registered.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [3:0]       same;
       logic [3:0]       top;
-      logic [3:0][17:0] member;
+      logic [2:0]       later;
+      logic [7:0][17:0] sums;
       same = same_entry[s];
       group_peak[s] = 16'd0;
       group_lane[s] = assigned_lane[s];
@@ -594,12 +659,15 @@ module sed_ring_merge
         beats = not_less[t];
         top[t] = same[t] & &(beats | ~same);
         group_peak[s] = group_peak[s] | (assigned_amplitude[t] & {16{top[t]}});
-        member[t] = same[t] ? 18'(assigned_amplitude[t]) : 18'd0;
         if (same[t]) begin
           group_lane[s] = assigned_lane[t];
         end
       end
-      group_sum[s] = (member[0] + member[1]) + (member[2] + member[3]);
+      for (int k = 0; k < 3; k++) begin
+        later[k] = (s + 1 + k < 4) ? same[(s + 1 + k) % 4] : 1'b0;
+      end
+      sums = later_sum[s];
+      group_sum[s] = sums[later];
     end
   end
 
@@ -714,42 +782,66 @@ module sed_ring_merge
     end
   end
 
-  // Find the entries with an update in the reduction straight from the assignments, which
-  // keeps the leader chain off the retire and seam paths
-  logic [2:0][7:0]      entry_pending;
-  logic [2:0][7:0][2:0] entry_pending_lane;
+  // Register the entries with an update in the reduction beside the assignments, from the
+  // same choices, which keeps the leader chain and the assignment fanout off the retire and
+  // seam paths
+  logic [2:0][7:0]      pending_next;
+  logic [1:0][7:0][2:0] seam_pending_lane_next;
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin
-      logic [7:0]      pending_row;
-      logic [7:0][2:0] lane_row;
+      logic [7:0] pending_row;
       pending_row = 8'd0;
+      for (int e = 0; e < 8; e++) begin
+        for (int s = 0; s < 4; s++) begin
+          logic [2:0][7:0] choice;
+          logic [7:0]      row;
+          choice = slot_choice[s];
+          row = choice[g];
+          pending_row[e] = pending_row[e] | row[e];
+        end
+      end
+      pending_next[g] = pending_row;
+    end
+    for (int side = 0; side < 2; side++) begin
+      logic [7:0][2:0] lane_row;
       lane_row = '0;
       for (int e = 0; e < 8; e++) begin
         for (int s = 0; s < 4; s++) begin
           logic [2:0][7:0] choice;
           logic [7:0]      row;
-          choice = assigned_choice[s];
-          row = choice[g];
+          choice = slot_choice[s];
+          row = choice[side+1];
           if (row[e]) begin
-            pending_row[e] = 1'b1;
-            lane_row[e] = assigned_lane[s];
+            lane_row[e] = column_lane[s];
           end
         end
       end
-      entry_pending[g] = pending_row;
-      entry_pending_lane[g] = lane_row;
+      seam_pending_lane_next[side] = lane_row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_pending <= '0;
+      seam_pending <= '0;
+      seam_pending_lane <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        bank_pending[b] <= (active_q == 1'(b)) ? pending_next[0] : 8'd0;
+      end
+      for (int side = 0; side < 2; side++) begin
+        seam_pending[side] <= pending_next[side+1];
+      end
+      seam_pending_lane <= seam_pending_lane_next;
     end
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_update_enable[b] = apply_hit[0] & ~(apply_bank ^ {8{1'(b)}});
-      bank_pending[b] = (assigned_bank == 1'(b)) ? entry_pending[0] : 8'd0;
     end
     for (int side = 0; side < 2; side++) begin
-      seam_pending[side] = entry_pending[side+1];
-      seam_pending_lane[side] = entry_pending_lane[side+1];
       seam_update_enable[side] = apply_hit[side+1];
     end
   end
@@ -1060,22 +1152,27 @@ module sed_ring_merge
   // counters and their adders sit off the paths that cause the losses
   logic [3:0]      candidate_lost_q;
   logic [1:0]      window_lost_q;
-  logic [3:0]      seam_lost_q;
+  logic            seam_column_q;
+  logic [3:0]      seam_missed;
   logic [1:0][1:0] ring_lost_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       candidate_lost_q <= '0;
       window_lost_q <= '0;
-      seam_lost_q <= '0;
+      seam_column_q <= 1'b0;
       ring_lost_q <= '0;
     end else begin
       candidate_lost_q <= queue_refused;
       window_lost_q <= bank_window_lost;
-      seam_lost_q <= seam_overflow;
+      seam_column_q <= column_head_seam | column_tail_seam;
       ring_lost_q <= bank_ring_lost;
     end
   end
+
+  // Take the seam records without an entry from the registered new records, since in a seam
+  // column every new record that goes to the queue found no entry
+  assign seam_missed = new_slots & {4{seam_column_q}};
 
   logic [2:0] candidate_lost_late;
   logic [2:0] window_lost_late;
@@ -1085,7 +1182,7 @@ module sed_ring_merge
   assign candidate_lost_late = 3'(candidate_lost_q[0]) + 3'(candidate_lost_q[1]) + 3'(candidate_lost_q[2])
                              + 3'(candidate_lost_q[3]);
   assign window_lost_late = 3'(window_lost_q[0]) + 3'(window_lost_q[1]);
-  assign seam_lost_late = 3'(seam_lost_q[0]) + 3'(seam_lost_q[1]) + 3'(seam_lost_q[2]) + 3'(seam_lost_q[3]);
+  assign seam_lost_late = 3'(seam_missed[0]) + 3'(seam_missed[1]) + 3'(seam_missed[2]) + 3'(seam_missed[3]);
   assign ring_lost_late = 3'(ring_lost_q[0][0]) + 3'(ring_lost_q[0][1]) + 3'(ring_lost_q[1][0])
                         + 3'(ring_lost_q[1][1]);
 

@@ -114,17 +114,21 @@ module sed_window_bank
     return angle_below((ANGLE_W+1)'(a), (ANGLE_W+1)'(b));
   endfunction
 
-  // Keep the drain role in a flip-flop beside its loads, because the role fans out to most
-  // of the bank and leads into the copy and the retirement
+  // Keep the drain role inverted in a flip-flop beside its loads, because the role fans out to
+  // most of the bank and leads into the copy and the retirement. Held with the same value,
+  // synthesis would merge it into the merge's role register.
   logic draining;
+  logic not_draining_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      draining <= 1'b0;
+      not_draining_q <= 1'b1;
     end else begin
-      draining <= draining_next;
+      not_draining_q <= ~draining_next;
     end
   end
+
+  assign draining = ~not_draining_q;
 
   // window state
   record_t [7:0]    entries;
@@ -224,11 +228,9 @@ module sed_window_bank
   // Issue reads while the read-ahead has room
   logic [10:0]     read_limit;
   logic [1:0][2:0] reserved;
-  logic [1:0]      credit;
   logic [10:0]     read_index_1;
   logic            issue_0;
   logic            issue_1;
-  logic            reading;
 
   // Steer the reader and the copy by a copy of the role of their own, because the role itself
   // fans out to most of the bank and the read limit leads into the ring writer's walk
@@ -243,15 +245,12 @@ module sed_window_bank
   end
 
   assign read_limit = reader_active_q ? other_write_count : read_limit_q;
-  assign reading = reader_active_q | draining;
   assign read_index_1 = read_index_q;
 
-  // Leave a bank to the late writes of the drain while the read-ahead of that bank is
-  // comfortable, because at two records a column the reads would otherwise take every cycle
+  // Count the reads that each bank's read-ahead has taken or will take
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       reserved[b] = fifo_count_q[b] + 3'(issue_stage1[b]) + 3'(issue_stage2[b]) + 3'(issue_stage3[b]);
-      credit[b] = (reserved[b] < 3'(DEPTH)) & ~(reader_active_q & other_draining & (reserved[b] >= 3'(YIELD_LEVEL)));
     end
   end
 
@@ -263,14 +262,31 @@ module sed_window_bank
   assign write_backlog = retired_count_q >= 3'(RETIRE_DEPTH - 2);
   assign drain_yield = draining & other_write_backlog & index_below(other_write_count, read_pointer_q);
 
-  // Compare the read pointer with both limits and pick by the role afterwards. The second
-  // read needs only an equality test, because the first one already lies below the limit.
-  logic below_limit;
+  // Decide the reads against both limits and pick by the role afterwards, so that the role
+  // register does not lead into the compares. The second read needs only an equality test,
+  // because the first one already lies below the limit.
+  logic [1:0] issue_0_for;
+  logic [1:0] issue_1_for;
 
-  assign below_limit = reader_active_q ? index_below(read_pointer_q, other_write_count)
-                                       : index_below(read_pointer_q, read_limit_q);
-  assign issue_0 = reading & below_limit & credit[read_pointer_q[0]] & ~drain_yield;
-  assign issue_1 = issue_0 & (read_index_1 != read_limit) & credit[read_index_1[0]];
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      logic [10:0] limit;
+      logic [1:0]  room;
+      logic        start;
+      limit = (r == 1) ? other_write_count : read_limit_q;
+      start = (r == 1) | draining;
+      // Leave a bank to the late writes of the drain while the read-ahead of that bank is
+      // comfortable, because at two records a column the reads would otherwise take every cycle
+      for (int b = 0; b < 2; b++) begin
+        room[b] = (reserved[b] < 3'(DEPTH)) & ~((r == 1) & other_draining & (reserved[b] >= 3'(YIELD_LEVEL)));
+      end
+      issue_0_for[r] = start & index_below(read_pointer_q, limit) & room[read_pointer_q[0]] & ~drain_yield;
+      issue_1_for[r] = issue_0_for[r] & (read_index_1 != limit) & room[read_index_1[0]];
+    end
+  end
+
+  assign issue_0 = reader_active_q ? issue_0_for[1] : issue_0_for[0];
+  assign issue_1 = reader_active_q ? issue_1_for[1] : issue_1_for[0];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -379,17 +395,51 @@ module sed_window_bank
     fifo_retired = 2'(retire[0]) + 2'(retire[1]) - window_retired - held_retired;
   end
 
-  // Forward the update that lands at this edge into the retired copy. The record multiplexers
-  // take their own inverse copies of the source flags, which keeps them off the flags that
-  // the retirement decisions use.
+  // Forward the update that lands at this edge into the retired copy. Each copy selects its
+  // entry and that entry's update first and adds them after the select, so that the adders
+  // do not feed the entry multiplexers. The record multiplexers take their own inverse copies
+  // of the source flags, which keeps them off the flags that the retirement decisions use.
+  record_t [1:0]   head_record;
+  logic [1:0]      head_apply;
+  logic [1:0]      head_matched;
+  logic [1:0][15:0] head_peak;
+  logic [1:0][17:0] head_sum;
+  logic [1:0][2:0]  head_lane;
+  record_t [1:0]   head_updated;
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       logic [7:0] select;
       select = head_select_q[i];
-      window_record[i] = '0;
+      head_record[i] = '0;
+      head_peak[i] = '0;
+      head_sum[i] = '0;
+      head_lane[i] = '0;
       for (int e = 0; e < 8; e++) begin
-        window_record[i] = window_record[i] | (entry_next[e] & {64{select[e]}});
+        head_record[i] = head_record[i] | (entries[e] & {64{select[e]}});
+        head_peak[i] = head_peak[i] | (update_peak[e] & {16{select[e]}});
+        head_sum[i] = head_sum[i] | (update_sum[e] & {18{select[e]}});
+        head_lane[i] = head_lane[i] | (update_lane[e] & {3{select[e]}});
       end
+      head_apply[i] = |(apply & select);
+      head_matched[i] = |(matched & select);
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_forward
+    sed_ring_update u_forward (
+      .record_in  (head_record[i]),
+      .matched    (head_matched[i]),
+      .group_peak (head_peak[i]),
+      .group_sum  (head_sum[i]),
+      .group_lane (head_lane[i]),
+      .record_out (head_updated[i])
+    );
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      window_record[i] = head_apply[i] ? head_updated[i] : head_record[i];
     end
     for (int i = 0; i < 2; i++) begin
       logic [7:0] select;
@@ -639,11 +689,6 @@ module sed_window_bank
   logic [1:0]  new_low;
   logic [1:0]  retired_low;
   logic [26:0] close_new;
-  logic [26:0] write_new;
-  logic [26:0] close_old;
-  logic [26:0] write_old;
-  logic [26:0] reach;
-  logic [26:0] rest;
 
   // Number the states in the step and reach vectors
   function automatic logic [4:0] state_bit(int n, int t, int c);
@@ -659,70 +704,127 @@ module sed_window_bank
     end
   end
 
-  // Decide the step of every state
+  // Walk once for each number of free write slots and pick the walk by the free slots last.
+  // The free slots wait for the other bank's read decision, which is the latest input.
+  logic [2:0][26:0] end_for;
+  logic [2:0][26:0] close_new_for;
+  logic [2:0][26:0] write_new_for;
+  logic [2:0][26:0] close_old_for;
+  logic [2:0][26:0] write_old_for;
+
   always_comb begin
     for (int n = 0; n < 3; n++) begin
       for (int t = 0; t < 3; t++) begin
         for (int c = 0; c < 3; c++) begin
           logic       new_here;
-          logic       old_here;
           logic       close_free;
-          logic       write_free_here;
-          logic [2:0] earlier;
-          int         w;
           logic [4:0] s;
-          w = n + t - c;
           s = state_bit(n, t, c);
-          earlier = new_before[n % 2];
           new_here = (n < 2) && new_valid[n % 2];
-          old_here = (t < 2) && retired_ready[t % 2];
           close_free = 2'(c) < merge_slots;
-          write_free_here = (w >= 0) && (w < 2) && slot_free[w % 2];
           close_new[s] = new_here & new_low[n % 2] & close_free;
-          write_new[s] = new_here & ~close_new[s] & earlier[t] & write_free_here;
-          rest[s] = ~close_new[s] & ~write_new[s] & old_here;
-          if (retired_head_matched[t % 2]) begin
-            close_old[s] = rest[s] & retired_low[t % 2] & close_free;
-            write_old[s] = rest[s] & ~close_old[s] & write_free_here;
-          end else begin
-            close_old[s] = rest[s] & close_free;
-            write_old[s] = rest[s] & ~close_free & close_defer & write_free_here;
-          end
         end
       end
     end
-  end
+    for (int f = 0; f < 3; f++) begin
+      logic [26:0] write_new;
+      logic [26:0] close_old;
+      logic [26:0] write_old;
+      logic [26:0] rest;
+      logic [26:0] reach;
 
-  // Follow the walk from the empty state
-  always_comb begin
-    for (int n = 0; n < 3; n++) begin
-      for (int t = 0; t < 3; t++) begin
-        for (int c = 0; c < 3; c++) begin
-          logic [4:0] s;
-          logic [4:0] from_close_new;
-          logic [4:0] from_write_new;
-          logic [4:0] from_close_old;
-          logic [4:0] from_write_old;
-          s = state_bit(n, t, c);
-          from_close_new = state_bit((n+2)%3, t, (c+2)%3);
-          from_write_new = state_bit((n+2)%3, t, c);
-          from_close_old = state_bit(n, (t+2)%3, (c+2)%3);
-          from_write_old = state_bit(n, (t+2)%3, c);
-          reach[s] = (n == 0) && (t == 0) && (c == 0);
-          if (n > 0 && c > 0) begin
-            reach[s] = reach[s] | (reach[from_close_new] & close_new[from_close_new]);
-          end
-          if (n > 0) begin
-            reach[s] = reach[s] | (reach[from_write_new] & write_new[from_write_new]);
-          end
-          if (t > 0 && c > 0) begin
-            reach[s] = reach[s] | (reach[from_close_old] & close_old[from_close_old]);
-          end
-          if (t > 0) begin
-            reach[s] = reach[s] | (reach[from_write_old] & write_old[from_write_old]);
+      // Decide the step of every state
+      for (int n = 0; n < 3; n++) begin
+        for (int t = 0; t < 3; t++) begin
+          for (int c = 0; c < 3; c++) begin
+            logic       new_here;
+            logic       old_here;
+            logic       close_free;
+            logic       write_free_here;
+            logic [2:0] earlier;
+            int         w;
+            logic [4:0] s;
+            w = n + t - c;
+            s = state_bit(n, t, c);
+            earlier = new_before[n % 2];
+            new_here = (n < 2) && new_valid[n % 2];
+            old_here = (t < 2) && retired_ready[t % 2];
+            close_free = 2'(c) < merge_slots;
+            write_free_here = (w >= 0) && (w < f);
+            write_new[s] = new_here & ~close_new[s] & earlier[t] & write_free_here;
+            rest[s] = ~close_new[s] & ~write_new[s] & old_here;
+            if (retired_head_matched[t % 2]) begin
+              close_old[s] = rest[s] & retired_low[t % 2] & close_free;
+              write_old[s] = rest[s] & ~close_old[s] & write_free_here;
+            end else begin
+              close_old[s] = rest[s] & close_free;
+              write_old[s] = rest[s] & ~close_free & close_defer & write_free_here;
+            end
           end
         end
       end
+
+      // Follow the walk from the empty state
+      for (int n = 0; n < 3; n++) begin
+        for (int t = 0; t < 3; t++) begin
+          for (int c = 0; c < 3; c++) begin
+            logic [4:0] s;
+            logic [4:0] from_close_new;
+            logic [4:0] from_write_new;
+            logic [4:0] from_close_old;
+            logic [4:0] from_write_old;
+            s = state_bit(n, t, c);
+            from_close_new = state_bit((n+2)%3, t, (c+2)%3);
+            from_write_new = state_bit((n+2)%3, t, c);
+            from_close_old = state_bit(n, (t+2)%3, (c+2)%3);
+            from_write_old = state_bit(n, (t+2)%3, c);
+            reach[s] = (n == 0) && (t == 0) && (c == 0);
+            if (n > 0 && c > 0) begin
+              reach[s] = reach[s] | (reach[from_close_new] & close_new[from_close_new]);
+            end
+            if (n > 0) begin
+              reach[s] = reach[s] | (reach[from_write_new] & write_new[from_write_new]);
+            end
+            if (t > 0 && c > 0) begin
+              reach[s] = reach[s] | (reach[from_close_old] & close_old[from_close_old]);
+            end
+            if (t > 0) begin
+              reach[s] = reach[s] | (reach[from_write_old] & write_old[from_write_old]);
+            end
+          end
+        end
+      end
+
+      end_for[f] = reach & ~close_new & ~write_new & ~close_old & ~write_old;
+      close_new_for[f] = reach & close_new;
+      write_new_for[f] = reach & write_new;
+      close_old_for[f] = reach & close_old;
+      write_old_for[f] = reach & write_old;
+    end
+  end
+
+  // Pick the walk by the free write slots
+  logic [2:0]  free_count;
+  logic [26:0] end_step;
+  logic [26:0] close_new_step;
+  logic [26:0] write_new_step;
+  logic [26:0] close_old_step;
+  logic [26:0] write_old_step;
+
+  assign free_count = {slot_free[1], slot_free[0] & ~slot_free[1], ~slot_free[0]};
+
+  always_comb begin
+    end_step = '0;
+    close_new_step = '0;
+    write_new_step = '0;
+    close_old_step = '0;
+    write_old_step = '0;
+    for (int f = 0; f < 3; f++) begin
+      end_step = end_step | (end_for[f] & {27{free_count[f]}});
+      close_new_step = close_new_step | (close_new_for[f] & {27{free_count[f]}});
+      write_new_step = write_new_step | (write_new_for[f] & {27{free_count[f]}});
+      close_old_step = close_old_step | (close_old_for[f] & {27{free_count[f]}});
+      write_old_step = write_old_step | (write_old_for[f] & {27{free_count[f]}});
     end
   end
 
@@ -744,25 +846,25 @@ module sed_window_bank
           s = state_bit(n, t, c);
           old_record = retired_head[t % 2];
           old_record.closed = ~retired_head_matched[t % 2];
-          if (reach[s] & ~close_new[s] & ~write_new[s] & ~close_old[s] & ~write_old[s]) begin
+          if (end_step[s]) begin
             taken = taken | 2'(t);
             new_count = new_count | 2'(n);
             close_used = close_used | 2'(c);
             write_used = write_used | 2'(w);
           end
           if (c < 2) begin
-            if (reach[s] & close_new[s]) begin
+            if (close_new_step[s]) begin
               merge_close[c % 2] = merge_close[c % 2] | new_record[n % 2];
             end
-            if (reach[s] & close_old[s]) begin
+            if (close_old_step[s]) begin
               merge_close[c % 2] = merge_close[c % 2] | retired_head[t % 2];
             end
           end
           if (w >= 0 && w < 2) begin
-            if (reach[s] & write_new[s]) begin
+            if (write_new_step[s]) begin
               slot_record[w % 2] = slot_record[w % 2] | new_record[n % 2];
             end
-            if (reach[s] & write_old[s]) begin
+            if (write_old_step[s]) begin
               slot_record[w % 2] = slot_record[w % 2] | old_record;
             end
           end
@@ -894,20 +996,24 @@ module sed_window_bank
 
   // Note the other bank's writes into this ring as the SRAM input registers take them, so
   // that the copy starts from registers beside the entries. The address is that of the write
-  // alone, which is all the copy compares while the write is valid.
+  // alone, which is all the copy compares while the write is valid. The valid bits are kept
+  // inverted, since synthesis would otherwise merge them into the SRAM write enables.
   logic [1:0]       copy_valid;
+  logic [1:0]       copy_idle_q;
   logic [1:0][8:0]  copy_address;
   logic [1:0][10:0] copy_index;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      copy_valid <= 2'b00;
+      copy_idle_q <= 2'b11;
       copy_address <= '0;
     end else begin
-      copy_valid <= ~read_request & other_write_request;
+      copy_idle_q <= read_request | ~other_write_request;
       copy_address <= other_write_address;
     end
   end
+
+  assign copy_valid = ~copy_idle_q;
 
   assign copy_index[0] = {1'b0, copy_address[0], 1'b0};
   assign copy_index[1] = {1'b0, copy_address[1], 1'b1};
@@ -1500,16 +1606,62 @@ module sed_window_bank
   end
 
   // Advance the reader and the writer
-  logic [1:0] pops;
   logic [1:0] fifo_pop;
   logic [4:0] copy_count_next;
 
-  assign pops = active ? (2'(intake[0] | hold[0]) + 2'(intake[1] | hold[1])) : (draining ? fifo_retired : 2'd0);
+  // Find whether the first and the second read-ahead record leave, for each retire count and
+  // straight from the flags, so that the pops do not wait for the intake rows. A record leaves
+  // when it is held, or when it enters the window while the window has room for it.
+  logic [2:0] first_leaves_for;
+  logic [2:0] second_leaves_for;
+  logic       first_leaves;
+  logic       second_leaves;
+
+  always_comb begin
+    logic first_held;
+    logic second_held;
+    first_held = next_unmatchable[0] & (held_count_q < 3'(HELD_DEPTH));
+    second_held = next_unmatchable[1] & (held_count_q < 3'(HELD_DEPTH - 1));
+    for (int w = 0; w < 3; w++) begin
+      logic room_one;
+      logic room_two;
+      logic first_enters;
+      room_one = count_q < 4'(8 + w);
+      room_two = count_q < 4'(7 + w);
+      first_enters = ~first_held & room_one;
+      first_leaves_for[w] = next_valid[0] & (first_held | room_one);
+      if (first_held) begin
+        second_leaves_for[w] = next_valid[1] & (second_held | room_one);
+      end else begin
+        second_leaves_for[w] = next_valid[1] & first_enters
+                             & ((next_unmatchable[1] & (held_count_q < 3'(HELD_DEPTH))) | room_two);
+      end
+    end
+    if (active) begin
+      case (window_retired)
+        2'd1: begin
+          first_leaves = first_leaves_for[1];
+          second_leaves = second_leaves_for[1];
+        end
+        2'd2: begin
+          first_leaves = first_leaves_for[2];
+          second_leaves = second_leaves_for[2];
+        end
+        default: begin
+          first_leaves = first_leaves_for[0];
+          second_leaves = second_leaves_for[0];
+        end
+      endcase
+    end else begin
+      first_leaves = draining & (fifo_retired != 2'd0);
+      second_leaves = draining & (fifo_retired == 2'd2);
+    end
+  end
   assign copy_count_next = copy_count_q + 5'(copy_take[0]) + 5'(copy_take[1]);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      fifo_pop[b] = (intake_parity_q == 1'(b)) ? (pops != 2'd0) : (pops == 2'd2);
+      fifo_pop[b] = (intake_parity_q == 1'(b)) ? first_leaves : second_leaves;
     end
   end
 
@@ -1551,8 +1703,8 @@ module sed_window_bank
         copy_count_q <= copy_count_next;
       end else begin
         read_pointer_q <= read_pointer_q + 11'(issue_0) + 11'(issue_1);
-        intake_parity_q <= intake_parity_q ^ (pops == 2'd1);
-        intake_even_q <= ~(intake_parity_q ^ (pops == 2'd1));
+        intake_parity_q <= intake_parity_q ^ (first_leaves & ~second_leaves);
+        intake_even_q <= ~(intake_parity_q ^ (first_leaves & ~second_leaves));
         write_count_q <= write_step[slot_write];
         copy_count_q <= become_draining ? 5'd0 : copy_count_next;
       end
@@ -1567,17 +1719,20 @@ module sed_window_bank
     logic             push;
     record_t          fifo_in;
     logic [DEPTH-1:0] read_after;
-    logic [DEPTH-1:0] read_next;
     logic [DEPTH-1:0] write_select;
+    logic             push_after;
+    logic             push_here;
     record_t          fifo_second;
 
     assign push = issue_stage3[b] | copy_push[b];
     assign fifo_in = copy_push[b] ? copy_push_record[b] : read_data[b];
 
     // Keep the angle, lane and closed bit of the oldest record in registers, loaded from the
-    // slot that is oldest after this edge, so that the walk starts from flops
+    // slot that is oldest after this edge, so that the walk starts from flops. The pop picks
+    // last, between the loads for a pop and those without one.
     assign read_after = {fifo_read_q[b][DEPTH-2:0], fifo_read_q[b][DEPTH-1]};
-    assign read_next = fifo_pop[b] ? read_after : fifo_read_q[b];
+    assign push_after = push & |(write_select & read_after);
+    assign push_here = push & |(write_select & fifo_read_q[b]);
 
     always_comb begin
       fifo_second = '0;
@@ -1592,14 +1747,20 @@ module sed_window_bank
         fifo_head_angle_q[b] <= '0;
         fifo_head_lane_q[b] <= '0;
         fifo_head_closed_q[b] <= 1'b0;
-      end else if (push & |(write_select & read_next)) begin
+      end else if (fifo_pop[b]) begin
+        if (push_after) begin
+          fifo_head_angle_q[b] <= fifo_in.angle;
+          fifo_head_lane_q[b] <= fifo_in.lane;
+          fifo_head_closed_q[b] <= fifo_in.closed;
+        end else begin
+          fifo_head_angle_q[b] <= fifo_second.angle;
+          fifo_head_lane_q[b] <= fifo_second.lane;
+          fifo_head_closed_q[b] <= fifo_second.closed;
+        end
+      end else if (push_here) begin
         fifo_head_angle_q[b] <= fifo_in.angle;
         fifo_head_lane_q[b] <= fifo_in.lane;
         fifo_head_closed_q[b] <= fifo_in.closed;
-      end else if (fifo_pop[b]) begin
-        fifo_head_angle_q[b] <= fifo_second.angle;
-        fifo_head_lane_q[b] <= fifo_second.lane;
-        fifo_head_closed_q[b] <= fifo_second.closed;
       end
     end
 
