@@ -237,5 +237,25 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - not recorded
      - not recorded
+   * - ``routed-second``
+     - ``0bad345`` (RTL of ``e6a5df0``), clean clone, 8 threads
+     - detailed route, stopped in its antenna round
+     - -2.378 at global route
+     - -2,817 at global route
+     - not judged
+     - 0
+     - 1 router violation when stopped
+     - not recorded
+     - not recorded
+   * - ``placed-dense-5``
+     - ``6148b19``, scratch clone, 4 threads
+     - detailed placement
+     - -0.308
+     - -46
+     - not run
+     - not run
+     - not run
+     - 92,641 logic cells after synthesis, 118,974 after placement
+     - 2,670,221 with the macros after placement
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

@@ -6,18 +6,19 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the routed layout of run `routed-first` (RTL of `b73eb63`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle and reaching into the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** The first routed pass (`runs/routed_first_pass.rst`) is clean in DRC, LVS, antennas and IR drop, but the RTL that it carries misses the clock by 5.2 ns at the slow corner after routing. The RTL has moved on since (placed WNS -1.79 ns at `e6a5df0`), the block is over its size bar, and the RTL is not frozen.
+**The design is not signed off.** The first routed pass (`runs/routed_first_pass.rst`) is clean in DRC, LVS, antennas and IR drop, but the RTL that it carries misses the clock by 5.2 ns at the slow corner after routing. The RTL and the flow have moved on since: two more timing rounds, flat synthesis that brings the block under its size bar, and a denser placement (placed WNS -0.308 ns at `6148b19`). A second full run, of `e6a5df0`, was stopped in detailed routing (`runs/routed_second_stopped.rst`), so no routed layout of the current RTL exists yet, and the RTL is not frozen.
 
 ## Targets
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns | routed and extracted: WNS -5.237 ns, TNS -7,567 ns (sign-off) | `routed-first`, `88c9e01` (RTL of `b73eb63`) |
-| | | placed: WNS -1.791 ns, TNS -1,404 ns | `placed-retimed-3`, RTL of `e6a5df0` |
-| Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `e6a5df0` |
-| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `b73eb63` |
+| | | placed: WNS -0.308 ns, TNS -46 ns | `placed-dense-5`, `6148b19` |
+| Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `6148b19` |
+| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `6148b19` |
 | Utilization at RTL freeze | 46% | 46.3% by sign-off's basis, which counts the keep-out as core, in a core of 2,849.76 x 2,188.62 um; no freeze yet | `routed-first` |
-| Placed cells | about 32,000 (estimate) | 148,178 after routing; 107,584 logic cells after synthesis (sign-off's count) | `routed-first` |
+| Placed cells | about 32,000 (estimate); sign-off's bar is 96,000 logic cells | 92,641 logic cells after synthesis (sign-off's count, flat synthesis) | `placed-dense-5`, `6148b19` |
+| | | 148,178 placed cells after routing, from 107,584 logic cells under the earlier hierarchical synthesis | `routed-first` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
 | Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | sign-off's `sdc`, `constrained` and `exceptions` pass | `routed-first` |
 | Hold at the slow and fast corners | met | `func`: +0.041 ns slow, +0.028 ns fast; `shift`: -0.021 ns fast on 18 register-port paths | `routed-first` |
@@ -30,17 +31,19 @@ The picture is the routed layout of run `routed-first` (RTL of `b73eb63`): the k
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`) and run by the bench, and R-8 to R-12 are settled by the specification.
-- The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. signoff's design, bench and coverage checks pass at `e6a5df0` (bench 15 of 15 items, lines 100%, branches 99.81%); mutants pass there at 28 of 30 and 18 of 20 in a scratch checkout. CI runs all four.
-- Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains of 1,416 flip-flops.
+- The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. At `6148b19` signoff's design and bench checks pass (bench 15 of 15 items), and the mutant check passes at 28 of 30 and 16 of 20 in a scratch clone of its RTL. CI runs these with coverage.
+- The block's size: 92,641 logic cells after synthesis at `6148b19`, under the bar of 96,000, since synthesis is flat with ABC's stock script (`runs/synth_flat.rst`).
+- Placed timing within 5% of the period: WNS -0.308 ns and TNS -46 ns at the slow corner at `6148b19` (`runs/placed_dense_5.rst`), against -0.42 ns, after five rounds of exact retiming of the ring merge and the filter, flat synthesis and a denser placement. Placed WNS was -3.563 ns at `b73eb63`.
+- Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains.
 - A routed GDS and a whole sign-off run in both modes (`routed-first`): 24 checks pass, among them drc, lvs, antenna, routing, grid, ir, equiv, gatesim, crossings and power. The failures are sorted by class in `runs/routed_first_pass.rst`, and each stands in `signoff/pending` with its figure.
-- The project's own checks, each seen to fail on its bad case: latency, four-state, floorplan (utilization, keep-out, pin sides, macro orientation, chains, routing layers), TopMetal2 and scan shift. The latency and four-state checks pass at `e6a5df0`, and the TopMetal2 and scan shift checks pass on the final layout of `routed-first`.
+- The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires in the RTL as Yosys elaborates it, floorplan (utilization, keep-out, pin sides, macro orientation, chains, routing layers), TopMetal2 and scan shift. The latency, four-state and undriven checks pass at `6148b19`, and the TopMetal2 and scan shift checks pass on the final layout of `routed-first`.
 
 Open:
-- Timing of the ring merge. Three rounds of exact retiming took placed WNS from -3.563 ns (`b73eb63`) to -1.791 ns (`e6a5df0`), against the target of -0.42 ns. The routed figure is still that of `b73eb63`. What is left: long wires between each window bank and the merge, the entry records' load selects, the SRAM write enables and the ring writer's walk.
-- The block's size: 107,584 logic cells after synthesis against at most 96,000, 1.5 times the locked planned size of 64,000; the merge is about 82,000 of them (`signoff/pending`).
-- Electrical and clock misses on the routed layout: slew on window bank clock gate enables, SRAM read data pins over their 64 fF limit, gated clock roots with 16 loads, port register skew of 0.581 ns, clock slew at the typical corner, three SRAM clock pins outside the planned lead, and hold in `shift` on the register ports.
+- Routed timing. The routed figure is still that of `b73eb63` (-5.237 ns). The placed margin at `6148b19` is 0.11 ns inside the target, and single placements of netlists that differ little have moved by 0.3 to 0.5 ns, so the routed run decides.
+- No routed layout of the current RTL and flow. The second full run (`runs/routed_second_stopped.rst`) showed that detailed routing with its antenna round takes over four hours at 8 threads, so `make signoff` has not yet run to its end, and the whole sign-off run with `--record` is still owed (`signoff/pending`, record).
+- Electrical and clock misses on the routed layout of `routed-first`: slew on window bank clock gate enables, SRAM read data pins over their 64 fF limit, gated clock roots with 16 loads, port register skew of 0.581 ns, clock slew at the typical corner, three SRAM clock pins outside the planned lead, and hold in `shift` on the register ports. The clock tree now splits root buffers over the fanout limit and uses no leaf buffer below drive 4 (`0bad345`), not yet judged after routing. An ECO stage with electrical repair, shift-mode hold cells on the register ports and clock pin moves was tried on the `routed-first` database: it met the shift hold, the port skew, the SRAM lead and the SRAM pin capacitance, but doubled the slew misses and added hold misses at the event FIFO's inputs, because changed nets have no parasitics until they are routed and extracted again. It is not in the flow.
 - RTL freeze and the final outline at 46% utilization.
-- Mutants: four survivors at the RTL of `e6a5df0` (mutant run of commit `0bad345`, 28 of 30 and 18 of 20). Three are believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). The fourth forces window bank 1's second ring write slot free for a carried record while closes are deferred, in the walk state that has already used a close slot. It is equivalent to the design: the merge gives a bank no close slot while it defers closes, so that state is never reached then. Two k-induction proofs on smtbmc z3 showed this on copies of the merge and the window bank with assertions added, in a scratch area that is not committed. The same fault in the reachable state (a retired record carried into that slot) is caught by bench runs `dr2` and `dr9`.
+- Mutants: survivors at the RTL of `6148b19` (28 of 30 and 16 of 20). Believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). A carried record's write slot forced free while closes are deferred is equivalent to the design at `e6a5df0`, where two k-induction proofs on smtbmc z3 showed it on copies of the merge and the window bank with assertions added (a scratch area, not committed); its form at `6148b19` (the close of an old record in the walk) has not been analysed again. Two survivors are new and have no test yet: a seam pool order bit that keeps its value when the second entry of a pair is taken alone, and the read-ahead head's closed bit with its push condition inverted.
 - Bench run `dr6` with `+stop_columns=60` still expects no loss for a load beyond the rings' two writes per cycle (review case R-8), so it fails and is not run.
 
 ## Using the repository
