@@ -239,12 +239,12 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not recorded
    * - ``routed-second``
      - ``0bad345`` (RTL of ``e6a5df0``), clean clone, 8 threads
-     - detailed route, stopped in its antenna round
-     - -2.378 at global route
-     - -2,817 at global route
-     - not judged
+     - fill, stopped at the start of the ECO
+     - -3.608 routed, before the ECO (sign-off)
+     - -5,967 routed, before the ECO (sign-off)
+     - -0.106 before the ECO
      - 0
-     - 1 router violation when stopped
+     - 0 router violations, 11 antennas left for the ECO
      - not recorded
      - not recorded
    * - ``placed-dense-5``

@@ -6,13 +6,14 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the routed layout of run `routed-first` (RTL of `b73eb63`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle and reaching into the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** The first routed pass (`runs/routed_first_pass.rst`) is clean in DRC, LVS, antennas and IR drop, but the RTL that it carries misses the clock by 5.2 ns at the slow corner after routing. The RTL and the flow have moved on since: two more timing rounds, flat synthesis that brings the block under its size bar, and a denser placement (placed WNS -0.308 ns at `6148b19`). A second full run, of `e6a5df0`, was stopped in detailed routing (`runs/routed_second_stopped.rst`), so no routed layout of the current RTL exists yet, and the RTL is not frozen.
+**The design is not signed off.** The first routed pass (`runs/routed_first_pass.rst`) is clean in DRC, LVS, antennas and IR drop, but the RTL that it carries misses the clock by 5.2 ns at the slow corner after routing. The RTL and the flow have moved on since: two more timing rounds, flat synthesis that brings the block under its size bar, and a denser placement (placed WNS -0.308 ns at `6148b19`). A second full run, of `e6a5df0`, routed clean but was stopped before its ECO (`runs/routed_second_stopped.rst`); it read -3.608 ns routed against -1.791 ns placed, so placement is optimistic by some 1.8 ns here. No routed layout of the current RTL exists yet, and the RTL is not frozen.
 
 ## Targets
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns | routed and extracted: WNS -5.237 ns, TNS -7,567 ns (sign-off) | `routed-first`, `88c9e01` (RTL of `b73eb63`) |
+| | | routed and extracted, before the ECO: WNS -3.608 ns, TNS -5,967 ns (sign-off) | `routed-second`, `0bad345` (RTL of `e6a5df0`) |
 | | | placed: WNS -0.308 ns, TNS -46 ns | `placed-dense-5`, `6148b19` |
 | Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `6148b19` |
 | Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `6148b19` |
@@ -39,9 +40,9 @@ Closed:
 - The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires in the RTL as Yosys elaborates it, floorplan (utilization, keep-out, pin sides, macro orientation, chains, routing layers), TopMetal2 and scan shift. The latency, four-state and undriven checks pass at `6148b19`, and the TopMetal2 and scan shift checks pass on the final layout of `routed-first`.
 
 Open:
-- Routed timing. The routed figure is still that of `b73eb63` (-5.237 ns). The placed margin at `6148b19` is 0.11 ns inside the target, and single placements of netlists that differ little have moved by 0.3 to 0.5 ns, so the routed run decides.
+- Routed timing. Routed and extracted, setup read -5.237 ns at `b73eb63` (after the ECO) and -3.608 ns at `e6a5df0` (before the ECO), each about 1.7 ns worse than the same RTL placed. The placed margin at `6148b19` is 0.11 ns inside the target, so the current RTL should still miss by some 1.5 ns after routing, and the placed target carries no routed margin. Single placements of netlists that differ little have also moved by 0.3 to 0.5 ns.
 - No routed layout of the current RTL and flow. The second full run (`runs/routed_second_stopped.rst`) showed that detailed routing with its antenna round takes over four hours at 8 threads, so `make signoff` has not yet run to its end, and the whole sign-off run with `--record` is still owed (`signoff/pending`, record).
-- Electrical and clock misses on the routed layout of `routed-first`: slew on window bank clock gate enables, SRAM read data pins over their 64 fF limit, gated clock roots with 16 loads, port register skew of 0.581 ns, clock slew at the typical corner, three SRAM clock pins outside the planned lead, and hold in `shift` on the register ports. The clock tree now splits root buffers over the fanout limit and uses no leaf buffer below drive 4 (`0bad345`), not yet judged after routing. An ECO stage with electrical repair, shift-mode hold cells on the register ports and clock pin moves was tried on the `routed-first` database: it met the shift hold, the port skew, the SRAM lead and the SRAM pin capacitance, but doubled the slew misses and added hold misses at the event FIFO's inputs, because changed nets have no parasitics until they are routed and extracted again. It is not in the flow.
+- Electrical and clock misses on the routed layouts: slew on seam pool clock gate enables, outputs over 300 fF and SRAM read data pins over their 64 fF limit, clock slew at the typical corner in the seam pools' entry records (`routed-second`, before its ECO), three SRAM clock pins outside the planned lead and hold in `shift` on the register ports (`routed-first`). The clock tree's split of root buffers over the fanout limit (`0bad345`) cleared every fanout miss, and the port registers are now within the skew limit. An ECO stage with electrical repair, shift-mode hold cells on the register ports and clock pin moves was tried on the `routed-first` database: it met the shift hold, the port skew, the SRAM lead and the SRAM pin capacitance, but doubled the slew misses and added hold misses at the event FIFO's inputs, because changed nets have no parasitics until they are routed and extracted again. It is not in the flow.
 - RTL freeze and the final outline at 46% utilization.
 - Mutants: survivors at the RTL of `6148b19` (28 of 30 and 16 of 20). Believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). A carried record's write slot forced free while closes are deferred is equivalent to the design at `e6a5df0`, where two k-induction proofs on smtbmc z3 showed it on copies of the merge and the window bank with assertions added (a scratch area, not committed); its form at `6148b19` (the close of an old record in the walk) has not been analysed again. Two survivors are new and have no test yet: a seam pool order bit that keeps its value when the second entry of a pair is taken alone, and the read-ahead head's closed bit with its push condition inverted.
 - Bench run `dr6` with `+stop_columns=60` still expects no loss for a load beyond the rings' two writes per cycle (review case R-8), so it fails and is not run.
