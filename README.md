@@ -18,6 +18,7 @@ The picture is the routed layout of run `routed-first` (RTL of `b73eb63`): the k
 | Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `6148b19` |
 | Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `6148b19` |
 | Utilization at RTL freeze | 46% | 46.3% by sign-off's basis, which counts the keep-out as core, in a core of 2,849.76 x 2,188.62 um; no freeze yet | `routed-first` |
+| | | 48.1% by the plan's definition after placement, in the same core | `placed-dense-5`, `6148b19`, floorplan check |
 | Placed cells | about 32,000 (estimate); sign-off's bar is 96,000 logic cells | 92,641 logic cells after synthesis (sign-off's count, flat synthesis) | `placed-dense-5`, `6148b19` |
 | | | 148,178 placed cells after routing, from 107,584 logic cells under the earlier hierarchical synthesis | `routed-first` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
