@@ -66,6 +66,6 @@ This antenna round took longer than the one of run ``routed-first``, which took 
      - 31 pins, worst 101.6 fF on SRAM read data
      - 28 pins, worst 429.5 fF on a seam pool record output, SRAM read data up to 76.9 fF
 
-The split of the root buffers clears the fanout misses, and the port registers now sit within the skew limit. Leaf buffers of drive 4 and up did not help the clock slew: the slow clock edges sit in the seam pools' entry records. Routed setup is 1.8 ns worse than the placed figure of the same RTL (-1.791 ns), about the same gap as in run ``routed-first`` (-3.563 ns placed, -5.237 ns routed). Placement estimates are therefore optimistic by some 1.7 ns on this block, and the placed target of -0.42 ns does not carry a routed margin. The small hold misses are the ECO's to repair.
+The split of the root buffers clears the fanout misses, and the port registers now sit within the skew limit. Leaf buffers of drive 4 and up did not help the clock slew: the slow clock edges sit in the seam pools' entry records. There a leaf ``sg13g2_buf_8`` drives four clock pins spread over 332 x 574 um, because each entry's 64 flip-flops are placed beside their many readers across the merge, so the tree's leaf clusters cannot stay within their 60 um diameter. Routed setup is 1.8 ns worse than the placed figure of the same RTL (-1.791 ns), about the same gap as in run ``routed-first`` (-3.563 ns placed, -5.237 ns routed). Placement estimates are therefore optimistic by some 1.7 ns on this block, and the placed target of -0.42 ns does not carry a routed margin. The small hold misses are the ECO's to repair.
 
 What this run did not show: timing after the ECO, the layout checks (drc, lvs, antenna, ir) and the function checks on the final netlist.
