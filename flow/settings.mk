@@ -1,8 +1,10 @@
 # ILION-SED stage settings
 
 # floorplan
-export CORE_WIDTH = 2850
-export CORE_HEIGHT = 2190
+# The core is sized from the placed area at RTL freeze (cells 1,849,151 um2 and macros 821,070 um2
+# at the RTL of 6148b19) for 46% of the core less the keep-out.
+export CORE_WIDTH = 2915
+export CORE_HEIGHT = 2240
 export CORE_MARGIN = 10
 export KEEPOUT_FRACTION = 0.3333
 export MACRO_HALO = 20

@@ -44,10 +44,13 @@ if {$overflow > 0} {
 }
 
 # repair slew and timing with the routed parasitics
+# Repair keeps 30% below the slew and capacitance limits. Run routed-second found 4 slew and 8
+# capacitance misses here and sign-off found 31 and 28 on the extracted layout, whose slow corner
+# scales the capacitance by 1.12 and whose wires detour around the global route.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
