@@ -276,8 +276,28 @@ Sizes
      - 1,280,034 um2
    * - Standard cells after placement and repair (run ``placed-gaps``)
      - 1,766,039 um2
+   * - Standard cells after placement and repair at RTL freeze (run ``placed-dense-5``)
+     - 1,849,151 um2
 
-Utilization is standard-cell area (no fill or decap) plus macro area, over the core less the keep-out, and must be 46% at RTL freeze. At the placed area of run ``placed-gaps`` that asks for 5,624,000 um2 of core less keep-out, which is about 2,870 by 2,210 um of core at 1.3:1. The trial outline of 2,990 by 2,300 um was sized for the first, larger ring merge and read 34.3% on the synthesized area and 42.3% on the placed area, so the core is now 2,850 by 2,190 um (die 2,870 by 2,210 um, commit ``ee67d20``). The outline is fixed at RTL freeze, which has not been declared.
+Utilization is standard-cell area (no fill or decap) plus macro area, over the core less the keep-out, and must be 46% at RTL freeze. The RTL was frozen with the RTL of commit ``6148b19``, whose placed standard-cell area was 1,849,151 um2 (run ``placed-dense-5``). With the macros that asks for 5,805,000 um2 of core less the keep-out, so the outline was fixed at freeze as follows (commit ``8dbd3d6``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 2,915 x 2,240 um
+   * - Die, with a margin of 10 um
+     - 2,935 x 2,260 um, 6,633,100 um2
+   * - Keep-out
+     - 977.8 x 756.0 um
+   * - Core less the keep-out
+     - 5,801,493 um2
+   * - Utilization after placement in this outline
+     - 46.2% (run ``routed-third``)
+
+The earlier outlines were 2,990 by 2,300 um, sized for the first and larger ring merge, and 2,850 by 2,190 um (commit ``ee67d20``), which read 48.1% at the frozen RTL.
 
 Power grid
 ~~~~~~~~~~

@@ -48,6 +48,10 @@ Open:
 - Mutants: survivors at the RTL of `6148b19` (28 of 30 and 16 of 20). Believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). A carried record's write slot forced free while closes are deferred is equivalent to the design at `e6a5df0`, where two k-induction proofs on smtbmc z3 showed it on copies of the merge and the window bank with assertions added (a scratch area, not committed); its form at `6148b19` (the close of an old record in the walk) has not been analysed again. Two survivors are new and have no test yet: a seam pool order bit that keeps its value when the second entry of a pair is taken alone, and the read-ahead head's closed bit with its push condition inverted.
 - Bench run `dr6` with `+stop_columns=60` still expects no loss for a load beyond the rings' two writes per cycle (review case R-8), so it fails and is not run.
 
+## RTL freeze
+
+The RTL is frozen at the RTL of `6148b19`, and the outline at `8dbd3d6`: a core of 2,915 x 2,240 um and a die of 2,935 x 2,260 um (6,633,100 um2), for 46.2% utilization by the plan's definition after placement. An RTL change after the freeze needs a reason from a report, a review or a failing test, and its commit names it. Coverage and the mutant check run in CI from the freeze on (`make test`).
+
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`.
