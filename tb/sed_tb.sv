@@ -1650,6 +1650,7 @@ module sed_tb;
     expect_model_event("seventh tail entry, twice", 20'(255 * step), 0, 3);
     expect_losses("seventh tail entry", 0, 0, 0, 0, 0, 0);
     seam_entry_cases(length, step);
+    tail_order_cases(length, step);
     seam_traffic(20);
   endtask
 
@@ -1715,6 +1716,29 @@ module sed_tb;
     expect_model_event("third tail entry closed unmatched", 20'((length - 1) * step), 6, 1);
     expect_model_event("oldest tail record for two slots", 20'((length - 5) * step), 4, 2);
     expect_losses("third tail entry", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Two tail records opened in separate columns of one revolution, each alone into a free entry
+  task automatic tail_order_cases(int length, int step);
+    core_reset(8, "before the tail order cases");
+    write_settings(1000, 8 * step, pack_coefficients(63, 0, 0, 0, 0), 6, 4);
+    core_cycles(8);
+
+    // Open the first tail record in the first entry, then the later one in the second entry
+    plan_start(length);
+    plan_put(250, 7, 3000);
+    plan_put(253, 7, 3100);
+    plan_push(step, 0);
+
+    // Match both with one candidate, which the older of smaller angle takes
+    plan_start(length);
+    plan_put(254, 3, 3200);
+    plan_push(step, 0);
+    flush(length, step, 0);
+    compare_events("tail order");
+    expect_model_event("older of two tail records taken alone", 20'(250 * step), 3, 2);
+    expect_model_event("later tail record unmatched", 20'(253 * step), 7, 1);
+    expect_losses("tail order", 0, 0, 0, 0, 0, 0);
   endtask
 
   // New records that reach the ring writer in the cycle where the records around them retire
@@ -1786,6 +1810,75 @@ module sed_tb;
     flush(length, step, 0);
     compare_events("writer meetings");
     expect_losses("writer meetings", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // A new record held behind two extended records that take both writes, then written in the cycle where a record
+  // extended into a low lane closes, with a second new record of its angle or above waiting behind it
+  task automatic low_lane_writer_cases();
+    int length;
+    int step;
+    int angle [];
+    int below;
+    int above;
+    length = 256;
+    step = 4096;
+    below = 10;
+    above = 20;
+    angle = new[length];
+    core_reset(8, "before the low-lane writer cases");
+    write_settings(1000, 1000, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+    for (int pass = 0; pass < 2; pass++) begin
+
+      // Let each pass write with the other window bank
+      if (pass == 1) begin
+        plan_start(length);
+        plan_push(step, 0);
+      end
+
+      // Open two records a few counts apart in lanes 6 and 7, and one of lane 4 above them
+      plan_start(length);
+      foreach (angle[c]) angle[c] = c * step;
+      for (int k = 0; k < 30; k++) begin
+        int column;
+        column = 8 + 8 * k;
+        for (int j = 1; j < 4; j++) angle[column + j] = column * step + j;
+        angle[column + 4] = column * step + above;
+        plan_put(column, 6, wide_sample());
+        plan_put(column + 2, 7, wide_sample());
+        plan_put(column + 4, 4, wide_sample());
+      end
+      for (int c = 0; c < length; c++) begin
+        push_column(1'b1, plan_data(c), 20'(angle[c]), c == 0);
+      end
+
+      // Extend the first two into lanes 3 and 4 and the third into lane 0. Open one record between the second and
+      // the third and one at the third's angle. The next column passes all three tolerances at once.
+      plan_start(length);
+      foreach (angle[c]) angle[c] = c * step;
+      for (int k = 0; k < 30; k++) begin
+        int column;
+        column = 8 + 8 * k;
+        angle[column + 1] = column * step + 1;
+        angle[column + 2] = column * step + 2;
+        angle[column + 3] = column * step + below;
+        angle[column + 4] = column * step + above;
+        plan_put(column, 3, wide_sample());
+        plan_put(column + 2, 4, wide_sample());
+        plan_put(column + 3, 0, wide_sample());
+        plan_put(column + 3, 7, wide_sample());
+        plan_put(column + 4, 5, wide_sample());
+      end
+      for (int c = 0; c < length; c++) begin
+        push_column(1'b1, plan_data(c), 20'(angle[c]), c == 0);
+      end
+    end
+    flush(length, step, 0);
+    compare_events("low-lane writer meetings");
+    expect_model_event("record extended into lane 0", 20'(8 * step + above), 0, 2);
+    expect_model_event("new record below it", 20'(8 * step + below), 7, 1);
+    expect_model_event("new record at its angle", 20'(8 * step + above), 5, 1);
+    expect_losses("low-lane writer meetings", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Check that every close of a finished revolution has left, which with the stream ready and light load happens
@@ -2227,6 +2320,7 @@ module sed_tb;
     compare_events("clusters");
     expect_losses("clusters", 0, 0, 0, 0, 0, 0);
     writer_cases();
+    low_lane_writer_cases();
   endtask
 
   // Plan three records per two columns, none of them in a seam
@@ -3244,6 +3338,7 @@ module sed_tb;
     compare_events("strobe during a drain");
     expect_losses("strobe during a drain", 0, 0, 0, 0, 1, 0);
     carry_closed_records();
+    carry_among_open_records();
   endtask
 
   // Read the loss counters and fail on any that fell, since they saturate instead of wrapping
@@ -3291,6 +3386,61 @@ module sed_tb;
     flush(length, step, base, 3);
     compare_events("carried records");
     expect_losses("carried records", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Carry closed records between open ones that later columns extend, so that the read-ahead of each ring holds
+  // both kinds at once
+  task automatic carry_among_open_records();
+    int length;
+    int step;
+    int base;
+    int first;
+    length = 1024;
+    step = 1020;
+    base = 1024;
+    first = 384;
+    core_reset(8, "before the carried and open records");
+    write_settings(500, 0, pack_coefficients(63, 0, 0, 0, 0), 6, 4);
+    core_cycles(8);
+
+    // Open a record in every column with the stream stopped
+    evt_tready = 1'b0;
+    plan_start(length);
+    for (int c = 0; c < length; c++) begin
+      plan_put(c, (c % 2 == 0) ? 7 : 4, random_between(3000, 4095));
+    end
+    plan_push(step, base);
+
+    // Close the others while the first kept records move to lane 4 and the second ones open beside the carried
+    // records of their columns. The close queue is full long before the first kept record.
+    plan_start(length);
+    for (int c = first; c < length; c += 8) begin
+      plan_put(c, 4, random_between(3000, 4095));
+      plan_put(c + 4, 7, random_between(3000, 4095));
+    end
+    plan_push(step, base);
+
+    // Move the first kept records to lane 1 and the second ones to lane 4, while the carried records close again
+    plan_start(length);
+    for (int c = first; c < length; c += 8) begin
+      plan_put(c, 1, random_between(3000, 4095));
+      plan_put(c + 4, 4, random_between(3000, 4095));
+    end
+    plan_push(step, base);
+
+    // Move the second kept records to lane 1 with the stream running again
+    plan_start(length);
+    for (int c = first + 4; c < length; c += 8) begin
+      plan_put(c, 1, random_between(3000, 4095));
+    end
+    plan_push(step, base);
+    wait_strobes(4);
+    evt_tready = 1'b1;
+    flush(length, step, base, 3);
+    compare_events("carried and open records");
+    expect_model_event("first kept record", 20'(base + first * step), 1, 3);
+    expect_model_event("second kept record", 20'(base + (first + 4) * step), 1, 3);
+    expect_losses("carried and open records", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Directed filter and peak cases
