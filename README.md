@@ -33,7 +33,7 @@ The picture is the routed layout of run `routed-first` (RTL of `b73eb63`): the k
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`) and run by the bench, and R-8 to R-12 are settled by the specification.
-- The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. At `6148b19` signoff's design and bench checks pass (bench 15 of 15 items), and the mutant check passes at 28 of 30 and 16 of 20 in a scratch clone of its RTL. CI runs these with coverage.
+- The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. At `6148b19` signoff's design and bench checks pass (bench 15 of 15 items), and the mutant check passes at 29 of 30 and 18 of 20 with the bench of `8893ad8`. CI runs these with coverage.
 - The block's size: 92,641 logic cells after synthesis at `6148b19`, under the bar of 96,000, since synthesis is flat with ABC's stock script (`runs/synth_flat.rst`).
 - Placed timing within 5% of the period: WNS -0.308 ns and TNS -46 ns at the slow corner at `6148b19` (`runs/placed_dense_5.rst`), against -0.42 ns, after five rounds of exact retiming of the ring merge and the filter, flat synthesis and a denser placement. Placed WNS was -3.563 ns at `b73eb63`.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains.
@@ -45,7 +45,7 @@ Open:
 - No routed layout of the current RTL and flow. The second full run (`runs/routed_second_stopped.rst`) showed that detailed routing with its antenna round takes over four hours at 8 threads, so `make signoff` has not yet run to its end, and the whole sign-off run with `--record` is still owed (`signoff/pending`, record).
 - Electrical and clock misses on the routed layouts: slew on seam pool clock gate enables, outputs over 300 fF and SRAM read data pins over their 64 fF limit, clock slew at the typical corner in the seam pools' entry records (`routed-second`, before its ECO), three SRAM clock pins outside the planned lead and hold in `shift` on the register ports (`routed-first`). The clock tree's split of root buffers over the fanout limit (`0bad345`) cleared every fanout miss, and the port registers are now within the skew limit. An ECO stage with electrical repair, shift-mode hold cells on the register ports and clock pin moves was tried on the `routed-first` database: it met the shift hold, the port skew, the SRAM lead and the SRAM pin capacitance, but doubled the slew misses and added hold misses at the event FIFO's inputs, because changed nets have no parasitics until they are routed and extracted again. It is not in the flow.
 - RTL freeze and the final outline at 46% utilization.
-- Mutants: survivors at the RTL of `6148b19` (28 of 30 and 16 of 20). Believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). A carried record's write slot forced free while closes are deferred is equivalent to the design at `e6a5df0`, where two k-induction proofs on smtbmc z3 showed it on copies of the merge and the window bank with assertions added (a scratch area, not committed); its form at `6148b19` (the close of an old record in the walk) has not been analysed again. Two survivors are new and have no test yet: a seam pool order bit that keeps its value when the second entry of a pair is taken alone, and the read-ahead head's closed bit with its push condition inverted.
+- Mutants: at the RTL of `6148b19` the mutant check passes at 29 of 30 in the general draw and 18 of 20 in control logic (bench of `8893ad8`). Three survivors got bench tests that check the ports against the model: the seam pool's order bit when the second entry of a pair is taken alone (run `dr3`), the read-ahead head's closed bit (run `dr9`) and an old record's write beside a deferred close (run `dr6`), which gave 30 extra events with the mutant in, so it is not equivalent. The survivors left are believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free).
 - Bench run `dr6` with `+stop_columns=60` still expects no loss for a load beyond the rings' two writes per cycle (review case R-8), so it fails and is not run.
 
 ## RTL freeze
