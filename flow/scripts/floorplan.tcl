@@ -169,16 +169,18 @@ foreach bottom $gap_bottoms gap_top $gap_tops {
   }
 }
 
-# Thin out placement at the west mouth of each channel. Logic crowding the mouth of ring A's
-# channel overflowed global routing by one track on a few hundred edges.
+# Thin out placement in each channel and at its west mouth. Logic crowding the mouth of ring A's
+# channel overflowed global routing by one track on a few hundred edges. Thinned at the mouth alone,
+# the channel filled to 62% beyond it at a placement density of 0.70, and global routing overflowed
+# there and over the ring A macros.
 set mouth_bottoms [list [expr {$core_y0 + $fifo_height}] [expr {$ring_a_y + $track_height}] [expr {$ring_b_y + $track_height}]]
 set mouth_heights [list $fifo_channel $track_channel $track_channel]
 foreach bottom $mouth_bottoms height $mouth_heights {
   set x0 [expr {$track_x - [um $::env(MACRO_HALO)] - [um $::env(MOUTH_DEPTH)]}]
-  set x1 [expr {$track_x + [um $::env(MOUTH_DEPTH)]}]
+  set x1 $core_x1
   set mouth [odb::dbBlockage_create $block $x0 $bottom $x1 [expr {$bottom + $height}]]
   $mouth setMaxDensity $::env(MOUTH_DENSITY)
-  puts [format "floorplan: placement at most %d%% at channel mouth %.2f %.2f %.2f %.2f um" $::env(MOUTH_DENSITY) \
+  puts [format "floorplan: placement at most %d%% in channel %.2f %.2f %.2f %.2f um" $::env(MOUTH_DENSITY) \
     [expr {double($x0) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($x1) / $dbu}] \
     [expr {double($bottom + $height) / $dbu}]]
 }

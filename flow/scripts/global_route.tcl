@@ -17,47 +17,6 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# lower the horizontal reserves inside the SRAM channels
-# The wrappers' read registers and hold buffers fill each channel beside the pins, and every pin's
-# wire leaves the channel westward on Metal3 and Metal5 between them. At a placement density of 0.70
-# that demand overflowed the ring A channel by 1 to 3 tracks a gcell, 60 um east of its mouth.
-set channel_adjustments {Metal3 0.05}
-set block [ord::get_db_block]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-foreach lower $macros {
-  if {[$lower getOrient] ne "MX"} {
-    continue
-  }
-  set lower_box [$lower getBBox]
-  set upper ""
-  foreach macro $macros {
-    set box [$macro getBBox]
-    if {[$macro getOrient] ne "R0" || [$box xMax] != [$lower_box xMax] || [$box yMin] <= [$lower_box yMax]} {
-      continue
-    }
-    if {$upper eq "" || [$box yMin] < [[$upper getBBox] yMin]} {
-      set upper $macro
-    }
-  }
-  if {$upper ne ""} {
-    set upper_box [$upper getBBox]
-    set x0 [expr {min([$lower_box xMin], [$upper_box xMin]) / 1000.0 - $::env(MACRO_HALO) - $::env(MOUTH_DEPTH)}]
-    set x1 [expr {[$lower_box xMax] / 1000.0}]
-    set y0 [expr {[$lower_box yMax] / 1000.0}]
-    set y1 [expr {[$upper_box yMin] / 1000.0}]
-    foreach {layer adjustment} $channel_adjustments {
-      set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
-    }
-    puts [format "global_route: channel %.1f %.1f %.1f %.1f um between %s and %s, reserves %s" $x0 $y0 $x1 $y1 \
-      [$lower getName] [$upper getName] $channel_adjustments]
-  }
-}
-
 # route, keeping the congestion map even when it overflows
 pin_access
 utl::teeStringBegin
