@@ -257,5 +257,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 92,641 logic cells after synthesis, 118,974 after placement
      - 2,670,221 with the macros after placement
+   * - ``routed-third``, first attempt
+     - ``8dbd3d6`` (RTL of ``6148b19``, outline of the freeze), clean clone, 13 threads
+     - global route, stopped after 145 rounds with overflow
+     - -1.054 placed
+     - -227 placed
+     - not run
+     - 1,095 after five rounds (probe, ring A channel)
+     - not run
+     - not recorded
+     - not recorded
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
