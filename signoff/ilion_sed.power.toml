@@ -1,7 +1,29 @@
-# IR-drop feed points, written by scripts/power_sources.tcl from 4_grid.odb
+# IR-drop feed points, written by scripts/power_sources.tcl from ilion_sed.odb
 # The chip's TopMetal2 straps are taken as horizontal every 100.8 um. Do not edit by hand.
 [power]
 sources.VDD = [
+  ["TopMetal1", 2908.08, 61.74],
+  ["TopMetal1", 2908.08, 162.54],
+  ["TopMetal1", 2908.08, 263.34],
+  ["TopMetal1", 2908.08, 364.14],
+  ["TopMetal1", 2908.08, 464.94],
+  ["TopMetal1", 2908.08, 565.74],
+  ["TopMetal1", 2908.08, 666.54],
+  ["TopMetal1", 2908.08, 767.34],
+  ["TopMetal1", 2908.08, 868.14],
+  ["TopMetal1", 2908.08, 968.94],
+  ["TopMetal1", 2908.08, 1069.74],
+  ["TopMetal1", 2908.08, 1170.54],
+  ["TopMetal1", 2908.08, 1271.34],
+  ["TopMetal1", 2908.08, 1372.14],
+  ["TopMetal1", 2908.08, 1472.94],
+  ["TopMetal1", 2908.08, 1573.74],
+  ["TopMetal1", 2908.08, 1674.54],
+  ["TopMetal1", 2908.08, 1775.34],
+  ["TopMetal1", 2908.08, 1876.14],
+  ["TopMetal1", 2908.08, 1976.94],
+  ["TopMetal1", 2908.08, 2077.74],
+  ["TopMetal1", 2908.08, 2178.54],
   ["TopMetal1", 2807.28, 61.74],
   ["TopMetal1", 2807.28, 162.54],
   ["TopMetal1", 2807.28, 263.34],
