@@ -263,9 +263,19 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - -1.054 placed
      - -227 placed
      - not run
-     - 1,095 after five rounds (probe, ring A channel)
+     - 17 and 1,095 after five rounds (two probes, ring A channel)
      - not run
      - not recorded
      - not recorded
+   * - ``routed-third``
+     - ``9f2ef3b`` (RTL of ``6148b19``, outline of the freeze), clean clone, 15 threads
+     - whole sign-off run, recorded
+     - -2.074 routed (sign-off); -0.834 placed
+     - -2,995 routed (sign-off); -104 placed
+     - met in both modes at every corner (sign-off)
+     - 0
+     - 0 router violations, 0 antennas, DRC and LVS clean (sign-off)
+     - 92,641 logic cells after synthesis
+     - 1,857,884 placed, with 821,070 of macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
