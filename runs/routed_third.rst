@@ -112,7 +112,7 @@ The whole sign-off run (``signoff run signoff/ilion_sed.toml --record``, both mo
 
 What passed: DRC with the kit's 862 KLayout rules and no marker, LVS, antennas, routing, the grid, static IR drop (0.12% or 1.4 mV on VDD and 0.06% on VSS, fed at the 575 and 568 points that ``make power-sources`` wrote), hold in both modes at every corner (worst +0.001 ns in ``shift`` at the fast corner, +0.014 ns in ``func``), port skew (0.435 ns), fanout, equivalence, the gate-level simulation, crossings, coverage (100% of lines, 99.8% of branches) and mutants (29 of 30, and 18 of 20 in control logic).
 
-The project's own checks on the final layout, run by ``make signoff`` after the command: latency, four-state, undriven, TopMetal2 and the bad case of each pass. The clock tree check fails on the SRAM clock lead at the slow corner:
+The project's own checks on the final layout, run by ``make signoff`` after the command: latency, four-state, undriven and TopMetal2 pass and reject their bad cases, and the scan shift passes through all eight chains of 12,331 flip-flops (Verilator build 572 s, simulation 28 s). The clock tree check fails on the SRAM clock lead at the slow corner:
 
 .. code-block:: text
 

@@ -35,13 +35,13 @@ Closed:
 - RTL freeze and its outline at 46.2% utilization (below).
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains of 1,541 or 1,542 flip-flops.
 - A routed GDS of the frozen RTL and a whole sign-off run in both modes with `--record` (`routed-third`, `runs/signoff.csv`). It ended in `SIGNOFF FAIL` with 25 checks passed, among them drc, lvs, antenna, routing, grid, ir, equiv, gatesim, crossings, coverage, mutants and power. Slack, electrical and clocks fail, and record failed only on the pending row that this run cleared. The failures are sorted by class in `runs/routed_third.rst`, and each stands in `signoff/pending` with its figure.
-- The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires in the RTL as Yosys elaborates it, floorplan (utilization, keep-out, pin sides, macro orientation, chains, routing layers), TopMetal2, clock tree and scan shift. On the final layout of `routed-third` the latency, four-state, undriven and TopMetal2 checks pass, and the clock tree check fails on the SRAM clock lead (below).
+- The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires in the RTL as Yosys elaborates it, floorplan (utilization, keep-out, pin sides, macro orientation, chains, routing layers), TopMetal2, clock tree and scan shift. On the final layout of `routed-third` the latency, four-state, undriven, TopMetal2 and scan shift checks pass (the shift runs through all eight chains of 12,331 flip-flops), and the clock tree check fails on the SRAM clock lead (below).
 
 Open:
 - Routed timing: -2.074 ns at the slow corner, from a window bank's retired record select into its close stage, with 3,365 endpoints missing. Routed and extracted setup read 1.24 ns worse than placed here (-0.834 ns), against 1.7 to 1.8 ns in the two earlier routed runs, so the placed figure carries no routed margin. An RTL change for timing after the freeze takes its reason from these reports.
-- SRAM read data: six `A_DOUT` pins of the track SRAMs carry 65 to 104 fF against the macro's 64 fF, because the read register and the wire to it load the pin directly. Global-route repair now keeps 30% below the slew and capacitance limits, which cleared every slew miss and every capacitance miss of other pins that run `routed-second` had.
+- SRAM read data: six `A_DOUT` pins of the track SRAMs carry 65 to 104 fF against the macro's 64 fF, because the read register and the wire to it load the pin directly. Repair leaves nets that a macro drives alone. Global-route repair now keeps 30% below the slew and capacitance limits, and the slew misses and the capacitance misses on other pins, which run `routed-second` had, are gone.
 - Clock slew at the typical corner: 168.1 ps against 150 ps at 16 clock pins of the seam pools' entry records, down from 356.9 ps at 56 pins. Their leaf buffers drive registers spread across the merge.
-- SRAM clock lead: routed and extracted, seven of the eleven SRAM clock pins lead the core register mean by 0.86 to 1.03 ns, outside the plan's 0.5 to 0.8 ns, although the clock tree stage hung them at 0.69 to 0.74 ns on its estimate. Hold is met everywhere, so the early clocks cost only read margin.
+- SRAM clock lead: routed and extracted, seven of the eleven SRAM clock pins lead the core register mean by 0.86 to 1.03 ns, outside the plan's 0.5 to 0.8 ns, although the clock tree stage hung them at 0.69 to 0.74 ns on its estimate. Hold is met everywhere, so the extra lead costs only setup margin on the paths into those SRAMs.
 - An ECO with electrical repair on the extracted parasitics was tried again on the `routed-second` database. It limited the repair to the failing nets and estimated changed nets at 2.5 times their placed length, but its incremental detailed route stalled at 126 violations, so it was not measured and is not in the flow.
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). Three earlier survivors got bench tests that check the ports against the model: the seam pool's order bit when the second entry of a pair is taken alone (run `dr3`), the read-ahead head's closed bit (run `dr9`) and an old record's write beside a deferred close (run `dr6`), which gave 30 extra events with the mutant in, so it is not equivalent.
 - Bench run `dr6` with `+stop_columns=60` still expects no loss for a load beyond the rings' two writes per cycle (review case R-8), so it fails and is not run.
