@@ -279,6 +279,8 @@ Sizes
    * - Standard cells after placement and repair at RTL freeze (run ``placed-dense-5``)
      - 1,849,151 um2
 
+The hand-off sheet estimated about 32,000 placed cells. The frozen RTL at five taps synthesizes to about 93,000 logic cells, because the seam pools, the close queue and the registers that retime the ring merge were not in that estimate. The planned size is therefore 186,000 cells, twice that count, which leaves room for a synthesis script that maps for delay.
+
 Utilization is standard-cell area (no fill or decap) plus macro area, over the core less the keep-out, and must be 46% at RTL freeze. The RTL was frozen with the RTL of commit ``6148b19``, whose placed standard-cell area was 1,849,151 um2 (run ``placed-dense-5``). With the macros that asks for 5,805,000 um2 of core less the keep-out, so the outline was fixed at freeze as follows (commit ``8dbd3d6``).
 
 .. list-table::

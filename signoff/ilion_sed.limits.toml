@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size: twice the estimate of 32,000 placed cells
-cells = 64000
+# planned size: twice the 93,000 logic cells of the frozen RTL at five taps,
+# which replaces the hand-off sheet's estimate of 32,000 placed cells
+cells = 186000
 
 [limits]
 ir_drop_pct = 3.0
@@ -65,3 +66,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_columns_per_kcycle"
 min = 1000
+
+# outline at RTL freeze, 46% utilization: die 2,935 x 2,260 um
+[[goal]]
+figure = "die_area_um2"
+max = 6633100

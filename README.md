@@ -17,7 +17,7 @@ The picture is the routed layout of run `routed-third`, the frozen RTL: the keep
 | Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `6148b19` |
 | Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `6148b19` |
 | Utilization at RTL freeze | 46% | 46.2% by the plan's definition after placement, in a core of 2,915 x 2,240 um | `routed-third`, `9f2ef3b`, floorplan check |
-| Placed cells | about 32,000 (estimate); sign-off's bar is 96,000 logic cells | 92,641 logic cells after synthesis (sign-off's count, flat synthesis) | `routed-third`, `9f2ef3b` |
+| Placed cells | planned size 186,000 cells, twice the frozen RTL's 93,000 logic cells (the hand-off sheet's estimate was 32,000) | 92,641 logic cells after synthesis (sign-off's count, flat synthesis) | `routed-third`, `9f2ef3b` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
 | Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | sign-off's `sdc`, `constrained` and `exceptions` pass | `routed-third` |
 | Hold at the slow and fast corners | met | met in `func` and `shift` at every corner (sign-off) | `routed-third` |
@@ -31,7 +31,7 @@ The picture is the routed layout of run `routed-third`, the frozen RTL: the keep
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`) and run by the bench, and R-8 to R-12 are settled by the specification.
 - The full-size RTL of every unit at 5 taps, frozen at `6148b19`, the reference model and the self-checking bench of twelve runs. Sign-off's design, bench, coverage (100% of lines, 99.8% of branches) and mutant checks pass, and CI runs them. With the bench of `8893ad8` the mutant check catches 29 of 30 mutants in the general draw and 18 of 20 in control logic.
-- The block's size: 92,641 logic cells after synthesis, under the bar of 96,000, since synthesis is flat with ABC's stock script (`runs/synth_flat.rst`).
+- The block's size: 92,641 logic cells after synthesis with flat synthesis and ABC's stock script (`runs/synth_flat.rst`), against a planned size of 186,000 cells. The plan gives the reason for that size (the seam pools, the close queue and the retiming registers).
 - RTL freeze and its outline at 46.2% utilization (below).
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains of 1,541 or 1,542 flip-flops.
 - A routed GDS of the frozen RTL and a whole sign-off run in both modes with `--record` (`routed-third`, `runs/signoff.csv`). It ended in `SIGNOFF FAIL` with 25 checks passed, among them drc, lvs, antenna, routing, grid, ir, equiv, gatesim, crossings, coverage, mutants and power. Slack, electrical and clocks fail, and record failed only on the pending row that this run cleared. The failures are sorted by class in `runs/routed_third.rst`, and each stands in `signoff/pending` with its figure.
