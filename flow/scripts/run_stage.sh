@@ -19,9 +19,10 @@ stamps=build/flow/stamps
 logs=build/flow/logs
 mkdir -p "$stamps" "$logs"
 
-# Hash the inputs and the command. The thread count is left out, since it does not change the result.
-command=$(echo "$*" | sed -E 's/(-threads |NUM_CORES=)[0-9]+//g')
-digest=$({ sha256sum "${inputs[@]}"; echo "$command"; } | sha256sum | cut -d' ' -f1)
+# Hash the inputs' content and the command. The thread count and the checkout's own path are left
+# out, since neither changes the result, so that a stage's output can be taken into another checkout.
+command=$(echo "$*" | sed -E 's/(-threads |NUM_CORES=)[0-9]+//g' | sed "s|$PWD/||g")
+digest=$({ for input in "${inputs[@]}"; do sha256sum < "$input"; done; echo "$command"; } | sha256sum | cut -d' ' -f1)
 if [ -f "$output" ] && [ -f "$stamps/$name" ] && [ "$(cat "$stamps/$name")" = "$digest" ]; then
   echo "== $name: inputs unchanged, keeping $output"
   exit 0
