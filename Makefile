@@ -31,12 +31,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow
 all: placed
 
 # the project's test entry point: sign-off's function checks, the own checks,
-# and the flow through global placement
-test: signoff-ci checks ci-flow
+# and the flow through detailed placement, side by side
+# The flow is the longest part, so the function checks take the cores that it leaves.
+test:
+	$(MAKE) --no-print-directory -j 3 --output-sync=line signoff-ci checks ci-flow SIGNOFF_JOBS=5
 
 # sign-off's lock, design, bench, coverage and mutant checks
+SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff-ci:
-	signoff run signoff/ilion_sed.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_CORES)
+	signoff run signoff/ilion_sed.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_JOBS)
 
 # the project's own checks on the RTL, each with its bad case
 checks:
