@@ -6,6 +6,54 @@ read_sdc flow/sdc/ilion_sed_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# put each SRAM read register against its read data pin
+# Placed by the placer, up to 350 um from the pin, the register loaded six track SRAM read pins with
+# 65 to 104 fF against the macro's 64 fF (run routed-third), and repair leaves a net that a macro
+# drives. The registers' own outputs had 3.2 to 5.5 ns of slack there, against 0.76 ns on the
+# read, so the wire goes after the register. Two rows take the registers, alternately, since a
+# register is wider than the pin pitch. They stay fixed through global placement.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($::env(MACRO_HALO) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set read_registers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      error "global_place: [$macro getName]/[[$iterm getMTerm] getName] drives [llength $loads] loads, not one register"
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $x $y [[lindex $loads 0] getInst]]
+  }
+  set box [$macro getBBox]
+  set index 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x y register
+    set width [[$register getMaster] getWidth]
+    set row [expr {$index % 2}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set register_y [expr {[$box yMin] - $halo - ($row + 1) * $row_height}]
+    } else {
+      set register_y [expr {[$box yMax] + $halo + $row * $row_height}]
+    }
+    $register setLocation [expr {$x - $width / 2}] $register_y
+    $register setPlacementStatus FIRM
+    lappend read_registers $register
+    incr index
+  }
+}
+puts "global_place: [llength $read_registers] SRAM read registers placed against their pins"
+
 # spread the cells, weighting the critical nets
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
 
@@ -17,6 +65,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
   }
+}
+
+# let the legalizer take the read registers
+foreach register $read_registers {
+  $register setPlacementStatus PLACED
 }
 
 # chains follow the placement
