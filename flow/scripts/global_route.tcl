@@ -57,6 +57,9 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
   -max_passes $::env(GRT_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning -verbose
+if {[remove_buffer_chains] > 0} {
+  repair_design -slew_margin 30 -cap_margin 30
+}
 # Leave the register ports out of hold repair. With both corners loaded, the forwarded clock
 # takes the slow corner's latency up to the divider at the fast corner too, and hold repair put
 # some 6 ns of delay cells on each s_axil_ output. Sign-off judges these ports one corner at a time.

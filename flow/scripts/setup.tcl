@@ -40,3 +40,30 @@ proc report_units {path} {
   puts $table [format "%-18s %8d %12.0f" total [tcl::mathop::+ {*}[dict values $cells]] [tcl::mathop::+ {*}[dict values $area]]]
   close $table
 }
+
+# take out chains of repair buffers
+# repair_timing strung up to 33 sg13g2_buf_1 in a row, each driving only the next, on paths that
+# then missed by 2 ns after routing (run routed-third, apply_bank into the window entries). The
+# chain's driver is left on the whole wire, for repair_design to buffer by its length.
+proc remove_buffer_chains {} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  puts "repair: [llength $chain] chained repair buffers removed"
+  # An empty list would remove every buffer, the clock tree's too.
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+  }
+  return [llength $chain]
+}
