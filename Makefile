@@ -17,7 +17,7 @@ VERILOG_FILES ?= $(DESIGN_FILES)
 FLOW_SDC = flow/sdc/ilion_sed_func.sdc flow/sdc/ilion_sed_shift.sdc
 STAGE = flow/scripts/run_stage.sh
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
-COMMON = flow/config.mk flow/settings.mk flow/scripts/setup.tcl $(FLOW_SDC)
+COMMON = flow/config.mk flow/settings.mk flow/scripts/setup.tcl flow/scripts/wire_rc.tcl $(FLOW_SDC)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(BUILD)/orfs) RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(LOG_DIR) \

@@ -306,6 +306,69 @@ Power grid
 
 Metal1 follow-pins feed the rows, and vertical TopMetal1 stripes of 4 um at a pitch of 100.8 um are the block's supply pins, for the chip to strap from TopMetal2, which the block never uses. Horizontal Metal5 stripes cross the SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) in a macro grid. Over the rows the grid has no Metal5 stripes: horizontal Metal5 above the horizontal Metal1 rails cut the rails off from TopMetal1 in the grid generator (PDN-0178), so the rails are joined to TopMetal1 directly. The static IR drop limit is 3% per rail. The drop is analysed with the block fed where the chip's TopMetal2 straps cross its TopMetal1 stripes. The straps are taken as horizontal at a pitch of 100.8 um, the stripes' own pitch, so the top must strap the block at least that densely. ``make power-sources`` writes these feed points from the final layout into ``signoff/ilion_sed.power.toml``.
 
+Wire estimate and margins
+-------------------------
+
+Every stage before detailed routing times the block on estimated wires, with the values of ``flow/scripts/wire_rc.tcl`` in place of the platform's. They were fitted on run ``routed-third``, net by net, against the kit's extraction of its routed layout, so the netlist is the same on both sides and only the wire model differs.
+
+.. list-table:: Estimate values at nominal
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Metal1 resistance
+     - 0.69 ohm/um
+     - extraction rules
+   * - Metal2 to Metal5 resistance
+     - 0.44 ohm/um
+     - extraction rules
+   * - Via1 to Via4
+     - 20 ohm a cut
+     - technology LEF
+   * - Layer capacitance, Metal1 to Metal5
+     - 0.093, 0.168, 0.191, 0.181, 0.192 fF/um
+     - fit over 8.96 m of routed signal wire
+   * - Signal wire at placement
+     - 1.51 ohm/um, 0.193 fF/um of Steiner length
+     - extracted totals over the estimate's Steiner length, resistance weighted by each net's capacitance
+   * - Clock wire at placement
+     - 1.39 ohm/um, 0.161 fF/um of Steiner length
+     - as for signal wire
+   * - Capacitance factor on all of the above
+     - 1.06
+     - slack on the failing paths
+
+Each corner scales the capacitance as its extraction does, by ``RC_SCALE_SLOW`` (1.12) and ``RC_SCALE_FAST`` (0.88), so the estimate follows any change to those scales. The platform's values gave Metal5 half its extracted capacitance and the vias a tenth of their resistance, and its placement estimate read 20% less capacitance than was extracted.
+
+The fit matches the total capacitance of all nets but not that of the failing paths. The last net of the worst path, for example, routes 39% longer than its Steiner tree and extracts at 0.25 fF/um, 58% of it coupling. With the fit alone, estimated setup slack was 0.34 ns better than extracted at placement and 0.24 ns better at global route. The factor of 1.06 brings both within 0.2 ns.
+
+.. list-table:: Setup at the slow corner on the routed netlist of ``routed-third``
+   :header-rows: 1
+
+   * - Parasitics
+     - WNS (ns)
+     - TNS (ns)
+   * - placement estimate, platform values
+     - -1.138
+     - -574
+   * - placement estimate, project values
+     - -1.939
+     - -3,243
+   * - global-route estimate, platform values
+     - -1.694
+     - -1,769
+   * - global-route estimate, project values
+     - -2.045
+     - -2,549
+   * - extracted, as signed off
+     - -2.074
+     - -2,995
+
+The worst slack agrees, but a single endpoint can still be off by much more, because the estimate does not see one net's detour. Over the 100 worst extracted endpoints the placement estimate read 0.31 ns better than extraction on average, 0.43 ns at the 90th percentile, and the global-route estimate 0.27 and 0.65 ns. ``SETUP_SLACK_MARGIN`` is therefore 0.3 ns, the average error, so that repair does not stop at paths that extraction will show failing. Covering the 90th percentile would make repair work on every near-critical path for errors that most of them do not have. The same margin applies to the repairs after the clock tree, at global route and in the ECO. The ECO times on extracted wires, so there it only asks for slack that sign-off does not need.
+
+Note that the values are averages over this run's mix of layers (signal wire 22% on Metal2, 39% on Metal3, 20% on Metal4 and 19% on Metal5). Fit them again when the layer use, the routing layers or the outline change much.
+
 Test modes
 ----------
 

@@ -45,11 +45,7 @@ export ECO_REPAIR_TNS = 0
 export ECO_REPAIR_PASSES = 20
 
 # extraction and stream-out
-# The kit's rules are nominal. The slow corner takes the maximum RC and the fast corner the minimum,
-# 12% either side in capacitance.
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-export RC_SCALE_SLOW = 1.12
-export RC_SCALE_FAST = 0.88
 export KLAYOUT_TECH = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 export KLAYOUT_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 export CELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds

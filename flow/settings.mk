@@ -25,10 +25,17 @@ export GRID_STRAP_PITCH = 100.8
 # A target of 0.60 sat on the smallest feasible density (0.58 with the cell padding), so the ring
 # merge was spread over the whole core. At 0.70 it gathers and the free space goes to the edges.
 export PLACE_DENSITY = 0.70
-export SETUP_SLACK_MARGIN = 0.0
+# Setup repair keeps this slack for the error of the wire estimate at single endpoints.
+export SETUP_SLACK_MARGIN = 0.3
 # Placement repair holds every net to this slew. Under the library's 2.5 ns, single-drive gates such
 # as sg13g2_nand4_1 were left driving 300 to 600 um of wire with edges of 1 to 1.6 ns.
 export PLACE_MAX_SLEW = 1.0
+
+# wire parasitics
+# The kit's extraction rules are nominal. The slow corner takes the maximum RC and the fast corner the
+# minimum, 12% either side in capacitance. The estimates of every stage scale the same way.
+export RC_SCALE_SLOW = 1.12
+export RC_SCALE_FAST = 0.88
 
 # routing
 export MIN_ROUTING_LAYER = Metal1

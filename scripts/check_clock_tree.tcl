@@ -46,7 +46,7 @@ if {$routed} {
   read_spef $spef
   puts "clock tree: parasitics extracted from the routed wires"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source flow/scripts/wire_rc.tcl
   estimate_parasitics -placement
   puts "clock tree: no routed clock wires, parasitics estimated from the placement"
 }

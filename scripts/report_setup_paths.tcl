@@ -27,7 +27,7 @@ puts "paths: $database at the slow corner"
 # The SDC times the ports from the register nearest the mean clock arrival, which it picks while
 # reading, so the wires must already be there, as in sign-off.
 if {$parasitics in {placement global_routing}} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source flow/scripts/wire_rc.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   estimate_parasitics -$parasitics
   puts "paths: parasitics estimated from $parasitics"

@@ -3,7 +3,7 @@
 fconfigure stdout -buffering line
 source [file dirname [info script]]/setup.tcl
 read_db $results/11_fill.odb
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]

@@ -6,7 +6,7 @@ read_db $results/8_cts.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/ilion_sed_func.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # layers and capacity

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $results/5_global_place.odb
 read_sdc flow/sdc/ilion_sed_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
