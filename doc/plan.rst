@@ -207,6 +207,29 @@ Clocks
 
 Register groups with a load enable are clocked through ``sed_clock_gate`` (an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``).
 
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The tree is judged at the slow corner, where the period of 8.333 ns binds. The limits below follow from that period, the setup uncertainty of 0.25 ns and the SRAM read time, and the project's clock tree check holds every layout to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit at the slow corner
+   * - SRAM clock pin ahead of the mean core register arrival
+     - 0.5 to 0.8 ns
+   * - Spread of register arrivals (latest less earliest), each clock
+     - 0.5 ns at most
+   * - Mean register insertion delay, each clock
+     - 2.5 ns at most
+
+The SRAM read takes 6.4 to 6.7 ns at the slow corner from the SRAM clock pin to valid data. With the uncertainty taken off, the period leaves 8.333 - 0.25 - 6.7 = 1.38 ns for the read data to reach its register, and the SRAM clock lead adds to that. The lead is measured against the mean register arrival, but a register at the early end of the spread sees it shortened by its own distance below the mean, up to half the spread. A spread of 0.5 ns leaves every register a lead of at least 0.25 ns at the low end of the window, which is as much as the setup uncertainty. The same spread bounds what a register-to-register path loses between its latest launch and its earliest capture.
+
+The constraints derate cells and nets by 5% late and early. A path whose launch and capture clocks part near the root therefore loses about a tenth of the insertion delay to the derates. A mean insertion delay of 2.5 ns keeps that loss within the setup uncertainty of 0.25 ns, which is 3% of the period.
+
+The tree stage rates clock wires for its placement estimates with a resistance and capacitance fitted to the extracted arrivals of a routed layout (``CLOCK_WIRE_RES`` and ``CLOCK_WIRE_CAP``). Note that a new tree is compared with these limits only after routing, because the estimate of the SRAM leads was still 0.1 ns off the extraction when it was fitted.
+
 Resets
 ------
 

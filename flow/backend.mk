@@ -15,10 +15,19 @@ export CTS_NDR = root_only
 export CTS_REPAIR_TNS = 0
 export CTS_REPAIR_PASSES = 20
 export SRAM_CLOCK_LEAD = 0.65
+export SRAM_LEAD_TOLERANCE = 0.05
 export TAP_BUFFER = sg13g2_buf_8
 export TAP_BUFFER_DELAY = 0.15
 export CLOCK_BALANCE_TOLERANCE = 0.1
+export CLOCK_GATE_REACH = 400
+export CLOCK_LEAF_SPAN = 400
 export CLOCK_SINK_SPREAD = 300
+# Clock wire rating for placement estimates, in kohm and pF per um. Fitted to the extracted clock
+# arrivals of routed-third at the slow corner, where it puts the register mean within 0.08 ns and
+# the SRAM leads within 0.1 ns. The platform's rating of 2.49e-3 and 1.45e-4 put the leads 0.1 to
+# 0.3 ns short.
+export CLOCK_WIRE_RES = 0.4E-03
+export CLOCK_WIRE_CAP = 1.87E-04
 export HOLD_SLACK_MARGIN = 0.03
 
 # global route
@@ -98,6 +107,11 @@ views: gds
 layout: gds
 
 # clock skew, insertion delay and the SRAM clock lead at each corner
+# Both corners run before the target fails, so that one log shows both.
 check-clock-tree:
-	CHECK_CORNER=slow $(OPENROAD) scripts/check_clock_tree.tcl
-	CHECK_CORNER=fast $(OPENROAD) scripts/check_clock_tree.tcl
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl"; \
+	  CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
+	done; \
+	exit $$status

@@ -4,6 +4,8 @@ fconfigure stdout -buffering line
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/flow/final/ilion_sed.odb"}]
 set lead_window {0.5 0.8}
+set spread_limit 0.5
+set insertion_limit 2.5
 set failures 0
 proc fail {message} {
   puts "FAIL: $message"
@@ -11,7 +13,7 @@ proc fail {message} {
 }
 set_thread_count $::env(NUM_CORES)
 
-# this corner alone
+# load this corner alone
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
@@ -26,7 +28,7 @@ if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
 }
 
-# routed wires are extracted, placed ones estimated
+# extract routed wires, else estimate from global routes or placement
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -37,7 +39,9 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join [file dirname $database] clock_tree_check_$corner.spef]
+  # Write the SPEF beside the logs, since the database may lie in a run that must stay untouched.
+  file mkdir build/checks
+  set spef build/checks/clock_tree_$corner.spef
   write_spef $spef.nominal
   set file [open $spef w]
   puts -nonewline $file [regsub {\*C_UNIT 1 PF} [exec cat $spef.nominal] "*C_UNIT $::env(RC_SCALE_[string toupper $corner]) PF"]
@@ -47,14 +51,22 @@ if {$routed} {
   puts "clock tree: parasitics extracted from the routed wires"
 } else {
   source flow/scripts/wire_rc.tcl
-  estimate_parasitics -placement
-  puts "clock tree: no routed clock wires, parasitics estimated from the placement"
+  set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    puts "clock tree: no routed clock wires, parasitics estimated from the global routes"
+  } else {
+    estimate_parasitics -placement
+    puts "clock tree: no routed clock wires or global routes, parasitics estimated from the placement"
+  }
 }
 set ::clock_tree_built 1
 read_sdc flow/sdc/ilion_sed_func.sdc
 set_propagated_clock [all_clocks]
 
 # register arrivals of each clock
+# The period, and with it both limits, binds at the slow corner. The fast corner is reported only.
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -76,14 +88,33 @@ foreach clock {clk_core clk_axil} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
+  set spread [expr {$latest - $earliest}]
   dict set means $clock $mean
   puts [format "clock tree: %-8s %5d registers, insertion delay mean %.3f ns, from %.3f to %.3f ns, spread %.3f ns" \
-    $clock [llength $arrivals] $mean $earliest $latest [expr {$latest - $earliest}]]
+    $clock [llength $arrivals] $mean $earliest $latest $spread]
+  if {$corner eq "slow" && $spread > $spread_limit} {
+    fail [format "%s register arrivals spread %.3f ns, over %.2f ns" $clock $spread $spread_limit]
+  }
+  if {$corner eq "slow" && $mean > $insertion_limit} {
+    fail [format "%s mean insertion delay %.3f ns, over %.2f ns" $clock $mean $insertion_limit]
+  }
 }
 report_clock_skew -setup
 report_clock_skew -hold
 
-# SRAM clock pins against the core register mean
+# worst clock pin slew
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "clock tree: worst register clock pin slew %.1f ps at %s" [expr {1000 * $worst_slew}] $worst_pin]
+
+# compare the SRAM clock pins with the core register mean
 # The window holds at the slow corner, where the 512x64 read takes 6.4 to 6.7 ns of the period. At the
 # fast corner the lead shrinks with the buffer delays that make it, and hold buffers cover the rest.
 set sram_pins 0

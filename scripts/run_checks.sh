@@ -100,8 +100,10 @@ for check in "$@"; do
       ;;
     clock_tree)
       run_check clock_tree make --no-print-directory check-clock-tree
-      run_bad_case_expect clock_tree_bad_case tests/cases/clock_tree_sram_unclocked.tcl \
-        make --no-print-directory check-clock-tree CHECK_CASE=tests/cases/clock_tree_sram_unclocked.tcl
+      for case in tests/cases/clock_tree_*.tcl; do
+        run_bad_case_expect "$(basename "$case" .tcl)_bad_case" "$case" \
+          make --no-print-directory check-clock-tree CHECK_CASE="$case"
+      done
       ;;
     *)
       echo "checks: unknown check $check"

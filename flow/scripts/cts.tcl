@@ -5,6 +5,12 @@ source [file dirname [info script]]/setup.tcl
 read_db $results/7_placed.odb
 read_sdc flow/sdc/ilion_sed_func.sdc
 source [file dirname [info script]]/wire_rc.tcl
+
+# rate clock wires as extracted
+# The platform's clock rating put the routed-third tree's trunk 0.3 to 0.5 ns late against extraction
+# and its leaves early, so the SRAM clocks came out 0.1 to 0.3 ns earlier than planned. This rating
+# is fitted to the extracted arrivals themselves and replaces the per-net fit of wire_rc.tcl here.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -157,6 +163,94 @@ foreach net [$block getNets] {
 }
 puts "cts: $split clock buffers over the fanout limit split"
 
+# split clock buffers whose loads spread too far
+# A record's flip-flops lie along its data, and the tree builder left leaf buffers under the seam pool
+# gates driving four flip-flops over 1.2 mm of wire, with clock edges of 168 ps at the typical corner.
+# Such a buffer keeps the half of its loads on the west or south side, and a copy on the same input
+# takes the other half.
+proc load_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set span_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
+set spread_split 0
+for {set round 0} {$round < 3} {incr round} {
+  set found 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm $loads {
+      set output [[$iterm getInst] findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set leaf 0
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    lassign [load_span $net] width height
+    if {$width + $height <= $span_limit} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    if {[llength [$input getITerms]] > $limit} {
+      puts "cts: [$driver getName] spreads over [expr {($width + $height) / $dbu}] um, its input net has no room for a copy"
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set loads [lsort -command [list apply {{axis a b} {expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $loads]
+    set half [expr {[llength $loads] / 2}]
+    set name [$driver getName]_near$round
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $output
+    foreach {group inst} [list [lrange $loads 0 [expr {$half - 1}]] $driver [lrange $loads $half end] $copy] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$inst eq $copy} {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+      $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
+    incr found
+  }
+  incr spread_split $found
+  if {$found == 0} {
+    break
+  }
+}
+puts "cts: $spread_split clock buffers over [set ::env(CLOCK_LEAF_SPAN)] um of load span split"
+
 # merge the tree builder's copies of the divider gate back into it
 # The builder copies the gate to split the register clock's loads. The copy carries no generated
 # clock, so its 135 registers would go untimed; its loads move back to the gate's own output.
@@ -228,7 +322,7 @@ proc tree_nets {net} {
 # connect a clock input to the tap whose arrival, plus the delay behind the input, comes nearest the target
 # A tap must stay under the fanout limit. The wire to the input is rated at 0.2 ps per um, and a far
 # tap pays a small penalty, so that among equal taps the nearest wins.
-proc hang_on_tree {input taps delay target} {
+proc hang_on_tree {input taps delay target {reach 1e9}} {
   lassign [$input getAvgXY] found x y
   set best ""
   set best_cost 1e9
@@ -239,6 +333,9 @@ proc hang_on_tree {input taps delay target} {
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+    if {$distance > $reach} {
+      continue
+    }
     set estimate [expr {$arrival + $delay + 0.0002 * $distance}]
     set cost [expr {abs($estimate - $target) + 0.0001 * $distance}]
     if {$cost < $best_cost} {
@@ -292,16 +389,118 @@ for {set round 0} {$round < 3} {incr round} {
   set delay [expr {$delay + $axil_mean - $expected}]
 }
 
+# the register clock pins below a clock gate
+proc gated_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [[$iterm getInst] getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+# move each gated branch toward the core register mean
+# The tree builder balances the clock gates' branches coarsely. On routed-third their means ran from
+# 2.77 to 3.54 ns, and the gated branches alone made the register spread of 0.8 ns. A gate whose
+# registers miss the mean by more than the tolerance is hung on a nearby tap of the ungated tree.
+# Only gates on the ungated core tree move. The register clock's gates stay below the divider.
+set core_taps [tree_nets $core_net]
+set gates {}
+foreach net [concat [list $core_net] [lmap tap $core_taps {lindex $tap 0}]] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && $inst ne $divider_gate} {
+      lappend gates $inst
+    }
+  }
+}
+puts "cts: [llength $gates] clock gates on the core clock tree"
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  foreach gate $gates {
+    set pins [gated_registers $gate]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {rise_arrival $pin}]] / [llength $pins]}]
+    if {abs($mean - $core_mean) <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+      continue
+    }
+    set clock [$gate findITerm CLK]
+    set below [expr {$mean - [rise_arrival [$gate getName]/CLK]}]
+    hang_on_tree $clock $core_taps $below $core_mean $::env(CLOCK_GATE_REACH)
+    incr moved
+  }
+  puts "cts: round $round, $moved clock gates moved toward the register mean"
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set core_mean [register_mean clk_core]
+}
+
 # hang each SRAM ahead of the core registers
+# The SRAM branches are measured after hanging and hung again with the error taken into the delay
+# behind the tap, since the load of a long tap wire on its driver is not in the tap's arrival.
 set core_taps [tree_nets $core_net]
 puts "cts: [llength $core_taps] buffer nets on the ungated core clock tree"
 set index 0
+set sram_buffers {}
 dict for {inst pins} $sram_clock_pins {
   lassign [[lindex $pins 0] getAvgXY] found x y
   set buffer [clock_buffer sram_clock_$index $pins $x $y]
-  hang_on_tree [$buffer findITerm A] $core_taps $::env(TAP_BUFFER_DELAY) [expr {$core_mean - $::env(SRAM_CLOCK_LEAD)}]
+  dict set sram_buffers $buffer $::env(TAP_BUFFER_DELAY)
   incr index
 }
+set best_taps [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set expected [dict create]
+  set target [expr {$core_mean - $::env(SRAM_CLOCK_LEAD)}]
+  dict for {buffer delay} $sram_buffers {
+    dict set expected $buffer [hang_on_tree [$buffer findITerm A] $core_taps $delay $target]
+  }
+  estimate_parasitics -placement
+  set core_mean [register_mean clk_core]
+  set worst 0.0
+  dict for {buffer delay} $sram_buffers {
+    set arrival [rise_arrival [$buffer getName]/X]
+    set error [expr {abs($core_mean - $arrival - $::env(SRAM_CLOCK_LEAD))}]
+    set worst [expr {max($worst, $error)}]
+    if {![dict exists $best_taps $buffer] || $error < [lindex [dict get $best_taps $buffer] 1]} {
+      dict set best_taps $buffer [list [[$buffer findITerm A] getNet] $error]
+    }
+    dict set sram_buffers $buffer [expr {$delay + $arrival - [dict get $expected $buffer]}]
+  }
+  puts [format "cts: round %d, SRAM clock leads within %.3f ns of %.2f ns" $round $worst $::env(SRAM_CLOCK_LEAD)]
+  if {$worst < $::env(SRAM_LEAD_TOLERANCE)} {
+    break
+  }
+}
+
+# keep each SRAM on the tap of its best round
+# A corrected delay can move a branch to a tap whose wire loads it differently, so the rounds need
+# not converge.
+dict for {buffer best} $best_taps {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne [lindex $best 0]} {
+    $input disconnect
+    $input connect [lindex $best 0]
+  }
+}
+estimate_parasitics -placement
+set core_mean [register_mean clk_core]
 
 # keep the core clock tree out of the macro column
 # The tree builder joins loads in different SRAM channels by nets that cross the macros between
