@@ -277,5 +277,25 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0 router violations, 0 antennas, DRC and LVS clean (sign-off)
      - 92,641 logic cells after synthesis
      - 1,857,884 placed, with 821,070 of macros
+   * - ``placed-read-registers``
+     - ``432915f`` global placement on the grid of ``routed-third``, scratch checkout, 4 threads
+     - detailed placement
+     - -0.437
+     - -139
+     - not run
+     - not run
+     - not run
+     - as ``routed-third``
+     - not recorded
+   * - ``wire-calibration``
+     - the routed database of ``routed-third``, estimates against sign-off's extraction (see ``wire_calibration.rst``)
+     - timing only
+     - -1.939 placement estimate, -2.045 global-route estimate, -2.074 extracted
+     - -3,243, -2,549 and -2,995
+     - not judged
+     - not run
+     - not run
+     - as ``routed-third``
+     - as ``routed-third``
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
