@@ -44,11 +44,12 @@ set_false_path -hold -to $register_ports
 set_false_path -hold -from $register_ports
 set hold_slack [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 set setup_slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-# Repair setup here only when the last paths are within half a nanosecond. A larger miss is the
-# RTL's to fix, and buffers added on the routed database would not close it.
+# Within half a nanosecond the repair may also add buffers. A larger miss is the RTL's to close, and
+# gets only sizing and pin swaps, which add no net to route.
 set setup_window -0.5
 set repair_hold [expr {$hold_slack < 0}]
-set repair_setup [expr {$setup_slack < 0 && $setup_slack >= $setup_window}]
+set repair_setup [expr {$setup_slack < 0}]
+set setup_moves [expr {$setup_slack >= $setup_window ? {} : {-skip_buffering}}]
 puts [format "eco: hold %.3f ns, setup %.3f ns, repair hold %s, repair setup %s" $hold_slack $setup_slack \
   [expr {$repair_hold ? "yes" : "no"}] [expr {$repair_setup ? "yes" : "no"}]]
 if {!$repair_hold && !$repair_setup} {
@@ -89,7 +90,7 @@ unset_path_exceptions -hold -to $register_ports
 unset_path_exceptions -hold -from $register_ports
 if {$repair_setup} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
-    -max_passes $::env(ECO_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning -verbose
+    -max_passes $::env(ECO_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning {*}$setup_moves -verbose
 }
 
 # move only the new and resized cells
