@@ -42,10 +42,12 @@ gds: final
 	@$(STAGE) gds $(FINAL_DIR)/ilion_sed.gds $(FINAL_DIR)/ilion_sed.odb $(FINAL_DIR)/ilion_sed.def flow/backend_settings.mk flow/scripts/gds.py -- \
 	  klayout -zz -r flow/scripts/gds.py -rd def_file=$(FINAL_DIR)/ilion_sed.def -rd gds_file=$(FINAL_DIR)/ilion_sed.gds
 
-# hand-off views, one session for each corner
+# hand-off views, one session for each corner, then the constraints of each mode
+VIEW_SCRIPTS = flow/scripts/views.tcl flow/scripts/abstract.tcl flow/scripts/handoff_sdc.tcl flow/scripts/slack_summary.tcl
 views: gds
-	@$(STAGE) views $(VIEWS_DIR)/ilion_sed_fast.lib $(FINAL_DIR)/ilion_sed.odb $(FINAL_DIR)/ilion_sed.gds $(BACKEND) flow/scripts/views.tcl -- \
-	  sh -c 'VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl'
+	@$(STAGE) views $(VIEWS_DIR)/ilion_sed_shift.sdc $(FINAL_DIR)/ilion_sed.odb $(FINAL_DIR)/ilion_sed.gds $(BACKEND) $(VIEW_SCRIPTS) -- \
+	  sh -c 'VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl && \
+	    HANDOFF_MODE=func $(OPENROAD) flow/scripts/handoff_sdc.tcl && HANDOFF_MODE=shift $(OPENROAD) flow/scripts/handoff_sdc.tcl'
 
 layout: gds
 
@@ -58,3 +60,39 @@ check-clock-tree:
 	  CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
 	done; \
 	exit $$status
+
+# the views as the chip reads them
+.PHONY: check-views check-abstract check-handoff-sdc compare-model pin-map
+check-views: check-abstract check-handoff-sdc compare-model
+
+# abstract against the GDS, pins and keep-out
+ABSTRACT_CASE ?=
+check-abstract:
+	$(or $(PYTHON_EXE),python3) scripts/check_abstract.py $(VIEWS_DIR)/ilion_sed.lef $(VIEWS_DIR)/ilion_sed.gds $(if $(ABSTRACT_CASE),--case $(ABSTRACT_CASE))
+
+# hand-off constraints read without the helper, no warning, same slack as the originals
+HANDOFF_MODES ?= func shift
+HANDOFF_CASE ?=
+check-handoff-sdc:
+	@for mode in $(HANDOFF_MODES); do \
+	  log=$(LOG_DIR)/check_handoff_sdc_$$mode.log; \
+	  CHECK_MODE=$$mode CHECK_CASE=$(HANDOFF_CASE) $(OPENROAD) scripts/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \
+	  sed -n '/check_handoff_sdc: reading/,/check_handoff_sdc: constraints read/p' $$log; \
+	  tail -1 $$log; \
+	  if sed -n '/check_handoff_sdc: reading/,$$p' $$log | grep -q 'WARNING\|ERROR\|Error'; then \
+	    echo "FAIL: $$mode constraints gave warnings, see $$log"; exit 1; \
+	  fi; \
+	  [ $$status -eq 0 ] || { grep '^FAIL' $$log; exit 1; }; \
+	done
+
+# timing models read back at the block's budgets, next to the block's own slack
+compare-model:
+	@for corner in slow fast; do \
+	  COMPARE_CORNER=$$corner COMPARE_SIDE=block $(OPENROAD) scripts/compare_model.tcl > $(LOG_DIR)/compare_model_$${corner}_block.log 2>&1 || exit 1; \
+	  COMPARE_CORNER=$$corner COMPARE_SIDE=model $(OPENROAD) scripts/compare_model.tcl > $(LOG_DIR)/compare_model_$${corner}_model.log 2>&1 || exit 1; \
+	  cat $(VIEWS_DIR)/check/model_$$corner.txt; \
+	done
+
+# pin table of the integration notes
+pin-map:
+	PIN_MAP_ODB=$(FINAL_DIR)/ilion_sed.odb PIN_MAP_RST=$(VIEWS_DIR)/pin_map.rst $(OPENROAD) scripts/pin_map.tcl

@@ -105,6 +105,16 @@ for check in "$@"; do
           make --no-print-directory check-clock-tree CHECK_CASE="$case"
       done
       ;;
+    abstract)
+      run_check abstract make --no-print-directory check-abstract
+      run_bad_case_expect abstract_bad_case tests/cases/abstract_keepout.txt \
+        make --no-print-directory check-abstract ABSTRACT_CASE=tests/cases/abstract_keepout.txt
+      ;;
+    views)
+      run_check views make --no-print-directory check-handoff-sdc compare-model
+      run_bad_case_expect views_bad_case tests/cases/handoff_sample_budget.txt \
+        make --no-print-directory check-handoff-sdc HANDOFF_MODES=func HANDOFF_CASE=tests/cases/handoff_sample_budget.txt
+      ;;
     *)
       echo "checks: unknown check $check"
       exit 2

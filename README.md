@@ -59,7 +59,8 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD and 
 | `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and the flow through detailed placement with the early sign-off |
 | `make placed` | synthesis through detailed placement, each stage redone only when its inputs change |
 | `make layout` | the back end through GDS |
-| `make views` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
+| `make views` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC (`doc/integration.rst` tells the chip team how to use them) |
+| `make check-views` | the views read back: abstract against the GDS, hand-off SDC against the originals, each model against the block |
 | `make power-sources` | the IR-drop feed points of the final layout, written into `signoff/ilion_sed.power.toml` |
 | `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off run and the own checks on the final layout (several hours) |
 
@@ -73,5 +74,5 @@ Build output goes to `build/`, which is not committed.
 | `scripts/` | the project's own checks |
 | `tests/` | own benches and the bad cases of the checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
