@@ -277,7 +277,6 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0 router violations, 0 antennas, DRC and LVS clean (sign-off)
      - 92,641 logic cells after synthesis
      - 1,857,884 placed, with 821,070 of macros
-<<<<<<< ours
    * - ``placed-read-registers``
      - ``432915f`` global placement on the grid of ``routed-third``, scratch checkout, 4 threads
      - detailed placement
@@ -298,7 +297,6 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - as ``routed-third``
      - as ``routed-third``
-=======
    * - ``placed-abc-delay``
      - ``5cd2b7f`` with ``ABC_AREA = 1`` (RTL of ``6148b19``, outline of the freeze), clean clone, 4 threads
      - detailed placement
@@ -309,6 +307,5 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 106,822 logic cells after synthesis
      - 1,879,074 placed, with 821,070 of macros
->>>>>>> theirs
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
