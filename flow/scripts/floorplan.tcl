@@ -81,6 +81,9 @@ puts [format "floorplan: keep-out 0 0 %.2f %.2f um on every routing layer" \
 
 # Remove the rows under the keep-out and the first row above it. That row's lower rail would lie on
 # the keep-out's edge, where the grid trims it, and leave the row's cells without a supply.
+# The cut rows start a clearance east of the keep-out, because a cell's well and implant reach
+# 0.24 um past its outline, and flush rows put them into the keep-out (run routed-third).
+set row_x [expr {$keepout_x + int(ceil(double([um $::env(KEEPOUT_CLEARANCE)]) / $site_width)) * $site_width}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] > $keepout_y || [$box xMin] >= $keepout_x} {
@@ -92,8 +95,8 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set x_end [$box xMax]
   odb::dbRow_destroy $row
-  set sites [expr {($x_end - $keepout_x) / $site_width}]
-  odb::dbRow_create $block $name $site $keepout_x $origin_y $orient HORIZONTAL $sites $site_width
+  set sites [expr {($x_end - $row_x) / $site_width}]
+  odb::dbRow_create $block $name $site $row_x $origin_y $orient HORIZONTAL $sites $site_width
 }
 
 # find macros by their master, in name order

@@ -43,8 +43,29 @@ result.dbu = layout.dbu
 top = result.create_cell(design)
 top.copy_tree(layout.cell(design))
 
-# every cell must have a layout
+# leave the keep-out out of the boundary shape
+# The DEF's die area is the whole rectangle, but the south-west keep-out belongs to the chip, which
+# would read a boundary over it as the block's.
 errors = 0
+with open(def_file) as handle:  # noqa: F821
+    def_text = handle.read()
+def_units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+keepout = re.search(r"- PLACEMENT RECT \( 0 0 \) \( (\d+) (\d+) \)", def_text)
+with open(os.environ["KLAYOUT_MAP"]) as handle:
+    die_layer = re.search(r"^DIEAREA\s+ALL\s+(\d+)\s+(\d+)", handle.read(), re.MULTILINE)
+boundary = top.shapes(result.layer(int(die_layer.group(1)), int(die_layer.group(2)))) if die_layer else None
+if keepout is None or boundary is None or boundary.is_empty():
+    print("gds: ERROR no keep-out in the DEF or no boundary shape in the layout")
+    errors += 1
+else:
+    scale = 1.0 / (def_units * result.dbu)
+    cut = pya.Box(0, 0, round(int(keepout.group(1)) * scale), round(int(keepout.group(2)) * scale))
+    outline = pya.Region(boundary) - pya.Region(cut)
+    boundary.clear()
+    boundary.insert(outline)
+    print(f"gds: boundary shape cut to {outline.count()} polygon, keep-out {cut.to_dtype(result.dbu)} um")
+
+# every cell must have a layout
 for cell in result.each_cell():
     if cell.is_empty() and not allowed_empty.match(cell.name):
         print(f"gds: ERROR cell {cell.name} has no layout")
