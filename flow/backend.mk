@@ -53,9 +53,10 @@ layout: gds
 
 # clock skew, insertion delay and the SRAM clock lead at each corner
 # Both corners run before the target fails, so that one log shows both.
+CHECK_CORNERS ?= slow fast
 check-clock-tree:
 	@status=0; \
-	for corner in slow fast; do \
+	for corner in $(CHECK_CORNERS); do \
 	  echo "CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl"; \
 	  CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
 	done; \

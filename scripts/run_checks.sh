@@ -100,9 +100,10 @@ for check in "$@"; do
       ;;
     clock_tree)
       run_check clock_tree make --no-print-directory check-clock-tree
+      # Each bad case breaks a limit of the slow corner, so it runs there alone.
       for case in tests/cases/clock_tree_*.tcl; do
         run_bad_case_expect "$(basename "$case" .tcl)_bad_case" "$case" \
-          make --no-print-directory check-clock-tree CHECK_CASE="$case"
+          make --no-print-directory check-clock-tree CHECK_CASE="$case" CHECK_CORNERS=slow
       done
       ;;
     abstract)
