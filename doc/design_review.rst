@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. R-8 to R-11 are run by the bench. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -125,26 +125,26 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - In the same stopped revolution, 1.5 new records per column after a previous revolution of 256 dense columns that all close loses candidates: ``CANDIDATE_LOST`` is 5 at 60 columns and 28 at 100, with the same number of one-track events missing.
      - high
      - none needed in the block. The stopped revolution closes about two records per column and the event path takes one, so the rest is carried. Carried and new records then need 2.5 ring writes per column against two, and the new-record queue fills. Closing and events now states this limit, which the case exceeds.
-     - bench run ``test=dr6`` with ``+stop_columns=60``, whose expectation of no loss lies outside the stated limit
-     - the loss is within the specification; the bench variant still expects none and is not run
+     - bench run ``test=dr6``, whose stopped drain at 60 columns, in both window banks, reads ``CANDIDATE_LOST``, which must be above zero and equal the number of candidates whose one-track events are missing. Every other event must be as the model gives it with those candidates dropped.
+     - passes on the RTL of ``6148b19`` (5 candidates in each bank)
    * - R-9
      - With the close queue full and the buffer of four taken, closed records in lanes 0 to 2 take window entries and hold them until their angle plus the tolerance passes, so a lane 5 record falls due with all eight entries held and a defect splits into two events.
      - medium
      - The window promise now counts the closed and low-lane records that the full buffer cannot take among the six records a stretch of ``2T`` may hold.
-     - a bench step with the stream stopped, run outside the bench (``WINDOW_LOST`` 1, within the promise as now stated)
-     - specification changed; no bench run
+     - bench run ``test=dr4``, whose step with the stream stopped fills the buffer and the window with low-lane and lane 5 and 7 records and expects ``WINDOW_LOST`` to be exactly 1 and the events of the model. Lanes 3 to 7 alone hold five records in that stretch.
+     - passes on the RTL of ``6148b19``
    * - R-10
      - With the stream stopped, four closed seam records of one end wait for the queue beside four previous seam records, so the next revolution's first seam record at that end is lost, against "at least four are always free". Whether the drain waits for such records is not stated.
      - medium
      - The Seams section now says that a closed seam record keeps its entry until the queue takes it, that fewer than four entries can then be free, and that the drain does not wait for such records.
-     - a bench step with the stream stopped, run outside the bench (``SEAM_LOST`` 8 over four revolutions, as now stated)
-     - specification changed; no bench run
+     - bench run ``test=dr3``, whose step with the stream stopped expects ``SEAM_LOST`` to be exactly 8 over four revolutions and the events of the model
+     - passes on the RTL of ``6148b19``
    * - R-11
      - At two records per column the next revolution's window reads both banks of the new previous ring every cycle, so under "reads have priority over writes" the drain's late writes into that ring get no cycle and the 48-cycle bound cannot hold. The RTL yields reads to writes above a fill level, which the specification does not state.
      - medium
      - The Window section now states the yield of the running revolution's reads at a read-ahead level of three.
-     - no run checks the yield itself; the drains of runs ``test=workload`` and ``test=dr1`` end within 5 cycles
-     - specification changed
+     - bench run ``test=dr1``, whose step at two records per column follows full revolutions with one of 64 columns and expects the next strobe to be accepted (``STROBE_IGNORED`` 0), no loss and the events of the model. The stream keeps running, because with it stopped the carried closes exceed the ring's two writes per column (R-8).
+     - passes on the RTL of ``6148b19``. The step does not see the yield itself: a copy of the RTL without it also passes, with the short revolution anywhere from 8 to 64 columns (open)
    * - R-12
      - A buffered closed record closes as soon as the queue has room, ahead of window records earlier in ring order (an unmatched lane 5 record at angle 100 closes after a lane 1 record at 101), against "ring order within a revolution" in Closing and events.
      - low

@@ -136,6 +136,10 @@ package sed_model;
     int strobes_accepted;
     int shared_total;
 
+    // candidates that the block dropped with its new-record queue full, by index into candidates
+    bit dropped [int];
+    int candidates_lost;
+
     // column of the candidate on offer, and the last column that matched each previous record
     int offer_column = -1;
     int match_column [$];
@@ -152,6 +156,7 @@ package sed_model;
       closes.delete();
       possible_closes.delete();
       early_closes.delete();
+      dropped.delete();
       reset_merge();
     endfunction
 
@@ -465,7 +470,9 @@ package sed_model;
           begin_revolution(int'(settings.tolerance), settings.size_shift);
         end
         while (next < candidates.size() && candidates[next].column == t) begin
-          if (started) begin
+          if (started && dropped.exists(next)) begin
+            candidates_lost++;
+          end else if (started) begin
             offer_column = candidates[next].column;
             offer(candidates[next].angle, candidates[next].lane, candidates[next].amplitude);
           end else begin
@@ -489,6 +496,7 @@ package sed_model;
       records_total = 0;
       candidates_total = 0;
       candidates_dropped = 0;
+      candidates_lost = 0;
       strobes_accepted = 0;
       shared_total = 0;
       revolution = 0;

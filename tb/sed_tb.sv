@@ -1205,6 +1205,42 @@ module sed_tb;
     expect_model_event("defect in the last column", 20'(384 * step), 3, 2);
     expect_losses("first and last columns", 0, 0, 0, 0, 0, 0);
     shared_cases();
+    yield_cases();
+  endtask
+
+  // Drain writes into the ring that the next revolution reads at two records per column
+  task automatic yield_cases();
+    int length;
+    int step;
+    int short_columns;
+    length = 385;
+    step = 2720;
+    core_reset(8, "before the read yield");
+    write_traffic_settings(step);
+
+    // Extend records in every revolution. The stream keeps running, because with it stopped the closes of one
+    // per column would be carried and exceed the ring's two writes per column.
+    for (int r = 0; r < 3; r++) begin
+      plan_two_per_column(length + 1);
+      plan_blank[length] = 1'b1;
+      plan_push(step, 0);
+    end
+
+    // Follow with a revolution of 64 columns at the same density, so that the next strobe meets the drain of the
+    // last full revolution
+    short_columns = 64;
+    void'($value$plusargs("short_columns=%d", short_columns));
+    plan_two_per_column(short_columns);
+    plan_push(step, 0);
+
+    // Close the records that the short revolution never read in an empty revolution of 1,024 columns, since their
+    // drain is not a normal one
+    push_empty(1024, 1024, 0);
+    wait_columns();
+    expect_losses("read yield, strobes 64 columns apart", 0, 0, 0, 0, 0, 0);
+    flush(length, step, 0);
+    compare_events("read yield");
+    expect_losses("read yield", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Corrected sample for a wide amplitude under a centre-only filter
@@ -1492,6 +1528,63 @@ module sed_tb;
     expect_model_event("open record", 20'(220 * step), 4, 2);
     expect_losses("early close", 0, 0, 0, 0, 0, 0);
     seam_cases(length, step);
+    stopped_seam_cases();
+  endtask
+
+  // Plan records in lanes 3 and 7 of every fourth column, which close unmatched in the next revolution
+  function automatic void plan_fill(int first, int last);
+    for (int c = first; c <= last; c += 4) begin
+      plan_put(c, 3, random_between(3000, 4095));
+      plan_put(c, 7, random_between(3000, 4095));
+    end
+  endfunction
+
+  // Head seam records that wait for the close queue in their entries while the stream is stopped
+  task automatic stopped_seam_cases();
+    int length;
+    int step;
+    length = 1024;
+    step = 1024;
+    core_reset(8, "before the stopped seam cases");
+    write_settings(1000, 5 * step, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+    evt_tready = 1'b0;
+
+    // Open four head records and 300 others that fill the event FIFO and the close queue as they close
+    plan_start(length);
+    plan_put(0, 3, wide_sample());
+    plan_put(0, 5, wide_sample());
+    plan_put(2, 3, wide_sample());
+    plan_put(4, 3, wide_sample());
+    plan_fill(10, 606);
+    plan_push(step, 0);
+
+    // Open four head records that match nothing, while the others close
+    plan_start(length);
+    plan_put(1, 4, wide_sample());
+    plan_put(1, 7, wide_sample());
+    plan_put(3, 6, wide_sample());
+    plan_put(4, 4, wide_sample());
+    plan_push(step, 0);
+
+    // Open four more head records in each of two revolutions. The first four close at the third strobe and hold
+    // their entries, so with the second four the pool is full and the third four all go into the ring. The second
+    // four close at the fourth strobe, and the last four go into the ring too.
+    for (int r = 0; r < 2; r++) begin
+      plan_start(length);
+      plan_put(1, 5, wide_sample());
+      plan_put(1, 7, wide_sample());
+      plan_put(3, 5, wide_sample());
+      plan_put(5, 7, wide_sample());
+      plan_push(step, 0);
+    end
+    wait_columns();
+    core_cycles(200);
+    expect_losses("stopped seam entries, stream stopped", 0, 0, 8, 0, 0, 0);
+    evt_tready = 1'b1;
+    flush(length, step, 0);
+    compare_events("stopped seam entries");
+    expect_losses("stopped seam entries", 0, 0, 8, 0, 0, 0);
   endtask
 
   // Seam records that share one pool, from clear seam entries
@@ -2163,11 +2256,59 @@ module sed_tb;
     check(losses[2] <= model.seam_excess, "largest tolerance: SEAM_LOST beyond the shared seam entries");
 
     saturate_candidate_losses();
+    stopped_window_cases();
 
     // Clear the counters with a core reset
     core_reset(8, "after the window losses");
     core_cycles(4);
     expect_losses("after the core reset", 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Low-lane records that the full buffer cannot take hold window entries while the stream is stopped
+  task automatic stopped_window_cases();
+    int length;
+    int step;
+    length = 1024;
+    step = 1024;
+    core_reset(8, "before the stopped window cases");
+    write_settings(1000, 4 * step, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
+    core_cycles(8);
+    evt_tready = 1'b0;
+
+    // Open 300 records in lane 7, two columns apart
+    plan_start(length);
+    for (int c = 10; c < 610; c += 2) begin
+      plan_put(c, 7, random_between(3000, 4095));
+    end
+    plan_push(step, 0);
+
+    // Close them unmatched, which fills the event FIFO and the close queue, then open a cluster behind them. Its
+    // records of lanes 0 and 2 find the queue full and go into the ring.
+    plan_start(length);
+    for (int c = 800; c <= 806; c += 2) begin
+      plan_put(c, 0, random_between(3000, 4095));
+      plan_put(c, 2, random_between(3000, 4095));
+    end
+    for (int c = 804; c <= 806; c += 2) begin
+      plan_put(c, 5, random_between(3000, 4095));
+      plan_put(c, 7, random_between(3000, 4095));
+    end
+    plan_put(808, 5, random_between(3000, 4095));
+    plan_put(816, 5, random_between(3000, 4095));
+    plan_push(step, 0);
+
+    // Read the cluster with the queue still full. The four low-lane records of columns 800 and 802 fill the
+    // buffer, the eight records of columns 804 and 806 take every window entry until column 809, and the record
+    // of column 808 is due from column 804, so exactly one record is lost to the window. Lanes 3 to 7 alone hold
+    // five records in the stretch from column 804 to 812.
+    push_empty(length, step, 0);
+    wait_columns();
+    core_cycles(200);
+    expect_losses("low-lane records in the window, stream stopped", 0, 1, 0, 0, 0, 0);
+    evt_tready = 1'b1;
+    flush(length, step, 0);
+    compare_events("low-lane records in the window");
+    expect_losses("low-lane records in the window", 0, 1, 0, 0, 0, 0);
   endtask
 
   // Hold new records behind one old record until CANDIDATE_LOST saturates
@@ -2232,6 +2373,7 @@ module sed_tb;
   task automatic test_dr6();
     int length;
     int step;
+    int stop_columns;
     length = 300;
     step = 3000;
     start_block();
@@ -2275,8 +2417,12 @@ module sed_tb;
     expect_model_peak("last column of a stopped scan", 147 * step, 3, -1, 1'b1);
     expect_model_peak("last column of a stopped scan", 147 * step, 6, -1, 1'b1);
     expect_losses("blank columns", 0, 0, 0, 0, 0, 0);
-    stopped_drain(1'b0);
-    stopped_drain(1'b1);
+    stop_columns = 30;
+    void'($value$plusargs("stop_columns=%d", stop_columns));
+    stopped_drain(1'b0, stop_columns, 1'b0);
+    stopped_drain(1'b1, stop_columns, 1'b0);
+    stopped_drain(1'b0, 60, 1'b1);
+    stopped_drain(1'b1, 60, 1'b1);
     cluster_cases();
   endtask
 
@@ -2337,16 +2483,18 @@ module sed_tb;
   endfunction
 
   // Stop a revolution early with the stream stopped, so that the drain still reads its ring while the next
-  // revolution carries closed records into it
-  task automatic stopped_drain(bit other_bank);
+  // revolution carries closed records into it. At 60 columns and more the stopped revolution needs more ring writes
+  // than two per column, so its new-record queue fills and candidates are dropped.
+  task automatic stopped_drain(bit other_bank, int stop_columns, bit beyond_limit);
     int step;
-    int stop_columns;
     int fast_columns;
+    int first;
+    int dropped;
+    string label;
     step = 4096;
-    stop_columns = 30;
     fast_columns = 128;
-    void'($value$plusargs("stop_columns=%d", stop_columns));
     void'($value$plusargs("fast_columns=%d", fast_columns));
+    label = $sformatf("stopped drain %0d at %0d columns", other_bank, stop_columns);
     core_reset(8, "before the stopped drain");
     write_settings(1000, 64, pack_coefficients(63, 0, 0, 0, 0), 0, 12);
     core_cycles(8);
@@ -2371,9 +2519,62 @@ module sed_tb;
     wait_queue(300);
     evt_tready = 1'b1;
     flush(256, step, 0);
-    compare_events($sformatf("stopped drain %0d", other_bank));
-    expect_losses($sformatf("stopped drain %0d", other_bank), 0, 0, 0, 0, 0, 0);
+
+    // Account for the dropped candidates of the stopped revolution
+    dropped = 0;
+    if (beyond_limit) begin
+      first = strobe_column(20'd5000);
+      dropped = drop_missing_candidates(first, first + stop_columns);
+      note($sformatf("%s: %0d candidates dropped, whose one-track events are missing", label, dropped));
+      check(dropped > 0, $sformatf("%s: nothing dropped, the case does not reach the ring write limit", label));
+    end
+    compare_events(label);
+    check(model.candidates_lost == dropped, $sformatf("%s: the model dropped %0d candidates, expected %0d", label,
+                                                      model.candidates_lost, dropped));
+    expect_losses(label, dropped, 0, 0, 0, 0, 0);
   endtask
+
+  // Find the last strobe column at an angle in the model's columns
+  function automatic int strobe_column(bit [19:0] angle);
+    int found;
+    found = -1;
+    foreach (model.columns[i]) begin
+      if (model.columns[i].valid && model.columns[i].revolution && model.columns[i].angle == angle) found = i;
+    end
+    if (found < 0) fail($sformatf("no strobe column at angle %0d", angle));
+    return found;
+  endfunction
+
+  // Mark as dropped each candidate of the columns whose one-track event is missing. Every mark must then give
+  // exactly the events received, which compare_events checks.
+  function automatic int drop_missing_candidates(int first_column, int last_column);
+    int expected_count [bit [63:0]];
+    int dropped;
+    model.evaluate();
+    for (int i = reported; i < model.closes.size(); i++) begin
+      expected_count[model.close_word(model.closes[i])]++;
+    end
+    foreach (received[i]) begin
+      expected_count[received[i]]--;
+    end
+    dropped = 0;
+    foreach (expected_count[word]) begin
+      for (int n = 0; n < expected_count[word] && word[27:24] == 4'd1; n++) begin
+        foreach (model.candidates[i]) begin
+          if (model.candidates[i].column >= first_column && model.candidates[i].column < last_column &&
+              !model.dropped.exists(i) && model.candidates[i].angle == word[19:0] &&
+              model.candidates[i].lane == word[22:20] && model.candidates[i].amplitude == word[47:32]) begin
+            if (trace) note($sformatf("dropped candidate in column %0d: %s", model.candidates[i].column,
+                                      describe_event(word)));
+            model.dropped[i] = 1'b1;
+            dropped++;
+            break;
+          end
+        end
+      end
+    end
+    return dropped;
+  endfunction
 
   // Plan pairs of columns that give peaks under the reset settings too
   function automatic void plan_pairs(int length);

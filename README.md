@@ -29,7 +29,7 @@ The picture is the routed layout of run `routed-third`, the frozen RTL: the keep
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`) and run by the bench, and R-8 to R-12 are settled by the specification.
+- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`), R-8 to R-12 are settled by the specification, and R-7 to R-11 are run by the bench.
 - The full-size RTL of every unit at 5 taps, frozen at `6148b19`, the reference model and the self-checking bench of twelve runs. Sign-off's design, bench, coverage (100% of lines, 99.8% of branches) and mutant checks pass, and CI runs them. With the bench of `8893ad8` the mutant check catches 29 of 30 mutants in the general draw and 18 of 20 in control logic.
 - The block's size: 92,641 logic cells after synthesis with flat synthesis and ABC's stock script (`runs/synth_flat.rst`), against a planned size of 186,000 cells. The plan gives the reason for that size (the seam pools, the close queue and the retiming registers).
 - RTL freeze and its outline at 46.2% utilization (below).
@@ -44,7 +44,6 @@ Open:
 - SRAM clock lead: routed and extracted, seven of the eleven SRAM clock pins lead the core register mean by 0.86 to 1.03 ns, outside the plan's 0.5 to 0.8 ns, although the clock tree stage hung them at 0.69 to 0.74 ns on its estimate. Hold is met everywhere, so the extra lead costs only setup margin on the paths into those SRAMs.
 - An ECO with electrical repair on the extracted parasitics was tried again on the `routed-second` database. It limited the repair to the failing nets and estimated changed nets at 2.5 times their placed length, but its incremental detailed route stalled at 126 violations, so it was not measured and is not in the flow.
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). Three earlier survivors got bench tests that check the ports against the model: the seam pool's order bit when the second entry of a pair is taken alone (run `dr3`), the read-ahead head's closed bit (run `dr9`) and an old record's write beside a deferred close (run `dr6`), which gave 30 extra events with the mutant in, so it is not equivalent.
-- Bench run `dr6` with `+stop_columns=60` still expects no loss for a load beyond the rings' two writes per cycle (review case R-8), so it fails and is not run.
 
 ## RTL freeze
 
