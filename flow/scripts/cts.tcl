@@ -642,7 +642,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
   -max_passes $::env(CTS_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning -verbose
 # The freed wires are buffered by the global route stage's repair, on routed parasitics. A repair of
-# the whole design here took 17 minutes in the placement stage.
+# the whole design took over ten minutes in the placement stage.
 remove_buffer_chains
 # Leave the register ports out of hold repair. With both corners loaded, the forwarded clock
 # takes the slow corner's latency up to the divider at the fast corner too, and hold repair put
