@@ -175,24 +175,20 @@ module sed_ring_merge
     end
   end
 
-  // Reduced updates from the registered groups
-  logic [2:0][7:0]       apply_hit;
+  // Registered updates per entry
   logic [2:0][7:0][15:0] apply_peak;
   logic [2:0][7:0][17:0] apply_sum;
   logic [2:0][7:0][2:0]  apply_lane;
-  logic [7:0]            apply_bank;
 
   // Window banks
   logic [1:0][2:0]       bank_head;
   record_t [1:0][7:0]    bank_record;
   logic [1:0][7:0][2:0]  bank_match_lane;
   logic [1:0][7:0]       bank_usable;
-  logic [1:0][7:0]       bank_matched;
   logic [1:0][7:0]       bank_load;
   logic [1:0][7:0]       bank_load_second;
   logic [1:0][1:0][ANGLE_W-1:0] bank_fill_angle;
   logic [1:0][7:0]       bank_update_enable;
-  record_t [7:0]         window_update;
   logic [1:0][7:0]       bank_pending;
   logic [1:0][1:0]       bank_new_valid;
   record_t [1:0]         queue_record;
@@ -239,12 +235,10 @@ module sed_ring_merge
       .entry_record        (bank_record[e]),
       .entry_match_lane    (bank_match_lane[e]),
       .entry_usable        (bank_usable[e]),
-      .entry_matched       (bank_matched[e]),
       .entry_load          (bank_load[e]),
       .entry_load_second   (bank_load_second[e]),
       .fill_angle          (bank_fill_angle[e]),
       .update_enable       (bank_update_enable[e]),
-      .update_record       (window_update),
       .update_peak         (apply_peak[0]),
       .update_sum          (apply_sum[0]),
       .update_lane         (apply_lane[0]),
@@ -644,7 +638,7 @@ module sed_ring_merge
   end
 
   // Find each group's peak from the registered compares, and its sum by the later slots that
-  // share the entry. The sum is exact for a leader, the only group that is registered.
+  // share the entry. The sum is exact for a leader, the only group that is reduced.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [3:0]       same;
@@ -671,52 +665,14 @@ module sed_ring_merge
     end
   end
 
-  // Register the group of each leader with the entry it points at, and reduce the groups
-  // onto the entries one cycle later. The match reads only the loaded angle and lane, which
-  // an update never changes, so the match may run ahead.
-  logic [3:0][2:0][7:0] leader_choice;
-  logic [3:0][15:0]     leader_peak;
-  logic [3:0][17:0]     leader_sum;
-  logic [3:0][2:0]      leader_lane;
-  logic [7:0]           window_hit;
+  // Reduce the leaders' groups onto the entries they point at, and register the result per
+  // entry, so that the updates start from flip-flops beside the entries. The match reads only
+  // the loaded angle and lane, which an update never changes, so the match may run ahead.
+  logic [2:0][7:0]       reduce_hit;
+  logic [2:0][7:0][15:0] reduce_peak;
+  logic [2:0][7:0][17:0] reduce_sum;
+  logic [2:0][7:0][2:0]  reduce_lane;
 
-  always_comb begin
-    window_hit = 8'd0;
-    for (int t = 0; t < 4; t++) begin
-      logic [2:0][7:0] choice;
-      choice = assigned_choice[t];
-      window_hit = window_hit | (choice[0] & {8{leader[t]}});
-    end
-  end
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      leader_choice <= '0;
-      apply_bank <= '0;
-    end else begin
-      for (int t = 0; t < 4; t++) begin
-        leader_choice[t] <= assigned_choice[t] & {24{leader[t]}};
-      end
-      for (int e = 0; e < 8; e++) begin
-        if (window_hit[e]) begin
-          apply_bank[e] <= assigned_bank;
-        end
-      end
-    end
-  end
-
-  for (genvar t = 0; t < 4; t++) begin : g_leader
-    sed_ring_register #(.WIDTH(37)) u_group (
-      .clk     (clk),
-      .reset_n (reset_n),
-      .scan_en (scan_en),
-      .enable  (leader[t]),
-      .d       ({group_lane[t], group_sum[t], group_peak[t]}),
-      .q       ({leader_lane[t], leader_sum[t], leader_peak[t]})
-    );
-  end
-
-  // Reduce the registered groups onto the entries they point at
   always_comb begin
     for (int g = 0; g < 3; g++) begin
       logic [7:0]       hit;
@@ -731,45 +687,47 @@ module sed_ring_merge
         for (int t = 0; t < 4; t++) begin
           logic [2:0][7:0] choice;
           logic [7:0]      row;
-          choice = leader_choice[t];
+          choice = assigned_choice[t];
           row = choice[g];
-          if (row[e]) begin
+          if (row[e] & leader[t]) begin
             hit[e] = 1'b1;
-            peak[e] = peak[e] | leader_peak[t];
-            sum[e] = sum[e] | leader_sum[t];
-            lane[e] = lane[e] | leader_lane[t];
+            peak[e] = peak[e] | group_peak[t];
+            sum[e] = sum[e] | group_sum[t];
+            lane[e] = lane[e] | group_lane[t];
           end
         end
       end
-      apply_hit[g] = hit;
-      apply_peak[g] = peak;
-      apply_sum[g] = sum;
-      apply_lane[g] = lane;
+      reduce_hit[g] = hit;
+      reduce_peak[g] = peak;
+      reduce_sum[g] = sum;
+      reduce_lane[g] = lane;
     end
   end
 
-  // Update the entries from the registered reduction
-  record_t [7:0] apply_bank_record;
-  logic [7:0]    apply_bank_matched;
-
-  // Select each entry's bank by its own flag, which keeps each select to one record
-  always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      apply_bank_record[e] = apply_bank[e] ? bank_record[1][e] : bank_record[0][e];
-      apply_bank_matched[e] = apply_bank[e] ? bank_matched[1][e] : bank_matched[0][e];
+  // Register the reduction, with the window enables split by bank
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      apply_peak <= '0;
+      apply_sum <= '0;
+      apply_lane <= '0;
+      bank_update_enable <= '0;
+      seam_update_enable <= '0;
+    end else begin
+      apply_peak <= reduce_peak;
+      apply_sum <= reduce_sum;
+      apply_lane <= reduce_lane;
+      for (int b = 0; b < 2; b++) begin
+        bank_update_enable[b] <= reduce_hit[0] & {8{assigned_bank == 1'(b)}};
+      end
+      for (int side = 0; side < 2; side++) begin
+        seam_update_enable[side] <= reduce_hit[side+1];
+      end
     end
   end
 
+  // Update the seam entries from the registered reduction. Each window bank updates its own
+  // entries.
   for (genvar e = 0; e < 8; e++) begin : g_update
-    sed_ring_update u_window (
-      .record_in  (apply_bank_record[e]),
-      .matched    (apply_bank_matched[e]),
-      .group_peak (apply_peak[0][e]),
-      .group_sum  (apply_sum[0][e]),
-      .group_lane (apply_lane[0][e]),
-      .record_out (window_update[e])
-    );
-
     for (genvar side = 0; side < 2; side++) begin : g_side
       sed_ring_update u_seam (
         .record_in  (seam_record[side][e]),
@@ -834,15 +792,6 @@ module sed_ring_merge
         seam_pending[side] <= pending_next[side+1];
       end
       seam_pending_lane <= seam_pending_lane_next;
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_update_enable[b] = apply_hit[0] & ~(apply_bank ^ {8{1'(b)}});
-    end
-    for (int side = 0; side < 2; side++) begin
-      seam_update_enable[side] = apply_hit[side+1];
     end
   end
 

@@ -28,14 +28,12 @@ module sed_window_bank
   output record_t [7:0]            entry_record,
   output logic [7:0][2:0]          entry_match_lane,
   output logic [7:0]               entry_usable,
-  output logic [7:0]               entry_matched,
   output logic [7:0]               entry_load,
   output logic [7:0]               entry_load_second,
   output logic [1:0][ANGLE_W-1:0]  fill_angle,
 
   // registered updates that land at this edge, and the hits still in the reduction
   input  logic [7:0]               update_enable,
-  input  record_t [7:0]            update_record,
   input  logic [7:0][15:0]         update_peak,
   input  logic [7:0][17:0]         update_sum,
   input  logic [7:0][2:0]          update_lane,
@@ -161,6 +159,13 @@ module sed_window_bank
   logic [1:0][ANGLE_W-1:0]  fifo_head_angle_q;
   logic [1:0][2:0]          fifo_head_lane_q;
   logic [1:0]               fifo_head_closed_q;
+  logic [1:0][ANGLE_W-1:0]  fifo_head_angle_d;
+  logic [1:0][2:0]          fifo_head_lane_d;
+  logic [1:0]               fifo_head_closed_d;
+  logic [1:0][ANGLE_W-1:0]  next_angle_q;
+  logic [1:0][2:0]          next_lane_q;
+  logic [1:0]               next_closed_q;
+  logic [1:0]               next_unmatchable_q;
   logic [1:0][2:0]          fifo_write_q;
   logic [1:0][2:0]          fifo_count_q;
   logic                     due_counted_q;
@@ -177,6 +182,7 @@ module sed_window_bank
   logic [7:0]                 apply;
   logic [1:0][RETIRE_DEPTH-1:0] retired_write_q;
   logic [3:0][RETIRE_DEPTH-1:0] retired_select_q;
+  logic [1:0][RETIRE_DEPTH-1:0] retired_skip_q;
   logic [RETIRE_DEPTH-1:0]    retired_matched_d;
   logic [2:0]                 retired_count_q;
 
@@ -204,11 +210,11 @@ module sed_window_bank
   // writer state
   logic [10:0]      write_count_q;
   logic [4:0]       copy_count_q;
+  logic             copy_even_q;
 
   assign head = head_q;
   assign entry_record = entries;
   assign entry_match_lane = match_lanes;
-  assign entry_matched = matched;
 
   // Drop the update of an entry that retired at the last edge, because the update belongs
   // to the retired copy and the entry may hold a new record
@@ -320,23 +326,30 @@ module sed_window_bank
       for (int k = 0; k < DEPTH; k++) begin
         oldest = oldest | (slots[k] & {64{read_select[k]}});
       end
-      oldest.angle = fifo_head_angle_q[b];
-      oldest.lane = fifo_head_lane_q[b];
-      oldest.closed = fifo_head_closed_q[b];
       fifo_head[b] = oldest;
     end
   end
 
   // Order the records by an inverted copy of the parity, because the record multiplexers load
-  // it heavily and the parity itself leads into the ring writer's walk
-  assign next_record[0] = intake_even_q ? fifo_head[0] : fifo_head[1];
-  assign next_record[1] = intake_even_q ? fifo_head[1] : fifo_head[0];
-
+  // it heavily and the parity itself leads into the ring writer's walk. The angle, lane and
+  // closed bit come from registers that are already in ring order, so that no decision waits
+  // for the record multiplexers.
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      next_unmatchable[k] = next_record[k].closed | (next_record[k].lane < 3'd3);
-    end
+    record_t first;
+    record_t second;
+    first = intake_even_q ? fifo_head[0] : fifo_head[1];
+    second = intake_even_q ? fifo_head[1] : fifo_head[0];
+    first.angle = next_angle_q[0];
+    first.lane = next_lane_q[0];
+    first.closed = next_closed_q[0];
+    second.angle = next_angle_q[1];
+    second.lane = next_lane_q[1];
+    second.closed = next_closed_q[1];
+    next_record[0] = first;
+    next_record[1] = second;
   end
+
+  assign next_unmatchable = next_unmatchable_q;
 
   assign reads_empty = (issue_stage1 == 2'b00) & (issue_stage2 == 2'b00) & (issue_stage3 == 2'b00)
                      & (fifo_count_q[0] == 3'd0) & (fifo_count_q[1] == 3'd0);
@@ -395,51 +408,17 @@ module sed_window_bank
     fifo_retired = 2'(retire[0]) + 2'(retire[1]) - window_retired - held_retired;
   end
 
-  // Forward the update that lands at this edge into the retired copy. Each copy selects its
-  // entry and that entry's update first and adds them after the select, so that the adders
-  // do not feed the entry multiplexers. The record multiplexers take their own inverse copies
-  // of the source flags, which keeps them off the flags that the retirement decisions use.
-  record_t [1:0]   head_record;
-  logic [1:0]      head_apply;
-  logic [1:0]      head_matched;
-  logic [1:0][15:0] head_peak;
-  logic [1:0][17:0] head_sum;
-  logic [1:0][2:0]  head_lane;
-  record_t [1:0]   head_updated;
-
+  // Forward the update that lands at this edge into the retired copy, by selecting the next
+  // value of the entry. Every entry has adders of its own, so the select follows them and its
+  // fanout stays off the adders.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       logic [7:0] select;
       select = head_select_q[i];
-      head_record[i] = '0;
-      head_peak[i] = '0;
-      head_sum[i] = '0;
-      head_lane[i] = '0;
+      window_record[i] = '0;
       for (int e = 0; e < 8; e++) begin
-        head_record[i] = head_record[i] | (entries[e] & {64{select[e]}});
-        head_peak[i] = head_peak[i] | (update_peak[e] & {16{select[e]}});
-        head_sum[i] = head_sum[i] | (update_sum[e] & {18{select[e]}});
-        head_lane[i] = head_lane[i] | (update_lane[e] & {3{select[e]}});
+        window_record[i] = window_record[i] | (entry_next[e] & {64{select[e]}});
       end
-      head_apply[i] = |(apply & select);
-      head_matched[i] = |(matched & select);
-    end
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_forward
-    sed_ring_update u_forward (
-      .record_in  (head_record[i]),
-      .matched    (head_matched[i]),
-      .group_peak (head_peak[i]),
-      .group_sum  (head_sum[i]),
-      .group_lane (head_lane[i]),
-      .record_out (head_updated[i])
-    );
-  end
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      window_record[i] = head_apply[i] ? head_updated[i] : head_record[i];
     end
     for (int i = 0; i < 2; i++) begin
       logic [7:0] select;
@@ -569,21 +548,41 @@ module sed_window_bank
   end
 
   // Compare queued new records with the previous records ahead of them, reading the retired
-  // records through one-hot copies of the read pointer
+  // records through one-hot copies of the read pointer. The angles and lanes that the walk
+  // decides on have copies of their own, and the records that it only moves are read through
+  // inverse copies, which keeps the wide record multiplexers off the start of the walk.
   logic [2:0]               retired_valid;
-  record_t [2:0]            retired_head;
+  logic [2:0][ANGLE_W-1:0]  retired_angle;
+  logic [1:0][2:0]          retired_lane;
+  record_t [1:0]            retired_head;
   logic [2:0]               retired_head_matched;
   logic [1:0]               retired_ready;
   logic [1:0][2:0]          new_before;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      logic [RETIRE_DEPTH-1:0] select;
-      select = retired_select_q[i];
-      retired_valid[i] = retired_count_q > 3'(i);
+    for (int i = 0; i < 2; i++) begin
+      logic [RETIRE_DEPTH-1:0] skip;
+      skip = retired_skip_q[i];
       retired_head[i] = '0;
       for (int k = 0; k < RETIRE_DEPTH; k++) begin
-        retired_head[i] = retired_head[i] | (retired[k] & {64{select[k]}});
+        retired_head[i] = retired_head[i] | (retired[k] & {64{~skip[k]}});
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      logic [RETIRE_DEPTH-1:0] select;
+      logic [ANGLE_W-1:0]      angle;
+      logic [2:0]              lane;
+      select = retired_select_q[i];
+      retired_valid[i] = retired_count_q > 3'(i);
+      angle = '0;
+      lane = '0;
+      for (int k = 0; k < RETIRE_DEPTH; k++) begin
+        angle = angle | (retired[k].angle & {ANGLE_W{select[k]}});
+        lane = lane | (retired[k].lane & {3{select[k]}});
+      end
+      retired_angle[i] = angle;
+      if (i < 2) begin
+        retired_lane[i] = lane;
       end
       retired_head_matched[i] = |(retired_matched & select);
       if (i < 2) begin
@@ -594,7 +593,7 @@ module sed_window_bank
       logic [2:0] earlier;
       for (int i = 0; i < 3; i++) begin
         if (retired_valid[i]) begin
-          earlier[i] = angle_below({1'b0, new_record[j].angle}, {1'b0, retired_head[i].angle});
+          earlier[i] = angle_below({1'b0, new_record[j].angle}, {1'b0, retired_angle[i]});
         end else if (beyond_valid) begin
           earlier[i] = angle_below({1'b0, new_record[j].angle}, {1'b0, beyond_angle});
         end else begin
@@ -700,7 +699,7 @@ module sed_window_bank
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       new_low[k] = new_record[k].lane < 3'd3;
-      retired_low[k] = retired_head[k].lane < 3'd3;
+      retired_low[k] = retired_lane[k] < 3'd3;
     end
   end
 
@@ -1018,6 +1017,19 @@ module sed_window_bank
   assign copy_index[0] = {1'b0, copy_address[0], 1'b0};
   assign copy_index[1] = {1'b0, copy_address[1], 1'b1};
 
+  // Order the copied records by an inverted copy of the copy count's low bit, which keeps the
+  // record multiplexers off the count. The take decisions read the closed bit and lane through
+  // the count itself.
+  logic [1:0] copy_unmatchable;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      copy_unmatchable[b] = copy_record[b].closed | (copy_record[b].lane < 3'd3);
+    end
+    copy_ordered[0] = copy_even_q ? copy_record[0] : copy_record[1];
+    copy_ordered[1] = copy_even_q ? copy_record[1] : copy_record[0];
+  end
+
   always_comb begin
     logic       chain;
     logic [3:0] window_room;
@@ -1035,12 +1047,10 @@ module sed_window_bank
     for (int k = 0; k < 2; k++) begin
       logic [10:0] expected;
       expected = {6'd0, copy_count_q} + 11'(k);
-      copy_ordered[k] = copy_record[expected[0]];
       copy_to_window[k] = expected < 11'd8;
       copy_take[k] = 1'b0;
       if (chain & copy_valid[expected[0]] & (copy_index[expected[0]] == expected)) begin
-        if (copy_to_window[k] & ~draining & (copy_ordered[k].closed | (copy_ordered[k].lane < 3'd3))
-            & (held_after < 3'(HELD_DEPTH))) begin
+        if (copy_to_window[k] & ~draining & copy_unmatchable[expected[0]] & (held_after < 3'(HELD_DEPTH))) begin
           copy_take[k] = 1'b1;
           copy_hold[k] = 1'b1;
           held_after = held_after + 3'd1;
@@ -1131,6 +1141,21 @@ module sed_window_bank
     for (int e = 0; e < 8; e++) begin
       load_record[e] = load_second[e] ? fill_record[1] : fill_record[0];
     end
+  end
+
+  // Update each entry from its own record, which keeps the adders beside the entries and off
+  // the other bank
+  record_t [7:0] update_record;
+
+  for (genvar e = 0; e < 8; e++) begin : g_update
+    sed_ring_update u_entry (
+      .record_in  (entries[e]),
+      .matched    (matched[e]),
+      .group_peak (update_peak[e]),
+      .group_sum  (update_sum[e]),
+      .group_lane (update_lane[e]),
+      .record_out (update_record[e])
+    );
   end
 
   // Open the entry clock gates at the tail and the entry behind it, where a load can land,
@@ -1456,6 +1481,21 @@ module sed_window_bank
     end
   end
 
+  // Rotate the inverse copies that read the records out
+  for (genvar i = 0; i < 2; i++) begin : g_retired_skip
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        retired_skip_q[i] <= ~(RETIRE_DEPTH'(1) << i);
+      end else begin
+        case (taken)
+          2'd1: retired_skip_q[i] <= {retired_skip_q[i][RETIRE_DEPTH-2:0], retired_skip_q[i][RETIRE_DEPTH-1]};
+          2'd2: retired_skip_q[i] <= {retired_skip_q[i][RETIRE_DEPTH-3:0], retired_skip_q[i][RETIRE_DEPTH-1:RETIRE_DEPTH-2]};
+          default: retired_skip_q[i] <= retired_skip_q[i];
+        endcase
+      end
+    end
+  end
+
   // Hold unmatchable records until the port has room or their place in the ring comes
 
   assign hold_any = active ? hold : copy_hold;
@@ -1680,6 +1720,19 @@ module sed_window_bank
     end
   end
 
+  logic       intake_parity_d;
+  logic [4:0] copy_count_d;
+
+  always_comb begin
+    if (become_active) begin
+      intake_parity_d = copy_count_next[0] & ~copy_count_next[4] & ~copy_count_next[3];
+      copy_count_d = copy_count_next;
+    end else begin
+      intake_parity_d = intake_parity_q ^ (first_leaves & ~second_leaves);
+      copy_count_d = become_draining ? 5'd0 : copy_count_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_pointer_q <= '0;
@@ -1691,22 +1744,21 @@ module sed_window_bank
       issue_stage3 <= '0;
       write_count_q <= '0;
       copy_count_q <= '0;
+      copy_even_q <= 1'b1;
     end else begin
       issue_stage1 <= read_request;
       issue_stage2 <= issue_stage1;
       issue_stage3 <= issue_stage2;
+      intake_parity_q <= intake_parity_d;
+      intake_even_q <= ~intake_parity_d;
+      copy_count_q <= copy_count_d;
+      copy_even_q <= ~copy_count_d[0];
       if (become_active) begin
         read_pointer_q <= {6'd0, copy_count_next};
-        intake_parity_q <= copy_count_next[0] & ~copy_count_next[4] & ~copy_count_next[3];
-        intake_even_q <= ~(copy_count_next[0] & ~copy_count_next[4] & ~copy_count_next[3]);
         write_count_q <= '0;
-        copy_count_q <= copy_count_next;
       end else begin
         read_pointer_q <= read_pointer_q + 11'(issue_0) + 11'(issue_1);
-        intake_parity_q <= intake_parity_q ^ (first_leaves & ~second_leaves);
-        intake_even_q <= ~(intake_parity_q ^ (first_leaves & ~second_leaves));
         write_count_q <= write_step[slot_write];
-        copy_count_q <= become_draining ? 5'd0 : copy_count_next;
       end
       if (become_draining) begin
         read_limit_q <= other_write_count;
@@ -1742,25 +1794,35 @@ module sed_window_bank
       end
     end
 
+    always_comb begin
+      if (fifo_pop[b] & push_after) begin
+        fifo_head_angle_d[b] = fifo_in.angle;
+        fifo_head_lane_d[b] = fifo_in.lane;
+        fifo_head_closed_d[b] = fifo_in.closed;
+      end else if (fifo_pop[b]) begin
+        fifo_head_angle_d[b] = fifo_second.angle;
+        fifo_head_lane_d[b] = fifo_second.lane;
+        fifo_head_closed_d[b] = fifo_second.closed;
+      end else if (push_here) begin
+        fifo_head_angle_d[b] = fifo_in.angle;
+        fifo_head_lane_d[b] = fifo_in.lane;
+        fifo_head_closed_d[b] = fifo_in.closed;
+      end else begin
+        fifo_head_angle_d[b] = fifo_head_angle_q[b];
+        fifo_head_lane_d[b] = fifo_head_lane_q[b];
+        fifo_head_closed_d[b] = fifo_head_closed_q[b];
+      end
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         fifo_head_angle_q[b] <= '0;
         fifo_head_lane_q[b] <= '0;
         fifo_head_closed_q[b] <= 1'b0;
-      end else if (fifo_pop[b]) begin
-        if (push_after) begin
-          fifo_head_angle_q[b] <= fifo_in.angle;
-          fifo_head_lane_q[b] <= fifo_in.lane;
-          fifo_head_closed_q[b] <= fifo_in.closed;
-        end else begin
-          fifo_head_angle_q[b] <= fifo_second.angle;
-          fifo_head_lane_q[b] <= fifo_second.lane;
-          fifo_head_closed_q[b] <= fifo_second.closed;
-        end
-      end else if (push_here) begin
-        fifo_head_angle_q[b] <= fifo_in.angle;
-        fifo_head_lane_q[b] <= fifo_in.lane;
-        fifo_head_closed_q[b] <= fifo_in.closed;
+      end else begin
+        fifo_head_angle_q[b] <= fifo_head_angle_d[b];
+        fifo_head_lane_q[b] <= fifo_head_lane_d[b];
+        fifo_head_closed_q[b] <= fifo_head_closed_d[b];
       end
     end
 
@@ -1789,6 +1851,32 @@ module sed_window_bank
         .d       (fifo_in),
         .q       (fifo[b][k])
       );
+    end
+  end
+
+  // Load the fields of the next two records in ring order from the heads and the parity after
+  // this edge
+  logic [1:0] fifo_head_unmatchable_d;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      fifo_head_unmatchable_d[b] = fifo_head_closed_d[b] | (fifo_head_lane_d[b] < 3'd3);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      next_angle_q <= '0;
+      next_lane_q <= '0;
+      next_closed_q <= '0;
+      next_unmatchable_q <= '1;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        next_angle_q[k] <= fifo_head_angle_d[intake_parity_d ^ 1'(k)];
+        next_lane_q[k] <= fifo_head_lane_d[intake_parity_d ^ 1'(k)];
+        next_closed_q[k] <= fifo_head_closed_d[intake_parity_d ^ 1'(k)];
+        next_unmatchable_q[k] <= fifo_head_unmatchable_d[intake_parity_d ^ 1'(k)];
+      end
     end
   end
 

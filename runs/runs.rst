@@ -307,5 +307,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 106,822 logic cells after synthesis
      - 1,879,074 placed, with 821,070 of macros
+   * - ``placed-merge-cuts``
+     - cuts in the ring merge on ``7e4fed3`` (see ``placed_merge_cuts.rst``), scratch clone, 3 threads
+     - detailed placement
+     - -1.179 (-1.162 placed in ``routed-fourth`` without the cuts)
+     - -675 (-1,483 without the cuts)
+     - not run
+     - not run
+     - not run
+     - 95,244 after synthesis by the unit report (92,650 without the cuts), 125,081 after placement
+     - 1,963,587 placed, with 821,070 of macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
