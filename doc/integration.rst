@@ -571,4 +571,4 @@ Constraints and parasitics
 
 The hand-off constraints are the block's own constraints with the sign-off helper resolved. In each mode the helper call that chose the reference register is replaced by that register's name, found from the final database with the tree built and both corners loaded, and nothing else changes. ``make check-handoff-sdc`` reads each of them on the final database with both corners loaded and without the helper. Both load with no warning and give the same worst slack as the originals at both corners, in all and through each port group. In a session with one corner loaded, as sign-off times the block, the helper picks the register nearest that corner's mean, and the slack of the port paths can then differ by the 1 ps between the two registers.
 
-The parasitics are extracted with OpenRCX and the kit's rules (``rcx_patterns.rules`` of the platform). Before extraction the cut resistances of the technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) are set on the database, because the flow's RC settings leave a tenth of those there. The nominal result is written once for each corner with its capacitance unit scaled, 1.12 pF at the slow corner and 0.88 pF at the fast one. Resistance is not scaled, since the kit gives one rule set. This is how sign-off extracts, and both SPEF files of ``routed-third`` match sign-off's byte for byte apart from the date line. They also match the flow's own extraction without the via step, so on this layout the cut resistances in the database do not change OpenRCX's result. The step is kept so that the method stays sign-off's.
+The parasitics are extracted with OpenRCX and the kit's rules (``rcx_patterns.rules`` of the platform). Before extraction the cut resistances of the technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) are set on the database, because the platform's RC settings, which earlier runs used, leave a tenth of those there. The nominal result is written once for each corner with its capacitance unit scaled, 1.12 pF at the slow corner and 0.88 pF at the fast one. Resistance is not scaled, since the kit gives one rule set. This is how sign-off extracts, and both SPEF files of ``routed-third`` match sign-off's byte for byte apart from the date line. They also match the flow's own extraction without the via step, so on this layout the cut resistances in the database do not change OpenRCX's result. The step is kept so that the method stays sign-off's.

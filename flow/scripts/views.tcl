@@ -17,7 +17,8 @@ read_db $final/ilion_sed.odb
 puts "views: $corner corner"
 
 # set the kit's via resistances on the technology
-# The flow's RC settings leave their own via values in the database, a tenth of the technology LEF's.
+# An estimate's RC settings can leave their own via values in the database, and the platform's are a
+# tenth of the technology LEF's.
 set tech [ord::get_db_tech]
 set cut_layer ""
 foreach line [split [exec cat $::env(TECH_LEF)] "\n"] {
