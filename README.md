@@ -47,7 +47,9 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at the RTL of `6148b19`, and the outline at `8dbd3d6`: a core of 2,915 x 2,240 um and a die of 2,935 x 2,260 um (`die_area_um2` 6,633,100), for 46.2% utilization by the plan's definition after placement in run `routed-third`. Sign-off's own basis, which counts the keep-out as core, reads 43.8% on the final layout. An RTL change after the freeze needs a reason from a report, a review or a failing test, and its commit names it. Coverage and the mutant check run in CI from the freeze on (`make test`).
+The RTL was frozen at the RTL of `6148b19`, and the outline at `8dbd3d6`: a core of 2,915 x 2,240 um and a die of 2,935 x 2,260 um (`die_area_um2` 6,633,100), for 46.2% utilization by the plan's definition after placement in run `routed-third`. Sign-off's own basis, which counts the keep-out as core, reads 43.8% on the final layout. An RTL change after the freeze needs a reason from a report, a review or a failing test, and its commit names it. Coverage and the mutant check run in CI from the freeze on (`make test`).
+
+One change has been made since: six register cuts in the ring merge (`fd95532`), each at a register group of the routed setup report of `routed-third` (`runs/routed_third_paths.rst`). Every register keeps its value at every edge and the latency is unchanged. At placement it halves the setup TNS (-675 against -1,483 ns) and leaves the worst slack at -1.18 ns, now in the matched filter (`runs/placed_merge_cuts.rst`, 48.0% utilization). It has not been routed yet: the routed figures in this README come from run `routed-fourth`, which ran the RTL of `6148b19`.
 
 ## Using the repository
 
@@ -55,7 +57,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD and 
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and the flow through detailed placement with the early sign-off |
+| `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and, side by side with them, the flow through detailed placement with the early sign-off |
 | `make placed` | synthesis through detailed placement, each stage redone only when its inputs change |
 | `make layout` | the back end through GDS |
 | `make views` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC (`doc/integration.rst` tells the chip team how to use them) |
