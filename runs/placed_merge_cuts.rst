@@ -111,3 +111,5 @@ Not checked
 -----------
 
 No run went past detailed placement, so the clock tree, the routed timing, hold and the skew of the new registers are not known. Equivalence of the old and new merge was not proved formally. It rests on the arguments above, the side-by-side simulation and the bench, which compares the events and loss counts at the ports with the reference model. The placement estimate's spread with source structure was not measured on this pair of runs, so the filter's loss of 0.6 ns may be placement noise and is not explained.
+
+A second placement of the same RTL came from the CI run of ``fd95532`` (``bash .ci/run`` on a clean clone, 8 threads, 2,862 s), whose flow is that of ``routed-fourth``. It read -0.887 ns and -625 ns at the slow corner, with 48.1% utilization and eight chains of 1,641 or 1,642 flip-flops. Against the -1.162 ns of ``routed-fourth``'s placement without the cuts, that is 0.28 ns better, which lies within the 0.3 to 0.5 ns that single placements have moved in earlier runs. The TNS agrees with this run's.

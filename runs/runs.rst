@@ -317,5 +317,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 95,244 after synthesis by the unit report (92,650 without the cuts), 125,081 after placement
      - 1,963,587 placed, with 821,070 of macros
+   * - ``ci-merge-cuts``
+     - ``fd95532`` (RTL with the merge cuts), clean clone, CI at 8 threads
+     - detailed placement
+     - -0.887
+     - -625
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 1,971,638 placed, with 821,070 of macros (48.1%)
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
