@@ -111,6 +111,38 @@ clock_tree_synthesis -sink_clustering_enable \
   -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets
 
+# keep the wide rule on the trees of the clock ports alone
+# Every clock gate starts a tree of its own, whose root nets below the gate also got the double
+# spacing. They run among the records' pins on Metal2, and carried 61 of the 71 violations that
+# detailed routing no longer cleared in run routed-fourth. A net keeps the rule only if the buffers
+# above it lead back to a port rather than to a clock gate.
+proc clock_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set narrowed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set source [clock_source $net]
+  if {$source ne "" && [string match sg13g2_*lgcp_* [[$source getMaster] getName]]} {
+    $net setNonDefaultRule NULL
+    incr narrowed
+  }
+}
+puts "cts: wide rule taken off $narrowed nets below clock gates"
+
 # split clock buffers that drive more than the fanout limit
 # The tree builder limits its leaf clusters but not the root buffer below a clock gate, which drove
 # 16 cluster buffers on each 128-register gated clock. Copies of the buffer on the same input take
