@@ -327,5 +327,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - not recorded
      - 1,971,638 placed, with 821,070 of macros (48.1%)
+   * - ``routed-fourth``
+     - ``a9f3ae2`` (RTL of ``6148b19``), clone restarted from the floorplan, 12 threads (see ``routed_fourth.rst``)
+     - detailed route, stopped after 12 passes at 71 violations
+     - -2.045 global-route estimate; -1.162 placed
+     - -3,975 global-route estimate; -1,483 placed
+     - repaired to +0.030 ns at the tree and global route on the estimate, register ports aside
+     - 0
+     - 71 router violations when stopped
+     - 92,641 logic cells after synthesis
+     - not recorded (45% by the global route's count)
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
