@@ -6,22 +6,25 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the routed layout of run `routed-third`, the frozen RTL: the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** The RTL is frozen, and `make signoff` has run from a clean clone to GDS, the hand-off views and a whole recorded sign-off run (`runs/routed_third.rst`). The layout is clean in DRC, LVS, antennas, routing and IR drop, and hold is met in both modes at every corner. It misses the clock by 2.074 ns at the slow corner after routing, six SRAM read data pins carry more than the macro's 64 fF, and 16 seam pool clock pins see edges slower than 150 ps at the typical corner.
+**The design is not signed off.** The last routed and signed-off layout is that of run `routed-third` (`runs/routed_third.rst`): clean in DRC, LVS, antennas, routing and IR drop, with hold met in both modes at every corner, but 2.074 ns short of the clock at the slow corner, six SRAM read data pins over the macro's 64 fF, and 16 seam pool clock pins with edges slower than 150 ps at the typical corner. The flow fixes that its reports called for ran in `routed-fourth` (`runs/routed_fourth.rst`). They reached global route with zero overflow, SRAM clock leads of 0.71 to 0.81 ns and short SRAM read wires, but setup stayed at -2.045 ns on the calibrated estimate, and detailed routing stopped converging at 71 violations on the root nets of gated clock trees.
 
 ## Targets
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns | routed and extracted: WNS -2.074 ns, TNS -2,995 ns, 3,365 of 25,277 endpoints (sign-off) | `routed-third`, `9f2ef3b` (RTL of `6148b19`) |
-| | | placed: WNS -0.834 ns, TNS -104 ns | `routed-third`, `9f2ef3b` |
+| | | global route, calibrated estimate: WNS -2.045 ns, TNS -3,975 ns; placed -1.162 ns | `routed-fourth`, `a9f3ae2` (RTL of `6148b19`) |
+| | | placed, RTL with the merge cuts: WNS -0.887 ns, TNS -625 ns | `ci-merge-cuts`, `fd95532` |
 | Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `6148b19` |
 | Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `6148b19` |
 | Utilization at RTL freeze | 46% | 46.2% by the plan's definition after placement, in a core of 2,915 x 2,240 um | `routed-third`, `9f2ef3b`, floorplan check |
-| Placed cells | planned size 186,000 cells, twice the frozen RTL's 93,000 logic cells (the hand-off sheet's estimate was 32,000) | 92,641 logic cells after synthesis (sign-off's count, flat synthesis) | `routed-third`, `9f2ef3b` |
+| Placed cells | planned size 186,000 cells, twice the frozen RTL's 93,000 logic cells (the hand-off sheet's estimate was 32,000) | 92,641 logic cells after synthesis (sign-off's count, flat synthesis); 95,244 with the merge cuts (unit report) | `routed-third`, `9f2ef3b`; `placed-merge-cuts` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
 | Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | sign-off's `sdc`, `constrained` and `exceptions` pass | `routed-third` |
 | Hold at the slow and fast corners | met | met in `func` and `shift` at every corner (sign-off) | `routed-third` |
 | SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean | 0.592 to 1.027 ns at the slow corner after routing; seven of eleven pins lead by more than 0.8 ns (ring A 1.027 ns, size table 0.932 ns, event FIFO 0.862 ns) | `routed-third`, own clock tree check |
+| | | 0.713 to 0.814 ns on the global-route estimate, six pins over 0.8 ns by at most 0.014 ns | `routed-fourth`, own clock tree check |
+| Clock tree, slow corner (the plan's targets) | register spread at most 0.5 ns, mean insertion delay at most 2.5 ns | spread 0.793 ns, mean insertion delay 3.405 ns on the global-route estimate | `routed-fourth`, own clock tree check |
 | Static IR drop | 3% per rail | 0.12% (1.4 mV) on VDD and 0.06% on VSS, fed where the chip's TopMetal2 straps are taken to cross | `routed-third` |
 | Global-route overflow before detailed routing | zero | zero after 7 extra rounds | `routed-third` |
 | DRC and LVS | clean, no waiver | clean: 862 KLayout rules with no marker, LVS 12 of 12 items | `routed-third` |
@@ -29,21 +32,26 @@ The picture is the routed layout of run `routed-third`, the frozen RTL: the keep
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`), R-8 to R-12 are settled by the specification, and R-7 to R-11 are run by the bench.
-- The full-size RTL of every unit at 5 taps, frozen at `6148b19`, the reference model and the self-checking bench of twelve runs. Sign-off's design, bench, coverage (100% of lines, 99.8% of branches) and mutant checks pass, and CI runs them. With the bench of `8893ad8` the mutant check catches 29 of 30 mutants in the general draw and 18 of 20 in control logic.
-- The block's size: 92,641 logic cells after synthesis with flat synthesis and ABC's stock script (`runs/synth_flat.rst`), against a planned size of 186,000 cells. The plan gives the reason for that size (the seam pools, the close queue and the retiming registers).
+- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`), R-8 to R-12 are settled by the specification, and R-7 to R-11 are directed steps of the bench: R-8 in run `dr6` (the loss at 60 stopped columns against `CANDIDATE_LOST` and the model), R-9 in `dr4`, R-10 in `dr3` and R-11 in `dr1`, each seen to fail on a wrong expected count.
+- The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. Sign-off's design, bench, coverage (100% of lines, 99.8% of branches) and mutant checks pass on the RTL with and without the merge cuts, and CI runs them. The mutant check catches 29 of 30 mutants in the general draw and 18 of 20 in control logic.
+- The block's size: 92,641 logic cells after synthesis with flat synthesis and ABC's current script (`runs/synth_flat.rst`), against a planned size of 186,000 cells. ABC's other script gave 106,822 cells and slower logic (`runs/placed_abc_delay.rst`).
 - RTL freeze and its outline at 46.2% utilization (below).
-- Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains of 1,541 or 1,542 flip-flops.
-- A routed GDS of the frozen RTL and a whole sign-off run in both modes with `--record` (`routed-third`, `runs/signoff.csv`). It ended in `SIGNOFF FAIL` with 25 checks passed, among them drc, lvs, antenna, routing, grid, ir, equiv, gatesim, crossings, coverage, mutants and power. Slack, electrical and clocks fail, and record failed only on the pending row that this run cleared. The failures are sorted by class in `runs/routed_third.rst`, and each stands in `signoff/pending` with its figure.
-- The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires in the RTL as Yosys elaborates it, floorplan (utilization, keep-out, pin sides, macro orientation, chains, routing layers), TopMetal2, clock tree and scan shift. On the final layout of `routed-third` the latency, four-state, undriven, TopMetal2 and scan shift checks pass (the shift runs through all eight chains of 12,331 flip-flops), and the clock tree check fails on the SRAM clock lead (below).
+- Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains.
+- A routed GDS of the frozen RTL and a whole sign-off run in both modes with `--record` (`routed-third`, `runs/signoff.csv`), which ended in `SIGNOFF FAIL` with 25 checks passed, among them drc, lvs, antenna, routing, grid, ir, equiv, gatesim, crossings, coverage, mutants and power.
+- The failures of `routed-third` read from its database: the failing endpoints by unit and register group, and the worst 50 paths split into logic, repeaters, wire and skew at placement, tree, global route and routing (`runs/routed_third_paths.rst`, `scripts/report_setup_paths.tcl`).
+- The placement and global-route wire estimate, calibrated against the extraction of `routed-third` (`flow/scripts/wire_rc.tcl`, `runs/wire_calibration.rst`). On that layout's netlist it reads -1.939 ns at placement and -2.045 ns at global route against -2.074 ns extracted. Setup repair keeps 0.3 ns for the error at single endpoints.
+- The hand-off views and the integration notes (`doc/integration.rst`): abstract LEF with the L-shaped outline, Liberty per corner, SPEF extracted as sign-off extracts, stand-alone SDC per mode, and checks of each view as the chip reads it, built by `make views` and tried on the final database of `routed-third`.
+- The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. The clock tree check now reports both corners before it fails, with the plan's spread and insertion targets.
 
 Open:
-- Routed timing: -2.074 ns at the slow corner, from a window bank's retired record select into its close stage, with 3,365 endpoints missing. Routed and extracted setup read 1.24 ns worse than placed here (-0.834 ns), against 1.7 to 1.8 ns in the two earlier routed runs, so the placed figure carries no routed margin. An RTL change for timing after the freeze takes its reason from these reports.
-- SRAM read data: six `A_DOUT` pins of the track SRAMs carry 65 to 104 fF against the macro's 64 fF, because the read register and the wire to it load the pin directly. Repair leaves nets that a macro drives alone. Global-route repair now keeps 30% below the slew and capacitance limits, and the slew misses and the capacitance misses on other pins, which run `routed-second` had, are gone.
-- Clock slew at the typical corner: 168.1 ps against 150 ps at 16 clock pins of the seam pools' entry records, down from 356.9 ps at 56 pins. Their leaf buffers drive registers spread across the merge.
-- SRAM clock lead: routed and extracted, seven of the eleven SRAM clock pins lead the core register mean by 0.86 to 1.03 ns, outside the plan's 0.5 to 0.8 ns, although the clock tree stage hung them at 0.69 to 0.74 ns on its estimate. Hold is met everywhere, so the extra lead costs only setup margin on the paths into those SRAMs.
-- An ECO with electrical repair on the extracted parasitics was tried again on the `routed-second` database. It limited the repair to the failing nets and estimated changed nets at 2.5 times their placed length, but its incremental detailed route stalled at 126 violations, so it was not measured and is not in the flow.
-- Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15 (each extension lowers the lane by at least 3, so the count stays at 3 or below), the first swap after reset (the bank is still in its reset state), and the seam pool's busy flag (it only decides whether a strobe two columns after another is accepted, which the specification leaves free). Three earlier survivors got bench tests that check the ports against the model: the seam pool's order bit when the second entry of a pair is taken alone (run `dr3`), the read-ahead head's closed bit (run `dr9`) and an old record's write beside a deferred close (run `dr6`), which gave 30 extra events with the mutant in, so it is not equivalent.
+- Setup at the slow corner: -2.074 ns routed in `routed-third`, and -2.045 ns at global route in `routed-fourth` after the flow fixes. The calibrated estimate shows that the flow alone does not close it: the clock tree costs about 1.3 ns against ideal clocks, through a register spread of 0.8 ns and clock gates whose clock pins lie high in the tree, and the merge's paths have 25 to 30 levels over about 1,000 um. The merge cuts of `fd95532` take apart the groups that the report names and halve the placed TNS, but they have not been routed.
+- Clock tree: the spread of 0.79 ns and the insertion delay of 3.4 ns miss the plan's 0.5 and 2.5 ns. The SRAM leads are now near the window (0.71 to 0.81 ns on the global-route estimate).
+- Detailed routing of `routed-fourth` stopped at 71 Metal2 violations, 61 of them on root nets of gated clock trees with the double-spacing rule. The rule now stays on the trunk alone (`166cc07`), not yet routed.
+- The electrical misses of `routed-third` (six SRAM read pins over 64 fF, clock slew of 168 ps at 16 pins at the typical corner) have fixes in the flow (`432915f`, `5c51997`), measured only on estimates so far: the read data nets of `routed-fourth` span at most 42 um.
+- The abstract check fails on the layout of `routed-third`, whose edge cells reach 0.24 um into the keep-out; the rows now start 1.44 um clear of it and the GDS boundary leaves the keep-out out (`0b44602`), not yet checked on a final layout.
+- CI took 2,862 s at `fd95532`, over its aim of 20 minutes. The placement repair stage takes 26 to 28 minutes since the calibrated estimate, against 8 to 9 before, and this has not been traced.
+- Release 1.0 has not been made, since no layout signs off.
+- Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag. The bench's R-11 step checks the counts that the specification states but does not see the window's read yield: with the yield term taken out of the RTL, the bench still passes.
 
 ## RTL freeze
 
