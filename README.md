@@ -15,8 +15,8 @@ The picture is the routed layout of run `routed-third`, the frozen RTL: the keep
 | Core clock, slow corner | 8.333 ns | routed and extracted: WNS -2.074 ns, TNS -2,995 ns, 3,365 of 25,277 endpoints (sign-off) | `routed-third`, `9f2ef3b` (RTL of `6148b19`) |
 | | | global route, calibrated estimate: WNS -2.045 ns, TNS -3,975 ns; placed -1.162 ns | `routed-fourth`, `a9f3ae2` (RTL of `6148b19`) |
 | | | placed, RTL with the merge cuts: WNS -0.887 ns, TNS -625 ns | `ci-merge-cuts`, `fd95532` |
-| Throughput | 1000 columns per 1,000 cycles | 1000 | bench `test=workload`, `6148b19` |
-| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `6148b19` |
+| Throughput | 1000 columns per 1,000 cycles | 1000, with and without the merge cuts | bench `test=workload`, `6148b19` and `fd95532` |
+| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `6148b19` and `fd95532` |
 | Utilization at RTL freeze | 46% | 46.2% by the plan's definition after placement, in a core of 2,915 x 2,240 um | `routed-third`, `9f2ef3b`, floorplan check |
 | Placed cells | planned size 186,000 cells, twice the frozen RTL's 93,000 logic cells (the hand-off sheet's estimate was 32,000) | 92,641 logic cells after synthesis (sign-off's count, flat synthesis); 95,244 with the merge cuts (unit report) | `routed-third`, `9f2ef3b`; `placed-merge-cuts` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
