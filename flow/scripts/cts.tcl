@@ -111,6 +111,21 @@ clock_tree_synthesis -sink_clustering_enable \
   -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets
 
+# the driving instance of a net, or none
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the input pins on a net
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 # keep the wide rule on the trees of the clock ports alone
 # Every clock gate starts a tree of its own, whose root nets below the gate also got the double
 # spacing. They run among the records' pins on Metal2, and carried 61 of the 71 violations that
@@ -118,12 +133,7 @@ clock_tree_synthesis -sink_clustering_enable \
 # above it lead back to a port rather than to a clock gate.
 proc clock_source {net} {
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       return $driver
     }
@@ -153,15 +163,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
+  set driver [net_driver $net]
+  set loads [net_loads $net]
   if {$driver eq "" || [llength $loads] <= $limit || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     continue
   }
@@ -219,15 +222,8 @@ for {set round 0} {$round < 3} {incr round} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    set driver [net_driver $net]
+    set loads [net_loads $net]
     if {$driver eq "" || [llength $loads] < 2 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       continue
     }
