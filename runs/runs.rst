@@ -337,5 +337,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 71 router violations when stopped
      - 92,641 logic cells after synthesis
      - not recorded (45% by the global route's count)
+   * - ``routed-fifth``
+     - ``9ea9614`` (RTL with the merge cuts of ``fd95532``), CI's clone, 14 threads from the clock tree (see ``routed_fifth.rst``)
+     - ECO, started (detailed route clean, extracted)
+     - -1.714 routed and extracted, slow corner alone; -2.833 global-route estimate; -0.887 placed
+     - -1,060 routed and extracted; -3,304 global-route estimate; -625 placed
+     - repaired to +0.031 ns at global route on the estimate, register ports aside
+     - 0
+     - 0 router violations, 3 antenna nets left for the ECO
+     - 95,244 after synthesis by the unit report
+     - 1,971,638 placed, with 821,070 of macros (48.1%)
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

@@ -6,7 +6,7 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the routed layout of run `routed-third`, the frozen RTL: the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** The last routed and signed-off layout is that of run `routed-third` (`runs/routed_third.rst`): clean in DRC, LVS, antennas, routing and IR drop, with hold met in both modes at every corner, but 2.074 ns short of the clock at the slow corner, six SRAM read data pins over the macro's 64 fF, and 16 seam pool clock pins with edges slower than 150 ps at the typical corner. The flow fixes that its reports called for ran in `routed-fourth` (`runs/routed_fourth.rst`). They reached global route with zero overflow, SRAM clock leads of 0.71 to 0.81 ns and short SRAM read wires, but setup stayed at -2.045 ns on the calibrated estimate, and detailed routing stopped converging at 71 violations on the root nets of gated clock trees.
+**The design is not signed off.** The last routed and signed-off layout is that of run `routed-third` (`runs/routed_third.rst`): clean in DRC, LVS, antennas, routing and IR drop, with hold met in both modes at every corner, but 2.074 ns short of the clock at the slow corner, six SRAM read data pins over the macro's 64 fF, and 16 seam pool clock pins with edges slower than 150 ps at the typical corner. The flow fixes that its reports called for ran in `routed-fourth` (`runs/routed_fourth.rst`). They reached global route with zero overflow, SRAM clock leads of 0.71 to 0.81 ns and short SRAM read wires, but setup stayed at -2.045 ns on the calibrated estimate, and detailed routing stopped converging at 71 violations on the root nets of gated clock trees. Run `routed-fifth` (`runs/routed_fifth.rst`) took the RTL with the merge cuts through the flow with those root nets narrowed: detailed routing came to zero violations, and the routed and extracted layout reads -1.714 ns and -1,060 ns at the slow corner before the ECO. That run stopped in its ECO, so it has no sign-off figures yet.
 
 ## Targets
 
@@ -14,7 +14,7 @@ The picture is the routed layout of run `routed-third`, the frozen RTL: the keep
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns | routed and extracted: WNS -2.074 ns, TNS -2,995 ns, 3,365 of 25,277 endpoints (sign-off) | `routed-third`, `9f2ef3b` (RTL of `6148b19`) |
 | | | global route, calibrated estimate: WNS -2.045 ns, TNS -3,975 ns; placed -1.162 ns | `routed-fourth`, `a9f3ae2` (RTL of `6148b19`) |
-| | | placed, RTL with the merge cuts: WNS -0.887 ns, TNS -625 ns | `ci-merge-cuts`, `fd95532` |
+| | | routed and extracted before the ECO, RTL with the merge cuts: WNS -1.714 ns, TNS -1,060 ns, 2,105 endpoints (slow corner alone, sign-off's extraction method, own script) | `routed-fifth`, `9ea9614` (RTL of `fd95532`) |
 | Throughput | 1000 columns per 1,000 cycles | 1000, with and without the merge cuts | bench `test=workload`, `6148b19` and `fd95532` |
 | Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `6148b19` and `fd95532` |
 | Utilization at RTL freeze | 46% | 46.2% by the plan's definition after placement, in a core of 2,915 x 2,240 um | `routed-third`, `9f2ef3b`, floorplan check |
@@ -44,9 +44,9 @@ Closed:
 - The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. The clock tree check now reports both corners before it fails, with the plan's spread and insertion targets.
 
 Open:
-- Setup at the slow corner: -2.074 ns routed in `routed-third`, and -2.045 ns at global route in `routed-fourth` after the flow fixes. The calibrated estimate shows that the flow alone does not close it: the clock tree costs about 1.3 ns against ideal clocks, through a register spread of 0.8 ns and clock gates whose clock pins lie high in the tree, and the merge's paths have 25 to 30 levels over about 1,000 um. The merge cuts of `fd95532` take apart the groups that the report names and halve the placed TNS, but they have not been routed.
+- Setup at the slow corner: -2.074 ns routed in `routed-third` (the last sign-off figure), -2.045 ns at global route in `routed-fourth` after the flow fixes, and -1.714 ns routed and extracted in `routed-fifth` with the merge cuts, whose worst paths run from the registered reduction `apply_sum` into the retired records over about 1,100 um. The calibrated estimate shows that the flow alone does not close it: the clock tree costs about 1.3 ns against ideal clocks, through a register spread of 0.8 ns and clock gates whose clock pins lie high in the tree, and the merge's paths have 25 to 30 levels over about 1,000 um. The merge cuts of `fd95532` take apart the groups that the report names; routed, they gain 0.36 ns of WNS and cut the TNS by two thirds.
 - Clock tree: the spread of 0.79 ns and the insertion delay of 3.4 ns miss the plan's 0.5 and 2.5 ns. The SRAM leads are now near the window (0.71 to 0.81 ns on the global-route estimate).
-- Detailed routing of `routed-fourth` stopped at 71 Metal2 violations, 61 of them on root nets of gated clock trees with the double-spacing rule. The rule now stays on the trunk alone (`166cc07`), not yet routed.
+- Detailed routing of `routed-fourth` stopped at 71 Metal2 violations, 61 of them on root nets of gated clock trees with the double-spacing rule. The rule now stays on the trunk alone (`166cc07`), and `routed-fifth` routed to zero violations in 67 minutes with it.
 - The electrical misses of `routed-third` (six SRAM read pins over 64 fF, clock slew of 168 ps at 16 pins at the typical corner) have fixes in the flow (`432915f`, `5c51997`), measured only on estimates so far: the read data nets of `routed-fourth` span at most 42 um.
 - The abstract check fails on the layout of `routed-third`, whose edge cells reach 0.24 um into the keep-out; the rows now start 1.44 um clear of it and the GDS boundary leaves the keep-out out (`0b44602`), not yet checked on a final layout.
 - CI took 2,862 s at `fd95532`, over its aim of 20 minutes. The placement repair stage takes 26 to 28 minutes since the calibrated estimate, against 8 to 9 before, and this has not been traced.
