@@ -44,7 +44,7 @@ Closed:
 - The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. The clock tree check now reports both corners before it fails, with the plan's spread and insertion targets.
 
 Open:
-- Setup at the slow corner: -2.074 ns routed in `routed-third` (the last sign-off figure), -2.045 ns at global route in `routed-fourth` after the flow fixes, and -1.714 ns routed and extracted in `routed-fifth` with the merge cuts, whose worst paths run from the registered reduction `apply_sum` into the retired records over about 1,100 um. The calibrated estimate shows that the flow alone does not close it: the clock tree costs about 1.3 ns against ideal clocks, through a register spread of 0.8 ns and clock gates whose clock pins lie high in the tree, and the merge's paths have 25 to 30 levels over about 1,000 um. The merge cuts of `fd95532` take apart the groups that the report names; routed, they gain 0.36 ns of WNS and cut the TNS by two thirds.
+- Setup at the slow corner: -2.074 ns routed in `routed-third` (the last sign-off figure), -2.045 ns at global route in `routed-fourth` after the flow fixes, and -1.714 ns routed and extracted in `routed-fifth` with the merge cuts, whose worst paths run from the registered reduction `apply_sum` into the retired records over about 1,100 um. The calibrated estimate shows that the flow alone does not close it: the clock tree costs about 1.3 ns against ideal clocks, through a register spread of 0.8 ns and clock gates whose clock pins lie high in the tree, and the merge's paths have 25 to 30 levels over about 1,000 um. The merge cuts of `fd95532` take apart the groups that the report names. Routed with the flow fixes in `routed-fifth`, the layout reads 0.36 ns better in WNS than `routed-third` and a third of its TNS; the cuts and the flow fixes were not separated there.
 - Clock tree: the spread of 0.79 ns and the insertion delay of 3.4 ns miss the plan's 0.5 and 2.5 ns. The SRAM leads are now near the window (0.71 to 0.81 ns on the global-route estimate).
 - Detailed routing of `routed-fourth` stopped at 71 Metal2 violations, 61 of them on root nets of gated clock trees with the double-spacing rule. The rule now stays on the trunk alone (`166cc07`), and `routed-fifth` routed to zero violations in 67 minutes with it.
 - The electrical misses of `routed-third` (six SRAM read pins over 64 fF, clock slew of 168 ps at 16 pins at the typical corner) have fixes in the flow (`432915f`, `5c51997`), measured only on estimates so far: the read data nets of `routed-fourth` span at most 42 um.
