@@ -5,7 +5,6 @@ read_db $results/5_global_place.odb
 read_sdc flow/sdc/ilion_sed_func.sdc
 source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
 
 # buffer every port that switches
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
@@ -15,6 +14,34 @@ foreach port {scan_en scan_mode} {
   insert_buffer -net [get_nets $port] -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer
 }
 
+# Split the scan enable's loads over an 8 x 8 grid before repair. As one net of 13,000 loads it was
+# estimated again whenever repair_design resized one of its registers, at seconds a time, and that
+# took most of the stage. Repair then buffers each region's net and the net above them.
+set core [[ord::get_db_block] getCoreArea]
+set grid 8
+set regions [dict create]
+# insert_buffer adds a number to the name it is given
+set scan_enable [get_nets -of_objects [get_pins -of_objects [get_cells scan_en_buffer*] -filter "direction == output"]]
+foreach pin [get_pins -of_objects $scan_enable -filter "direction == input"] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set column [expr {min($grid - 1, max(0, ($x - [$core xMin]) * $grid / [$core dx]))}]
+  set row [expr {min($grid - 1, max(0, ($y - [$core yMin]) * $grid / [$core dy]))}]
+  dict lappend regions ${column}_$row [list $pin $x $y]
+}
+if {[dict size $regions] == 0} {
+  error "repair: no scan enable loads found to split"
+}
+
+# buffer each region at the centre of its loads
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {region loads} $regions {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]) / $dbu}]
+  insert_buffer -net $scan_enable -load_pins [lmap load $loads {lindex $load 0}] -buffer_cell sg13g2_buf_4 \
+    -location [list $x $y] -buffer_name scan_en_region_$region
+}
+puts "repair: scan enable split over [dict size $regions] regions"
+
 # Split the SRAM wrappers' tie nets, which reach up to 189 pins each.
 repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tiehi/L_HI
@@ -22,9 +49,17 @@ repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tiehi/L_HI
 # tighten the slew limit for repair
 set_max_transition $::env(PLACE_MAX_SLEW) [current_design]
 
+# Estimate the wires only now. With parasitics present, insert_buffer estimates the scan enable's
+# whole net again for each region it splits off.
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout with the test controls free. Under case analysis
 # repair_design leaves the scan enable, with its ten thousand loads, unbuffered.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+
+# Repair again, for the nets that the first pass made. Buffering the scan enable's regions, it left a
+# fanout buffer driving regions up to 1,800 um away with a 1.5 ns edge.
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
