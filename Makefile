@@ -97,6 +97,11 @@ flow-reports: placed
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/layout_image.tcl
 	@cat $(REPORTS_DIR)/placed_timing.txt $(REPORTS_DIR)/placed_cells_by_unit.txt
 
+# the same picture of the final layout
+final-image:
+	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(FINAL_DIR)/ilion_sed.odb LAYOUT_IMAGE=$(REPORTS_DIR)/final_layout.png \
+	  $(OPENROAD) flow/scripts/layout_image.tcl
+
 # the check must reject each bad case with the failure that the case names
 check-floorplan-cases:
 	@for case in tests/cases/floorplan_*; do \
