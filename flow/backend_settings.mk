@@ -8,9 +8,13 @@ export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 200
+# The trunk is buffered every 600 um by sg13g2_buf_16. At 200 um with sg13g2_buf_8 the register tree
+# had 13 repeaters at 0.14 ns each, while the wire between two of them added 3 to 20 ps, and the mean
+# insertion delay was 3.13 ns. At 800 um the smaller buffer left trunk edges of 270 to 340 ps.
+export CTS_BUF_DISTANCE = 600
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_TREE_BUF = sg13g2_buf_16
 export CTS_NDR = root_only
 export CTS_REPAIR_TNS = 0
 export CTS_REPAIR_PASSES = 20
@@ -19,6 +23,9 @@ export SRAM_LEAD_TOLERANCE = 0.05
 export TAP_BUFFER = sg13g2_buf_8
 export TAP_BUFFER_DELAY = 0.15
 export CLOCK_BALANCE_TOLERANCE = 0.1
+# Gated branches that stay early are delayed by a chain of these, at first taken at this delay each.
+export CLOCK_PAD_BUFFER = sg13g2_buf_2
+export CLOCK_PAD_DELAY = 0.1
 export CLOCK_GATE_REACH = 400
 export CLOCK_LEAF_SPAN = 400
 export CLOCK_SINK_SPREAD = 300

@@ -347,5 +347,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0 router violations, 3 antenna nets left for the ECO
      - 95,244 after synthesis by the unit report
      - 1,971,638 placed, with 821,070 of macros (48.1%)
+   * - ``cts-second``
+     - ``39e186c`` with the clock tree changes of ``cts_second.rst``, on the placed database of ``routed-fifth``, 4 threads
+     - global route
+     - -2.053 global-route estimate; -1.625 after the tree
+     - -2,567 global-route estimate; -1,273 after the tree
+     - -1.243 on the estimate with both corners in one session, register ports included
+     - 0
+     - not run
+     - as ``routed-fifth``
+     - not recorded
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

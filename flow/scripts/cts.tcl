@@ -108,6 +108,7 @@ clock_tree_synthesis -sink_clustering_enable \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
+  -tree_buf $::env(CTS_TREE_BUF) \
   -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets
 
@@ -279,6 +280,38 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "cts: $spread_split clock buffers over [set ::env(CLOCK_LEAF_SPAN)] um of load span split"
 
+# give each clock gate a single root buffer
+# A split or copied buffer below a clock gate joins the gate's output net. The gate has the drive of a
+# size 1 cell, and with two to four sg13g2_buf_16 inputs on its output it switched in 0.5 to 0.9 ns
+# with edges of 0.7 to 1 ns, against 0.23 ns into one buffer. One root buffer beside the gate takes
+# those loads instead.
+set gate_roots 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || $inst eq $divider_gate
+      || [string match *clone* [$inst getName]]} {
+    continue
+  }
+  set gate_output [[$inst findITerm GCLK] getNet]
+  set loads [net_loads $gate_output]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set name gate_root_$gate_roots
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] $name]
+  set root_net [odb::dbNet_create $block ${name}_net]
+  $root_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $gate_output
+  [$root findITerm X] connect $root_net
+  $root setLocation {*}[$inst getLocation]
+  $root setPlacementStatus PLACED
+  incr gate_roots
+}
+puts "cts: $gate_roots clock gates given a root buffer"
+
 # merge the tree builder's copies of the divider gate back into it
 # The builder copies the gate to split the register clock's loads. The copy carries no generated
 # clock, so its 135 registers would go untimed; its loads move back to the gate's own output.
@@ -333,7 +366,9 @@ proc tree_nets {net} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} {
+    # Pad chains offer no tap, since a load there would move the gate behind them.
+    if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]
+        || [string match clock_pad_* [[$iterm getInst] getName]]} {
       continue
     }
     set output [[$iterm getInst] findITerm X]
@@ -477,6 +512,63 @@ for {set round 0} {$round < 2} {incr round} {
   }
   estimate_parasitics -placement
   set core_mean [register_mean clk_core]
+}
+
+# delay the gated branches that stay early
+# The taps of the ungated tree lie a buffer level apart, 0.15 to 0.3 ns, so many gates find no tap at
+# the arrival that they need. A gate whose registers stay early by more than the tolerance gets a
+# chain of small buffers ahead of its clock pin. The delay of a chain buffer is measured after each
+# round, and the next round pads what is left with that value.
+proc gated_mean {gate} {
+  set pins [gated_registers $gate]
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {rise_arrival $pin}]] / [llength $pins]}]
+}
+set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+set pad_delay $::env(CLOCK_PAD_DELAY)
+set pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set padded [dict create]
+  foreach gate $gates {
+    set mean [gated_mean $gate]
+    if {$mean eq "" || $core_mean - $mean <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+      continue
+    }
+    set count [expr {max(1, int(($core_mean - $mean) / $pad_delay + 0.5))}]
+    set clock [$gate findITerm CLK]
+    for {set index 0} {$index < $count} {incr index} {
+      set name clock_pad_$pads
+      set pad [odb::dbInst_create $block $pad_master $name]
+      set pad_net [odb::dbNet_create $block ${name}_net]
+      $pad_net setSigType CLOCK
+      set tap [$clock getNet]
+      $clock disconnect
+      [$pad findITerm A] connect $tap
+      [$pad findITerm X] connect $pad_net
+      $clock connect $pad_net
+      $pad setLocation {*}[$gate getLocation]
+      $pad setPlacementStatus PLACED
+      incr pads
+    }
+    dict set padded $gate [list $mean $count]
+  }
+  puts [format "cts: round %d, %d clock gates delayed at %.3f ns a pad buffer, %d pad buffers in all" \
+    $round [dict size $padded] $pad_delay $pads]
+  if {[dict size $padded] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set core_mean [register_mean clk_core]
+  set shift 0.0
+  set added 0
+  dict for {gate before} $padded {
+    lassign $before mean count
+    set shift [expr {$shift + [gated_mean $gate] - $mean}]
+    incr added $count
+  }
+  set pad_delay [expr {max(0.05, $shift / $added)}]
 }
 
 # hang each SRAM ahead of the core registers
