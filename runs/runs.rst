@@ -357,5 +357,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - as ``routed-fifth``
      - not recorded
+   * - ``placed-forward-cut``
+     - ``39e186c`` with the update deferred into the retired records, scratch clone, 4 threads (see ``placed_forward_cut.rst``)
+     - detailed placement
+     - -1.957 (-0.887 without the cut in the same clone, as in ``ci-merge-cuts``)
+     - -2,227 (-625 without the cut)
+     - not run
+     - not run
+     - not run
+     - 98,673 after synthesis by the unit report, 129,642 after placement
+     - 2,042,412 placed, with 821,070 of macros (49.4%, over the floorplan check's window)
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
