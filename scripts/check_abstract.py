@@ -14,7 +14,8 @@ LABEL = 25
 parser = argparse.ArgumentParser()
 parser.add_argument("lef")
 parser.add_argument("gds")
-parser.add_argument("--case", help="edits of a bad case: 'obs LAYER x1 y1 x2 y2' or 'pin NAME LAYER x1 y1 x2 y2' (um)")
+parser.add_argument("--case", help="edits of a bad case: 'obs LAYER x1 y1 x2 y2', 'pin NAME LAYER x1 y1 x2 y2' "
+                    "or 'shape LAYER DATATYPE x1 y1 ...' (a layout polygon, um)")
 args = parser.parse_args()
 failures = []
 
@@ -64,6 +65,7 @@ if size is None:
 print(f"check_abstract: {len(pins)} pins, obstructions on {', '.join(sorted(obstructions))}", flush=True)
 
 # apply the edits of a bad case
+layout_edits = []
 if args.case:
     for line in open(args.case):
         fields = line.split()
@@ -73,6 +75,10 @@ if args.case:
             obstructions.setdefault(fields[1], []).append(db.DBox(*(float(value) for value in fields[2:6])))
         elif fields[0] == "pin":
             pins[fields[1]] = [(fields[2], db.DBox(*(float(value) for value in fields[3:7])))]
+        elif fields[0] == "shape":
+            points = [float(value) for value in fields[3:]]
+            layout_edits.append((int(fields[1]), int(fields[2]),
+                                 db.DPolygon([db.DPoint(points[i], points[i + 1]) for i in range(0, len(points), 2)])))
         else:
             fail(f"unknown case edit '{line.strip()}'")
         print(f"check_abstract: case edit {' '.join(fields)}", flush=True)
@@ -120,6 +126,9 @@ gds = db.Layout()
 gds.read(args.gds)
 top = gds.top_cell()
 scale = gds.dbu
+for layer_number, datatype, polygon in layout_edits:
+    top.shapes(gds.layer(layer_number, datatype)).insert(polygon)
+    print(f"check_abstract: case edit, layout shape on {layer_number}/{datatype} at {polygon.bbox()}", flush=True)
 pin_shapes = {}
 labelled = {}
 for name, number in LAYERS.items():
@@ -156,18 +165,21 @@ if keepout_found:
     for index in gds.layer_indexes():
         info = gds.get_info(index)
         count = 0
-        depth = 0
+        area = 0
         cells = set()
         iterator = top.begin_shapes_rec_overlapping(index, inner)
         while not iterator.at_end():
-            if not iterator.shape().is_text():
-                box = iterator.shape().bbox().transformed(iterator.trans())
-                count += 1
-                depth = max(depth, min(window.right - box.left, window.top - box.bottom))
-                cells.add(iterator.cell().name)
+            shape = iterator.shape()
+            # Intersect the shape's own outline, since an L-shaped boundary has a box over the keep-out.
+            if not shape.is_text():
+                inside = db.Region(shape.polygon.transformed(iterator.trans())) & db.Region(inner)
+                if not inside.is_empty():
+                    count += 1
+                    area += inside.area()
+                    cells.add(iterator.cell().name)
             iterator.next()
         if count:
-            fail(f"{count} layout shapes on {info.layer}/{info.datatype} in the keep-out, up to {depth * scale:g} um deep, "
+            fail(f"{count} layout shapes on {info.layer}/{info.datatype} in the keep-out, {area * scale * scale:g} um2 of them, "
                  f"in {', '.join(sorted(cells)[:4])}{' and others' if len(cells) > 4 else ''}")
 else:
     fail("the layout's keep-out was not checked, since the abstract states none")

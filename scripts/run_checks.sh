@@ -110,6 +110,8 @@ for check in "$@"; do
       run_check abstract make --no-print-directory check-abstract
       run_bad_case_expect abstract_bad_case tests/cases/abstract_keepout.txt \
         make --no-print-directory check-abstract ABSTRACT_CASE=tests/cases/abstract_keepout.txt
+      run_bad_case_expect abstract_layout_bad_case tests/cases/abstract_layout_keepout.txt \
+        make --no-print-directory check-abstract ABSTRACT_CASE=tests/cases/abstract_layout_keepout.txt
       ;;
     views)
       run_check views make --no-print-directory check-handoff-sdc compare-model
