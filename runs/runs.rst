@@ -338,15 +338,25 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 92,641 logic cells after synthesis
      - not recorded (45% by the global route's count)
    * - ``routed-fifth``
-     - ``9ea9614`` (RTL with the merge cuts of ``fd95532``), CI's clone, 14 threads from the clock tree (see ``routed_fifth.rst``)
-     - ECO, started (detailed route clean, extracted)
-     - -1.714 routed and extracted, slow corner alone; -2.833 global-route estimate; -0.887 placed
-     - -1,060 routed and extracted; -3,304 global-route estimate; -625 placed
-     - repaired to +0.031 ns at global route on the estimate, register ports aside
+     - ``9ea9614`` (RTL with the merge cuts of ``fd95532``), CI's clone, 14 threads from the clock tree, 10 from the ECO (see ``routed_fifth.rst``)
+     - sign-off (``SIGNOFF FAIL``, setup open), own checks; the release 1.0 layout
+     - -1.636 sign-off; -1.714 routed before the ECO; -2.833 global-route estimate; -0.887 placed
+     - -1,048 sign-off (2,115 endpoints); -1,060 before the ECO; -3,304 global-route estimate; -625 placed
+     - +0.010 sign-off (fast corner, ``func``); met in both modes at every corner
      - 0
-     - 0 router violations, 3 antenna nets left for the ECO
-     - 95,244 after synthesis by the unit report
-     - 1,971,638 placed, with 821,070 of macros (48.1%)
+     - 0 (sign-off's DRC and LVS clean)
+     - 199,967 after synthesis by sign-off's count; 95,244 logic cells by the unit report
+     - 2,145,330 final by sign-off, 1,971,638 placed, with 821,070 of macros (48.1% placed)
+   * - ``eco-repair-tns``
+     - the ECO stage of ``39e186c`` with ``ECO_REPAIR_TNS = 100`` and no setup margin, on the filled database of ``routed-fifth``, 3 threads (see ``routed_fifth.rst``)
+     - ECO, stopped by RSZ-0074 in the incremental global route
+     - -1.508 on the extraction, as with the worst endpoint alone
+     - -1,031 after 60 iterations (-1,067 before)
+     - +0.031 on the extraction, register ports aside
+     - not run
+     - not run
+     - as ``routed-fifth``
+     - as ``routed-fifth``
    * - ``cts-second``
      - ``39e186c`` with the clock tree changes of ``cts_second.rst``, on the placed database of ``routed-fifth``, 4 threads
      - global route
