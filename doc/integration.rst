@@ -1,7 +1,9 @@
 ILION-SED integration notes
 ===========================
 
-ILION-SED is hardened flat as one block, ``ilion_sed``, on IHP SG13G2. You place one instance of it in the chip and join it to the chip's clock, resets, register bus, sample source, event sink, scan controller and power grid. This note gives what you need for that. The figures come from run ``routed-third`` (commit ``9f2ef3b``) and will be refreshed from the release run. The block is not signed off: the README lists what is still open, among them setup at the slow corner (-2.074 ns inside the block).
+ILION-SED is hardened flat as one block, ``ilion_sed``, on IHP SG13G2. You place one instance of it in the chip and join it to the chip's clock, resets, register bus, sample source, event sink, scan controller and power grid. This note gives what you need for that. The figures come from the release run ``routed-fifth`` (commit ``9ea9614``, with the RTL of ``fd95532``) unless a figure names another run.
+
+The block is not signed off. Sign-off fails setup at the slow corner in the functional mode, with a worst slack of -1.636 ns inside the block and 2,115 endpoints missing by 1,048 ns in all. Hold is met in both modes at every corner. The README lists what else is still open.
 
 Views
 -----
@@ -33,7 +35,7 @@ The die is 2,935 x 2,260 um. The south-west rectangle from (0, 0) to (977.76, 75
 
 The abstract states the L-shaped outline twice. An ``OVERLAP`` obstruction covers the L as two rectangles, (977.76, 0) to (2935, 756) and (0, 756) to (2935, 2260), so a placer that honours ``OVERLAP`` can place the monitor in the keep-out. The same two rectangles obstruct Metal1 to Metal5 and TopMetal1, so your router can use every layer in the keep-out. TopMetal2 is not obstructed anywhere, because the block leaves it to the chip.
 
-Note that the cells in the rows along the keep-out's edges carry their well and implant layers (NWell 31/0 and pSD 14/0) up to 0.24 um into the keep-out, 161 and 320 shapes in all, and that the layout's boundary shape (189/4) is the full rectangle. Keep the monitor's own wells and implants at the kit's spacing from the keep-out's edges. ``scripts/check_abstract.py`` reports these shapes and fails on them until the rows are moved back.
+No layer of the block's layout reaches into the keep-out, and the layout's boundary shape (189/4) is an L-shaped polygon that follows the outline. Keep the monitor's own wells and implants at the kit's spacing from the keep-out's edges. The abstract check (``make check-abstract``) finds no shape of either view in the keep-out on the layout of ``routed-fifth``. It tests each layout shape by its own outline, since the box of the L-shaped boundary covers the keep-out.
 
 Pins
 ----
@@ -247,7 +249,7 @@ Signal pins are 0.20 x 0.72 um on Metal2 (north and south edges) and Metal3 (eas
 Clocks
 ------
 
-``clk_core`` enters on the north edge at x = 2,119.68 um. It runs at 8.333 ns (120 MHz) at the slow corner. Its tree reaches the registers after the insertion delays below, taken from the models' clock tree arcs. The port budgets count from the mean arrival at the registers, and the hand-off constraints name the register nearest that mean at both corners (``u_capture.corrected_data[67]$_DFF_PN0_/CLK``).
+``clk_core`` enters on the north edge at x = 2,119.68 um. It runs at 8.333 ns (120 MHz) at the slow corner. Its tree reaches the registers after the insertion delays below, taken from the models' clock tree arcs. The port budgets count from the mean arrival at the registers, and the hand-off constraints name the register nearest that mean at both corners (``u_ring_merge.g_ring[0].g_port[0].u_write_data.q[60]$_DFF_PN0_/CLK``).
 
 .. list-table::
    :header-rows: 1
@@ -256,17 +258,17 @@ Clocks
      - Slow corner
      - Fast corner
    * - ``clk_core`` insertion delay, earliest to latest clock pin
-     - 1.870 to 3.174 ns
-     - 0.847 to 1.364 ns
+     - 1.995 to 3.047 ns
+     - 0.908 to 1.337 ns
    * - mean arrival at the registers, and the reference register
-     - 3.057 ns, 3.058 ns
-     - 1.292 ns, 1.291 ns
+     - 2.995 ns, 2.995 ns
+     - 1.280 ns, 1.281 ns
    * - ``axil_aclk`` after ``clk_core``, rising edge at no load
-     - 2.688 ns
-     - 1.202 ns
+     - 2.612 ns
+     - 1.177 ns
    * - ``axil_aclk`` after ``clk_core``, rising edge at 20 fF
-     - 2.712 ns (interpolated)
-     - 1.212 ns (interpolated)
+     - 2.636 ns (interpolated)
+     - 1.187 ns (interpolated)
 
 ``axil_aclk`` is ``clk_core`` divided by two in the block's clock gate and buffered to the north edge at x = 1,420.80 um. It is high for one ``clk_core`` high phase in every two periods, so its rising edges follow every other rising edge of ``clk_core``. Which of the two is fixed when the divider restarts, two core cycles after a reset ends, so no fixed phase to an outside count can be assumed. The model gives it as a combinational arc from ``clk_core`` and declares the division as a generated clock. Define it in your constraints as
 
@@ -298,7 +300,7 @@ Scan
 
 Scan is full, in eight chains from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` and ``scan_mode`` are both high while shifting and low in functional use. ``scan_mode`` bypasses the reset synchronizers, so hold both resets inactive while you shift.
 
-.. list-table:: Chain lengths after stitching (run ``routed-third``)
+.. list-table:: Chain lengths after stitching (run ``routed-fifth``)
    :header-rows: 1
 
    * - Chain
@@ -311,37 +313,37 @@ Scan is full, in eight chains from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`
      - 6
      - 7
    * - Flip-flops
-     - 1,541
-     - 1,541
-     - 1,542
-     - 1,541
-     - 1,541
-     - 1,542
-     - 1,541
-     - 1,542
+     - 1,641
+     - 1,641
+     - 1,641
+     - 1,641
+     - 1,641
+     - 1,641
+     - 1,641
+     - 1,642
 
 Shift at 25 MHz or slower. In the ``shift`` constraints every scan, sample, stream and register port has a budget of 16 ns (40% of the period) each way against the mean arrival of ``clk_core``.
 
 Power
 -----
 
-The supply pins are vertical TopMetal1 stripes, 4 um wide, 30 for VDD and 30 for VSS, each net at a pitch of 100.8 um and the two nets 50.4 um apart. They run from about y = 11 um to 2,249 um, and from y = 757.64 um where they pass over the keep-out. Strap them from TopMetal2 in horizontal straps at most 100.8 um apart, which is what the block's drop was analysed with: one feed point where each strap crosses a stripe, 575 on VDD and 568 on VSS.
+The supply pins are vertical TopMetal1 stripes, 4 um wide, 29 for VDD and 29 for VSS, each net at a pitch of 100.8 um and the two nets 50.4 um apart. They run from about y = 11 um to 2,249 um, and from y = 757.64 um where they pass over the keep-out. Strap them from TopMetal2 in horizontal straps at most 100.8 um apart, which is what the block's drop was analysed with: one feed point where each strap crosses a stripe, 575 on VDD and 568 on VSS.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Limit
-     - Block's own static drop (``routed-third``)
+     - Block's own static drop (``routed-fifth``)
      - Left to the chip
    * - VDD
      - 3%
-     - 0.12% (1.4 mV)
-     - 2.88%
+     - 0.27% (3.3 mV)
+     - 2.73%
    * - VSS
      - 3%
-     - 0.06%
-     - 2.94%
+     - 0.07% (0.8 mV)
+     - 2.93%
 
 The drops add, so the chip's grid down to these feed points may drop at most what is left. The block uses no TopMetal2. Your straps over it must keep the kit's rule TM2.bR: 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um, straps and rings included.
 
@@ -350,23 +352,26 @@ Antennas
 
 The block's own antenna repair covers the wires inside it. At its pins it adds nothing for you. The abstract carries no antenna values, so your antenna check cannot see the gates behind the block's inputs.
 
-.. list-table:: What the block pins connect to, from ``scripts/pin_map.tcl``
+.. list-table:: What the block pins connect to, from ``scripts/pin_map.tcl`` (run ``routed-fifth``)
    :header-rows: 1
 
    * - Pins
      - Connected inside
      - Gate or diffusion area on the pin (um2)
-   * - 114 inputs
+   * - 85 inputs
      - ``sg13g2_dlygate4sd3_1`` (hold delay at the port)
      - gate 0.1092
-   * - 75 inputs
+   * - 103 inputs
      - ``sg13g2_buf_4``
      - gate 0.3146
    * - ``clk_core``
      - ``sg13g2_buf_16``
      - gate 1.4508
-   * - 1 input
-     - ``sg13g2_buf_1`` and an ``sg13g2_antennanp`` diode
+   * - ``s_axil_araddr[2]``
+     - ``sg13g2_buf_1`` and two ``sg13g2_antennanp`` diodes
+     - gate 0.1807
+   * - ``s_axil_araddr[3]``
+     - ``sg13g2_buf_1``
      - gate 0.1807
    * - 6 inputs
      - nothing, unread (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axil_wdata[31:30]``)
@@ -431,7 +436,7 @@ The port budgets of the functional mode are below. Each counts from the mean arr
 
 ``make compare-model`` (``scripts/compare_model.tcl``) reads each model back in OpenROAD, with the abstract, in a one-instance wrapper that carries the budgets above (the mean arrival added to the ``clk_core`` budgets, ``axil_aclk`` and the multicycle paths as in Clocks), and sets its worst slack through each port group next to the routed block's own at that corner. The block side reads the extracted SPEF and the original constraints with one corner loaded, as sign-off does.
 
-.. list-table:: Worst slack in ns, routed block (sign-off's way, one corner a session) against its model at the same budgets, run ``routed-third``
+.. list-table:: Worst slack in ns, routed block (sign-off's way, one corner a session) against its model at the same budgets, run ``routed-fifth``
    :header-rows: 1
 
    * - Ports
@@ -444,131 +449,131 @@ The port budgets of the functional mode are below. Each counts from the mean arr
      - Model less block
    * - ``smp_*`` inputs
      - setup
-     - 3.085
-     - 3.276
-     - +0.191
-     - 4.098
-     - 4.202
-     - +0.104
+     - 3.117
+     - 3.281
+     - +0.164
+     - 4.099
+     - 4.196
+     - +0.097
    * - ``evt_*`` inputs
      - setup
-     - -0.082
-     - 0.118
-     - +0.200
-     - 2.646
-     - 2.752
-     - +0.106
+     - 0.110
+     - 0.303
+     - +0.193
+     - 2.731
+     - 2.835
+     - +0.104
    * - ``evt_*`` outputs
      - setup
-     - 2.729
-     - 2.976
-     - +0.247
-     - 3.738
-     - 3.809
-     - +0.071
+     - 2.938
+     - 3.176
+     - +0.238
+     - 3.792
+     - 3.859
+     - +0.068
    * - ``s_axil_*`` inputs
      - setup
-     - 0.925
-     - 1.340
-     - +0.414
-     - 5.409
-     - 5.571
-     - +0.162
+     - 1.062
+     - 1.487
+     - +0.425
+     - 5.479
+     - 5.639
+     - +0.159
    * - ``s_axil_*`` outputs
      - setup
-     - 7.271
-     - 7.325
-     - +0.054
-     - 7.784
-     - 7.805
-     - +0.022
+     - 7.092
+     - 7.154
+     - +0.061
+     - 7.713
+     - 7.738
+     - +0.025
    * - ``scan_*`` inputs
      - setup
-     - 2.893
-     - 3.046
-     - +0.154
-     - 4.031
-     - 4.123
-     - +0.093
+     - 3.258
+     - 3.417
+     - +0.159
+     - 4.144
+     - 4.240
+     - +0.096
    * - ``scan_*`` outputs
      - setup
-     - 3.246
-     - 3.498
-     - +0.252
-     - 4.264
-     - 4.336
-     - +0.072
+     - 3.027
+     - 3.282
+     - +0.255
+     - 4.126
+     - 4.201
+     - +0.075
    * - ``smp_*`` inputs
      - hold
-     - 0.203
-     - 0.691
-     - +0.488
-     - 0.038
-     - 0.217
-     - +0.180
+     - 0.163
+     - 0.631
+     - +0.468
+     - 0.031
+     - 0.205
+     - +0.174
    * - ``evt_*`` inputs
      - hold
-     - 0.731
-     - 1.264
-     - +0.533
-     - 0.279
-     - 0.475
-     - +0.196
+     - 0.574
+     - 1.080
+     - +0.507
+     - 0.201
+     - 0.388
+     - +0.187
    * - ``evt_*`` outputs
      - hold
-     - 0.159
-     - -0.016
-     - -0.175
-     - 0.047
-     - 0.004
-     - -0.044
+     - 0.276
+     - 0.113
+     - -0.163
+     - 0.106
+     - 0.067
+     - -0.039
    * - ``s_axil_*`` inputs
      - hold
-     - 0.166
-     - 0.273
-     - +0.108
+     - 0.162
+     - 0.262
+     - +0.100
      - 0.051
-     - 0.101
-     - +0.049
+     - 0.097
+     - +0.046
    * - ``s_axil_*`` outputs
      - hold
-     - 0.296
-     - 0.423
-     - +0.127
-     - 0.073
-     - 0.127
-     - +0.054
+     - 0.387
+     - 0.509
+     - +0.121
+     - 0.120
+     - 0.172
+     - +0.051
    * - ``scan_*`` inputs
      - hold
-     - 0.319
-     - 0.830
-     - +0.511
-     - 0.062
-     - 0.252
-     - +0.190
+     - 0.275
+     - 0.772
+     - +0.497
+     - 0.078
+     - 0.262
+     - +0.184
    * - ``scan_*`` outputs
      - hold
-     - 0.448
-     - 0.288
-     - -0.160
-     - 0.170
-     - 0.133
-     - -0.037
+     - 0.465
+     - 0.312
+     - -0.153
+     - 0.157
+     - 0.121
+     - -0.036
 
 A positive difference means the model is optimistic. Treat the models with these margins:
 
-- Input hold is optimistic by up to 0.53 ns at the slow corner and 0.20 ns at the fast one. Do not spend the model's hold margin on the ``smp_``, ``evt_tready`` and ``scan_in`` inputs. Time those paths flat from the netlist and the SPEF, or keep that much hold margin at the top.
-- Setup is optimistic by up to 0.41 ns at the slow corner (``s_axil_`` inputs) and 0.16 ns at the fast one.
-- Output hold is pessimistic by up to 0.18 ns at the slow corner, so the model shows ``evt_`` outputs at -0.016 ns where the block has +0.159 ns.
+- Input hold is optimistic by up to 0.51 ns at the slow corner and 0.19 ns at the fast one. Do not spend the model's hold margin on the ``smp_``, ``evt_tready`` and ``scan_in`` inputs. Time those paths flat from the netlist and the SPEF, or keep that much hold margin at the top.
+- Setup is optimistic by up to 0.43 ns at the slow corner (``s_axil_`` inputs) and 0.16 ns at the fast one.
+- Output hold is pessimistic by up to 0.16 ns at the slow corner and 0.04 ns at the fast one, so the model shows the ``evt_`` outputs at +0.113 ns where the block has +0.276 ns.
 - The reset inputs are not compared, because the block bounds them by a maximum delay that the wrapper does not carry.
 
-The wrapper sets no derate. With the block's 5% derates applied to the models' arcs at the top as well, the output hold slacks at the slow corner fell by a further 0.15 to 0.30 ns below the block's, so the models already carry the derates there. Set no derate on the models' arcs. That run was made by hand and is not part of ``make compare-model``.
+The wrapper sets no derate. On the models of run ``routed-third``, with the block's 5% derates applied to the models' arcs at the top as well, the output hold slacks at the slow corner fell by a further 0.15 to 0.30 ns below the block's, so the models already carry the derates there. Set no derate on the models' arcs. That run was made by hand, is not part of ``make compare-model`` and was not repeated on ``routed-fifth``.
 
 The SRAMs have Liberty views at all three of the kit's corners, so no figure here rests on a typical-only view. Their timing is the kit's characterized model of the macro, which no extraction of the block reaches inside, and the fast view is characterized at -55 C while the cells are at -40 C. Figures of paths into and out of the SRAMs are estimates for that reason, among them the read paths and the SRAM clock lead that the README gives. No port arc of the models passes through an SRAM, since every port is registered at the boundary.
 
 Constraints and parasitics
 --------------------------
 
-The hand-off constraints are the block's own constraints with the sign-off helper resolved. In each mode the helper call that chose the reference register is replaced by that register's name, found from the final database with the tree built and both corners loaded, and nothing else changes. ``make check-handoff-sdc`` reads each of them on the final database with both corners loaded and without the helper. Both load with no warning and give the same worst slack as the originals at both corners, in all and through each port group. In a session with one corner loaded, as sign-off times the block, the helper picks the register nearest that corner's mean, and the slack of the port paths can then differ by the 1 ps between the two registers.
+The hand-off constraints are the block's own constraints with the sign-off helper resolved. In each mode the helper call that chose the reference register is replaced by that register's name, found from the final database with the tree built and both corners loaded, and nothing else changes. ``make check-handoff-sdc`` reads each of them on the final database with both corners loaded and without the helper. Both load with no warning and give the same worst slack as the originals at both corners, in all and through each port group. In a session with one corner loaded, as sign-off times the block, the helper picks the register nearest that corner's mean, and the slack of the port paths can then differ by the gap between the two registers' arrivals.
 
-The parasitics are extracted with OpenRCX and the kit's rules (``rcx_patterns.rules`` of the platform). Before extraction the cut resistances of the technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) are set on the database, because the platform's RC settings, which earlier runs used, leave a tenth of those there. The nominal result is written once for each corner with its capacitance unit scaled, 1.12 pF at the slow corner and 0.88 pF at the fast one. Resistance is not scaled, since the kit gives one rule set. This is how sign-off extracts, and both SPEF files of ``routed-third`` match sign-off's byte for byte apart from the date line. They also match the flow's own extraction without the via step, so on this layout the cut resistances in the database do not change OpenRCX's result. The step is kept so that the method stays sign-off's.
+The parasitics are extracted with OpenRCX and the kit's rules (``rcx_patterns.rules`` of the platform). Before extraction the cut resistances of the technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) are set on the database, because the platform's RC settings, which earlier runs used, leave a tenth of those there. The nominal result is written once for each corner with its capacitance unit scaled, 1.12 pF at the slow corner and 0.88 pF at the fast one. Resistance is not scaled, since the kit gives one rule set. This is how sign-off extracts, and the SPEF files of ``routed-fifth`` were made the same way. Both match sign-off's parasitics of that run line for line apart from the date line, and sign-off's files end with a newline that the views' files lack. They also match the flow's own extraction in the final stage, which has no via step, so on this layout the cut resistances in the database do not change OpenRCX's result. The step is kept so that the method stays sign-off's.
