@@ -377,5 +377,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 98,673 after synthesis by the unit report, 129,642 after placement
      - 2,042,412 placed, with 821,070 of macros (49.4%, over the floorplan check's window)
+   * - ``routed-sixth``
+     - ``4608bfe`` (RTL of ``fd95532``, the second clock tree), clean clone, 14 threads (see ``routed_sixth.rst``)
+     - final layout; sign-off's timing checks alone
+     - -1.391 sign-off; -1.527 routed before the ECO; -2.016 global-route estimate; -0.887 placed
+     - -739 sign-off (1,730 endpoints); -749 before the ECO; -2,570 global-route estimate; -628 placed
+     - +0.018 sign-off (fast corner, ``func``); met in both modes at every corner
+     - 0
+     - 0 router violations; sign-off's DRC not run
+     - as ``routed-fifth``
+     - not recorded (48.2% placed)
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

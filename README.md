@@ -6,7 +6,7 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the final layout of run `routed-fifth`, which release 1.0 hands off, drawn without fill (`make final-image`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** Release 1.0 hands off the layout of run `routed-fifth` (`runs/routed_fifth.rst`), built by `make signoff` from commit `9ea9614`. Its sign-off run ended in `SIGNOFF FAIL`: setup at the slow corner misses by 1.636 ns in the ring merge, and the clock tree misses the plan's spread and insertion delay targets. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock slew pass, and hold is met in both modes at every corner.
+**The design is not signed off.** Release 1.0 hands off the layout of run `routed-fifth` (`runs/routed_fifth.rst`), built by `make signoff` from commit `9ea9614`. Its sign-off run ended in `SIGNOFF FAIL`: setup at the slow corner misses by 1.636 ns in the ring merge, and the clock tree misses the plan's spread and insertion delay targets. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock slew pass, and hold is met in both modes at every corner. Run `routed-sixth` took the second clock tree of `4608bfe` to a final layout at -1.391 ns, with the clock insertion delay and SRAM leads inside the plan, but sign-off has only timed it (`runs/routed_sixth.rst`).
 
 ## Targets
 
@@ -16,6 +16,7 @@ Measured figures come from the sign-off run of `routed-fifth` (flow of `9ea9614`
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns | WNS -1.636 ns, TNS -1,048 ns, 2,115 of 26,859 endpoints (sign-off) | `routed-fifth`, `9ea9614` |
 | | | before: WNS -2.074 ns, TNS -2,995 ns, 3,365 endpoints (sign-off of the frozen RTL) | `routed-third`, `9f2ef3b` |
+| | | after: WNS -1.391 ns, TNS -739 ns, 1,730 endpoints with the second clock tree (sign-off's timing checks alone, not released) | `routed-sixth`, `4608bfe` |
 | Core clock, typical and fast corners | 8.333 ns | WNS +1.797 ns and +2.731 ns | `routed-fifth`, `9ea9614` |
 | Hold at the slow and fast corners | met | met in `func` and `shift` at every corner, worst +0.010 ns at the fast corner (sign-off) | `routed-fifth`, `9ea9614` |
 | Throughput | 1000 columns per 1,000 cycles | 1000 (sign-off's bench figure) | `routed-fifth`, `9ea9614` |
@@ -27,8 +28,9 @@ Measured figures come from the sign-off run of `routed-fifth` (flow of `9ea9614`
 | SRAM read data load | at most the macro's 64 fF | 11.4 fF at most (sign-off's `electrical` passes) | `routed-fifth`, `9ea9614` |
 | Clock slew | at most 150 ps at the typical corner | every clock pin within it (sign-off's `clocks` passes); worst register clock pin 114.4 ps at the slow corner (own check) | `routed-fifth`, `9ea9614` |
 | SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean, slow corner | 0.585 to 0.697 ns at ten pins; ring B's odd bank 0.837 ns | `routed-fifth`, own clock tree check |
+| | | 0.511 to 0.727 ns at every pin, with the second clock tree | `routed-sixth`, `4608bfe`, own clock tree check |
 | Clock tree, slow corner (the plan's targets) | register spread at most 0.5 ns, mean insertion delay at most 2.5 ns | spread 0.605 ns, mean insertion delay 3.145 ns (extracted) | `routed-fifth`, own clock tree check |
-| | | spread 0.412 ns, mean 2.423 ns on the tree stage's estimate with the second tree; 0.504 and 2.619 ns on the global-route estimate | `cts-second`, `4608bfe` |
+| | | spread 0.581 ns, mean insertion delay 2.435 ns (extracted) with the second tree | `routed-sixth`, `4608bfe`, own clock tree check |
 | Static IR drop | 3% per rail | 0.27% (3.3 mV) on VDD and 0.07% on VSS, fed where the chip's TopMetal2 straps are taken to cross | `routed-fifth`, `9ea9614` |
 | Global-route overflow before detailed routing | zero | zero | `routed-fifth`, `9ea9614` |
 | DRC and LVS | clean, no waiver | clean, LVS 12 of 12 items | `routed-fifth`, `9ea9614` |
@@ -49,9 +51,9 @@ Closed:
 - CI time: the placement repair stage took 26 to 28 minutes since the calibrated estimate, because `repair_design` estimated the 13,297-pin scan enable net again at every register that it resized. The scan enable is now split by region first (`3c8e0e5`), and the stage takes 11 minutes at 14 threads on the same netlist with the same repair results.
 
 Open:
-- Setup at the slow corner: -1.636 ns in `routed-fifth`, from the registered reduction `apply_sum` into the window banks' retired records, 26 to 32 levels over about 1,100 um, with the capture clock 0.25 to 0.42 ns early. The attempts so far: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); and ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`). A second clock tree (`cts-second`) reads -2.053 ns at global route against -2.833 ns for the tree of `routed-fifth`; it has not been routed at the time of release 1.0.
-- Clock tree: a spread of 0.605 ns and a mean insertion delay of 3.145 ns in `routed-fifth`, against the plan's 0.5 and 2.5 ns, and ring B's odd bank leads the register mean by 0.837 ns. The second tree meets the targets on the tree stage's estimate but not yet on the global-route estimate (0.504 and 2.619 ns).
-- CI took 2,676 s at `39e186c`. The repair fix should take about 15 minutes off that.
+- Setup at the slow corner: -1.636 ns in the release layout (`routed-fifth`) and -1.391 ns (TNS -739 ns) in `routed-sixth` with the second clock tree, whose DRC, LVS and other sign-off checks have not been run yet. The failing paths run into the window banks' retired records from the registered reduction `apply_sum`, the banks' `retired_source_q` and their entries: about 30 levels over 800 to 1,000 um, so what is left is logic depth and distance and no longer clock skew (-0.15 ns mean on the worst group, against -0.42 ns in `routed-fifth`). The attempts so far: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); and the second clock tree (`routed-sixth`).
+- Clock tree: with the second tree (`routed-sixth`) the mean insertion delay is 2.435 ns and every SRAM clock pin leads the register mean by 0.511 to 0.727 ns, inside the plan. The register spread is 0.581 ns against 0.5 ns. The tree stage's estimate gave 0.412 ns for this tree, so the estimate reads it 0.17 ns low, which has not been traced.
+- CI takes 1,918 s at `2b17075` (`bash .ci/run` on a clean clone, with a routing run beside it), against 2,676 s at `39e186c`. That is still over the aim of 20 minutes: the flow to detailed placement (synthesis 8 minutes, global placement 9, repair 10, detailed placement 2) is the longest of the three parts that run side by side.
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag. The bench's R-11 step checks the counts that the specification states but does not see the window's read yield: with the yield term taken out of the RTL, the bench still passes.
 
 ## Release 1.0
