@@ -58,7 +58,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the block as commit `9ea9614` builds it: the RTL of `fd95532` (the frozen RTL with the six merge cuts) and the flow of `9ea9614`. Its release run is `routed-fifth`, `make signoff` in a clean clone of that commit, at 8 threads to detailed placement, 14 threads from the clock tree and 10 from the ECO. It was taken in three sittings in the same clone. A stage runs again only when the content of its inputs changes, and the placed database came out the same at 4, 8 and 14 threads, so the result is that of one `make signoff` of `9ea9614`.
+Release 1.0 is the block as commit `9ea9614` builds it: the RTL of `fd95532` (the frozen RTL with the six merge cuts) and the flow of `9ea9614`. Its release run is `routed-fifth`: CI's clean clone of `fd95532` took the flow to detailed placement at 8 threads, and the same clone, moved to `9ea9614`, ran `make signoff` from the clock tree at 14 threads and from the ECO at 10. A stage runs again only when the content of its inputs changes, and `9ea9614` left the inputs of synthesis to placement as they were at `fd95532`. The placement of this flow came out the same at 4 and 8 threads, and that of `3c8e0e5` at 3 and 14, so the result is taken to be that of one `make signoff` of `9ea9614` from a clean checkout, which was not run as such.
 
 The run ended in `SIGNOFF FAIL` (figures in the targets table, `runs/routed_fifth.rst` and `runs/signoff.csv`), so `signoff run --release` was not run, and the block is not signed off. What is open is listed above and in `signoff/pending`: setup at the slow corner (-1.636 ns) and the clock tree targets.
 
