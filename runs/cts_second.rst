@@ -211,3 +211,5 @@ What was not run
 ----------------
 
 Detailed routing, extraction and sign-off were not run on the new tree, so whether it meets the plan's targets once routed is not known. On the tree stage's estimate it passes both, by 0.077 ns of insertion delay and 0.088 ns of spread. On the global-route estimate it misses both, by 0.119 and 0.004 ns. On ``routed-fifth`` the tree stage's estimate came within 0.01 ns of the extraction for the mean and the spread, but the new tree has longer trunk wires on ``sg13g2_buf_16``, and the estimate has not been compared with an extraction for such a tree. On ``routed-fifth`` the SRAM leads moved by -0.117 to +0.143 ns from the tree stage to the extraction, so the new leads of 0.583 ns (ring B even) and 0.723 ns (ring A even) can still leave the window once routed. The clock pin edges were measured at the slow and fast corners only, and not at the typical corner, where the limit of 150 ps applies. The hold misses after the tree and after global route were not traced to their paths.
+
+Run ``routed-sixth`` later routed this tree (``routed_sixth.rst``). Extracted at the slow corner, the mean insertion delay is 2.435 ns and the SRAM leads are 0.511 to 0.727 ns, both inside the plan, but the spread is 0.581 ns, so the tree stage's estimate read the spread of this tree 0.17 ns low. Sign-off's clock checks pass on that layout, the typical-corner slew included.
