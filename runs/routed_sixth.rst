@@ -71,7 +71,9 @@ The project's clock tree check on the final layout, with the wires extracted::
      - 114.4 ps
      - 129.2 ps
 
-The insertion delay and the SRAM leads now meet the plan, and the fast corner passes. The spread is still 0.08 ns over. The tree stage's estimate had given 0.412 ns for this tree on the same placement, so the estimate reads the spread of this tree 0.17 ns low, where it was within 0.01 ns for the tree of ``routed-fifth``. The new tree's long ``sg13g2_buf_16`` segments and the pad chains are the likely cause, and have not been traced.
+The insertion delay and the SRAM leads now meet the plan, and the fast corner passes. The spread is still 0.08 ns over. The tree stage's estimate had given 0.413 ns for this tree on the same placement, so the estimate reads the spread of this tree 0.17 ns low, where it was within 0.01 ns for the tree of ``routed-fifth``.
+
+Register by register, the extraction and the stage's estimate differ by +0.006 ns on average (standard deviation 0.082 ns), but by branch. The registers under the register tree (``clkbuf_regs_0_clk_core``) come out 0.06 to 0.09 ns earlier than estimated, and those under the clock gates' tree (``clkbuf_0_clk_core``) up to 0.13 ns later (``clkbuf_3_6__f_clk_core``, 709 registers). Most of it is in long clock nets without the wide rule. The 1,103 um net from the port buffer to ``clkbuf_0_clk_core`` has 138 ps of wire delay extracted against 56 ps estimated, and some trunk nets of the gates' tree (730 to 1,076 um) have two to four times their estimated wire delay. The wide-rule nets at the root come out 13 to 37% lighter than estimated. One wire rating cannot read both the 600 um segments and the short leaf nets: rated at 0.8 ohm/um in place of 0.4, the same tree reads a spread of 0.517 ns with the two halves still 0.12 ns apart. The pad chains add 0.004 ns on average, and the ECO put no hold buffer on a clock net. The next attempt is to buffer every trunk net longer than ``CTS_BUF_DISTANCE`` at its midpoint before the gates are hung and padded, so that every clock wire stays in the range that the rating reads well. It has not been tried.
 
 Sign-off timing
 ---------------
