@@ -1,7 +1,7 @@
 Sixth run, the second clock tree routed
 =======================================
 
-This run takes the RTL of ``fd95532`` through the flow of ``4608bfe``: the faster placement repair (``3c8e0e5``) and the second clock tree of ``cts_second.rst`` (H-tree of ``sg13g2_buf_16`` every 600 um, a root buffer on each clock gate with several loads, pad chains ahead of early gates). It ran as ``make signoff NUM_CORES=14`` in a clean clone of ``4608bfe``. It was stopped at the start of the whole sign-off run, whose DRC alone takes about 80 minutes, and sign-off's timing checks were run on their own (``signoff run --only parasitics,slack,clocks,electrical``). DRC, LVS and the rest of sign-off were not run on this layout, so it is not a release candidate yet.
+This run takes the RTL of ``fd95532`` through the flow of ``4608bfe``: the faster placement repair (``3c8e0e5``) and the second clock tree of ``cts_second.rst`` (H-tree of ``sg13g2_buf_16`` every 600 um, a root buffer on each clock gate with several loads, pad chains ahead of early gates). It ran as ``make signoff NUM_CORES=14`` in a clean clone of ``4608bfe``. It was stopped at the start of the whole sign-off run, whose DRC alone takes about 80 minutes, and sign-off's timing checks were run on their own first (``signoff run --only parasitics,slack,clocks,electrical``). The rest of sign-off was then run in two more parts (below). Since the run was not one ``make signoff`` and its views were not built, it is not the release.
 
 .. image:: routed_sixth.png
 
@@ -150,7 +150,12 @@ Sign-off timing
 
 The second tree halves the clock skew on the failing paths and brings the worst slack up by 0.25 ns. What is left is logic: 30 levels over 800 to 1,000 um into the retired records, as in ``routed-fifth``.
 
-Not run
--------
+Other sign-off checks
+---------------------
 
-DRC, LVS, antennas, routing, the power grid and IR drop, equivalence, gate-level simulation and the other sign-off checks were not run on this layout, nor were the views and the own checks other than the clock tree check. The layout cannot be released until they are.
+``signoff run --only placement,antenna,routing,grid,ir,lvs,equiv,gatesim,macros`` on the same layout passed all nine: LVS 12 of 12 items, antennas, routing, the power grid, equivalence, gate-level simulation, and static IR drop of 0.27% on VDD and 0.09% on VSS at the same feed points as ``routed-fifth``.
+
+DRC, and what was not run
+-------------------------
+
+``signoff run --only drc`` passed as well (3 of 3 items, 52 minutes at 8 jobs). The design, bench, coverage, mutant, crossing, power, size and constraint checks were not rerun, since the RTL and constraints are those of ``routed-fifth``. The views and the own checks other than the clock tree check were not run on this layout.

@@ -6,7 +6,7 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the final layout of run `routed-fifth`, which release 1.0 hands off, drawn without fill (`make final-image`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** Release 1.0 hands off the layout of run `routed-fifth` (`runs/routed_fifth.rst`), built by `make signoff` from commit `9ea9614`. Its sign-off run ended in `SIGNOFF FAIL`: setup at the slow corner misses by 1.636 ns in the ring merge, and the clock tree misses the plan's spread and insertion delay targets. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock slew pass, and hold is met in both modes at every corner. Run `routed-sixth` took the second clock tree of `4608bfe` to a final layout at -1.391 ns, with the clock insertion delay and SRAM leads inside the plan, but sign-off has only timed it (`runs/routed_sixth.rst`).
+**The design is not signed off.** Release 1.0 hands off the layout of run `routed-fifth` (`runs/routed_fifth.rst`), built by `make signoff` from commit `9ea9614`. Its sign-off run ended in `SIGNOFF FAIL`: setup at the slow corner misses by 1.636 ns in the ring merge, and the clock tree misses the plan's spread and insertion delay targets. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock slew pass, and hold is met in both modes at every corner. Run `routed-sixth` took the second clock tree of `4608bfe` to a final layout at -1.391 ns, with the clock insertion delay and SRAM leads inside the plan, and sign-off's checks, run in parts, pass on it apart from setup, DRC and LVS included. It is not the release, since it was not taken through one `make signoff` and its views were not built (`runs/routed_sixth.rst`).
 
 ## Targets
 
@@ -16,7 +16,7 @@ Measured figures come from the sign-off run of `routed-fifth` (flow of `9ea9614`
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns | WNS -1.636 ns, TNS -1,048 ns, 2,115 of 26,859 endpoints (sign-off) | `routed-fifth`, `9ea9614` |
 | | | before: WNS -2.074 ns, TNS -2,995 ns, 3,365 endpoints (sign-off of the frozen RTL) | `routed-third`, `9f2ef3b` |
-| | | after: WNS -1.391 ns, TNS -739 ns, 1,730 endpoints with the second clock tree (sign-off's timing checks alone, not released) | `routed-sixth`, `4608bfe` |
+| | | after: WNS -1.391 ns, TNS -739 ns, 1,730 endpoints with the second clock tree (sign-off's checks in parts, not released) | `routed-sixth`, `4608bfe` |
 | Core clock, typical and fast corners | 8.333 ns | WNS +1.797 ns and +2.731 ns | `routed-fifth`, `9ea9614` |
 | Hold at the slow and fast corners | met | met in `func` and `shift` at every corner, worst +0.010 ns at the fast corner (sign-off) | `routed-fifth`, `9ea9614` |
 | Throughput | 1000 columns per 1,000 cycles | 1000 (sign-off's bench figure) | `routed-fifth`, `9ea9614` |
@@ -51,7 +51,7 @@ Closed:
 - CI time: the placement repair stage took 26 to 28 minutes since the calibrated estimate, because `repair_design` estimated the 13,297-pin scan enable net again at every register that it resized. The scan enable is now split by region first (`3c8e0e5`), and the stage takes 11 minutes at 14 threads on the same netlist with the same repair results.
 
 Open:
-- Setup at the slow corner: -1.636 ns in the release layout (`routed-fifth`) and -1.391 ns (TNS -739 ns) in `routed-sixth` with the second clock tree, whose DRC, LVS and other sign-off checks have not been run yet. The failing paths run into the window banks' retired records from the registered reduction `apply_sum`, the banks' `retired_source_q` and their entries: about 30 levels over 800 to 1,000 um, so what is left is logic depth and distance and no longer clock skew (-0.15 ns mean on the worst group, against -0.42 ns in `routed-fifth`). The attempts so far: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); and the second clock tree (`routed-sixth`).
+- Setup at the slow corner: -1.636 ns in the release layout (`routed-fifth`) and -1.391 ns (TNS -739 ns) in `routed-sixth` with the second clock tree, whose checks were run in parts and not as one `make signoff`. The failing paths run into the window banks' retired records from the registered reduction `apply_sum`, the banks' `retired_source_q` and their entries: about 30 levels over 800 to 1,000 um, so what is left is logic depth and distance and no longer clock skew (-0.15 ns mean on the worst group, against -0.42 ns in `routed-fifth`). The attempts so far: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); and the second clock tree (`routed-sixth`).
 - Clock tree: with the second tree (`routed-sixth`) the mean insertion delay is 2.435 ns and every SRAM clock pin leads the register mean by 0.511 to 0.727 ns, inside the plan. The register spread is 0.581 ns against 0.5 ns. The tree stage's estimate gave 0.412 ns for this tree, so the estimate reads it 0.17 ns low, which has not been traced.
 - CI takes 1,918 s at `2b17075` (`bash .ci/run` on a clean clone, with a routing run beside it), against 2,676 s at `39e186c`. That is still over the aim of 20 minutes: the flow to detailed placement (synthesis 8 minutes, global placement 9, repair 10, detailed placement 2) is the longest of the three parts that run side by side.
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag. The bench's R-11 step checks the counts that the specification states but does not see the window's read yield: with the yield term taken out of the RTL, the bench still passes.
