@@ -24,14 +24,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow
   REPORTS_DIR=$(REPORTS_DIR) OBJECTS_DIR=$(OBJECTS_DIR) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 
-.PHONY: all test signoff-ci checks synth floorplan scan grid global_place repair placed ci-flow check-design \
+.PHONY: all test signoff-ci checks synth floorplan scan grid global_place repair placed ci-legal ci-flow check-design \
   check-design-func check-design-shift check-floorplan check-floorplan-cases signoff-early \
   flow-reports clean-flow
 
 all: placed
 
 # the project's test entry point: sign-off's function checks, the own checks,
-# and the flow through detailed placement, side by side
+# and the flow through global placement, side by side
 # The flow is the longest part, so the function checks take the cores that it leaves.
 test:
 	$(MAKE) --no-print-directory -j 3 --output-sync=line signoff-ci checks ci-flow SIGNOFF_JOBS=5
@@ -119,13 +119,18 @@ check-floorplan-cases:
 signoff-early:
 	signoff run signoff/ilion_sed.toml --early $(CHECK_ODB) --out build/signoff-early -j $(NUM_CORES)
 
-# continuous integration: synthesis through detailed placement, then the checks side by side
-# The checks read the legalized database. Timing repair inside global placement can leave a new
-# buffer deep in the keep-out until the legalizer moves it out.
+# continuous integration: synthesis through global placement, then the checks side by side
+# The checks read a legalized copy of the global placement, which the flow does not go on from.
+# Timing repair inside global placement can leave a new buffer deep in the keep-out until the
+# legalizer moves it out.
 CI_CHECKS = check-design-func check-design-shift check-floorplan check-floorplan-cases signoff-early
-ci-flow: placed
+ci-legal: global_place
+	@$(STAGE) ci_legal $(RESULTS_DIR)/5_ci_legal.odb $(RESULTS_DIR)/5_global_place.odb $(COMMON) flow/scripts/ci_legal.tcl -- \
+	  $(OPENROAD) flow/scripts/ci_legal.tcl
+
+ci-flow: ci-legal
 	$(MAKE) --no-print-directory -j 5 --output-sync=target $(CI_CHECKS) \
-	  CHECK_ODB=$(RESULTS_DIR)/7_placed.odb NUM_CORES=3
+	  CHECK_ODB=$(RESULTS_DIR)/5_ci_legal.odb NUM_CORES=3
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs $(BUILD)/stamps
