@@ -230,6 +230,8 @@ The constraints derate cells and nets by 5% late and early. A path whose launch 
 
 The tree stage rates clock wires for its placement estimates with a resistance and capacitance fitted to the extracted arrivals of a routed layout (``CLOCK_WIRE_RES`` and ``CLOCK_WIRE_CAP``). Note that a new tree is compared with these limits only after routing, because the estimate of the SRAM leads was still 0.1 ns off the extraction when it was fitted.
 
+One wire rating cannot read both the long trunk nets and the short leaf nets, and on the routed layout the branches of the tree drift up to 0.1 ns apart from the estimate. The spread is therefore finished on the routed layout. The skew stage extracts the filled database and delays the earliest registers, by a chain of ``sg13g2_buf_2`` ahead of their leaf buffer, or ahead of the register where the tree builder hung it on an upper net, until the spread is within 0.45 ns (``CLOCK_SPREAD_TARGET``). A chain is never so long that its latest register passes the latest of all. The 0.05 ns below the limit is kept for the timing ECO, whose hold buffers and resized cells change the wires after it.
+
 Resets
 ------
 

@@ -1,11 +1,12 @@
 # Back end, from the placed database to GDS and the hand-off views
 
 include flow/backend_settings.mk
+include flow/skew_settings.mk
 
 # The stages hash the settings, not this file, so a change to a target below reruns only that target.
 BACKEND = $(COMMON) flow/backend_settings.mk
 
-.PHONY: cts global_route detail_route fill eco final gds views layout check-clock-tree
+.PHONY: cts global_route detail_route fill skew eco final gds views layout check-clock-tree
 
 # clock tree, early SRAM clocks, repair at both corners
 cts: placed
@@ -27,9 +28,16 @@ fill: detail_route
 	@$(STAGE) fill $(RESULTS_DIR)/11_fill.odb $(RESULTS_DIR)/10_detail_route.odb $(BACKEND) flow/scripts/fill.tcl -- \
 	  $(OPENROAD) flow/scripts/fill.tcl
 
+# clock skew on the routed database
+# Its settings stand in a file of their own, so that the stages before it keep their databases.
+ECO_SCRIPTS = flow/skew_settings.mk flow/scripts/eco_route.tcl flow/scripts/extract.tcl
+skew: fill
+	@$(STAGE) skew $(RESULTS_DIR)/11_skew.odb $(RESULTS_DIR)/11_fill.odb $(BACKEND) flow/scripts/skew.tcl $(ECO_SCRIPTS) -- \
+	  $(OPENROAD) flow/scripts/skew.tcl
+
 # last timing fixes on the routed database
-eco: fill
-	@$(STAGE) eco $(RESULTS_DIR)/12_eco.odb $(RESULTS_DIR)/11_fill.odb $(BACKEND) flow/scripts/eco.tcl flow/scripts/extract.tcl -- \
+eco: skew
+	@$(STAGE) eco $(RESULTS_DIR)/12_eco.odb $(RESULTS_DIR)/11_skew.odb $(BACKEND) flow/scripts/eco.tcl $(ECO_SCRIPTS) -- \
 	  $(OPENROAD) flow/scripts/eco.tcl
 
 # final database, DEF, netlist and reports

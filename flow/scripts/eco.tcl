@@ -2,24 +2,14 @@
 
 fconfigure stdout -buffering line
 source [file dirname [info script]]/setup.tcl
-read_db $results/11_fill.odb
+read_db $results/11_skew.odb
 source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# extract each corner's RC in a session of its own
-# Extraction in this session would alter the router's patches, and the detailed router then stops on
-# them as non-orthogonal wires (DRT-1010) when it routes the repaired nets.
-proc annotate_parasitics {odb} {
-  set prefix $::results/12_eco_[file rootname [file tail $odb]]
-  exec env EXTRACT_ODB=$odb EXTRACT_PREFIX=$prefix openroad -no_init -threads $::env(NUM_CORES) -exit \
-    flow/scripts/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner ${prefix}_$corner.spef
-  }
-}
-annotate_parasitics $results/11_fill.odb
+source [file dirname [info script]]/eco_route.tcl
+annotate_parasitics $results/11_skew.odb $results/12_eco_11_skew
 set ::clock_tree_built 1
 read_sdc flow/sdc/ilion_sed_func.sdc
 set_propagated_clock [all_clocks]
@@ -58,31 +48,8 @@ if {!$repair_hold && !$repair_setup} {
   exit
 }
 
-# each net's pins and their places, to find the wires that the edits break
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getOrigin]/[$inst getOrient]/[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
-set pins_before [net_pins]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
 # repair hold first, then setup, on the routed parasitics
-remove_fillers
-global_route -start_incremental
+start_edits
 if {$repair_hold} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
@@ -93,55 +60,9 @@ if {$repair_setup} {
     -max_passes $::env(ECO_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning {*}$setup_moves -verbose
 }
 
-# move only the new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] \
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# take the wires off every net whose pins changed or moved, and route those nets again
-set pins_after [net_pins]
-set rerouted 0
-dict for {name places} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route \
-  -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
-
-# rerouted long nets can break the antenna rules again
-set round 0
-while {[check_antennas -report_file $reports/eco_antennas.txt] > 0 && $round < $::env(DRT_ANTENNA_ROUNDS)} {
-  incr round
-  puts "eco: antenna repair, round $round"
-  repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 10
-  detailed_route \
-    -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
-}
-
-# fill again
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
+finish_edits eco
 write_db $results/12_eco.odb
 
 # slack after the edits, with the new wires extracted
-annotate_parasitics $results/12_eco.odb
+annotate_parasitics $results/12_eco.odb $results/12_eco_12_eco
 timing_summary after
