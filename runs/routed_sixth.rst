@@ -1,7 +1,7 @@
 Sixth run, the second clock tree routed
 =======================================
 
-This run takes the RTL of ``fd95532`` through the flow of ``4608bfe``: the faster placement repair (``3c8e0e5``) and the second clock tree of ``cts_second.rst`` (H-tree of ``sg13g2_buf_16`` every 600 um, a root buffer on each clock gate with several loads, pad chains ahead of early gates). It ran as ``make signoff NUM_CORES=14`` in a clean clone of ``4608bfe``. It was stopped at the start of the whole sign-off run, whose DRC alone takes about 80 minutes, and sign-off's timing checks were run on their own first (``signoff run --only parasitics,slack,clocks,electrical``). The rest of sign-off was then run in two more parts (below). Since the run was not one ``make signoff`` and its views were not built, it is not the release.
+This run takes the RTL of ``fd95532`` through the flow of ``4608bfe``: the faster placement repair (``3c8e0e5``) and the second clock tree of ``cts_second.rst`` (H-tree of ``sg13g2_buf_16`` every 600 um, a root buffer on each clock gate with several loads, pad chains ahead of early gates). It ran as ``make signoff NUM_CORES=14`` in a clean clone of ``4608bfe``. It was stopped at the start of the whole sign-off run, whose DRC alone takes about 80 minutes, and sign-off's checks were first run in three parts (below). The same clone was later moved to ``4e2a4a2``, which changes only records, documents and the abstract check, and ``make signoff NUM_CORES=8`` went on from there: every stage kept its database, the views among them, and the whole sign-off run and the own checks ran (`Whole sign-off run`_).
 
 .. image:: routed_sixth.png
 
@@ -158,4 +158,18 @@ Other sign-off checks
 DRC, and what was not run
 -------------------------
 
-``signoff run --only drc`` passed as well (3 of 3 items, 52 minutes at 8 jobs). The design, bench, coverage, mutant, crossing, power, size and constraint checks were not rerun, since the RTL and constraints are those of ``routed-fifth``. The views and the own checks other than the clock tree check were not run on this layout.
+``signoff run --only drc`` passed as well (3 of 3 items, 52 minutes at 8 jobs). The design, bench, coverage, mutant, crossing, power, size and constraint checks were not rerun in these parts, since the RTL and constraints are those of ``routed-fifth``. They ran in the whole sign-off run below.
+
+Whole sign-off run
+------------------
+
+``make signoff NUM_CORES=8`` at ``4e2a4a2``, in the same clone, kept the views built before the stop and ran ``signoff run --record`` and the own checks::
+
+    PASS  drc          3 of 3 items passed, 4670 s
+    OPEN  slack        38 of 39 items passed, 465 s
+            fail setup/func/slow_1p08V_125C: -1.391 ns (at least 0), ...g_entry[3].u_record.q[39]$_DFF_PN0_/Q to ...g_retired[4].u_record.q[40]$_DFF_PN0_/D; 1730 of 26859 endpoints miss, by 739.2 ns in all
+    SIGNOFF OPEN ilion_sed (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``OPEN`` means that every check that failed is listed in ``signoff/pending``. Only the setup row is left, so ``clocks`` and ``electrical`` now pass as well. The figures are those of the parts above: setup -1.391 ns at the slow corner, hold +0.072, +0.043 and +0.018 ns at the slow, typical and fast corners in both modes, IR drop 0.27%, 98.2 mW, 199,967 cells after synthesis. The record of this run was not committed as ``runs/signoff.csv``, since run ``routed-seventh`` followed it.
+
+Of the own checks (18 passed, 1 failed), latency, four-state, undriven, TopMetal2, scan shift (eight chains), abstract and views passed, each with its bad case rejected. The clock tree check failed on the spread only (0.581 ns), as above, and is listed in ``signoff/pending``.

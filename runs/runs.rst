@@ -379,13 +379,13 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 2,042,412 placed, with 821,070 of macros (49.4%, over the floorplan check's window)
    * - ``routed-sixth``
      - ``4608bfe`` (RTL of ``fd95532``, the second clock tree), clean clone, 14 threads (see ``routed_sixth.rst``)
-     - final layout; sign-off in parts (timing, DRC, LVS and the layout checks), views not built
+     - whole sign-off run (``make signoff`` resumed at ``4e2a4a2``): ``SIGNOFF OPEN``, 27 passed, setup open; views built
      - -1.391 sign-off; -1.527 routed before the ECO; -2.016 global-route estimate; -0.887 placed
      - -739 sign-off (1,730 endpoints); -749 before the ECO; -2,570 global-route estimate; -628 placed
      - +0.018 sign-off (fast corner, ``func``); met in both modes at every corner
      - 0
      - 0 (sign-off's DRC and LVS clean)
-     - as ``routed-fifth``
-     - not recorded (48.2% placed)
+     - 199,967 after synthesis by sign-off's count; 131,252 placed
+     - 2,139,149 final, with 821,070 of macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
