@@ -170,6 +170,6 @@ Whole sign-off run
             fail setup/func/slow_1p08V_125C: -1.391 ns (at least 0), ...g_entry[3].u_record.q[39]$_DFF_PN0_/Q to ...g_retired[4].u_record.q[40]$_DFF_PN0_/D; 1730 of 26859 endpoints miss, by 739.2 ns in all
     SIGNOFF OPEN ilion_sed (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-``OPEN`` means that every check that failed is listed in ``signoff/pending``. Only the setup row is left, so ``clocks`` and ``electrical`` now pass as well. The figures are those of the parts above: setup -1.391 ns at the slow corner, hold +0.072, +0.043 and +0.018 ns at the slow, typical and fast corners in both modes, IR drop 0.27%, 98.2 mW, 199,967 cells after synthesis. The record of this run was not committed as ``runs/signoff.csv``, since run ``routed-seventh`` followed it.
+``OPEN`` means that every check that failed is listed in ``signoff/pending``. Only the setup row is left, so ``clocks`` and ``electrical`` now pass as well. The figures are those of the parts above: setup -1.391 ns at the slow corner, hold +0.072, +0.043 and +0.018 ns at the slow, typical and fast corners in both modes, IR drop 0.27%, 98.2 mW, 199,967 cells after synthesis. The record of this run was not committed as ``runs/signoff.csv``, since run ``routed-seventh`` followed it on the same stages.
 
 Of the own checks (18 passed, 1 failed), latency, four-state, undriven, TopMetal2, scan shift (eight chains), abstract and views passed, each with its bad case rejected. The clock tree check failed on the spread only (0.581 ns), as above, and is listed in ``signoff/pending``.

@@ -387,5 +387,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0 (sign-off's DRC and LVS clean)
      - 199,967 after synthesis by sign-off's count; 131,252 placed
      - 2,139,149 final, with 821,070 of macros
+   * - ``routed-seventh``
+     - ``5abec5e`` (RTL of ``fd95532``, the skew stage), stages to fill from ``routed-sixth``, skew and ECO at 6 threads, the rest at 8 (see ``routed_seventh.rst``); release 1.1
+     - whole sign-off run in ``make signoff``: ``SIGNOFF OPEN``, 27 passed, setup open; views built; own checks pass
+     - -1.330 sign-off; -1.528 routed before the ECO
+     - -729 sign-off (1,725 endpoints); -743 before the ECO
+     - +0.017 sign-off (fast corner); met in both modes at every corner
+     - 0 (the global route of ``routed-sixth``)
+     - 0 (sign-off's DRC and LVS clean)
+     - 199,967 after synthesis by sign-off's count; 131,314 placed
+     - 2,139,586 final, with 821,070 of macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
