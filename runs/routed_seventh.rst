@@ -127,3 +127,8 @@ The project's clock tree check on the final layout, with the wires extracted::
      - 135.6 ps
 
 At the fast corner the spread is 0.282 ns and the SRAM leads are 0.203 to 0.307 ns, which the plan does not bound. The skew stage had measured 0.472 ns on its own database, before the ECO.
+
+Own checks
+----------
+
+All 19 passed in ``make signoff``, each with its bad case rejected where it has one: latency, four-state, undriven, TopMetal2, clock tree, scan shift through the eight chains, the abstract against the GDS, and the views (each mode's hand-off SDC gives the same 36 slacks as the original, and each timing model was compared with the block).
