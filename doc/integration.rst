@@ -1,9 +1,9 @@
 ILION-SED integration notes
 ===========================
 
-ILION-SED is hardened flat as one block, ``ilion_sed``, on IHP SG13G2. You place one instance of it in the chip and join it to the chip's clock, resets, register bus, sample source, event sink, scan controller and power grid. This note gives what you need for that. The figures come from the release run ``routed-fifth`` (commit ``9ea9614``, with the RTL of ``fd95532``) unless a figure names another run.
+ILION-SED is hardened flat as one block, ``ilion_sed``, on IHP SG13G2. You place one instance of it in the chip and join it to the chip's clock, resets, register bus, sample source, event sink, scan controller and power grid. This note gives what you need for that. The figures come from the release run ``routed-seventh`` (release 1.1, commit ``5abec5e``, with the RTL of ``fd95532``) unless a figure names another run.
 
-The block is not signed off. Sign-off fails setup at the slow corner in the functional mode, with a worst slack of -1.636 ns inside the block and 2,115 endpoints missing by 1,048 ns in all. Hold is met in both modes at every corner. The README lists what else is still open.
+The block is not signed off. Sign-off fails setup at the slow corner in the functional mode, with a worst slack of -1.330 ns inside the block and 1,725 endpoints missing by 729 ns in all. Hold is met in both modes at every corner. The README lists what else is still open.
 
 Views
 -----
@@ -35,7 +35,7 @@ The die is 2,935 x 2,260 um. The south-west rectangle from (0, 0) to (977.76, 75
 
 The abstract states the L-shaped outline twice. An ``OVERLAP`` obstruction covers the L as two rectangles, (977.76, 0) to (2935, 756) and (0, 756) to (2935, 2260), so a placer that honours ``OVERLAP`` can place the monitor in the keep-out. The same two rectangles obstruct Metal1 to Metal5 and TopMetal1, so your router can use every layer in the keep-out. TopMetal2 is not obstructed anywhere, because the block leaves it to the chip.
 
-No layer of the block's layout reaches into the keep-out, and the layout's boundary shape (189/4) is an L-shaped polygon that follows the outline. Keep the monitor's own wells and implants at the kit's spacing from the keep-out's edges. The abstract check (``make check-abstract``) finds no shape of either view in the keep-out on the layout of ``routed-fifth``. It tests each layout shape by its own outline, since the box of the L-shaped boundary covers the keep-out.
+No layer of the block's layout reaches into the keep-out, and the layout's boundary shape (189/4) is an L-shaped polygon that follows the outline. Keep the monitor's own wells and implants at the kit's spacing from the keep-out's edges. The abstract check (``make check-abstract``) finds no shape of either view in the keep-out on the layout of ``routed-seventh``. It tests each layout shape by its own outline, since the box of the L-shaped boundary covers the keep-out.
 
 Pins
 ----
@@ -249,7 +249,7 @@ Signal pins are 0.20 x 0.72 um on Metal2 (north and south edges) and Metal3 (eas
 Clocks
 ------
 
-``clk_core`` enters on the north edge at x = 2,119.68 um. It runs at 8.333 ns (120 MHz) at the slow corner. Its tree reaches the registers after the insertion delays below, taken from the models' clock tree arcs. The port budgets count from the mean arrival at the registers, and the hand-off constraints name the register nearest that mean at both corners (``u_ring_merge.g_ring[0].g_port[0].u_write_data.q[60]$_DFF_PN0_/CLK``).
+``clk_core`` enters on the north edge at x = 2,119.68 um. It runs at 8.333 ns (120 MHz) at the slow corner. Its tree reaches the registers after the insertion delays below, taken from the models' clock tree arcs. The port budgets count from the mean arrival at the registers, and the hand-off constraints name the register nearest that mean at both corners (``u_ring_merge.u_queue.g_entry[3].u_entry.q[0]$_DFF_PN0_/CLK``).
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +258,17 @@ Clocks
      - Slow corner
      - Fast corner
    * - ``clk_core`` insertion delay, earliest to latest clock pin
-     - 1.995 to 3.047 ns
-     - 0.908 to 1.337 ns
+     - 1.418 to 2.364 ns
+     - 0.706 to 1.135 ns
    * - mean arrival at the registers, and the reference register
-     - 2.995 ns, 2.995 ns
-     - 1.280 ns, 1.281 ns
+     - 2.321 ns, 2.321 ns
+     - 1.056 ns, 1.056 ns
    * - ``axil_aclk`` after ``clk_core``, rising edge at no load
-     - 2.612 ns
-     - 1.177 ns
+     - 1.869 ns
+     - 0.855 ns
    * - ``axil_aclk`` after ``clk_core``, rising edge at 20 fF
-     - 2.636 ns (interpolated)
-     - 1.187 ns (interpolated)
+     - 1.893 ns (interpolated)
+     - 0.865 ns (interpolated)
 
 ``axil_aclk`` is ``clk_core`` divided by two in the block's clock gate and buffered to the north edge at x = 1,420.80 um. It is high for one ``clk_core`` high phase in every two periods, so its rising edges follow every other rising edge of ``clk_core``. Which of the two is fixed when the divider restarts, two core cycles after a reset ends, so no fixed phase to an outside count can be assumed. The model gives it as a combinational arc from ``clk_core`` and declares the division as a generated clock. Define it in your constraints as
 
@@ -300,7 +300,7 @@ Scan
 
 Scan is full, in eight chains from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` and ``scan_mode`` are both high while shifting and low in functional use. ``scan_mode`` bypasses the reset synchronizers, so hold both resets inactive while you shift.
 
-.. list-table:: Chain lengths after stitching (run ``routed-fifth``)
+.. list-table:: Chain lengths after stitching (run ``routed-seventh``)
    :header-rows: 1
 
    * - Chain
@@ -334,7 +334,7 @@ The supply pins are vertical TopMetal1 stripes, 4 um wide, 29 for VDD and 29 for
 
    * - Rail
      - Limit
-     - Block's own static drop (``routed-fifth``)
+     - Block's own static drop (``routed-seventh``)
      - Left to the chip
    * - VDD
      - 3%
@@ -342,8 +342,8 @@ The supply pins are vertical TopMetal1 stripes, 4 um wide, 29 for VDD and 29 for
      - 2.73%
    * - VSS
      - 3%
-     - 0.07% (0.8 mV)
-     - 2.93%
+     - 0.09% (1.1 mV)
+     - 2.91%
 
 The drops add, so the chip's grid down to these feed points may drop at most what is left. The block uses no TopMetal2. Your straps over it must keep the kit's rule TM2.bR: 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um, straps and rings included.
 
@@ -352,23 +352,23 @@ Antennas
 
 The block's own antenna repair covers the wires inside it. At its pins it adds nothing for you. The abstract carries no antenna values, so your antenna check cannot see the gates behind the block's inputs.
 
-.. list-table:: What the block pins connect to, from ``scripts/pin_map.tcl`` (run ``routed-fifth``)
+.. list-table:: What the block pins connect to, from ``scripts/pin_map.tcl`` (run ``routed-seventh``)
    :header-rows: 1
 
    * - Pins
      - Connected inside
      - Gate or diffusion area on the pin (um2)
-   * - 85 inputs
+   * - 123 inputs
      - ``sg13g2_dlygate4sd3_1`` (hold delay at the port)
      - gate 0.1092
-   * - 103 inputs
+   * - 65 inputs
      - ``sg13g2_buf_4``
      - gate 0.3146
    * - ``clk_core``
      - ``sg13g2_buf_16``
      - gate 1.4508
    * - ``s_axil_araddr[2]``
-     - ``sg13g2_buf_1`` and two ``sg13g2_antennanp`` diodes
+     - ``sg13g2_buf_1`` and one ``sg13g2_antennanp`` diode
      - gate 0.1807
    * - ``s_axil_araddr[3]``
      - ``sg13g2_buf_1``
@@ -436,7 +436,7 @@ The port budgets of the functional mode are below. Each counts from the mean arr
 
 ``make compare-model`` (``scripts/compare_model.tcl``) reads each model back in OpenROAD, with the abstract, in a one-instance wrapper that carries the budgets above (the mean arrival added to the ``clk_core`` budgets, ``axil_aclk`` and the multicycle paths as in Clocks), and sets its worst slack through each port group next to the routed block's own at that corner. The block side reads the extracted SPEF and the original constraints with one corner loaded, as sign-off does.
 
-.. list-table:: Worst slack in ns, routed block (sign-off's way, one corner a session) against its model at the same budgets, run ``routed-fifth``
+.. list-table:: Worst slack in ns, routed block (sign-off's way, one corner a session) against its model at the same budgets, run ``routed-seventh``
    :header-rows: 1
 
    * - Ports
@@ -449,39 +449,39 @@ The port budgets of the functional mode are below. Each counts from the mean arr
      - Model less block
    * - ``smp_*`` inputs
      - setup
-     - 3.117
-     - 3.281
-     - +0.164
-     - 4.099
-     - 4.196
-     - +0.097
+     - 2.954
+     - 3.069
+     - +0.115
+     - 4.048
+     - 4.128
+     - +0.080
    * - ``evt_*`` inputs
      - setup
-     - 0.110
-     - 0.303
-     - +0.193
-     - 2.731
-     - 2.835
-     - +0.104
+     - 0.624
+     - 0.762
+     - +0.138
+     - 2.880
+     - 2.995
+     - +0.115
    * - ``evt_*`` outputs
      - setup
-     - 2.938
-     - 3.176
-     - +0.238
-     - 3.792
-     - 3.859
-     - +0.068
+     - 2.757
+     - 3.005
+     - +0.249
+     - 3.729
+     - 3.801
+     - +0.072
    * - ``s_axil_*`` inputs
      - setup
-     - 1.062
-     - 1.487
-     - +0.425
-     - 5.479
-     - 5.639
-     - +0.159
+     - 1.480
+     - 1.885
+     - +0.405
+     - 5.597
+     - 5.751
+     - +0.154
    * - ``s_axil_*`` outputs
      - setup
-     - 7.092
+     - 7.093
      - 7.154
      - +0.061
      - 7.713
@@ -489,85 +489,85 @@ The port budgets of the functional mode are below. Each counts from the mean arr
      - +0.025
    * - ``scan_*`` inputs
      - setup
-     - 3.258
-     - 3.417
-     - +0.159
-     - 4.144
-     - 4.240
-     - +0.096
+     - 3.262
+     - 3.338
+     - +0.076
+     - 4.148
+     - 4.215
+     - +0.067
    * - ``scan_*`` outputs
      - setup
-     - 3.027
-     - 3.282
-     - +0.255
-     - 4.126
-     - 4.201
-     - +0.075
+     - 3.271
+     - 3.522
+     - +0.250
+     - 4.222
+     - 4.295
+     - +0.073
    * - ``smp_*`` inputs
      - hold
-     - 0.163
-     - 0.631
-     - +0.468
-     - 0.031
-     - 0.205
-     - +0.174
+     - 0.738
+     - 1.179
+     - +0.442
+     - 0.226
+     - 0.393
+     - +0.168
    * - ``evt_*`` inputs
      - hold
-     - 0.574
-     - 1.080
-     - +0.507
-     - 0.201
-     - 0.388
-     - +0.187
+     - 0.684
+     - 1.128
+     - +0.444
+     - 0.238
+     - 0.404
+     - +0.166
    * - ``evt_*`` outputs
      - hold
-     - 0.276
-     - 0.113
-     - -0.163
-     - 0.106
-     - 0.067
-     - -0.039
+     - 0.467
+     - 0.308
+     - -0.159
+     - 0.174
+     - 0.137
+     - -0.037
    * - ``s_axil_*`` inputs
      - hold
      - 0.162
-     - 0.262
+     - 0.261
      - +0.100
-     - 0.051
-     - 0.097
+     - 0.052
+     - 0.098
      - +0.046
    * - ``s_axil_*`` outputs
      - hold
-     - 0.387
-     - 0.509
-     - +0.121
-     - 0.120
-     - 0.172
+     - 0.382
+     - 0.503
+     - +0.122
+     - 0.118
+     - 0.170
      - +0.051
    * - ``scan_*`` inputs
      - hold
-     - 0.275
-     - 0.772
-     - +0.497
-     - 0.078
-     - 0.262
-     - +0.184
+     - 0.562
+     - 1.034
+     - +0.472
+     - 0.191
+     - 0.369
+     - +0.177
    * - ``scan_*`` outputs
      - hold
-     - 0.465
-     - 0.312
-     - -0.153
-     - 0.157
-     - 0.121
-     - -0.036
+     - 0.516
+     - 0.360
+     - -0.156
+     - 0.174
+     - 0.137
+     - -0.037
 
 A positive difference means the model is optimistic. Treat the models with these margins:
 
-- Input hold is optimistic by up to 0.51 ns at the slow corner and 0.19 ns at the fast one. Do not spend the model's hold margin on the ``smp_``, ``evt_tready`` and ``scan_in`` inputs. Time those paths flat from the netlist and the SPEF, or keep that much hold margin at the top.
-- Setup is optimistic by up to 0.43 ns at the slow corner (``s_axil_`` inputs) and 0.16 ns at the fast one.
-- Output hold is pessimistic by up to 0.16 ns at the slow corner and 0.04 ns at the fast one, so the model shows the ``evt_`` outputs at +0.113 ns where the block has +0.276 ns.
+- Input hold is optimistic by up to 0.47 ns at the slow corner and 0.18 ns at the fast one. Do not spend the model's hold margin on the ``smp_``, ``evt_tready`` and ``scan_in`` inputs. Time those paths flat from the netlist and the SPEF, or keep that much hold margin at the top.
+- Setup is optimistic by up to 0.41 ns at the slow corner (``s_axil_`` inputs) and 0.15 ns at the fast one.
+- Output hold is pessimistic by up to 0.16 ns at the slow corner and 0.04 ns at the fast one, so the model shows the ``evt_`` outputs at +0.308 ns where the block has +0.467 ns.
 - The reset inputs are not compared, because the block bounds them by a maximum delay that the wrapper does not carry.
 
-The wrapper sets no derate. On the models of run ``routed-third``, with the block's 5% derates applied to the models' arcs at the top as well, the output hold slacks at the slow corner fell by a further 0.15 to 0.30 ns below the block's, so the models already carry the derates there. Set no derate on the models' arcs. That run was made by hand, is not part of ``make compare-model`` and was not repeated on ``routed-fifth``.
+The wrapper sets no derate. On the models of run ``routed-third``, with the block's 5% derates applied to the models' arcs at the top as well, the output hold slacks at the slow corner fell by a further 0.15 to 0.30 ns below the block's, so the models already carry the derates there. Set no derate on the models' arcs. That run was made by hand, is not part of ``make compare-model`` and was not repeated on ``routed-seventh``.
 
 The SRAMs have Liberty views at all three of the kit's corners, so no figure here rests on a typical-only view. Their timing is the kit's characterized model of the macro, which no extraction of the block reaches inside, and the fast view is characterized at -55 C while the cells are at -40 C. Figures of paths into and out of the SRAMs are estimates for that reason, among them the read paths and the SRAM clock lead that the README gives. No port arc of the models passes through an SRAM, since every port is registered at the boundary.
 
@@ -576,4 +576,4 @@ Constraints and parasitics
 
 The hand-off constraints are the block's own constraints with the sign-off helper resolved. In each mode the helper call that chose the reference register is replaced by that register's name, found from the final database with the tree built and both corners loaded, and nothing else changes. ``make check-handoff-sdc`` reads each of them on the final database with both corners loaded and without the helper. Both load with no warning and give the same worst slack as the originals at both corners, in all and through each port group. In a session with one corner loaded, as sign-off times the block, the helper picks the register nearest that corner's mean, and the slack of the port paths can then differ by the gap between the two registers' arrivals.
 
-The parasitics are extracted with OpenRCX and the kit's rules (``rcx_patterns.rules`` of the platform). Before extraction the cut resistances of the technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) are set on the database, because the platform's RC settings, which earlier runs used, leave a tenth of those there. The nominal result is written once for each corner with its capacitance unit scaled, 1.12 pF at the slow corner and 0.88 pF at the fast one. Resistance is not scaled, since the kit gives one rule set. This is how sign-off extracts, and the SPEF files of ``routed-fifth`` were made the same way. Both match sign-off's parasitics of that run line for line apart from the date line, and sign-off's files end with a newline that the views' files lack. They also match the flow's own extraction in the final stage, which has no via step, so on this layout the cut resistances in the database do not change OpenRCX's result. The step is kept so that the method stays sign-off's.
+The parasitics are extracted with OpenRCX and the kit's rules (``rcx_patterns.rules`` of the platform). Before extraction the cut resistances of the technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) are set on the database, because the platform's RC settings, which earlier runs used, leave a tenth of those there. The nominal result is written once for each corner with its capacitance unit scaled, 1.12 pF at the slow corner and 0.88 pF at the fast one. Resistance is not scaled, since the kit gives one rule set. This is how sign-off extracts, and the SPEF files of ``routed-seventh`` were made the same way. Both match sign-off's parasitics of that run line for line apart from the date line, and sign-off's files end with a newline that the views' files lack. They also match the flow's own extraction in the final stage, which has no via step, so on this layout the cut resistances in the database do not change OpenRCX's result. The step is kept so that the method stays sign-off's.
