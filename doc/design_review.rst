@@ -143,8 +143,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - At two records per column the next revolution's window reads both banks of the new previous ring every cycle, so under "reads have priority over writes" the drain's late writes into that ring get no cycle and the 48-cycle bound cannot hold. The RTL yields reads to writes above a fill level, which the specification does not state.
      - medium
      - The Window section now states the yield of the running revolution's reads at a read-ahead level of three.
-     - bench run ``test=dr1``, whose step at two records per column follows full revolutions with one of 64 columns and expects the next strobe to be accepted (``STROBE_IGNORED`` 0), no loss and the events of the model. The stream keeps running, because with it stopped the carried closes exceed the ring's two writes per column (R-8).
-     - passes on the RTL of ``6148b19``. The step does not see the yield itself: a copy of the RTL without it also passes, with the short revolution anywhere from 8 to 64 columns (open)
+     - bench run ``test=dr1``, whose step at two records per column follows full revolutions with one of 64 columns and expects the next strobe to be accepted (``STROBE_IGNORED`` 0), no loss and the events of the model. The stream keeps running, because with it stopped the carried closes exceed the ring's two writes per column (R-8). A second step follows three full revolutions of three records on every other column with an empty revolution of 64 columns that starts four columns into the ring and advances 3,600 counts a column (1.99 records a column). Its head retires two records in every cycle from the strobe, so the ring is read on both banks in every cycle while the drain writes into it, and the step expects the same.
+     - passes on the RTL of ``fd95532`` (bench run ``dr1``). A copy of that RTL whose running reads never give way passes the first step and fails the second with ``STROBE_IGNORED`` 1.
    * - R-12
      - A buffered closed record closes as soon as the queue has room, ahead of window records earlier in ring order (an unmatched lane 5 record at angle 100 closes after a lane 1 record at 101), against "ring order within a revolution" in Closing and events.
      - low

@@ -1241,6 +1241,25 @@ module sed_tb;
     flush(length, step, 0);
     compare_events("read yield");
     expect_losses("read yield", 0, 0, 0, 0, 0, 0);
+
+    // Read the ring at two records per column from the first column. The full revolutions leave three records on
+    // every other column. The revolution after them has no peaks, starts four columns into the ring and advances
+    // 3,600 counts a column, so its head retires two records in every cycle from the strobe on and both banks of the
+    // ring are read in every cycle while the drain of the last full revolution still writes into it.
+    core_reset(8, "before the read yield at two reads per column");
+    write_traffic_settings(step);
+    for (int r = 0; r < 3; r++) begin
+      plan_ring_records(length + 1, 3 * (length + 1) / 2);
+      plan_blank[length] = 1'b1;
+      plan_push(step, 0);
+    end
+    push_empty(64, 3600, 4 * step);
+    push_empty(1024, 1024, 0);
+    wait_columns();
+    expect_losses("read yield at two reads per column, strobes 64 columns apart", 0, 0, 0, 0, 0, 0);
+    flush(length, step, 0);
+    compare_events("read yield at two reads per column");
+    expect_losses("read yield at two reads per column", 0, 0, 0, 0, 0, 0);
   endtask
 
   // Corrected sample for a wide amplitude under a centre-only filter

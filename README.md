@@ -37,7 +37,7 @@ Measured figures come from the sign-off run of `routed-seventh` (flow of `5abec5
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`), R-8 to R-12 are settled by the specification, and R-7 to R-11 are directed steps of the bench: R-8 in run `dr6` (the loss at 60 stopped columns against `CANDIDATE_LOST` and the model), R-9 in `dr4`, R-10 in `dr3` and R-11 in `dr1`, each seen to fail on a wrong expected count.
+- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`), R-8 to R-12 are settled by the specification, and R-7 to R-11 are directed steps of the bench: R-8 in run `dr6` (the loss at 60 stopped columns against `CANDIDATE_LOST` and the model), R-9 in `dr4`, R-10 in `dr3` and R-11 in `dr1`, each seen to fail on a wrong expected count. A second step of `dr1` reads the ring at two records per column from the strobe on, and a copy of the RTL whose running reads never yield to the drain fails it (`STROBE_IGNORED` 1), so the bench now sees R-11's yield.
 - The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. Sign-off's design, bench, coverage (100% of lines, 99.8% of branches) and mutant checks pass, and CI runs them. The mutant check catches 29 of 30 mutants in the general draw and 18 of 20 in control logic.
 - RTL freeze and its outline (below), with one change since, the merge cuts of `fd95532`.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains.
@@ -53,7 +53,7 @@ Open:
 - Setup at the slow corner: -1.330 ns (TNS -729 ns, 1,725 endpoints) in `routed-seventh`. The failing paths run into the window banks' retired records from their entries, the registered reduction `apply_sum` and the banks' `retired_source_q`: about 30 levels over 800 to 1,000 um, with little clock skew on them. The attempts, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). Useful skew is bounded by the plan's spread, since the latest failing retired record already arrives within 0.09 ns of the latest register.
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.472 ns where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was made in sittings (below), not as one uninterrupted `make signoff` from a clean checkout.
-- Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag. The bench's R-11 step checks the counts that the specification states but does not see the window's read yield: with the yield term taken out of the RTL, the bench still passes.
+- Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag.
 
 ## Release 1.1
 
