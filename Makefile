@@ -97,6 +97,11 @@ flow-reports: placed
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/layout_image.tcl
 	@cat $(REPORTS_DIR)/placed_timing.txt $(REPORTS_DIR)/placed_cells_by_unit.txt
 
+# failing setup paths grouped by unit and register group (PATHS_ODB, PATHS_PARASITICS and the rest in its header)
+.PHONY: setup-paths
+setup-paths:
+	$(OPENROAD) scripts/report_setup_paths.tcl
+
 # the same picture of the final layout
 final-image:
 	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(FINAL_DIR)/ilion_sed.odb LAYOUT_IMAGE=$(REPORTS_DIR)/final_layout.png \

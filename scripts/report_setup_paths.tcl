@@ -124,6 +124,7 @@ proc breakdown {end} {
   set repeaters 0.0
   set levels 0
   set buffers 0
+  set added 0
   set length 0.0
   set previous [lindex $points 0]
   foreach point [lrange $points 1 end] {
@@ -137,6 +138,10 @@ proc breakdown {end} {
       if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
         incr buffers
         set repeaters [expr {$repeaters + $delay}]
+        # Synthesis names its cells _N_. Every other repeater was added by placement or repair.
+        if {![string match _* [lindex [split [get_full_name [$to instance]] ./] end]]} {
+          incr added
+        }
       }
     } else {
       set wire [expr {$wire + $delay}]
@@ -154,7 +159,7 @@ proc breakdown {end} {
   return [dict create slack [expr {[$end slack] * 1e9}] start $start finish $finish \
     first [expr {[[lindex $points 0] arrival] * 1e9}] ending [expr {[$end data_arrival_time] * 1e9}] \
     period $period rise $rise logic $logic repeaters $repeaters wire $wire capture [expr {[$end target_clk_delay] * 1e9}] \
-    levels $levels buffers $buffers distance [distance $start $finish] length $length]
+    levels $levels buffers $buffers added $added distance [distance $start $finish] length $length]
 }
 
 # add the launch clock to a path
@@ -177,14 +182,14 @@ proc add_launch {path} {
 }
 
 proc path_row {index path} {
-  return [format "%3d %8.3f %7.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %4d %4d %6.0f %6.0f  %s -> %s" $index \
+  return [format "%3d %8.3f %7.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %4d %4d %4d %6.0f %6.0f  %s -> %s" $index \
     [dict get $path slack] [dict get $path arrival] [dict get $path logic] [dict get $path repeaters] [dict get $path wire] \
     [dict get $path launch] [dict get $path capture] [dict get $path skew] [dict get $path levels] \
-    [dict get $path buffers] [dict get $path distance] [dict get $path length] \
+    [dict get $path buffers] [dict get $path added] [dict get $path distance] [dict get $path length] \
     [owner [dict get $path start]] [owner [dict get $path finish]]]
 }
-set path_header [format "%3s %8s %7s %6s %6s %6s %6s %6s %6s %4s %4s %6s %6s  %s" # slack arrival logic repeat wire \
-  launch capture skew levels bufs dist length "start -> end"]
+set path_header [format "%3s %8s %7s %6s %6s %6s %6s %6s %6s %4s %4s %4s %6s %6s  %s" # slack arrival logic repeat wire \
+  launch capture skew levels bufs add dist length "start -> end"]
 
 # time the pairs of another database
 # A search with -from and -to leaves filtered arrivals behind, so the launch clocks are read after
@@ -262,7 +267,7 @@ foreach path $paths {
     set slack [dict get $path slack]
     if {![dict exists [set $groups] $key]} {
       dict set $groups $key [dict create count 0 worst $slack tns 0.0 logic 0.0 repeaters 0.0 wire 0.0 skew 0.0 \
-        levels 0 distance 0.0]
+        levels 0 distance 0.0 own 0 own_max 0 distance_max 0.0]
     }
     dict with $groups $key {
       incr count
@@ -273,7 +278,11 @@ foreach path $paths {
       set wire [expr {$wire + [dict get $path wire]}]
       set skew [expr {$skew + [dict get $path skew]}]
       incr levels [dict get $path levels]
+      set path_own [expr {[dict get $path levels] - [dict get $path added]}]
+      incr own $path_own
+      set own_max [expr {max($own_max, $path_own)}]
       set distance [expr {$distance + [dict get $path distance]}]
+      set distance_max [expr {max($distance_max, [dict get $path distance])}]
     }
   }
 }
@@ -283,15 +292,16 @@ close $endpoints
 proc write_groups {groups file title limit} {
   set table [open $file w]
   puts $table $title
-  puts $table [format "%-46s %-46s %6s %8s %10s %6s %6s %6s %6s %6s %6s" start end count worst TNS logic repeat wire \
-    skew levels dist]
+  puts $table "Means over the group's endpoints, except worst, TNS and the maxima. 'own' counts the levels less the repeaters that placement and repair added."
+  puts $table [format "%-46s %-46s %6s %8s %10s %6s %6s %6s %6s %6s %6s %6s %6s %6s" start end count worst TNS logic repeat wire \
+    skew levels own ownmax dist distmax]
   set order [lsort -real -index 1 [lmap key [dict keys $groups] { list $key [dict get $groups $key tns] }]]
   foreach entry [lrange $order 0 [expr {$limit - 1}]] {
     set key [lindex $entry 0]
     dict with groups $key {
-      puts $table [format "%-46s %-46s %6d %8.3f %10.3f %6.2f %6.2f %6.2f %6.2f %6.1f %6.0f" {*}$key $count $worst $tns \
+      puts $table [format "%-46s %-46s %6d %8.3f %10.3f %6.2f %6.2f %6.2f %6.2f %6.1f %6.1f %6d %6.0f %6.0f" {*}$key $count $worst $tns \
         [expr {$logic / $count}] [expr {$repeaters / $count}] [expr {$wire / $count}] [expr {$skew / $count}] \
-        [expr {double($levels) / $count}] [expr {$distance / $count}]]
+        [expr {double($levels) / $count}] [expr {double($own) / $count}] $own_max [expr {$distance / $count}] $distance_max]
     }
   }
   close $table
