@@ -309,6 +309,7 @@ proc write_groups {groups file title limit} {
 set title "$database, $parasitics: $summary"
 write_groups $units $out/units.txt "$title\nUnit pairs. Ports count as 'port' and registers without a unit prefix as 'top'." 1000
 write_groups $families $out/families.txt "$title\nRegister group pairs with every index as \[*\], the 40 largest by TNS" 40
+write_groups $families $out/families_all.txt "$title\nRegister group pairs with every index as \[*\], all of them" [dict size $families]
 write_groups $registers $out/registers.txt "$title\nRegister group pairs, the 60 largest by TNS" 60
 puts "paths: [dict size $units] unit pairs, [dict size $families] family pairs, [dict size $registers] register group pairs"
 
@@ -327,4 +328,4 @@ foreach path [lrange $paths 0 [expr {$worst_count - 1}]] {
 }
 close $table
 close $pairs
-puts "paths: written to $out (units.txt, families.txt, registers.txt, worst.txt, pairs.tsv, endpoints.tsv)"
+puts "paths: written to $out (units.txt, families.txt, families_all.txt, registers.txt, worst.txt, pairs.tsv, endpoints.tsv)"
