@@ -45,6 +45,14 @@ signoff-ci:
 checks:
 	scripts/run_checks.sh latency four_state undriven
 
+# the working ring merge against the released one in every cycle, then its bad case on rtl/
+# MERGE_RTL names another folder of merge RTL to compare, for example a scratch copy of a cut.
+.PHONY: compare-merge
+compare-merge:
+	tests/merge_compare/compare_merge.sh
+	MERGE_RTL=rtl tests/merge_compare/compare_merge.sh --patch tests/cases/merge_compare_late_update.patch \
+	  --expect-fail --seeds "1 2 3"
+
 # synthesis
 synth:
 	@$(STAGE) synth $(RESULTS_DIR)/1_synth.v $(VERILOG_FILES) flow/config.mk -- \
