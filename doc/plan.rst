@@ -331,6 +331,37 @@ Power grid
 
 Metal1 follow-pins feed the rows, and vertical TopMetal1 stripes of 4 um at a pitch of 100.8 um are the block's supply pins, for the chip to strap from TopMetal2, which the block never uses. Horizontal Metal5 stripes cross the SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) in a macro grid. Over the rows the grid has no Metal5 stripes: horizontal Metal5 above the horizontal Metal1 rails cut the rails off from TopMetal1 in the grid generator (PDN-0178), so the rails are joined to TopMetal1 directly. The static IR drop limit is 3% per rail. The drop is analysed with the block fed where the chip's TopMetal2 straps cross its TopMetal1 stripes. The straps are taken as horizontal at a pitch of 100.8 um, the stripes' own pitch, so the top must strap the block at least that densely. ``make power-sources`` writes these feed points from the final layout into ``signoff/ilion_sed.power.toml``.
 
+Register cuts in the ring merge
+-------------------------------
+
+A register cut in the ring merge must keep the value of every port of ``sed_ring_merge`` in every cycle, so that the latency, the closes and every loss count stay as this document gives them and the testbench judges the cut unchanged. Each cut states the invariant that makes it exact, here, before it goes into the RTL. ``make compare-merge`` runs the merge of release 1.1 and the working merge side by side on the same random columns, with random tolerances, strobes (some during a drain), densities and stalls of the close queue, and compares every close and loss counter in every cycle. It then runs a copy of the working merge with a known fault and expects it to differ at every seed.
+
+A cut is judged on its own register group, timed on its placement against the same group on the placement of the release RTL, with the repeaters that placement and repair added left out of the level count (``make setup-paths``), and on the whole design at global route. Note that a placement answers a small change of the netlist with a different spread of the merge. Moving two independent register blocks in the source, which changes no logic, moved the worst slack of global placement from -3.48 to -2.61 ns, and that of the repaired placement from -0.89 to -1.25 ns with the TNS from -505 to -631 ns (run ``repair-settings``). A cut therefore lands only when the whole design at global route is better than the release by more than that.
+
+Timing repair by stage
+----------------------
+
+Every stage repairs setup with the margin of 0.3 ns that the next section derives, and never copies a gate, because a copied clock gate leaves its registers without a clock. The settings were compared on the placement and global route of the release RTL (run ``repair-settings``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup repair
+     - Reason
+   * - Placement
+     - every failing endpoint for up to 20 passes (``PLACE_REPAIR_TNS``, ``PLACE_REPAIR_PASSES``), then the worst endpoint alone until it stops improving
+     - The worst endpoint alone left 20% more TNS at placement (-628 against -505 ns, at the same worst slack of -0.89 ns) and 7% more at global route. The repair takes 1,511 s at 4 threads against 811 s at 8.
+   * - Clock tree
+     - the worst endpoint for up to 20 passes (``CTS_REPAIR_TNS`` 0), then hold at both corners
+     - Every endpoint for 20 passes first read -1.458 against -1.600 ns at the stage, but took 1,607 against 820 s, and its effect at global route could not be read (next row).
+   * - Global route
+     - the worst endpoint for up to 20 passes (``GRT_REPAIR_TNS`` 0), then hold at both corners
+     - With every endpoint repaired first, the stage crashed (signal 11 in ``remove_buffers`` on a routed net) when it took out 181 chained repair buffers.
+   * - ECO
+     - the worst endpoint for up to 20 passes, with sizing alone when setup misses by more than 0.5 ns, then hold
+     - It works on extracted wires, and a larger miss is the RTL's to close.
+
 Wire estimate and margins
 -------------------------
 

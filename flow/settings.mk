@@ -28,6 +28,11 @@ export GRID_STRAP_PITCH = 100.8
 export PLACE_DENSITY = 0.70
 # Setup repair keeps this slack for the error of the wire estimate at single endpoints.
 export SETUP_SLACK_MARGIN = 0.3
+# Setup repair first takes every failing endpoint for up to this many passes, then the worst one
+# alone. The worst endpoint alone left the release RTL's placement at -628 against -505 ns of TNS,
+# with the same worst slack, and its global route at -2,570 against -2,380 ns.
+export PLACE_REPAIR_TNS = 100
+export PLACE_REPAIR_PASSES = 20
 # Placement repair holds every net to this slew. Under the library's 2.5 ns, single-drive gates such
 # as sg13g2_nand4_1 were left driving 300 to 600 um of wire with edges of 1 to 1.6 ns.
 export PLACE_MAX_SLEW = 1.0

@@ -398,4 +398,35 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 199,967 after synthesis by sign-off's count; 131,314 placed
      - 2,139,586 final, with 821,070 of macros
 
+   * - ``release-groups``
+     - ``c26d37c`` (RTL of ``fd95532``), clean clone, 8 threads (see ``release_groups.rst``)
+     - global route
+     - -0.887 placed; -1.624 after the tree; -2.016 global-route estimate (the same as ``routed-sixth``)
+     - -628 placed (1,759 endpoints); -1,251 after the tree; -2,570 global-route estimate (3,851 endpoints)
+     - not judged (register ports left out of hold repair)
+     - 0
+     - not run
+     - 95,244 after synthesis by the unit report, 125,552 placed
+     - 1,972,389 placed, with 821,070 of macros (47.2% at CI's legalized global placement)
+   * - ``repair-settings``
+     - ``release-groups`` with placement repair over every endpoint for 20 passes, then the worst alone, 4 threads (see ``repair_settings.rst``)
+     - global route
+     - -0.887 placed; -1.600 after the tree; -2.032 global-route estimate
+     - -505 placed (1,442 endpoints); -1,022 after the tree; -2,380 global-route estimate (3,709 endpoints)
+     - not judged
+     - 0
+     - not run
+     - 125,713 placed
+     - 1,977,901 placed, with 821,070 of macros
+   * - ``placed-null``
+     - ``repair-settings`` with two register blocks of ``sed_window_bank.sv`` in the other order, no change of logic (see ``repair_settings.rst``)
+     - detailed placement
+     - -1.25
+     - -631
+     - not run
+     - not run
+     - not run
+     - 124,120 placed
+     - 1,953,813 placed, with 821,070 of macros
+
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

@@ -63,8 +63,10 @@ repair_design
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Repair the worst setup paths only, and never clone a gate: a cloned clock gate leaves registers
-# that the tree builder does not reach.
+# Repair setup over every failing endpoint, then the worst one alone, and never clone a gate: a
+# cloned clock gate leaves registers that the tree builder does not reach.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(PLACE_REPAIR_TNS) \
+  -max_passes $::env(PLACE_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_last_gasp -skip_gate_cloning
 if {[remove_buffer_chains] > 0} {
   repair_design
