@@ -428,5 +428,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 124,120 placed
      - 1,953,813 placed, with 821,070 of macros
+   * - ``placed-deferred-update``
+     - ``c26d37c`` with ``placed_forward_cut.diff`` and the placement repair of ``repair-settings``, 4 and 5 threads (see ``placed_deferred_update.rst``)
+     - global route
+     - -1.980 placed; -2.471 after the tree; -2.812 global-route estimate
+     - -2,013 placed (3,189 endpoints); -2,930 after the tree; -4,364 global-route estimate (4,651 endpoints)
+     - not judged
+     - 0
+     - not run
+     - 129,816 placed
+     - 2,047,643 placed, with 821,070 of macros (48.4% at CI's legalized global placement)
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
