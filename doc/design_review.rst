@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. R-8 to R-11 are run by the bench. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. R-8 to R-11 are run by the bench. A fourth review, of the plan for closing setup after release 1.1, found the cases SC-1 to SC-5. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Closing and events now says that a buffered record can close ahead of window records of smaller angle. The order of events was already stated as free for the user.
      - no test; the order is free
      - specification changed
+   * - SC-1
+     - The floorplan check holds utilization to 46% plus or minus 3 points, and CI's legalized global placement of release 1.1 reads 47.2%, which leaves about 104,000 um2 of cells. The deferred update alone added 70,774 um2 at placement and read 49.4% (run ``placed-forward-cut``), so nothing was left for a second cut.
+     - high
+     - The cuts share a budget of about 100,000 um2 of placed cells over the release placement, so that the check stays at or below 49.0%. The outline and the window stay. Each cut's area is recorded against the budget, and a cut that takes too much is re-formed before the next one lands. Area recovered elsewhere in the netlist counts.
+     - the floorplan check in CI on every landing, and the area column of each cut's run record
+     - the deferred update takes 70,717 um2 and reads 48.4% at CI's legalized global placement (run ``placed-deferred-update``), against 47.2% for the release. The cut is not in the RTL, so the whole budget is still open
+   * - SC-2
+     - Both window banks take the same registered reduction (``apply_peak``, ``apply_sum``, ``apply_lane``, 296 bits), and the match reads a multiplexer over both banks' entries. With bank 0 at ring A's channel mouth and bank 1 at ring B's, 790 um apart, the path from bank 1's write count through bank 0's read decision back to bank 1's walk and ring A's port registers crosses the gap three times, about 2,370 um. One placement region per bank does not fit the RTL.
+     - high
+     - Both banks, the reduction and the match are placed as one merge region across both channel mouths, and a path that crosses between the mouths is cut in the RTL.
+     - the placed layout picture and the distance column of the path groups in each run record
+     - no region is set per bank, and the placer keeps both banks, the reduction and the match in one merge. That merge spreads over most of the core, and paths still cross between the mouths, up to 2,103 um from the new-record queue into the banks' write counts (run ``release-groups``). Open
+   * - SC-3
+     - An entry (lane 5, count 1, peak 100, sum 100) is extended by a lane 1 candidate of 200 at its retiring edge and by a lane 2 candidate of 70 one cycle later. The specification gives lane 2, count 2, peak 200 and sum 370, and a close when the record is written. Keeping only the last update's peak and sum gives lane 5, count 1, peak 100 and sum 170, and the record stays in the ring.
+     - medium
+     - The retired record takes the lane and count at once, only the peak and sum are kept apart, and a late update first adds the kept one and is then kept in its place. The form is kept as a patch beside the run record of ``placed-forward-cut``.
+     - the locked bench, and ``make compare-merge``, which runs the released and the retimed merge side by side on random columns and compares every close and loss counter in every cycle, and which fails with the late add left out
+     - the form passes the bench and ``make compare-merge``, which differs at every seed with the late add left out (run ``placed-deferred-update``). It stays out of the RTL, because the whole design at global route reads -2.812 ns against -2.032 ns
+   * - SC-4
+     - The retired records, at about 2.61 ns against a latest register of 2.702 ns, are delayed by 0.4 ns to 3.01 ns. The skew stage's floor becomes 2.56 ns and pads every register below it, so the mean passes 2.5 ns, the SRAM lead reaches 0.85 ns and the early entries lose most of the 0.4 ns.
+     - medium
+     - The spread, the mean insertion delay and the SRAM lead are measured over the registers outside the named skew groups, in the skew stage and in the clock tree check, and each group's delay is checked against its stated value.
+     - the clock tree check, with a bad case of a named group off its stated delay
+     - open: no register group is skewed, so the stage and the check still measure every register
+   * - SC-5
+     - The deferred update's placement, repaired at the worst endpoint alone, stopped after 131 iterations at -1.970 ns and left a fanout on ``sg13g2_buf_1`` chains with 0.94 ns edges. A 24-level path that the cut does not touch went from +0.972 to -1.891 ns, and the placement read -1.957 ns against -0.887 ns.
+     - medium
+     - The repair settings are settled on the release RTL's placement first. Each cut is judged on its own group's register pairs against that baseline, with repair buffers left out of the level count, and the whole design at global route.
+     - the run record of the repair settings, and each cut's record with its group timed against the baseline
+     - settled in run ``repair-settings``: placement repair over every failing endpoint first, then the worst one alone. The deferred update read the same with either setting, and a reordered netlist of equal logic moved the repaired placement by 0.36 ns, which is now the spread that a cut is judged against
