@@ -6,7 +6,7 @@ include flow/skew_settings.mk
 # The stages hash the settings, not this file, so a change to a target below reruns only that target.
 BACKEND = $(COMMON) flow/backend_settings.mk
 
-.PHONY: cts global_route detail_route fill skew eco final gds views layout check-clock-tree
+.PHONY: cts global_route detail_route fill skew eco final gds views layout check-clock-tree check-corner-timing
 
 # clock tree, early SRAM clocks, repair at both corners
 cts: placed
@@ -69,6 +69,12 @@ check-clock-tree:
 	  CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
 	done; \
 	exit $$status
+
+# register port and clock crossing slack in a stage's session against each corner timed alone
+CORNER_ODB ?= $(RESULTS_DIR)/9_global_route.odb
+CORNER_CASE ?=
+check-corner-timing:
+	CHECK_ODB=$(CORNER_ODB) CHECK_CASE=$(CORNER_CASE) $(OPENROAD) scripts/check_corner_timing.tcl
 
 # the views as the chip reads them
 .PHONY: check-views check-abstract check-handoff-sdc compare-model pin-map

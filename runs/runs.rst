@@ -397,7 +397,16 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0 (sign-off's DRC and LVS clean)
      - 199,967 after synthesis by sign-off's count; 131,314 placed
      - 2,139,586 final, with 821,070 of macros
-
+   * - ``corner-modes``
+     - ``c26d37c`` with a timing mode for each corner from the clock tree on, clock tree and global route from the placement of a clean build of ``c26d37c``, 4 threads (see ``corner_modes.rst``)
+     - global route
+     - -2.016 global-route estimate (-2.016 with one mode)
+     - -2,572 global-route estimate (-2,570 with one mode)
+     - +0.023 (fast corner) on the estimate, ``s_axil_`` ports repaired; -1.292 with one mode, on the ``s_axil_`` ports that its repair left out
+     - 0
+     - not run
+     - 130,716 placed
+     - 2,132,130 placed, with 821,070 of macros
    * - ``release-groups``
      - ``c26d37c`` (RTL of ``fd95532``), clean clone, 8 threads (see ``release_groups.rst``)
      - global route

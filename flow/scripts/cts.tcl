@@ -1,9 +1,10 @@
 # Clock tree
 
 fconfigure stdout -buffering line
+set corner_modes 1
 source [file dirname [info script]]/setup.tcl
 read_db $results/7_placed.odb
-read_sdc flow/sdc/ilion_sed_func.sdc
+read_constraints flow/sdc/ilion_sed_func.sdc
 source [file dirname [info script]]/wire_rc.tcl
 
 # rate clock wires as extracted
@@ -332,7 +333,7 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $copy_output
 }
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
 check_clocked "after the tree"
 
@@ -748,8 +749,8 @@ puts [format "cts: axil_aclk buffer output arrival %.3f ns, register clock mean 
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
-read_sdc flow/sdc/ilion_sed_func.sdc
-set_propagated_clock [all_clocks]
+read_constraints flow/sdc/ilion_sed_func.sdc
+propagate_clocks
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
 report_worst_slack -max
@@ -764,15 +765,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 # The freed wires are buffered by the global route stage's repair, on routed parasitics. A repair of
 # the whole design took over ten minutes in the placement stage.
 remove_buffer_chains
-# Leave the register ports out of hold repair. With both corners loaded, the forwarded clock
-# takes the slow corner's latency up to the divider at the fast corner too, and hold repair put
-# some 6 ns of delay cells on each s_axil_ output. Sign-off judges these ports one corner at a time.
-set register_ports [get_ports s_axil_*]
-set_false_path -hold -to $register_ports
-set_false_path -hold -from $register_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-unset_path_exceptions -hold -to $register_ports
-unset_path_exceptions -hold -from $register_ports
 
 # legalize
 detailed_placement

@@ -1,8 +1,13 @@
 # Routed timing fixes
 
 fconfigure stdout -buffering line
+set corner_modes 1
 source [file dirname [info script]]/setup.tcl
 read_db $results/11_skew.odb
+
+# give each corner its mode before the parasitics are read
+# The modes take the constraints again below, once the extracted parasitics are in.
+read_constraints flow/sdc/ilion_sed_func.sdc
 source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -11,8 +16,8 @@ set block [ord::get_db_block]
 source [file dirname [info script]]/eco_route.tcl
 annotate_parasitics $results/11_skew.odb $results/12_eco_11_skew
 set ::clock_tree_built 1
-read_sdc flow/sdc/ilion_sed_func.sdc
-set_propagated_clock [all_clocks]
+read_constraints flow/sdc/ilion_sed_func.sdc
+propagate_clocks
 
 # slack at both corners
 proc timing_summary {label} {
@@ -26,12 +31,6 @@ proc timing_summary {label} {
 timing_summary before
 
 # decide what to repair
-# Leave the register ports out of hold. With both corners loaded, the forwarded clock takes the slow
-# corner's latency up to the divider at the fast corner too, which shows some 1.6 ns of false hold
-# misses on the s_axil_ ports. Sign-off judges these ports one corner at a time.
-set register_ports [get_ports s_axil_*]
-set_false_path -hold -to $register_ports
-set_false_path -hold -from $register_ports
 set hold_slack [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 set setup_slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 # Within half a nanosecond the repair may also add buffers. A larger miss is the RTL's to close, and
@@ -53,8 +52,6 @@ start_edits
 if {$repair_hold} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
-unset_path_exceptions -hold -to $register_ports
-unset_path_exceptions -hold -from $register_ports
 if {$repair_setup} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
     -max_passes $::env(ECO_REPAIR_PASSES) -skip_last_gasp -skip_gate_cloning {*}$setup_moves -verbose

@@ -1,8 +1,11 @@
 # Final database, netlist and reports
 
 fconfigure stdout -buffering line
+set corner_modes 1
 source [file dirname [info script]]/setup.tcl
 read_db $results/12_eco.odb
+# give each corner its mode before the parasitics are read
+read_constraints flow/sdc/ilion_sed_func.sdc
 set final $::env(FINAL_DIR)
 file mkdir $final
 
@@ -36,8 +39,8 @@ foreach {corner scale} [list slow $::env(RC_SCALE_SLOW) fast $::env(RC_SCALE_FAS
 
 # timing with the extracted parasitics
 set ::clock_tree_built 1
-read_sdc flow/sdc/ilion_sed_func.sdc
-set_propagated_clock [all_clocks]
+read_constraints flow/sdc/ilion_sed_func.sdc
+propagate_clocks
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/final_setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/final_hold_fast.txt
 report_checks -path_delay min -scenes slow -group_path_count 10 > $reports/final_hold_slow.txt

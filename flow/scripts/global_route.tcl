@@ -1,11 +1,12 @@
 # Global route
 
 fconfigure stdout -buffering line
+set corner_modes 1
 source [file dirname [info script]]/setup.tcl
 read_db $results/8_cts.odb
 set ::clock_tree_built 1
-read_sdc flow/sdc/ilion_sed_func.sdc
-set_propagated_clock [all_clocks]
+read_constraints flow/sdc/ilion_sed_func.sdc
+propagate_clocks
 source [file dirname [info script]]/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -60,15 +61,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 if {[remove_buffer_chains] > 0} {
   repair_design -slew_margin 30 -cap_margin 30
 }
-# Leave the register ports out of hold repair. With both corners loaded, the forwarded clock
-# takes the slow corner's latency up to the divider at the fast corner too, and hold repair put
-# some 6 ns of delay cells on each s_axil_ output. Sign-off judges these ports one corner at a time.
-set register_ports [get_ports s_axil_*]
-set_false_path -hold -to $register_ports
-set_false_path -hold -from $register_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-unset_path_exceptions -hold -to $register_ports
-unset_path_exceptions -hold -from $register_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt

@@ -3,12 +3,61 @@
 set_thread_count $::env(NUM_CORES)
 
 # slow and fast corners
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
+# A stage that times the built clock tree sets corner_modes before it sources this file, and gives
+# each corner a mode of its own (read_constraints below). Before the tree the clocks are ideal, and
+# both corners share one mode.
+if {[info exists corner_modes]} {
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    read_liberty $lib
+  }
+} else {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
 }
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+
+# read the constraints into the mode of each corner
+# OpenSTA keeps one latency per generated clock in a mode, early from the fastest corner and late
+# from the slowest. With both corners in one mode, axil_aclk launched the s_axil_ inputs at the
+# fast corner's latency in the slow corner's timing, and clk_axil took the slow corner's at the fast
+# one, for some 1.3 ns of false hold misses at the ports. A mode that has no clocks yet when the
+# next corner's scene is defined is never timed, so each scene is defined just before its read.
+proc read_constraints {sdc} {
+  if {![info exists ::corner_modes]} {
+    read_sdc $sdc
+    return
+  }
+  namespace eval ::clock_arrival {}
+  foreach corner {slow fast} {
+    if {[sta::find_scene $corner] eq "NULL"} {
+      set_mode $corner
+      define_scene $corner -mode $corner -liberty $::env([string toupper $corner]_LIB_FILES)
+    }
+
+    # A reference pin takes its arrival in the command scene, so that must be this corner's. The
+    # sign-off helper keeps one record of the input delays that it gave a reference pin, and each
+    # mode needs its own.
+    sta::set_cmd_scene $corner
+    set ::clock_arrival::referenced [dict get $::corner_references $corner]
+    read_sdc -mode $corner $sdc
+    dict set ::corner_references $corner $::clock_arrival::referenced
+  }
+  sta::set_cmd_scene slow
+}
+set corner_references {slow {} fast {}}
+
+# propagate the clocks in every mode
+# set_propagated_clock reaches the command mode alone. The set_scene command fails in this OpenROAD
+# (set_scene_cmd is missing), so the scene is chosen through sta::set_cmd_scene.
+proc propagate_clocks {} {
+  foreach corner {fast slow} {
+    sta::set_cmd_scene $corner
+    set_propagated_clock [all_clocks]
+  }
 }
 
 set results $::env(RESULTS_DIR)
