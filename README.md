@@ -8,6 +8,8 @@ The picture is the final layout of run `routed-seventh`, which release 1.1 hands
 
 **The design is not signed off.** Release 1.1 hands off the layout of run `routed-seventh` (`runs/routed_seventh.rst`), built by `make signoff` at commit `5abec5e`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.330 ns in the ring merge and stands in `signoff/pending` after six recorded attempts. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the clock tree targets among them.
 
+Since release 1.1 the placement repair and the flow's timing of the forwarded register clock have changed, and the first RTL cut of the setup closure was tried and left out (below). No whole `make signoff` has been run on these changes yet, so the figures below are still those of release 1.1.
+
 ## Targets
 
 Measured figures come from the sign-off run of `routed-seventh` (flow of `5abec5e`, RTL of `fd95532`) unless a row names another run.
@@ -47,10 +49,14 @@ Closed:
 - The hand-off views and the integration notes (`doc/integration.rst`), built by `make views` in the sign-off run of `routed-seventh`, and release 1.1 (below).
 - The abstract and the keep-out: the rows start 1.44 um clear of the keep-out, the GDS boundary leaves it out (`0b44602`), and the abstract check tests each layout shape by its own outline (`35343cf`).
 - The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. All of them pass on `routed-seventh`.
+- The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
+- The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
+- The side-by-side test of the ring merge (`make compare-merge`, `cc0f4c7`): the merge of release 1.1 and the working merge on the same random columns, compared at every port in every cycle, with a bad case that must differ.
 - CI time: 830 s at `738654c` (`bash .ci/run` on a clean clone, with nothing else running), and 1,046 s at `5abec5e` with a sign-off DRC and an ECO beside it, under the aim of 20 minutes. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
 - Setup at the slow corner: -1.330 ns (TNS -729 ns, 1,725 endpoints) in `routed-seventh`. The failing paths run into the window banks' retired records from their entries, the registered reduction `apply_sum` and the banks' `retired_source_q`: about 30 levels over 800 to 1,000 um, with little clock skew on them. The attempts, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). Useful skew is bounded by the plan's spread, since the latest failing retired record already arrives within 0.09 ns of the latest register.
+- Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open.
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.472 ns where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was made in sittings (below), not as one uninterrupted `make signoff` from a clean checkout.
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag.
@@ -91,6 +97,8 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD and 
 | `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and, side by side with them, the flow through global placement with the floorplan, design and early sign-off checks on a legalized copy of it |
 | `make compare-merge` | the working ring merge beside the merge of release 1.1 (`fd95532`, taken from git) on the same random columns, compared at every port in every cycle over 12 seeds of 100,000 cycles, then the same test on a copy with the late update left out, which must fail (about 2.5 minutes on 3 threads). `MERGE_RTL=DIR` compares the merge RTL in another folder |
 | `make placed` | synthesis through detailed placement, each stage redone only when its inputs change |
+| `make setup-paths` | every failing setup path of a database (`PATHS_ODB`, `PATHS_PARASITICS`, `PATHS_CLOCK_TREE`, `PATHS_OUT`) grouped by unit and register group, with levels, repeaters, skew and distance |
+| `make check-corner-timing` | the register ports and clock crossings of a database (`CORNER_ODB`) timed as the stages time them and with each corner alone, failing where the two differ |
 | `make layout` | the back end through GDS |
 | `make views` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC (`doc/integration.rst` tells the chip team how to use them) |
 | `make check-views` | the views read back: abstract against the GDS, hand-off SDC against the originals, each model against the block |
