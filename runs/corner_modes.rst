@@ -79,3 +79,20 @@ Not checked
 -----------
 
 Detailed route, fill, the skew stage, the ECO, the final stage and sign-off were not run with the change. The ECO and final stages read the constraints with ideal clocks first, then each corner's parasitics, then the constraints again. That order was run on the new global route database with parasitics written from its estimate, and it read the same slack as each corner alone (slow -1.675 ns setup and +0.085 ns hold, fast +2.742 ns and +0.020 ns). The skew stage times ``clk_core`` alone and keeps one mode. The hand-off constraint stage and ``make check-handoff-sdc`` still time both corners in one mode on purpose, to find one reference register for both. Their ``s_axil_`` figures carry the mix described above, but they compare like with like. ``setup.tcl`` is an input of every stage, so ``make`` runs the flow again from the floorplan. The stages before the tree read the libraries as before.
+
+Both changes together
+---------------------
+
+``make global_route NUM_CORES=8`` of ``b850140`` in a clean clone (run ``flow-b850140``) ran the release RTL with the settled placement repair (``repair_settings.rst``) and a mode for each corner. The placement repeats that of ``repair-settings`` exactly (-0.887 ns, -504.97 ns). The clock tree stage reads setup -1.600 ns (TNS -1,020 ns) and hold +0.159 ns at the slow corner and +0.031 ns at the fast one. Global route reads setup -2.031 ns (TNS -2,359 ns) and hold +0.125 and +0.028 ns, with the register ports repaired like every other path. ``make check-corner-timing`` on its global route database::
+
+    corner timing: slow max_worst                  flow  -2.0305  alone  -2.0305  agrees
+    corner timing: slow min_worst                  flow   0.1250  alone   0.1250  agrees
+    corner timing: slow axil_aclk_launch_latency   flow   2.1490  alone   2.1490  agrees
+    corner timing: slow s_axil_wdata_29_hold       flow   0.1250  alone   0.1250  agrees
+    corner timing: slow s_axil_rdata_hold          flow   0.4401  alone   0.4401  agrees
+    corner timing: fast min_worst                  flow   0.0283  alone   0.0283  agrees
+    corner timing: fast s_axil_wdata_29_hold       flow   0.0384  alone   0.0384  agrees
+    corner timing: fast s_axil_rdata_hold          flow   0.1361  alone   0.1361  agrees
+    corner timing: the flow's session reads every figure as the corners alone do
+
+Stage times at 8 threads: synthesis 317 s, global placement 323 s, placement repair 877 s, detailed placement 112 s, clock tree 469 s, global route 552 s.

@@ -447,5 +447,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 129,816 placed
      - 2,047,643 placed, with 821,070 of macros (48.4% at CI's legalized global placement)
+   * - ``flow-b850140``
+     - ``b850140`` (release RTL, settled placement repair, a mode for each corner), clean clone, 8 threads (see ``corner_modes.rst``)
+     - global route
+     - -0.887 placed; -1.600 after the tree; -2.031 global-route estimate
+     - -505 placed; -1,020 after the tree; -2,359 global-route estimate
+     - +0.125 slow and +0.028 fast on the estimate, register ports included
+     - 0
+     - not run
+     - 125,713 placed
+     - 1,977,901 placed, with 821,070 of macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
