@@ -45,12 +45,14 @@ signoff-ci:
 checks:
 	scripts/run_checks.sh latency four_state undriven
 
-# the working ring merge against the released one in every cycle, then its bad case on rtl/
+# the working ring merge against the released one in every cycle, then its bad cases on rtl/
 # MERGE_RTL names another folder of merge RTL to compare, for example a scratch copy of a cut.
 .PHONY: compare-merge
 compare-merge:
 	tests/merge_compare/compare_merge.sh
 	MERGE_RTL=rtl tests/merge_compare/compare_merge.sh --patch tests/cases/merge_compare_late_update.patch \
+	  --expect-fail --seeds "1 2 3"
+	MERGE_RTL=rtl tests/merge_compare/compare_merge.sh --patch tests/cases/merge_compare_copy_count.patch \
 	  --expect-fail --seeds "1 2 3"
 
 # synthesis

@@ -338,6 +338,11 @@ A register cut in the ring merge must keep the value of every port of ``sed_ring
 
 A cut is judged on its own register group, timed on its placement against the same group on the placement of the release RTL, with the repeaters that placement and repair added left out of the level count (``make setup-paths``), and on the whole design at global route. Note that a placement answers a small change of the netlist with a different spread of the merge. Moving two independent register blocks in the source, which changes no logic, moved the worst slack of global placement from -3.48 to -2.61 ns, and that of the repaired placement from -0.89 to -1.25 ns with the TNS from -505 to -631 ns (run ``repair-settings``). A cut therefore lands only when the whole design at global route is better than the release by more than that.
 
+Copy match
+~~~~~~~~~~
+
+A bank that collects the copy of the first records written into the ring it reads next compares each write of the other bank with the ring index that it expects next. The compare is made on the other bank's write address before that address is registered, for each number of copies (none, one or two) that the bank takes in the same cycle and for the count's restart at the start of a drain, and only the results for the two indices expected after the edge are registered (``copy_hit_q``). They equal the compare of the registered address with the copy count after the edge in every cycle, because that count is always one of those cases, chosen by the same takes and the same role change. The registered write address of the other bank is then no longer needed. Before this cut, the address register sat beside the other bank's write port, and its compare, the take chain and the loads of the window entries and read-ahead slots lay on paths of up to 1,800 um.
+
 Timing repair by stage
 ----------------------
 

@@ -993,29 +993,57 @@ module sed_window_bank
   logic [1:0]    copy_enter;
   record_t [1:0] copy_ordered;
 
-  // Note the other bank's writes into this ring as the SRAM input registers take them, so
-  // that the copy starts from registers beside the entries. The address is that of the write
-  // alone, which is all the copy compares while the write is valid. The valid bits are kept
-  // inverted, since synthesis would otherwise merge them into the SRAM write enables.
-  logic [1:0]       copy_valid;
-  logic [1:0]       copy_idle_q;
-  logic [1:0][8:0]  copy_address;
-  logic [1:0][10:0] copy_index;
+  // Note the other bank's writes into this ring as the SRAM input registers take them. The valid
+  // bits are kept inverted, since synthesis would otherwise merge them into the SRAM write enables.
+  logic [1:0] copy_valid;
+  logic [1:0] copy_idle_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       copy_idle_q <= 2'b11;
-      copy_address <= '0;
     end else begin
       copy_idle_q <= read_request | ~other_write_request;
-      copy_address <= other_write_address;
     end
   end
 
   assign copy_valid = ~copy_idle_q;
 
-  assign copy_index[0] = {1'b0, copy_address[0], 1'b0};
-  assign copy_index[1] = {1'b0, copy_address[1], 1'b1};
+  // Compare the other bank's write addresses with the two records that the copy expects next
+  // before they are registered, for each count that the copy can take in this cycle, and keep
+  // only the two results. The addresses come from the other bank's far side, and a registered
+  // address left the compare, the take chain and the entry loads on one path of 1,000 um.
+  logic [1:0]      copy_hit_q;
+  logic [1:0]      copy_hit_d;
+  logic [3:0]      copy_match;
+  logic [1:0]      copy_taken;
+  logic [1:0]      copy_restart_match;
+  logic            copy_restart;
+
+  function automatic logic copy_expects(logic [1:0][8:0] address, logic [5:0] index);
+    return address[index[0]] == {4'd0, index[5:1]};
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      copy_match[j] = copy_expects(other_write_address, {1'b0, copy_count_q} + 6'(j));
+    end
+    for (int k = 0; k < 2; k++) begin
+      copy_restart_match[k] = copy_expects(other_write_address, 6'(k));
+    end
+    copy_taken = 2'(copy_take[0]) + 2'(copy_take[1]);
+    copy_restart = become_draining & ~become_active;
+    for (int k = 0; k < 2; k++) begin
+      copy_hit_d[k] = copy_restart ? copy_restart_match[k] : copy_match[copy_taken + 2'(k)];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_hit_q <= 2'b11;
+    end else begin
+      copy_hit_q <= copy_hit_d;
+    end
+  end
 
   // Order the copied records by an inverted copy of the copy count's low bit, which keeps the
   // record multiplexers off the count. The take decisions read the closed bit and lane through
@@ -1049,7 +1077,7 @@ module sed_window_bank
       expected = {6'd0, copy_count_q} + 11'(k);
       copy_to_window[k] = expected < 11'd8;
       copy_take[k] = 1'b0;
-      if (chain & copy_valid[expected[0]] & (copy_index[expected[0]] == expected)) begin
+      if (chain & copy_valid[expected[0]] & copy_hit_q[k]) begin
         if (copy_to_window[k] & ~draining & copy_unmatchable[expected[0]] & (held_after < 3'(HELD_DEPTH))) begin
           copy_take[k] = 1'b1;
           copy_hold[k] = 1'b1;
