@@ -457,5 +457,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 125,713 placed
      - 1,977,901 placed, with 821,070 of macros
+   * - ``placed-copy-match``
+     - ``ed94fe8`` (the copy match cut on the flow of ``b850140``), clean clone, 4 threads (see ``placed_copy_match.rst``)
+     - global route
+     - -0.782 placed; -1.420 after the tree; -1.649 global-route estimate
+     - -305 placed (984 endpoints); -581 after the tree; -1,480 global-route estimate (2,729 endpoints)
+     - +0.057 slow and +0.005 fast on the estimate
+     - 0
+     - not run
+     - 124,490 placed
+     - 1,959,543 placed, with 821,070 of macros (46.8% at CI's legalized global placement)
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

@@ -56,7 +56,7 @@ Closed:
 
 Open:
 - Setup at the slow corner: -1.330 ns (TNS -729 ns, 1,725 endpoints) in `routed-seventh`. The failing paths run into the window banks' retired records from their entries, the registered reduction `apply_sum` and the banks' `retired_source_q`: about 30 levels over 800 to 1,000 um, with little clock skew on them. The attempts, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). Useful skew is bounded by the plan's spread, since the latest failing retired record already arrives within 0.09 ns of the latest register.
-- Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open.
+- Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), but has not been routed. A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open.
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.472 ns where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was made in sittings (below), not as one uninterrupted `make signoff` from a clean checkout.
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag.
@@ -86,7 +86,7 @@ Release 1.0 (`9ea9614`, run `routed-fifth`, `runs/routed_fifth.rst`) is replaced
 
 The RTL was frozen at the RTL of `6148b19`, and the outline at `8dbd3d6`: a core of 2,915 x 2,240 um and a die of 2,935 x 2,260 um (`die_area_um2` 6,633,100), for 46.2% utilization by the plan's definition after placement in run `routed-third`. Sign-off's own basis, which counts the keep-out as core, reads 43.8% on the final layout. An RTL change after the freeze needs a reason from a report, a review or a failing test, and its commit names it. Coverage and the mutant check run in CI from the freeze on (`make test`).
 
-One change has been made since: six register cuts in the ring merge (`fd95532`), each at a register group of the routed setup report of `routed-third` (`runs/routed_third_paths.rst`). Every register keeps its value at every edge and the latency is unchanged. At placement it halves the setup TNS (-675 against -1,483 ns) and leaves the worst slack at -1.18 ns, now in the matched filter (`runs/placed_merge_cuts.rst`, 48.0% utilization). Runs `routed-fifth` to `routed-seventh` routed it, and the sign-off figures of `routed-seventh` are those of the targets table. A second cut, deferring the update into the retired records, was tried and left out (`runs/placed_forward_cut.rst`).
+Two changes have been made since. The first is six register cuts in the ring merge (`fd95532`), each at a register group of the routed setup report of `routed-third` (`runs/routed_third_paths.rst`). Every register keeps its value at every edge and the latency is unchanged. At placement it halves the setup TNS (-675 against -1,483 ns) and leaves the worst slack at -1.18 ns, now in the matched filter (`runs/placed_merge_cuts.rst`, 48.0% utilization). Runs `routed-fifth` to `routed-seventh` routed it, and the sign-off figures of `routed-seventh` are those of the targets table. A second cut, deferring the update into the retired records, was tried and left out (`runs/placed_forward_cut.rst`). After release 1.1 it was tried again in the exact form of review case SC-3, with the same outcome (`runs/placed_deferred_update.rst`), and the copy match cut of `ed94fe8` went in: the window banks compare the other bank's write addresses before they are registered, which takes the global-route estimate from -2.031 to -1.649 ns (`runs/placed_copy_match.rst`).
 
 ## Using the repository
 
@@ -95,7 +95,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD and 
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and, side by side with them, the flow through global placement with the floorplan, design and early sign-off checks on a legalized copy of it |
-| `make compare-merge` | the working ring merge beside the merge of release 1.1 (`fd95532`, taken from git) on the same random columns, compared at every port in every cycle over 12 seeds of 100,000 cycles, then the same test on a copy with the late update left out, which must fail (about 2.5 minutes on 3 threads). `MERGE_RTL=DIR` compares the merge RTL in another folder |
+| `make compare-merge` | the working ring merge beside the merge of release 1.1 (`fd95532`, taken from git) on the same random columns, compared at every port in every cycle over 12 seeds of 100,000 cycles, then the same test on copies with a known fault (the late update left out, the copies of the cycle left out of the copy match), which must each fail (about 2.5 minutes on 3 threads). `MERGE_RTL=DIR` compares the merge RTL in another folder |
 | `make placed` | synthesis through detailed placement, each stage redone only when its inputs change |
 | `make setup-paths` | every failing setup path of a database (`PATHS_ODB`, `PATHS_PARASITICS`, `PATHS_CLOCK_TREE`, `PATHS_OUT`) grouped by unit and register group, with levels, repeaters, skew and distance |
 | `make check-corner-timing` | the register ports and clock crossings of a database (`CORNER_ODB`) timed as the stages time them and with each corner alone, failing where the two differ |
