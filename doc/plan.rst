@@ -334,7 +334,7 @@ Metal1 follow-pins feed the rows, and vertical TopMetal1 stripes of 4 um at a pi
 Register cuts in the ring merge
 -------------------------------
 
-A register cut in the ring merge must keep the value of every port of ``sed_ring_merge`` in every cycle, so that the latency, the closes and every loss count stay as this document gives them and the testbench judges the cut unchanged. Each cut states the invariant that makes it exact, here, before it goes into the RTL. ``make compare-merge`` runs the merge of release 1.1 and the working merge side by side on the same random columns, with random tolerances, strobes (some during a drain), densities and stalls of the close queue, and compares every close and loss counter in every cycle. It then runs a copy of the working merge with a known fault and expects it to differ at every seed.
+A register cut in the ring merge must keep the value of every port of ``sed_ring_merge`` in every cycle, so that the latency, the closes and every loss count stay as this document gives them and the testbench judges the cut unchanged. Each cut states the invariant that makes it exact, here, before it goes into the RTL. ``make compare-merge`` runs the merge of release 1.1 and the working merge side by side on the same random columns, with random tolerances, strobes (some during a drain), densities and stalls of the close queue, and compares every close and loss counter in every cycle. It then runs copies of the working merge with known faults and expects each to differ at every seed.
 
 A cut is judged on its own register group, timed on its placement against the same group on the placement of the release RTL, with the repeaters that placement and repair added left out of the level count (``make setup-paths``), and on the whole design at global route. Note that a placement answers a small change of the netlist with a different spread of the merge. Moving two independent register blocks in the source, which changes no logic, moved the worst slack of global placement from -3.48 to -2.61 ns, and that of the repaired placement from -0.89 to -1.25 ns with the TNS from -505 to -631 ns (run ``repair-settings``). A cut therefore lands only when the whole design at global route is better than the release by more than that.
 

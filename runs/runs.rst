@@ -458,7 +458,7 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 125,713 placed
      - 1,977,901 placed, with 821,070 of macros
    * - ``placed-copy-match``
-     - ``ed94fe8`` (the copy match cut on the flow of ``b850140``), clean clone, 4 threads (see ``placed_copy_match.rst``)
+     - ``1f568a0`` (flow of ``b850140``) with the copy match cut, the RTL of ``ed94fe8``, clean clone, 4 threads (see ``placed_copy_match.rst``)
      - global route
      - -0.782 placed; -1.420 after the tree; -1.649 global-route estimate
      - -305 placed (984 endpoints); -581 after the tree; -1,480 global-route estimate (2,729 endpoints)
@@ -467,5 +467,25 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 124,490 placed
      - 1,959,543 placed, with 821,070 of macros (46.8% at CI's legalized global placement)
+   * - ``placed-seam-order``
+     - ``1f568a0`` (flow of ``b850140``, release RTL) with ``placed_seam_order.diff``, the seam pool order cut, clean clone, 4 threads (see ``placed_seam_order.rst``)
+     - global route
+     - -1.25 placed; -1.642 after the tree; -2.053 global-route estimate
+     - -643 placed; -905 after the tree; -1,886 global-route estimate
+     - +0.047 slow and +0.012 fast on the estimate
+     - 0
+     - not run
+     - 124,850 placed
+     - 1,964,640 placed, with 821,070 of macros (46.9% at CI's legalized global placement)
+   * - ``placed-copy-seam``
+     - ``fe10c6f`` (the copy match cut) with ``placed_seam_order.diff``, clean clone, 12 threads (see ``placed_seam_order.rst``)
+     - global route
+     - -1.63 placed; -2.643 after the tree; -2.970 global-route estimate
+     - -1,280 placed; -2,073 after the tree; -3,735 global-route estimate
+     - +0.137 slow and +0.002 fast on the estimate
+     - 0
+     - not run
+     - 123,015 placed
+     - 1,946,664 placed, with 821,070 of macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
