@@ -56,7 +56,7 @@ Closed:
 
 Open:
 - Setup at the slow corner: -1.330 ns (TNS -729 ns, 1,725 endpoints) in `routed-seventh`. The failing paths run into the window banks' retired records from their entries, the registered reduction `apply_sum` and the banks' `retired_source_q`: about 30 levels over 800 to 1,000 um, with little clock skew on them. The attempts, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). Useful skew is bounded by the plan's spread, since the latest failing retired record already arrives within 0.09 ns of the latest register.
-- Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), but has not been routed. A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open.
+- Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), but has not been routed. The third, a retimed order of the seam pools' entries, removes its own groups but is within a placement's spread alone and worse on top of the copy match cut, so it is left out (`runs/placed_seam_order.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open.
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.472 ns where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was made in sittings (below), not as one uninterrupted `make signoff` from a clean checkout.
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag.
