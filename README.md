@@ -8,7 +8,7 @@ The picture is the final layout of run `routed-seventh`, which release 1.1 hands
 
 **The design is not signed off.** Release 1.1 hands off the layout of run `routed-seventh` (`runs/routed_seventh.rst`), built by `make signoff` at commit `5abec5e`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.330 ns in the ring merge and stands in `signoff/pending` after six recorded attempts. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the clock tree targets among them.
 
-Since release 1.1 the placement repair and the flow's timing of the forwarded register clock have changed, and the first RTL cut of the setup closure was tried and left out (below). No whole `make signoff` has been run on these changes yet, so the figures below are still those of release 1.1.
+Since release 1.1 the placement repair and the flow's timing of the forwarded register clock have changed, and three RTL cuts of the setup closure were tried, of which the copy match cut is in the RTL (below). No whole `make signoff` has been run on these changes yet, so the figures below are still those of release 1.1.
 
 ## Targets
 
@@ -41,7 +41,7 @@ Measured figures come from the sign-off run of `routed-seventh` (flow of `5abec5
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`), R-8 to R-12 are settled by the specification, and R-7 to R-11 are directed steps of the bench: R-8 in run `dr6` (the loss at 60 stopped columns against `CANDIDATE_LOST` and the model), R-9 in `dr4`, R-10 in `dr3` and R-11 in `dr1`, each seen to fail on a wrong expected count. A second step of `dr1` reads the ring at two records per column from the strobe on, and a copy of the RTL whose running reads never yield to the drain fails it (`STROBE_IGNORED` 1), so the bench now sees R-11's yield.
 - The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. Sign-off's design, bench, coverage (100% of lines, 99.8% of branches) and mutant checks pass, and CI runs them. The mutant check catches 29 of 30 mutants in the general draw and 18 of 20 in control logic.
-- RTL freeze and its outline (below), with one change since, the merge cuts of `fd95532`.
+- RTL freeze and its outline (below), with two changes since, the merge cuts of `fd95532` and the copy match cut of `ed94fe8`.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains.
 - The clock tree targets of the plan, in the third attempt: a skew stage on the routed layout (`5abec5e`) delays the earliest registers with small buffer chains, measured on extracted wires, and takes the spread from 0.581 to 0.471 ns (`runs/routed_seventh.rst`). The second tree (`4608bfe`, `runs/cts_second.rst`) had already brought the mean insertion delay to 2.44 ns and every SRAM lead into the window.
 - The SRAM read data loads (placed read registers, `432915f`) and the clock slew at the typical corner (`5c51997`), both failing in `routed-third`, pass sign-off since `routed-fifth`.
@@ -51,8 +51,8 @@ Closed:
 - The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. All of them pass on `routed-seventh`.
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
 - The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
-- The side-by-side test of the ring merge (`make compare-merge`, `cc0f4c7`): the merge of release 1.1 and the working merge on the same random columns, compared at every port in every cycle, with a bad case that must differ.
-- CI time: 830 s at `738654c` (`bash .ci/run` on a clean clone, with nothing else running), and 1,046 s at `5abec5e` with a sign-off DRC and an ECO beside it, under the aim of 20 minutes. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
+- The side-by-side test of the ring merge (`make compare-merge`, `cc0f4c7`): the merge of release 1.1 and the working merge on the same random columns, compared at every port in every cycle, with bad cases that must differ.
+- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, and 830 s at `738654c`, under the aim of 20 minutes. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
 - Setup at the slow corner: -1.330 ns (TNS -729 ns, 1,725 endpoints) in `routed-seventh`. The failing paths run into the window banks' retired records from their entries, the registered reduction `apply_sum` and the banks' `retired_source_q`: about 30 levels over 800 to 1,000 um, with little clock skew on them. The attempts, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). Useful skew is bounded by the plan's spread, since the latest failing retired record already arrives within 0.09 ns of the latest register.
