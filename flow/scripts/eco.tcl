@@ -34,11 +34,14 @@ timing_summary before
 set hold_slack [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 set setup_slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 # Within half a nanosecond the repair may also add buffers. A larger miss is the RTL's to close, and
-# gets only sizing and pin swaps, which add no net to route.
+# gets only sizing and pin swaps, which add no net to route. No buffer is removed either: that joins two
+# routed nets, and the joined net's parasitics come from the incremental global route, whose tree for
+# a net on the worst path of run routed-eighth reached only one of its two loads (RSZ-0074), which
+# stopped the stage.
 set setup_window -0.5
 set repair_hold [expr {$hold_slack < 0}]
 set repair_setup [expr {$setup_slack < 0}]
-set setup_moves [expr {$setup_slack >= $setup_window ? {} : {-skip_buffering}}]
+set setup_moves [expr {$setup_slack >= $setup_window ? {} : {-skip_buffering -skip_buffer_removal}}]
 puts [format "eco: hold %.3f ns, setup %.3f ns, repair hold %s, repair setup %s" $hold_slack $setup_slack \
   [expr {$repair_hold ? "yes" : "no"}] [expr {$repair_setup ? "yes" : "no"}]]
 if {!$repair_hold && !$repair_setup} {
