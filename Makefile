@@ -112,6 +112,11 @@ flow-reports: placed
 setup-paths:
 	$(OPENROAD) scripts/report_setup_paths.tcl
 
+# core clock arrivals by clock gate, with the setup slack into each gated group (CLOCK_ODB, CLOCK_PARASITICS)
+.PHONY: clock-groups
+clock-groups:
+	$(OPENROAD) scripts/report_clock_groups.tcl
+
 # the same picture of the final layout
 final-image:
 	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(FINAL_DIR)/ilion_sed.odb LAYOUT_IMAGE=$(REPORTS_DIR)/final_layout.png \

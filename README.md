@@ -98,6 +98,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD and 
 | `make compare-merge` | the working ring merge beside the merge of release 1.1 (`fd95532`, taken from git) on the same random columns, compared at every port in every cycle over 12 seeds of 100,000 cycles, then the same test on copies with a known fault (the late update left out, the copies of the cycle left out of the copy match), which must each fail (about 2.5 minutes on 3 threads). `MERGE_RTL=DIR` compares the merge RTL in another folder |
 | `make placed` | synthesis through detailed placement, each stage redone only when its inputs change |
 | `make setup-paths` | every failing setup path of a database (`PATHS_ODB`, `PATHS_PARASITICS`, `PATHS_CLOCK_TREE`, `PATHS_OUT`) grouped by unit and register group, with levels, repeaters, skew and distance |
+| `make clock-groups` | the core clock arrivals of a routed database (`CLOCK_ODB`, `CLOCK_PARASITICS`) by clock gate, with the worst setup slack into each gated group and the same arrivals for the registers under no gate |
 | `make check-corner-timing` | the register ports and clock crossings of a database (`CORNER_ODB`) timed as the stages time them and with each corner alone, failing where the two differ |
 | `make layout` | the back end through GDS |
 | `make views` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC (`doc/integration.rst` tells the chip team how to use them) |
