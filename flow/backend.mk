@@ -10,7 +10,7 @@ BACKEND = $(COMMON) flow/backend_settings.mk
 
 # clock tree, early SRAM clocks, repair at both corners
 cts: placed
-	@$(STAGE) cts $(RESULTS_DIR)/8_cts.odb $(RESULTS_DIR)/7_placed.odb $(BACKEND) flow/scripts/cts.tcl -- \
+	@$(STAGE) cts $(RESULTS_DIR)/8_cts.odb $(RESULTS_DIR)/7_placed.odb $(BACKEND) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl -- \
 	  $(OPENROAD) flow/scripts/cts.tcl
 
 # global route, repair with routed parasitics, antenna diodes

@@ -6,50 +6,32 @@
 # routed database), CLOCK_PARASITICS (its slow-corner SPEF).
 
 fconfigure stdout -buffering line
-proc setting {name default} {
-  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+source flow/scripts/clock_gates.tcl
+set database build/flow/final/ilion_sed.odb
+set parasitics build/flow/final/ilion_sed_slow.spef
+if {[info exists ::env(CLOCK_ODB)]} {
+  set database $::env(CLOCK_ODB)
 }
-set database [setting CLOCK_ODB build/flow/final/ilion_sed.odb]
-set parasitics [setting CLOCK_PARASITICS build/flow/final/ilion_sed_slow.spef]
-set_thread_count $::env(NUM_CORES)
-
-define_corners slow
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
+if {[info exists ::env(CLOCK_PARASITICS)]} {
+  set parasitics $::env(CLOCK_PARASITICS)
 }
-read_db $database
-set block [ord::get_db_block]
 if {![file exists $parasitics]} {
   error "clock groups: no SPEF file $parasitics"
 }
+set_thread_count $::env(NUM_CORES)
+
+# the slow corner alone
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $database
+set block [ord::get_db_block]
 # parasitics before the constraints, which pick their reference register from the arrivals
 read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc flow/sdc/ilion_sed_func.sdc
 set_propagated_clock [all_clocks]
 puts "clock groups: $database with $parasitics, slow corner"
-
-# the registers below a clock gate, through its buffers
-proc gated_registers {gate} {
-  set registers {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set output [[$iterm getInst] findITerm X]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend registers [$iterm getInst]
-      }
-    }
-  }
-  return $registers
-}
 
 proc arrival {inst} {
   return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
@@ -85,7 +67,13 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
     continue
   }
-  set registers [lmap register [gated_registers $inst] {expr {[is_core $register] ? $register : [continue]}}]
+  set registers {}
+  foreach pin [gated_registers $inst] {
+    set register [$block findInst [string range $pin 0 end-4]]
+    if {[is_core $register]} {
+      lappend registers $register
+    }
+  }
   if {[llength $registers] == 0} {
     continue
   }

@@ -3,6 +3,7 @@
 fconfigure stdout -buffering line
 set corner_modes 1
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_gates.tcl
 read_db $results/7_placed.odb
 read_constraints flow/sdc/ilion_sed_func.sdc
 source [file dirname [info script]]/wire_rc.tcl
@@ -451,28 +452,6 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   set delay [expr {$delay + $axil_mean - $expected}]
-}
-
-# the register clock pins below a clock gate
-proc gated_registers {gate} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set output [[$iterm getInst] findITerm X]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins [[$iterm getInst] getName]/CLK
-      }
-    }
-  }
-  return $pins
 }
 
 # move each gated branch toward the core register mean
