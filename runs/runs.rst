@@ -487,5 +487,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - 123,015 placed
      - 1,946,664 placed, with 821,070 of macros
+   * - ``routed-eighth``
+     - ``e22ffbf`` (RTL of ``ed94fe8``, the copy match cut; flow with a timing mode for each corner) through the skew stage, then ``4529739`` (no buffer removal in the ECO's setup repair) in the same clean clone, 14 threads (see ``routed_eighth.rst``)
+     - whole sign-off run in ``make signoff``: ``SIGNOFF FAIL``, 26 passed, clock slew at the typical corner failed, setup open; views built; own checks 18 passed, clock tree failed
+     - -1.201 sign-off; -1.233 routed before the ECO; -1.649 global-route estimate
+     - -421 sign-off (1,231 endpoints); -438 before the ECO
+     - +0.011 sign-off (fast corner); met in both modes at every corner
+     - 0
+     - 0 (sign-off's DRC and LVS clean)
+     - 199,629 after synthesis by sign-off's count; 130,734 placed
+     - 2,132,490 final, with 821,070 of macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

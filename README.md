@@ -8,7 +8,7 @@ The picture is the final layout of run `routed-seventh`, which release 1.1 hands
 
 **The design is not signed off.** Release 1.1 hands off the layout of run `routed-seventh` (`runs/routed_seventh.rst`), built by `make signoff` at commit `5abec5e`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.330 ns in the ring merge and stands in `signoff/pending` after six recorded attempts. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the clock tree targets among them.
 
-Since release 1.1 the placement repair and the flow's timing of the forwarded register clock have changed, and three RTL cuts of the setup closure were tried, of which the copy match cut is in the RTL (below). No whole `make signoff` has been run on these changes yet, so the figures below are still those of release 1.1.
+Since release 1.1 the placement repair and the flow's timing of the forwarded register clock have changed, and three RTL cuts of the setup closure were tried, of which the copy match cut is in the RTL (below). Run `routed-eighth` (`runs/routed_eighth.rst`, `make signoff` at `4529739` in two sittings) routed them: setup at the slow corner improves to -1.201 ns (TNS -421 ns, 1,231 endpoints), but its clock tree misses the plan's mean insertion delay (2.562 ns) and one SRAM lead, and 20 register clock pins break the clock slew limit at the typical corner, where release 1.1 met all three. Release 1.1 therefore stays the hand-off, and the targets below are its figures unless a row names `routed-eighth`.
 
 ## Targets
 
@@ -17,6 +17,7 @@ Measured figures come from the sign-off run of `routed-seventh` (flow of `5abec5
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns | WNS -1.330 ns, TNS -729 ns, 1,725 of 26,859 endpoints (sign-off) | `routed-seventh`, `5abec5e` |
+| | | since: WNS -1.201 ns, TNS -421 ns, 1,231 of 26,795 endpoints (sign-off, copy match cut) | `routed-eighth`, `4529739` |
 | | | before: WNS -2.074 ns, TNS -2,995 ns, 3,365 endpoints (sign-off of the frozen RTL) | `routed-third`, `9f2ef3b` |
 | | | release 1.0: WNS -1.636 ns, TNS -1,048 ns, 2,115 endpoints | `routed-fifth`, `9ea9614` |
 | Core clock, typical and fast corners | 8.333 ns | WNS +2.089 ns and +2.880 ns | `routed-seventh`, `5abec5e` |
@@ -32,6 +33,7 @@ Measured figures come from the sign-off run of `routed-seventh` (flow of `5abec5
 | SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean, slow corner | 0.514 to 0.729 ns at every pin (extracted) | `routed-seventh`, own clock tree check |
 | Clock tree, slow corner (the plan's targets) | register spread at most 0.5 ns, mean insertion delay at most 2.5 ns | `clk_core`: spread 0.471 ns, mean 2.437 ns; `clk_axil`: spread 0.100 ns, mean 2.250 ns (extracted) | `routed-seventh`, own clock tree check |
 | | | before: spread 0.581 ns, mean 2.435 ns with the second tree and no skew stage | `routed-sixth`, `4608bfe` |
+| | | since: `clk_core` spread 0.478 ns, mean 2.562 ns (over), ring B odd's SRAM lead 0.810 ns (over); worst register clock pin slew 291.7 ps slow, 174.9 ps typical, over the limit of 150 ps at 20 pins (sign-off's `clocks` fails) | `routed-eighth`, `4529739` |
 | Static IR drop | 3% per rail | 0.27% (3.3 mV) on VDD and 0.09% (1.1 mV) on VSS, fed where the chip's TopMetal2 straps are taken to cross | `routed-seventh`, `5abec5e` |
 | Global-route overflow before detailed routing | zero | zero | `routed-sixth` (the global route of `routed-seventh`) |
 | DRC and LVS | clean, no waiver | clean, LVS 12 of 12 items | `routed-seventh`, `5abec5e` |
@@ -52,11 +54,12 @@ Closed:
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
 - The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
 - The side-by-side test of the ring merge (`make compare-merge`, `cc0f4c7`): the merge of release 1.1 and the working merge on the same random columns, compared at every port in every cycle, with bad cases that must differ.
-- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, and 830 s at `738654c`, under the aim of 20 minutes. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
+- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, and 830 s at `738654c`, under the aim of 20 minutes. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
-- Setup at the slow corner: -1.330 ns (TNS -729 ns, 1,725 endpoints) in `routed-seventh`. The failing paths run into the window banks' retired records from their entries, the registered reduction `apply_sum` and the banks' `retired_source_q`: about 30 levels over 800 to 1,000 um, with little clock skew on them. The attempts, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). Useful skew is bounded by the plan's spread, since the latest failing retired record already arrives within 0.09 ns of the latest register.
-- Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), but has not been routed. The third, a retimed order of the seam pools' entries, removes its own groups but is within a placement's spread alone and worse on top of the copy match cut, so it is left out (`runs/placed_seam_order.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open.
+- Setup at the slow corner: -1.330 ns (TNS -729 ns, 1,725 endpoints) in `routed-seventh`, the release layout, and -1.201 ns (TNS -421 ns, 1,231 endpoints) in `routed-eighth` with the copy match cut. The failing paths run into the window banks' retired records from their entries, the registered reduction `apply_sum` and the banks' `retired_source_q`: about 30 levels over 800 to 1,000 um, with little clock skew on them. The attempts, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). Useful skew is bounded by the plan's spread, since the latest failing retired record already arrives within 0.09 ns of the latest register.
+- Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), and the signed-off slack from -1.330 ns (TNS -729 ns) in release 1.1 to -1.201 ns (-421 ns) in run `routed-eighth`. There a third of the TNS runs from the registered reduction into the retired records over about 1,050 um, and the two worst endpoints are the clock gating checks of two ring port write data registers, from a bank's `reader_active_q` over 39 levels, whose gate is clocked 1.0 ns before the registers. The third, a retimed order of the seam pools' entries, removes its own groups but is within a placement's spread alone and worse on top of the copy match cut, so it is left out (`runs/placed_seam_order.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open.
+- The clock tree of `routed-eighth` (`runs/routed_eighth.rst`): with the copy match cut's placement the tree stage builds a tree 0.10 ns deeper than for the release RTL, the gated registers come out 0.10 ns later than the ungated ones once extracted, and the size table access gate hangs on a leaf at 2.35 ns. The skew stage then pads 742 chains up to 2.46 ns, with `sg13g2_buf_2` pad buffers that drive up to seven registers. The mean insertion delay (2.562 ns), ring B odd's SRAM lead (0.810 ns) and the typical-corner clock slew at 20 pins (174.9 ps) miss, each listed in `signoff/pending`. Several of the late gated groups are the capture registers of failing setup paths (the bank 1 retired records, its close stage, a ring port's write data), so pulling them in to meet the mean costs those paths the same amount (`make clock-groups` gives each group's setup slack).
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.472 ns where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was made in sittings (below), not as one uninterrupted `make signoff` from a clean checkout.
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag.
