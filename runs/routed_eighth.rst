@@ -6,7 +6,7 @@ This is the first whole run since release 1.1. It routes the RTL of ``ed94fe8`` 
 - The first sitting ran synthesis through the skew stage and stopped in the ECO stage. The setup repair tried to remove a buffer on the worst path, and the incremental global route's tree for the joined net reached one of its two loads (``RSZ-0074``).
 - A first change, routing the hold buffers' nets globally between the hold and the setup repair, stopped at the same net in a short second sitting and was dropped.
 - Commit ``4529739`` changed only ``flow/scripts/eco.tcl``: a miss beyond the ECO's window of 0.5 ns gets no buffer removal, as it already got no new buffers. The clone was moved to that commit, and ``make signoff NUM_CORES=14`` kept every stage through the skew stage, since their inputs had not changed, and ran the ECO, the final stage, the GDS, the views, the whole sign-off run with ``--record`` and the own checks.
-- The own checks also ran once beside the sign-off command, in the same clone on the same final database (``scripts/run_checks.sh`` with the list of ``make signoff``, 2 threads). The figures below are from that run; ``make signoff`` ran them again after the sign-off command.
+- The own checks also ran once beside the sign-off command, in the same clone on the same final database (``scripts/run_checks.sh`` with the list of ``make signoff``, 2 threads). The figures below are from that run. ``make signoff`` started them again after the sign-off command, and that second pass was stopped at the clock tree check, after latency, four-state, undriven and TopMetal2 had passed again, so ``make signoff`` itself did not finish.
 
 Commits ``9975bd9`` and ``a295b8a`` came after it and change no stage's result: a report (``make clock-groups``) and the clock gate walk of the tree stage moved into a file of its own, which changes the tree stage's hash but not what it does.
 
