@@ -23,10 +23,15 @@ export SRAM_LEAD_TOLERANCE = 0.05
 export TAP_BUFFER = sg13g2_buf_8
 export TAP_BUFFER_DELAY = 0.15
 export CLOCK_BALANCE_TOLERANCE = 0.1
+# One of the tree builder's delay buffers comes off the register trunk, about 0.15 ns.
+export CLOCK_TRUNK_DELAY_CUT = 1
+# Gated branches aim this far ahead of the ungated registers, as their estimate reads early.
+export CLOCK_GATED_LEAD = 0.08
 # Gated branches that stay early are delayed by a chain of these, at first taken at this delay each.
 export CLOCK_PAD_BUFFER = sg13g2_buf_2
 export CLOCK_PAD_DELAY = 0.1
 export CLOCK_GATE_REACH = 400
+export CLOCK_GATE_FAR_REACH = 800
 export CLOCK_LEAF_SPAN = 400
 export CLOCK_SINK_SPREAD = 300
 # Clock wire rating for placement estimates, in kohm and pF per um. Fitted to the extracted clock

@@ -334,6 +334,52 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $copy_output
 }
+
+# take delay buffers off the register trunk
+# The tree builder delays the ungated register tree by a chain of buffers at the root until it meets
+# the deepest gated branch. That put the mean insertion delay of run routed-eighth at 2.56 ns on
+# extracted wires, over the plan's 2.5 ns. The last buffers of the chain come off, and the steps
+# below bring the gated branches to the ungated registers. The gates that they hang on the register
+# tree load it, which took back 0.14 ns of the 0.15 ns that one buffer gave, but the mean of all
+# registers still came out 0.07 ns lower on the placement of run routed-eighth.
+set core_net [[$block findBTerm clk_core] getNet]
+set split_net $core_net
+while {[llength [net_loads $split_net]] == 1} {
+  set output [[[lindex [net_loads $split_net] 0] getInst] findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    break
+  }
+  set split_net [$output getNet]
+}
+set trunk {}
+foreach iterm [net_loads $split_net] {
+  set chain {}
+  set inst [$iterm getInst]
+  while {[string match delaybuf_* [$inst getName]]} {
+    lappend chain $inst
+    set loads [net_loads [[$inst findITerm X] getNet]]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+  }
+  if {[llength $chain] > [llength $trunk]} {
+    set trunk $chain
+  }
+}
+set cut [expr {min($::env(CLOCK_TRUNK_DELAY_CUT), [llength $trunk])}]
+foreach inst [lreverse [lrange $trunk [expr {[llength $trunk] - $cut}] end]] {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [net_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts "cts: [$inst getName] taken off the register trunk"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "cts: $cut of [llength $trunk] delay buffers taken off the register trunk below [$split_net getName]"
 propagate_clocks
 estimate_parasitics -placement
 check_clocked "after the tree"
@@ -368,9 +414,9 @@ proc tree_nets {net} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    # Pad chains offer no tap, since a load there would move the gate behind them.
+    # Pad chains and gate tap buffers offer no tap, since a load there would move the gate behind them.
     if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]
-        || [string match clock_pad_* [[$iterm getInst] getName]]} {
+        || [string match clock_pad_* [[$iterm getInst] getName]] || [string match gate_tap_* [[$iterm getInst] getName]]} {
       continue
     }
     set output [[$iterm getInst] findITerm X]
@@ -384,11 +430,10 @@ proc tree_nets {net} {
   return $found
 }
 
-# connect a clock input to the tap whose arrival, plus the delay behind the input, comes nearest the target
+# the tap whose arrival, plus the delay behind a clock input at x y, comes nearest the target
 # A tap must stay under the fanout limit. The wire to the input is rated at 0.2 ps per um, and a far
 # tap pays a small penalty, so that among equal taps the nearest wins.
-proc hang_on_tree {input taps delay target {reach 1e9}} {
-  lassign [$input getAvgXY] found x y
+proc best_tap {x y taps delay target reach} {
   set best ""
   set best_cost 1e9
   foreach tap $taps {
@@ -408,6 +453,13 @@ proc hang_on_tree {input taps delay target {reach 1e9}} {
       set best [list $net $arrival $distance $estimate]
     }
   }
+  return $best
+}
+
+# connect a clock input to its best tap
+proc hang_on_tree {input taps delay target {reach 1e9}} {
+  lassign [$input getAvgXY] found x y
+  set best [best_tap $x $y $taps $delay $target $reach]
   if {$best eq ""} {
     error "cts: no tap for [[$input getInst] getName]"
   }
@@ -435,9 +487,44 @@ proc clock_buffer {name loads x y} {
   return $buffer
 }
 
-# hang the divider's gate so that the register clock registers meet the core register mean
+# mean arrival of the core registers under no clock gate
+proc ungated_mean {} {
+  set gated [dict create]
+  foreach inst [$::block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      foreach pin [gated_registers $inst] {
+        dict set gated $pin 1
+      }
+    }
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [dict exists $gated [$inst getName]/[[$iterm getMTerm] getName]]
+        || "clk_core" ni [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+      continue
+    }
+    lappend arrivals [rise_arrival [get_full_name $pin]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "cts: %5d core registers under no clock gate, mean clock arrival %.3f ns" [llength $arrivals] $mean]
+  return $mean
+}
+
+# the target of the gated branches
+# Gated branches are balanced to the ungated registers, which no step below hangs elsewhere, and
+# not to the mean of all registers, which rose by 0.08 ns over these steps in run routed-eighth as
+# early branches were delayed and late ones found no earlier tap. On extracted wires that run's
+# gated branches came out 0.09 ns later against their estimate than the ungated tree did, so they
+# aim early by CLOCK_GATED_LEAD.
+proc gate_target {} {
+  return [expr {[ungated_mean] - $::env(CLOCK_GATED_LEAD)}]
+}
+
+# hang the divider's gate so that the register clock registers meet the gated target
 # Its delay to those registers is measured first with the gate on the clock root.
-set core_mean [register_mean clk_core]
+set gate_target [gate_target]
 set core_net [[$block findBTerm clk_core] getNet]
 $divider_clock connect $core_net
 estimate_parasitics -placement
@@ -445,19 +532,19 @@ set divider_clock_name [$divider_gate getName]/CLK
 set delay [expr {[register_mean clk_axil] - [rise_arrival $divider_clock_name]}]
 puts [format "cts: register clock tree %.3f ns from the divider's clock pin" $delay]
 for {set round 0} {$round < 3} {incr round} {
-  set expected [hang_on_tree $divider_clock [tree_nets $core_net] $delay $core_mean]
+  set expected [hang_on_tree $divider_clock [tree_nets $core_net] $delay $gate_target]
   estimate_parasitics -placement
   set axil_mean [register_mean clk_axil]
-  if {abs($axil_mean - $core_mean) < $::env(CLOCK_BALANCE_TOLERANCE)} {
+  if {abs($axil_mean - $gate_target) < $::env(CLOCK_BALANCE_TOLERANCE)} {
     break
   }
   set delay [expr {$delay + $axil_mean - $expected}]
 }
 
-# move each gated branch toward the core register mean
+# move each gated branch toward the target
 # The tree builder balances the clock gates' branches coarsely. On routed-third their means ran from
 # 2.77 to 3.54 ns, and the gated branches alone made the register spread of 0.8 ns. A gate whose
-# registers miss the mean by more than the tolerance is hung on a nearby tap of the ungated tree.
+# registers miss the target by more than the tolerance is hung on a nearby tap of the ungated tree.
 # Only gates on the ungated core tree move. The register clock's gates stay below the divider.
 set core_taps [tree_nets $core_net]
 set gates {}
@@ -470,6 +557,51 @@ foreach net [concat [list $core_net] [lmap tap $core_taps {lindex $tap 0}]] {
   }
 }
 puts "cts: [llength $gates] clock gates on the core clock tree"
+
+# hang a gate, or the tap buffer ahead of it, nearest the target
+# Taps near the merge are often full under the fanout limit. Where no free tap within reach comes
+# within half the tolerance, a tap buffer beside the gate is hung a level higher up, where nets
+# have room, if that comes nearer. A gate that still misses by twice the tolerance looks for both
+# within a longer reach. The size table's gate on the south edge found no tap within reach in time
+# for its registers, which ended 0.39 ns late on the placement of run routed-eighth. The longer
+# reach is kept for such gates, since long tap wires load the tree above all registers.
+set gate_taps 0
+proc tap_error {tap target} {
+  return [expr {$tap eq "" ? 1e9 : abs([lindex $tap 3] - $target)}]
+}
+proc hang_gate {gate mean target} {
+  set input [$gate findITerm CLK]
+  set driver [net_driver [$input getNet]]
+  if {$driver ne "" && [string match gate_tap_* [$driver getName]]} {
+    set input [$driver findITerm A]
+  }
+  set below [expr {$mean - [rise_arrival [[$input getInst] getName]/[[$input getMTerm] getName]]}]
+  set buffered_below [expr {$below + $::env(TAP_BUFFER_DELAY)}]
+  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  lassign [$input getAvgXY] found x y
+  foreach reach [list $::env(CLOCK_GATE_REACH) $::env(CLOCK_GATE_FAR_REACH)] {
+    set buffer 0
+    set error [tap_error [best_tap $x $y $::core_taps $below $target $reach] $target]
+    if {[$input getInst] eq $gate && $error > $tolerance / 2} {
+      set buffered_error [tap_error [best_tap $x $y $::core_taps $buffered_below $target $reach] $target]
+      if {$buffered_error < $error} {
+        set buffer 1
+        set error $buffered_error
+      }
+    }
+    if {$error <= 2 * $tolerance} {
+      break
+    }
+  }
+  if {$buffer} {
+    $input disconnect
+    set tap_buffer [clock_buffer gate_tap_$::gate_taps [list $input] $x $y]
+    incr ::gate_taps
+    hang_on_tree [$tap_buffer findITerm A] $::core_taps $buffered_below $target $reach
+  } else {
+    hang_on_tree $input $::core_taps $below $target $reach
+  }
+}
 for {set round 0} {$round < 2} {incr round} {
   set moved 0
   foreach gate $gates {
@@ -478,20 +610,18 @@ for {set round 0} {$round < 2} {incr round} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {rise_arrival $pin}]] / [llength $pins]}]
-    if {abs($mean - $core_mean) <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+    if {abs($mean - $gate_target) <= $::env(CLOCK_BALANCE_TOLERANCE)} {
       continue
     }
-    set clock [$gate findITerm CLK]
-    set below [expr {$mean - [rise_arrival [$gate getName]/CLK]}]
-    hang_on_tree $clock $core_taps $below $core_mean $::env(CLOCK_GATE_REACH)
+    hang_gate $gate $mean $gate_target
     incr moved
   }
-  puts "cts: round $round, $moved clock gates moved toward the register mean"
+  puts "cts: round $round, $moved clock gates moved toward the target, $gate_taps tap buffers in all"
   if {$moved == 0} {
     break
   }
   estimate_parasitics -placement
-  set core_mean [register_mean clk_core]
+  set gate_target [gate_target]
 }
 
 # delay the gated branches that stay early
@@ -509,29 +639,33 @@ proc gated_mean {gate} {
 set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
 set pad_delay $::env(CLOCK_PAD_DELAY)
 set pads 0
+
+# a chain of pad buffers ahead of a clock input
+proc pad_ahead {input count x y} {
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_pad_$::pads
+    set pad [odb::dbInst_create $::block $::pad_master $name]
+    set pad_net [odb::dbNet_create $::block ${name}_net]
+    $pad_net setSigType CLOCK
+    set tap [$input getNet]
+    $input disconnect
+    [$pad findITerm A] connect $tap
+    [$pad findITerm X] connect $pad_net
+    $input connect $pad_net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    incr ::pads
+  }
+}
 for {set round 0} {$round < 3} {incr round} {
   set padded [dict create]
   foreach gate $gates {
     set mean [gated_mean $gate]
-    if {$mean eq "" || $core_mean - $mean <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+    if {$mean eq "" || $gate_target - $mean <= $::env(CLOCK_BALANCE_TOLERANCE)} {
       continue
     }
-    set count [expr {max(1, int(($core_mean - $mean) / $pad_delay + 0.5))}]
-    set clock [$gate findITerm CLK]
-    for {set index 0} {$index < $count} {incr index} {
-      set name clock_pad_$pads
-      set pad [odb::dbInst_create $block $pad_master $name]
-      set pad_net [odb::dbNet_create $block ${name}_net]
-      $pad_net setSigType CLOCK
-      set tap [$clock getNet]
-      $clock disconnect
-      [$pad findITerm A] connect $tap
-      [$pad findITerm X] connect $pad_net
-      $clock connect $pad_net
-      $pad setLocation {*}[$gate getLocation]
-      $pad setPlacementStatus PLACED
-      incr pads
-    }
+    set count [expr {max(1, int(($gate_target - $mean) / $pad_delay + 0.5))}]
+    pad_ahead [$gate findITerm CLK] $count {*}[$gate getLocation]
     dict set padded $gate [list $mean $count]
   }
   puts [format "cts: round %d, %d clock gates delayed at %.3f ns a pad buffer, %d pad buffers in all" \
@@ -540,7 +674,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   estimate_parasitics -placement
-  set core_mean [register_mean clk_core]
+  set gate_target [gate_target]
   set shift 0.0
   set added 0
   dict for {gate before} $padded {
@@ -550,6 +684,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set pad_delay [expr {max(0.05, $shift / $added)}]
 }
+set core_mean [register_mean clk_core]
 
 # hang each SRAM ahead of the core registers
 # The SRAM branches are measured after hanging and hung again with the error taken into the delay
@@ -601,6 +736,26 @@ dict for {buffer best} $best_taps {
 }
 estimate_parasitics -placement
 set core_mean [register_mean clk_core]
+
+# delay the SRAM clocks that lead by too much
+# Taps lie a buffer level apart, so a branch can stay 0.15 to 0.2 ns early, and ring B's odd bank
+# led by 0.81 ns on extracted wires in run routed-eighth. Such a branch gets pad buffers ahead of
+# its tap buffer, at the delay that the gate pads measured.
+set sram_pads 0
+dict for {buffer delay} $sram_buffers {
+  set lead [expr {$core_mean - [rise_arrival [$buffer getName]/X]}]
+  set count [expr {int(($lead - $::env(SRAM_CLOCK_LEAD)) / $pad_delay + 0.5)}]
+  if {$lead - $::env(SRAM_CLOCK_LEAD) <= $::env(SRAM_LEAD_TOLERANCE) || $count < 1} {
+    continue
+  }
+  pad_ahead [$buffer findITerm A] $count {*}[$buffer getLocation]
+  incr sram_pads $count
+  puts [format "cts: %s leads by %.3f ns, %d pad buffers ahead of it" [$buffer getName] $lead $count]
+}
+if {$sram_pads > 0} {
+  estimate_parasitics -placement
+  set core_mean [register_mean clk_core]
+}
 
 # keep the core clock tree out of the macro column
 # The tree builder joins loads in different SRAM channels by nets that cross the macros between

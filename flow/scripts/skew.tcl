@@ -73,10 +73,14 @@ proc measure {odb prefix label} {
 }
 
 # a chain of pad buffers from a tap to the given clock inputs
-proc pad_chain {tap inputs count x y} {
+# The last buffer of a chain that drives registers itself takes the given master, so that their clock
+# edges stay as sharp as under the leaf buffer that drove them. In run routed-eighth chains of
+# sg13g2_buf_2 alone drove up to seven registers, at up to 175 ps at the typical corner.
+proc pad_chain {tap inputs count x y {last_master ""}} {
   for {set index 0} {$index < $count} {incr index} {
     set name clock_skew_pad_$::pads
-    set pad [odb::dbInst_create $::block $::pad_master $name]
+    set master [expr {$index == $count - 1 && $last_master ne "" ? $last_master : $::pad_master}]
+    set pad [odb::dbInst_create $::block $master $name]
     set pad_net [odb::dbNet_create $::block ${name}_net]
     $pad_net setSigType CLOCK
     [$pad findITerm A] connect $tap
@@ -101,6 +105,7 @@ proc pad_chain {tap inputs count x y} {
 set summary [open $reports/skew.txt w]
 set target $::env(CLOCK_SPREAD_TARGET)
 set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+set last_master [[ord::get_db] findMaster $::env(CLOCK_PAD_LAST_BUFFER)]
 set pad_delay $::env(CLOCK_PAD_DELAY)
 set pads 0
 set odb $results/11_fill.odb
@@ -141,7 +146,8 @@ for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $latest - $earliest > 
         incr sum_y $y
       }
       pad_chain $net [lmap entry $early {lindex $entry 1}] $count \
-        [expr {$sum_x / [llength $early]}] [expr {$sum_y / [llength $early]}]
+        [expr {$sum_x / [llength $early]}] [expr {$sum_y / [llength $early]}] \
+        [expr {[llength $early] > 1 ? $last_master : ""}]
     }
     lappend padded [list [lmap entry $early {lindex $entry 1}] $first $count]
   }
