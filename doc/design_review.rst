@@ -174,7 +174,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The spread, the mean insertion delay and the SRAM lead are measured over the registers outside the named skew groups, in the skew stage and in the clock tree check, and each group's delay is checked against its stated value.
      - the clock tree check, with a bad case of a named group off its stated delay
-     - open: no register group is skewed on purpose, so the stage and the check still measure every register. In run ``routed-eighth`` the tree itself left the bank 1 retired records, its close stage and a ring port's write data 0.24 to 0.33 ns after the ungated registers' mean, and the skew stage's floor then raised the mean to 2.562 ns, the case's outcome without a named group (``runs/routed_eighth.rst``)
+     - open: no register group is skewed on purpose, so the stage and the check still measure every register. In run ``routed-eighth`` the tree itself left the bank 1 retired records, its close stage and a ring port's write data 0.24 to 0.33 ns after the ungated registers' mean, and the skew stage's floor then raised the mean to 2.562 ns, the case's outcome without a named group (``runs/routed_eighth.rst``). The tree stage of ``479321a`` balances the gated branches to the ungated registers, and run ``routed-ninth`` meets the mean (2.437 ns), the spread and every SRAM lead. The bank 1 retired records then arrive 0.06 ns before the ungated mean and 0.5 ns before the entries that feed them, so a named group for them is the next use of this case
    * - SC-5
      - The deferred update's placement, repaired at the worst endpoint alone, stopped after 131 iterations at -1.970 ns and left a fanout on ``sg13g2_buf_1`` chains with 0.94 ns edges. A 24-level path that the cut does not touch went from +0.972 to -1.891 ns, and the placement read -1.957 ns against -0.887 ns.
      - medium

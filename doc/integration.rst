@@ -1,9 +1,9 @@
 ILION-SED integration notes
 ===========================
 
-ILION-SED is hardened flat as one block, ``ilion_sed``, on IHP SG13G2. You place one instance of it in the chip and join it to the chip's clock, resets, register bus, sample source, event sink, scan controller and power grid. This note gives what you need for that. The figures come from the release run ``routed-seventh`` (release 1.1, commit ``5abec5e``, with the RTL of ``fd95532``) unless a figure names another run.
+ILION-SED is hardened flat as one block, ``ilion_sed``, on IHP SG13G2. You place one instance of it in the chip and join it to the chip's clock, resets, register bus, sample source, event sink, scan controller and power grid. This note gives what you need for that. The figures come from the release run ``routed-ninth`` (release 1.2, commit ``943dadd`` with the flow of ``479321a`` and the RTL of ``ed94fe8``) unless a figure names another run.
 
-The block is not signed off. Sign-off fails setup at the slow corner in the functional mode, with a worst slack of -1.330 ns inside the block and 1,725 endpoints missing by 729 ns in all. Hold is met in both modes at every corner. The README lists what else is still open.
+The block is not signed off. Sign-off fails setup at the slow corner in the functional mode, with a worst slack of -1.048 ns inside the block and 1,050 endpoints missing by 361 ns in all. Hold is met in both modes at every corner. The README lists what else is still open.
 
 Views
 -----
@@ -35,7 +35,7 @@ The die is 2,935 x 2,260 um. The south-west rectangle from (0, 0) to (977.76, 75
 
 The abstract states the L-shaped outline twice. An ``OVERLAP`` obstruction covers the L as two rectangles, (977.76, 0) to (2935, 756) and (0, 756) to (2935, 2260), so a placer that honours ``OVERLAP`` can place the monitor in the keep-out. The same two rectangles obstruct Metal1 to Metal5 and TopMetal1, so your router can use every layer in the keep-out. TopMetal2 is not obstructed anywhere, because the block leaves it to the chip.
 
-No layer of the block's layout reaches into the keep-out, and the layout's boundary shape (189/4) is an L-shaped polygon that follows the outline. Keep the monitor's own wells and implants at the kit's spacing from the keep-out's edges. The abstract check (``make check-abstract``) finds no shape of either view in the keep-out on the layout of ``routed-seventh``. It tests each layout shape by its own outline, since the box of the L-shaped boundary covers the keep-out.
+No layer of the block's layout reaches into the keep-out, and the layout's boundary shape (189/4) is an L-shaped polygon that follows the outline. Keep the monitor's own wells and implants at the kit's spacing from the keep-out's edges. The abstract check (``make check-abstract``) finds no shape of either view in the keep-out on the layout of ``routed-ninth``. It tests each layout shape by its own outline, since the box of the L-shaped boundary covers the keep-out.
 
 Pins
 ----
@@ -249,7 +249,7 @@ Signal pins are 0.20 x 0.72 um on Metal2 (north and south edges) and Metal3 (eas
 Clocks
 ------
 
-``clk_core`` enters on the north edge at x = 2,119.68 um. It runs at 8.333 ns (120 MHz) at the slow corner. Its tree reaches the registers after the insertion delays below, taken from the models' clock tree arcs. The port budgets count from the mean arrival at the registers, and the hand-off constraints name the register nearest that mean at both corners (``u_ring_merge.u_queue.g_entry[3].u_entry.q[0]$_DFF_PN0_/CLK``).
+``clk_core`` enters on the north edge at x = 2,119.68 um. It runs at 8.333 ns (120 MHz) at the slow corner. Its tree reaches the registers after the insertion delays below, taken from the models' clock tree arcs. The port budgets count from the mean arrival at the registers, and the hand-off constraints name the register nearest that mean at both corners (``u_ring_merge.g_seam[1].u_pool.g_entry[3].u_record.q[14]$_DFF_PN0_/CLK``).
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +258,17 @@ Clocks
      - Slow corner
      - Fast corner
    * - ``clk_core`` insertion delay, earliest to latest clock pin
-     - 1.418 to 2.364 ns
-     - 0.706 to 1.135 ns
+     - 1.456 to 2.399 ns
+     - 0.704 to 1.172 ns
    * - mean arrival at the registers, and the reference register
      - 2.321 ns, 2.321 ns
-     - 1.056 ns, 1.056 ns
+     - 1.044 ns, 1.045 ns
    * - ``axil_aclk`` after ``clk_core``, rising edge at no load
-     - 1.869 ns
-     - 0.855 ns
+     - 1.795 ns
+     - 0.817 ns
    * - ``axil_aclk`` after ``clk_core``, rising edge at 20 fF
-     - 1.893 ns (interpolated)
-     - 0.865 ns (interpolated)
+     - 1.819 ns (interpolated)
+     - 0.828 ns (interpolated)
 
 ``axil_aclk`` is ``clk_core`` divided by two in the block's clock gate and buffered to the north edge at x = 1,420.80 um. It is high for one ``clk_core`` high phase in every two periods, so its rising edges follow every other rising edge of ``clk_core``. Which of the two is fixed when the divider restarts, two core cycles after a reset ends, so no fixed phase to an outside count can be assumed. The model gives it as a combinational arc from ``clk_core`` and declares the division as a generated clock. Define it in your constraints as
 
@@ -300,7 +300,7 @@ Scan
 
 Scan is full, in eight chains from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` and ``scan_mode`` are both high while shifting and low in functional use. ``scan_mode`` bypasses the reset synchronizers, so hold both resets inactive while you shift.
 
-.. list-table:: Chain lengths after stitching (run ``routed-seventh``)
+.. list-table:: Chain lengths after stitching (run ``routed-ninth``)
    :header-rows: 1
 
    * - Chain
@@ -313,14 +313,14 @@ Scan is full, in eight chains from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`
      - 6
      - 7
    * - Flip-flops
-     - 1,641
-     - 1,641
-     - 1,641
-     - 1,641
-     - 1,641
-     - 1,641
-     - 1,641
-     - 1,642
+     - 1,637
+     - 1,637
+     - 1,637
+     - 1,637
+     - 1,637
+     - 1,637
+     - 1,637
+     - 1,638
 
 Shift at 25 MHz or slower. In the ``shift`` constraints every scan, sample, stream and register port has a budget of 16 ns (40% of the period) each way against the mean arrival of ``clk_core``.
 
@@ -334,16 +334,16 @@ The supply pins are vertical TopMetal1 stripes, 4 um wide, 29 for VDD and 29 for
 
    * - Rail
      - Limit
-     - Block's own static drop (``routed-seventh``)
+     - Block's own static drop (``routed-ninth``)
      - Left to the chip
    * - VDD
      - 3%
-     - 0.27% (3.3 mV)
-     - 2.73%
+     - 0.28% (3.4 mV)
+     - 2.72%
    * - VSS
      - 3%
-     - 0.09% (1.1 mV)
-     - 2.91%
+     - 0.10% (1.2 mV)
+     - 2.90%
 
 The drops add, so the chip's grid down to these feed points may drop at most what is left. The block uses no TopMetal2. Your straps over it must keep the kit's rule TM2.bR: 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um, straps and rings included.
 
@@ -352,27 +352,24 @@ Antennas
 
 The block's own antenna repair covers the wires inside it. At its pins it adds nothing for you. The abstract carries no antenna values, so your antenna check cannot see the gates behind the block's inputs.
 
-.. list-table:: What the block pins connect to, from ``scripts/pin_map.tcl`` (run ``routed-seventh``)
+.. list-table:: What the block pins connect to, from ``scripts/pin_map.tcl`` (run ``routed-ninth``)
    :header-rows: 1
 
    * - Pins
      - Connected inside
      - Gate or diffusion area on the pin (um2)
-   * - 123 inputs
+   * - 122 inputs
      - ``sg13g2_dlygate4sd3_1`` (hold delay at the port)
      - gate 0.1092
-   * - 65 inputs
+   * - 67 inputs
      - ``sg13g2_buf_4``
      - gate 0.3146
    * - ``clk_core``
      - ``sg13g2_buf_16``
      - gate 1.4508
    * - ``s_axil_araddr[2]``
-     - ``sg13g2_buf_1`` and one ``sg13g2_antennanp`` diode
-     - gate 0.1807
-   * - ``s_axil_araddr[3]``
-     - ``sg13g2_buf_1``
-     - gate 0.1807
+     - two ``sg13g2_buf_1`` and three ``sg13g2_antennanp`` diodes
+     - gate 0.3614
    * - 6 inputs
      - nothing, unread (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axil_wdata[31:30]``)
      -
@@ -436,7 +433,7 @@ The port budgets of the functional mode are below. Each counts from the mean arr
 
 ``make compare-model`` (``scripts/compare_model.tcl``) reads each model back in OpenROAD, with the abstract, in a one-instance wrapper that carries the budgets above (the mean arrival added to the ``clk_core`` budgets, ``axil_aclk`` and the multicycle paths as in Clocks), and sets its worst slack through each port group next to the routed block's own at that corner. The block side reads the extracted SPEF and the original constraints with one corner loaded, as sign-off does.
 
-.. list-table:: Worst slack in ns, routed block (sign-off's way, one corner a session) against its model at the same budgets, run ``routed-seventh``
+.. list-table:: Worst slack in ns, routed block (sign-off's way, one corner a session) against its model at the same budgets, run ``routed-ninth``
    :header-rows: 1
 
    * - Ports
@@ -449,125 +446,126 @@ The port budgets of the functional mode are below. Each counts from the mean arr
      - Model less block
    * - ``smp_*`` inputs
      - setup
-     - 2.954
-     - 3.069
-     - +0.115
-     - 4.048
-     - 4.128
-     - +0.080
+     - 2.737
+     - 2.848
+     - +0.112
+     - 4.011
+     - 4.095
+     - +0.083
    * - ``evt_*`` inputs
      - setup
-     - 0.624
-     - 0.762
-     - +0.138
-     - 2.880
-     - 2.995
-     - +0.115
+     - -0.034
+     - 0.105
+     - +0.139
+     - 2.695
+     - 2.777
+     - +0.082
    * - ``evt_*`` outputs
      - setup
-     - 2.757
-     - 3.005
-     - +0.249
-     - 3.729
-     - 3.801
-     - +0.072
+     - 2.888
+     - 3.142
+     - +0.254
+     - 3.769
+     - 3.845
+     - +0.076
    * - ``s_axil_*`` inputs
      - setup
-     - 1.480
-     - 1.885
-     - +0.405
-     - 5.597
-     - 5.751
-     - +0.154
+     - 2.309
+     - 2.679
+     - +0.370
+     - 6.007
+     - 6.144
+     - +0.136
    * - ``s_axil_*`` outputs
      - setup
-     - 7.093
-     - 7.154
-     - +0.061
-     - 7.713
-     - 7.738
-     - +0.025
+     - 6.993
+     - 7.135
+     - +0.142
+     - 7.700
+     - 7.743
+     - +0.043
    * - ``scan_*`` inputs
      - setup
-     - 3.262
-     - 3.338
-     - +0.076
-     - 4.148
-     - 4.215
-     - +0.067
+     - 3.255
+     - 3.326
+     - +0.071
+     - 4.110
+     - 4.171
+     - +0.061
    * - ``scan_*`` outputs
      - setup
-     - 3.271
-     - 3.522
-     - +0.250
-     - 4.222
-     - 4.295
-     - +0.073
+     - 3.492
+     - 3.750
+     - +0.258
+     - 4.260
+     - 4.338
+     - +0.078
    * - ``smp_*`` inputs
      - hold
-     - 0.738
-     - 1.179
-     - +0.442
-     - 0.226
-     - 0.393
-     - +0.168
+     - 0.650
+     - 1.108
+     - +0.458
+     - 0.153
+     - 0.334
+     - +0.181
    * - ``evt_*`` inputs
      - hold
-     - 0.684
-     - 1.128
-     - +0.444
-     - 0.238
-     - 0.404
-     - +0.166
+     - 0.878
+     - 1.355
+     - +0.477
+     - 0.286
+     - 0.467
+     - +0.180
    * - ``evt_*`` outputs
      - hold
-     - 0.467
-     - 0.308
-     - -0.159
-     - 0.174
-     - 0.137
-     - -0.037
+     - 0.407
+     - 0.234
+     - -0.173
+     - 0.152
+     - 0.107
+     - -0.044
    * - ``s_axil_*`` inputs
      - hold
-     - 0.162
-     - 0.261
-     - +0.100
-     - 0.052
-     - 0.098
-     - +0.046
+     - 0.200
+     - 0.293
+     - +0.094
+     - 0.061
+     - 0.105
+     - +0.044
    * - ``s_axil_*`` outputs
      - hold
-     - 0.382
-     - 0.503
+     - 0.420
+     - 0.542
      - +0.122
-     - 0.118
-     - 0.170
-     - +0.051
+     - 0.129
+     - 0.180
+     - +0.052
    * - ``scan_*`` inputs
      - hold
-     - 0.562
-     - 1.034
-     - +0.472
-     - 0.191
-     - 0.369
-     - +0.177
+     - 0.262
+     - 0.699
+     - +0.437
+     - 0.084
+     - 0.246
+     - +0.162
    * - ``scan_*`` outputs
      - hold
-     - 0.516
-     - 0.360
-     - -0.156
+     - 0.512
+     - 0.345
+     - -0.167
      - 0.174
-     - 0.137
-     - -0.037
+     - 0.131
+     - -0.043
 
 A positive difference means the model is optimistic. Treat the models with these margins:
 
-- Input hold is optimistic by up to 0.47 ns at the slow corner and 0.18 ns at the fast one. Do not spend the model's hold margin on the ``smp_``, ``evt_tready`` and ``scan_in`` inputs. Time those paths flat from the netlist and the SPEF, or keep that much hold margin at the top.
-- Setup is optimistic by up to 0.41 ns at the slow corner (``s_axil_`` inputs) and 0.15 ns at the fast one.
-- Output hold is pessimistic by up to 0.16 ns at the slow corner and 0.04 ns at the fast one, so the model shows the ``evt_`` outputs at +0.308 ns where the block has +0.467 ns.
+- Input hold is optimistic by up to 0.48 ns at the slow corner and 0.18 ns at the fast one. Do not spend the model's hold margin on the ``smp_``, ``evt_tready`` and ``scan_in`` inputs. Time those paths flat from the netlist and the SPEF, or keep that much hold margin at the top.
+- Setup is optimistic by up to 0.37 ns at the slow corner (``s_axil_`` inputs) and 0.14 ns at the fast one.
+- Output hold is pessimistic by up to 0.17 ns at the slow corner and 0.04 ns at the fast one, so the model shows the ``evt_`` outputs at +0.234 ns where the block has +0.407 ns.
+- The ``evt_tready`` input misses setup inside the block by 0.034 ns at the slow corner at its budget of 3.8 ns, one of the endpoints of the block's setup miss. Its model reads +0.105 ns.
 - The reset inputs are not compared, because the block bounds them by a maximum delay that the wrapper does not carry.
 
-The wrapper sets no derate. On the models of run ``routed-third``, with the block's 5% derates applied to the models' arcs at the top as well, the output hold slacks at the slow corner fell by a further 0.15 to 0.30 ns below the block's, so the models already carry the derates there. Set no derate on the models' arcs. That run was made by hand, is not part of ``make compare-model`` and was not repeated on ``routed-seventh``.
+The wrapper sets no derate. On the models of run ``routed-third``, with the block's 5% derates applied to the models' arcs at the top as well, the output hold slacks at the slow corner fell by a further 0.15 to 0.30 ns below the block's, so the models already carry the derates there. Set no derate on the models' arcs. That run was made by hand, is not part of ``make compare-model`` and was not repeated on later runs.
 
 The SRAMs have Liberty views at all three of the kit's corners, so no figure here rests on a typical-only view. Their timing is the kit's characterized model of the macro, which no extraction of the block reaches inside, and the fast view is characterized at -55 C while the cells are at -40 C. Figures of paths into and out of the SRAMs are estimates for that reason, among them the read paths and the SRAM clock lead that the README gives. No port arc of the models passes through an SRAM, since every port is registered at the boundary.
 
@@ -576,4 +574,4 @@ Constraints and parasitics
 
 The hand-off constraints are the block's own constraints with the sign-off helper resolved. In each mode the helper call that chose the reference register is replaced by that register's name, found from the final database with the tree built and both corners loaded, and nothing else changes. ``make check-handoff-sdc`` reads each of them on the final database with both corners loaded and without the helper. Both load with no warning and give the same worst slack as the originals at both corners, in all and through each port group. In a session with one corner loaded, as sign-off times the block, the helper picks the register nearest that corner's mean, and the slack of the port paths can then differ by the gap between the two registers' arrivals.
 
-The parasitics are extracted with OpenRCX and the kit's rules (``rcx_patterns.rules`` of the platform). Before extraction the cut resistances of the technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) are set on the database, because the platform's RC settings, which earlier runs used, leave a tenth of those there. The nominal result is written once for each corner with its capacitance unit scaled, 1.12 pF at the slow corner and 0.88 pF at the fast one. Resistance is not scaled, since the kit gives one rule set. This is how sign-off extracts, and the SPEF files of ``routed-seventh`` were made the same way. Both match sign-off's parasitics of that run line for line apart from the date line, and sign-off's files end with a newline that the views' files lack. They also match the flow's own extraction in the final stage, which has no via step, so on this layout the cut resistances in the database do not change OpenRCX's result. The step is kept so that the method stays sign-off's.
+The parasitics are extracted with OpenRCX and the kit's rules (``rcx_patterns.rules`` of the platform). Before extraction the cut resistances of the technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) are set on the database, because the platform's RC settings, which earlier runs used, leave a tenth of those there. The nominal result is written once for each corner with its capacitance unit scaled, 1.12 pF at the slow corner and 0.88 pF at the fast one. Resistance is not scaled, since the kit gives one rule set. This is how sign-off extracts, and the SPEF files of ``routed-ninth`` were made the same way. Both match sign-off's parasitics of that run line for line apart from the date line, and sign-off's files end with a newline that the views' files lack. They also match the flow's own extraction in the final stage, which has no via step, so on this layout the cut resistances in the database do not change OpenRCX's result. The step is kept so that the method stays sign-off's.
