@@ -497,5 +497,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0 (sign-off's DRC and LVS clean)
      - 199,629 after synthesis by sign-off's count; 130,734 placed
      - 2,132,490 final, with 821,070 of macros
+   * - ``routed-ninth``
+     - ``038d940`` through detailed placement, then ``479321a`` (the tree stage balanced to the ungated registers) through the views and ``943dadd`` (pending rows) for the sign-off run, in the same clean clone, 14 threads; release 1.2 (see ``routed_ninth.rst``)
+     - whole sign-off run in ``make signoff``: ``SIGNOFF OPEN``, setup open; views built; own checks 19 passed
+     - -1.048 sign-off; -1.267 routed before the ECO; -1.694 global-route estimate
+     - -361 sign-off (1,050 endpoints); -388 before the ECO
+     - +0.017 sign-off (fast corner); met in both modes at every corner
+     - 0
+     - 0 (sign-off's DRC and LVS clean)
+     - 199,629 after synthesis by sign-off's count; 130,190 placed
+     - 2,129,716 final, with 821,070 of macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

@@ -4,39 +4,38 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 <img src="doc/layout.png" alt="Final layout" width="360">
 
-The picture is the final layout of run `routed-seventh`, which release 1.1 hands off, drawn without fill (`make final-image`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
+The picture is the final layout of run `routed-ninth`, which release 1.2 hands off, drawn without fill (`make final-image`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** Release 1.1 hands off the layout of run `routed-seventh` (`runs/routed_seventh.rst`), built by `make signoff` at commit `5abec5e`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.330 ns in the ring merge and stands in `signoff/pending` after six recorded attempts. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the clock tree targets among them.
-
-Since release 1.1 the placement repair and the flow's timing of the forwarded register clock have changed, and three RTL cuts of the setup closure were tried, of which the copy match cut is in the RTL (below). Run `routed-eighth` (`runs/routed_eighth.rst`, `make signoff` at `4529739` in two sittings) routed them: setup at the slow corner improves to -1.201 ns (TNS -421 ns, 1,231 endpoints), but its clock tree misses the plan's mean insertion delay (2.562 ns) and one SRAM lead, and 20 register clock pins break the clock slew limit at the typical corner, where release 1.1 met all three. Release 1.1 therefore stays the hand-off, and the targets below are its figures unless a row names `routed-eighth`.
+**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
 
 ## Targets
 
-Measured figures come from the sign-off run of `routed-seventh` (flow of `5abec5e`, RTL of `fd95532`) unless a row names another run.
+Measured figures come from the sign-off run of `routed-ninth` (`479321a`, RTL of `ed94fe8`) unless a row names another run.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.333 ns | WNS -1.330 ns, TNS -729 ns, 1,725 of 26,859 endpoints (sign-off) | `routed-seventh`, `5abec5e` |
-| | | since: WNS -1.201 ns, TNS -421 ns, 1,231 of 26,795 endpoints (sign-off, copy match cut) | `routed-eighth`, `4529739` |
-| | | before: WNS -2.074 ns, TNS -2,995 ns, 3,365 endpoints (sign-off of the frozen RTL) | `routed-third`, `9f2ef3b` |
-| | | release 1.0: WNS -1.636 ns, TNS -1,048 ns, 2,115 endpoints | `routed-fifth`, `9ea9614` |
-| Core clock, typical and fast corners | 8.333 ns | WNS +2.089 ns and +2.880 ns | `routed-seventh`, `5abec5e` |
-| Hold at the slow and fast corners | met | met in `func` and `shift` at every corner: +0.072 ns slow, +0.042 ns typical, +0.017 ns fast (sign-off) | `routed-seventh`, `5abec5e` |
-| Throughput | 1000 columns per 1,000 cycles | 1000 (sign-off's bench figure) | `routed-seventh`, `5abec5e` |
-| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `5abec5e` |
-| Utilization at RTL freeze | 46% | 46.2% by the plan's definition at the freeze; 48.2% with the merge cuts after placement repair in a core of 2,915 x 2,240 um | `routed-third`, `9f2ef3b`; `routed-sixth` |
-| Planned size | 186,000 cells, twice the frozen RTL's 93,000 logic cells (the hand-off sheet's estimate was 32,000) | 199,967 cells after synthesis by sign-off's count, within its limit of 1.5 times the plan; 95,235 logic cells and 13,129 registers; 131,314 placed cells | `routed-seventh`, `5abec5e` |
+| Core clock, slow corner | 8.333 ns | WNS -1.048 ns, TNS -361 ns, 1,050 of 26,795 endpoints (sign-off) | `routed-ninth`, `479321a` |
+| | | before: WNS -1.201 ns, TNS -421 ns, 1,231 endpoints, with the clock tree misses below | `routed-eighth`, `4529739` |
+| | | release 1.1: WNS -1.330 ns, TNS -729 ns, 1,725 of 26,859 endpoints | `routed-seventh`, `5abec5e` |
+| | | the frozen RTL: WNS -2.074 ns, TNS -2,995 ns, 3,365 endpoints | `routed-third`, `9f2ef3b` |
+| Core clock, typical and fast corners | 8.333 ns | WNS +1.716 ns and +2.695 ns | `routed-ninth`, `479321a` |
+| Hold at the slow and fast corners | met | met in `func` and `shift` at every corner: +0.128 ns slow, +0.078 ns typical, +0.017 ns fast (sign-off) | `routed-ninth`, `479321a` |
+| Throughput | 1000 columns per 1,000 cycles | 1000 (sign-off's bench figure) | `routed-ninth`, `479321a` |
+| Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `479321a` |
+| Utilization at RTL freeze | 46% | 46.2% by the plan's definition at the freeze; 46.8% with the copy match cut at CI's legalized global placement, in a core of 2,915 x 2,240 um | `routed-third`, `9f2ef3b`; CI at `619066c` |
+| Planned size | 186,000 cells, twice the frozen RTL's 93,000 logic cells (the hand-off sheet's estimate was 32,000) | 199,629 cells after synthesis by sign-off's count, within its limit of 1.5 times the plan; 95,081 logic cells and 13,097 registers; 130,190 placed cells, 2,129,716 um2 of cell area with 821,070 um2 of macros | `routed-ninth`, `479321a` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
-| Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | sign-off's `sdc`, `constrained` and `exceptions` pass | `routed-seventh`, `5abec5e` |
-| SRAM read data load | at most the macro's 64 fF | sign-off's `electrical` passes | `routed-seventh`, `5abec5e` |
-| Clock slew | at most 150 ps at the typical corner | every clock pin within it (sign-off's `clocks` passes); worst register clock pin 135.6 ps at the slow corner (own check) | `routed-seventh`, `5abec5e` |
-| SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean, slow corner | 0.514 to 0.729 ns at every pin (extracted) | `routed-seventh`, own clock tree check |
-| Clock tree, slow corner (the plan's targets) | register spread at most 0.5 ns, mean insertion delay at most 2.5 ns | `clk_core`: spread 0.471 ns, mean 2.437 ns; `clk_axil`: spread 0.100 ns, mean 2.250 ns (extracted) | `routed-seventh`, own clock tree check |
-| | | before: spread 0.581 ns, mean 2.435 ns with the second tree and no skew stage | `routed-sixth`, `4608bfe` |
-| | | since: `clk_core` spread 0.478 ns, mean 2.562 ns (over), ring B odd's SRAM lead 0.810 ns (over); worst register clock pin slew 291.7 ps slow, 174.9 ps typical, over the limit of 150 ps at 20 pins (sign-off's `clocks` fails) | `routed-eighth`, `4529739` |
-| Static IR drop | 3% per rail | 0.27% (3.3 mV) on VDD and 0.09% (1.1 mV) on VSS, fed where the chip's TopMetal2 straps are taken to cross | `routed-seventh`, `5abec5e` |
-| Global-route overflow before detailed routing | zero | zero | `routed-sixth` (the global route of `routed-seventh`) |
-| DRC and LVS | clean, no waiver | clean, LVS 12 of 12 items | `routed-seventh`, `5abec5e` |
+| Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | sign-off's `sdc`, `constrained` and `exceptions` pass | `routed-ninth`, `479321a` |
+| SRAM read data load | at most the macro's 64 fF | sign-off's `electrical` passes | `routed-ninth`, `479321a` |
+| Clock slew | at most 150 ps at the typical corner | every clock pin within it (sign-off's `clocks` passes); worst register clock pin 118.7 ps at the slow corner (own check) | `routed-ninth`, `479321a` |
+| SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean, slow corner | 0.519 to 0.678 ns at every pin (extracted) | `routed-ninth`, own clock tree check |
+| | | before: ring B odd 0.810 ns (over) | `routed-eighth`, `4529739` |
+| Clock tree, slow corner (the plan's targets) | register spread at most 0.5 ns, mean insertion delay at most 2.5 ns | `clk_core`: spread 0.468 ns, mean 2.437 ns; `clk_axil`: spread 0.106 ns, mean 2.180 ns (extracted) | `routed-ninth`, own clock tree check |
+| | | before: `clk_core` spread 0.478 ns, mean 2.562 ns (over) | `routed-eighth`, `4529739` |
+| | | release 1.1: spread 0.471 ns, mean 2.437 ns | `routed-seventh`, `5abec5e` |
+| Static IR drop | 3% per rail | 0.28% (3.4 mV) on VDD and 0.10% (1.2 mV) on VSS, fed where the chip's TopMetal2 straps are taken to cross | `routed-ninth`, `479321a` |
+| Global-route overflow before detailed routing | zero | zero | `routed-ninth` |
+| DRC and LVS | clean, no waiver | clean, LVS 12 of 12 items | `routed-ninth`, `479321a` |
 
 ## What is closed and what is open
 
@@ -45,30 +44,33 @@ Closed:
 - The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. Sign-off's design, bench, coverage (100% of lines, 99.8% of branches) and mutant checks pass, and CI runs them. The mutant check catches 29 of 30 mutants in the general draw and 18 of 20 in control logic.
 - RTL freeze and its outline (below), with two changes since, the merge cuts of `fd95532` and the copy match cut of `ed94fe8`.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains.
-- The clock tree targets of the plan, in the third attempt: a skew stage on the routed layout (`5abec5e`) delays the earliest registers with small buffer chains, measured on extracted wires, and takes the spread from 0.581 to 0.471 ns (`runs/routed_seventh.rst`). The second tree (`4608bfe`, `runs/cts_second.rst`) had already brought the mean insertion delay to 2.44 ns and every SRAM lead into the window.
+- The clock tree targets of the plan, in the third attempt: a skew stage on the routed layout (`5abec5e`) delays the earliest registers with small buffer chains, measured on extracted wires, and takes the spread from 0.581 to 0.471 ns (`runs/routed_seventh.rst`). The second tree (`4608bfe`, `runs/cts_second.rst`) had already brought the mean insertion delay to 2.44 ns and every SRAM lead into the window. With the copy match cut's placement the tree stage now takes one of the tree builder's delay buffers off the register trunk and balances the gated branches to the ungated registers, with tap buffers where taps are full (`479321a`), so run `routed-ninth` meets the mean (2.437 ns), the spread (0.468 ns) and every SRAM lead again, and the skew stage's chains end in a buffer with a leaf's drive.
 - The SRAM read data loads (placed read registers, `432915f`) and the clock slew at the typical corner (`5c51997`), both failing in `routed-third`, pass sign-off since `routed-fifth`.
 - The failures of `routed-third` read from its database (`runs/routed_third_paths.rst`, `scripts/report_setup_paths.tcl`), and the placement and global-route wire estimate calibrated against its extraction (`runs/wire_calibration.rst`).
-- The hand-off views and the integration notes (`doc/integration.rst`), built by `make views` in the sign-off run of `routed-seventh`, and release 1.1 (below).
+- The hand-off views and the integration notes (`doc/integration.rst`), built by `make views` in the sign-off run of `routed-ninth`, and release 1.2 (below).
 - The abstract and the keep-out: the rows start 1.44 um clear of the keep-out, the GDS boundary leaves it out (`0b44602`), and the abstract check tests each layout shape by its own outline (`35343cf`).
-- The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. All of them pass on `routed-seventh`.
+- The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. All of them pass on `routed-ninth`.
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
 - The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
 - The side-by-side test of the ring merge (`make compare-merge`, `cc0f4c7`): the merge of release 1.1 and the working merge on the same random columns, compared at every port in every cycle, with bad cases that must differ.
-- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, and 830 s at `738654c`, under the aim of 20 minutes. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
+- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, and 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, which is over the aim of 20 minutes on a loaded machine. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
-- Setup at the slow corner: -1.330 ns (TNS -729 ns, 1,725 endpoints) in `routed-seventh`, the release layout, and -1.201 ns (TNS -421 ns, 1,231 endpoints) in `routed-eighth` with the copy match cut. The failing paths run into the window banks' retired records from their entries, the registered reduction `apply_sum` and the banks' `retired_source_q`: about 30 levels over 800 to 1,000 um, with little clock skew on them. The attempts, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). Useful skew is bounded by the plan's spread, since the latest failing retired record already arrives within 0.09 ns of the latest register.
-- Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), and the signed-off slack from -1.330 ns (TNS -729 ns) in release 1.1 to -1.201 ns (-421 ns) in run `routed-eighth`. There a third of the TNS runs from the registered reduction into the retired records over about 1,050 um, and the two worst endpoints are the clock gating checks of two ring port write data registers, from a bank's `reader_active_q` over 39 levels, whose gate is clocked 1.0 ns before the registers. The third, a retimed order of the seam pools' entries, removes its own groups but is within a placement's spread alone and worse on top of the copy match cut, so it is left out (`runs/placed_seam_order.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open.
-- The clock tree of `routed-eighth` (`runs/routed_eighth.rst`): with the copy match cut's placement the tree stage builds a tree 0.10 ns deeper than for the release RTL, the gated registers come out 0.10 ns later than the ungated ones once extracted, and the size table access gate hangs on a leaf at 2.35 ns. The skew stage then pads 742 chains up to 2.46 ns, with `sg13g2_buf_2` pad buffers that drive up to seven registers. The mean insertion delay (2.562 ns), ring B odd's SRAM lead (0.810 ns) and the typical-corner clock slew at 20 pins (174.9 ps) miss, each listed in `signoff/pending`. Several of the late gated groups are the capture registers of failing setup paths (the bank 1 retired records, its close stage, a ring port's write data), so pulling them in to meet the mean costs those paths the same amount (`make clock-groups` gives each group's setup slack).
-- The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.472 ns where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
-- The release run was made in sittings (below), not as one uninterrupted `make signoff` from a clean checkout.
+- Setup at the slow corner: -1.048 ns (TNS -361 ns, 1,050 endpoints) in `routed-ninth`, the release 1.2 layout, against -1.330 ns (TNS -729 ns) in release 1.1. A third of the TNS runs from the registered reduction `apply_sum` into the window banks' retired records over about 1,030 um, and the worst endpoint is a bank 1 retired record fed from a window entry, with 0.53 ns of clock skew against it. The attempts before release 1.1, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). The three RTL attempts since then are in the next item.
+- Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), and the signed-off slack from -1.330 ns (TNS -729 ns) in release 1.1 to -1.201 ns (-421 ns) in run `routed-eighth`. There a third of the TNS runs from the registered reduction into the retired records over about 1,050 um, and the two worst endpoints are the clock gating checks of two ring port write data registers, from a bank's `reader_active_q` over 39 levels, whose gate is clocked 1.0 ns before the registers. The third, a retimed order of the seam pools' entries, removes its own groups but is within a placement's spread alone and worse on top of the copy match cut, so it is left out (`runs/placed_seam_order.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. With the tree stage of `479321a` the same RTL signs off at -1.048 ns (-361 ns) in `routed-ninth`. After these three attempts the miss stays in `signoff/pending` and release 1.2 is the best routed layout, as the requirements provide for a target that three well-founded attempts have missed. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open. The candidates not yet tried are a copy of the registered reduction beside each bank, an earlier register for the ring ports' write enable, and a named skew group for the bank 1 retired records, which the balanced tree now clocks 0.5 ns before the entries that feed them.
+- The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.468 ns in `routed-ninth` where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
+- The release run was not one uninterrupted `make signoff` of one commit: the clean clone ran `make placed` at `038d940`, the back end at `479321a` and the sign-off run at `943dadd`, each keeping the stages whose inputs had not changed (below).
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the block as commit `5abec5e` builds it: the RTL of `fd95532` (the frozen RTL with the six merge cuts) and the flow of `5abec5e`, whose skew stage finishes the clock tree on the routed layout. Its release run is `routed-seventh`. The stages from synthesis to fill were run by `make signoff NUM_CORES=14` in a clean clone of `4608bfe` (run `routed-sixth`), and their inputs are the same at `5abec5e`. Their databases were taken into a clone of `5abec5e`, where `make` kept them, ran the skew stage and the ECO at 6 threads, and `make signoff NUM_CORES=8` then ran the final stage, the GDS, the views, the whole sign-off run with `--record` and the own checks. A stage runs again only when the content of its inputs changes, so the result is taken to be that of one `make signoff` of `5abec5e` from a clean checkout, which was not run as such.
+Release 1.2 is the block as commit `943dadd` builds it: the RTL of `ed94fe8` (the frozen RTL with the six merge cuts and the copy match cut) and the flow of `479321a`, whose tree stage balances the gated branches to the ungated registers. Its release run is `routed-ninth`, made in one clean clone in three steps, since a stage runs again only when the content of its inputs changes:
 
-The run ended in `SIGNOFF OPEN` (figures in the targets table, `runs/routed_seventh.rst` and `runs/signoff.csv`): the one failing check, setup at the slow corner, is listed in `signoff/pending`. `signoff run --release` was not run, and the block is not signed off.
+- `make placed NUM_CORES=14` at `038d940` ran synthesis through detailed placement.
+- At `479321a`, which changes only the tree stage, the skew stage, their settings and the documents, `make signoff NUM_CORES=14` kept those stages and ran the rest of the layout, the views and the sign-off run. That sign-off run was stopped after 27 minutes, because the pending list still held rows for the clock slew and the clock tree check, and sign-off fails a row under which nothing fails.
+- At `943dadd`, which changes only `signoff/pending`, `make signoff NUM_CORES=14` kept every stage and the views and ran the whole sign-off run with `--record`. The own checks ran once, beside the first sign-off command at `479321a`, in the same clone on the same final database (`scripts/run_checks.sh` with `make signoff`'s list, 2 threads), and all 19 passed. `make signoff` starts them again after the sign-off command, and that second pass was stopped, so `make signoff` itself did not finish.
+
+The run ended in `SIGNOFF OPEN` (figures in the targets table, `runs/routed_ninth.rst` and `runs/signoff.csv`): the one failing check, setup at the slow corner, is listed in `signoff/pending`. `signoff run --release` was not run, since setup is open, and the block is not signed off.
 
 `make views` in the release run built the hand-off views from its final database, and the own checks read them back as the chip reads them:
 
@@ -81,9 +83,9 @@ The run ended in `SIGNOFF OPEN` (figures in the targets table, `runs/routed_seve
 | Parasitics | `ilion_sed_slow.spef`, `ilion_sed_fast.spef`, extracted as sign-off extracts | by OpenROAD in the model comparison and the constraint check |
 | Constraints | `ilion_sed_func.sdc`, `ilion_sed_shift.sdc`, standing alone | by OpenROAD without warnings, the same 36 slacks as the originals in each mode |
 
-The views are build output, built again by `make views` and not kept in the repository. Compared with the block's own timing at the same budgets, the models are optimistic by up to 0.47 ns in input hold, 0.41 ns in input setup and 0.25 ns in output setup at the slow corner, and pessimistic by up to 0.16 ns in output hold (`doc/integration.rst` gives the table and the margins to keep at the top).
+The views are build output, built again by `make views` and not kept in the repository. Compared with the block's own timing at the same budgets, the models of release 1.2 are optimistic by up to 0.48 ns in input hold, 0.37 ns in input setup and 0.26 ns in output setup at the slow corner, and pessimistic by up to 0.17 ns in output hold (`doc/integration.rst` gives the table and the margins to keep at the top).
 
-Release 1.0 (`9ea9614`, run `routed-fifth`, `runs/routed_fifth.rst`) is replaced by 1.1. Its layout missed setup by 1.636 ns and the clock tree's spread and insertion targets.
+Release 1.1 (`5abec5e`, run `routed-seventh`, `runs/routed_seventh.rst`) is replaced by 1.2. Its layout missed setup by 1.330 ns (TNS -729 ns) and met every other check. Release 1.0 (`9ea9614`, run `routed-fifth`) missed setup by 1.636 ns and the clock tree's spread and insertion targets.
 
 ## RTL freeze
 
