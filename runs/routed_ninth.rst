@@ -1,5 +1,5 @@
 Ninth run, the clock tree balanced to the ungated registers
-==========================================================
+===========================================================
 
 This run routes the same RTL as ``routed-eighth`` (``ed94fe8``, the copy match cut) with the tree stage and the skew stage of ``479321a``. It is the release run of release 1.2, made in one clean clone in three steps:
 
