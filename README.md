@@ -99,7 +99,7 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD and 
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and, side by side with them, the flow through global placement with the floorplan, design and early sign-off checks on a legalized copy of it |
+| `make test` | what CI runs, with `NUM_CORES=10`: sign-off's lock, design, bench, coverage and mutant checks, the own checks with their bad cases, and, side by side with them, the flow through global placement with the floorplan, design and early sign-off checks on a legalized copy of it |
 | `make compare-merge` | the working ring merge beside the merge of release 1.1 (`fd95532`, taken from git) on the same random columns, compared at every port in every cycle over 12 seeds of 100,000 cycles, then the same test on copies with a known fault (the late update left out, the copies of the cycle left out of the copy match), which must each fail (about 2.5 minutes on 3 threads). `MERGE_RTL=DIR` compares the merge RTL in another folder |
 | `make placed` | synthesis through detailed placement, each stage redone only when its inputs change |
 | `make setup-paths` | every failing setup path of a database (`PATHS_ODB`, `PATHS_PARASITICS`, `PATHS_CLOCK_TREE`, `PATHS_OUT`) grouped by unit and register group, with levels, repeaters, skew and distance |
