@@ -364,7 +364,10 @@ module sed_event_path
     logic   entry_load;
     event_t entry;
 
-    assign entry_load = skid_push && skid_tail == i;
+    // Load the tail entry with every arriving word, pushed or not. A word that is not pushed goes
+    // straight to the output of an empty skid buffer, so the tail entry holds nothing, and evt_tready
+    // then reaches no entry's clock gate.
+    assign entry_load = fetch_stage[2] && skid_tail == i;
 
     sed_clock_gate u_entry_gate (
       .clk         (clk),
