@@ -78,7 +78,7 @@ grid: scan
 # global placement and scan stitching by location
 global_place: grid
 	@$(STAGE) global_place $(RESULTS_DIR)/5_global_place.odb $(RESULTS_DIR)/4_grid.odb $(COMMON) \
-	  flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl -- \
+	  flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/regions.tcl -- \
 	  $(OPENROAD) flow/scripts/global_place.tcl
 
 # placement repair

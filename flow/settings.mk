@@ -12,6 +12,9 @@ export MACRO_HALO = 20
 export TRACK_CHANNEL = 120
 export FIFO_CHANNEL = 100
 export MOUTH_DEPTH = 150
+# 1 stacks the ring A and ring B pairs with only their halos between them (floorplan.tcl). Judged
+# only with the merge's regions so far (run placed-regions).
+export TRACK_STACK = 0
 export MOUTH_DENSITY = 40
 export UTILIZATION_TARGET = 46
 
@@ -26,6 +29,19 @@ export GRID_STRAP_PITCH = 100.8
 # A target of 0.60 sat on the smallest feasible density (0.58 with the cell padding), so the ring
 # merge was spread over the whole core. At 0.70 it gathers and the free space goes to the edges.
 export PLACE_DENSITY = 0.70
+# Regions for the ring merge's units during global placement (flow/scripts/regions.tcl): the core
+# region of both window banks, the match, the reduction, the close path and the ring port
+# registers spans both track channel mouths and is up to REGION_CORE_HEIGHT tall above
+# REGION_SOUTH_LIMIT, the keep-out's height; the seam pools and the new-record queue lie west of
+# it. Each region holds its cells' padded area at REGION_FILL of the placement density. The placer
+# inflates cells by about 15% more for pin density, so 0.80 leaves it about 8% of room. The regions
+# are off: with them the detailed placement read -3.61 ns (-2.77 ns with the stacked column) against
+# -0.78 ns without (run placed-regions).
+export MERGE_REGIONS = 0
+export REGION_FILL = 0.80
+export REGION_CORE_HEIGHT = 1500
+export REGION_MOUTH_MARGIN = 150
+export REGION_SOUTH_LIMIT = 746
 # Setup repair keeps this slack for the error of the wire estimate at single endpoints.
 export SETUP_SLACK_MARGIN = 0.3
 # Setup repair first takes every failing endpoint for up to this many passes, then the worst one

@@ -135,7 +135,17 @@ set fifo_height [$fifo_master getHeight]
 set track_channel [um $::env(TRACK_CHANNEL)]
 set fifo_channel [um $::env(FIFO_CHANNEL)]
 set column [expr {2 * $fifo_height + $fifo_channel + 4 * $track_height + 2 * $track_channel}]
-set gap [expr {($core_y1 - $core_y0 - $column) / 3}]
+if {$::env(TRACK_STACK)} {
+  # The ring A and ring B pairs stand one above the other with only their halos between them, which
+  # brings the two track channel mouths to about 540 um apart, and the free height is split between
+  # the ends of the column.
+  set between [expr {2 * [um $::env(MACRO_HALO)]}]
+  set gap [expr {($core_y1 - $core_y0 - $column - $between) / 2}]
+} else {
+  # the three pairs spread evenly over the core height
+  set gap [expr {($core_y1 - $core_y0 - $column) / 3}]
+  set between $gap
+}
 if {$gap < 2 * [um $::env(MACRO_HALO)]} {
   error "floorplan: the east column leaves [expr {double($gap) / $dbu}] um between pairs"
 }
@@ -151,7 +161,7 @@ set track_x [snap_x [expr {$core_x1 - $track_width}]]
 set top [put_pair {*}$fifo_srams $fifo_x $core_y0 $fifo_height $fifo_channel]
 set ring_a_y [snap_y [expr {$top + $gap}]]
 set top [put_pair {*}[lrange $track_srams 0 1] $track_x $ring_a_y $track_height $track_channel]
-set ring_b_y [snap_y [expr {$top + $gap}]]
+set ring_b_y [snap_y [expr {$top + $between}]]
 set top [put_pair {*}[lrange $track_srams 2 3] $track_x $ring_b_y $track_height $track_channel]
 if {$top > $core_y1} {
   error "floorplan: the east column ends above the core"

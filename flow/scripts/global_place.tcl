@@ -54,8 +54,54 @@ foreach macro [$block getInsts] {
 }
 puts "global_place: [llength $read_registers] SRAM read registers placed against their pins"
 
+# steer the ring merge's units into their regions (flow/scripts/regions.tcl)
+if {$::env(MERGE_REGIONS)} {
+  source [file dirname [info script]]/regions.tcl
+  merge_regions::hide_blockages $block
+  merge_regions::create $block
+
+  # Keep timing-driven placement off the reset and scan enable nets, whose 12,600 and 13,100 loads
+  # now lie in every region. Its virtual buffering stopped on the reset net with RSZ-2008 (wire step
+  # options empty), and the unbuffered net read -730 ns and took the net weights, so the nets are
+  # left untouched and their drivers untimed until placement repair buffers them as before.
+  set wide_nets {}
+  set wide_drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 4000} {
+      continue
+    }
+    lappend wide_nets [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend wide_drivers [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+  set_dont_touch $wide_nets
+  if {[llength $wide_drivers] > 0} {
+    set_disable_timing $wide_drivers
+  }
+  puts "global_place: [llength $wide_nets] nets of over 4,000 pins left out of timing-driven placement"
+}
+
 # spread the cells, weighting the critical nets
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
+# With regions, the buffers of timing-driven placement stay virtual. Kept, the 16,000 buffers of its
+# first pass would join no region and be placed outside every one.
+set keep_buffers [expr {$::env(MERGE_REGIONS) ? 0.0 : 1.0}]
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow $keep_buffers
+
+# The regions steer global placement only. Kept, they would make the detailed placer keep every
+# cell outside a region out of it, and the resizer puts new buffers outside every region, so the
+# repeaters of a bank's own paths would be pushed out of the bank.
+if {$::env(MERGE_REGIONS)} {
+  merge_regions::drop $block
+  merge_regions::restore_blockages $block
+  unset_dont_touch $wide_nets
+  if {[llength $wide_drivers] > 0} {
+    unset_disable_timing $wide_drivers
+  }
+}
 
 # release the channel density limits
 # The detailed placer takes a partial blockage for a hard one and moves every cell out of it. Over

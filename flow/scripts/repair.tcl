@@ -16,31 +16,47 @@ foreach port {scan_en scan_mode} {
 
 # Split the scan enable's loads over an 8 x 8 grid before repair. As one net of 13,000 loads it was
 # estimated again whenever repair_design resized one of its registers, at seconds a time, and that
-# took most of the stage. Repair then buffers each region's net and the net above them.
+# took most of the stage. Repair then buffers each region's net and the net above them. The reset
+# net gets the same where global placement left it unbuffered, as it does with the merge's regions.
 set core [[ord::get_db_block] getCoreArea]
-set grid 8
-set regions [dict create]
-# insert_buffer adds a number to the name it is given
-set scan_enable [get_nets -of_objects [get_pins -of_objects [get_cells scan_en_buffer*] -filter "direction == output"]]
-foreach pin [get_pins -of_objects $scan_enable -filter "direction == input"] {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  set column [expr {min($grid - 1, max(0, ($x - [$core xMin]) * $grid / [$core dx]))}]
-  set row [expr {min($grid - 1, max(0, ($y - [$core yMin]) * $grid / [$core dy]))}]
-  dict lappend regions ${column}_$row [list $pin $x $y]
-}
-if {[dict size $regions] == 0} {
-  error "repair: no scan enable loads found to split"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc split_by_grid {net prefix} {
+  set grid 8
+  set regions [dict create]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set column [expr {min($grid - 1, max(0, ($x - [$::core xMin]) * $grid / [$::core dx]))}]
+    set row [expr {min($grid - 1, max(0, ($y - [$::core yMin]) * $grid / [$::core dy]))}]
+    dict lappend regions ${column}_$row [list $pin $x $y]
+  }
+  if {[dict size $regions] == 0} {
+    error "repair: no loads of [get_full_name $net] found to split"
+  }
+
+  # buffer each region at the centre of its loads
+  dict for {region loads} $regions {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]) / $::dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]) / $::dbu}]
+    insert_buffer -net $net -load_pins [lmap load $loads {lindex $load 0}] -buffer_cell sg13g2_buf_4 \
+      -location [list $x $y] -buffer_name ${prefix}_region_$region
+  }
+  puts "repair: [get_full_name $net] split over [dict size $regions] regions"
 }
 
-# buffer each region at the centre of its loads
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-dict for {region loads} $regions {
-  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]) / $dbu}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]) / $dbu}]
-  insert_buffer -net $scan_enable -load_pins [lmap load $loads {lindex $load 0}] -buffer_cell sg13g2_buf_4 \
-    -location [list $x $y] -buffer_name scan_en_region_$region
+# insert_buffer adds a number to the name it is given
+set scan_enable [get_nets -of_objects [get_pins -of_objects [get_cells scan_en_buffer*] -filter "direction == output"]]
+split_by_grid $scan_enable scan_en
+set wide 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 4000 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  # leave the clocks to the tree builder
+  if {[llength [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "is_clock"]] > 0} {
+    continue
+  }
+  split_by_grid [get_nets [$net getName]] wide_[incr wide]
 }
-puts "repair: scan enable split over [dict size $regions] regions"
 
 # Split the SRAM wrappers' tie nets, which reach up to 189 pins each.
 repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tielo/L_LO
