@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. R-8 to R-11 are run by the bench. A fourth review, of the plan for closing setup after release 1.1, found the cases SC-1 to SC-5. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. R-8 to R-11 are run by the bench. A fourth review, of the plan for closing setup after release 1.1, found the cases SC-1 to SC-5, and a fifth, of the plan after release 1.2, the cases SC-6 to SC-9. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - Both banks, the reduction and the match are placed as one merge region across both channel mouths, and a path that crosses between the mouths is cut in the RTL.
      - the placed layout picture and the distance column of the path groups in each run record
-     - no region is set per bank, and the placer keeps both banks, the reduction and the match in one merge. That merge spreads over most of the core, and paths still cross between the mouths, up to 2,103 um from the new-record queue into the banks' write counts (run ``release-groups``). Open
+     - no region is set per bank, and the placer keeps both banks, the reduction and the match in one merge. That merge spreads over most of the core, and paths still cross between the mouths, up to 2,103 um from the new-record queue into the banks' write counts (run ``release-groups``). One core region for both banks, the match and the reduction, with regions of their own for the seam pools and the queue, placed worse (run ``placed-regions``, -2.771 ns against -0.782 ns) and is off. Open
    * - SC-3
      - An entry (lane 5, count 1, peak 100, sum 100) is extended by a lane 1 candidate of 200 at its retiring edge and by a lane 2 candidate of 70 one cycle later. The specification gives lane 2, count 2, peak 200 and sum 370, and a close when the record is written. Keeping only the last update's peak and sum gives lane 5, count 1, peak 100 and sum 170, and the record stays in the ring.
      - medium
@@ -181,3 +181,27 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The repair settings are settled on the release RTL's placement first. Each cut is judged on its own group's register pairs against that baseline, with repair buffers left out of the level count, and the whole design at global route.
      - the run record of the repair settings, and each cut's record with its group timed against the baseline
      - settled in run ``repair-settings``: placement repair over every failing endpoint first, then the worst one alone. The deferred update read the same with either setting, and a reordered netlist of equal logic moved the repaired placement by 0.36 ns, which is now the spread that a cut is judged against
+   * - SC-6
+     - Ring e's port takes bank e's read request and bank 1-e's write request in the same cycle, so bank 1's write count, bank 0's read issue, bank 1's write walk and its write count are one cycle. With a region per bank at its own mouth, 543 um apart, that loop is at least 1,086 um, and 1,629 um to ring A's port registers.
+     - high
+     - Both banks, the match and the reduction stay one core region across both mouths. Only the queue and the seam pools get regions of their own, and a region per bank needs the other bank's read request, write count and read pointer registered first.
+     - the distance column of the bank-to-bank groups in each placement's run record, and the coloured placement picture
+     - ``flow/scripts/regions.tcl`` makes one core region for both banks, the match, the reduction, the close path and the port registers. Run ``placed-regions-2`` read -2.771 ns against -0.782 ns for release 1.2's placement, and its bank groups grew to 1,166 um inside the tall core region, so the regions are off (``runs/placed_regions.rst``). Open
+   * - SC-7
+     - The detailed placer refuses a cell outside a region on a site that the region owns, and the resizer places new buffers outside every region. Kept through repair, a bank region would push each of its paths' repeaters out of the bank.
+     - high
+     - The regions steer global placement only and are removed right after it, as the channel density limits are.
+     - the placement run record, with a check in the run that no region is left in the placed database
+     - ``merge_regions::drop`` removes every region and group after global placement and fails the stage if any cell is still in one. Runs ``placed-regions-1`` and ``-2`` print ``after global placement 0 regions, 0 groups, 0 cells in a region or group``. For the same reason timing-driven placement keeps its buffers virtual with regions, since kept ones would join no region
+   * - SC-8
+     - ``copy_address`` no longer exists, ``reader_active_q`` is one register per bank with every load in its bank, ``held_select_q`` drives only its own bank's select, and read literally the rule would copy ``write_count_q``, whose next state is the whole write walk.
+     - medium
+     - Copies are chosen on the placed netlist by the spread of a register's own loads. The reduction and the queue's head record qualify, and groups whose distance lies inside the logic cone go to the cut list.
+     - the run record of the duplication, with each copied register's load spread before and after and its group's distance and slack
+     - on release 1.2's placement the loads of each ``apply_peak``, ``apply_sum`` and ``apply_lane`` bit for the window entries spread 405 to 531 um (median) and those of the head record 1,027 um. Per-bank copies of both pass the bench and ``make compare-merge`` (``runs/placed_broadcast_copies.diff``), but were placed only in an uncounted run, so the after figures are missing. Open
+   * - SC-9
+     - The placement estimate has ideal clocks and read 0.27 to 0.49 ns better than sign-off in the last routed runs, so a placement at +0.30 ns can end at -0.12 to -0.19 ns after about 3.4 hours of tree and routing.
+     - medium
+     - Routing starts when the placement estimate meets setup with the 0.3 ns margin, global route has zero overflow, and the global-route estimate with propagated clocks is no worse than -0.4 ns.
+     - the stage table of each routed run's record, with the placement and global-route figures beside the signed-off one
+     - no run has reached the gate since the review, so none was routed. Open

@@ -279,6 +279,8 @@ The block is a rectangle wider east-west, with the south-west third of each adjo
 
 In each facing pair the lower macro is mirrored (``MX``, pins up) and the upper one unrotated (``R0``, pins down), around a channel that opens west: 120 um for the track pairs and 100 um for the FIFO pair. No macro is rotated. The macros have halos of 20 um, and the gaps between the pairs carry hard placement blockages, because cells placed there pull nets across macros that block Metal1 to Metal4.
 
+The placer keeps the ring merge together by itself. On release 1.2's placement both window banks lie at their own channel mouths, bank 0 around x 1,645 um, y 1,091 um and bank 1 around x 1,362 um, y 1,605 um, while the match and reduction (x 760, y 939), the seam pools (y 450 to 730) and the new-record queue (x 413, y 1,571) lie west and south of them. ``flow/scripts/regions.tcl`` can hold the merge's units in regions during global placement only (``MERGE_REGIONS``), and ``TRACK_STACK`` stacks the ring A and ring B pairs with only their halos between them. Both are off, because the regions as sized there placed worse than the free placement (run ``placed-regions``).
+
 Pins: ``smp_`` on the west edge in its upper two thirds, ``evt_`` on the east edge, ``s_axil_``, ``clk_core`` and ``axil_aclk`` on the north edge, ``rst_`` and ``scan_`` on the south edge. Signals route on Metal1 to Metal5.
 
 Sizes

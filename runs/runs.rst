@@ -507,5 +507,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0 (sign-off's DRC and LVS clean)
      - 199,629 after synthesis by sign-off's count; 130,190 placed
      - 2,129,716 final, with 821,070 of macros
+   * - ``placed-regions-1``, ``placed-regions-2``
+     - release 1.2's synthesized netlist with the merge's regions (``e8eb379``), the released column and the stacked one, 7 threads; see ``placed_regions.rst``
+     - through detailed placement only
+     - -3.61 and -2.771 placement estimate, against -0.782 for release 1.2's placement
+     - -9,484 and -6,182 placement estimate
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
