@@ -54,7 +54,7 @@ This is a running average of weight 1/64, floored. ``A`` never exceeds 64 x 4095
 Settings by revolution
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The threshold, tolerance, coefficients and both shifts are written through AXI4-Lite into the register file. When a strobe column is captured, ``sed_capture`` copies them. The merge takes its copy of the tolerance only at a strobe that it accepts (see Revolution change). Each later unit takes its own copy of the values that it uses when that strobe column reaches it, so every setting applies exactly to the columns of the revolution that the strobe starts, at every stage. A setting written during a revolution therefore takes effect at the next strobe. After a core reset the copies hold the register reset values until the first strobe. A reset of the register domain alone changes the register file but none of the copies.
+The threshold, tolerance, coefficients and both shifts are written through AXI4-Lite into the register file. When a strobe column is captured, ``sed_capture`` copies them. The merge takes its copy of the tolerance only at a strobe that it accepts (see Revolution change). Each later unit takes its own copy of the values that it uses when that strobe column reaches it, so every setting applies exactly to the columns of the revolution that the strobe starts, at every stage. An ignored strobe updates every copy but the merge's tolerance, from its own column on. A setting written during a revolution therefore takes effect at the next strobe. After a core reset the copies hold the register reset values until the first strobe. A reset of the register domain alone changes the register file but none of the copies.
 
 Matched filter
 ~~~~~~~~~~~~~~
@@ -140,7 +140,7 @@ Records rings
 
 ``C`` and ``P`` live in two rings, A and B, of 1,024 records each. A ring is two banks of one ``RM_IHPSG13_1P_512x64_c2_bm_bist``, with record ``i`` in bank ``i mod 2`` at address ``i / 2``, so two records can be read or written in one cycle. During a revolution the previous ring is read and the current ring is written, and the roles swap at each accepted strobe.
 
-Seam records are records whose angle lies within ``T`` of the index (``b <= T`` or ``b >= 2^20 - T``). They do not go into the rings. They stay in seam entries next to the window for the whole revolution and are matched there by the same rule. Each end of the revolution has a pool of eight entries, shared by the records of the previous revolution and the new seam records of the running one, so at least four are free for each while no closed seam record waits for the close queue. A closed seam record keeps its entry until the queue takes it, so with the stream stopped fewer than four can be free for the running revolution. A seam record that finds no free entry goes into the ring instead and is counted in ``SEAM_LOST``. The drain at a strobe does not wait for closed seam records. It can then miss a match across the index. A record is classified by the tolerance of the revolution that writes it, so a change of tolerance can also cost matches across the index in the first revolution after it.
+Seam records are records whose angle lies within ``T`` of the index (``b <= T`` or ``b >= 2^20 - T``). They do not go into the rings. They stay in seam entries next to the window for the whole revolution and are matched there by the same rule. A seam record in lanes 0 to 2 keeps its entry too and closes at the drain that ends the next revolution. Each end of the revolution has a pool of eight entries, shared by the records of the previous revolution and the new seam records of the running one, so at least four are free for each while no closed seam record waits for the close queue. A closed seam record keeps its entry until the queue takes it, so with the stream stopped fewer than four can be free for the running revolution. A seam record that finds no free entry goes into the ring instead and is counted in ``SEAM_LOST``. The drain at a strobe does not wait for closed seam records. It can then miss a match across the index. A record is classified by the tolerance of the revolution that writes it, so a change of tolerance can also cost matches across the index in the first revolution after it.
 
 Window
 ~~~~~~
@@ -151,7 +151,7 @@ Records in lanes 0 to 2 and records marked closed can never match. They are read
 
 The window has a second bank of eight entries that collects a copy of the first eight records written into the current ring. At an accepted strobe the banks swap, so the next revolution starts with a full window, and the reads of the new previous ring continue behind it while the last writes of the finished revolution complete. Reads of a ring have priority over its writes, except that the running revolution's reads give way to the drain's writes into the same ring on one SRAM bank while three or more records read from that bank wait in the read-ahead registers. In turn, the drain's reads give way to the running revolution's writes into the drained ring while four or more of its retired records wait, unless those writes wait for the drain's read position.
 
-A record is lost to the window when it has been read, is due at the next column (its angle minus the tolerance has reached that column's angle) and finds all eight entries taken. It is counted once in ``WINDOW_LOST``, enters the window when an entry frees, and can miss matches. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records that take window entries. These are the records of lanes 3 to 7 that are not seam records, and, while the buffer is full, the closed and low-lane records that the buffer cannot take. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
+A record is lost to the window when it has been read, is due at the next column (its angle minus the tolerance has reached that column's angle) and finds all eight entries taken. It is counted once in ``WINDOW_LOST``, enters the window when an entry frees, and can miss matches. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records that take window entries and at most two such records come due between one valid column and the next. These are the records of lanes 3 to 7 that are not seam records, and, while the buffer is full, the closed and low-lane records that the buffer cannot take. A run of blank columns while the spindle turns, or a jump of angle between valid columns, can bring more due at once. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
 
 New records and the ring writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,7 +161,7 @@ A new record must not be written ahead of a previous record of smaller angle, so
 Revolution change
 ~~~~~~~~~~~~~~~~~
 
-At an accepted strobe the revolution ends. The window entries and seam entries of the finished revolution retire at once in ring order, followed by the records of the previous ring that were never read. Extended ones are written to the current ring, the others close. This drain finishes within 48 cycles when the revolution's columns covered the angles of the previous records, which is the normal case. A strobe that arrives while the drain of the previous one still runs is ignored: its column is an ordinary column of the running revolution, and ``STROBE_IGNORED`` counts it. Strobes at least 64 columns apart are always accepted in the normal case.
+At an accepted strobe the revolution ends. The window entries and seam entries of the finished revolution retire at once in ring order, followed by the records of the previous ring that were never read. Extended ones are written to the current ring, the others close. This drain finishes within 48 cycles when the revolution's columns covered the angles of the previous records and those records were at most two per column, which is the normal case. A strobe that arrives while the drain of the previous one still runs is ignored: its column is an ordinary column of the running revolution, and ``STROBE_IGNORED`` counts it. Strobes at least 64 columns apart are always accepted in the normal case.
 
 Closing and events
 ------------------
@@ -172,7 +172,7 @@ The event path takes one record per cycle from the queue, looks up its size code
 
 ``index = min(255, sum >> Z)``
 
-where ``Z`` is the size shift (0 to 15), and the size code is the table's 16-bit entry at that index. An AXI4-Lite access to the size table takes the table SRAM for one core cycle, and the lookup waits for that cycle.
+where ``Z`` is the size shift (0 to 15) of the latest strobe column that has reached the event path when the record is looked up, and the size code is the table's 16-bit entry at that index. An AXI4-Lite access to the size table takes the table SRAM for one core cycle, and the lookup waits for that cycle.
 
 .. list-table:: Event word on ``evt_tdata``
    :header-rows: 1
@@ -254,7 +254,7 @@ The divider has its own synchronizer on ``clk_core``, fed by both resets togethe
      - AXI4-Lite slave and register file
      - 8 cycles of ``clk_core`` (four of ``clk_axil``)
 
-The SRAM contents, the size table among them, are never cleared. While ``rst_core_n`` is asserted the AXI4-Lite slave does not accept size-table accesses, and a size-table access already accepted completes after the core reset ends. Register accesses are served during a core reset. A reset of the register domain alone changes the detection only from the next strobe.
+The SRAM contents, the size table among them, are never cleared. After the second ``clk_core`` edge that follows the fall of ``rst_core_n``, and until the core reset has ended, the AXI4-Lite slave raises no ready for a size-table access. An access whose ready rose by that edge completes after the core reset ends, as one accepted before the fall does. Register accesses are served during a core reset. A reset of the register domain alone changes the detection only from the next strobe.
 
 Floorplan
 ---------
