@@ -43,7 +43,7 @@ signoff-ci:
 
 # the project's own checks on the RTL, each with its bad case
 checks:
-	scripts/run_checks.sh latency four_state undriven
+	scripts/run_checks.sh latency four_state undriven reset_copies
 
 # the working ring merge against the released one in every cycle, then its bad cases on rtl/
 # MERGE_RTL names another folder of merge RTL to compare, for example a scratch copy of a cut.
@@ -167,5 +167,5 @@ power-sources: final
 .PHONY: signoff
 signoff: views power-sources
 	signoff run signoff/ilion_sed.toml --record --out build/signoff -j $(NUM_CORES); status=$$?; \
-	  scripts/run_checks.sh latency four_state undriven topmetal2 clock_tree scan_shift abstract views || status=1; \
+	  scripts/run_checks.sh latency four_state undriven reset_copies topmetal2 clock_tree scan_shift abstract views || status=1; \
 	  exit $$status

@@ -89,6 +89,11 @@ for check in "$@"; do
       run_bad_case_expect undriven_bad_case tests/cases/undriven_late_declaration.patch \
         scripts/check_undriven.sh --patch tests/cases/undriven_late_declaration.patch
       ;;
+    reset_copies)
+      run_check reset_copies scripts/check_reset_copies.sh
+      run_bad_case_expect reset_copies_bad_case tests/cases/reset_copies_table_start.patch \
+        scripts/check_reset_copies.sh --patch tests/cases/reset_copies_table_start.patch
+      ;;
     topmetal2)
       run_check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final/ilion_sed.gds
       run_bad_case topmetal2_bad_case "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final/ilion_sed.gds \

@@ -144,6 +144,10 @@ package sed_model;
     int offer_column = -1;
     int match_column [$];
 
+    // Previous records that the block lost to a full window, kept out of matching in one revolution. The
+    // specification lets such a record miss matches, so a bench step may ask for this outcome as well.
+    bit withheld [longint];
+
     function new();
       clear();
       foreach (size_table[i]) begin
@@ -157,7 +161,17 @@ package sed_model;
       possible_closes.delete();
       early_closes.delete();
       dropped.delete();
+      withheld.delete();
       reset_merge();
+    endfunction
+
+    function longint withheld_key(int at_revolution, bit [2:0] lane, bit [19:0] angle);
+      return (longint'(at_revolution) * LANES + lane) * ANGLE_COUNTS + angle;
+    endfunction
+
+    // Keep a previous record out of matching in one revolution
+    function void withhold(int at_revolution, bit [2:0] lane, bit [19:0] angle);
+      withheld[withheld_key(at_revolution, lane, angle)] = 1'b1;
     endfunction
 
     function void reset_merge();
@@ -309,6 +323,9 @@ package sed_model;
         int d;
         lane_step = int'(previous[i].lane) - int'(lane);
         if (lane_step < 3 || lane_step > 5) begin
+          continue;
+        end
+        if (withheld.exists(withheld_key(revolution, previous[i].lane, previous[i].angle))) begin
           continue;
         end
         d = angle_difference(angle, previous[i].angle);

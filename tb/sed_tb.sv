@@ -184,6 +184,51 @@ module sed_tb;
     axil_edges <= axil_edges + 1;
   end
 
+  // Register clock period, two core periods between rising edges while the check is on
+  bit axil_period_on = 1'b0;
+  bit axil_rise_seen = 1'b0;
+  string axil_period_label = "";
+  int axil_period_misses = 0;
+  realtime core_rise_time = 0.0;
+  realtime core_period_seen = 0.0;
+  realtime axil_rise_time = 0.0;
+
+  always @(posedge clk_core) begin
+    core_period_seen = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
+
+  always @(posedge axil_aclk) begin
+    realtime gap;
+    realtime expected;
+    gap = $realtime - axil_rise_time;
+    expected = 2.0 * core_period_seen;
+    if (axil_period_on && axil_rise_seen && (gap > expected + 0.002 || gap < expected - 0.002)) begin
+      axil_period_misses++;
+      if (axil_period_misses <= 4) begin
+        fail($sformatf("%s: axil_aclk rises %0.3f ns after the previous rise, expected %0.3f ns", axil_period_label,
+                       gap, expected));
+      end
+    end
+    axil_rise_time = $realtime;
+    axil_rise_seen = axil_period_on;
+  end
+
+  function automatic void start_axil_period(string label);
+    axil_period_label = label;
+    axil_period_misses = 0;
+    axil_rise_seen = 1'b0;
+    axil_period_on = 1'b1;
+  endfunction
+
+  function automatic void stop_axil_period();
+    axil_period_on = 1'b0;
+    note($sformatf("%s: %0d register clock periods other than two core periods", axil_period_label,
+                   axil_period_misses));
+    check(axil_period_misses == 0, $sformatf("%s: register clock not divided by two throughout",
+                                             axil_period_label));
+  endfunction
+
   always @(negedge clk_core) begin
     if (monitor_armed) begin
       sample_ports();
@@ -2276,6 +2321,7 @@ module sed_tb;
 
     saturate_candidate_losses();
     stopped_window_cases();
+    window_read_ahead_cases();
 
     // Clear the counters with a core reset
     core_reset(8, "after the window losses");
@@ -2328,6 +2374,132 @@ module sed_tb;
     flush(length, step, 0);
     compare_events("low-lane records in the window");
     expect_losses("low-lane records in the window", 0, 1, 0, 0, 0, 0);
+  endtask
+
+  // Queue one revolution of 4,000 columns over the whole range with a sample of 3000 at each listed angle and lane
+  function automatic void push_record_revolution(int angles [$], int lanes [$]);
+    int angle_of [];
+    plan_start(4000);
+    angle_of = new[4000];
+    foreach (angle_of[i]) angle_of[i] = i * 262;
+    foreach (angles[i]) begin
+      int column;
+      column = (angles[i] + 131) / 262;
+      if (angle_of[column] != column * 262 && angle_of[column] != angles[i]) begin
+        fail($sformatf("record revolution: angles %0d and %0d share a column", angle_of[column], angles[i]));
+      end
+      angle_of[column] = angles[i];
+      plan_put(column, lanes[i], 3000);
+    end
+    for (int i = 0; i < 4000; i++) begin
+      push_column(1'b1, plan_data(i), 20'(angle_of[i]), i == 0);
+    end
+  endfunction
+
+  // Queue a revolution of zero columns at a fixed step up to a limit, then the listed columns
+  function automatic void push_sparse_revolution(int step, int last, int angles [$], bit [95:0] data [$]);
+    for (int angle = 0; angle <= last; angle += step) begin
+      push_column(1'b1, '0, 20'(angle), angle == 0);
+    end
+    foreach (angles[i]) begin
+      push_column(1'b1, data[i], 20'(angles[i]), 1'b0);
+    end
+  endfunction
+
+  // Judge a record that comes due from the read-ahead while every window entry is taken. The block either
+  // extends it with the candidate, as the model does, or loses it to the window and counts it in WINDOW_LOST.
+  task automatic judge_window_loss(string label, bit [19:0] angle, bit [2:0] lane, int candidate_lane, int peak,
+                                   int sum);
+    int losses [6];
+    int missing;
+    int extra;
+    int total;
+    bit found;
+    read_losses(losses);
+    note($sformatf("%s: losses %0d %0d %0d %0d %0d %0d", label, losses[0], losses[1], losses[2], losses[3],
+                   losses[4], losses[5]));
+    check(losses[0] == 0 && losses[2] == 0 && losses[3] == 0 && losses[4] == 0 && losses[5] == 0,
+          $sformatf("%s: a loss counter other than WINDOW_LOST counted", label));
+
+    // check that the model extends the record as intended
+    model.evaluate();
+    found = 1'b0;
+    foreach (model.closes[i]) begin
+      if (model.closes[i].record.angle == angle && model.closes[i].record.lane == 3'(candidate_lane) &&
+          model.closes[i].record.count == 4'd2 && (peak < 0 || model.closes[i].record.peak == 16'(peak)) &&
+          (sum < 0 || model.closes[i].record.sum == 20'(sum))) begin
+        found = 1'b1;
+      end
+    end
+    check(found, $sformatf("%s: the stimulus does not give the record at angle %0d extended to lane %0d", label,
+                           angle, candidate_lane));
+    check_scenario(label);
+
+    // accept the extended record with nothing counted
+    diff_events(label, 1'b0, missing, extra, total);
+    if (missing == 0 && extra == 0) begin
+      note($sformatf("%s: %0d events as the model, the record at angle %0d extended", label, total, angle));
+      check(losses[1] == 0, $sformatf("%s: WINDOW_LOST reads %0d although the record matched", label, losses[1]));
+      settle_events();
+      return;
+    end
+
+    // accept the record closed alone when WINDOW_LOST counts it
+    model.withhold(2, lane, angle);
+    model.evaluate();
+    diff_events(label, 1'b0, missing, extra, total);
+    if (missing == 0 && extra == 0) begin
+      note($sformatf("%s: %0d events as the model with the record at angle %0d lost, WINDOW_LOST %0d", label, total,
+                     angle, losses[1]));
+      check(losses[1] >= 1, $sformatf("%s: the record at angle %0d closed without its match and WINDOW_LOST reads 0",
+                                      label, angle));
+      model.withheld.delete();
+      settle_events();
+      return;
+    end
+    model.withheld.delete();
+    compare_events(label);
+  endtask
+
+  // Records due from deep in the read-ahead while the window is full
+  task automatic window_read_ahead_cases();
+    int angles [$];
+    int lanes [$];
+    int columns [$];
+    bit [95:0] data [$];
+    bit [95:0] word;
+
+    // Retire one entry as two read-ahead records come due
+    core_reset(8, "before the read-ahead window cases");
+    write_settings(100, 752, 30'h0229EDFF, 8, 4);
+    core_cycles(8);
+    angles = '{672270, 672929, 680303, 681541, 681541, 683533, 686030, 692558, 703423, 709258};
+    lanes = '{3, 7, 5, 3, 7, 5, 3, 4, 3, 6};
+    push_record_revolution(angles, lanes);
+    word = '0;
+    word[12*2 +: 12] = 12'd4000;
+    word[12*6 +: 12] = 12'd4000;
+    columns = '{673179, 709599, 808708, 974839};
+    data = '{96'h0, word, 96'h0, 96'h0};
+    push_sparse_revolution(2000, 620000, columns, data);
+    flush(1000, 1048, 0);
+    judge_window_loss("second read-ahead record due", 20'd709258, 3'd6, 2, 984, 1722);
+
+    // Take two read-ahead records at the last column of a revolution while the third is due
+    core_reset(8, "between the read-ahead window cases");
+    write_settings(100, 105, 30'h0229EDFF, 8, 4);
+    core_cycles(8);
+    angles = '{466748, 470310, 473872, 473872, 477435, 480997, 527306, 530868, 534430, 545117, 548679};
+    lanes = '{6, 6, 4, 6, 4, 4, 5, 5, 5, 6, 6};
+    push_record_revolution(angles, lanes);
+    word = '0;
+    word[12*1 +: 12] = 12'd4000;
+    word[12*5 +: 12] = 12'd4000;
+    columns = '{477493, 548776};
+    data = '{96'h0, word};
+    push_sparse_revolution(1500, 457500, columns, data);
+    flush(1000, 1048, 0);
+    judge_window_loss("third read-ahead record due", 20'd548679, 3'd6, 1, 984, -1);
   endtask
 
   // Hold new records behind one old record until CANDIDATE_LOST saturates
@@ -2705,7 +2877,35 @@ module sed_tb;
     compare_events("core reset alone");
     expect_losses("core reset alone", 0, 0, 0, 0, 0, 0);
 
+    // Hold both resets for 10 core cycles and release them together
+    start_axil_period("both resets released together");
+    assert_core_reset();
+    rst_axil_n = 1'b0;
+    reset_registers();
+    core_cycles(1);
+    check_cut("both resets released together");
+    edges = axil_edges;
+    core_cycles(10);
+    note($sformatf("both resets released together: %0d register clock edges in 10 core cycles", axil_edges - edges));
+    check(axil_edges - edges == 5, "register clock not divided while both resets are held");
+    @(posedge clk_core);
+    #2;
+    rst_core_n = 1'b1;
+    rst_axil_n = 1'b1;
+    hold_release = 4;
+    restart_model();
+    read_id = issue_read(THRESHOLD_ADDRESS);
+    write_id = issue_write(TOLERANCE_ADDRESS, 32'h00000055, 4'b1111);
+    wait (read_finished > read_id && write_finished > write_id);
+    check_read(read_id, THRESHOLD_ADDRESS);
+    expect_value(read_id, 32'h00000400, "THRESHOLD after both resets released together");
+    check_write(write_id, TOLERANCE_ADDRESS, 32'h00000055, 4'b1111);
+    expect_read(TOLERANCE_ADDRESS, 32'h00000055, "TOLERANCE written in the first cycle after both resets");
+    core_cycles(20);
+    stop_axil_period();
+
     // Hold both resets, then release the register reset alone
+    start_axil_period("register reset released before the core reset");
     assert_core_reset();
     rst_axil_n = 1'b0;
     reset_registers();
@@ -2714,7 +2914,7 @@ module sed_tb;
     edges = axil_edges;
     core_cycles(12);
     note($sformatf("both resets: %0d register clock edges in 12 core cycles", axil_edges - edges));
-    check(axil_edges - edges >= 9, "register clock does not follow the core clock while both resets are held");
+    check(axil_edges - edges == 6, "register clock not divided while both resets are held");
     release_axil_reset();
     release_cycle = cycle;
     read_id = issue_read(THRESHOLD_ADDRESS);
@@ -2728,6 +2928,7 @@ module sed_tb;
     core_cycles(20);
     note($sformatf("register reset released alone: %0d register clock edges in 20 core cycles", axil_edges - edges));
     check(axil_edges - edges == 10, "register clock not divided after the register reset ends alone");
+    stop_axil_period();
     axil_write(THRESHOLD_ADDRESS, 32'd300);
     expect_read(THRESHOLD_ADDRESS, 32'd300, "THRESHOLD written during the core reset");
     expect_read(STATUS_ADDRESS, 32'h1, "STATUS while the core reset is held");
