@@ -53,8 +53,6 @@ module ilion_sed
   logic reset_core_port_n;
   logic reset_axil_n;
   logic reset_axil_port_n;
-  logic reset_divider_n;
-  logic reset_divider_port_n;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
@@ -68,14 +66,6 @@ module ilion_sed
     .reset_async_n (reset_core_port_n)
   );
 
-  sed_reset_sync u_reset_divider (
-    .clk           (clk_core),
-    .reset_in_n    (rst_core_n | rst_axil_n),
-    .scan_mode     (scan_mode),
-    .reset_sync_n  (reset_divider_n),
-    .reset_async_n (reset_divider_port_n)
-  );
-
   sed_reset_sync u_reset_axil (
     .clk           (clk_axil),
     .reset_in_n    (rst_axil_n),
@@ -87,7 +77,6 @@ module ilion_sed
   // register clock
   sed_clock_divider u_clock_divider (
     .clk_core  (clk_core),
-    .reset_n   (reset_divider_n),
     .scan_mode (scan_mode),
     .clk_axil  (clk_axil)
   );

@@ -2,19 +2,19 @@
 
 module sed_clock_divider (
   input  logic clk_core,
-  input  logic reset_n,
   input  logic scan_mode,
   output logic clk_axil
 );
 
   logic open;
 
-  // hold the gate open in reset so that the register domain still sees edges
-  always_ff @(posedge clk_core or negedge reset_n) begin
-    if (!reset_n) begin
-      open <= 1'b1;
+  // Toggle without a reset, so that the register clock divides through every reset. The if lets an
+  // unknown start settle to a phase in simulation, and either phase serves.
+  always_ff @(posedge clk_core) begin
+    if (open) begin
+      open <= 1'b0;
     end else begin
-      open <= ~open;
+      open <= 1'b1;
     end
   end
 

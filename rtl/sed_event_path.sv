@@ -311,9 +311,10 @@ module sed_event_path
   // cycles, the skid buffer and the output slice, so a fetched word always has
   // a place and the stream still takes one word per cycle.
   logic [2:0] prefetch_count;
+  logic       slice_valid;
   logic       pop;
 
-  assign pop = evt_tvalid && evt_tready;
+  assign pop = slice_valid && evt_tready;
   assign fetch_issue = (fifo_filled != '0) && (prefetch_count != 3'(PREFETCH_DEPTH) || pop);
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -342,6 +343,7 @@ module sed_event_path
   logic [1:0] skid_tail;
   logic [1:0] skid_count;
   logic       output_free;
+  logic       slice_free;
   logic       skid_empty;
   logic       output_load;
   logic       skid_push;
@@ -354,10 +356,11 @@ module sed_event_path
   assign arriving_word.angle = fifo_low_data[19:0];
 
   assign output_free = !evt_tvalid || evt_tready;
+  assign slice_free = !slice_valid || evt_tready;
   assign skid_empty = skid_count == '0;
-  assign output_load = output_free && (!skid_empty || fetch_stage[2]);
-  assign skid_pop = output_free && !skid_empty;
-  assign skid_push = fetch_stage[2] && !(output_free && skid_empty);
+  assign output_load = slice_free && (!skid_empty || fetch_stage[2]);
+  assign skid_pop = slice_free && !skid_empty;
+  assign skid_push = fetch_stage[2] && !(slice_free && skid_empty);
 
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
     logic   entry_clk;
@@ -429,6 +432,16 @@ module sed_event_path
       evt_tvalid <= 1'b0;
     end else if (output_free) begin
       evt_tvalid <= !skid_empty || fetch_stage[2];
+    end
+  end
+
+  // Keep a copy of evt_tvalid on the synchronous reset for the pointers and clock gates, because
+  // the port flip-flop drops at once on a core reset. Outside a reset the two are equal.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slice_valid <= 1'b0;
+    end else if (slice_free) begin
+      slice_valid <= !skid_empty || fetch_stage[2];
     end
   end
 

@@ -79,6 +79,10 @@ module sed_registers
 
   logic        write_ready;
   logic        read_ready;
+  logic        write_accept;
+  logic        read_accept;
+  logic        write_response;
+  logic        read_response;
   logic        write_to_table;
   logic        read_to_table;
   logic [9:0]  write_word;
@@ -102,24 +106,24 @@ module sed_registers
   // The table channel is free only once the core has lowered its done after
   // the last access, and no accepted access is on its way to it.
   assign table_free = !table_request && !table_done
-                   && !(write_ready && write_to_table)
-                   && !(read_ready && read_to_table);
+                   && !(write_accept && write_to_table)
+                   && !(read_accept && read_to_table);
 
   assign write_waiting = table_request && table_write;
   assign read_waiting = table_request && !table_write;
 
   // decide the next write and read
-  assign write_start = s_axil_awvalid && s_axil_wvalid && !write_ready && !write_waiting
-                    && (!s_axil_bvalid || s_axil_bready)
+  assign write_start = s_axil_awvalid && s_axil_wvalid && !write_accept && !write_waiting
+                    && (!write_response || s_axil_bready)
                     && (!write_is_table || (table_free && !core_in_reset));
 
   // a table write starting in the same cycle goes first
-  assign read_start = s_axil_arvalid && !read_ready && !read_waiting
-                   && (!s_axil_rvalid || s_axil_rready)
+  assign read_start = s_axil_arvalid && !read_accept && !read_waiting
+                   && (!read_response || s_axil_rready)
                    && (!read_is_table || (table_free && !core_in_reset && !(write_start && write_is_table)));
 
-  assign write_fire = write_ready && s_axil_awvalid && s_axil_wvalid;
-  assign read_fire = read_ready && s_axil_arvalid;
+  assign write_fire = write_accept && s_axil_awvalid && s_axil_wvalid;
+  assign read_fire = read_accept && s_axil_arvalid;
   assign table_finish = table_request && table_done;
 
   // raise the ready outputs for one cycle
@@ -137,11 +141,17 @@ module sed_registers
   assign s_axil_wready = write_ready;
   assign s_axil_arready = read_ready;
 
+  // The port handshake flip-flops drop at once on a register reset, so they drive the ports alone.
+  // Every internal enable comes from these copies, which the synchronous reset clears on an edge.
   always_ff @(posedge clk_axil or negedge reset_n) begin
     if (!reset_n) begin
+      write_accept <= 1'b0;
+      read_accept <= 1'b0;
       write_to_table <= 1'b0;
       read_to_table <= 1'b0;
     end else begin
+      write_accept <= write_start;
+      read_accept <= read_start;
       write_to_table <= write_start && write_is_table;
       read_to_table <= read_start && read_is_table;
     end
@@ -173,13 +183,27 @@ module sed_registers
   end
 
   // answer writes
+  logic write_answer;
+
+  assign write_answer = (write_fire && !write_table_good) || (table_finish && table_write);
+
   always_ff @(posedge clk_axil or negedge reset_port_n) begin
     if (!reset_port_n) begin
       s_axil_bvalid <= 1'b0;
-    end else if ((write_fire && !write_table_good) || (table_finish && table_write)) begin
+    end else if (write_answer) begin
       s_axil_bvalid <= 1'b1;
     end else if (s_axil_bready) begin
       s_axil_bvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_axil or negedge reset_n) begin
+    if (!reset_n) begin
+      write_response <= 1'b0;
+    end else if (write_answer) begin
+      write_response <= 1'b1;
+    end else if (s_axil_bready) begin
+      write_response <= 1'b0;
     end
   end
 
@@ -381,6 +405,16 @@ module sed_registers
       s_axil_rvalid <= 1'b1;
     end else if (s_axil_rready) begin
       s_axil_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_axil or negedge reset_n) begin
+    if (!reset_n) begin
+      read_response <= 1'b0;
+    end else if (read_answer) begin
+      read_response <= 1'b1;
+    end else if (s_axil_rready) begin
+      read_response <= 1'b0;
     end
   end
 

@@ -8,15 +8,16 @@ module sed_reset_sync (
   output logic reset_async_n
 );
 
-  logic [1:0] release_stages;
+  logic       release_stage;
   logic [1:0] assert_stages;
 
-  // release the asynchronous copy after two edges
+  // Release the asynchronous copy from the first stage of the synchronous one, so that both copies
+  // leave reset at the same edge and a port never runs a cycle ahead of the logic behind it.
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
-      release_stages <= 2'b00;
+      release_stage <= 1'b0;
     end else begin
-      release_stages <= {release_stages[0], 1'b1};
+      release_stage <= assert_stages[0];
     end
   end
 
@@ -26,7 +27,7 @@ module sed_reset_sync (
   end
 
   // bypass both copies in scan mode
-  assign reset_async_n = scan_mode ? reset_in_n : release_stages[1];
+  assign reset_async_n = scan_mode ? reset_in_n : release_stage;
   assign reset_sync_n = scan_mode ? reset_in_n : assert_stages[1];
 
 endmodule
