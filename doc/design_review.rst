@@ -52,7 +52,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-7
      - Both resets clear the divider and stop ``clk_axil``, so when ``rst_axil_n`` is released alone its synchronizer never sees an edge and the register slave stays in reset.
      - high
-     - The divider has its own synchronizer on ``clk_core``, fed by both resets together, and holds its gate open while in reset.
+     - The divider has no reset and divides through both resets, so the register synchronizer always sees edges and the first register cycle after a reset lasts two core periods.
      - bench run ``test=resets``
      - passes at ``b73eb63``
    * - DR-8
@@ -100,8 +100,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R-4
      - A reset that asserts asynchronously reaches flip-flops that reset on a clock edge at different times, so an SRAM write captures its enable and some address bits in different states.
      - high
-     - The synchronous reset copy asserts and releases through two flip-flops of its clock. The asynchronous copy reaches only the port handshake flip-flops.
-     - bench run ``test=dr8``
+     - The synchronous reset copy asserts and releases through two flip-flops of its clock. The asynchronous copy resets only the port handshake flip-flops, which drive the ports alone, and their twins on the synchronous copy feed the logic behind them.
+     - bench run ``test=dr8``, own check ``reset_copies``
      - passes at ``b73eb63``
    * - R-5
      - The register slave accepts a size-table write while the core that performs it is in reset, and either answers OKAY without writing or hangs.

@@ -270,7 +270,7 @@ Clocks
      - 1.819 ns (interpolated)
      - 0.828 ns (interpolated)
 
-``axil_aclk`` is ``clk_core`` divided by two in the block's clock gate and buffered to the north edge at x = 1,420.80 um. It is high for one ``clk_core`` high phase in every two periods, so its rising edges follow every other rising edge of ``clk_core``. Which of the two is fixed when the divider restarts, two core cycles after a reset ends, so no fixed phase to an outside count can be assumed. The model gives it as a combinational arc from ``clk_core`` and declares the division as a generated clock. Define it in your constraints as
+``axil_aclk`` is ``clk_core`` divided by two in the block's clock gate and buffered to the north edge at x = 1,420.80 um. It is high for one ``clk_core`` high phase in every two periods, so its rising edges follow every other rising edge of ``clk_core``. The divider has no reset and keeps dividing through both resets, so every period is two ``clk_core`` periods, in reset and in the first register cycle after it. Which of the two edges it follows is set at power-up, so no fixed phase to an outside count can be assumed. The model gives it as a combinational arc from ``clk_core`` and declares the division as a generated clock. Define it in your constraints as
 
 .. code-block:: tcl
 

@@ -203,7 +203,7 @@ The event path takes one close per cycle, so closes beyond one per column are ca
 Clocks
 ------
 
-``clk_core`` runs at 8.333 ns (120 MHz) at the slow corner. ``sed_clock_divider`` makes ``clk_axil`` at 16.666 ns with an ``sg13g2_slgcp_1`` clock gate opened on every other core cycle, so both clocks share one tree and every path between them is synchronous. While the divider is in reset its gate stays open, so ``clk_axil`` then follows ``clk_core``. The gate output is forwarded to the output ``axil_aclk``, and the AXI4-Lite ports are timed against that pin.
+``clk_core`` runs at 8.333 ns (120 MHz) at the slow corner. ``sed_clock_divider`` makes ``clk_axil`` at 16.666 ns with an ``sg13g2_slgcp_1`` clock gate opened on every other core cycle, so both clocks share one tree and every path between them is synchronous. The divider's toggle flip-flop has no reset, so ``clk_axil`` is divided by two in every state, resets included. The gate output is forwarded to the output ``axil_aclk``, and the AXI4-Lite ports are timed against that pin.
 
 Register groups with a load enable are clocked through ``sed_clock_gate`` (an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``).
 
@@ -237,9 +237,9 @@ One wire rating cannot read both the long trunk nets and the short leaf nets, an
 Resets
 ------
 
-Each reset has its own ``sed_reset_sync`` with two outputs. The synchronous copy asserts and releases through two flip-flops of its clock and resets every flip-flop of its domain, so a reset never changes a flip-flop under a sampling edge of the other domain or the input of an SRAM inside its setup window. The asynchronous copy asserts at once and releases through the same two flip-flops. It resets only the port handshake flip-flops (``evt_tvalid`` and the AXI4-Lite ``ready`` and ``valid`` outputs), so no port accepts or offers a transfer while the logic behind it is in reset. In scan mode both copies follow the reset port.
+Each reset has its own ``sed_reset_sync`` with two outputs. The synchronous copy asserts and releases through two flip-flops of its clock and resets every flip-flop of its domain, so a reset never changes a flip-flop under a sampling edge of the other domain or the input of an SRAM inside its setup window. The asynchronous copy asserts at once and is released from the first of those two flip-flops, so both copies leave reset at the same edge. It resets only the port handshake flip-flops (``evt_tvalid`` and the AXI4-Lite ``ready`` and ``valid`` outputs), so no port accepts or offers a transfer while the logic behind it is in reset. Those flip-flops drive the ports alone. Each has a twin on the synchronous copy with the same next state, and the enables, clock gates and the size-table request inside the block take the twin, so an assertion changes only the port outputs before the synchronous clear. In scan mode both copies follow the reset port.
 
-The divider has its own synchronizer on ``clk_core``, fed by both resets together, so it is held only while both are asserted and restarts two core cycles after either is released.
+The divider runs through both resets, so the register synchronizer sees edges whichever reset is released first.
 
 .. list-table::
    :header-rows: 1
