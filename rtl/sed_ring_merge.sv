@@ -210,7 +210,7 @@ module sed_ring_merge
   logic [1:0]            bank_reads_issued;
   logic [1:0]            bank_drain_empty;
   logic [1:0]            bank_write_backlog;
-  logic [1:0]            bank_window_lost;
+  logic [1:0][1:0]       bank_window_lost;
   logic [1:0][1:0]       bank_ring_lost;
   logic [1:0][1:0]       bank_close_dropped;
 
@@ -1100,7 +1100,7 @@ module sed_ring_merge
   // Register the lost records one by one and add them up after the register, so that the
   // counters and their adders sit off the paths that cause the losses
   logic [3:0]      candidate_lost_q;
-  logic [1:0]      window_lost_q;
+  logic [1:0][1:0] window_lost_q;
   logic            seam_column_q;
   logic [3:0]      seam_missed;
   logic [1:0][1:0] ring_lost_q;
@@ -1130,7 +1130,8 @@ module sed_ring_merge
 
   assign candidate_lost_late = 3'(candidate_lost_q[0]) + 3'(candidate_lost_q[1]) + 3'(candidate_lost_q[2])
                              + 3'(candidate_lost_q[3]);
-  assign window_lost_late = 3'(window_lost_q[0]) + 3'(window_lost_q[1]);
+  assign window_lost_late = 3'(window_lost_q[0][0]) + 3'(window_lost_q[0][1]) + 3'(window_lost_q[1][0])
+                          + 3'(window_lost_q[1][1]);
   assign seam_lost_late = 3'(seam_missed[0]) + 3'(seam_missed[1]) + 3'(seam_missed[2]) + 3'(seam_missed[3]);
   assign ring_lost_late = 3'(ring_lost_q[0][0]) + 3'(ring_lost_q[0][1]) + 3'(ring_lost_q[1][0])
                         + 3'(ring_lost_q[1][1]);

@@ -75,7 +75,7 @@ module sed_window_bank
   output logic                     reads_issued,
   output logic                     drain_empty,
   output logic                     write_backlog,
-  output logic                     window_lost_pulse,
+  output logic [1:0]               window_lost_pulse,
   output logic [1:0]               ring_lost_pulse,
   output logic [1:0]               close_dropped_pulse
 );
@@ -1265,13 +1265,6 @@ module sed_window_bank
     end
   end
 
-  // Count a record that falls due at the next column while the window is full, once. A record
-  // that can never match needs no entry, so it is not counted while it waits for the held buffer.
-  logic due;
-
-  assign due = ~angle_below(reach_next, {1'b0, next_record[0].angle});
-  assign window_lost_pulse = active & next_valid[0] & ~next_unmatchable[0] & ~intake[0] & due & ~due_counted_q;
-
   // Count the window entries that the next cycle retires from, and flag the first two apart
   // from the count. The inverse flags select the retired records, which keeps the record
   // multiplexers off the flags that the retirement decisions use.
@@ -1294,7 +1287,6 @@ module sed_window_bank
       drain_left_q <= '0;
       window_has_q <= '0;
       window_short_q <= '1;
-      due_counted_q <= 1'b0;
     end else begin
       head_q <= head_q + 3'(window_retired);
       count_q <= count_after + 4'(fill[0]) + 4'(fill[1]);
@@ -1305,11 +1297,6 @@ module sed_window_bank
       end
       window_has_q <= {window_records_d > 4'd1, window_records_d != 4'd0};
       window_short_q <= {window_records_d <= 4'd1, window_records_d == 4'd0};
-      if (intake[0] | hold[0] | become_active | become_draining) begin
-        due_counted_q <= 1'b0;
-      end else if (window_lost_pulse) begin
-        due_counted_q <= 1'b1;
-      end
     end
   end
 
@@ -1725,6 +1712,74 @@ module sed_window_bank
       second_leaves = draining & (fifo_retired == 2'd2);
     end
   end
+
+  // Count a matchable record of the read-ahead once when it was read before the last intake,
+  // the window is full and the column being matched has the record in reach. The first record
+  // is also counted a cycle ahead when it is due at the next column and finds no room. A record
+  // behind the first is counted as it leaves, so only the first one can wait counted.
+  logic [ANGLE_W:0] reach_q;
+  logic [ANGLE_W:0] expiry_q;
+  logic [1:0]       expired_now;
+  logic [3:0]       read_before_q;
+  logic [3:0]       read_before_d;
+  logic [1:0]       lost_test;
+  logic [1:0]       reach_passed;
+  logic [1:0]       popped;
+  logic             due;
+
+  assign due = ~angle_below(reach_next, {1'b0, next_record[0].angle});
+  assign popped = 2'(first_leaves) + 2'(second_leaves);
+
+  // Count the records at the front of the read-ahead that were read before the last intake. The
+  // drain keeps those of the last column while its window was full, and holds that column's
+  // reach, so that they are tested as the drain passes them.
+  always_comb begin
+    if (become_draining) begin
+      read_before_d = (count_q[3] & (read_before_q > 4'(popped))) ? read_before_q - 4'(popped) : 4'd0;
+    end else if (draining) begin
+      read_before_d = (read_before_q > 4'(popped)) ? read_before_q - 4'(popped) : 4'd0;
+    end else begin
+      read_before_d = 4'(fifo_count_q[0]) + 4'(fifo_count_q[1]) - 4'(popped);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reach_q <= '0;
+      expiry_q <= '0;
+      read_before_q <= '0;
+    end else begin
+      if (!(become_draining | draining)) begin
+        reach_q <= reach_next;
+        expiry_q <= expiry_bound_next;
+      end
+      read_before_q <= read_before_d;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      lost_test[k] = ((active & count_q[3]) | draining) & (read_before_q > 4'(k));
+      reach_passed[k] = ~angle_below(reach_q, {1'b0, next_angle_q[k]});
+      expired_now[k] = ~expiry_q[ANGLE_W] & angle_below({1'b0, next_angle_q[k]}, {1'b0, expiry_q[ANGLE_W-1:0]});
+    end
+    window_lost_pulse[0] = next_valid[0] & ~next_unmatchable[0] & ~due_counted_q
+                         & ((active & ~intake[0] & due) | (lost_test[0] & reach_passed[0] & ~expired_now[0]));
+    window_lost_pulse[1] = next_valid[1] & ~next_unmatchable[1] & lost_test[1] & second_leaves & reach_passed[1]
+                         & ~expired_now[1];
+  end
+
+  // Keep the mark of a counted first record through the drain, until the record leaves
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      due_counted_q <= 1'b0;
+    end else if (first_leaves | become_active | ~(active | draining)) begin
+      due_counted_q <= 1'b0;
+    end else if (window_lost_pulse[0]) begin
+      due_counted_q <= 1'b1;
+    end
+  end
+
   assign copy_count_next = copy_count_q + 5'(copy_take[0]) + 5'(copy_take[1]);
 
   always_comb begin

@@ -99,13 +99,29 @@ module merge_compare_tb;
     end
   endtask
 
+  // The working merge also counts a due record behind the first of the read-ahead, which the
+  // released merge never counted, so its count may only run ahead of the released one.
+  int window_lost_ahead;
+
+  task automatic check_window_lost();
+    if (!failed && window_lost[1] < window_lost[0]) begin
+      $display("FAIL: seed %0d cycle %0d: window_lost behind, released %0d, working %0d", seed, cycle, window_lost[0],
+               window_lost[1]);
+      failed = 1'b1;
+      $finish;
+    end
+    if (int'(window_lost[1]) - int'(window_lost[0]) > window_lost_ahead) begin
+      window_lost_ahead = int'(window_lost[1]) - int'(window_lost[0]);
+    end
+  endtask
+
   task automatic compare_outputs();
     check("close_valid", 64'(close_valid[0]), 64'(close_valid[1]));
     check("close_record_0", close_record_0[0], close_record_0[1]);
     check("close_record_1", close_record_1[0], close_record_1[1]);
     check("close_dropped", 64'(close_dropped[0]), 64'(close_dropped[1]));
     check("candidate_lost", 64'(candidate_lost[0]), 64'(candidate_lost[1]));
-    check("window_lost", 64'(window_lost[0]), 64'(window_lost[1]));
+    check_window_lost();
     check("seam_lost", 64'(seam_lost[0]), 64'(seam_lost[1]));
     check("ring_lost", 64'(ring_lost[0]), 64'(ring_lost[1]));
     check("strobe_ignored", 64'(strobe_ignored[0]), 64'(strobe_ignored[1]));
@@ -556,8 +572,8 @@ module merge_compare_tb;
              dropped, window_updates, seam_updates);
       $write("updates at a retiring edge %0d, late updates %0d, retirements with both %0d, ", landing, late,
              landing_and_late);
-      $display("lost candidates %0d, window losses %0d, seam losses %0d, ring losses %0d", lost[0], lost[1], lost[2],
-               lost[3]);
+      $display("lost candidates %0d, window losses %0d, seam losses %0d, ring losses %0d, working window count ahead by up to %0d",
+               lost[0], lost[1], lost[2], lost[3], window_lost_ahead);
     end
     $finish;
   end
