@@ -175,10 +175,13 @@ module sed_ring_merge
     end
   end
 
-  // Registered updates per entry
-  logic [2:0][7:0][15:0] apply_peak;
-  logic [2:0][7:0][17:0] apply_sum;
-  logic [2:0][7:0][2:0]  apply_lane;
+  // Registered updates per entry, the window's copied for each bank
+  logic [1:0][7:0][15:0] apply_peak_bank;
+  logic [1:0][7:0][17:0] apply_sum_bank;
+  logic [1:0][7:0][2:0]  apply_lane_bank;
+  logic [2:1][7:0][15:0] apply_peak;
+  logic [2:1][7:0][17:0] apply_sum;
+  logic [2:1][7:0][2:0]  apply_lane;
 
   // Window banks
   logic [1:0][2:0]       bank_head;
@@ -191,7 +194,7 @@ module sed_ring_merge
   logic [1:0][7:0]       bank_update_enable;
   logic [1:0][7:0]       bank_pending;
   logic [1:0][1:0]       bank_new_valid;
-  record_t [1:0]         queue_record;
+  record_t [1:0][1:0]    bank_new_record;
   logic [1:0][1:0]       bank_new_take;
   logic [2:0][1:0]       running_slots_for_q;
   logic [1:0][1:0]       bank_close_valid;
@@ -239,12 +242,12 @@ module sed_ring_merge
       .entry_load_second   (bank_load_second[e]),
       .fill_angle          (bank_fill_angle[e]),
       .update_enable       (bank_update_enable[e]),
-      .update_peak         (apply_peak[0]),
-      .update_sum          (apply_sum[0]),
-      .update_lane         (apply_lane[0]),
+      .update_peak         (apply_peak_bank[e]),
+      .update_sum          (apply_sum_bank[e]),
+      .update_lane         (apply_lane_bank[e]),
       .pending             (bank_pending[e]),
       .new_valid           (bank_new_valid[e]),
-      .new_record          (queue_record),
+      .new_record          (bank_new_record[e]),
       .new_take            (bank_new_take[e]),
       .running_slots_for   (running_slots_for_q),
       .other_close_demand  (bank_close_demand[1-e]),
@@ -577,11 +580,15 @@ module sed_ring_merge
   end
 
   // Queue the other new records from registers
-  logic [1:0]       queue_head_valid;
-  logic [1:0]       queue_head_bank;
-  logic [1:0]       queue_pop;
-  logic [3:0]       queue_push;
-  logic [3:0]       queue_accepted;
+  logic [1:0]               queue_head_valid;
+  logic [1:0]               queue_head_bank;
+  logic [1:0][15:0]         queue_head_amplitude;
+  logic [1:0]               queue_next_bank;
+  logic [1:0][2:0]          queue_next_lane;
+  logic [1:0][ANGLE_W-1:0]  queue_next_angle;
+  logic [1:0]               queue_pop;
+  logic [3:0]               queue_push;
+  logic [3:0]               queue_accepted;
 
   assign queue_push = new_slots;
 
@@ -597,16 +604,60 @@ module sed_ring_merge
     .accepted       (queue_accepted),
     .head_valid     (queue_head_valid),
     .head_bank      (queue_head_bank),
-    .head_record    (queue_record),
-    .pop            (queue_pop)
+    .head_amplitude (queue_head_amplitude),
+    .pop            (queue_pop),
+    .next_bank      (queue_next_bank),
+    .next_lane      (queue_next_lane),
+    .next_angle     (queue_next_angle)
   );
 
+  // Copy the head's order fields for each window bank, because the head feeds the write walks
+  // of both banks, which lie far apart. The queue and the drain keep the original. Both carry
+  // keep, because synthesis merges equal registers.
+  logic [1:0][1:0]              queue_copy_bank;
+  logic [1:0][1:0][2:0]         queue_copy_lane;
+  logic [1:0][1:0][ANGLE_W-1:0] queue_copy_angle;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      queue_copy_bank <= '0;
+      queue_copy_lane <= '0;
+      queue_copy_angle <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        queue_copy_bank[e] <= queue_next_bank;
+        queue_copy_lane[e] <= queue_next_lane;
+        queue_copy_angle[e] <= queue_next_angle;
+      end
+    end
+  end
+
+  // Build each bank's head records from its own copy
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      logic [1:0] valid;
-      valid[0] = queue_head_valid[0] & (queue_head_bank[0] == 1'(e));
-      valid[1] = valid[0] & queue_head_valid[1] & (queue_head_bank[1] == 1'(e));
+      logic [1:0]              valid;
+      logic [1:0]              owner;
+      logic [1:0][2:0]         lanes;
+      logic [1:0][ANGLE_W-1:0] angles;
+      record_t [1:0]           records;
+      owner = queue_copy_bank[e];
+      lanes = queue_copy_lane[e];
+      angles = queue_copy_angle[e];
+      valid[0] = queue_head_valid[0] & (owner[0] == 1'(e));
+      valid[1] = valid[0] & queue_head_valid[1] & (owner[1] == 1'(e));
+      for (int i = 0; i < 2; i++) begin
+        record_t record;
+        record.closed = 1'b0;
+        record.count = 4'd1;
+        record.sum = {4'd0, queue_head_amplitude[i]};
+        record.peak = queue_head_amplitude[i];
+        record.lane = lanes[i];
+        record.angle = angles[i];
+        records[i] = record;
+      end
       bank_new_valid[e] = valid;
+      bank_new_record[e] = records;
     end
   end
 
@@ -713,14 +764,31 @@ module sed_ring_merge
       bank_update_enable <= '0;
       seam_update_enable <= '0;
     end else begin
-      apply_peak <= reduce_peak;
-      apply_sum <= reduce_sum;
-      apply_lane <= reduce_lane;
+      apply_peak <= reduce_peak[2:1];
+      apply_sum <= reduce_sum[2:1];
+      apply_lane <= reduce_lane[2:1];
       for (int b = 0; b < 2; b++) begin
         bank_update_enable[b] <= reduce_hit[0] & {8{assigned_bank == 1'(b)}};
       end
       for (int side = 0; side < 2; side++) begin
         seam_update_enable[side] <= reduce_hit[side+1];
+      end
+    end
+  end
+
+  // Register the window's updates once for each bank beside its entries, because the two banks
+  // lie far apart. Both copies carry keep, because synthesis merges equal registers.
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      apply_peak_bank <= '0;
+      apply_sum_bank <= '0;
+      apply_lane_bank <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        apply_peak_bank[b] <= reduce_peak[0];
+        apply_sum_bank[b] <= reduce_sum[0];
+        apply_lane_bank[b] <= reduce_lane[0];
       end
     end
   end

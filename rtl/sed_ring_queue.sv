@@ -18,8 +18,13 @@ module sed_ring_queue
   // head of the queue
   output logic [1:0]         head_valid,
   output logic [1:0]         head_bank,
-  output record_t [1:0]      head_record,
-  input  logic [1:0]         pop
+  output logic [1:0][15:0]   head_amplitude,
+  input  logic [1:0]         pop,
+
+  // order fields that the head takes at the next edge
+  output logic [1:0]         next_bank,
+  output logic [1:0][2:0]    next_lane,
+  output logic [1:0][ANGLE_W-1:0] next_angle
 );
 
   localparam int ENTRIES = 16;
@@ -96,6 +101,7 @@ module sed_ring_queue
   head_t [3:0]      stored;
   head_t [3:0]      pushed_head;
   head_t [2:0][1:0] head_for;
+  head_t [1:0]      head_next;
   head_t [1:0]      head_q;
 
   // The two oldest stored records are the head registers themselves, so only the third and
@@ -136,15 +142,28 @@ module sed_ring_queue
     end
   end
 
+  // Pick the next head by the pop count
+  always_comb begin
+    case ({pop[1], pop[0]})
+      2'b01, 2'b10: head_next = head_for[1];
+      2'b11: head_next = head_for[2];
+      default: head_next = head_for[0];
+    endcase
+    for (int i = 0; i < 2; i++) begin
+      next_bank[i] = head_next[i].bank;
+      next_lane[i] = head_next[i].lane;
+      next_angle[i] = head_next[i].angle;
+    end
+  end
+
+  // The merge copies the head for each window bank with the same next state. The head carries
+  // keep like its copies, because synthesis merges equal registers.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       head_q <= '0;
     end else begin
-      case ({pop[1], pop[0]})
-        2'b01, 2'b10: head_q <= head_for[1];
-        2'b11: head_q <= head_for[2];
-        default: head_q <= head_for[0];
-      endcase
+      head_q <= head_next;
     end
   end
 
@@ -152,7 +171,6 @@ module sed_ring_queue
     for (int i = 0; i < 2; i++) begin
       logic [ENTRIES-1:0] select;
       logic [15:0]        amplitude;
-      record_t            record;
       select = read_select_q[i];
       amplitude = '0;
       for (int k = 0; k < ENTRIES; k++) begin
@@ -160,13 +178,7 @@ module sed_ring_queue
       end
       head_valid[i] = count_q > 5'(i);
       head_bank[i] = head_q[i].bank;
-      record.closed = 1'b0;
-      record.count = 4'd1;
-      record.sum = {4'd0, amplitude};
-      record.peak = amplitude;
-      record.lane = head_q[i].lane;
-      record.angle = head_q[i].angle;
-      head_record[i] = record;
+      head_amplitude[i] = amplitude;
     end
   end
 
