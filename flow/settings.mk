@@ -12,9 +12,9 @@ export MACRO_HALO = 20
 export TRACK_CHANNEL = 120
 export FIFO_CHANNEL = 100
 export MOUTH_DEPTH = 150
-# 1 stacks the ring A and ring B pairs with only their halos between them (floorplan.tcl). Judged
-# only with the merge's regions so far (run placed-regions).
-export TRACK_STACK = 0
+# Stack the ring A and ring B pairs with only their halos between them (floorplan.tcl), which
+# brings the two channel mouths to 548 um apart (run placed-stacked).
+export TRACK_STACK = 1
 export MOUTH_DENSITY = 40
 export UTILIZATION_TARGET = 46
 
