@@ -54,7 +54,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The divider has no reset and divides through both resets, so the register synchronizer always sees edges and the first register cycle after a reset lasts two core periods.
      - bench run ``test=resets``
-     - passes at ``b73eb63``
+     - passes at ``162c1b6``
    * - DR-8
      - A reset asserted alone just before a sampling edge of the other domain gives a settings copy or an SRAM write with a mix of old and reset bits.
      - medium
@@ -102,7 +102,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The synchronous reset copy asserts and releases through two flip-flops of its clock. The asynchronous copy resets only the port handshake flip-flops, which drive the ports alone, and their twins on the synchronous copy feed the logic behind them.
      - bench run ``test=dr8``, own check ``reset_copies``
-     - passes at ``b73eb63``
+     - both pass at ``162c1b6``
    * - R-5
      - The register slave accepts a size-table write while the core that performs it is in reset, and either answers OKAY without writing or hangs.
      - high
@@ -198,7 +198,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Copies are chosen on the placed netlist by the spread of a register's own loads. The reduction and the queue's head record qualify, and groups whose distance lies inside the logic cone go to the cut list.
      - the run record of the duplication, with each copied register's load spread before and after and its group's distance and slack
-     - on release 1.2's placement the loads of each ``apply_peak``, ``apply_sum`` and ``apply_lane`` bit for the window entries spread 405 to 531 um (median) and those of the head record 1,027 um. Per-bank copies of both pass the bench and ``make compare-merge`` (``runs/placed_broadcast_copies.diff``), but were placed only in an uncounted run, so the after figures are missing. Open
+     - on release 1.2's placement the loads of each ``apply_peak``, ``apply_sum`` and ``apply_lane`` bit for the window entries spread 405 to 531 um (median) and those of the head record 1,027 um. Per-bank copies of both are in the RTL (``d16c52d``). At detailed placement with the stacked column their own groups fall from 224 failing endpoints and -83 ns to 194 and -56 ns, and the whole design reads -1.084 ns against -0.997 ns without them, within a placement's spread (runs ``placed-stacked`` and ``placed-stacked-only``). The held select into the queue now leads, at 1,200 to 2,000 um, and goes to the cut list
    * - SC-9
      - The placement estimate has ideal clocks and read 0.27 to 0.49 ns better than sign-off in the last routed runs, so a placement at +0.30 ns can end at -0.12 to -0.19 ns after about 3.4 hours of tree and routing.
      - medium

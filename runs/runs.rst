@@ -517,5 +517,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not run
      - not counted
      - not counted
+   * - ``placed-base``, ``placed-copies``, ``placed-stacked-only``, ``placed-stacked``
+     - ``82daeac``, with the per-bank copies in the second and fourth and the stacked column in the third and fourth, 4 threads; see ``placed_stacked.rst``
+     - through detailed placement only
+     - -1.468, -1.704, -0.997 and -1.084 placement estimate
+     - -629, -525, -382 and -376 placement estimate
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
