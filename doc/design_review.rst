@@ -204,4 +204,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Routing starts when the placement estimate meets setup with the 0.3 ns margin, global route has zero overflow, and the global-route estimate with propagated clocks is no worse than -0.4 ns.
      - the stage table of each routed run's record, with the placement and global-route figures beside the signed-off one
-     - no run has reached the gate since the review, so none was routed. Open
+     - no run has reached the gate. Run ``routed-tenth`` was routed with it unmet, because the three RTL repairs needed a layout: -0.95 ns placed, -1.831 ns at global route and -1.192 ns signed off. Open

@@ -528,4 +528,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - not counted
      - not counted
 
+   * - ``routed-tenth``
+     - ``162c1b6``: the three repairs, the stacked column and the per-bank copies, ``make signoff NUM_CORES=10`` in a clean clone; see ``routed_tenth.rst``
+     - sign-off, ``SIGNOFF FAIL`` on crossings and fast-corner hold
+     - -1.1916 sign-off (-1.831 at global route, -0.95 placed)
+     - -492.3 sign-off, 1,355 endpoints
+     - -0.0044 fast, 1 endpoint
+     - 0
+     - 0 router violations; sign-off DRC not finished when recorded
+     - 201,208 after synthesis
+     - 2,974,358 final design area with macros
+
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
