@@ -71,7 +71,7 @@ The sign-off run's lines (``build/signoff``, ``--record``)::
 
 Every other check that had finished when this record was written passed: design, placement, size, structure, bench, antenna, equiv, grid, coverage, electrical, parasitics, macros, corners, exceptions, clocks, constrained, sdc, power, gatesim (24 of 24), routing, mutants, LVS (12 of 12), IR drop and rtl. DRC and the own checks after it were still running.
 
-The crossing failure is the reset synchronizer of ``71640c4``. To release both reset copies at the same edge, it loads the asynchronous copy's release flip-flop from the first stage of the synchronous chain, so that first stage feeds two flip-flops, and sign-off's reset scheme allows a first stage to feed only the next flip-flop of its chain. Release 1.2's synchronizer, two independent chains, passed. Two independent chains can release one edge apart, and a port flip-flop released after its synchronous twin could then see the twin accept a transfer that the port never offered, so the next form must keep the chains independent and hold the twins' next state off until both copies have released. The RTL on main still has the failing synchronizer.
+The crossing failure is the reset synchronizer of ``71640c4``. To release both reset copies at the same edge, it loads the asynchronous copy's release flip-flop from the first stage of the synchronous chain, so that first stage feeds two flip-flops, and sign-off's reset scheme allows a first stage to feed only the next flip-flop of its chain. Release 1.2's synchronizer, two independent chains, passed. Two independent chains of two stages can release one edge apart in either order, and a twin released before its port flip-flop could accept a transfer that the port never offered. A form that passes keeps the chains independent, gives the synchronous chain a third stage so that the asynchronous copy never releases after it, and holds the port flip-flops' next state off while the synchronous copy is asserted. It would move the first capturing edge after a core reset one edge later. The RTL on main still has the failing synchronizer.
 
 The hold miss is one crossing from the register clock into the capture stage's copy of the tolerance, which the ECO's hold repair took from -0.036 to -0.004 ns and left there.
 
