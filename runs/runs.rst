@@ -535,7 +535,7 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - -492.3 sign-off, 1,355 endpoints
      - -0.0044 fast, 1 endpoint
      - 0
-     - 0 router violations; sign-off DRC not finished when recorded
+     - 0, sign-off DRC clean
      - 201,208 after synthesis
      - 2,974,358 final design area with macros
 
