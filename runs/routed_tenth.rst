@@ -69,7 +69,7 @@ The sign-off run's lines (``build/signoff``, ``--record``)::
         .u_record.q[1]$_DFF_PN0_/Q to u_ring_merge.g_ring[1].g_port[0].u_write_data.u_gate.u_cell/GATE;
         1355 of 27767 endpoints miss, by 492.3 ns in all [open: ...]
 
-The run ended in ``SIGNOFF FAIL ilion_sed (not signed off): 26 passed; failed: crossings, slack``. Every other check passed: design, placement, size, structure, bench, antenna, equiv, grid, coverage, electrical, parasitics, macros, corners, exceptions, clocks, constrained, sdc, power, gatesim (24 of 24), routing, mutants, LVS (12 of 12), IR drop, rtl, DRC (3 of 3, 3,688 s) and goals. The own checks that ``make signoff`` runs after it were still running when this record was written.
+The run ended in ``SIGNOFF FAIL ilion_sed (not signed off): 26 passed; failed: crossings, slack``. Every other check passed: design, placement, size, structure, bench, antenna, equiv, grid, coverage, electrical, parasitics, macros, corners, exceptions, clocks, constrained, sdc, power, gatesim (24 of 24), routing, mutants, LVS (12 of 12), IR drop, rtl, DRC (3 of 3, 3,688 s) and goals. Of the own checks that ``make signoff`` runs after it, latency, four-state, undriven, reset_copies, TopMetal2 and scan shift pass with their bad cases. The clock tree check fails on one SRAM lead: the low event FIFO's clock pins arrive 0.429 ns ahead of the register mean at the slow corner, outside the plan's 0.5 to 0.8 ns, while the spread (0.464 ns), the mean (2.307 ns) and the other SRAM leads (0.523 to 0.635 ns) pass. The abstract and views checks were still running when this record was written.
 
 The crossing failure is the reset synchronizer of ``71640c4``. To release both reset copies at the same edge, it loads the asynchronous copy's release flip-flop from the first stage of the synchronous chain, so that first stage feeds two flip-flops, and sign-off's reset scheme allows a first stage to feed only the next flip-flop of its chain. Release 1.2's synchronizer, two independent chains, passed. Two independent chains of two stages can release one edge apart in either order, and a twin released before its port flip-flop could accept a transfer that the port never offered. A form that passes keeps the chains independent, gives the synchronous chain a third stage so that the asynchronous copy never releases after it, and holds the port flip-flops' next state off while the synchronous copy is asserted. It would move the first capturing edge after a core reset one edge later. The RTL on main still has the failing synchronizer.
 
@@ -92,4 +92,4 @@ The reduction's groups into the retired records, a third of release 1.2's TNS, a
 Not run
 -------
 
-``signoff run --release`` was not run. The own checks of ``make signoff`` on this layout had not finished when this record was written.
+``signoff run --release`` was not run. The abstract and views checks of ``make signoff`` on this layout had not finished when this record was written.
