@@ -100,7 +100,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R-4
      - A reset that asserts asynchronously reaches flip-flops that reset on a clock edge at different times, so an SRAM write captures its enable and some address bits in different states.
      - high
-     - The synchronous reset copy asserts and releases through two flip-flops of its clock. The asynchronous copy resets only the port handshake flip-flops, which drive the ports alone, and their twins on the synchronous copy feed the logic behind them.
+     - The synchronous reset copy asserts and releases through three flip-flops of its clock, and the asynchronous copy through two of its own, so the asynchronous copy never leaves reset after the synchronous one. The asynchronous copy resets only the port handshake flip-flops, which drive the ports alone, and their twins on the synchronous copy feed the logic behind them.
      - bench run ``test=dr8``, own check ``reset_copies``
      - both pass at ``162c1b6``
    * - R-5

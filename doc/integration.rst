@@ -291,7 +291,7 @@ Scan shift runs the same tree at 40 ns (25 MHz), with ``scan_mode`` holding the 
 Resets
 ------
 
-``rst_core_n`` and ``rst_axil_n`` are asynchronous, active low, and each must be held low for at least 8 ``clk_core`` cycles, with ``clk_core`` running, as the specification ("ILION-SED specification", section Resets) gives. Both are released inside the block through two-stage synchronizers, so their release needs no timing from you. The hand-off constraints bound the port paths to 5.0 ns (16.0 ns in ``shift``) in place of a clocked budget.
+``rst_core_n`` and ``rst_axil_n`` are asynchronous, active low, and each must be held low for at least 8 ``clk_core`` cycles, with ``clk_core`` running, as the specification ("ILION-SED specification", section Resets) gives. Both are released inside the block through synchronizers (three flip-flops for the copy that resets the logic, two for the copy that resets the port handshake flip-flops), so their release needs no timing from you. The hand-off constraints bound the port paths to 5.0 ns (16.0 ns in ``shift``) in place of a clocked budget.
 
 A reset of one domain alone behaves as "ILION-SED interface" states it. ``rst_core_n`` drops ``evt_tvalid`` at once and loses the events in the block, and ``rst_axil_n`` has no effect on the stream (section Event stream). After the second ``clk_core`` edge that follows the fall of ``rst_core_n``, the register slave holds off size-table accesses until the core reset ends, and ``rst_axil_n`` during any access drops the ``ready`` and ``valid`` outputs at once and abandons the access (section Requests that meet). ``rst_axil_n`` alone restores the register reset values (section Register interface), and the detection takes them only from the next revolution strobe (specification, section Resets).
 

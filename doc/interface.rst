@@ -100,7 +100,7 @@ The AXI4-Lite ports are ``awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``, 
 Sample port
 -----------
 
-The sample port has no backpressure. The block takes one column in every cycle of ``clk_core``, and a cycle with ``smp_valid`` low is a blank column. ``smp_angle`` and ``smp_revolution`` are read only when ``smp_valid`` is high. Columns are captured from the third rising edge of ``clk_core`` after ``rst_core_n`` rises, and those sampled at the first two edges are ignored. A rise that meets an edge can be taken at that edge, and capture then starts one edge earlier. The first valid column with ``smp_revolution`` high after a core reset starts the first revolution, and events can only come from revolutions.
+The sample port has no backpressure. The block takes one column in every cycle of ``clk_core``, and a cycle with ``smp_valid`` low is a blank column. ``smp_angle`` and ``smp_revolution`` are read only when ``smp_valid`` is high. Columns are captured from the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises, and those sampled at the first three edges are ignored. A rise that meets an edge can be taken at that edge, and capture then starts one edge earlier. The first valid column with ``smp_revolution`` high after a core reset starts the first revolution, and events can only come from revolutions.
 
 Event stream
 ------------
@@ -229,7 +229,7 @@ Requests that meet
    * - A size-table access while a close is being looked up
      - the access takes the table SRAM for one core cycle and the lookup waits one cycle, so no event is lost
    * - A size-table access while ``rst_core_n`` is asserted
-     - ``awready``, ``wready`` or ``arready`` can still rise up to the second ``clk_core`` edge after ``rst_core_n`` falls, so the handshake can complete up to four core cycles after the fall. After that edge they stay low until the core reset has ended, then the access proceeds
+     - ``awready``, ``wready`` or ``arready`` can still rise up to the third ``clk_core`` edge after ``rst_core_n`` falls, so the handshake can complete up to five core cycles after the fall. After that edge they stay low until the core reset has ended, then the access proceeds
    * - ``rst_core_n`` asserted after a size-table access was accepted or its ready had risen
      - the access completes after the core reset ends, and a write may be performed twice with the same data
    * - ``rst_axil_n`` asserted during any access

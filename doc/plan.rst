@@ -237,7 +237,7 @@ One wire rating cannot read both the long trunk nets and the short leaf nets, an
 Resets
 ------
 
-Each reset has its own ``sed_reset_sync`` with two outputs. The synchronous copy asserts and releases through two flip-flops of its clock and resets every flip-flop of its domain, so a reset never changes a flip-flop under a sampling edge of the other domain or the input of an SRAM inside its setup window. The asynchronous copy asserts at once and is released from the first of those two flip-flops, so both copies leave reset at the same edge. It resets only the port handshake flip-flops (``evt_tvalid`` and the AXI4-Lite ``ready`` and ``valid`` outputs), so no port accepts or offers a transfer while the logic behind it is in reset. Those flip-flops drive the ports alone. Each has a twin on the synchronous copy with the same next state, and the enables, clock gates and the size-table request inside the block take the twin, so an assertion changes only the port outputs before the synchronous clear. In scan mode both copies follow the reset port.
+Each reset has its own ``sed_reset_sync`` with two outputs. The synchronous copy asserts and releases through a chain of three flip-flops of its clock and resets every flip-flop of its domain, so a reset never changes a flip-flop under a sampling edge of the other domain or the input of an SRAM inside its setup window. The asynchronous copy asserts at once and is released through a chain of two flip-flops of its own, so it never leaves reset after the synchronous copy. It resets only the port handshake flip-flops (``evt_tvalid`` and the AXI4-Lite ``ready`` and ``valid`` outputs), so no port accepts or offers a transfer while the logic behind it is in reset. Those flip-flops drive the ports alone. They take no transfer while the synchronous copy is asserted, so they leave their reset values at the same edge as the logic behind them. Each has a twin on the synchronous copy with the same next state, and the enables, clock gates and the size-table request inside the block take the twin, so an assertion changes only the port outputs before the synchronous clear. In scan mode both copies follow the reset port.
 
 The divider runs through both resets, so the register synchronizer sees edges whichever reset is released first.
 
@@ -254,7 +254,7 @@ The divider runs through both resets, so the register synchronizer sees edges wh
      - AXI4-Lite slave and register file
      - 8 cycles of ``clk_core`` (four of ``clk_axil``)
 
-The SRAM contents, the size table among them, are never cleared. After the second ``clk_core`` edge that follows the fall of ``rst_core_n``, and until the core reset has ended, the AXI4-Lite slave raises no ready for a size-table access. An access whose ready rose by that edge completes after the core reset ends, as one accepted before the fall does. Register accesses are served during a core reset. A reset of the register domain alone changes the detection only from the next strobe.
+The SRAM contents, the size table among them, are never cleared. After the third ``clk_core`` edge that follows the fall of ``rst_core_n``, and until the core reset has ended, the AXI4-Lite slave raises no ready for a size-table access. An access whose ready rose by that edge completes after the core reset ends, as one accepted before the fall does. Register accesses are served during a core reset. A reset of the register domain alone changes the detection only from the next strobe.
 
 Floorplan
 ---------

@@ -112,13 +112,14 @@ module sed_registers
   assign write_waiting = table_request && table_write;
   assign read_waiting = table_request && !table_write;
 
-  // decide the next write and read
-  assign write_start = s_axil_awvalid && s_axil_wvalid && !write_accept && !write_waiting
+  // Decide the next write and read. Neither starts while the synchronous copy of the reset is
+  // asserted, so the ready outputs stay low until the logic behind them has left reset.
+  assign write_start = reset_n && s_axil_awvalid && s_axil_wvalid && !write_accept && !write_waiting
                     && (!write_response || s_axil_bready)
                     && (!write_is_table || (table_free && !core_in_reset));
 
   // a table write starting in the same cycle goes first
-  assign read_start = s_axil_arvalid && !read_accept && !read_waiting
+  assign read_start = reset_n && s_axil_arvalid && !read_accept && !read_waiting
                    && (!read_response || s_axil_rready)
                    && (!read_is_table || (table_free && !core_in_reset && !(write_start && write_is_table)));
 

@@ -8,26 +8,27 @@ module sed_reset_sync (
   output logic reset_async_n
 );
 
-  logic       release_stage;
-  logic [1:0] assert_stages;
+  logic [1:0] release_stages;
+  logic [2:0] assert_stages;
 
-  // Release the asynchronous copy from the first stage of the synchronous one, so that both copies
-  // leave reset at the same edge and a port never runs a cycle ahead of the logic behind it.
+  // Assert the asynchronous copy at once and release it after two edges. The synchronous chain is
+  // one stage longer, so the asynchronous copy never leaves reset after the synchronous one; the port
+  // flip-flops hold their reset value while the synchronous copy is asserted.
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
-      release_stage <= 1'b0;
+      release_stages <= 2'b00;
     end else begin
-      release_stage <= assert_stages[0];
+      release_stages <= {release_stages[0], 1'b1};
     end
   end
 
   // assert and release the synchronous copy on edges only
   always_ff @(posedge clk) begin
-    assert_stages <= {assert_stages[0], reset_in_n};
+    assert_stages <= {assert_stages[1:0], reset_in_n};
   end
 
   // bypass both copies in scan mode
-  assign reset_async_n = scan_mode ? reset_in_n : release_stage;
-  assign reset_sync_n = scan_mode ? reset_in_n : assert_stages[1];
+  assign reset_async_n = scan_mode ? reset_in_n : release_stages[1];
+  assign reset_sync_n = scan_mode ? reset_in_n : assert_stages[2];
 
 endmodule

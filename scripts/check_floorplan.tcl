@@ -381,7 +381,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     fail "chain $chain does not reach scan_out\[$chain\] after $length flops"
     incr bad
   }
-  if {$last ne "" && [regexp {assert_stages\\?\[0\\?\]} [$last getName]]} {
+  if {$last ne "" && [regexp {(assert_stages\\?\[[01]\\?\]|release_stages\\?\[0\\?\])} [$last getName]]} {
     fail "chain $chain ends on synchronizer stage [$last getName]"
     incr bad
   }

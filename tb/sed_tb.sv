@@ -270,10 +270,10 @@ module sed_tb;
     end else begin
       core_reset_age = 0;
     end
-    if (core_reset_age > 4 && s_axil_awready && s_axil_awaddr >= TABLE_ADDRESS && s_axil_awaddr < 12'h800) begin
+    if (core_reset_age > 5 && s_axil_awready && s_axil_awaddr >= TABLE_ADDRESS && s_axil_awaddr < 12'h800) begin
       fail("size-table write accepted during the core reset");
     end
-    if (core_reset_age > 4 && s_axil_arready && s_axil_araddr >= TABLE_ADDRESS && s_axil_araddr < 12'h800) begin
+    if (core_reset_age > 5 && s_axil_arready && s_axil_araddr >= TABLE_ADDRESS && s_axil_araddr < 12'h800) begin
       fail("size-table read accepted during the core reset");
     end
     held_rvalid = s_axil_rvalid && !s_axil_rready;
