@@ -757,6 +757,45 @@ if {$sram_pads > 0} {
   set core_mean [register_mean clk_core]
 }
 
+# take pads back off a branch that they made late
+# A pad buffer on a long SRAM branch can cost more than the gate pads measured: in run routed-tenth
+# one pad took the low event FIFO from a lead of 0.751 ns to 0.471 ns.
+proc unpad_one {input} {
+  set net [$input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clock_pad_* [$driver getName]]} {
+    return 0
+  }
+  set tap [[$driver findITerm A] getNet]
+  $input disconnect
+  [$driver findITerm A] disconnect
+  [$driver findITerm X] disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $input connect $tap
+  return 1
+}
+for {set round 0} {$round < 4} {incr round} {
+  set removed 0
+  dict for {buffer delay} $sram_buffers {
+    set lead [expr {$core_mean - [rise_arrival [$buffer getName]/X]}]
+    if {$::env(SRAM_CLOCK_LEAD) - $lead > $::env(SRAM_LEAD_TOLERANCE) && [unpad_one [$buffer findITerm A]]} {
+      puts [format "cts: %s leads by %.3f ns, one pad buffer taken off" [$buffer getName] $lead]
+      incr removed
+    }
+  }
+  if {$removed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set core_mean [register_mean clk_core]
+}
+
 # keep the core clock tree out of the macro column
 # The tree builder joins loads in different SRAM channels by nets that cross the macros between
 # them, which block every signal layer, and global routing overflowed on such nets. Each load in a

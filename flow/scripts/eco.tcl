@@ -66,3 +66,18 @@ write_db $results/12_eco.odb
 # slack after the edits, with the new wires extracted
 annotate_parasitics $results/12_eco.odb $results/12_eco_12_eco
 timing_summary after
+
+# A hold repair met with its margin before routing can still miss once the new wires are extracted:
+# in run routed-tenth one crossing from the register file into the capture settings came out 4 ps
+# short at the fast corner. Such a miss gets one more hold round, at twice the margin, routed and
+# extracted like the first.
+set hold_slack [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+if {$hold_slack < 0} {
+  puts [format "eco: hold misses by %.3f ns on the extracted wires, one more hold round" [expr {-$hold_slack}]]
+  start_edits
+  repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -verbose
+  finish_edits eco_hold
+  write_db $results/12_eco.odb
+  annotate_parasitics $results/12_eco.odb $results/12_eco_12_eco_hold
+  timing_summary hold
+}

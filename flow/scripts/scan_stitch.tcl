@@ -30,8 +30,9 @@ foreach inst [$block getInsts] {
 puts "scan: stitching [llength $flops] flops into $chain_count chains"
 
 # A synchronizer's first stage samples a reset port or a constant, through at most four gates and
-# port buffers. Its second stage follows it in the chain, so no chain ends on a first stage and its
-# output reaches only the second stage.
+# port buffers. Each later stage whose input is the previous stage's output alone follows it in
+# the chain, so no chain ends on a stage that is not the last and each stage's output reaches only
+# the next stage.
 proc is_reset_source {net depth} {
   if {$net eq "NULL"} {
     return 0
@@ -61,11 +62,38 @@ proc is_reset_source {net depth} {
   }
   return 0
 }
-set follower [dict create]
+
+# the flop whose D input is the only load of this flop's output, if any
+proc only_follower {inst is_flop} {
+  set q_net [[flop_pin $inst Q] getNet]
+  if {$q_net eq "NULL" || [llength [$q_net getBTerms]] > 0} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$q_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set iterm [lindex $loads 0]
+  set next [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "D" && [dict exists $is_flop $next]} {
+    return $next
+  }
+  return ""
+}
+
+# each first stage with the stages that follow it
+set stages [dict create]
+set is_follower [dict create]
 foreach inst $flops {
   if {![is_reset_source [[flop_pin $inst D] getNet] 4]} {
     continue
   }
+  set members [list $inst]
   set q_net [[flop_pin $inst Q] getNet]
   if {$q_net eq "NULL"} {
     continue
@@ -73,14 +101,21 @@ foreach inst $flops {
   foreach iterm [$q_net getITerms] {
     set next [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "D" && [dict exists $is_flop $next]} {
-      dict set follower $inst $next
-      puts "scan: [$next getName] follows synchronizer stage [$inst getName]"
+      lappend members $next
+      break
     }
   }
-}
-set is_follower [dict create]
-foreach next [dict values $follower] {
-  dict set is_follower $next 1
+  if {[llength $members] == 1} {
+    continue
+  }
+  while {[set next [only_follower [lindex $members end] $is_flop]] ne "" && [lsearch -exact $members $next] < 0} {
+    lappend members $next
+  }
+  foreach next [lrange $members 1 end] {
+    dict set is_follower $next 1
+    puts "scan: [$next getName] follows synchronizer stage [$inst getName]"
+  }
+  dict set stages $inst $members
 }
 
 # order the flops in eight vertical strips, up the west half of each strip and down the east half
@@ -94,8 +129,8 @@ foreach inst $flops {
     continue
   }
   set members [list $inst]
-  if {[dict exists $follower $inst]} {
-    lappend members [dict get $follower $inst]
+  if {[dict exists $stages $inst]} {
+    set members [dict get $stages $inst]
   }
   lappend units [list {*}[centre $inst] $members]
 }
@@ -121,20 +156,28 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
 }
 
 # cut the order into chains that differ by at most one flop
+set unit_of [dict create]
+dict for {first members} $stages {
+  foreach inst $members {
+    dict set unit_of $inst $members
+  }
+}
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($total * ($chain + 1)) / $chain_count}]
-  set members [lrange $ordered $start [expr {$end - 1}]]
 
-  # move a pair back whole when the cut would split it
-  if {[dict exists $follower [lindex $members end]] && [llength $members] > 1} {
-    set tail [lindex $members end]
-    set before [lindex $members end-1]
-    set members [lreplace $members end-1 end $tail [dict get $follower $tail]]
-    set ordered [lreplace $ordered $end $end $before]
+  # when the cut would split a synchronizer, move the flops ahead of it behind it, so that the
+  # whole synchronizer ends this chain
+  set last [lindex $ordered [expr {$end - 1}]]
+  if {[dict exists $unit_of $last] && $last ne [lindex [dict get $unit_of $last] end]} {
+    set unit [dict get $unit_of $last]
+    set first [expr {$end - 1 - [lsearch -exact $unit $last]}]
+    set beyond [expr {[llength $unit] - ($end - $first)}]
+    set ahead [lrange $ordered [expr {$first - $beyond}] [expr {$first - 1}]]
+    set ordered [lreplace $ordered [expr {$first - $beyond}] [expr {$first + [llength $unit] - 1}] {*}$unit {*}$ahead]
   }
-  lappend chains $members
+  lappend chains [lrange $ordered $start [expr {$end - 1}]]
   set start $end
 }
 
