@@ -894,6 +894,64 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# bring back each SRAM branch that the passes above left outside the lead window
+# Loads hung on a west tap by the column pass make that tap later, and in the first layout of the
+# three-stage reset synchronizer the size table's clock came out 0.397 ns ahead of the register mean.
+# A branch more than twice the tolerance off is hung again, its pads taken off first, on the taps
+# that the column pass allows for its channel.
+proc sram_taps {buffer} {
+  lassign [[$buffer findITerm A] getAvgXY] found x y
+  set channel [channel_of $x $y]
+  set taps {}
+  foreach tap [tree_nets $::core_net] {
+    lassign $tap net driver arrival
+    if {$channel < 0} {
+      lappend taps $tap
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set others [lsearch -all -inline -integer -not [lsearch -all -inline -integer -not [load_channels $net] -1] $channel]
+    if {$driver_x < $::column_x - $::env(MACRO_HALO) * $::dbu && [llength $others] == 0} {
+      lappend taps $tap
+    }
+  }
+  return $taps
+}
+estimate_parasitics -placement
+set core_mean [register_mean clk_core]
+for {set round 0} {$round < 2} {incr round} {
+  set expected [dict create]
+  dict for {buffer delay} $sram_buffers {
+    set lead [expr {$core_mean - [rise_arrival [$buffer getName]/X]}]
+    if {abs($lead - $::env(SRAM_CLOCK_LEAD)) <= 2 * $::env(SRAM_LEAD_TOLERANCE)} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set tap [$input getNet]
+    while {[unpad_one $input]} {
+      set tap [$input getNet]
+    }
+    puts [format "cts: %s leads by %.3f ns, hung again" [$buffer getName] $lead]
+    if {[catch {hang_on_tree $input [sram_taps $buffer] $delay [expr {$core_mean - $::env(SRAM_CLOCK_LEAD)}]} estimate]} {
+      puts "cts: $estimate, [$buffer getName] stays on [$tap getName]"
+      if {[$input getNet] ne $tap} {
+        $input disconnect
+        $input connect $tap
+      }
+      continue
+    }
+    dict set expected $buffer $estimate
+  }
+  if {[dict size $expected] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set core_mean [register_mean clk_core]
+  dict for {buffer estimate} $expected {
+    dict set sram_buffers $buffer [expr {[dict get $sram_buffers $buffer] + [rise_arrival [$buffer getName]/X] - $estimate}]
+  }
+}
+
 # move the port buffer under its port and hang it level with the register clock registers
 set axil_taps [tree_nets $axil_root]
 lappend axil_taps [list $axil_root [$divider_gate findITerm GCLK] [rise_arrival [$divider_gate getName]/GCLK]]
