@@ -54,7 +54,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The divider has no reset and divides through both resets, so the register synchronizer always sees edges and the first register cycle after a reset lasts two core periods.
      - bench run ``test=resets``
-     - passes at ``162c1b6``
+     - passes at ``9c71998``
    * - DR-8
      - A reset asserted alone just before a sampling edge of the other domain gives a settings copy or an SRAM write with a mix of old and reset bits.
      - medium
@@ -102,7 +102,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The synchronous reset copy asserts and releases through three flip-flops of its clock, and the asynchronous copy through two of its own, so the asynchronous copy never leaves reset after the synchronous one. The asynchronous copy resets only the port handshake flip-flops, which drive the ports alone, and their twins on the synchronous copy feed the logic behind them.
      - bench run ``test=dr8``, own check ``reset_copies``
-     - both pass at ``162c1b6``
+     - both pass at ``9c71998``
    * - R-5
      - The register slave accepts a size-table write while the core that performs it is in reset, and either answers OKAY without writing or hangs.
      - high

@@ -51,12 +51,12 @@ Closed:
 - The hand-off views and the integration notes (`doc/integration.rst`), built by `make views` in the sign-off run of `routed-ninth`, and release 1.2 (below).
 - The abstract and the keep-out: the rows start 1.44 um clear of the keep-out, the GDS boundary leaves it out (`0b44602`), and the abstract check tests each layout shape by its own outline (`35343cf`).
 - The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. All of them pass on `routed-ninth`. A tenth, `reset_copies` (`scripts/check_reset_copies.sh`), walks the elaborated RTL from every flip-flop on an asynchronous reset copy and fails where one reaches a flip-flop, clock gate or SRAM input off that copy. It found 34 such paths in release 1.2's RTL and passes since `71640c4`, and its bad case takes the size-table request from the write ready port.
-- Three RTL repairs, each with a test that failed before it and passes after it (bench, coverage, mutants and the own RTL checks pass at `162c1b6`): a record lost to the window is counted wherever it stands in the read-ahead (`1067124`, bench run `dr4`), `axil_aclk` divides by two through every reset (`71640c4`, bench run `resets`), and the asynchronous reset copies drive only the port flip-flops, whose synchronous twins feed the logic behind them (`71640c4`, `reset_copies`). They are not yet in a signed-off layout (see Open).
+- Three RTL repairs, each with a test that failed before it and passes after it (bench, coverage, mutants and the own RTL checks pass at `162c1b6`): a record lost to the window is counted wherever it stands in the read-ahead (`1067124`, bench run `dr4`), `axil_aclk` divides by two through every reset (`71640c4`, bench run `resets`), and the asynchronous reset copies drive only the port flip-flops, whose synchronous twins feed the logic behind them (`71640c4`, `reset_copies`). The reset synchronizer keeps independent chains, the synchronous one a stage longer, and the port handshakes take no transfer while the synchronous copy is asserted (`2a05c7e`): every stage but a chain's last feeds only the next, as sign-off's reset scheme asks, and no port leaves reset before the logic behind it. Bench, coverage, mutants and the own RTL checks pass at `9c71998`. They are not yet in a signed-off layout (see Open).
 - The specification and the interface state the window's rate condition, the drain's normal case, when a seam record in lanes 0 to 2 closes, the first capturing edge after a core reset, the size shift that a close uses, what an ignored strobe updates, and when the slave holds size-table accesses off in a core reset (`4f6ebdf`).
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
 - The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
 - The side-by-side test of the ring merge (`make compare-merge`, `cc0f4c7`): the merge of release 1.1 and the working merge on the same random columns, compared at every port in every cycle, with bad cases that must differ. Since the window loss count (`1067124`) it holds `WINDOW_LOST` only to never fall behind release 1.1's count, which missed records behind the first of the read-ahead; on the 12 seeds the working count runs up to 144 ahead.
-- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
+- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
 - Setup at the slow corner: -1.048 ns (TNS -361 ns, 1,050 endpoints) in `routed-ninth`, the release 1.2 layout, against -1.330 ns (TNS -729 ns) in release 1.1. A third of the TNS runs from the registered reduction `apply_sum` into the window banks' retired records over about 1,030 um, and the worst endpoint is a bank 1 retired record fed from a window entry, with 0.53 ns of clock skew against it. The attempts before release 1.1, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). The three RTL attempts since then are in the next item.
@@ -65,7 +65,7 @@ Open:
 - The layout of the present RTL, run `routed-tenth` (`runs/routed_tenth.rst`), one `make signoff NUM_CORES=10` in a clean clone of `162c1b6`. Routing, LVS, IR drop, the electrical and clock checks, gate-level simulation and equivalence pass, but sign-off fails on two checks outside the pending list. Its reset synchronizer (`71640c4`) loads the asynchronous copy's release flip-flop from the first stage of the synchronous chain, and sign-off's reset scheme allows a first stage to feed only the next flip-flop, so `crossings` fails on both resets. A form that passes keeps the chains independent, gives the synchronous chain a third stage so that the asynchronous copy never releases after it, and holds the port flip-flops' next state off while the synchronous copy is asserted. It would move the first capturing edge after a core reset one edge later. One crossing from the register clock into the capture stage's tolerance copy misses hold at the fast corner by 4 ps after the ECO. DRC is clean, and the run ended in `SIGNOFF FAIL` with 26 checks passed. Of the own checks on it, the clock tree check fails on the low event FIFO's clock lead (0.429 ns against 0.5 to 0.8 ns) and the abstract and views checks had not finished at this commit. The others pass. Release 1.2 stays the hand-off release, and the RTL on main differs from it in the skid gates (`af440cc`), the three repairs and the per-bank copies.
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.468 ns in `routed-ninth` where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was not one uninterrupted `make signoff` of one commit: the clean clone ran `make placed` at `038d940`, the back end at `479321a` and the sign-off run at `943dadd`, each keeping the stages whose inputs had not changed (below).
-- Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag. At `162c1b6` two more survive with the check still passing: the reset synchronizer's input in its scan-mode bypass, which no functional run reaches, and a lost reset of the per-bank copy `apply_peak_bank`, which no bench run shows. Neither has a test yet.
+- Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag. At `9c71998` (and in CI at `1653845`) one more survives with the check still passing: a lost reset of the per-bank copy `apply_peak_bank`. By reading the RTL, that register loads the registered reduction at every edge and is read only under `bank_update_enable`, which is reset and first set a cycle after it loads, so no port can show the lost reset; the check's proof did not settle it, and it has no test. The scan-mode bypass mutant of `162c1b6` is no longer drawn since the synchronizer's text changed.
 
 ## Release 1.2
 
