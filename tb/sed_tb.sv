@@ -2406,14 +2406,17 @@ module sed_tb;
     end
   endfunction
 
-  // Judge a record that comes due from the read-ahead while every window entry is taken. The block either
-  // extends it with the candidate, as the model does, or loses it to the window and counts it in WINDOW_LOST.
-  task automatic judge_window_loss(string label, bit [19:0] angle, bit [2:0] lane, int candidate_lane, int peak,
-                                   int sum);
+  // Judge records that come due while every window entry is taken. The block either extends each with its
+  // candidate, as the model does, or loses it to the window and counts it in WINDOW_LOST. With exact set the count
+  // must equal the records lost. Otherwise it may be higher, since a record that no column had in reach can be
+  // counted too.
+  task automatic judge_window_losses(string label, int angles [$], int lanes [$], int candidate_lanes [$],
+                                     int peaks [$], int sums [$], bit exact, bit within_limits = 1'b1);
     int losses [6];
     int missing;
     int extra;
     int total;
+    int lost;
     bit found;
     read_losses(losses);
     note($sformatf("%s: losses %0d %0d %0d %0d %0d %0d", label, losses[0], losses[1], losses[2], losses[3],
@@ -2421,51 +2424,97 @@ module sed_tb;
     check(losses[0] == 0 && losses[2] == 0 && losses[3] == 0 && losses[4] == 0 && losses[5] == 0,
           $sformatf("%s: a loss counter other than WINDOW_LOST counted", label));
 
-    // check that the model extends the record as intended
+    // check that the model extends every record as intended
     model.evaluate();
-    found = 1'b0;
-    foreach (model.closes[i]) begin
-      if (model.closes[i].record.angle == angle && model.closes[i].record.lane == 3'(candidate_lane) &&
-          model.closes[i].record.count == 4'd2 && (peak < 0 || model.closes[i].record.peak == 16'(peak)) &&
-          (sum < 0 || model.closes[i].record.sum == 20'(sum))) begin
-        found = 1'b1;
+    foreach (angles[k]) begin
+      found = 1'b0;
+      foreach (model.closes[i]) begin
+        if (model.closes[i].record.angle == 20'(angles[k]) && model.closes[i].record.lane == 3'(candidate_lanes[k]) &&
+            model.closes[i].record.count == 4'd2 && (peaks[k] < 0 || model.closes[i].record.peak == 16'(peaks[k])) &&
+            (sums[k] < 0 || model.closes[i].record.sum == 20'(sums[k]))) begin
+          found = 1'b1;
+        end
       end
+      check(found, $sformatf("%s: the stimulus does not give the record at angle %0d extended to lane %0d", label,
+                             angles[k], candidate_lanes[k]));
     end
-    check(found, $sformatf("%s: the stimulus does not give the record at angle %0d extended to lane %0d", label,
-                           angle, candidate_lane));
-    check_scenario(label);
-
-    // accept the extended record with nothing counted
-    diff_events(label, 1'b0, missing, extra, total);
-    if (missing == 0 && extra == 0) begin
-      note($sformatf("%s: %0d events as the model, the record at angle %0d extended", label, total, angle));
-      check(losses[1] == 0, $sformatf("%s: WINDOW_LOST reads %0d although the record matched", label, losses[1]));
-      settle_events();
-      return;
+    if (within_limits) begin
+      check_scenario(label);
+    end else begin
+      note($sformatf("%s: beyond the stated limits as intended:%s", label, model.promise_report));
+      check(model.open_records() == 0, $sformatf("%s: %0d records still open, flush too short", label,
+                                                 model.open_records()));
     end
 
-    // accept the record closed alone when WINDOW_LOST counts it
-    model.withhold(2, lane, angle);
-    model.evaluate();
-    diff_events(label, 1'b0, missing, extra, total);
-    if (missing == 0 && extra == 0) begin
-      note($sformatf("%s: %0d events as the model with the record at angle %0d lost, WINDOW_LOST %0d", label, total,
-                     angle, losses[1]));
-      check(losses[1] >= 1, $sformatf("%s: the record at angle %0d closed without its match and WINDOW_LOST reads 0",
-                                      label, angle));
+    // try every choice of records lost, starting with none
+    for (int choice = 0; choice < (1 << angles.size()); choice++) begin
+      lost = 0;
       model.withheld.delete();
+      foreach (angles[k]) begin
+        if (choice[k]) begin
+          model.withhold(2, 3'(lanes[k]), 20'(angles[k]));
+          lost++;
+        end
+      end
+      model.evaluate();
+      diff_events(label, 1'b0, missing, extra, total);
+      if (missing != 0 || extra != 0) continue;
+
+      // accept the events only with the matching count
+      model.withheld.delete();
+      if (lost == 0) begin
+        note($sformatf("%s: %0d events as the model, every record extended", label, total));
+        check(losses[1] == 0, $sformatf("%s: WINDOW_LOST reads %0d although every record matched", label,
+                                        losses[1]));
+      end else begin
+        note($sformatf("%s: %0d events as the model with %0d of %0d records lost, WINDOW_LOST %0d", label, total,
+                       lost, angles.size(), losses[1]));
+        if (exact) begin
+          check(losses[1] == lost, $sformatf("%s: WINDOW_LOST reads %0d, expected %0d for the records lost", label,
+                                             losses[1], lost));
+        end else begin
+          check(losses[1] >= lost, $sformatf("%s: WINDOW_LOST reads %0d, expected at least %0d for the records lost",
+                                             label, losses[1], lost));
+        end
+      end
       settle_events();
       return;
     end
+
+    // report the events against the model that extends every record
     model.withheld.delete();
-    compare_events(label);
+    model.evaluate();
+    diff_events(label, 1'b1, missing, extra, total);
+    note($sformatf("%s: %0d events expected, %0d received, %0d missing, %0d unexpected", label, total,
+                   received.size(), missing, extra));
+    fail($sformatf("%s: events differ from the model with any choice of records lost", label));
+    settle_events();
   endtask
 
-  // Records due from deep in the read-ahead while the window is full
+  // Judge one record, allowing WINDOW_LOST to count more
+  task automatic judge_window_loss(string label, bit [19:0] angle, bit [2:0] lane, int candidate_lane, int peak,
+                                   int sum);
+    int angles [$];
+    int lanes [$];
+    int candidate_lanes [$];
+    int peaks [$];
+    int sums [$];
+    angles.push_back(int'(angle));
+    lanes.push_back(int'(lane));
+    candidate_lanes.push_back(candidate_lane);
+    peaks.push_back(peak);
+    sums.push_back(sum);
+    judge_window_losses(label, angles, lanes, candidate_lanes, peaks, sums, 1'b0);
+  endtask
+
+  // Records due from the read-ahead or the ring while the window is full
   task automatic window_read_ahead_cases();
     int angles [$];
     int lanes [$];
     int columns [$];
+    int candidate_lanes [$];
+    int peaks [$];
+    int sums [$];
     bit [95:0] data [$];
     bit [95:0] word;
 
@@ -2500,6 +2549,50 @@ module sed_tb;
     push_sparse_revolution(1500, 457500, columns, data);
     flush(1000, 1048, 0);
     judge_window_loss("third read-ahead record due", 20'd548679, 3'd6, 1, 984, -1);
+
+    // Bring two records due behind the front of the read-ahead while eight in reach hold the window. Ten records
+    // in one stretch of 2T go beyond the stated density on purpose.
+    core_reset(8, "before two records due behind the front of the read-ahead");
+    write_settings(100, 8000, 30'h0229EDFF, 8, 4);
+    core_cycles(8);
+    angles = '{492500, 494000, 495500, 497000, 498500, 500000, 501500, 503000, 504500, 506000};
+    lanes = '{3, 3, 3, 3, 3, 3, 3, 3, 7, 5};
+    push_record_revolution(angles, lanes);
+    word = '0;
+    word[12*1 +: 12] = 12'd4000;
+    word[12*3 +: 12] = 12'd4000;
+    columns = '{500000, 520000, 700000, 900000};
+    data = '{word, 96'h0, 96'h0, 96'h0};
+    push_sparse_revolution(2000, 480000, columns, data);
+    flush(1000, 1048, 0);
+    angles = '{504500, 506000};
+    lanes = '{7, 5};
+    candidate_lanes = '{3, 1};
+    peaks = '{984, 984};
+    sums = '{1722, 1722};
+    judge_window_losses("two records due behind the front of the read-ahead", angles, lanes, candidate_lanes, peaks,
+                        sums, 1'b1, 1'b0);
+
+    // Bring a record due before it is read, with a run of records filling the window and the read-ahead
+    core_reset(8, "before a record due before it is read");
+    write_settings(100, 1000, 30'h0229EDFF, 8, 4);
+    core_cycles(8);
+    angles.delete();
+    lanes.delete();
+    for (int i = 0; i < 30; i++) begin
+      angles.push_back(300000 + 3000 * i);
+      lanes.push_back((i % 2 == 0) ? 3 : 4);
+    end
+    angles.push_back(500500);
+    lanes.push_back(6);
+    push_record_revolution(angles, lanes);
+    word = '0;
+    word[12*2 +: 12] = 12'd4000;
+    columns = '{501000, 700000, 900000};
+    data = '{word, 96'h0, 96'h0};
+    push_sparse_revolution(1500, 331500, columns, data);
+    flush(1000, 1048, 0);
+    judge_window_loss("a record due before it is read", 20'd500500, 3'd6, 2, 984, 1722);
   endtask
 
   // Hold new records behind one old record until CANDIDATE_LOST saturates
