@@ -229,6 +229,7 @@ module sed_ring_merge
       .reach_next          (reach_next),
       .expiry_bound_next   (difference_next[ANGLE_W:0]),
       .column_angle_next   (candidate_angle),
+      .column_candidates_next (|candidate_valid),
       .other_write_count   (bank_write_count[1-e]),
       .other_draining      (bank_draining[1-e]),
       .other_read_pointer  (bank_read_pointer[1-e]),

@@ -15,6 +15,7 @@ module sed_window_bank
   input  logic [ANGLE_W:0]         reach_next,
   input  logic [ANGLE_W:0]         expiry_bound_next,
   input  logic [ANGLE_W-1:0]       column_angle_next,
+  input  logic                     column_candidates_next,
 
   // the other bank, which writes the ring this bank reads and reads the ring it writes
   input  logic [10:0]              other_write_count,
@@ -168,7 +169,6 @@ module sed_window_bank
   logic [1:0]               next_unmatchable_q;
   logic [1:0][2:0]          fifo_write_q;
   logic [1:0][2:0]          fifo_count_q;
-  logic                     due_counted_q;
 
   // retired records waiting for the writer, in ring order
   record_t [RETIRE_DEPTH-1:0] retired;
@@ -1713,70 +1713,95 @@ module sed_window_bank
     end
   end
 
-  // Count a matchable record of the read-ahead once when it was read before the last intake,
-  // the window is full and the column being matched has the record in reach. The first record
-  // is also counted a cycle ahead when it is due at the next column and finds no room. A record
-  // behind the first is counted as it leaves, so only the first one can wait counted.
-  logic [ANGLE_W:0] reach_q;
-  logic [ANGLE_W:0] expiry_q;
-  logic [1:0]       expired_now;
-  logic [3:0]       read_before_q;
-  logic [3:0]       read_before_d;
-  logic [1:0]       lost_test;
-  logic [1:0]       reach_passed;
-  logic [1:0]       popped;
-  logic             due;
+  // Count a matchable record once as it leaves the read-ahead when a column matched before it
+  // entered had it in reach, and either that column had candidates or the window was full after
+  // its intake. The reaches of those columns are kept as stretches of angle, one for each run of
+  // overlapping reaches, until every record outside the window lies beyond them. With more
+  // separate stretches than registers, the two oldest are merged, and a record in the gap between
+  // them is counted as well.
+  localparam int STRETCHES = 6;
 
-  assign due = ~angle_below(reach_next, {1'b0, next_record[0].angle});
-  assign popped = 2'(first_leaves) + 2'(second_leaves);
+  logic                              column_valid_q;
+  logic                              column_candidates_q;
+  logic [ANGLE_W:0]                  column_low_q;
+  logic [ANGLE_W:0]                  column_high_q;
+  logic                              column_counts;
+  logic [STRETCHES-1:0]              stretch_valid_q;
+  logic [STRETCHES-1:0][ANGLE_W:0]   stretch_low_q;
+  logic [STRETCHES-1:0][ANGLE_W:0]   stretch_high_q;
+  logic [STRETCHES-1:0]              stretch_needed;
+  logic                              stretch_extends;
+  logic [1:0]                        leaves;
 
-  // Count the records at the front of the read-ahead that were read before the last intake. The
-  // drain keeps those of the last column while its window was full, and holds that column's
-  // reach, so that they are tested as the drain passes them.
-  always_comb begin
-    if (become_draining) begin
-      read_before_d = (count_q[3] & (read_before_q > 4'(popped))) ? read_before_q - 4'(popped) : 4'd0;
-    end else if (draining) begin
-      read_before_d = (read_before_q > 4'(popped)) ? read_before_q - 4'(popped) : 4'd0;
+  // Compare an angle with a low bound whose top bit marks a bound below zero
+  function automatic logic at_or_above(logic [ANGLE_W-1:0] angle, logic [ANGLE_W:0] low);
+    return low[ANGLE_W] | ~angle_below({1'b0, angle}, {1'b0, low[ANGLE_W-1:0]});
+  endfunction
+
+  function automatic logic in_stretch(logic [ANGLE_W-1:0] angle, logic [ANGLE_W:0] low, logic [ANGLE_W:0] high);
+    return at_or_above(angle, low) & ~angle_below(high, {1'b0, angle});
+  endfunction
+
+  // Note the column of this cycle, and judge it once its intake is known
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      column_valid_q <= 1'b0;
+      column_candidates_q <= 1'b0;
+      column_low_q <= '0;
+      column_high_q <= '0;
     end else begin
-      read_before_d = 4'(fifo_count_q[0]) + 4'(fifo_count_q[1]) - 4'(popped);
+      column_valid_q <= become_active | (active & ~become_draining);
+      column_candidates_q <= column_candidates_next;
+      column_low_q <= expiry_bound_next;
+      column_high_q <= reach_next;
     end
   end
 
+  assign column_counts = column_valid_q & (column_candidates_q | count_q[3]);
+  assign stretch_extends = stretch_valid_q[0]
+                         & (column_low_q[ANGLE_W] | ~angle_below(stretch_high_q[0], {1'b0, column_low_q[ANGLE_W-1:0]}));
+  assign leaves = {second_leaves, first_leaves};
+
+  // Drop a stretch once the first record outside the window lies beyond it
+  always_comb begin
+    for (int i = 0; i < STRETCHES; i++) begin
+      stretch_needed[i] = stretch_valid_q[i]
+                        & ~(next_valid[0] & angle_below(stretch_high_q[i], {1'b0, next_angle_q[0]}));
+    end
+  end
+
+  // Add each counting column to the stretches, and start afresh with each revolution
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      reach_q <= '0;
-      expiry_q <= '0;
-      read_before_q <= '0;
-    end else begin
-      if (!(become_draining | draining)) begin
-        reach_q <= reach_next;
-        expiry_q <= expiry_bound_next;
+      stretch_valid_q <= '0;
+      stretch_low_q <= '0;
+      stretch_high_q <= '0;
+    end else if (become_active) begin
+      stretch_valid_q <= '0;
+    end else if (column_counts & stretch_extends) begin
+      stretch_valid_q <= {stretch_needed[STRETCHES-1:1], 1'b1};
+      stretch_high_q[0] <= column_high_q;
+    end else if (column_counts) begin
+      stretch_valid_q <= {stretch_needed[STRETCHES-1] | stretch_needed[STRETCHES-2], stretch_needed[STRETCHES-3:0],
+                          1'b1};
+      stretch_low_q <= {stretch_low_q[STRETCHES-2:0], column_low_q};
+      stretch_high_q <= {stretch_high_q[STRETCHES-2:0], column_high_q};
+      if (stretch_needed[STRETCHES-1]) begin
+        stretch_low_q[STRETCHES-1] <= stretch_low_q[STRETCHES-1];
       end
-      read_before_q <= read_before_d;
+    end else begin
+      stretch_valid_q <= stretch_needed;
     end
   end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      lost_test[k] = ((active & count_q[3]) | draining) & (read_before_q > 4'(k));
-      reach_passed[k] = ~angle_below(reach_q, {1'b0, next_angle_q[k]});
-      expired_now[k] = ~expiry_q[ANGLE_W] & angle_below({1'b0, next_angle_q[k]}, {1'b0, expiry_q[ANGLE_W-1:0]});
-    end
-    window_lost_pulse[0] = next_valid[0] & ~next_unmatchable[0] & ~due_counted_q
-                         & ((active & ~intake[0] & due) | (lost_test[0] & reach_passed[0] & ~expired_now[0]));
-    window_lost_pulse[1] = next_valid[1] & ~next_unmatchable[1] & lost_test[1] & second_leaves & reach_passed[1]
-                         & ~expired_now[1];
-  end
-
-  // Keep the mark of a counted first record through the drain, until the record leaves
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      due_counted_q <= 1'b0;
-    end else if (first_leaves | become_active | ~(active | draining)) begin
-      due_counted_q <= 1'b0;
-    end else if (window_lost_pulse[0]) begin
-      due_counted_q <= 1'b1;
+      logic counted;
+      counted = column_counts & in_stretch(next_angle_q[k], column_low_q, column_high_q);
+      for (int i = 0; i < STRETCHES; i++) begin
+        counted = counted | (stretch_valid_q[i] & in_stretch(next_angle_q[k], stretch_low_q[i], stretch_high_q[i]));
+      end
+      window_lost_pulse[k] = leaves[k] & next_valid[k] & ~next_unmatchable[k] & counted;
     end
   end
 

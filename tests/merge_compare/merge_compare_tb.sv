@@ -99,20 +99,17 @@ module merge_compare_tb;
     end
   endtask
 
-  // The working merge also counts a due record behind the first of the read-ahead, which the
-  // released merge never counted, so its count may only run ahead of the released one.
+  // The two merges count a record lost to the window under different rules and at different
+  // times (the working one as the record leaves the read-ahead), so their WINDOW_LOST counts are
+  // only reported here. The bench's directed window cases judge the working count.
   int window_lost_ahead;
+  int window_lost_behind;
 
-  task automatic check_window_lost();
-    if (!failed && window_lost[1] < window_lost[0]) begin
-      $display("FAIL: seed %0d cycle %0d: window_lost behind, released %0d, working %0d", seed, cycle, window_lost[0],
-               window_lost[1]);
-      failed = 1'b1;
-      $finish;
-    end
-    if (int'(window_lost[1]) - int'(window_lost[0]) > window_lost_ahead) begin
-      window_lost_ahead = int'(window_lost[1]) - int'(window_lost[0]);
-    end
+  task automatic note_window_lost();
+    int difference;
+    difference = int'(window_lost[1]) - int'(window_lost[0]);
+    if (difference > window_lost_ahead) window_lost_ahead = difference;
+    if (-difference > window_lost_behind) window_lost_behind = -difference;
   endtask
 
   task automatic compare_outputs();
@@ -121,7 +118,7 @@ module merge_compare_tb;
     check("close_record_1", close_record_1[0], close_record_1[1]);
     check("close_dropped", 64'(close_dropped[0]), 64'(close_dropped[1]));
     check("candidate_lost", 64'(candidate_lost[0]), 64'(candidate_lost[1]));
-    check_window_lost();
+    note_window_lost();
     check("seam_lost", 64'(seam_lost[0]), 64'(seam_lost[1]));
     check("ring_lost", 64'(ring_lost[0]), 64'(ring_lost[1]));
     check("strobe_ignored", 64'(strobe_ignored[0]), 64'(strobe_ignored[1]));
@@ -458,6 +455,7 @@ module merge_compare_tb;
   int late = 0;
   int landing_and_late = 0;
   int lost [5] = '{0, 0, 0, 0, 0};
+  int working_window_lost = 0;
   int dropped = 0;
 
   // Count retirements in one bank: those with an update landing at the retiring edge, those
@@ -495,6 +493,7 @@ module merge_compare_tb;
   function automatic void keep_losses();
     lost[0] += candidate_lost[0];
     lost[1] += window_lost[0];
+    working_window_lost += window_lost[1];
     lost[2] += seam_lost[0];
     lost[3] += ring_lost[0];
     lost[4] += strobe_ignored[0];
@@ -572,8 +571,8 @@ module merge_compare_tb;
              dropped, window_updates, seam_updates);
       $write("updates at a retiring edge %0d, late updates %0d, retirements with both %0d, ", landing, late,
              landing_and_late);
-      $display("lost candidates %0d, window losses %0d, seam losses %0d, ring losses %0d, working window count ahead by up to %0d",
-               lost[0], lost[1], lost[2], lost[3], window_lost_ahead);
+      $display("lost candidates %0d, released window losses %0d, working window losses %0d, seam losses %0d, ring losses %0d, working window count ahead by up to %0d, working window count behind by up to %0d",
+               lost[0], lost[1], working_window_lost, lost[2], lost[3], window_lost_ahead, window_lost_behind);
     end
     $finish;
   end
