@@ -34,7 +34,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-4
      - At two records per column a tolerance of two columns spans ten records, more than the window holds, so slots miss their records.
      - medium
-     - Records in lanes 0 to 2 bypass the window, read-ahead registers refill it, and the specification states the largest tolerance covered. A record due while the window is full is counted in ``WINDOW_LOST``.
+     - Records in lanes 0 to 2 bypass the window, read-ahead registers refill it, and the specification states the largest tolerance covered. A record that a column has in reach while it waits outside the window is counted in ``WINDOW_LOST``.
      - bench run ``test=dr4``
      - passes at ``b73eb63``
    * - DR-5

@@ -180,7 +180,7 @@ A write updates only the bytes whose ``wstrb`` bits are set. The size table take
      - RO
      - 15:0
      - 0
-     - records due while the window was full
+     - records that a counting column had in reach while they waited outside the window, as the specification gives under Window
    * - ``0x038``
      - ``SEAM_LOST``
      - RO

@@ -151,7 +151,7 @@ Records in lanes 0 to 2 and records marked closed can never match. They are read
 
 The window has a second bank of eight entries that collects a copy of the first eight records written into the current ring. At an accepted strobe the banks swap, so the next revolution starts with a full window, and the reads of the new previous ring continue behind it while the last writes of the finished revolution complete. Reads of a ring have priority over its writes, except that the running revolution's reads give way to the drain's writes into the same ring on one SRAM bank while three or more records read from that bank wait in the read-ahead registers. In turn, the drain's reads give way to the running revolution's writes into the drained ring while four or more of its retired records wait, unless those writes wait for the drain's read position.
 
-A record is lost to the window when it has been read, is due at the next column (its angle minus the tolerance has reached that column's angle) and finds all eight entries taken. It is counted once in ``WINDOW_LOST``, wherever it stands in the read-ahead, enters the window when an entry frees, and can miss matches. A record behind the first of the read-ahead is counted only while the column still has it in reach (its angle plus the tolerance has not fallen below the column's angle), since past that it can miss no match. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records that take window entries and at most two such records come due between one valid column and the next. These are the records of lanes 3 to 7 that are not seam records, and, while the buffer is full, the closed and low-lane records that the buffer cannot take. A run of blank columns while the spindle turns, or a jump of angle between valid columns, can bring more due at once. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
+A record is lost to the window when a column has it in reach (its angle minus the tolerance at or below the column's angle, its angle plus the tolerance at or above it) while the record waits outside the window, in the read-ahead or still in the ring, and that column either has candidates or leaves every entry taken after its intake. A lost record can miss matches, and it still enters the window when an entry frees. It is counted once in ``WINDOW_LOST`` when it leaves the read-ahead, as it enters the window or, in the drain, as it retires, so the count can follow its column by many cycles. A column without candidates can cost no match, and it counts only when it leaves the window full, so that the count also shows a window that overflows while the stream carries no peaks. Each window bank keeps the reaches of the counting columns as six stretches of angle, one for each run of overlapping reaches, and drops a stretch once every record outside the window lies beyond it. When a seventh separate stretch comes while a record of the oldest still waits outside, the two oldest merge, and a record in the gap between them, which no column had in reach, is counted as well. No record is lost to the window while every closed stretch of angle of length ``2T`` holds at most six records that take window entries and at most two such records come due between one valid column and the next. These are the records of lanes 3 to 7 that are not seam records, and, while the buffer is full, the closed and low-lane records that the buffer cannot take. A run of blank columns while the spindle turns, or a jump of angle between valid columns, can bring more due at once. At two such records per column this allows a tolerance of one column pitch, and at one record per column a tolerance of two column pitches. These are the largest tolerances that the window covers.
 
 New records and the ring writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
