@@ -897,8 +897,9 @@ for {set round 1} {$round <= 3} {incr round} {
 # bring back each SRAM branch that the passes above left outside the lead window
 # Loads hung on a west tap by the column pass make that tap later, and in the first layout of the
 # three-stage reset synchronizer the size table's clock came out 0.397 ns ahead of the register mean.
-# A branch more than twice the tolerance off is hung again, its pads taken off first, on the taps
-# that the column pass allows for its channel.
+# A branch more than the tolerance off is hung again, its pads taken off first, on the taps that the
+# column pass allows for its channel. Twice the tolerance let the size table stay at 0.565 ns, and
+# the routed wires took it to 0.495 ns, outside the window.
 proc sram_taps {buffer} {
   lassign [[$buffer findITerm A] getAvgXY] found x y
   set channel [channel_of $x $y]
@@ -923,7 +924,7 @@ for {set round 0} {$round < 2} {incr round} {
   set expected [dict create]
   dict for {buffer delay} $sram_buffers {
     set lead [expr {$core_mean - [rise_arrival [$buffer getName]/X]}]
-    if {abs($lead - $::env(SRAM_CLOCK_LEAD)) <= 2 * $::env(SRAM_LEAD_TOLERANCE)} {
+    if {abs($lead - $::env(SRAM_CLOCK_LEAD)) <= $::env(SRAM_LEAD_TOLERANCE)} {
       continue
     }
     set input [$buffer findITerm A]
