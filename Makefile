@@ -167,5 +167,5 @@ power-sources: final
 .PHONY: signoff
 signoff: views power-sources
 	signoff run signoff/ilion_sed.toml --record --out build/signoff -j $(NUM_CORES); status=$$?; \
-	  scripts/run_checks.sh latency four_state undriven reset_copies topmetal2 clock_tree scan_shift abstract views || status=1; \
+	  scripts/run_checks.sh latency four_state undriven reset_copies topmetal2 split_nets clock_tree scan_shift abstract views || status=1; \
 	  exit $$status

@@ -30,7 +30,7 @@ fill: detail_route
 
 # clock skew on the routed database
 # Its settings stand in a file of their own, so that the stages before it keep their databases.
-ECO_SCRIPTS = flow/skew_settings.mk flow/scripts/eco_route.tcl flow/scripts/extract.tcl
+ECO_SCRIPTS = flow/skew_settings.mk flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/split_nets.py
 skew: fill
 	@$(STAGE) skew $(RESULTS_DIR)/11_skew.odb $(RESULTS_DIR)/11_fill.odb $(BACKEND) flow/scripts/skew.tcl $(ECO_SCRIPTS) -- \
 	  $(OPENROAD) flow/scripts/skew.tcl

@@ -99,6 +99,11 @@ for check in "$@"; do
       run_bad_case topmetal2_bad_case "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final/ilion_sed.gds \
         --add-shapes tests/cases/topmetal2_strap.txt
       ;;
+    split_nets)
+      run_check split_nets python3 flow/scripts/split_nets.py --check build/flow/final/ilion_sed_slow.spef
+      run_bad_case_expect split_nets_bad_case tests/cases/split_net.spef \
+        python3 flow/scripts/split_nets.py --check tests/cases/split_net.spef
+      ;;
     scan_shift)
       run_check scan_shift scripts/check_scan_shift.sh
       run_check scan_shift_bad_case scripts/check_scan_shift.sh --case tests/cases/scan_chain_swapped.tcl

@@ -41,17 +41,23 @@ set setup_slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]
 set setup_window -0.5
 set repair_hold [expr {$hold_slack < 0}]
 set repair_setup [expr {$setup_slack < 0}]
+
+# The detailed router can leave a net whose wire pieces meet only by overlapping shapes: LVS joins
+# them, but the extractor leaves a pin apart, and timing reads the net as open. In run
+# routed-eleventh a buffer and three antenna diodes of one net were cut off so. Such nets are routed
+# again here.
+set split [split_nets $results/12_eco_11_skew]
 set setup_moves [expr {$setup_slack >= $setup_window ? {} : {-skip_buffering -skip_buffer_removal}}]
-puts [format "eco: hold %.3f ns, setup %.3f ns, repair hold %s, repair setup %s" $hold_slack $setup_slack \
-  [expr {$repair_hold ? "yes" : "no"}] [expr {$repair_setup ? "yes" : "no"}]]
-if {!$repair_hold && !$repair_setup} {
+puts [format "eco: hold %.3f ns, setup %.3f ns, repair hold %s, repair setup %s, %d split nets to route again" \
+  $hold_slack $setup_slack [expr {$repair_hold ? "yes" : "no"}] [expr {$repair_setup ? "yes" : "no"}] [llength $split]]
+if {!$repair_hold && !$repair_setup && [llength $split] == 0} {
   puts "eco: nothing within reach of an ECO, the routed database stands"
   write_db $results/12_eco.odb
   exit
 }
 
 # repair hold first, then setup, on the routed parasitics
-start_edits
+start_edits $split
 if {$repair_hold} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
@@ -66,18 +72,25 @@ write_db $results/12_eco.odb
 # slack after the edits, with the new wires extracted
 annotate_parasitics $results/12_eco.odb $results/12_eco_12_eco
 timing_summary after
+set split [split_nets $results/12_eco_12_eco]
 
 # A hold repair met with its margin before routing can still miss once the new wires are extracted:
 # in run routed-tenth one crossing from the register file into the capture settings came out 4 ps
 # short at the fast corner. Such a miss gets one more hold round, at twice the margin, routed and
 # extracted like the first.
 set hold_slack [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
-if {$hold_slack < 0} {
-  puts [format "eco: hold misses by %.3f ns on the extracted wires, one more hold round" [expr {-$hold_slack}]]
-  start_edits
-  repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -verbose
+if {$hold_slack < 0 || [llength $split] > 0} {
+  puts [format "eco: hold %.3f ns and %d split nets on the extracted wires, one more round" $hold_slack [llength $split]]
+  start_edits $split
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -verbose
+  }
   finish_edits eco_hold
   write_db $results/12_eco.odb
   annotate_parasitics $results/12_eco.odb $results/12_eco_12_eco_hold
   timing_summary hold
+  set split [split_nets $results/12_eco_12_eco_hold]
+}
+if {[llength $split] > 0} {
+  puts "eco: [llength $split] nets still split after two routes: $split"
 }

@@ -37,8 +37,15 @@ proc inst_masters {} {
   return $masters
 }
 
-# open the routed database for edits
-proc start_edits {} {
+# each net that the extractor reads as open, from the slow corner's parasitics
+proc split_nets {prefix} {
+  set nets [exec python3 flow/scripts/split_nets.py ${prefix}_slow.spef 2>@ stderr]
+  return [split [string trim $nets] "\n"]
+}
+
+# open the routed database for edits, with the nets to route again whatever the edits do
+proc start_edits {{reroute {}}} {
+  set ::reroute_nets $reroute
   set ::pins_before [net_pins]
   set ::masters_before [inst_masters]
   remove_fillers
@@ -63,10 +70,11 @@ proc finish_edits {label} {
   }
   check_placement -verbose
 
-  # take the wires off every net whose pins changed or moved
+  # take the wires off every net whose pins changed or moved, and off the nets named at the start
   set rerouted 0
   dict for {name places} [net_pins] {
-    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $places} {
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $places
+        || $name in $::reroute_nets} {
       set net [$::block findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
