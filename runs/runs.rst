@@ -538,5 +538,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0, sign-off DRC clean
      - 201,208 after synthesis
      - 2,974,358 final design area with macros
+   * - ``routed-eleventh``
+     - ``949da7b``: the synchronizer of ``2a05c7e`` and the tree stage's SRAM re-hang, ``make signoff NUM_CORES=10`` in a clean clone; see ``routed_eleventh.rst``
+     - sign-off, ``SIGNOFF FAIL`` on the parasitics of one split net
+     - -1.2288 sign-off (-1.925 at global route, -0.66 after placement repair)
+     - -421.5 sign-off, 1,263 endpoints
+     - +0.0296 fast
+     - 0
+     - 0, sign-off DRC clean
+     - 206,125 after synthesis
+     - 3,000,474 final design area with macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
