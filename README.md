@@ -6,7 +6,7 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the final layout of run `routed-ninth`, which release 1.2 hands off, drawn without fill (`make final-image`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. A layout of the present RTL (run `routed-tenth`, below) is complete but fails sign-off on a reset crossing and a 4 ps hold miss, so it does not replace release 1.2. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
+**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. Two later layouts are complete but fail sign-off, so neither replaces release 1.2: `routed-tenth` on a reset crossing and a 4 ps hold miss, and `routed-eleventh` (`949da7b`) on the parasitics of one net that the router left split. The RTL has changed again since (`8c0c65a`, the window loss count), and its layout, run `routed-twelfth` of `bcaa857`, has no results in this commit. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
 
 ## Targets
 
@@ -16,7 +16,8 @@ Measured figures come from the sign-off run of `routed-ninth` (`479321a`, RTL of
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns | WNS -1.048 ns, TNS -361 ns, 1,050 of 26,795 endpoints (sign-off) | `routed-ninth`, `479321a` |
 | | | before: WNS -1.201 ns, TNS -421 ns, 1,231 endpoints, with the clock tree misses below | `routed-eighth`, `4529739` |
-| | | the present RTL, not released: WNS -1.192 ns, TNS -492 ns, 1,355 of 27,767 endpoints | `routed-tenth`, `162c1b6` |
+| | | not released: WNS -1.192 ns, TNS -492 ns, 1,355 of 27,767 endpoints | `routed-tenth`, `162c1b6` |
+| | | not released: WNS -1.229 ns, TNS -421 ns, 1,263 of 27,773 endpoints | `routed-eleventh`, `949da7b` |
 | | | release 1.1: WNS -1.330 ns, TNS -729 ns, 1,725 of 26,859 endpoints | `routed-seventh`, `5abec5e` |
 | | | the frozen RTL: WNS -2.074 ns, TNS -2,995 ns, 3,365 endpoints | `routed-third`, `9f2ef3b` |
 | Core clock, typical and fast corners | 8.333 ns | WNS +1.716 ns and +2.695 ns | `routed-ninth`, `479321a` |
@@ -51,18 +52,18 @@ Closed:
 - The hand-off views and the integration notes (`doc/integration.rst`), built by `make views` in the sign-off run of `routed-ninth`, and release 1.2 (below).
 - The abstract and the keep-out: the rows start 1.44 um clear of the keep-out, the GDS boundary leaves it out (`0b44602`), and the abstract check tests each layout shape by its own outline (`35343cf`).
 - The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. All of them pass on `routed-ninth`. A tenth, `reset_copies` (`scripts/check_reset_copies.sh`), walks the elaborated RTL from every flip-flop on an asynchronous reset copy and fails where one reaches a flip-flop, clock gate or SRAM input off that copy. It found 34 such paths in release 1.2's RTL and passes since `71640c4`, and its bad case takes the size-table request from the write ready port.
-- Three RTL repairs, each with a test that failed before it and passes after it (bench, coverage, mutants and the own RTL checks pass at `162c1b6`): a record lost to the window is counted wherever it stands in the read-ahead (`1067124`, bench run `dr4`), `axil_aclk` divides by two through every reset (`71640c4`, bench run `resets`), and the asynchronous reset copies drive only the port flip-flops, whose synchronous twins feed the logic behind them (`71640c4`, `reset_copies`). The reset synchronizer keeps independent chains, the synchronous one a stage longer, and the port handshakes take no transfer while the synchronous copy is asserted (`2a05c7e`): every stage but a chain's last feeds only the next, as sign-off's reset scheme asks, and no port leaves reset before the logic behind it. Bench, coverage, mutants and the own RTL checks pass at `9c71998`. They are not yet in a signed-off layout (see Open).
+- Three RTL repairs, each with a test that failed before it and passes after it (bench, coverage, mutants and the own RTL checks pass at `162c1b6`): a record lost to the window is counted wherever it stands in the read-ahead (`1067124`, bench run `dr4`), `axil_aclk` divides by two through every reset (`71640c4`, bench run `resets`), and the asynchronous reset copies drive only the port flip-flops, whose synchronous twins feed the logic behind them (`71640c4`, `reset_copies`). The reset synchronizer keeps independent chains, the synchronous one a stage longer, and the port handshakes take no transfer while the synchronous copy is asserted (`2a05c7e`): every stage but a chain's last feeds only the next, as sign-off's reset scheme asks, and no port leaves reset before the logic behind it. Bench, coverage, mutants and the own RTL checks pass at `9c71998`. A record lost to the window is now one that a column with candidates, or one that leaves the window full, had in reach while it waited outside the window, in the read-ahead or still in the ring, and it is counted as it leaves the read-ahead (`8c0c65a`). Two steps of bench run `dr4` failed before that change (a record behind the front of the read-ahead, `WINDOW_LOST` 1 for two lost records, and a record read after its column, 0 for one) and pass after it (`91ed1a6`). None of these repairs is yet in a signed-off layout (see Open).
 - The specification and the interface state the window's rate condition, the drain's normal case, when a seam record in lanes 0 to 2 closes, the first capturing edge after a core reset, the size shift that a close uses, what an ignored strobe updates, and when the slave holds size-table accesses off in a core reset (`4f6ebdf`).
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
 - The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
-- The side-by-side test of the ring merge (`make compare-merge`, `cc0f4c7`): the merge of release 1.1 and the working merge on the same random columns, compared at every port in every cycle, with bad cases that must differ. Since the window loss count (`1067124`) it holds `WINDOW_LOST` only to never fall behind release 1.1's count, which missed records behind the first of the read-ahead; on the 12 seeds the working count runs up to 144 ahead.
+- The side-by-side test of the ring merge (`make compare-merge`, `cc0f4c7`): the merge of release 1.1 and the working merge on the same random columns, compared at every port in every cycle, with bad cases that must differ. `WINDOW_LOST` is not compared: since `8c0c65a` the two merges count a lost record under different rules and at different times, so the test only reports both counts (1,460 for release 1.1 and 15,429 for the working merge over the 12 seeds at `8c0c65a`, the working count up to 13 behind in some cycles). The bench's directed window steps judge the count.
 - CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
 - Setup at the slow corner: -1.048 ns (TNS -361 ns, 1,050 endpoints) in `routed-ninth`, the release 1.2 layout, against -1.330 ns (TNS -729 ns) in release 1.1. A third of the TNS runs from the registered reduction `apply_sum` into the window banks' retired records over about 1,030 um, and the worst endpoint is a bank 1 retired record fed from a window entry, with 0.53 ns of clock skew against it. The attempts before release 1.1, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). The three RTL attempts since then are in the next item.
 - Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), and the signed-off slack from -1.330 ns (TNS -729 ns) in release 1.1 to -1.201 ns (-421 ns) in run `routed-eighth`. There a third of the TNS runs from the registered reduction into the retired records over about 1,050 um, and the two worst endpoints are the clock gating checks of two ring port write data registers, from a bank's `reader_active_q` over 39 levels, whose gate is clocked 1.0 ns before the registers. The third, a retimed order of the seam pools' entries, removes its own groups but is within a placement's spread alone and worse on top of the copy match cut, so it is left out (`runs/placed_seam_order.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. With the tree stage of `479321a` the same RTL signs off at -1.048 ns (-361 ns) in `routed-ninth`. After these three attempts the miss stays in `signoff/pending` and release 1.2 is the best routed layout, as the requirements provide for a target that three well-founded attempts have missed. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open. The candidates not yet tried are a copy of the registered reduction beside each bank, an earlier register for the ring ports' write enable, and a named skew group for the bank 1 retired records, which the balanced tree now clocks 0.5 ns before the entries that feed them.
 - Setup closure after release 1.2, by the merge's placement structure. The unit table of release 1.2's placement shows both window banks compact at their own mouths, and the match, the seam pools and the new-record queue far to the west and south (`runs/placed_regions.rst`). Placement regions for the merge's units (`flow/scripts/regions.tcl`, `e8eb379`) placed worse (-2.771 ns with the ring pairs stacked, against -0.782 ns for release 1.2's placement) and are off. The stacked track column (`162c1b6`) took detailed placement from -1.468 to -0.997 ns at 4 threads, and the per-bank copies of the registered reduction and the queue head (`d16c52d`) took their own groups from -83 to -56 ns, with the whole design within a placement's spread (`runs/placed_stacked.rst`). Both are in the RTL and the flow. Laid out in `routed-tenth` they read -1.831 ns at global route and -1.192 ns (TNS -492 ns) signed off, against -1.048 ns for release 1.2, so the gate of review case SC-9 was not met and the layout was routed for the repairs alone. Bank 0's retired records and select into the new-record queue, 700 to 1,200 um, now lead. Review cases SC-2, SC-4 and SC-6 to SC-9 are open or covered as `doc/design_review.rst` says.
-- The layout of the present RTL, run `routed-tenth` (`runs/routed_tenth.rst`), one `make signoff NUM_CORES=10` in a clean clone of `162c1b6`. Routing, LVS, IR drop, the electrical and clock checks, gate-level simulation and equivalence pass, but sign-off fails on two checks outside the pending list. Its reset synchronizer (`71640c4`) loads the asynchronous copy's release flip-flop from the first stage of the synchronous chain, and sign-off's reset scheme allows a first stage to feed only the next flip-flop, so `crossings` fails on both resets. A form that passes keeps the chains independent, gives the synchronous chain a third stage so that the asynchronous copy never releases after it, and holds the port flip-flops' next state off while the synchronous copy is asserted. It would move the first capturing edge after a core reset one edge later. One crossing from the register clock into the capture stage's tolerance copy misses hold at the fast corner by 4 ps after the ECO. DRC is clean, and the run ended in `SIGNOFF FAIL` with 26 checks passed. Of the own checks on it, the clock tree check fails on the low event FIFO's clock lead (0.429 ns against 0.5 to 0.8 ns) and the abstract and views checks had not finished at this commit. The others pass. Release 1.2 stays the hand-off release, and the RTL on main differs from it in the skid gates (`af440cc`), the three repairs and the per-bank copies.
+- The layouts after release 1.2. Run `routed-tenth` (`runs/routed_tenth.rst`, `162c1b6`) failed sign-off on the reset crossing of the synchronizer of `71640c4` and on a 4 ps hold miss. Run `routed-eleventh` (`runs/routed_eleventh.rst`, one `make signoff NUM_CORES=10` in a clean clone of `949da7b`) has the synchronizer of `2a05c7e`, and crossings, hold, DRC, LVS, IR drop and every other check pass except sign-off's parasitics, which fail on one net whose wire pieces the extractor leaves apart, and setup (-1.229 ns, TNS -421 ns, listed). Of its own checks, the clock tree check fails on the size table's clock lead (0.495 ns against 0.5 to 0.8 ns). The flow now routes such split nets again in the ECO stage and checks the final SPEF for them (`bcaa857`), and the tree stage hangs again every SRAM branch more than the tolerance off its lead (`5f92262`). Run `routed-twelfth`, the present RTL on that flow, was started at `bcaa857` and has no results in this commit. Release 1.2 stays the hand-off release, and the RTL on main differs from it in the skid gates (`af440cc`), the three repairs with the new synchronizer, the window loss count of `8c0c65a` and the per-bank copies.
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.468 ns in `routed-ninth` where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was not one uninterrupted `make signoff` of one commit: the clean clone ran `make placed` at `038d940`, the back end at `479321a` and the sign-off run at `943dadd`, each keeping the stages whose inputs had not changed (below).
 - Mutants: the survivors left are believed unreachable from the ports: the track count's saturation at 15, the first swap after reset, and the seam pool's busy flag. At `9c71998` (and in CI at `1653845`) one more survives with the check still passing: a lost reset of the per-bank copy `apply_peak_bank`. By reading the RTL, that register loads the registered reduction at every edge and is read only under `bank_update_enable`, which is reset and first set a cycle after it loads, so no port can show the lost reset; the check's proof did not settle it, and it has no test. The scan-mode bypass mutant of `162c1b6` is no longer drawn since the synchronizer's text changed.
