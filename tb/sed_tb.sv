@@ -2409,9 +2409,10 @@ module sed_tb;
   // Judge records that come due while every window entry is taken. The block either extends each with its
   // candidate, as the model does, or loses it to the window and counts it in WINDOW_LOST. With exact set the count
   // must equal the records lost. Otherwise it may be higher, since a record that no column had in reach can be
-  // counted too.
+  // counted too. The records are lost in the given revolution after the core reset.
   task automatic judge_window_losses(string label, int angles [$], int lanes [$], int candidate_lanes [$],
-                                     int peaks [$], int sums [$], bit exact, bit within_limits = 1'b1);
+                                     int peaks [$], int sums [$], bit exact, bit within_limits = 1'b1,
+                                     int revolution = 2);
     int losses [6];
     int missing;
     int extra;
@@ -2452,7 +2453,7 @@ module sed_tb;
       model.withheld.delete();
       foreach (angles[k]) begin
         if (choice[k]) begin
-          model.withhold(2, 3'(lanes[k]), 20'(angles[k]));
+          model.withhold(revolution, 3'(lanes[k]), 20'(angles[k]));
           lost++;
         end
       end
@@ -2491,9 +2492,9 @@ module sed_tb;
     settle_events();
   endtask
 
-  // Judge one record, allowing WINDOW_LOST to count more
+  // Judge one record, allowing WINDOW_LOST to count more unless exact is set
   task automatic judge_window_loss(string label, bit [19:0] angle, bit [2:0] lane, int candidate_lane, int peak,
-                                   int sum);
+                                   int sum, bit exact = 1'b0);
     int angles [$];
     int lanes [$];
     int candidate_lanes [$];
@@ -2504,8 +2505,16 @@ module sed_tb;
     candidate_lanes.push_back(candidate_lane);
     peaks.push_back(peak);
     sums.push_back(sum);
-    judge_window_losses(label, angles, lanes, candidate_lanes, peaks, sums, 1'b0);
+    judge_window_losses(label, angles, lanes, candidate_lanes, peaks, sums, exact);
   endtask
+
+  // Give a column one sample of 4000 in a lane
+  function automatic bit [95:0] lane_sample(int lane);
+    bit [95:0] word;
+    word = '0;
+    word[12*lane +: 12] = 12'd4000;
+    return word;
+  endfunction
 
   // Records due from the read-ahead or the ring while the window is full
   task automatic window_read_ahead_cases();
@@ -2573,7 +2582,8 @@ module sed_tb;
     judge_window_losses("two records due behind the front of the read-ahead", angles, lanes, candidate_lanes, peaks,
                         sums, 1'b1, 1'b0);
 
-    // Bring a record due before it is read, with a run of records filling the window and the read-ahead
+    // Bring a record due before it is read, with a run of records filling the window and the read-ahead. Its
+    // count is exact, because only three stretches count and none merge.
     core_reset(8, "before a record due before it is read");
     write_settings(100, 1000, 30'h0229EDFF, 8, 4);
     core_cycles(8);
@@ -2592,7 +2602,66 @@ module sed_tb;
     data = '{word, 96'h0, 96'h0};
     push_sparse_revolution(1500, 331500, columns, data);
     flush(1000, 1048, 0);
-    judge_window_loss("a record due before it is read", 20'd500500, 3'd6, 2, 984, 1722);
+    judge_window_loss("a record due before it is read", 20'd500500, 3'd6, 2, 984, 1722, 1'b1);
+
+    // Lose a record behind sixteen passed records, then add three separate stretches and a run of four columns
+    // with overlapping reaches while it still waits. The five stretches never merge, so the lost record is
+    // counted when it leaves and the record in the gap after it is not.
+    core_reset(8, "before a record lost in the oldest of five stretches");
+    write_settings(100, 1000, 30'h0229EDFF, 8, 4);
+    core_cycles(8);
+    angles.delete();
+    lanes.delete();
+    for (int i = 0; i < 24; i++) begin
+      angles.push_back(525000 + 2500 * i);
+      lanes.push_back((i < 8) ? 7 : 6);
+    end
+    angles.push_back(600400);
+    lanes.push_back(6);
+    angles.push_back(603000);
+    lanes.push_back(7);
+    push_record_revolution(angles, lanes);
+    columns = '{600000, 606000, 612000, 618000, 624000, 625500, 627000, 628500};
+    data = '{lane_sample(2), lane_sample(0), lane_sample(3), lane_sample(6), lane_sample(1), lane_sample(4),
+             lane_sample(7), lane_sample(2)};
+    push_sparse_revolution(100000, 500000, columns, data);
+    flush(500, 2097, 0);
+    judge_window_loss("a record lost in the oldest of five stretches", 20'd600400, 3'd6, 2, -1, -1, 1'b1);
+
+    // Lose a record in the third revolution, which the other window bank serves, to a column whose reach leaves a
+    // gap of 13 angle counts above the reach of the column before. The record in that gap leaves after both
+    // columns and must not be counted.
+    core_reset(8, "before a record between two reaches");
+    write_settings(100, 1000, 30'h0229EDFF, 8, 4);
+    core_cycles(8);
+    columns.delete();
+    data.delete();
+    push_sparse_revolution(500000, 1000000, columns, data);
+    angles.delete();
+    lanes.delete();
+    for (int i = 0; i < 8; i++) begin
+      angles.push_back(360000 + 3000 * i);
+      lanes.push_back(7);
+    end
+    for (int i = 0; i < 6; i++) begin
+      angles.push_back(383000 + 2500 * i);
+      lanes.push_back(6);
+    end
+    angles.push_back(400023);
+    lanes.push_back(7);
+    angles.push_back(401500);
+    lanes.push_back(6);
+    push_record_revolution(angles, lanes);
+    columns = '{399016, 401030};
+    data = '{lane_sample(0), lane_sample(2)};
+    push_sparse_revolution(100000, 300000, columns, data);
+    flush(500, 2097, 0);
+    angles = '{401500};
+    lanes = '{6};
+    candidate_lanes = '{2};
+    peaks = '{-1};
+    sums = '{-1};
+    judge_window_losses("a record between two reaches", angles, lanes, candidate_lanes, peaks, sums, 1'b1, 1'b1, 3);
   endtask
 
   // Hold new records behind one old record until CANDIDATE_LOST saturates
