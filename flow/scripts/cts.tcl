@@ -897,15 +897,20 @@ for {set round 1} {$round <= 3} {incr round} {
 # bring back each SRAM branch that the passes above left outside the lead window
 # Loads hung on a west tap by the column pass make that tap later, and in the first layout of the
 # three-stage reset synchronizer the size table's clock came out 0.397 ns ahead of the register mean.
-# A branch more than the tolerance off is hung again, its pads taken off first, on the taps that the
-# column pass allows for its channel. Twice the tolerance let the size table stay at 0.565 ns, and
-# the routed wires took it to 0.495 ns, outside the window.
+# A branch more than twice the tolerance off is hung again, its pads taken off first, on the taps
+# that the column pass allows for its channel, never on its own output. The re-hang's estimate is off
+# by up to 0.13 ns, so a tighter bound only moves branches about: with the tolerance alone, four
+# branches were hung again twice, three of them ended outside the window, and the size table's was
+# hung on its own output and left unclocked.
 proc sram_taps {buffer} {
   lassign [[$buffer findITerm A] getAvgXY] found x y
   set channel [channel_of $x $y]
   set taps {}
   foreach tap [tree_nets $::core_net] {
     lassign $tap net driver arrival
+    if {$net eq [[$buffer findITerm X] getNet]} {
+      continue
+    }
     if {$channel < 0} {
       lappend taps $tap
       continue
@@ -924,7 +929,7 @@ for {set round 0} {$round < 2} {incr round} {
   set expected [dict create]
   dict for {buffer delay} $sram_buffers {
     set lead [expr {$core_mean - [rise_arrival [$buffer getName]/X]}]
-    if {abs($lead - $::env(SRAM_CLOCK_LEAD)) <= $::env(SRAM_LEAD_TOLERANCE)} {
+    if {abs($lead - $::env(SRAM_CLOCK_LEAD)) <= 2 * $::env(SRAM_LEAD_TOLERANCE)} {
       continue
     }
     set input [$buffer findITerm A]
