@@ -44,10 +44,22 @@ proc split_nets {prefix} {
 }
 
 # open the routed database for edits, with the nets to route again whatever the edits do
+# A split net is rerouted without its antenna diodes, which the antenna repair below adds again where
+# they are needed. In run routed-eleventh four diodes abutted the buffer input that they guard, the
+# router joined that group to the rest through the touching pin shapes alone, and routing the net
+# again with the same diodes gave the same split.
 proc start_edits {{reroute {}}} {
   set ::reroute_nets $reroute
   set ::pins_before [net_pins]
   set ::masters_before [inst_masters]
+  foreach name $reroute {
+    foreach iterm [[$::block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::env(DIODE_CELL)} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
   remove_fillers
   global_route -start_incremental
 }
