@@ -61,8 +61,8 @@ The sign-off run's lines (``build/signoff``, ``--record``)::
 
 Every other check passed: design, bench (15 of 15), coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings (4 of 4), placement, macros, grid, routing, antenna, power, IR drop (0.27% on VDD), DRC (3 of 3, 3,677 s), LVS (12 of 12), corners, clocks, electrical, sdc, constrained, exceptions and goals. Hold is met at every corner, the worst +0.0296 ns at the fast corner. The reset crossing passes with the new synchronizer, which ``routed-tenth`` failed.
 
-Net ``net66073`` is the output of a placement buffer, with a buffer, three gates and ten antenna diodes as loads. In the flow's own SPEF after detailed routing, and in sign-off's, the resistor network leaves one buffer input and three diodes apart from the driver, while LVS finds no open: the router joined that wire piece to the rest only by overlapping shapes. The ECO stage now lists such nets from its SPEF and routes them again (``bcaa857``), and the own check ``split_nets`` reads the final SPEF, which fails here on ``net66073``.
+Net ``net66073`` is the output of a placement buffer, with a buffer, three gates and ten antenna diodes as loads. In the flow's own SPEF after detailed routing, and in sign-off's, the resistor network leaves one buffer input and three diodes apart from the driver, while LVS finds no open: the router joined that wire piece to the rest only by overlapping shapes. The ECO stage now lists such nets from its SPEF and routes them again without their antenna diodes (``bcaa857``, ``1fd1e04``), and the own check ``split_nets`` reads the final SPEF, which fails here on ``net66073``. Routed again with its diodes, the net came out split twice more. Without them, on this run's ``11_skew.odb`` in a scratch copy, it came out whole, with no antenna violation and the ECO at -1.218 ns.
 
-Of the own checks that ``make signoff`` runs after it, 20 pass with their bad cases. The clock tree check fails on one SRAM lead: the size table's clock pin arrives 0.495 ns ahead of the register mean at the slow corner, outside the plan's 0.5 to 0.8 ns, while the spread (0.481 ns), the mean (2.407 ns) and the other leads (0.593 to 0.718 ns) pass. The tree stage had left it at 0.565 ns, inside twice the tolerance, and now hangs again any branch more than the tolerance off (``5f92262``).
+Of the own checks that ``make signoff`` runs after it, 20 pass with their bad cases. The clock tree check fails on one SRAM lead: the size table's clock pin arrives 0.495 ns ahead of the register mean at the slow corner, outside the plan's 0.5 to 0.8 ns, while the spread (0.481 ns), the mean (2.407 ns) and the other leads (0.593 to 0.718 ns) pass. The tree stage had left it at 0.565 ns, inside twice the tolerance. A bound of the tolerance alone (``5f92262``) was tried in the next run's tree, moved three other branches outside the window and hung the size table on its own output, and was taken back (``e7bfc1d``).
 
 Setup stays where the merge's structure puts it: -1.229 ns against -1.192 ns for ``routed-tenth`` and -1.048 ns for release 1.2, with bank 1's held-record select into the ring write gate the worst path.
