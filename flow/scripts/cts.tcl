@@ -741,21 +741,24 @@ set core_mean [register_mean clk_core]
 # Taps lie a buffer level apart, so a branch can stay 0.15 to 0.2 ns early, and ring B's odd bank
 # led by 0.81 ns on extracted wires in run routed-eighth. Such a branch gets pad buffers ahead of
 # its tap buffer, at the delay that the gate pads measured.
-set sram_pads 0
-dict for {buffer delay} $sram_buffers {
-  set lead [expr {$core_mean - [rise_arrival [$buffer getName]/X]}]
-  set count [expr {int(($lead - $::env(SRAM_CLOCK_LEAD)) / $pad_delay + 0.5)}]
-  if {$lead - $::env(SRAM_CLOCK_LEAD) <= $::env(SRAM_LEAD_TOLERANCE) || $count < 1} {
-    continue
+proc pad_early_srams {} {
+  set pads 0
+  dict for {buffer delay} $::sram_buffers {
+    set lead [expr {$::core_mean - [rise_arrival [$buffer getName]/X]}]
+    set count [expr {int(($lead - $::env(SRAM_CLOCK_LEAD)) / $::pad_delay + 0.5)}]
+    if {$lead - $::env(SRAM_CLOCK_LEAD) <= $::env(SRAM_LEAD_TOLERANCE) || $count < 1} {
+      continue
+    }
+    pad_ahead [$buffer findITerm A] $count {*}[$buffer getLocation]
+    incr pads $count
+    puts [format "cts: %s leads by %.3f ns, %d pad buffers ahead of it" [$buffer getName] $lead $count]
   }
-  pad_ahead [$buffer findITerm A] $count {*}[$buffer getLocation]
-  incr sram_pads $count
-  puts [format "cts: %s leads by %.3f ns, %d pad buffers ahead of it" [$buffer getName] $lead $count]
+  if {$pads > 0} {
+    estimate_parasitics -placement
+    set ::core_mean [register_mean clk_core]
+  }
 }
-if {$sram_pads > 0} {
-  estimate_parasitics -placement
-  set core_mean [register_mean clk_core]
-}
+pad_early_srams
 
 # take pads back off a branch that they made late
 # A pad buffer on a long SRAM branch can cost more than the gate pads measured: in run routed-tenth
@@ -780,21 +783,24 @@ proc unpad_one {input} {
   $input connect $tap
   return 1
 }
-for {set round 0} {$round < 4} {incr round} {
-  set removed 0
-  dict for {buffer delay} $sram_buffers {
-    set lead [expr {$core_mean - [rise_arrival [$buffer getName]/X]}]
-    if {$::env(SRAM_CLOCK_LEAD) - $lead > $::env(SRAM_LEAD_TOLERANCE) && [unpad_one [$buffer findITerm A]]} {
-      puts [format "cts: %s leads by %.3f ns, one pad buffer taken off" [$buffer getName] $lead]
-      incr removed
+proc unpad_late_srams {} {
+  for {set round 0} {$round < 4} {incr round} {
+    set removed 0
+    dict for {buffer delay} $::sram_buffers {
+      set lead [expr {$::core_mean - [rise_arrival [$buffer getName]/X]}]
+      if {$::env(SRAM_CLOCK_LEAD) - $lead > $::env(SRAM_LEAD_TOLERANCE) && [unpad_one [$buffer findITerm A]]} {
+        puts [format "cts: %s leads by %.3f ns, one pad buffer taken off" [$buffer getName] $lead]
+        incr removed
+      }
     }
+    if {$removed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set ::core_mean [register_mean clk_core]
   }
-  if {$removed == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  set core_mean [register_mean clk_core]
 }
+unpad_late_srams
 
 # keep the core clock tree out of the macro column
 # The tree builder joins loads in different SRAM channels by nets that cross the macros between
@@ -957,6 +963,11 @@ for {set round 0} {$round < 2} {incr round} {
     dict set sram_buffers $buffer [expr {[dict get $sram_buffers $buffer] + [rise_arrival [$buffer getName]/X] - $estimate}]
   }
 }
+
+# delay again the branches that the re-hang left early
+# In the first tree of the present RTL the re-hang left ring A's even bank 0.837 ns ahead.
+pad_early_srams
+unpad_late_srams
 
 # move the port buffer under its port and hang it level with the register clock registers
 set axil_taps [tree_nets $axil_root]
