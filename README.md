@@ -57,7 +57,7 @@ Closed:
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
 - The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
 - The side-by-side test of the ring merge (`make compare-merge`, `cc0f4c7`): the merge of release 1.1 and the working merge on the same random columns, compared at every port in every cycle, with bad cases that must differ. `WINDOW_LOST` is not compared: since `8c0c65a` the two merges count a lost record under different rules and at different times, so the test only reports both counts (1,460 for release 1.1 and 15,429 for the working merge over the 12 seeds at `8c0c65a`, the working count up to 13 behind in some cycles). The bench's directed window steps judge the count.
-- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
+- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. At `1fd1e04`, with the window loss stretches in the RTL (210,926 cells after synthesis against 206,125), it passed in 1,155 s at a lower priority beside the tree stage and global route of `routed-twelfth` at 12 threads, and its floorplan check read 48.5%, inside the window of 43 to 49%. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
 - Setup at the slow corner: -1.048 ns (TNS -361 ns, 1,050 endpoints) in `routed-ninth`, the release 1.2 layout, against -1.330 ns (TNS -729 ns) in release 1.1. A third of the TNS runs from the registered reduction `apply_sum` into the window banks' retired records over about 1,030 um, and the worst endpoint is a bank 1 retired record fed from a window entry, with 0.53 ns of clock skew against it. The attempts before release 1.1, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). The three RTL attempts since then are in the next item.
