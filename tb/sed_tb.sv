@@ -2777,6 +2777,8 @@ module sed_tb;
     stopped_drain(1'b0, 60, 1'b1);
     stopped_drain(1'b1, 60, 1'b1);
     cluster_cases();
+    long_drain_order();
+    long_drain_records();
   endtask
 
   // Clusters of three columns a few angle counts apart, so that retired and new records meet at the ring writer
@@ -2955,6 +2957,135 @@ module sed_tb;
     while (column_queue.size() > remaining) begin
       core_cycles(1);
     end
+  endtask
+
+  // Queue a revolution of 321 records from 700000 to 980000, and one that opens eight records from 24000 to 164000
+  // and then jumps to 990000. Nearly all of the first revolution's records come due at the jump, which leaves most
+  // of them to the drain at the next strobe, and the new record of 990000 waits for that drain.
+  task automatic push_long_drain(string label);
+    int angle [];
+    int records;
+    core_reset(8, {"before the ", label});
+    write_settings(100, 1000, RESET_SETTINGS.coefficients, RESET_SETTINGS.filter_shift, RESET_SETTINGS.size_shift);
+    core_cycles(8);
+
+    // Open records in lanes 3, 5 and 7 of every tenth column
+    records = 0;
+    plan_start(4000);
+    for (int c = 0; c < 4000; c += 10) begin
+      if (c * 262 >= 700000 && c * 262 <= 980000) begin
+        for (int lane = 3; lane < 8; lane += 2) plan_put(c, lane, 3000);
+        records += 3;
+      end
+    end
+    check(records == 321, $sformatf("%s: %0d records planned ahead of the drain, expected 321", label, records));
+    plan_push(262, 0);
+
+    // Open eight records of lane 7, then one more after the jump
+    angle = new[306];
+    plan_start(306);
+    for (int c = 0; c < 301; c++) angle[c] = 2000 * c;
+    angle[301] = 990000;
+    for (int c = 302; c < 306; c++) angle[c] = 1040000 + 2000 * (c - 302);
+    for (int c = 12; c <= 82; c += 10) plan_put(c, 7, 4000);
+    plan_put(301, 7, 4000);
+    for (int c = 0; c < 306; c++) begin
+      push_column(1'b1, plan_data(c), 20'(angle[c]), c == 0);
+    end
+  endtask
+
+  // Read the loss counters late in the revolution with the jump, after the drain at the next strobe, and once every
+  // event is out. Two revolutions of 524 columns must be queued behind those of push_long_drain.
+  task automatic read_long_drain_losses(string label, output int ahead [6], output int drained [6],
+                                        output int flushed [6]);
+    int prior [6];
+    read_losses(prior);
+    wait_queue(2 * 524 + 100);
+    check_rising(label, prior, ahead);
+    wait_queue(524 + 100);
+    check_rising(label, prior, drained);
+    flush(1000, 1048, 0, 1);
+    check_rising(label, prior, flushed);
+    note($sformatf("%s: CANDIDATE_LOST %0d, %0d, %0d and WINDOW_LOST %0d, %0d, %0d before, after the drain, at the end",
+                   label, ahead[0], drained[0], flushed[0], ahead[1], drained[1], flushed[1]));
+  endtask
+
+  // A new record below the records that its revolution extends, written while the long drain still holds the
+  // new record of 990000. The next revolution extends it with a candidate of its angle.
+  task automatic long_drain_order();
+    string label;
+    int ahead [6];
+    int drained [6];
+    int flushed [6];
+    int found;
+    int right;
+    label = "ring order after a long drain";
+    push_long_drain(label);
+
+    // Open a record of lane 7 at 4000 and extend the eight records into lane 3
+    plan_start(524);
+    plan_put(2, 7, 4000);
+    for (int c = 12; c <= 82; c += 10) plan_put(c, 3, 4000);
+    plan_push(2000, 0);
+
+    // Extend the record of 4000 into lane 3
+    plan_start(524);
+    plan_put(2, 3, 4000);
+    plan_push(2000, 0);
+    read_long_drain_losses(label, ahead, drained, flushed);
+
+    // Count the events at angle 4000
+    found = 0;
+    right = 0;
+    foreach (received[i]) begin
+      if (received[i][19:0] == 20'd4000) begin
+        note($sformatf("%s: event %s", label, describe_event(received[i])));
+        found++;
+        right += received[i][22:20] == 3'd3 && received[i][27:24] == 4'd2 && received[i][47:32] == 16'd984;
+      end
+    end
+    check(found == 1 && right == 1, $sformatf("%s: %0d events at angle 4000, expected one of lane 3, count 2, peak 984",
+                                              label, found));
+    compare_events(label);
+    foreach (model.closes[i]) begin
+      if (model.closes[i].record.angle == 20'd4000) begin
+        check(model.closes[i].record.lane == 3'd3 && model.closes[i].record.count == 4'd2 &&
+              model.closes[i].record.peak == 16'd984 && model.closes[i].record.sum == 20'd1952,
+              $sformatf("%s: the stimulus does not give the intended event at angle 4000", label));
+      end
+    end
+    expect_model_event(label, 20'd4000, 3, 2);
+    check(drained[1] == flushed[1], $sformatf("%s: WINDOW_LOST rose by %0d after the long drain", label,
+                                              flushed[1] - drained[1]));
+    check(flushed[0] == 0, $sformatf("%s: CANDIDATE_LOST reads %0d, expected 0", label, flushed[0]));
+  endtask
+
+  // Twenty new records in ten columns, opened while the long drain holds the new record of 990000
+  task automatic long_drain_records();
+    string label;
+    int ahead [6];
+    int drained [6];
+    int flushed [6];
+    label = "new records during a long drain";
+    push_long_drain(label);
+
+    // Open two records of lanes 3 and 7 in every tenth column from 14000 to 194000
+    plan_start(524);
+    for (int c = 7; c <= 97; c += 10) begin
+      plan_put(c, 3, 4000);
+      plan_put(c, 7, 4000);
+    end
+    plan_push(2000, 0);
+    push_empty(524, 2000, 0);
+    read_long_drain_losses(label, ahead, drained, flushed);
+    compare_events(label);
+    for (int c = 7; c <= 97; c += 10) begin
+      expect_model_event(label, 20'(2000 * c), 3, 1);
+      expect_model_event(label, 20'(2000 * c), 7, 1);
+    end
+    check(drained[0] == ahead[0],
+          $sformatf("%s: CANDIDATE_LOST rose by %0d in the revolution that starts with the long drain", label,
+                    drained[0] - ahead[0]));
   endtask
 
   // Each reset alone in mid-traffic, and an access right after it
