@@ -3086,6 +3086,8 @@ module sed_tb;
     check(drained[0] == ahead[0],
           $sformatf("%s: CANDIDATE_LOST rose by %0d in the revolution that starts with the long drain", label,
                     drained[0] - ahead[0]));
+    check(drained[1] == flushed[1], $sformatf("%s: WINDOW_LOST rose by %0d after the long drain", label,
+                                              flushed[1] - drained[1]));
   endtask
 
   // Each reset alone in mid-traffic, and an access right after it
