@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. R-8 to R-11 are run by the bench. A fourth review, of the plan for closing setup after release 1.1, found the cases SC-1 to SC-5, and a fifth, of the plan after release 1.2, the cases SC-6 to SC-9. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. R-8 to R-11 are run by the bench. R-13 was found after release 1.2 with random settings and columns, and is fixed in the RTL. A fourth review, of the plan for closing setup after release 1.1, found the cases SC-1 to SC-5, and a fifth, of the plan after release 1.2, the cases SC-6 to SC-9. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +151,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Closing and events now says that a buffered record can close ahead of window records of smaller angle. The order of events was already stated as free for the user.
      - no test; the order is free
      - specification changed
+   * - R-13
+     - A revolution ends with most of 321 previous records due at once (a jump of angle from 600000 to 990000), so the drain at the next strobe runs for about 160 cycles, and the finished revolution's new record at 990000 waits in the new-record queue for it. The running revolution's new records queue behind that record, so its bank writes records of larger angle ahead of its own record at 4000, and the next revolution misses the match at 4000. Twenty new records in that revolution fill the 16 entries, 5 are dropped, and the next revolution counts 15 in ``WINDOW_LOST`` with no candidate.
+     - high
+     - Each bank takes its own records from the start of its own run in the shared queue, and the finished revolution's waiting run moves up over the entries that the running bank frees. The New records section states what the waiting run can cost the running revolution.
+     - bench run ``test=dr6``, steps "ring order after a long drain" and "new records during a long drain"
+     - both steps fail on the RTL before the change (two events at 4000, ``CANDIDATE_LOST`` 5, ``WINDOW_LOST`` 1 and 15) and pass after it
    * - SC-1
      - The floorplan check holds utilization to 46% plus or minus 3 points, and CI's legalized global placement of release 1.1 reads 47.2%, which leaves about 104,000 um2 of cells. The deferred update alone added 70,774 um2 at placement and read 49.4% (run ``placed-forward-cut``), so nothing was left for a second cut.
      - high

@@ -156,7 +156,11 @@ A record is lost to the window when a column has it in reach (its angle minus th
 New records and the ring writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A new record must not be written ahead of a previous record of smaller angle, so it waits in a queue of 16 entries until every previous record that could come before it has retired. The ring writer merges the retired records and the new records by angle and writes up to two per cycle. A candidate that finds the new-record queue full is dropped and counted in ``CANDIDATE_LOST``. A record that finds its ring full (1,024 records) is dropped and counted in ``RING_LOST``.
+A new record must not be written ahead of a previous record of smaller angle, so it waits in the new-record queue until every previous record of its own revolution that could come before it has retired. The ring writer merges the retired records and the new records by angle and writes up to two per cycle. A candidate that finds the new-record queue full is dropped and counted in ``CANDIDATE_LOST``. A record that finds its ring full (1,024 records) is dropped and counted in ``RING_LOST``.
+
+The queue has 16 entries, which both window banks use. At an accepted strobe the finished revolution's new records that still wait stay at the front of the queue, and the running revolution's new records queue behind them. Each bank takes its own records from the start of its own run, so a record of the running revolution never waits for the drain, and the ring writer always sees the running revolution's oldest new records. When the running bank takes records while the finished revolution's run still waits, that run moves up by the same number of entries in the next cycle, so those entries are free again one cycle later.
+
+During a drain, the finished revolution's waiting records hold entries that the running revolution cannot use. Each of them leaves once the drain has written the previous records below it, and in the normal case of the next section that is within the 48 cycles of the drain. The running revolution uses the rest of the entries, and in the normal case it keeps the throughput of two records per column. After a drain that lasts longer (a jump of angle or a run of blank columns at the end of a revolution), it can drop candidates only while the finished revolution's waiting records and its own records together fill the 16 entries. ``CANDIDATE_LOST`` counts them.
 
 Revolution change
 ~~~~~~~~~~~~~~~~~

@@ -581,15 +581,12 @@ module sed_ring_merge
   end
 
   // Queue the other new records from registers
-  logic [1:0]               queue_head_valid;
-  logic [1:0]               queue_head_bank;
-  logic [1:0][15:0]         queue_head_amplitude;
-  logic [1:0]               queue_next_bank;
-  logic [1:0][2:0]          queue_next_lane;
-  logic [1:0][ANGLE_W-1:0]  queue_next_angle;
-  logic [1:0]               queue_pop;
-  logic [3:0]               queue_push;
-  logic [3:0]               queue_accepted;
+  logic [1:0][1:0]              queue_head_valid;
+  logic [1:0][1:0][2:0]         queue_head_lane;
+  logic [1:0][1:0][ANGLE_W-1:0] queue_head_angle;
+  logic [1:0][1:0][15:0]        queue_head_amplitude;
+  logic [3:0]                   queue_push;
+  logic [3:0]                   queue_accepted;
 
   assign queue_push = new_slots;
 
@@ -603,66 +600,33 @@ module sed_ring_merge
     .push_amplitude (assigned_amplitude),
     .push_bank      (assigned_bank),
     .accepted       (queue_accepted),
+    .swap           (swap),
+    .swap_bank      (active_q),
     .head_valid     (queue_head_valid),
-    .head_bank      (queue_head_bank),
+    .head_lane      (queue_head_lane),
+    .head_angle     (queue_head_angle),
     .head_amplitude (queue_head_amplitude),
-    .pop            (queue_pop),
-    .next_bank      (queue_next_bank),
-    .next_lane      (queue_next_lane),
-    .next_angle     (queue_next_angle)
+    .pop            (bank_new_take)
   );
 
-  // Copy the head's order fields for each window bank, because the head feeds the write walks
-  // of both banks, which lie far apart. The queue and the drain keep the original. Both carry
-  // keep, because synthesis merges equal registers.
-  logic [1:0][1:0]              queue_copy_bank;
-  logic [1:0][1:0][2:0]         queue_copy_lane;
-  logic [1:0][1:0][ANGLE_W-1:0] queue_copy_angle;
-
-  (* keep *)
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      queue_copy_bank <= '0;
-      queue_copy_lane <= '0;
-      queue_copy_angle <= '0;
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        queue_copy_bank[e] <= queue_next_bank;
-        queue_copy_lane[e] <= queue_next_lane;
-        queue_copy_angle[e] <= queue_next_angle;
-      end
-    end
-  end
-
-  // Build each bank's head records from its own copy
+  // Build each bank's head records
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      logic [1:0]              valid;
-      logic [1:0]              owner;
-      logic [1:0][2:0]         lanes;
-      logic [1:0][ANGLE_W-1:0] angles;
-      record_t [1:0]           records;
-      owner = queue_copy_bank[e];
-      lanes = queue_copy_lane[e];
-      angles = queue_copy_angle[e];
-      valid[0] = queue_head_valid[0] & (owner[0] == 1'(e));
-      valid[1] = valid[0] & queue_head_valid[1] & (owner[1] == 1'(e));
+      record_t [1:0] records;
       for (int i = 0; i < 2; i++) begin
         record_t record;
         record.closed = 1'b0;
         record.count = 4'd1;
-        record.sum = {4'd0, queue_head_amplitude[i]};
-        record.peak = queue_head_amplitude[i];
-        record.lane = lanes[i];
-        record.angle = angles[i];
+        record.sum = {4'd0, queue_head_amplitude[e][i]};
+        record.peak = queue_head_amplitude[e][i];
+        record.lane = queue_head_lane[e][i];
+        record.angle = queue_head_angle[e][i];
         records[i] = record;
       end
-      bank_new_valid[e] = valid;
+      bank_new_valid[e] = queue_head_valid[e];
       bank_new_record[e] = records;
     end
   end
-
-  assign queue_pop = bank_new_take[0] | bank_new_take[1];
 
   // Gather the slots that share one entry
   logic [3:0][3:0]  same_entry;
@@ -1070,7 +1034,7 @@ module sed_ring_merge
 
   // Finish the drain once the finished revolution has left every store
   assign drain_done = draining_q & bank_drain_empty[draining_bank]
-                    & ~(queue_head_valid[0] & (queue_head_bank[0] == draining_bank))
+                    & ~queue_head_valid[draining_bank][0]
                     & ~seam_busy[0] & ~seam_busy[1]
                     & ~((new_slots != 4'd0) & (assigned_bank == draining_bank));
 
