@@ -1726,11 +1726,20 @@ module sed_window_bank
   logic [ANGLE_W:0]                  column_low_q;
   logic [ANGLE_W:0]                  column_high_q;
   logic                              column_counts;
-  logic [STRETCHES-1:0]              stretch_valid_q;
+  logic                              judged_counts_q;
+  logic                              judged_extends_q;
+  logic [ANGLE_W:0]                  judged_low_q;
+  logic [ANGLE_W:0]                  judged_high_q;
+  logic [STRETCHES-1:0]              stretch_needed_q;
   logic [STRETCHES-1:0][ANGLE_W:0]   stretch_low_q;
   logic [STRETCHES-1:0][ANGLE_W:0]   stretch_high_q;
+  logic [STRETCHES-1:0]              stretch_valid;
+  logic [STRETCHES-1:0][ANGLE_W:0]   stretch_low;
+  logic [STRETCHES-1:0][ANGLE_W:0]   stretch_high;
   logic [STRETCHES-1:0]              stretch_needed;
   logic                              stretch_extends;
+  logic [1:0][STRETCHES-1:0]         above_low;
+  logic [1:0][STRETCHES-1:0]         below_high;
   logic [1:0]                        leaves;
 
   // Compare an angle with a low bound whose top bit marks a bound below zero
@@ -1738,8 +1747,12 @@ module sed_window_bank
     return low[ANGLE_W] | ~angle_below({1'b0, angle}, {1'b0, low[ANGLE_W-1:0]});
   endfunction
 
+  function automatic logic at_or_below(logic [ANGLE_W-1:0] angle, logic [ANGLE_W:0] high);
+    return ~angle_below(high, {1'b0, angle});
+  endfunction
+
   function automatic logic in_stretch(logic [ANGLE_W-1:0] angle, logic [ANGLE_W:0] low, logic [ANGLE_W:0] high);
-    return at_or_above(angle, low) & ~angle_below(high, {1'b0, angle});
+    return at_or_above(angle, low) & at_or_below(angle, high);
   endfunction
 
   // Note the column of this cycle, and judge it once its intake is known
@@ -1758,49 +1771,98 @@ module sed_window_bank
   end
 
   assign column_counts = column_valid_q & (column_candidates_q | count_q[3]);
-  assign stretch_extends = stretch_valid_q[0]
-                         & (column_low_q[ANGLE_W] | ~angle_below(stretch_high_q[0], {1'b0, column_low_q[ANGLE_W-1:0]}));
   assign leaves = {second_leaves, first_leaves};
 
-  // Drop a stretch once the first record outside the window lies beyond it
+  // Fold the judged column into the stretches on registered decisions alone. The stretch
+  // registers hold the stretches of the cycle before, and the drops that were decided then, so
+  // that neither the count of a column nor its extend compare selects a stretch flop.
   always_comb begin
-    for (int i = 0; i < STRETCHES; i++) begin
-      stretch_needed[i] = stretch_valid_q[i]
-                        & ~(next_valid[0] & angle_below(stretch_high_q[i], {1'b0, next_angle_q[0]}));
+    stretch_valid = stretch_needed_q;
+    stretch_low = stretch_low_q;
+    stretch_high = stretch_high_q;
+    if (judged_counts_q & judged_extends_q) begin
+      stretch_valid[0] = 1'b1;
+      stretch_high[0] = judged_high_q;
+    end else if (judged_counts_q) begin
+      stretch_valid = {stretch_needed_q[STRETCHES-1] | stretch_needed_q[STRETCHES-2], stretch_needed_q[STRETCHES-3:0],
+                       1'b1};
+      stretch_low = {stretch_low_q[STRETCHES-2:0], judged_low_q};
+      stretch_high = {stretch_high_q[STRETCHES-2:0], judged_high_q};
+      if (stretch_needed_q[STRETCHES-1]) begin
+        stretch_low[STRETCHES-1] = stretch_low_q[STRETCHES-1];
+      end
     end
   end
 
-  // Add each counting column to the stretches, and start afresh with each revolution
+  // Compare the next two records with the registered bounds and fold the results like the
+  // bounds, so that the count and the drops do not wait for the fold
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [STRETCHES-1:0] above_registered;
+      logic [STRETCHES-1:0] below_registered;
+      logic                 above_judged;
+      logic                 below_judged;
+
+      for (int i = 0; i < STRETCHES; i++) begin
+        above_registered[i] = at_or_above(next_angle_q[k], stretch_low_q[i]);
+        below_registered[i] = at_or_below(next_angle_q[k], stretch_high_q[i]);
+      end
+      above_judged = at_or_above(next_angle_q[k], judged_low_q);
+      below_judged = at_or_below(next_angle_q[k], judged_high_q);
+
+      above_low[k] = above_registered;
+      below_high[k] = below_registered;
+      if (judged_counts_q & judged_extends_q) begin
+        below_high[k][0] = below_judged;
+      end else if (judged_counts_q) begin
+        above_low[k] = {above_registered[STRETCHES-2:0], above_judged};
+        below_high[k] = {below_registered[STRETCHES-2:0], below_judged};
+        if (stretch_needed_q[STRETCHES-1]) begin
+          above_low[k][STRETCHES-1] = above_registered[STRETCHES-1];
+        end
+      end
+    end
+  end
+
+  // Drop a stretch once the first record outside the window lies beyond it
+  assign stretch_needed = stretch_valid & ~({STRETCHES{next_valid[0]}} & ~below_high[0]);
+
+  // Extend the youngest stretch by a column that overlaps it
+  assign stretch_extends = stretch_valid[0]
+                         & (column_low_q[ANGLE_W] | ~angle_below(stretch_high[0], {1'b0, column_low_q[ANGLE_W-1:0]}));
+
+  // Register the judged column and its decisions, and start afresh with each revolution
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      stretch_valid_q <= '0;
+      judged_counts_q <= 1'b0;
+      judged_extends_q <= 1'b0;
+      judged_low_q <= '0;
+      judged_high_q <= '0;
+      stretch_needed_q <= '0;
       stretch_low_q <= '0;
       stretch_high_q <= '0;
-    end else if (become_active) begin
-      stretch_valid_q <= '0;
-    end else if (column_counts & stretch_extends) begin
-      stretch_valid_q <= {stretch_needed[STRETCHES-1:1], 1'b1};
-      stretch_high_q[0] <= column_high_q;
-    end else if (column_counts) begin
-      stretch_valid_q <= {stretch_needed[STRETCHES-1] | stretch_needed[STRETCHES-2], stretch_needed[STRETCHES-3:0],
-                          1'b1};
-      stretch_low_q <= {stretch_low_q[STRETCHES-2:0], column_low_q};
-      stretch_high_q <= {stretch_high_q[STRETCHES-2:0], column_high_q};
-      if (stretch_needed[STRETCHES-1]) begin
-        stretch_low_q[STRETCHES-1] <= stretch_low_q[STRETCHES-1];
-      end
     end else begin
-      stretch_valid_q <= stretch_needed;
+      judged_low_q <= column_low_q;
+      judged_high_q <= column_high_q;
+      stretch_low_q <= stretch_low;
+      stretch_high_q <= stretch_high;
+      if (become_active) begin
+        judged_counts_q <= 1'b0;
+        judged_extends_q <= 1'b0;
+        stretch_needed_q <= '0;
+      end else begin
+        judged_counts_q <= column_counts;
+        judged_extends_q <= stretch_extends;
+        stretch_needed_q <= stretch_needed;
+      end
     end
   end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic counted;
-      counted = column_counts & in_stretch(next_angle_q[k], column_low_q, column_high_q);
-      for (int i = 0; i < STRETCHES; i++) begin
-        counted = counted | (stretch_valid_q[i] & in_stretch(next_angle_q[k], stretch_low_q[i], stretch_high_q[i]));
-      end
+      counted = (column_counts & in_stretch(next_angle_q[k], column_low_q, column_high_q))
+              | |(stretch_valid & above_low[k] & below_high[k]);
       window_lost_pulse[k] = leaves[k] & next_valid[k] & ~next_unmatchable[k] & counted;
     end
   end
