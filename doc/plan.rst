@@ -351,6 +351,11 @@ Copy match
 
 A bank that collects the copy of the first records written into the ring it reads next compares each write of the other bank with the ring index that it expects next. The compare is made on the other bank's write address before that address is registered, for each number of copies (none, one or two) that the bank takes in the same cycle and for the count's restart at the start of a drain, and only the results for the two indices expected after the edge are registered (``copy_hit_q``). They equal the compare of the registered address with the copy count after the edge in every cycle, because that count is always one of those cases, chosen by the same takes and the same role change. The registered write address of the other bank is then no longer needed. Before this cut, the address register sat beside the other bank's write port, and its compare, the take chain and the loads of the window entries and read-ahead slots lay on paths of up to 1,800 um.
 
+Window loss stretches
+~~~~~~~~~~~~~~~~~~~~~
+
+A column judged for the window loss count is registered once more with its extend decision, and each stretch's drop is registered too. The stretch registers then hold the stretches of the cycle before, and the stretches that the count, the drops and the next extend decision read are the fold of the registered column into them, selected by those registers alone. That fold is the update that the stretch registers made before the cut, so the folded stretches equal the old registers in every cycle. The count compares each record with the registered bounds and with the registered column's bounds and folds the results in the same way. Before this cut, the count of a column and its 21-bit extend compare selected every stretch register, over 27 levels.
+
 Timing repair by stage
 ----------------------
 
