@@ -610,21 +610,22 @@ module sed_ring_merge
   );
 
   // Build each bank's head records
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      record_t [1:0] records;
-      for (int i = 0; i < 2; i++) begin
-        record_t record;
-        record.closed = 1'b0;
-        record.count = 4'd1;
-        record.sum = {4'd0, queue_head_amplitude[e][i]};
-        record.peak = queue_head_amplitude[e][i];
-        record.lane = queue_head_lane[e][i];
-        record.angle = queue_head_angle[e][i];
-        records[i] = record;
-      end
-      bank_new_valid[e] = queue_head_valid[e];
-      bank_new_record[e] = records;
+  function automatic record_t new_record(logic [15:0] amplitude, logic [2:0] lane, logic [ANGLE_W-1:0] angle);
+    record_t record;
+    record.closed = 1'b0;
+    record.count = 4'd1;
+    record.sum = {4'd0, amplitude};
+    record.peak = amplitude;
+    record.lane = lane;
+    record.angle = angle;
+    return record;
+  endfunction
+
+  for (genvar e = 0; e < 2; e++) begin : g_new_record
+    assign bank_new_valid[e] = queue_head_valid[e];
+    for (genvar i = 0; i < 2; i++) begin : g_slot
+      assign bank_new_record[e][i] = new_record(queue_head_amplitude[e][i], queue_head_lane[e][i],
+                                                queue_head_angle[e][i]);
     end
   end
 
@@ -1034,7 +1035,7 @@ module sed_ring_merge
 
   // Finish the drain once the finished revolution has left every store
   assign drain_done = draining_q & bank_drain_empty[draining_bank]
-                    & ~queue_head_valid[draining_bank][0]
+                    & ~(draining_bank ? queue_head_valid[1][0] : queue_head_valid[0][0])
                     & ~seam_busy[0] & ~seam_busy[1]
                     & ~((new_slots != 4'd0) & (assigned_bank == draining_bank));
 

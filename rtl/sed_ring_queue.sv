@@ -53,10 +53,10 @@ module sed_ring_queue
   logic                           front_q;
 
   logic                           front_next;
-  logic                           back;
+  logic [1:0]                     back_pop;
 
   assign front_next = swap ? swap_bank : front_q;
-  assign back = ~front_q;
+  assign back_pop = front_q ? pop[0] : pop[1];
 
   // Rank the pushes against the free entries
   logic [3:0][2:0] rank;
@@ -292,7 +292,7 @@ module sed_ring_queue
       if (swap | (count_q[front_q] == 5'd0)) begin
         gap_q <= 2'd0;
       end else begin
-        gap_q <= {pop[back][1], pop[back][0] & ~pop[back][1]};
+        gap_q <= {back_pop[1], back_pop[0] & ~back_pop[1]};
       end
     end
   end

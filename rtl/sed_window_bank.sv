@@ -1802,6 +1802,8 @@ module sed_window_bank
       logic [STRETCHES-1:0] below_registered;
       logic                 above_judged;
       logic                 below_judged;
+      logic [STRETCHES-1:0] above;
+      logic [STRETCHES-1:0] below;
 
       for (int i = 0; i < STRETCHES; i++) begin
         above_registered[i] = at_or_above(next_angle_q[k], stretch_low_q[i]);
@@ -1810,17 +1812,19 @@ module sed_window_bank
       above_judged = at_or_above(next_angle_q[k], judged_low_q);
       below_judged = at_or_below(next_angle_q[k], judged_high_q);
 
-      above_low[k] = above_registered;
-      below_high[k] = below_registered;
+      above = above_registered;
+      below = below_registered;
       if (judged_counts_q & judged_extends_q) begin
-        below_high[k][0] = below_judged;
+        below[0] = below_judged;
       end else if (judged_counts_q) begin
-        above_low[k] = {above_registered[STRETCHES-2:0], above_judged};
-        below_high[k] = {below_registered[STRETCHES-2:0], below_judged};
+        above = {above_registered[STRETCHES-2:0], above_judged};
+        below = {below_registered[STRETCHES-2:0], below_judged};
         if (stretch_needed_q[STRETCHES-1]) begin
-          above_low[k][STRETCHES-1] = above_registered[STRETCHES-1];
+          above[STRETCHES-1] = above_registered[STRETCHES-1];
         end
       end
+      above_low[k] = above;
+      below_high[k] = below;
     end
   end
 
