@@ -49,13 +49,13 @@ set_output_delay {*}$core_reference -min 0.0 $core_outputs
 set_output_delay {*}$core_reference -max 16.0 [get_ports axil_aclk]
 set_output_delay {*}$core_reference -min 0.0 [get_ports axil_aclk]
 
-# register interface, on the core clock while every clock is one
+# register interface against the forwarded clock pin, as in functional mode
 set register_inputs [get_ports -filter "direction == input" s_axil_*]
 set register_outputs [get_ports -filter "direction == output" s_axil_*]
-set_input_delay {*}$core_reference -max 16.0 $register_inputs
-set_input_delay {*}$core_reference -min 0.0 $register_inputs
-set_output_delay {*}$core_reference -max 16.0 $register_outputs
-set_output_delay {*}$core_reference -min 0.0 $register_outputs
+set_input_delay -clock axil_aclk -max 16.0 $register_inputs
+set_input_delay -clock axil_aclk -min 0.0 $register_inputs
+set_output_delay -clock axil_aclk -max 16.0 $register_outputs
+set_output_delay -clock axil_aclk -min 0.0 $register_outputs
 
 # resets
 # The synchronizers sample both resets as data. A zero input delay gives those first stages a clocked
