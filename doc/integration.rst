@@ -322,7 +322,7 @@ Scan is full, in eight chains from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`
      - 1,637
      - 1,638
 
-Shift at 25 MHz or slower. In the ``shift`` constraints every scan, sample, stream and register port has a budget of 16 ns (40% of the period) each way against the mean arrival of ``clk_core``.
+Shift at 25 MHz or slower. In the ``shift`` constraints every scan, sample and stream port has a budget of 16 ns (40% of the period) each way against the mean arrival of ``clk_core``, and every register port the same budget against ``axil_aclk``, as in functional mode.
 
 Power
 -----
