@@ -548,5 +548,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0, sign-off DRC clean
      - 206,125 after synthesis
      - 3,000,474 final design area with macros
+   * - ``routed-twelfth``
+     - ``5360b76``: the window loss stretches of ``8c0c65a`` and the split-net reroute, ``make signoff NUM_CORES=12`` in a clean clone; see ``routed_twelfth.rst``
+     - sign-off, ``SIGNOFF FAIL`` on setup (listed) and on hold at 13 register outputs in ``shift``
+     - -1.2701 sign-off (-1.930 at global route, -0.77 after placement repair)
+     - -537.2 sign-off, 1,329 endpoints
+     - +0.0267 fast ``func``, -0.0203 fast ``shift``
+     - 0
+     - 0, sign-off DRC clean
+     - 210,926 after synthesis
+     - 2,255,981 cells, 821,070 macros
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
