@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - Each bank takes its own records from the start of its own run in the shared queue, and the finished revolution's waiting run moves up over the entries that the running bank frees. The New records section states what the waiting run can cost the running revolution.
      - bench run ``test=dr6``, steps "ring order after a long drain" and "new records during a long drain"
-     - both steps fail on the RTL before the change (two events at 4000, ``CANDIDATE_LOST`` 5, ``WINDOW_LOST`` 1 and 15) and pass after it
+     - both steps fail on the RTL of ``233cdfd`` (two events at 4000, ``CANDIDATE_LOST`` 5, ``WINDOW_LOST`` 1 and 15) and pass at ``888c027``
    * - SC-1
      - The floorplan check holds utilization to 46% plus or minus 3 points, and CI's legalized global placement of release 1.1 reads 47.2%, which leaves about 104,000 um2 of cells. The deferred update alone added 70,774 um2 at placement and read 49.4% (run ``placed-forward-cut``), so nothing was left for a second cut.
      - high
