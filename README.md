@@ -54,12 +54,12 @@ Closed:
 - The abstract and the keep-out: the rows start 1.44 um clear of the keep-out, the GDS boundary leaves it out (`0b44602`), and the abstract check tests each layout shape by its own outline (`35343cf`).
 - The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. All of them pass on `routed-ninth`. A tenth, `reset_copies` (`scripts/check_reset_copies.sh`), walks the elaborated RTL from every flip-flop on an asynchronous reset copy and fails where one reaches a flip-flop, clock gate or SRAM input off that copy. It found 34 such paths in release 1.2's RTL and passes since `71640c4`, and its bad case takes the size-table request from the write ready port.
 - Three RTL repairs, each with a test that failed before it and passes after it (bench, coverage, mutants and the own RTL checks pass at `162c1b6`): a record lost to the window is counted wherever it stands in the read-ahead (`1067124`, bench run `dr4`), `axil_aclk` divides by two through every reset (`71640c4`, bench run `resets`), and the asynchronous reset copies drive only the port flip-flops, whose synchronous twins feed the logic behind them (`71640c4`, `reset_copies`). The reset synchronizer keeps independent chains, the synchronous one a stage longer, and the port handshakes take no transfer while the synchronous copy is asserted (`2a05c7e`): every stage but a chain's last feeds only the next, as sign-off's reset scheme asks, and no port leaves reset before the logic behind it. Bench, coverage, mutants and the own RTL checks pass at `9c71998`. A record lost to the window is now one that a column with candidates, or one that leaves the window full, had in reach while it waited outside the window, in the read-ahead or still in the ring, and it is counted as it leaves the read-ahead (`8c0c65a`). Two steps of bench run `dr4` failed before that change (a record behind the front of the read-ahead, `WINDOW_LOST` 1 for two lost records, and a record read after its column, 0 for one) and pass after it (`91ed1a6`). None of these repairs is yet in a signed-off layout (see Open).
-- The new-record queue after a long drain (review case R-13). The queue held both banks' new records in one order, so after a drain of about 160 cycles the running revolution's records waited behind the finished revolution's last one: its ring was written out of angle order and its candidates were dropped. Each bank now takes its own records from its own run of the 16 entries, and the finished revolution's waiting run moves up over the entries that the running bank frees (`888c027`). Two steps of bench run `dr6` failed before the change (two events at angle 4000 in place of one of count 2, and `CANDIDATE_LOST` 5 with `WINDOW_LOST` 15 after the drain) and pass after it (`2770c7b`, `96290a0`). The specification's New records section states what the waiting run can cost the running revolution. The queue alone synthesizes to 96,089 um2 against 67,061 um2, and CI's placement reads 48.8% utilization against 48.5%, inside the window of 43 to 49%.
+- The new-record queue after a long drain (review case R-13). The queue held both banks' new records in one order, so after a drain of about 160 cycles the running revolution's records waited behind the finished revolution's last one: its ring was written out of angle order and its candidates were dropped. Each bank now takes its own records from its own run of the 16 entries, and the finished revolution's waiting run moves up over the entries that the running bank frees (`888c027`). Two steps of bench run `dr6` failed before the change (two events at angle 4000 in place of one of count 2, and `CANDIDATE_LOST` 5 with `WINDOW_LOST` 15 after the drain) and pass after it (`2770c7b`, `96290a0`). The specification's New records section states what the waiting run can cost the running revolution. The queue alone synthesizes to 96,089 um2 against 67,061 um2, and CI's placement at `12ff404` reads 48.9% utilization against 48.5% at `1fd1e04`, inside the window of 43 to 49%.
 - The window loss stretches are folded from registers (`eb7fa83`): the judged column and its extend and drop decisions are registered first, so no stretch register waits for the count of a column or its 21-bit compare (27 levels, up to -1.25 ns at the global route of `routed-twelfth`, now 4 levels in the ring merge synthesized alone). The working merge against the merge before the cut gave the same `WINDOW_LOST` in every cycle over 12 seeds of 100,000 cycles, and the bench passes. The cut went in before a global route judged it, against the rule of the specification's Register cuts section, because the layout of the queue change needed it; run `routed-thirteenth` judges it.
 - The specification and the interface state the window's rate condition, the drain's normal case, when a seam record in lanes 0 to 2 closes, the first capturing edge after a core reset, the size shift that a close uses, what an ignored strobe updates, and when the slave holds size-table accesses off in a core reset (`4f6ebdf`).
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
 - The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
-- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. At `1fd1e04`, with the window loss stretches in the RTL (210,926 cells after synthesis against 206,125), it passed in 1,155 s at a lower priority beside the tree stage and global route of `routed-twelfth` at 12 threads, and its floorplan check read 48.5%, inside the window of 43 to 49%. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
+- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. At `1fd1e04`, with the window loss stretches in the RTL (210,926 cells after synthesis against 206,125), it passed in 1,155 s at a lower priority beside the tree stage and global route of `routed-twelfth` at 12 threads, and its floorplan check read 48.5%, inside the window of 43 to 49%. At `12ff404`, with the queue change and the stretch cut, it passed in 1,327 s beside the global placement and repair of `routed-thirteenth` at 12 threads and a mutant run at 4, over the aim of 20 minutes, and its floorplan check read 48.9% (2,018,311 um2 of cells). The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
 - Setup at the slow corner: -1.048 ns (TNS -361 ns, 1,050 endpoints) in `routed-ninth`, the release 1.2 layout, against -1.330 ns (TNS -729 ns) in release 1.1. A third of the TNS runs from the registered reduction `apply_sum` into the window banks' retired records over about 1,030 um, and the worst endpoint is a bank 1 retired record fed from a window entry, with 0.53 ns of clock skew against it. The attempts before release 1.1, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). The three RTL attempts since then are in the next item.
