@@ -2396,6 +2396,18 @@ module sed_tb;
     end
   endfunction
 
+  // Queue a short revolution with a sample of 4000 at each listed angle and lane, each followed by four zero columns
+  // that keep the filter responses apart
+  function automatic void push_short_record_revolution(int angles [$], int lanes [$]);
+    push_column(1'b1, '0, 20'd0, 1'b1);
+    foreach (angles[i]) begin
+      push_column(1'b1, lane_sample(lanes[i]), 20'(angles[i]), 1'b0);
+      for (int k = 1; k <= 4; k++) begin
+        push_column(1'b1, '0, 20'(angles[i] + 100 * k), 1'b0);
+      end
+    end
+  endfunction
+
   // Queue a revolution of zero columns at a fixed step up to a limit, then the listed columns
   function automatic void push_sparse_revolution(int step, int last, int angles [$], bit [95:0] data [$]);
     for (int angle = 0; angle <= last; angle += step) begin
@@ -2662,6 +2674,37 @@ module sed_tb;
     peaks = '{-1};
     sums = '{-1};
     judge_window_losses("a record between two reaches", angles, lanes, candidate_lanes, peaks, sums, 1'b1, 1'b1, 3);
+
+    // Lose a record in the third revolution behind seventeen passed records, and add five separate stretches and a
+    // run of overlapping reaches while it waits. It enters the window as the second of a pair with its stretch the
+    // oldest of six, and its angle lies above the stretch's low bound of 599000 with bits 19 to 12 equal to it.
+    core_reset(8, "before a record lost in the oldest of six stretches");
+    write_settings(100, 1000, 30'h0229EDFF, 8, 4);
+    core_cycles(8);
+    columns.delete();
+    data.delete();
+    push_sparse_revolution(500000, 1000000, columns, data);
+    angles.delete();
+    lanes.delete();
+    for (int i = 0; i < 25; i++) begin
+      angles.push_back(525000 + 2500 * i);
+      lanes.push_back((i < 8) ? 7 : 6);
+    end
+    angles.push_back(600400);
+    lanes.push_back(6);
+    push_short_record_revolution(angles, lanes);
+    columns = '{600000, 606000, 612000, 618000, 624000, 630000, 631500, 633000, 634500, 636000, 637500, 639000};
+    data = '{lane_sample(2), lane_sample(0), lane_sample(3), lane_sample(6), lane_sample(1), lane_sample(4),
+             lane_sample(7), lane_sample(2), 96'h0, 96'h0, 96'h0, 96'h0};
+    push_sparse_revolution(100000, 500000, columns, data);
+    flush(200, 5243, 0);
+    angles = '{600400};
+    lanes = '{6};
+    candidate_lanes = '{2};
+    peaks = '{-1};
+    sums = '{-1};
+    judge_window_losses("a record lost in the oldest of six stretches", angles, lanes, candidate_lanes, peaks, sums,
+                        1'b1, 1'b1, 3);
   endtask
 
   // Hold new records behind one old record until CANDIDATE_LOST saturates
