@@ -37,7 +37,7 @@ proc merge_regions::unit_of {name} {
     {g_bank\[1\].*} bank1
     {g_seam\[0\].*} seam0
     {g_seam\[1\].*} seam1
-    {u_queue.head_q*} match
+    {u_queue.head_*} match
     {u_queue.count_q*} match
     {u_queue.position_q*} match
     {u_queue.gap_q*} match
