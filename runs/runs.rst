@@ -558,5 +558,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0, sign-off DRC clean
      - 210,926 after synthesis
      - 2,255,981 cells, 821,070 macros
+   * - ``routed-thirteenth``
+     - ``6b1745d``: the new-record queue of ``888c027`` and the stretch cut of ``eb7fa83``, ``make signoff NUM_CORES=12`` in a clean clone, stopped after global route; see ``routed_thirteenth.rst``
+     - global route
+     - -1.919 global route (-0.63 after placement repair)
+     - -1,976 global route, 3,223 endpoints
+     - +0.016 fast
+     - 0
+     -
+     -
+     - 48.9% at CI's placement of the same RTL
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
