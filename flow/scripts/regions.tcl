@@ -5,8 +5,8 @@
 # of its loads have, taken in reverse topological order from the registers, so that a cell goes
 # with the registers whose next state it computes. The units go into three regions: the core
 # (both window banks, the match and the registered reduction, the close path, the ring port
-# registers, and the queue's head records, counts and positions, which the banks' write walks load
-# late) across both track channel mouths, and a region each for the seam pools and the new-record
+# registers, and the queue's counts and positions, which the banks' write walks load late) across
+# both track channel mouths, and a region each for the seam pools and the new-record
 # queue between the core and compaction. Each region is sized for its cells' padded area at the
 # placement density, with room. proc drop_merge_regions removes them, and global_place.tcl calls
 # it right after global placement.
@@ -37,7 +37,6 @@ proc merge_regions::unit_of {name} {
     {g_bank\[1\].*} bank1
     {g_seam\[0\].*} seam0
     {g_seam\[1\].*} seam1
-    {u_queue.head_*} match
     {u_queue.count_q*} match
     {u_queue.position_q*} match
     {u_queue.gap_q*} match
