@@ -35,4 +35,4 @@ Paths
 
 The queue's head registers still lead paths from the held records (-1.605 ns, 52 ns), because synthesis names them after the queue's outputs (``head_angle``, ``head_lane``) and the region pattern ``head_q*`` matched none of them: they stayed in the queue's own region. ``c3a7451`` matches them by those names.
 
-What followed: ``4a51065`` loads the ring port write data registers in every cycle, which removes the clock gating check that was the worst path of ``routed-eleventh`` and ``routed-twelfth``, and ``c3a7451`` corrects the region pattern. Run ``routed-fourteenth`` lays out both.
+What followed: ``4a51065`` loads the ring port write data registers in every cycle, which removes the clock gating check that was the worst path of ``routed-eleventh`` and ``routed-twelfth``, and ``c3a7451`` corrected the region pattern. With the head registers beside the banks, their next state comes from the queue's entries across the merge, and the first placement of ``routed-fourteenth`` stopped its repair at -2.04 ns (TNS -1,693 ns) on ``head_angle``, against -0.63 ns in this run. ``6abdcbf`` keeps the head registers in the queue's region again, as here, and ``routed-fourteenth`` was started again from global placement.
