@@ -2822,6 +2822,7 @@ module sed_tb;
     cluster_cases();
     long_drain_order();
     long_drain_records();
+    long_drain_waiting();
   endtask
 
   // Clusters of three columns a few angle counts apart, so that retired and new records meet at the ring writer
@@ -3004,8 +3005,10 @@ module sed_tb;
 
   // Queue a revolution of 321 records from 700000 to 980000, and one that opens eight records from 24000 to 164000
   // and then jumps to 990000. Nearly all of the first revolution's records come due at the jump, which leaves most
-  // of them to the drain at the next strobe, and the new record of 990000 waits for that drain.
-  task automatic push_long_drain(string label);
+  // of them to the drain at the next strobe, and the new records after the jump wait for that drain. The late
+  // records are given by column (301 to 305, from 990000), lane and sample, and default to one of lane 7 at 990000.
+  task automatic push_long_drain(string label, int late_columns [$] = '{301}, int late_lanes [$] = '{7},
+                                 int late_samples [$] = '{4000});
     int angle [];
     int records;
     core_reset(8, {"before the ", label});
@@ -3024,14 +3027,14 @@ module sed_tb;
     check(records == 321, $sformatf("%s: %0d records planned ahead of the drain, expected 321", label, records));
     plan_push(262, 0);
 
-    // Open eight records of lane 7, then one more after the jump
+    // Open eight records of lane 7, then the late records after the jump
     angle = new[306];
     plan_start(306);
     for (int c = 0; c < 301; c++) angle[c] = 2000 * c;
     angle[301] = 990000;
     for (int c = 302; c < 306; c++) angle[c] = 1040000 + 2000 * (c - 302);
     for (int c = 12; c <= 82; c += 10) plan_put(c, 7, 4000);
-    plan_put(301, 7, 4000);
+    foreach (late_columns[i]) plan_put(late_columns[i], late_lanes[i], late_samples[i]);
     for (int c = 0; c < 306; c++) begin
       push_column(1'b1, plan_data(c), 20'(angle[c]), c == 0);
     end
@@ -3131,6 +3134,53 @@ module sed_tb;
                     drained[0] - ahead[0]));
     check(drained[1] == flushed[1], $sformatf("%s: WINDOW_LOST rose by %0d after the long drain", label,
                                               flushed[1] - drained[1]));
+  endtask
+
+  // Five new records wait through the long drain, three at 990000 and two at 1044000, while the next revolution
+  // opens nineteen records one and two to a column. The waiting run moves up by one or two entries behind each write
+  // of the running revolution and passes every entry of the queue before it leaves. The running revolution's
+  // records stay below the last of the eight previous records at 164000, so that those waiting for the drain fit
+  // in the eleven free entries.
+  task automatic long_drain_waiting();
+    string label;
+    int ahead [6];
+    int drained [6];
+    int flushed [6];
+    int lanes [$];
+    int record_columns [$];
+    int record_lanes [$];
+    label = "records waiting through a long drain";
+    push_long_drain(label, '{301, 301, 301, 304, 304}, '{3, 5, 7, 4, 6}, '{2600, 3100, 2800, 3900, 3700});
+
+    // Open one record of lane 7, two of lanes 3 and 6, then one of lane 5, in every sixth column from 6000
+    plan_start(524);
+    for (int c = 3; c <= 81; c += 6) begin
+      case ((c / 6) % 3)
+        0: lanes = '{7};
+        1: lanes = '{3, 6};
+        default: lanes = '{5};
+      endcase
+      foreach (lanes[i]) begin
+        plan_put(c, lanes[i], random_between(2400, 4000));
+        record_columns.push_back(c);
+        record_lanes.push_back(lanes[i]);
+      end
+    end
+    plan_push(2000, 0);
+    push_empty(524, 2000, 0);
+    read_long_drain_losses(label, ahead, drained, flushed);
+    compare_events(label);
+    expect_model_event(label, 20'd990000, 3, 1);
+    expect_model_event(label, 20'd990000, 5, 1);
+    expect_model_event(label, 20'd990000, 7, 1);
+    expect_model_event(label, 20'd1044000, 4, 1);
+    expect_model_event(label, 20'd1044000, 6, 1);
+    foreach (record_columns[i]) begin
+      expect_model_event(label, 20'(2000 * record_columns[i]), record_lanes[i], 1);
+    end
+    check(record_columns.size() == 19, $sformatf("%s: %0d records planned in the next revolution, expected 19", label,
+                                                  record_columns.size()));
+    expect_losses(label, 0, 0, 0, 0, 0, 0);
   endtask
 
   // Each reset alone in mid-traffic, and an access right after it
