@@ -155,7 +155,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A revolution ends with most of 321 previous records due at once (a jump of angle from 600000 to 990000), so the drain at the next strobe runs for about 160 cycles, and the finished revolution's new record at 990000 waits in the new-record queue for it. The running revolution's new records queue behind that record, so its bank writes records of larger angle ahead of its own record at 4000, and the next revolution misses the match at 4000. Twenty new records in that revolution fill the 16 entries, 5 are dropped, and the next revolution counts 15 in ``WINDOW_LOST`` with no candidate.
      - high
      - Each bank takes its own records from the start of its own run in the shared queue, and the finished revolution's waiting run moves up over the entries that the running bank frees. The New records section states what the waiting run can cost the running revolution.
-     - bench run ``test=dr6``, steps "ring order after a long drain" and "new records during a long drain"
+     - bench run ``test=dr6``, steps "ring order after a long drain" and "new records during a long drain", and "records waiting through a long drain", in which five of the finished revolution's records wait while the running revolution takes nineteen, so that the waiting run moves by one and by two entries over every entry
      - both steps fail on the RTL of ``233cdfd`` (two events at 4000, ``CANDIDATE_LOST`` 5, ``WINDOW_LOST`` 1 and 15) and pass at ``888c027``
    * - SC-1
      - The floorplan check holds utilization to 46% plus or minus 3 points, and CI's legalized global placement of release 1.1 reads 47.2%, which leaves about 104,000 um2 of cells. The deferred update alone added 70,774 um2 at placement and read 49.4% (run ``placed-forward-cut``), so nothing was left for a second cut.
