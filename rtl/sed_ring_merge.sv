@@ -1066,16 +1066,14 @@ module sed_ring_merge
         end
       end
 
-      // Load the write data in every cycle. The SRAM and the other bank's copy read it only in
-      // the cycle after a write, and a clock gate here took its enable from the end of the write
-      // walk while the tree clocked the gate well ahead of the registers.
-      always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-          sram_write_data[ring*2+b] <= '0;
-        end else begin
-          sram_write_data[ring*2+b] <= bank_write_data[1-ring][b];
-        end
-      end
+      sed_ring_register #(.WIDTH(64)) u_write_data (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .scan_en (scan_en),
+        .enable  (~read & write),
+        .d       (bank_write_data[1-ring][b]),
+        .q       (sram_write_data[ring*2+b])
+      );
 
       assign ring_read_data[ring][b] = sram_read_data[ring*2+b];
 
