@@ -4,12 +4,11 @@
 # by query: a register, clock gate or macro by its instance name, a logic cell by the unit that most
 # of its loads have, taken in reverse topological order from the registers, so that a cell goes
 # with the registers whose next state it computes. The units go into three regions: the core
-# (both window banks, the match and the registered reduction, the close path, the ring port
-# registers, and the queue's counts and positions, which the banks' write walks load late) across
-# both track channel mouths, and a region each for the seam pools and the new-record
-# queue between the core and compaction. Each region is sized for its cells' padded area at the
-# placement density, with room. proc drop_merge_regions removes them, and global_place.tcl calls
-# it right after global placement.
+# (both window banks, the match and the registered reduction, the close path and the ring port
+# registers) across both track channel mouths, and a region each for the seam pools and the
+# new-record queue between the core and compaction. Each region is sized for its cells' padded
+# area at the placement density, with room. proc drop_merge_regions removes them, and
+# global_place.tcl calls it right after global placement.
 
 namespace eval merge_regions {
   variable units {}
@@ -37,9 +36,6 @@ proc merge_regions::unit_of {name} {
     {g_bank\[1\].*} bank1
     {g_seam\[0\].*} seam0
     {g_seam\[1\].*} seam1
-    {u_queue.count_q*} match
-    {u_queue.position_q*} match
-    {u_queue.gap_q*} match
     {u_queue.*} queue
     {g_ring*} ports
     {sram_*} ports
