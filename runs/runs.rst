@@ -568,5 +568,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      -
      -
      - 48.9% at CI's placement of the same RTL
+   * - ``routed-fourteenth``
+     - ``4a51065``: the ring port write data loaded in every cycle, ``make signoff NUM_CORES=12`` in a clean clone, stopped in detailed routing; see ``routed_fourteenth.rst``
+     - global route
+     - -2.647 global route (-2.04 after placement repair)
+     - -3,834 global route
+     - +0.008 fast
+     - 0
+     -
+     -
+     -
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
