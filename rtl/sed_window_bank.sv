@@ -173,6 +173,7 @@ module sed_window_bank
   // retired records waiting for the writer, in ring order
   record_t [RETIRE_DEPTH-1:0] retired;
   logic [RETIRE_DEPTH-1:0]    retired_matched;
+  logic [RETIRE_DEPTH-1:0]    retired_unread;
   logic [1:0][7:0]            retired_source_q;
   logic [1:0]                 late_q;
   logic [1:0]                 late_counted_q;
@@ -366,6 +367,7 @@ module sed_window_bank
   logic [1:0]      retire_matched;
   logic [1:0]      retire_counted;
   logic [1:0]      retire_pending;
+  logic [1:0]      retire_unread;
   logic [1:0]      window_retired;
   logic [1:0]      held_retired;
   logic [1:0]      fifo_retired;
@@ -406,6 +408,9 @@ module sed_window_bank
     window_retired = 2'(retire[0] & retire_from_window[0]) + 2'(retire[1] & retire_from_window[1]);
     held_retired = 2'(retire[0] & slot_held_q[0]) + 2'(retire[1] & slot_held_q[1]);
     fifo_retired = 2'(retire[0]) + 2'(retire[1]) - window_retired - held_retired;
+    for (int i = 0; i < 2; i++) begin
+      retire_unread[i] = draining & ~slot_held_q[i] & ~retire_from_window[i];
+    end
   end
 
   // Forward the update that lands at this edge into the retired copy, by selecting the next
@@ -556,8 +561,17 @@ module sed_window_bank
   logic [1:0][2:0]          retired_lane;
   record_t [1:0]            retired_head;
   logic [2:0]               retired_head_matched;
+  logic [2:0]               retired_head_unread;
   logic [1:0]               retired_ready;
   logic [1:0][2:0]          new_before;
+  logic                     unread_beyond;
+
+  // A previous record that the drain takes without ever having read it into the window can
+  // only close, so the finished revolution's new records are written ahead of it. Otherwise
+  // they would hold their queue entries for as long as the drain runs, and the running
+  // revolution's candidates would find the queue full. When such a record is carried, its
+  // closed bit stands for it in the ring, and no record is ever matched against it.
+  assign unread_beyond = draining & pick_window_q[0] & ~window_has_q[0];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -585,6 +599,7 @@ module sed_window_bank
         retired_lane[i] = lane;
       end
       retired_head_matched[i] = |(retired_matched & select);
+      retired_head_unread[i] = draining & |(retired_unread & select);
       if (i < 2) begin
         retired_ready[i] = retired_valid[i] & ~|(unsettled & select);
       end
@@ -593,7 +608,9 @@ module sed_window_bank
       logic [2:0] earlier;
       for (int i = 0; i < 3; i++) begin
         if (retired_valid[i]) begin
-          earlier[i] = angle_below({1'b0, new_record[j].angle}, {1'b0, retired_angle[i]});
+          earlier[i] = retired_head_unread[i] | angle_below({1'b0, new_record[j].angle}, {1'b0, retired_angle[i]});
+        end else if (unread_beyond) begin
+          earlier[i] = 1'b1;
         end else if (beyond_valid) begin
           earlier[i] = angle_below({1'b0, new_record[j].angle}, {1'b0, beyond_angle});
         end else begin
@@ -1453,8 +1470,12 @@ module sed_window_bank
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         retired_matched[k] <= 1'b0;
+        retired_unread[k] <= 1'b0;
       end else begin
         retired_matched[k] <= retired_matched_d[k];
+        if (load_retired) begin
+          retired_unread[k] <= first ? retire_unread[0] : retire_unread[1];
+        end
       end
     end
   end
