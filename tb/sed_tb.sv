@@ -2823,6 +2823,7 @@ module sed_tb;
     long_drain_order();
     long_drain_records();
     long_drain_waiting();
+    long_drain_behind();
   endtask
 
   // Clusters of three columns a few angle counts apart, so that retired and new records meet at the ring writer
@@ -3005,11 +3006,14 @@ module sed_tb;
 
   // Queue a revolution of 321 records from 700000 to 980000, and one that opens eight records from 24000 to 164000
   // and then jumps to 990000. Nearly all of the first revolution's records come due at the jump, which leaves most
-  // of them to the drain at the next strobe, and the new records after the jump wait for that drain. The late
-  // records are given by column (301 to 305, from 990000), lane and sample, and default to one of lane 7 at 990000.
+  // of them to the drain at the next strobe, and the new records after the jump wait for that drain. The columns
+  // after the jump default to 990000 and 1040000 to 1046000. The late records are given by column (from 301 at
+  // 990000), lane and sample, and default to one of lane 7 at 990000.
   task automatic push_long_drain(string label, int late_columns [$] = '{301}, int late_lanes [$] = '{7},
-                                 int late_samples [$] = '{4000});
+                                 int late_samples [$] = '{4000},
+                                 int jump_angles [$] = '{990000, 1040000, 1042000, 1044000, 1046000});
     int angle [];
+    int length;
     int records;
     core_reset(8, {"before the ", label});
     write_settings(100, 1000, RESET_SETTINGS.coefficients, RESET_SETTINGS.filter_shift, RESET_SETTINGS.size_shift);
@@ -3028,14 +3032,14 @@ module sed_tb;
     plan_push(262, 0);
 
     // Open eight records of lane 7, then the late records after the jump
-    angle = new[306];
-    plan_start(306);
+    length = 301 + jump_angles.size();
+    angle = new[length];
+    plan_start(length);
     for (int c = 0; c < 301; c++) angle[c] = 2000 * c;
-    angle[301] = 990000;
-    for (int c = 302; c < 306; c++) angle[c] = 1040000 + 2000 * (c - 302);
+    foreach (jump_angles[i]) angle[301 + i] = jump_angles[i];
     for (int c = 12; c <= 82; c += 10) plan_put(c, 7, 4000);
     foreach (late_columns[i]) plan_put(late_columns[i], late_lanes[i], late_samples[i]);
-    for (int c = 0; c < 306; c++) begin
+    for (int c = 0; c < length; c++) begin
       push_column(1'b1, plan_data(c), 20'(angle[c]), c == 0);
     end
   endtask
@@ -3180,6 +3184,95 @@ module sed_tb;
     end
     check(record_columns.size() == 19, $sformatf("%s: %0d records planned in the next revolution, expected 19", label,
                                                   record_columns.size()));
+    expect_losses(label, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Sixteen new records of lanes 3 and 7 wait through the long drain, two in every fifth column from 990000 to
+  // 1025000, while the next revolution opens one record of lane 7 at 4000 in its third column. The revolution after
+  // that extends it into lane 3.
+  task automatic long_drain_behind();
+    string label;
+    int ahead [6];
+    int drained [6];
+    int flushed [6];
+    int late_columns [$];
+    int late_lanes [$];
+    int late_samples [$];
+    int jump_angles [$];
+    int found;
+    int right;
+    bit [63:0] expected_event;
+    label = "new record behind a long drain of waiting records";
+
+    // Jump to 990000 and run on in steps of 1000, with two records in every fifth column up to 1025000
+    for (int i = 0; i < 57; i++) jump_angles.push_back(990000 + 1000 * i);
+    for (int c = 301; c <= 336; c += 5) begin
+      for (int lane = 3; lane < 8; lane += 4) begin
+        late_columns.push_back(c);
+        late_lanes.push_back(lane);
+        late_samples.push_back(4000);
+      end
+    end
+    check(late_columns.size() == 16 && 301 + jump_angles.size() == 358,
+          $sformatf("%s: %0d late records in %0d columns, expected 16 in 358", label, late_columns.size(),
+                    301 + jump_angles.size()));
+    push_long_drain(label, late_columns, late_lanes, late_samples, jump_angles);
+
+    // Open a record of lane 7 at 4000 while the drain runs
+    plan_start(524);
+    plan_put(2, 7, 4000);
+    plan_push(2000, 0);
+
+    // Extend it into lane 3
+    plan_start(524);
+    plan_put(2, 3, 4000);
+    plan_push(2000, 0);
+    read_long_drain_losses(label, ahead, drained, flushed);
+
+    // Take the figures of the event at angle 4000 from the model
+    model.evaluate();
+    expected_event = '0;
+    foreach (model.closes[i]) begin
+      if (model.closes[i].record.angle == 20'd4000) begin
+        note($sformatf("%s: the model closes lane %0d, count %0d, peak %0d, sum %0d at angle 4000", label,
+                       model.closes[i].record.lane, model.closes[i].record.count, model.closes[i].record.peak,
+                       model.closes[i].record.sum));
+        if (model.closes[i].record.lane == 3'd3 && model.closes[i].record.count == 4'd2) begin
+          expected_event = model.close_word(model.closes[i]);
+        end
+      end
+    end
+    expect_model_event(label, 20'd4000, 3, 2);
+
+    // Check the one event at angle 4000
+    found = 0;
+    right = 0;
+    foreach (received[i]) begin
+      if (received[i][19:0] == 20'd4000) begin
+        note($sformatf("%s: event %s", label, describe_event(received[i])));
+        found++;
+        right += received[i][22:20] == 3'd3 && received[i][27:24] == 4'd2 &&
+                 received[i][47:32] == expected_event[47:32] && received[i][63:48] == expected_event[63:48];
+      end
+    end
+    check(found == 1 && right == 1,
+          $sformatf("%s: %0d events at angle 4000, expected one of lane 3, count 2, peak %0d, size 0x%04h", label,
+                    found, expected_event[47:32], expected_event[63:48]));
+    compare_events(label);
+
+    // Check that the first two revolutions close as planned
+    for (int c = 0; c < 4000; c += 10) begin
+      if (c * 262 >= 700000 && c * 262 <= 980000) begin
+        for (int lane = 3; lane < 8; lane += 2) expect_model_event(label, 20'(262 * c), lane, 1);
+      end
+    end
+    for (int c = 12; c <= 82; c += 10) expect_model_event(label, 20'(2000 * c), 7, 1);
+    foreach (late_columns[i]) begin
+      expect_model_event(label, 20'(jump_angles[late_columns[i] - 301]), late_lanes[i], 1);
+    end
+    check(drained[0] == ahead[0],
+          $sformatf("%s: CANDIDATE_LOST rose by %0d in the revolution that starts with the long drain", label,
+                    drained[0] - ahead[0]));
     expect_losses(label, 0, 0, 0, 0, 0, 0);
   endtask
 
