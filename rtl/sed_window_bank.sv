@@ -565,6 +565,10 @@ module sed_window_bank
   logic [1:0]               retired_ready;
   logic [1:0][2:0]          new_before;
   logic                     unread_beyond;
+  logic [ANGLE_W:0]         expiry_bound_q;
+  logic                     nothing_matched;
+  logic [1:0]               new_due;
+  logic [1:0][2:0]          new_passes;
 
   // A previous record that the drain takes without ever having read it into the window can
   // only close, so the finished revolution's new records are written ahead of it. Otherwise
@@ -572,6 +576,30 @@ module sed_window_bank
   // revolution's candidates would find the queue full. When such a record is carried, its
   // closed bit stands for it in the ring, and no record is ever matched against it.
   assign unread_beyond = draining & pick_window_q[0] & ~window_has_q[0];
+
+  // A running revolution's new record that the column has passed by the tolerance can no
+  // longer be matched, and neither can any previous record of smaller angle. While no window
+  // entry or retired record carries an update, every such previous record can only close, so
+  // the new record is written ahead of those that are not yet retired, and ahead of a retired
+  // one that closes in the same cycle. A jump of angle that brings many previous records due at
+  // once would otherwise hold the revolution's new records in the queue up to the strobe and
+  // past it, where they take the next revolution's room. A retired record that must be carried
+  // keeps its turn at the write slots, so the window keeps retiring.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      expiry_bound_q <= {1'b1, ANGLE_W'(0)};
+    end else begin
+      expiry_bound_q <= expiry_bound_next;
+    end
+  end
+
+  assign nothing_matched = active & ~|(matched | apply | pending) & ~|retired_matched;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      new_due[j] = nothing_matched & ~expiry_bound_q[ANGLE_W] & (new_record[j].angle < expiry_bound_q[ANGLE_W-1:0]);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -609,7 +637,7 @@ module sed_window_bank
       for (int i = 0; i < 3; i++) begin
         if (retired_valid[i]) begin
           earlier[i] = retired_head_unread[i] | angle_below({1'b0, new_record[j].angle}, {1'b0, retired_angle[i]});
-        end else if (unread_beyond) begin
+        end else if (unread_beyond | new_due[j]) begin
           earlier[i] = 1'b1;
         end else if (beyond_valid) begin
           earlier[i] = angle_below({1'b0, new_record[j].angle}, {1'b0, beyond_angle});
@@ -618,6 +646,9 @@ module sed_window_bank
         end
       end
       new_before[j] = earlier;
+      for (int i = 0; i < 3; i++) begin
+        new_passes[j][i] = new_due[j] & retired_valid[i] & ~retired_head_matched[i];
+      end
     end
   end
 
@@ -767,7 +798,8 @@ module sed_window_bank
             old_here = (t < 2) && retired_ready[t % 2];
             close_free = 2'(c) < merge_slots;
             write_free_here = (w >= 0) && (w < f);
-            write_new[s] = new_here & ~close_new[s] & earlier[t] & write_free_here;
+            write_new[s] = new_here & ~close_new[s] & (earlier[t] | (new_passes[n % 2][t] & close_free))
+                         & write_free_here;
             rest[s] = ~close_new[s] & ~write_new[s] & old_here;
             if (retired_head_matched[t % 2]) begin
               close_old[s] = rest[s] & retired_low[t % 2] & close_free;

@@ -2817,8 +2817,10 @@ module sed_tb;
     void'($value$plusargs("stop_columns=%d", stop_columns));
     stopped_drain(1'b0, stop_columns, 1'b0);
     stopped_drain(1'b1, stop_columns, 1'b0);
-    stopped_drain(1'b0, 60, 1'b1);
-    stopped_drain(1'b1, 60, 1'b1);
+    stopped_drain(1'b0, 60, 1'b0);
+    stopped_drain(1'b1, 60, 1'b0);
+    stopped_drain(1'b0, 80, 1'b1);
+    stopped_drain(1'b1, 80, 1'b1);
     cluster_cases();
     long_drain_order();
     long_drain_records();
@@ -2883,8 +2885,9 @@ module sed_tb;
   endfunction
 
   // Stop a revolution early with the stream stopped, so that the drain still reads its ring while the next
-  // revolution carries closed records into it. At 60 columns and more the stopped revolution needs more ring writes
-  // than two per column, so its new-record queue fills and candidates are dropped.
+  // revolution carries closed records into it. At 60 columns nothing is lost. At 80 columns and more the stopped
+  // revolution needs more ring writes than two per column for long enough that its new-record queue fills and
+  // candidates are dropped.
   task automatic stopped_drain(bit other_bank, int stop_columns, bit beyond_limit);
     int step;
     int fast_columns;
