@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. R-8 to R-11 are run by the bench. R-13 was found after release 1.2 with random settings and columns, and is fixed in the RTL. A fourth review, of the plan for closing setup after release 1.1, found the cases SC-1 to SC-5, and a fifth, of the plan after release 1.2, the cases SC-6 to SC-9. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan found six more cases (R-1 to R-6). A third review, of the ring merge's registered update and of closed records that wait for the close queue, found the cases R-7 to R-12. R-7 is fixed in the RTL, and R-8 to R-12 are settled by the specification as the rows say. R-8 to R-11 are run by the bench. R-13 was found after release 1.2 with random settings and columns and in a directed case, and is fixed in the RTL. A fourth review, of the plan for closing setup after release 1.1, found the cases SC-1 to SC-5, and a fifth, of the plan after release 1.2, the cases SC-6 to SC-9. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. The status names the run and the commit where the check was seen to pass, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +125,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - In the same stopped revolution, 1.5 new records per column after a previous revolution of 256 dense columns that all close loses candidates: ``CANDIDATE_LOST`` is 5 at 60 columns and 28 at 100, with the same number of one-track events missing.
      - high
      - none needed in the block. The stopped revolution closes about two records per column and the event path takes one, so the rest is carried. Carried and new records then need 2.5 ring writes per column against two, and the new-record queue fills. Closing and events now states this limit, which the case exceeds.
-     - bench run ``test=dr6``, whose stopped drain at 60 columns, in both window banks, reads ``CANDIDATE_LOST``, which must be above zero and equal the number of candidates whose one-track events are missing. Every other event must be as the model gives it with those candidates dropped.
-     - passes on the RTL of ``6148b19`` (5 candidates in each bank)
+     - bench run ``test=dr6``, whose stopped drain at 80 columns, in both window banks, reads ``CANDIDATE_LOST``, which must be above zero and equal the number of candidates whose one-track events are missing. Every other event must be as the model gives it with those candidates dropped. The stopped drain at 60 columns must lose nothing.
+     - passes at ``8b819bb`` (5 candidates in each bank at 80 columns, none at 60). Until then the step stopped at 60 columns, where the RTL of ``6148b19`` to ``f2c9dd7`` dropped 5 in each bank
    * - R-9
      - With the close queue full and the buffer of four taken, closed records in lanes 0 to 2 take window entries and hold them until their angle plus the tolerance passes, so a lane 5 record falls due with all eight entries held and a defect splits into two events.
      - medium
@@ -152,11 +152,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - no test; the order is free
      - specification changed
    * - R-13
-     - A revolution ends with most of 321 previous records due at once (a jump of angle from 600000 to 990000), so the drain at the next strobe runs for about 160 cycles, and the finished revolution's new record at 990000 waits in the new-record queue for it. The running revolution's new records queue behind that record, so its bank writes records of larger angle ahead of its own record at 4000, and the next revolution misses the match at 4000. Twenty new records in that revolution fill the 16 entries, 5 are dropped, and the next revolution counts 15 in ``WINDOW_LOST`` with no candidate.
+     - A revolution ends with most of 321 previous records due at once (a jump of angle from 600000 to 990000), so the drain at the next strobe runs for about 160 cycles, and the finished revolution's new record at 990000 waits in the new-record queue for it. The running revolution's new records queue behind that record, so its bank writes records of larger angle ahead of its own record at 4000, and the next revolution misses the match at 4000. Twenty new records in that revolution fill the 16 entries, 5 are dropped, and the next revolution counts 15 in ``WINDOW_LOST`` with no candidate. In a third case the revolution after the jump ends with sixteen new records waiting behind the previous records that fell due, so they fill the queue through the drain, and the next revolution's only candidate, four cycles after the strobe, is dropped (``CANDIDATE_LOST`` 1), which splits its cluster into two events.
      - high
-     - Each bank takes its own records from the start of its own run in the shared queue, and the finished revolution's waiting run moves up over the entries that the running bank frees. The New records section states what the waiting run can cost the running revolution.
-     - bench run ``test=dr6``, steps "ring order after a long drain" and "new records during a long drain", and "records waiting through a long drain", in which five of the finished revolution's records wait while the running revolution takes nineteen, so that the waiting run moves by one and by two entries over every entry
-     - both steps fail on the RTL of ``233cdfd`` (two events at 4000, ``CANDIDATE_LOST`` 5, ``WINDOW_LOST`` 1 and 15) and pass at ``888c027``
+     - Each bank takes its own records from the start of its own run in the shared queue, and the finished revolution's waiting run moves up over the entries that the running bank frees. A new record that the column has passed by the tolerance is written ahead of previous records that can only close, and the drain writes the finished revolution's waiting records ahead of the previous records that it never read into the window, so the waiting run is small at the strobe and leaves in the drain's first cycles. The New records section states both rules.
+     - bench run ``test=dr6``, steps "ring order after a long drain" and "new records during a long drain", and "records waiting through a long drain", in which five of the finished revolution's records wait while the running revolution takes nineteen, so that the waiting run moves by one and by two entries over every entry, and "new record behind a long drain of waiting records" for the third case
+     - the first two steps fail on the RTL of ``233cdfd`` (two events at 4000, ``CANDIDATE_LOST`` 5, ``WINDOW_LOST`` 1 and 15) and pass at ``888c027``. The third fails at ``f2c9dd7`` and at ``0c89842`` (``CANDIDATE_LOST`` 1, an event at 4000 of count 1) and passes at ``8b819bb``
    * - SC-1
      - The floorplan check holds utilization to 46% plus or minus 3 points, and CI's legalized global placement of release 1.1 reads 47.2%, which leaves about 104,000 um2 of cells. The deferred update alone added 70,774 um2 at placement and read 49.4% (run ``placed-forward-cut``), so nothing was left for a second cut.
      - high

@@ -160,7 +160,9 @@ A new record must not be written ahead of a previous record of smaller angle, so
 
 The queue has 16 entries, which both window banks use. At an accepted strobe the finished revolution's new records that still wait stay at the front of the queue, and the running revolution's new records queue behind them. Each bank takes its own records from the start of its own run, so a record of the running revolution never waits for the drain, and the ring writer always sees the running revolution's oldest new records. When the running bank takes records while the finished revolution's run still waits, that run moves up by the same number of entries in the next cycle, so those entries are free again one cycle later.
 
-During a drain, the finished revolution's waiting records hold entries that the running revolution cannot use. Each of them leaves once the drain has written the previous records below it, and in the normal case of the next section that is within the 48 cycles of the drain. The running revolution uses the rest of the entries, and in the normal case it keeps the throughput of two records per column. After a drain that lasts longer (a jump of angle or a run of blank columns at the end of a revolution), it can drop candidates only while the finished revolution's waiting records and its own records together fill the 16 entries. ``CANDIDATE_LOST`` counts them.
+A new record waits only for previous records that can still be written open ahead of it. Once the column has passed the new record's angle by the tolerance, no previous record of smaller angle can be matched any more. While no window entry and no retired record carries an update, every such record can only close, so the new record is written ahead of those that have not yet retired, and ahead of a retired one that closes in the same cycle. A retired record that must be carried keeps its turn at the write slots. A jump of angle that brings many previous records due at once therefore does not hold the revolution's new records in the queue until the strobe.
+
+During a drain, the finished revolution's waiting records wait only for that revolution's window and held records ahead of them in ring order. A previous record that the drain takes without having read it into the window can never be matched, so it never holds them back either. It closes, or it is carried behind them with its closed bit set, whatever its angle (see Closing and events). At a strobe, the finished revolution's waiting records are therefore only those of its last columns that wait for records it has extended, and the drain writes them within its first cycles, however long it runs. The running revolution's records never wait for the drain.
 
 Revolution change
 ~~~~~~~~~~~~~~~~~
@@ -170,7 +172,7 @@ At an accepted strobe the revolution ends. The window entries and seam entries o
 Closing and events
 ------------------
 
-A record closes when it retires without candidates, at the drain, or as it is read if it is already marked closed or lies in lanes 0 to 2. A closing record enters the close queue of the event path, which takes up to two records per cycle. When the queue has no room, the record is instead carried into the current ring with its closed bit set, at its place in angle order, and it closes again when the next revolution reads it. A closed record that finds both the queue and its ring full is lost and counted in ``EVENT_LOST``. During a drain, a closing record of the running revolution is carried at once when the drain and the seam entries hold both places of the queue and four or more of the revolution's retired records wait. A seam record that closes is never carried into a ring: it waits in its seam entry until the queue has room, and the entry is free again once it has left.
+A record closes when it retires without candidates, at the drain, or as it is read if it is already marked closed or lies in lanes 0 to 2. A closing record enters the close queue of the event path, which takes up to two records per cycle. When the queue has no room, the record is instead carried into the current ring with its closed bit set, at its place in angle order, and it closes again when the next revolution reads it. A record that a new record of larger angle has passed (see New records) is carried behind that new record instead, so a closed record can stand in a ring out of angle order. No candidate is ever matched against it. A closed record that finds both the queue and its ring full is lost and counted in ``EVENT_LOST``. During a drain, a closing record of the running revolution is carried at once when the drain and the seam entries hold both places of the queue and four or more of the revolution's retired records wait. A seam record that closes is never carried into a ring: it waits in its seam entry until the queue has room, and the entry is free again once it has left.
 
 The event path takes one record per cycle from the queue, looks up its size code and writes the event into the event FIFO, two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` of 256 words. The FIFO feeds a registered AXI4-Stream slice at the east edge. The size-table index is
 

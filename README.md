@@ -43,7 +43,7 @@ Measured figures come from the sign-off run of `routed-ninth` (`479321a`, RTL of
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`), R-8 to R-12 are settled by the specification, and R-7 to R-11 are directed steps of the bench: R-8 in run `dr6` (the loss at 60 stopped columns against `CANDIDATE_LOST` and the model), R-9 in `dr4`, R-10 in `dr3` and R-11 in `dr1`, each seen to fail on a wrong expected count. A second step of `dr1` reads the ring at two records per column from the strobe on, and a copy of the RTL whose running reads never yield to the drain fails it (`STROBE_IGNORED` 1), so the bench now sees R-11's yield.
+- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with every finding of the first two reviews covered by a bench run that passes. Of the third review's cases, R-7 is fixed in the RTL (`09c01c2`), R-8 to R-12 are settled by the specification, and R-7 to R-11 are directed steps of the bench: R-8 in run `dr6` (the loss at 80 stopped columns against `CANDIDATE_LOST` and the model, and none at 60), R-9 in `dr4`, R-10 in `dr3` and R-11 in `dr1`, each seen to fail on a wrong expected count. A second step of `dr1` reads the ring at two records per column from the strobe on, and a copy of the RTL whose running reads never yield to the drain fails it (`STROBE_IGNORED` 1), so the bench now sees R-11's yield.
 - The full-size RTL of every unit at 5 taps, the reference model and the self-checking bench of twelve runs. Sign-off's design, bench, coverage (100% of lines, 99.8% of branches) and mutant checks pass, and CI runs them. At `813f31a` the mutant check catches 28 of 30 mutants in the general draw and 19 of 20 in control logic (one set aside and one proved equivalent are replaced in the draw).
 - RTL freeze and its outline (below), with two changes since, the merge cuts of `fd95532` and the copy match cut of `ed94fe8`.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS and the hand-off views, with eight scan chains.
