@@ -568,7 +568,7 @@ module sed_window_bank
   logic [ANGLE_W:0]         expiry_bound_q;
   logic                     nothing_matched;
   logic [1:0]               new_due;
-  logic [1:0][2:0]          new_passes;
+  logic [5:0]               new_passes;
 
   // A previous record that the drain takes without ever having read it into the window can
   // only close, so the finished revolution's new records are written ahead of it. Otherwise
@@ -647,7 +647,7 @@ module sed_window_bank
       end
       new_before[j] = earlier;
       for (int i = 0; i < 3; i++) begin
-        new_passes[j][i] = new_due[j] & retired_valid[i] & ~retired_head_matched[i];
+        new_passes[3 * j + i] = new_due[j] & retired_valid[i] & ~retired_head_matched[i];
       end
     end
   end
@@ -798,7 +798,7 @@ module sed_window_bank
             old_here = (t < 2) && retired_ready[t % 2];
             close_free = 2'(c) < merge_slots;
             write_free_here = (w >= 0) && (w < f);
-            write_new[s] = new_here & ~close_new[s] & (earlier[t] | (new_passes[n % 2][t] & close_free))
+            write_new[s] = new_here & ~close_new[s] & (earlier[t] | (new_passes[3 * (n % 2) + t] & close_free))
                          & write_free_here;
             rest[s] = ~close_new[s] & ~write_new[s] & old_here;
             if (retired_head_matched[t % 2]) begin
