@@ -36,3 +36,5 @@ Paths
 The queue's head registers also lead paths from the held records (-1.605 ns, 52 ns), over the distance between the banks and the queue's entries.
 
 What followed: ``c3a7451`` corrected the region pattern, and ``4a51065`` loaded the ring port write data registers in every cycle; run ``routed-fourteenth`` placed that RTL 1.4 ns worse and was stopped (``routed_fourteenth.rst``). Both are taken back (``4da9628``, ``58ad7db``): the merge's regions are off (``MERGE_REGIONS`` 0), so no region pattern changes a placement, and global placement run again with another pattern gave the same database byte for byte. The RTL on main is again this run's, and this run was started again at ``58ad7db`` in its own clone, keeping synthesis, floorplan, scan and grid, running global placement again and keeping repair, detailed placement and the tree, to go on through detailed routing and sign-off.
+
+The restarted run was still in detailed routing when its machine was replaced, and its clone went with it, so this run ends at global route. The RTL has changed since (``0c89842``, ``8b819bb``), and run ``routed-fifteenth`` lays out the first of those changes.

@@ -559,7 +559,7 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 210,926 after synthesis
      - 2,255,981 cells, 821,070 macros
    * - ``routed-thirteenth``
-     - ``6b1745d``: the new-record queue of ``888c027`` and the stretch cut of ``eb7fa83``, ``make signoff NUM_CORES=12`` in a clean clone, stopped after global route; see ``routed_thirteenth.rst``
+     - ``6b1745d``: the new-record queue of ``888c027`` and the stretch cut of ``eb7fa83``, ``make signoff NUM_CORES=12`` in a clean clone, stopped after global route, restarted, and lost in detailed routing with its machine; see ``routed_thirteenth.rst``
      - global route
      - -1.919 global route (-0.63 after placement repair)
      - -1,976 global route, 3,223 endpoints
@@ -577,6 +577,16 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0
      -
      -
+     -
+   * - ``routed-fifteenth``
+     - ``0c89842``: the finished revolution's new records written ahead of unread drain records, ``make signoff NUM_CORES=10`` in a clean clone; see ``routed_fifteenth.rst``
+     - sign-off, ``SIGNOFF FAIL`` on clock slew and the divider gate's load (electrical), setup listed
+     - -1.4577 sign-off (-1.854 at global route, -0.777 after placement repair)
+     - -753.3 sign-off, 2,026 endpoints
+     - +0.029 fast
+     - 0
+     - 0 router violations
+     - 217,045 after synthesis
      -
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

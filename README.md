@@ -6,7 +6,7 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the final layout of run `routed-ninth`, which release 1.2 hands off, drawn without fill (`make final-image`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. Three later layouts are complete but fail sign-off, so none replaces release 1.2: `routed-tenth` on a reset crossing and a 4 ps hold miss, `routed-eleventh` (`949da7b`) on the parasitics of one net that the router left split, and `routed-twelfth` (`5360b76`, the window loss count of `8c0c65a`) on a hold miss of 20 ps at 13 register outputs in the `shift` mode, which the `shift` constraints now settle (`6b1745d`). The RTL has changed again since: each window bank takes its own records from the new-record queue (`888c027`), and the window loss stretches are folded from registers (`eb7fa83`). Their layout, run `routed-thirteenth` (`runs/routed_thirteenth.rst`), read -1.919 ns (TNS -1,976 ns) at global route and runs on at this commit, without a result yet (below). DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
+**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. Three later layouts are complete but fail sign-off, so none replaces release 1.2: `routed-tenth` on a reset crossing and a 4 ps hold miss, `routed-eleventh` (`949da7b`) on the parasitics of one net that the router left split, and `routed-twelfth` (`5360b76`, the window loss count of `8c0c65a`) on a hold miss of 20 ps at 13 register outputs in the `shift` mode, which the `shift` constraints now settle (`6b1745d`). The RTL has changed again since: each window bank takes its own records from the new-record queue (`888c027`), the window loss stretches are folded from registers (`eb7fa83`), and new records pass previous records that can only close (`0c89842`, `8b819bb`, `a7712cf`), so that a long drain no longer costs the next revolution candidates. No layout of that RTL is finished. Run `routed-fifteenth` (`runs/routed_fifteenth.rst`) lays out `0c89842`, the first half of the last change, and ended its layout at -1.458 ns (TNS -753 ns) before sign-off, worse than release 1.2. Run `routed-sixteenth` lays out `4f2c6fe`, whose RTL is that of `a7712cf`, and was in placement at this commit. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
 
 ## Targets
 
@@ -19,6 +19,7 @@ Measured figures come from the sign-off run of `routed-ninth` (`479321a`, RTL of
 | | | not released: WNS -1.192 ns, TNS -492 ns, 1,355 of 27,767 endpoints | `routed-tenth`, `162c1b6` |
 | | | not released: WNS -1.229 ns, TNS -421 ns, 1,263 of 27,773 endpoints | `routed-eleventh`, `949da7b` |
 | | | not released: WNS -1.270 ns, TNS -537 ns, 1,329 of 28,718 endpoints | `routed-twelfth`, `5360b76` |
+| | | not released: WNS -1.458 ns, TNS -753 ns, 2,026 of 28,712 endpoints, with clock slew and divider load misses | `routed-fifteenth`, `0c89842` |
 | | | release 1.1: WNS -1.330 ns, TNS -729 ns, 1,725 of 26,859 endpoints | `routed-seventh`, `5abec5e` |
 | | | the frozen RTL: WNS -2.074 ns, TNS -2,995 ns, 3,365 endpoints | `routed-third`, `9f2ef3b` |
 | Core clock, typical and fast corners | 8.333 ns | WNS +1.716 ns and +2.695 ns | `routed-ninth`, `479321a` |
@@ -54,7 +55,7 @@ Closed:
 - The abstract and the keep-out: the rows start 1.44 um clear of the keep-out, the GDS boundary leaves it out (`0b44602`), and the abstract check tests each layout shape by its own outline (`35343cf`).
 - The project's own checks, each seen to fail on its bad case: latency, four-state, undriven wires, floorplan, TopMetal2, clock tree, scan shift, abstract and views. All of them pass on `routed-ninth`. A tenth, `reset_copies` (`scripts/check_reset_copies.sh`), walks the elaborated RTL from every flip-flop on an asynchronous reset copy and fails where one reaches a flip-flop, clock gate or SRAM input off that copy. It found 34 such paths in release 1.2's RTL and passes since `71640c4`, and its bad case takes the size-table request from the write ready port.
 - Three RTL repairs, each with a test that failed before it and passes after it (bench, coverage, mutants and the own RTL checks pass at `162c1b6`): a record lost to the window is counted wherever it stands in the read-ahead (`1067124`, bench run `dr4`), `axil_aclk` divides by two through every reset (`71640c4`, bench run `resets`), and the asynchronous reset copies drive only the port flip-flops, whose synchronous twins feed the logic behind them (`71640c4`, `reset_copies`). The reset synchronizer keeps independent chains, the synchronous one a stage longer, and the port handshakes take no transfer while the synchronous copy is asserted (`2a05c7e`): every stage but a chain's last feeds only the next, as sign-off's reset scheme asks, and no port leaves reset before the logic behind it. Bench, coverage, mutants and the own RTL checks pass at `9c71998`. A record lost to the window is now one that a column with candidates, or one that leaves the window full, had in reach while it waited outside the window, in the read-ahead or still in the ring, and it is counted as it leaves the read-ahead (`8c0c65a`). Two steps of bench run `dr4` failed before that change (a record behind the front of the read-ahead, `WINDOW_LOST` 1 for two lost records, and a record read after its column, 0 for one) and pass after it (`91ed1a6`). None of these repairs is yet in a signed-off layout (see Open).
-- The new-record queue after a long drain (review case R-13). The queue held both banks' new records in one order, so after a drain of about 160 cycles the running revolution's records waited behind the finished revolution's last one: its ring was written out of angle order and its candidates were dropped. Each bank now takes its own records from its own run of the 16 entries, and the finished revolution's waiting run moves up over the entries that the running bank frees (`888c027`). Two steps of bench run `dr6` failed before the change (two events at angle 4000 in place of one of count 2, and `CANDIDATE_LOST` 5 with `WINDOW_LOST` 15 after the drain) and pass after it (`2770c7b`, `96290a0`). The specification's New records section states what the waiting run can cost the running revolution. The queue alone synthesizes to 96,089 um2 against 67,061 um2, and CI's placement at `12ff404` reads 48.9% utilization against 48.5% at `1fd1e04`, inside the window of 43 to 49%.
+- The new-record queue after a long drain (review case R-13). The queue held both banks' new records in one order, so after a drain of about 160 cycles the running revolution's records waited behind the finished revolution's last one: its ring was written out of angle order and its candidates were dropped. Each bank now takes its own records from its own run of the 16 entries, and the finished revolution's waiting run moves up over the entries that the running bank frees (`888c027`). Two steps of bench run `dr6` failed before the change (two events at angle 4000 in place of one of count 2, and `CANDIDATE_LOST` 5 with `WINDOW_LOST` 15 after the drain) and pass after it (`2770c7b`, `96290a0`). A third case kept the finished revolution's sixteen new records, written after a jump of angle, in the queue through the drain, so the next revolution's only candidate, four cycles after the strobe, was dropped (`CANDIDATE_LOST` 1) and its cluster split. New records now pass previous records that can only close: a new record that the column has passed by the tolerance is written ahead of them while no window entry or retired record carries an update (`8b819bb`), and the drain writes the finished revolution's waiting records ahead of the previous records that it never read into the window (`0c89842`). The dr6 step "new record behind a long drain of waiting records" (`46d5bc7`) failed at `f2c9dd7` and at `0c89842` and passes at `8b819bb`. The same change lets the stopped drain of review case R-8 at 60 columns through without loss (5 candidates dropped in each bank before), so that step now stops at 80 columns. The queue alone synthesizes to 96,089 um2 against 67,061 um2, and CI's placement at `12ff404` reads 48.9% utilization against 48.5% at `1fd1e04`, inside the window of 43 to 49%.
 - The window loss stretches are folded from registers (`eb7fa83`): the judged column and its extend and drop decisions are registered first, so no stretch register waits for the count of a column or its 21-bit compare (27 levels, up to -1.25 ns at the global route of `routed-twelfth`, now 4 levels in the ring merge synthesized alone). The working merge against the merge before the cut gave the same `WINDOW_LOST` in every cycle over 12 seeds of 100,000 cycles, and the bench passes. The cut went in before a global route judged it, against the rule of the specification's Register cuts section, because the layout of the queue change needed it; run `routed-thirteenth` judges it.
 - The specification and the interface state the window's rate condition, the drain's normal case, when a seam record in lanes 0 to 2 closes, the first capturing edge after a core reset, the size shift that a close uses, what an ignored strobe updates, and when the slave holds size-table accesses off in a core reset (`4f6ebdf`).
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
@@ -65,11 +66,11 @@ Open:
 - Setup at the slow corner: -1.048 ns (TNS -361 ns, 1,050 endpoints) in `routed-ninth`, the release 1.2 layout, against -1.330 ns (TNS -729 ns) in release 1.1. A third of the TNS runs from the registered reduction `apply_sum` into the window banks' retired records over about 1,030 um, and the worst endpoint is a bank 1 retired record fed from a window entry, with 0.53 ns of clock skew against it. The attempts before release 1.1, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). The three RTL attempts since then are in the next item.
 - Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), and the signed-off slack from -1.330 ns (TNS -729 ns) in release 1.1 to -1.201 ns (-421 ns) in run `routed-eighth`. There a third of the TNS runs from the registered reduction into the retired records over about 1,050 um, and the two worst endpoints are the clock gating checks of two ring port write data registers, from a bank's `reader_active_q` over 39 levels, whose gate is clocked 1.0 ns before the registers. The third, a retimed order of the seam pools' entries, removes its own groups but is within a placement's spread alone and worse on top of the copy match cut, so it is left out (`runs/placed_seam_order.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. With the tree stage of `479321a` the same RTL signs off at -1.048 ns (-361 ns) in `routed-ninth`. After these three attempts the miss stays in `signoff/pending` and release 1.2 is the best routed layout, as the requirements provide for a target that three well-founded attempts have missed. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open. The candidates not yet tried are a copy of the registered reduction beside each bank, an earlier register for the ring ports' write enable, and a named skew group for the bank 1 retired records, which the balanced tree now clocks 0.5 ns before the entries that feed them.
 - Setup closure after release 1.2, by the merge's placement structure. The unit table of release 1.2's placement shows both window banks compact at their own mouths, and the match, the seam pools and the new-record queue far to the west and south (`runs/placed_regions.rst`). Placement regions for the merge's units (`flow/scripts/regions.tcl`, `e8eb379`) placed worse (-2.771 ns with the ring pairs stacked, against -0.782 ns for release 1.2's placement) and are off. The stacked track column (`162c1b6`) took detailed placement from -1.468 to -0.997 ns at 4 threads, and the per-bank copies of the registered reduction and the queue head (`d16c52d`) took their own groups from -83 to -56 ns, with the whole design within a placement's spread (`runs/placed_stacked.rst`). Both are in the RTL and the flow. Laid out in `routed-tenth` they read -1.831 ns at global route and -1.192 ns (TNS -492 ns) signed off, against -1.048 ns for release 1.2, so the gate of review case SC-9 was not met and the layout was routed for the repairs alone. Bank 0's retired records and select into the new-record queue, 700 to 1,200 um, now lead. Review cases SC-2, SC-4 and SC-6 to SC-9 are open or covered as `doc/design_review.rst` says.
-- The layouts after release 1.2. Run `routed-tenth` (`runs/routed_tenth.rst`, `162c1b6`) failed sign-off on the reset crossing of the synchronizer of `71640c4` and on a 4 ps hold miss. Run `routed-eleventh` (`runs/routed_eleventh.rst`, one `make signoff NUM_CORES=10` in a clean clone of `949da7b`) has the synchronizer of `2a05c7e`, and crossings, hold, DRC, LVS, IR drop and every other check pass except sign-off's parasitics, which fail on one net whose wire pieces the extractor leaves apart, and setup (-1.229 ns, TNS -421 ns, listed). Of its own checks, the clock tree check fails on the size table's clock lead (0.495 ns against 0.5 to 0.8 ns). The flow now routes such split nets again in the ECO stage and checks the final SPEF for them (`bcaa857`). Routing the split net again with its ten diodes gave the same split, so the ECO stage now takes a split net's diodes off first and lets its antenna loop add what is needed (`1fd1e04`): on `routed-eleventh`'s database the net came out whole with no antenna violation. A tighter bound for hanging an SRAM branch again (`5f92262`) made the tree worse in the first tree of the present RTL (three SRAM leads outside the window, and the size table hung on its own output and left unclocked), so `e7bfc1d` restores twice the tolerance and keeps a branch off its own output; the size table's routed drift stays a risk for the own clock tree check. Run `routed-twelfth` (`runs/routed_twelfth.rst`, one `make signoff NUM_CORES=12` in a clean clone of `5360b76`, placement kept from `bcaa857`, whose placement stages have the same content) laid out the window loss count of `8c0c65a`. At global route it read -1.930 ns (TNS -2,183 ns, overflow 0), detailed routing ended with no violations and no antenna violation, and the ECO found no split net. Its sign-off run passed 27 checks, parasitics and the reset crossing among them, and failed slack on setup (-1.270 ns, TNS -537 ns, 1,329 endpoints, listed) and on output hold in the `shift` mode at the fast corner (-0.020 ns at 13 `s_axil_` read data outputs). The `shift` constraints timed those ports against the core clock's mean arrival, which the flow never repairs in that mode, and now time them against `axil_aclk` as the functional mode does (`6b1745d`): sign-off's slack check on the same database with that SDC passes every hold item. Its own checks pass, the clock tree check among them (slow: spread 0.476 ns, mean 2.364 ns, SRAM leads 0.564 to 0.709 ns). After the ECO, the window loss stretches read -0.21 ns at worst, and the worst groups are bank 1's held records into a ring write gate (-1.270 ns, a clock gating check) and into the queue's count (-1.269 ns over about 1,350 um), the retired select (-1.127 ns) and the reduction into the retired records (-1.101 ns). Run `routed-thirteenth` (`runs/routed_thirteenth.rst`, `6b1745d`) laid out the queue change and the stretch cut: -0.63 ns (TNS -255 ns) after placement repair and -1.919 ns (TNS -1,976 ns) at global route, against -0.77 ns and -1.930 ns (-2,183 ns) for `routed-twelfth`, overflow 0, with no stretch group among the failing paths. Run `routed-fourteenth` (`runs/routed_fourteenth.rst`, `4a51065`) loaded the ring port write data registers in every cycle, which removes the clock gating check that was the worst path of the last two layouts, since the SRAM and the other bank's copy read the data only after a registered write. Its netlist differs only in the names of 256 flip-flops and a few merged registers and in four clock gates, yet it placed at -2.04 ns (TNS -1,693 ns) after repair and -2.647 ns (TNS -3,834 ns) at global route, so it was stopped and the change taken back (`4da9628`). The queue region patterns added along the way changed nothing, since the merge's regions are off, and are taken out (`58ad7db`). `routed-thirteenth` was started again in its own clone at `58ad7db`, whose RTL and flow give the same databases, keeping its stages through the tree, and was in global route or detailed routing when this commit was made. The RTL change of `888c027` is to be laid out no slower at the slow corner than release 1.2 (-1.048 ns), which no layout since release 1.2 has met. Release 1.2 stays the hand-off release, and the RTL on main differs from it in the skid gates (`af440cc`), the three repairs with the new synchronizer, the window loss count of `8c0c65a` with its stretch cut, the new-record queue of `888c027` and the per-bank copies.
+- The layouts after release 1.2. Run `routed-tenth` (`runs/routed_tenth.rst`, `162c1b6`) failed sign-off on the reset crossing of the synchronizer of `71640c4` and on a 4 ps hold miss. Run `routed-eleventh` (`runs/routed_eleventh.rst`, one `make signoff NUM_CORES=10` in a clean clone of `949da7b`) has the synchronizer of `2a05c7e`, and crossings, hold, DRC, LVS, IR drop and every other check pass except sign-off's parasitics, which fail on one net whose wire pieces the extractor leaves apart, and setup (-1.229 ns, TNS -421 ns, listed). Of its own checks, the clock tree check fails on the size table's clock lead (0.495 ns against 0.5 to 0.8 ns). The flow now routes such split nets again in the ECO stage and checks the final SPEF for them (`bcaa857`). Routing the split net again with its ten diodes gave the same split, so the ECO stage now takes a split net's diodes off first and lets its antenna loop add what is needed (`1fd1e04`): on `routed-eleventh`'s database the net came out whole with no antenna violation. A tighter bound for hanging an SRAM branch again (`5f92262`) made the tree worse in the first tree of the present RTL (three SRAM leads outside the window, and the size table hung on its own output and left unclocked), so `e7bfc1d` restores twice the tolerance and keeps a branch off its own output; the size table's routed drift stays a risk for the own clock tree check. Run `routed-twelfth` (`runs/routed_twelfth.rst`, one `make signoff NUM_CORES=12` in a clean clone of `5360b76`, placement kept from `bcaa857`, whose placement stages have the same content) laid out the window loss count of `8c0c65a`. At global route it read -1.930 ns (TNS -2,183 ns, overflow 0), detailed routing ended with no violations and no antenna violation, and the ECO found no split net. Its sign-off run passed 27 checks, parasitics and the reset crossing among them, and failed slack on setup (-1.270 ns, TNS -537 ns, 1,329 endpoints, listed) and on output hold in the `shift` mode at the fast corner (-0.020 ns at 13 `s_axil_` read data outputs). The `shift` constraints timed those ports against the core clock's mean arrival, which the flow never repairs in that mode, and now time them against `axil_aclk` as the functional mode does (`6b1745d`): sign-off's slack check on the same database with that SDC passes every hold item. Its own checks pass, the clock tree check among them (slow: spread 0.476 ns, mean 2.364 ns, SRAM leads 0.564 to 0.709 ns). After the ECO, the window loss stretches read -0.21 ns at worst, and the worst groups are bank 1's held records into a ring write gate (-1.270 ns, a clock gating check) and into the queue's count (-1.269 ns over about 1,350 um), the retired select (-1.127 ns) and the reduction into the retired records (-1.101 ns). Run `routed-thirteenth` (`runs/routed_thirteenth.rst`, `6b1745d`) laid out the queue change and the stretch cut: -0.63 ns (TNS -255 ns) after placement repair and -1.919 ns (TNS -1,976 ns) at global route, against -0.77 ns and -1.930 ns (-2,183 ns) for `routed-twelfth`, overflow 0, with no stretch group among the failing paths. Run `routed-fourteenth` (`runs/routed_fourteenth.rst`, `4a51065`) loaded the ring port write data registers in every cycle, which removes the clock gating check that was the worst path of the last two layouts, since the SRAM and the other bank's copy read the data only after a registered write. Its netlist differs only in the names of 256 flip-flops and a few merged registers and in four clock gates, yet it placed at -2.04 ns (TNS -1,693 ns) after repair and -2.647 ns (TNS -3,834 ns) at global route, so it was stopped and the change taken back (`4da9628`). The queue region patterns added along the way changed nothing, since the merge's regions are off, and are taken out (`58ad7db`). `routed-thirteenth` was started again in its own clone at `58ad7db`, keeping its stages through the tree, and was lost in detailed routing with the machine that held its clone, so it ends at global route. Run `routed-fifteenth` (`runs/routed_fifteenth.rst`, one `make signoff NUM_CORES=10` in a clean clone of `0c89842`) read -1.854 ns (TNS -2,155 ns, overflow 0) at global route and -1.458 ns (TNS -753 ns) signed off, with hold met in both modes at every corner. Its sign-off fails on the clock tree as well: the tree builder split a seam pool clock gate into two copies that the tree stage gives no root buffer (3.0 ns clock edge at the slow corner, against 2.5 ns), and the divider gate drives 471 fF against 300 fF. On the routed layout its register clock spread over 1.037 ns, and the skew stage took the mean to 2.755 ns to close it, over the plan's 2.5 ns. The tree stage must give every gate copy a root buffer and keep the divider gate's load within its limit before the next layout can sign off. The RTL change of `888c027` is to be laid out no slower at the slow corner than release 1.2 (-1.048 ns), which no layout since release 1.2 has met. Release 1.2 stays the hand-off release, and the RTL on main differs from it in the skid gates (`af440cc`), the three repairs with the new synchronizer, the window loss count of `8c0c65a` with its stretch cut, the new-record queue of `888c027`, the pass rules for new records of `0c89842` and `8b819bb`, and the per-bank copies.
 - `make compare-merge` fails since `888c027` (a listed miss, outside CI): the merge of release 1.1 keeps the single queue order that review case R-13 changed, so every seed differs at the first strobe whose drain finds records of both banks in the queue (seed 8 at cycle 522, three cycles after a strobe, with three of the finished revolution's new records and two of the running revolution's queued; the queue counts of both merges agree up to that cycle). The test still builds and runs the bad cases. Before that change it passed, with `WINDOW_LOST` only reported (1,460 for release 1.1 and 15,429 for the working merge over the 12 seeds at `8c0c65a`). The bench judges the queue and the window count.
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.468 ns in `routed-ninth` where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was not one uninterrupted `make signoff` of one commit: the clean clone ran `make placed` at `038d940`, the back end at `479321a` and the sign-off run at `943dadd`, each keeping the stages whose inputs had not changed (below).
-- Mutants: at `09a764c` the mutant check catches 28 of 30 in the general draw and 19 of 20 in control logic, and the same three survive as at `813f31a`. Two new survivors of this session's RTL were answered with bench steps that catch them: a tree node of a stretch compare (dr4, "a record lost in the oldest of six stretches", `df1c367`) and a move of one queue entry (dr6, "records waiting through a long drain", `09a764c`, which also fails with any one of the 32 single-entry move faults of a scratch copy). The three survivors, each believed unreachable from the ports: the track count's saturation at 15 (`sed_ring_update`), the first swap after reset (`become_draining`), and a lost reset of the per-bank copy `apply_peak_bank`. By reading the RTL, that register loads the registered reduction at every edge and is read only under `bank_update_enable`, which is reset and first set a cycle after it loads, so no port can show the lost reset; the check's proof did not settle it, and it has no test. Three mutants of the window loss stretches survived at `8c0c65a` (a drop compare, the extend decision's valid bit and one of its compare bits), and the bench steps of `813f31a` catch all three. The step that would test the stretches' restart at a strobe alone has no case: a record can be lost only with the window full at the strobe, and then the strobe column counts itself.
+- Mutants: at `a7712cf` the mutant check passes and six mutants survive. Three are the old ones, each believed unreachable from the ports: the track count's saturation at 15 (`sed_ring_update`), the first swap after reset (`become_draining`), and a lost reset of the per-bank copy `apply_peak_bank`. By reading the RTL, that register loads the registered reduction at every edge and is read only under `bank_update_enable`, which is reset and first set a cycle after it loads, so no port can show the lost reset; the check's proof did not settle it, and it has no test. Two were caught by bench steps until new records began to pass previous records that can only close (`8b819bb`), which changed the timing those steps relied on: a move of queue entry 11 (dr6, "records waiting through a long drain", `09a764c`), since the finished revolution's records no longer wait long in the queue, and a tree node of a window loss stretch compare in bank 0 (dr4, "a record lost in the oldest of six stretches", `df1c367`). The sixth is new: the flag that marks a record that the drain retired without reading it into the window, never loaded in one retired slot of bank 1. These three have no catching step yet (a listed miss). Three mutants of the window loss stretches survived at `8c0c65a` (a drop compare, the extend decision's valid bit and one of its compare bits), and the bench steps of `813f31a` catch all three. The step that would test the stretches' restart at a strobe alone has no case: a record can be lost only with the window full at the strobe, and then the strobe column counts itself.
 
 ## Release 1.2
 
