@@ -282,6 +282,16 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "cts: $spread_split clock buffers over [set ::env(CLOCK_LEAF_SPAN)] um of load span split"
 
+# tell the tree builder's copies of the divider gate from copies of other gates
+# Every clock gate has the divider's master, so a copy is the divider's only if it shares its enable.
+proc divider_copy {inst divider_gate} {
+  if {$inst eq $divider_gate || [$inst getMaster] ne [$divider_gate getMaster]
+      || ![string match *clone* [$inst getName]]} {
+    return 0
+  }
+  return [expr {[[$inst findITerm GATE] getNet] eq [[$divider_gate findITerm GATE] getNet]}]
+}
+
 # give each clock gate a single root buffer
 # A split or copied buffer below a clock gate joins the gate's output net. The gate has the drive of a
 # size 1 cell, and with two to four sg13g2_buf_16 inputs on its output it switched in 0.5 to 0.9 ns
@@ -290,7 +300,7 @@ puts "cts: $spread_split clock buffers over [set ::env(CLOCK_LEAF_SPAN)] um of l
 set gate_roots 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || $inst eq $divider_gate
-      || [string match *clone* [$inst getName]]} {
+      || [divider_copy $inst $divider_gate]} {
     continue
   }
   set gate_output [[$inst findITerm GCLK] getNet]
@@ -319,8 +329,7 @@ puts "cts: $gate_roots clock gates given a root buffer"
 # clock, so its 135 registers would go untimed; its loads move back to the gate's own output.
 set divider_output [[$divider_gate findITerm GCLK] getNet]
 foreach inst [$block getInsts] {
-  if {$inst eq $divider_gate || [$inst getMaster] ne [$divider_gate getMaster]
-      || ![string match *clone* [$inst getName]]} {
+  if {![divider_copy $inst $divider_gate]} {
     continue
   }
   set copy_output [[$inst findITerm GCLK] getNet]
