@@ -63,7 +63,12 @@ The sign-off run's lines (``build/signoff``, ``--record``)::
     OPEN  slack        38 of 39 items passed, 538 s
         fail setup/func/slow_1p08V_125C: -1.4577 ns (at least 0), u_ring_merge.g_bank[1].u_bank.held_select_q[3]$_DFFE_PN0P_/Q
         to u_ring_merge.g_ring[0].g_port[0].u_write_data.u_gate.u_cell/GATE; 2026 of 28712 endpoints miss, by 753.3 ns in all [open: ...]
+    FAIL  equiv        5 of 6 items passed, 792 s
+        fail registers: 72 of 14057 registers' next states differ from the synthesised netlist: u_ring_merge.g_seam[0].u_pool.g_entry[4].u_record.q[23], ... and 67 more
+    ERROR power        0 of 1 items passed, 846 s
+        error run: the workload test=workload fails on the final netlist: BENCH FAIL workload: missing event angle 0 lane 1 count 2 peak 2112 size 0x0779
+    ERROR ir           0 of 1 items passed, 846 s
 
 The same slew and capacitance misses stand in the ``shift`` mode and, for the divider gate, at the typical and fast corners. Hold passes in both modes at every corner, so the ``shift`` constraints of ``6b1745d`` settle the output hold miss of ``routed-twelfth`` in a full run too.
 
-Both electrical misses are in the clock tree. The tree builder split the clock gate of seam entries 4 and 5 into two copies of 36 registers each (``clonenet_1_...gated_clk``), and the tree stage's root buffer pass skips every gate whose instance name holds ``clone``, so each copy drives its first tree buffer alone, with a 3.0 ns edge at the slow corner. The tree stage also moves the loads of the builder's copies of the divider gate back onto the gate, which then drives 471 fF. Whether the late registers that set the skew stage's floor sit on these branches was not checked. Neither miss happened in ``routed-twelfth``, whose tree split no gate this way. The next tree stage must give every copy of a gate a root buffer, and keep the divider gate's load within its limit.
+Both electrical misses are one fault of the tree stage. The tree builder split the clock gate of seam pool 0's entries 4 and 5 into two copies of 36 registers each (``clonenet_1_...gated_clk``). The stage's pass that merges the builder's copies of the divider gate back into it took every copy of a gate with the divider's master for one of them, so it moved both branches onto the divider gate's output. Sign-off's equivalence check finds the 72 registers of those two entries changed, and the workload fails on the final netlist, so the power and IR-drop checks cannot run. On the final database the divider gate drives the root buffers of both copies (``clkbuf_0_clonenet_1_...``) beside its own tree, so those 72 registers run on the divided clock, and their root buffers see a 3.0 ns edge. The stage now merges a copy only if it shares the divider's enable, and gives every other copy a root buffer (``29286ca``). Whether the late registers that set the skew stage's floor sit on these branches was not checked. The fault did not show in ``routed-twelfth``, whose tree copied no other gate.

@@ -580,7 +580,7 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      -
    * - ``routed-fifteenth``
      - ``0c89842``: the finished revolution's new records written ahead of unread drain records, ``make signoff NUM_CORES=10`` in a clean clone; see ``routed_fifteenth.rst``
-     - sign-off, ``SIGNOFF FAIL`` on clock slew and the divider gate's load (electrical), setup listed
+     - sign-off, ``SIGNOFF FAIL``: the tree stage put 72 seam registers on the divided clock (equiv, electrical, power and IR drop), setup listed
      - -1.4577 sign-off (-1.854 at global route, -0.777 after placement repair)
      - -753.3 sign-off, 2,026 endpoints
      - +0.029 fast
