@@ -176,9 +176,9 @@ module sed_ring_merge
   end
 
   // Registered updates per entry, the window's copied for each bank
-  logic [1:0][7:0][15:0] apply_peak_bank;
-  logic [1:0][7:0][17:0] apply_sum_bank;
-  logic [1:0][7:0][2:0]  apply_lane_bank;
+  logic [7:0][15:0]      apply_peak_window;
+  logic [7:0][17:0]      apply_sum_window;
+  logic [7:0][2:0]       apply_lane_window;
   logic [2:1][7:0][15:0] apply_peak;
   logic [2:1][7:0][17:0] apply_sum;
   logic [2:1][7:0][2:0]  apply_lane;
@@ -243,9 +243,9 @@ module sed_ring_merge
       .entry_load_second   (bank_load_second[e]),
       .fill_angle          (bank_fill_angle[e]),
       .update_enable       (bank_update_enable[e]),
-      .update_peak         (apply_peak_bank[e]),
-      .update_sum          (apply_sum_bank[e]),
-      .update_lane         (apply_lane_bank[e]),
+      .update_peak         (apply_peak_window),
+      .update_sum          (apply_sum_window),
+      .update_lane         (apply_lane_window),
       .pending             (bank_pending[e]),
       .new_valid           (bank_new_valid[e]),
       .new_record          (bank_new_record[e]),
@@ -742,20 +742,16 @@ module sed_ring_merge
     end
   end
 
-  // Register the window's updates once for each bank beside its entries, because the two banks
-  // lie far apart. Both copies carry keep, because synthesis merges equal registers.
-  (* keep *)
+  // Register the window's updates once for both banks
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      apply_peak_bank <= '0;
-      apply_sum_bank <= '0;
-      apply_lane_bank <= '0;
+      apply_peak_window <= '0;
+      apply_sum_window <= '0;
+      apply_lane_window <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        apply_peak_bank[b] <= reduce_peak[0];
-        apply_sum_bank[b] <= reduce_sum[0];
-        apply_lane_bank[b] <= reduce_lane[0];
-      end
+      apply_peak_window <= reduce_peak[0];
+      apply_sum_window <= reduce_sum[0];
+      apply_lane_window <= reduce_lane[0];
     end
   end
 
