@@ -204,7 +204,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Copies are chosen on the placed netlist by the spread of a register's own loads. The reduction and the queue's head record qualify, and groups whose distance lies inside the logic cone go to the cut list.
      - the run record of the duplication, with each copied register's load spread before and after and its group's distance and slack
-     - on release 1.2's placement the loads of each ``apply_peak``, ``apply_sum`` and ``apply_lane`` bit for the window entries spread 405 to 531 um (median) and those of the head record 1,027 um. Per-bank copies of both are in the RTL (``d16c52d``). At detailed placement with the stacked column their own groups fall from 224 failing endpoints and -83 ns to 194 and -56 ns, and the whole design reads -1.084 ns against -0.997 ns without them, within a placement's spread (runs ``placed-stacked`` and ``placed-stacked-only``). The held select into the queue now leads, at 1,200 to 2,000 um, and goes to the cut list
+     - on release 1.2's placement the loads of each ``apply_peak``, ``apply_sum`` and ``apply_lane`` bit for the window entries spread 405 to 531 um (median) and those of the head record 1,027 um. Per-bank copies of both went into the RTL (``d16c52d``), and those of the reduction were taken out again (``08553ff``) for the area of the new-record repairs. At detailed placement with the stacked column their own groups fall from 224 failing endpoints and -83 ns to 194 and -56 ns, and the whole design reads -1.084 ns against -0.997 ns without them, within a placement's spread (runs ``placed-stacked`` and ``placed-stacked-only``). The held select into the queue now leads, at 1,200 to 2,000 um, and goes to the cut list
    * - SC-9
      - The placement estimate has ideal clocks and read 0.27 to 0.49 ns better than sign-off in the last routed runs, so a placement at +0.30 ns can end at -0.12 to -0.19 ns after about 3.4 hours of tree and routing.
      - medium
