@@ -2705,6 +2705,43 @@ module sed_tb;
     sums = '{-1};
     judge_window_losses("a record lost in the oldest of six stretches", angles, lanes, candidate_lanes, peaks, sums,
                         1'b1, 1'b1, 3);
+    lost_second_of_pair();
+  endtask
+
+  // Repeat the case of six stretches with one more record ahead, so that the lost record leaves the read-ahead
+  // as the second of a pair and its stretch compare runs on the second read port. Since new records pass previous
+  // records that can only close, the case above takes it as the first of a pair.
+  task automatic lost_second_of_pair();
+    int angles [$];
+    int lanes [$];
+    int columns [$];
+    int candidate_lanes [$];
+    int peaks [$];
+    int sums [$];
+    bit [95:0] data [$];
+    core_reset(8, "before a record lost as the second of a pair");
+    write_settings(100, 1000, 30'h0229EDFF, 8, 4);
+    core_cycles(8);
+    push_sparse_revolution(500000, 1000000, columns, data);
+    for (int i = 0; i < 26; i++) begin
+      angles.push_back(522500 + 2500 * i);
+      lanes.push_back((i < 8) ? 7 : 6);
+    end
+    angles.push_back(600400);
+    lanes.push_back(6);
+    push_short_record_revolution(angles, lanes);
+    columns = '{600000, 606000, 612000, 618000, 624000, 630000, 631500, 633000, 634500, 636000, 637500, 639000};
+    data = '{lane_sample(2), lane_sample(0), lane_sample(3), lane_sample(6), lane_sample(1), lane_sample(4),
+             lane_sample(7), lane_sample(2), 96'h0, 96'h0, 96'h0, 96'h0};
+    push_sparse_revolution(100000, 500000, columns, data);
+    flush(200, 5243, 0);
+    angles = '{600400};
+    lanes = '{6};
+    candidate_lanes = '{2};
+    peaks = '{-1};
+    sums = '{-1};
+    judge_window_losses("a record lost as the second of a pair", angles, lanes, candidate_lanes, peaks, sums,
+                        1'b1, 1'b1, 3);
   endtask
 
   // Hold new records behind one old record until CANDIDATE_LOST saturates
