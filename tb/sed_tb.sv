@@ -2863,6 +2863,7 @@ module sed_tb;
     long_drain_records();
     long_drain_waiting();
     long_drain_behind();
+    long_drain_unread();
   endtask
 
   // Clusters of three columns a few angle counts apart, so that retired and new records meet at the ring writer
@@ -3313,6 +3314,70 @@ module sed_tb;
     check(drained[0] == ahead[0],
           $sformatf("%s: CANDIDATE_LOST rose by %0d in the revolution that starts with the long drain", label,
                     drained[0] - ahead[0]));
+    expect_losses(label, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Ten new records wait at the strobe in the last columns after the jump, within the tolerance of the last column,
+  // while nearly all of the first revolution's records are still unread. The next revolution opens twelve records in
+  // its first columns, which wait for its record of 24000 and find no room while the ten still wait. Lanes 0 and 1
+  // take no window entry, which keeps both runs within six window records in 2T.
+  task automatic long_drain_unread();
+    string label;
+    int ahead [6];
+    int drained [6];
+    int flushed [6];
+    int late_columns [$];
+    int late_lanes [$];
+    int late_samples [$];
+    int jump_angles [$];
+    int lanes [$];
+    int angle [];
+    int record_columns [$];
+    int record_lanes [$];
+    label = "waiting records ahead of unread records";
+
+    // Jump to 990000 and run on in steps of 80, with ten records in the first 480
+    for (int i = 0; i < 13; i++) jump_angles.push_back(990000 + 80 * i);
+    for (int c = 301; c <= 307; c += 3) begin
+      case (c)
+        301: lanes = '{0, 2, 4, 6};
+        304: lanes = '{1, 3, 5, 7};
+        default: lanes = '{0, 2};
+      endcase
+      foreach (lanes[i]) begin
+        late_columns.push_back(c);
+        late_lanes.push_back(lanes[i]);
+        late_samples.push_back(random_between(2400, 4000));
+      end
+    end
+    push_long_drain(label, late_columns, late_lanes, late_samples, jump_angles);
+
+    // Open one record of lane 0 or 1 in every third column from 24040 to 24700
+    angle = new[524];
+    plan_start(524);
+    angle[0] = 0;
+    for (int c = 1; c < 51; c++) angle[c] = 24020 + 20 * (c - 1);
+    for (int c = 51; c < 524; c++) angle[c] = 26000 + 2000 * (c - 51);
+    for (int c = 2; c <= 35; c += 3) begin
+      plan_put(c, (c / 3) % 2, random_between(2400, 4000));
+      record_columns.push_back(c);
+      record_lanes.push_back((c / 3) % 2);
+    end
+    check(late_columns.size() == 10 && record_columns.size() == 12,
+          $sformatf("%s: %0d late records and %0d in the next revolution, expected 10 and 12", label,
+                    late_columns.size(), record_columns.size()));
+    for (int c = 0; c < 524; c++) begin
+      push_column(1'b1, plan_data(c), 20'(angle[c]), c == 0);
+    end
+    push_empty(524, 2000, 0);
+    read_long_drain_losses(label, ahead, drained, flushed);
+    compare_events(label);
+    foreach (late_columns[i]) begin
+      expect_model_event(label, 20'(jump_angles[late_columns[i] - 301]), late_lanes[i], 1);
+    end
+    foreach (record_columns[i]) begin
+      expect_model_event(label, 20'(angle[record_columns[i]]), record_lanes[i], 1);
+    end
     expect_losses(label, 0, 0, 0, 0, 0, 0);
   endtask
 
