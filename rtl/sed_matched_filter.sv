@@ -36,6 +36,8 @@ module sed_matched_filter
   logic                     sum_strobe;
   logic [3:0]               shift;
   logic                     shift_clk;
+  logic [ROUND_W-1:0]       round;
+  logic                     round_clk;
 
   // delay angle and strobe to the centre column
   always_ff @(posedge clk or negedge reset_n) begin
@@ -70,6 +72,23 @@ module sed_matched_filter
       sum_strobe <= pair_strobe;
       filtered_angle <= sum_angle;
       filtered_strobe <= sum_strobe;
+    end
+  end
+
+  // Take the rounding constant when the strobe column is the centre. One register serves every
+  // lane, since each of its bits feeds a single adder input in a lane.
+  sed_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (centre_strobe[HALF-1]),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      round <= ROUND_W'((16'd1 << SHIFT_RESET) >> 1);
+    end else begin
+      round <= ROUND_W'((16'd1 << column_settings.filter_shift) >> 1);
     end
   end
 
@@ -120,11 +139,10 @@ module sed_matched_filter
 
     assign newest = sample_data[SAMPLE_W*lane +: SAMPLE_W];
 
-    // Take the coefficients and the rounding constant in each lane when the strobe column is
-    // the centre. Each lane keeps its own registers behind its own gate, because one shared set
-    // fans out across the whole filter and arrives late at the far lanes.
+    // Take the coefficients in each lane when the strobe column is the centre. Each lane keeps
+    // its own registers behind its own gate, because one shared set fans out across the whole
+    // filter and arrives late at the far lanes.
     logic [COEFFICIENT_W-1:0] coefficient [HALF+1];
-    logic [ROUND_W-1:0]       round;
     logic                     coefficient_clk;
 
     sed_clock_gate u_coefficient_gate (
@@ -144,14 +162,6 @@ module sed_matched_filter
       end
     end
 
-    always_ff @(posedge coefficient_clk or negedge reset_n) begin
-      if (!reset_n) begin
-        round <= ROUND_W'((16'd1 << SHIFT_RESET) >> 1);
-      end else begin
-        round <= ROUND_W'((16'd1 << column_settings.filter_shift) >> 1);
-      end
-    end
-
     // shift the column history, oldest column last
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
@@ -166,15 +176,9 @@ module sed_matched_filter
       end
     end
 
-    // Triple the column that becomes the oldest, so that the newest pair needs only one more
+    // Triple the oldest column apart from the newest, so that the newest pair needs only one more
     // adder row for its triple
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n) begin
-        oldest_triple <= '0;
-      end else begin
-        oldest_triple <= TRIPLE_W'(history[2*HALF-2]) + (TRIPLE_W'(history[2*HALF-2]) << 1);
-      end
-    end
+    assign oldest_triple = TRIPLE_W'(history[2*HALF-1]) + (TRIPLE_W'(history[2*HALF-1]) << 1);
 
     // add the symmetric pairs around the centre column, and their triples
     always_ff @(posedge clk or negedge reset_n) begin
@@ -187,7 +191,7 @@ module sed_matched_filter
         pair[0] <= PAIR_W'(history[HALF-1]);
         pair_triple[0] <= TRIPLE_W'(history[HALF-1]) + (TRIPLE_W'(history[HALF-1]) << 1);
         pair[HALF] <= PAIR_W'(newest) + PAIR_W'(history[2*HALF-1]);
-        pair_triple[HALF] <= TRIPLE_W'(newest) + (TRIPLE_W'(newest) << 1) + oldest_triple;
+        pair_triple[HALF] <= (TRIPLE_W'(newest) + (TRIPLE_W'(newest) << 1)) + oldest_triple;
         for (int j = 1; j < HALF; j++) begin
           logic [TRIPLE_W-1:0] sum;
           sum = TRIPLE_W'(history[HALF-1-j]) + TRIPLE_W'(history[HALF-1+j]);
