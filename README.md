@@ -6,7 +6,7 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the final layout of run `routed-ninth`, which release 1.2 hands off, drawn without fill (`make final-image`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. Three later layouts are complete but fail sign-off, so none replaces release 1.2: `routed-tenth` on a reset crossing and a 4 ps hold miss, `routed-eleventh` (`949da7b`) on the parasitics of one net that the router left split, and `routed-twelfth` (`5360b76`, the window loss count of `8c0c65a`) on a hold miss of 20 ps at 13 register outputs in the `shift` mode, which the `shift` constraints now settle (`6b1745d`). The RTL has changed again since: each window bank takes its own records from the new-record queue (`888c027`), the window loss stretches are folded from registers (`eb7fa83`), and new records pass previous records that can only close (`0c89842`, `8b819bb`, `a7712cf`), so that a long drain no longer costs the next revolution candidates. No layout of that RTL is finished. Run `routed-fifteenth` (`runs/routed_fifteenth.rst`) lays out `0c89842`, the first half of the last change, and ended its layout at -1.458 ns (TNS -753 ns) before sign-off, worse than release 1.2. Run `routed-sixteenth` lays out `4f2c6fe`, whose RTL is that of `a7712cf`, and was in placement at this commit. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
+**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. Three later layouts are complete but fail sign-off, so none replaces release 1.2: `routed-tenth` on a reset crossing and a 4 ps hold miss, `routed-eleventh` (`949da7b`) on the parasitics of one net that the router left split, and `routed-twelfth` (`5360b76`, the window loss count of `8c0c65a`) on a hold miss of 20 ps at 13 register outputs in the `shift` mode, which the `shift` constraints now settle (`6b1745d`). The RTL has changed again since: each window bank takes its own records from the new-record queue (`888c027`), the window loss stretches are folded from registers (`eb7fa83`), and new records pass previous records that can only close (`0c89842`, `8b819bb`, `a7712cf`), so that a long drain no longer costs the next revolution candidates. No layout of that RTL is finished. Run `routed-fifteenth` (`runs/routed_fifteenth.rst`) lays out `0c89842`, the first half of the last change, and ended its layout at -1.458 ns (TNS -753 ns) before sign-off, worse than release 1.2. Run `routed-sixteenth` (`4f2c6fe`) was stopped in placement repair, because the new-record repairs had taken CI's placement over the floorplan check's window (49.2%, 2,030,916 um2 of cells at `08553ff`). The matched filter now keeps one rounding register for all lanes and takes the oldest column's triple without a register (`95aa3f7`), 209 flip-flops fewer, and CI's placement reads 49.0% (2,021,521 um2). Run `routed-seventeenth` lays out that RTL with the tree stage of `29286ca`, and was in placement repair at this commit. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
 
 ## Targets
 
@@ -26,7 +26,7 @@ Measured figures come from the sign-off run of `routed-ninth` (`479321a`, RTL of
 | Hold at the slow and fast corners | met | met in `func` and `shift` at every corner: +0.128 ns slow, +0.078 ns typical, +0.017 ns fast (sign-off) | `routed-ninth`, `479321a` |
 | Throughput | 1000 columns per 1,000 cycles | 1000 (sign-off's bench figure) | `routed-ninth`, `479321a` |
 | Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `479321a` |
-| Utilization at RTL freeze | 46% | 46.2% by the plan's definition at the freeze; 46.8% with the copy match cut at CI's legalized global placement, in a core of 2,915 x 2,240 um | `routed-third`, `9f2ef3b`; CI at `619066c` |
+| Utilization at RTL freeze | 46% | 46.2% by the plan's definition at the freeze; 46.8% with the copy match cut at CI's legalized global placement, in a core of 2,915 x 2,240 um; 49.0% there with the repairs since, inside the floorplan check's window of 3 points | `routed-third`, `9f2ef3b`; CI at `619066c` and `95aa3f7` |
 | Planned size | 186,000 cells, twice the frozen RTL's 93,000 logic cells (the hand-off sheet's estimate was 32,000) | 199,629 cells after synthesis by sign-off's count, within its limit of 1.5 times the plan; 95,081 logic cells and 13,097 registers; 130,190 placed cells, 2,129,716 um2 of cell area with 821,070 um2 of macros | `routed-ninth`, `479321a` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
 | Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | sign-off's `sdc`, `constrained` and `exceptions` pass | `routed-ninth`, `479321a` |
@@ -60,7 +60,7 @@ Closed:
 - The specification and the interface state the window's rate condition, the drain's normal case, when a seam record in lanes 0 to 2 closes, the first capturing edge after a core reset, the size shift that a close uses, what an ignored strobe updates, and when the slave holds size-table accesses off in a core reset (`4f6ebdf`).
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
 - The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
-- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. At `1fd1e04`, with the window loss stretches in the RTL (210,926 cells after synthesis against 206,125), it passed in 1,155 s at a lower priority beside the tree stage and global route of `routed-twelfth` at 12 threads, and its floorplan check read 48.5%, inside the window of 43 to 49%. At `12ff404`, with the queue change and the stretch cut, it passed in 1,327 s beside the global placement and repair of `routed-thirteenth` at 12 threads and a mutant run at 4, over the aim of 20 minutes, and its floorplan check read 48.9% (2,018,311 um2 of cells). The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
+- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. At `1fd1e04`, with the window loss stretches in the RTL (210,926 cells after synthesis against 206,125), it passed in 1,155 s at a lower priority beside the tree stage and global route of `routed-twelfth` at 12 threads, and its floorplan check read 48.5%, inside the window of 43 to 49%. At `12ff404`, with the queue change and the stretch cut, it passed in 1,327 s beside the global placement and repair of `routed-thirteenth` at 12 threads and a mutant run at 4, over the aim of 20 minutes, and its floorplan check read 48.9% (2,018,311 um2 of cells). At `08553ff` its floorplan check failed at 49.2% (2,030,916 um2, over the window by 9,254 um2), with every other part passing. At `95aa3f7` it passed in 1,094 s beside the placement repair of `routed-seventeenth` at 10 threads, and the floorplan check read 49.0% (2,021,521 um2, 141 um2 inside the window), the same cell area as a placement of the same commit at 12 threads. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
 - Setup at the slow corner: -1.048 ns (TNS -361 ns, 1,050 endpoints) in `routed-ninth`, the release 1.2 layout, against -1.330 ns (TNS -729 ns) in release 1.1. A third of the TNS runs from the registered reduction `apply_sum` into the window banks' retired records over about 1,030 um, and the worst endpoint is a bank 1 retired record fed from a window entry, with 0.53 ns of clock skew against it. The attempts before release 1.1, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). The three RTL attempts since then are in the next item.
@@ -70,7 +70,7 @@ Open:
 - `make compare-merge` fails since `888c027` (a listed miss, outside CI): the merge of release 1.1 keeps the single queue order that review case R-13 changed, so every seed differs at the first strobe whose drain finds records of both banks in the queue (seed 8 at cycle 522, three cycles after a strobe, with three of the finished revolution's new records and two of the running revolution's queued; the queue counts of both merges agree up to that cycle). The test still builds and runs the bad cases. Before that change it passed, with `WINDOW_LOST` only reported (1,460 for release 1.1 and 15,429 for the working merge over the 12 seeds at `8c0c65a`). The bench judges the queue and the window count.
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.468 ns in `routed-ninth` where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was not one uninterrupted `make signoff` of one commit: the clean clone ran `make placed` at `038d940`, the back end at `479321a` and the sign-off run at `943dadd`, each keeping the stages whose inputs had not changed (below).
-- Mutants: at `a7712cf` the mutant check passes and six mutants survive. Three are the old ones, each believed unreachable from the ports: the track count's saturation at 15 (`sed_ring_update`), the first swap after reset (`become_draining`), and a lost reset of the per-bank copy `apply_peak_bank`. By reading the RTL, that register loads the registered reduction at every edge and is read only under `bank_update_enable`, which is reset and first set a cycle after it loads, so no port can show the lost reset; the check's proof did not settle it, and it has no test. Two were caught by bench steps until new records began to pass previous records that can only close (`8b819bb`), which changed the timing those steps relied on: a move of queue entry 11 (dr6, "records waiting through a long drain", `09a764c`), since the finished revolution's records no longer wait long in the queue, and a tree node of a window loss stretch compare in bank 0 (dr4, "a record lost in the oldest of six stretches", `df1c367`). The sixth is new: the flag that marks a record that the drain retired without reading it into the window, never loaded in one retired slot of bank 1. These three have no catching step yet (a listed miss). Three mutants of the window loss stretches survived at `8c0c65a` (a drop compare, the extend decision's valid bit and one of its compare bits), and the bench steps of `813f31a` catch all three. The step that would test the stretches' restart at a strobe alone has no case: a record can be lost only with the window full at the strobe, and then the strobe column counts itself.
+- Mutants: at `95aa3f7` the mutant check passes (CI's run of that commit) and four mutants survive. Two are the old ones, each believed unreachable from the ports: the track count's saturation at 15 (`sed_ring_update`) and the first swap after reset (`become_draining`). The other two lost their catching steps when new records began to pass previous records that can only close (`8b819bb`). One is a move of queue entry 11, which the dr6 step "records waiting through a long drain" (`09a764c`) caught while the finished revolution's records still waited long in the queue. The other is the flag that marks a record that the drain retired without reading it into the window, never loaded in one retired slot of bank 1. The dr6 step of `434ba7e` catches that flag when it is never set in any slot, but not the single slot. These two have no catching step yet (a listed miss). The tree node of a window loss stretch compare in bank 0, which survived at `08553ff`, is caught by the dr4 step of `989f5a8`, and the lost reset of the per-bank copy `apply_peak_bank` went with the copies (`08553ff`). Three mutants of the window loss stretches survived at `8c0c65a` (a drop compare, the extend decision's valid bit and one of its compare bits), and the bench steps of `813f31a` catch all three. The step that would test the stretches' restart at a strobe alone has no case: a record can be lost only with the window full at the strobe, and then the strobe column counts itself.
 
 ## Release 1.2
 
