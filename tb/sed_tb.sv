@@ -2864,6 +2864,7 @@ module sed_tb;
     long_drain_waiting();
     long_drain_behind();
     long_drain_unread();
+    waiting_runs_moved();
   endtask
 
   // Clusters of three columns a few angle counts apart, so that retired and new records meet at the ring writer
@@ -3181,11 +3182,9 @@ module sed_tb;
                                               flushed[1] - drained[1]));
   endtask
 
-  // Five new records wait through the long drain, three at 990000 and two at 1044000, while the next revolution
-  // opens nineteen records one and two to a column. The waiting run moves up by one or two entries behind each write
-  // of the running revolution and passes every entry of the queue before it leaves. The running revolution's
-  // records stay below the last of the eight previous records at 164000, so that those waiting for the drain fit
-  // in the eleven free entries.
+  // Five new records wait at the long drain, three at 990000 and two at 1044000, while the next revolution opens
+  // nineteen records one and two to a column. The running revolution's records stay below the last of the eight
+  // previous records at 164000, so that they fit in the eleven entries that the waiting records leave free.
   task automatic long_drain_waiting();
     string label;
     int ahead [6];
@@ -3378,6 +3377,79 @@ module sed_tb;
     foreach (record_columns[i]) begin
       expect_model_event(label, 20'(angle[record_columns[i]]), record_lanes[i], 1);
     end
+    expect_losses(label, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Fifty revolutions that each end with up to five new records of lanes 5 to 7 within the tolerance of the last
+  // column. They wait at the strobe behind the previous revolution's records at the same angles, which the drain
+  // closes, while the next revolution opens one to four records in each of its first columns. The running bank takes
+  // them one or two at a time past the waiting run, and the front of the queue differs from one strobe to the next,
+  // so that the waiting run moves up by one and by two entries over every entry. Same-lane peaks stand five columns
+  // apart, because the filter makes a peak between two that stand four apart.
+  task automatic waiting_runs_moved();
+    string label;
+    int angle [100];
+    int sets [4][$];
+    int end_records;
+    label = "waiting runs moved by the running revolution";
+    sets[0] = '{1, 5};
+    sets[1] = '{3, 7};
+    sets[2] = '{5};
+    sets[3] = '{3};
+    core_reset(8, {"before the ", label});
+    write_settings(100, 1000, RESET_SETTINGS.coefficients, RESET_SETTINGS.filter_shift, RESET_SETTINGS.size_shift);
+    core_cycles(8);
+
+    // Shift the first columns by half a step in every other revolution, so that no record is extended
+    end_records = 0;
+    for (int r = 0; r < 50; r++) begin
+      for (int c = 0; c < 90; c++) angle[c] = 4000 * c + 2000 * (r % 2);
+      for (int c = 90; c < 100; c++) angle[c] = 380000 + 100 * (c - 90);
+      plan_start(100);
+
+      // Open records in the first columns
+      foreach (sets[(r + 1) % 2][i]) plan_put(0, sets[(r + 1) % 2][i], 3500);
+      foreach (sets[r % 2][i]) plan_put(2, sets[r % 2][i], 3500);
+      if (r % 3 != 2) begin
+        foreach (sets[(r + 1) % 2][i]) plan_put(5, sets[(r + 1) % 2][i], 3500);
+      end
+      if (r % 5 < 3) begin
+        foreach (sets[2 + r % 2][i]) plan_put(7, sets[2 + r % 2][i], 3500);
+      end
+
+      // Open the records that wait at the strobe
+      plan_put(90, 5, 3500);
+      plan_put(90, 7, 3500);
+      plan_put(95, 5, 3500);
+      end_records += 3;
+      if (r % 4 != 1) begin
+        plan_put(95, 7, 3500);
+        end_records++;
+      end
+      if (r % 3 != 0) begin
+        plan_put(99, 6, 3500);
+        end_records++;
+      end
+      for (int c = 0; c < 100; c++) begin
+        push_column(1'b1, plan_data(c), 20'(angle[c]), c == 0);
+      end
+    end
+    flush(100, 4000, 0);
+
+    // Check that the model closes every record of the revolution ends unextended
+    model.evaluate();
+    for (int i = reported; i < model.closes.size(); i++) begin
+      if (model.closes[i].record.angle >= 20'd380000 && model.closes[i].record.angle <= 20'd380900 &&
+          model.closes[i].record.count == 4'd1) begin
+        end_records--;
+      end
+    end
+    check(end_records == 0, $sformatf("%s: %0d records of the revolution ends do not close as planned", label,
+                                      end_records));
+    compare_events(label);
+    expect_model_event(label, 20'd380000, 5, 1);
+    expect_model_event(label, 20'd380500, 7, 1);
+    expect_model_event(label, 20'd380900, 6, 1);
     expect_losses(label, 0, 0, 0, 0, 0, 0);
   endtask
 
