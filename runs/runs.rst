@@ -588,5 +588,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 0 router violations
      - 217,045 after synthesis
      -
+   * - ``routed-seventeenth``
+     - ``95aa3f7``: the new-record repairs with the filter's area cut and the tree stage of ``29286ca``, ``make signoff NUM_CORES=10`` in a clean clone; see ``routed_seventeenth.rst``
+     - global route, stopped as detailed routing began
+     - -2.501 global route (-1.70 after detailed placement)
+     - -3,439 global route
+     - +0.029 fast
+     - 0
+     -
+     - 216,044 after synthesis
+     - 2,021,521 at CI's placement
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
