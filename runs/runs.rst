@@ -598,5 +598,25 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      -
      - 216,044 after synthesis
      - 2,021,521 at CI's placement
+   * - ``placed-due-compare``
+     - ``95aa3f7`` with ``placed_due_compare.diff``: the pass rule's compare retimed into the queue, ``make global_route NUM_CORES=7``; see ``placed_due_compare.rst``
+     - global route
+     - -2.262 global route (-1.64 after detailed placement)
+     - -2,621 global route
+     - +0.028 fast
+     - 0
+     -
+     -
+     - 1,577,712 at the floorplan
+   * - ``placed-no-pass``
+     - ``95aa3f7`` without the pass rule of ``8b819bb``, a measurement only; see ``placed_due_compare.rst``
+     - global route
+     - -2.658 global route (-1.22 after detailed placement)
+     - -1,932 global route
+     - +0.022 fast
+     - 0
+     -
+     -
+     - 1,567,631 at the floorplan
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
