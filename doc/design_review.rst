@@ -154,7 +154,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R-13
      - A revolution ends with most of 321 previous records due at once (a jump of angle from 600000 to 990000), so the drain at the next strobe runs for about 160 cycles, and the finished revolution's new record at 990000 waits in the new-record queue for it. The running revolution's new records queue behind that record, so its bank writes records of larger angle ahead of its own record at 4000, and the next revolution misses the match at 4000. Twenty new records in that revolution fill the 16 entries, 5 are dropped, and the next revolution counts 15 in ``WINDOW_LOST`` with no candidate. In a third case the revolution after the jump ends with sixteen new records waiting behind the previous records that fell due, so they fill the queue through the drain, and the next revolution's only candidate, four cycles after the strobe, is dropped (``CANDIDATE_LOST`` 1), which splits its cluster into two events.
      - high
-     - Each bank takes its own records from the start of its own run in the shared queue, and the finished revolution's waiting run moves up over the entries that the running bank frees. A new record that the column has passed by the tolerance is written ahead of previous records that can only close, and the drain writes the finished revolution's waiting records ahead of the previous records that it never read into the window, so the waiting run is small at the strobe and leaves in the drain's first cycles. The New records section states both rules.
+     - Each bank takes its own records from the start of its own run in the shared queue, and the finished revolution's waiting run moves up over the entries that the running bank frees. A new record that the column has passed by the tolerance is written ahead of previous records that can only close, and the drain writes the finished revolution's waiting records ahead of the previous records that it never read into the window, so the waiting run leaves as soon as the window and held records ahead of it have retired, however long the drain runs. Where the waiting records of both revolutions together overfill the 16 entries, the running revolution's candidates are still dropped and counted. The New records section states both rules.
      - bench run ``test=dr6``, steps "ring order after a long drain" and "new records during a long drain", and "records waiting through a long drain", in which five of the finished revolution's records wait while the running revolution takes nineteen, so that the waiting run moves by one and by two entries over every entry, and "new record behind a long drain of waiting records" for the third case
      - the first two steps fail on the RTL of ``233cdfd`` (two events at 4000, ``CANDIDATE_LOST`` 5, ``WINDOW_LOST`` 1 and 15) and pass at ``888c027``. The third fails at ``f2c9dd7`` and at ``0c89842`` (``CANDIDATE_LOST`` 1, an event at 4000 of count 1) and passes at ``8b819bb``
    * - SC-1

@@ -158,11 +158,11 @@ New records and the ring writer
 
 A new record must not be written ahead of a previous record of smaller angle, so it waits in the new-record queue until every previous record of its own revolution that could come before it has retired. The ring writer merges the retired records and the new records by angle and writes up to two per cycle. A candidate that finds the new-record queue full is dropped and counted in ``CANDIDATE_LOST``. A record that finds its ring full (1,024 records) is dropped and counted in ``RING_LOST``.
 
-The queue has 16 entries, which both window banks use. At an accepted strobe the finished revolution's new records that still wait stay at the front of the queue, and the running revolution's new records queue behind them. Each bank takes its own records from the start of its own run, so a record of the running revolution never waits for the drain, and the ring writer always sees the running revolution's oldest new records. When the running bank takes records while the finished revolution's run still waits, that run moves up by the same number of entries in the next cycle, so those entries are free again one cycle later.
+The queue has 16 entries, which both window banks use. At an accepted strobe the finished revolution's new records that still wait stay at the front of the queue, and the running revolution's new records queue behind them. Each bank takes its own records from the start of its own run, so a record of the running revolution never waits for the drain, and the ring writer always sees the running revolution's oldest new records. An entry that the ring writer takes a record from is free for the candidates of the next cycle. When the running bank takes records while the finished revolution's run still waits, that run moves up by the same number of entries in the next cycle, so those entries are free one cycle later, from the second cycle after the take. A candidate is dropped when the records held at the start of its cycle and its column's candidates in lower slots take every entry that is free in that cycle.
 
 A new record waits only for previous records that can still be written open ahead of it. Once the column has passed the new record's angle by the tolerance, no previous record of smaller angle can be matched any more. While no window entry and no retired record carries an update, every such record can only close, so the new record is written ahead of those that have not yet retired, and ahead of a retired one that closes in the same cycle. A retired record that must be carried keeps its turn at the write slots. A jump of angle that brings many previous records due at once therefore does not hold the revolution's new records in the queue until the strobe.
 
-During a drain, the finished revolution's waiting records wait only for that revolution's window and held records ahead of them in ring order. A previous record that the drain takes without having read it into the window can never be matched, so it never holds them back either. It closes, or it is carried behind them with its closed bit set, whatever its angle (see Closing and events). At a strobe, the finished revolution's waiting records are therefore only those of its last columns that wait for records it has extended, and the drain writes them within its first cycles, however long it runs. The running revolution's records never wait for the drain.
+During a drain, the finished revolution's waiting records wait only for that revolution's window and held records ahead of them in ring order. A previous record that the drain takes without having read it into the window can never be matched, so it never holds them back either. It closes, or it is carried behind them with its closed bit set, whatever its angle (see Closing and events). At a strobe, the finished revolution's waiting records are written once the window and held records ahead of them have retired, however long the drain runs. Until then they keep their entries, so where they fill the queue, the running revolution's first candidates are dropped. The running revolution's records never wait for the drain.
 
 Revolution change
 ~~~~~~~~~~~~~~~~~
@@ -204,7 +204,7 @@ Events leave in the order in which their records close. That is mostly ring orde
 
 With ``evt_tready`` high the stream takes one event per cycle. In a steady load of two records per column, one of which closes per column on average, nothing is lost. When a whole ring closes in one revolution with no new records, the close queue and FIFO take what the stream cannot, and the rest is carried into the current ring as closed records and leaves in the next revolution, without loss.
 
-The event path takes one close per cycle, so closes beyond one per column are carried into the current ring and close again in the next revolution. Carried, extended and new records share the ring's two writes per cycle. Nothing is lost while they average at most two per column. Beyond that the new-record queue fills, and candidates are dropped and counted in ``CANDIDATE_LOST``.
+The event path takes one close per cycle, so closes beyond one per column are carried into the current ring and close again in the next revolution. Carried, extended and new records share the ring's two writes per cycle. Nothing is lost while they average at most two per column and the new records that wait, of both revolutions together, fit the new-record queue's 16 entries as stated under New records. Beyond that, candidates are dropped and counted in ``CANDIDATE_LOST``.
 
 Clocks
 ------

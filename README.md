@@ -6,7 +6,7 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the final layout of run `routed-ninth`, which release 1.2 hands off, drawn without fill (`make final-image`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. Three later layouts are complete but fail sign-off, so none replaces release 1.2: `routed-tenth` on a reset crossing and a 4 ps hold miss, `routed-eleventh` (`949da7b`) on the parasitics of one net that the router left split, and `routed-twelfth` (`5360b76`, the window loss count of `8c0c65a`) on a hold miss of 20 ps at 13 register outputs in the `shift` mode, which the `shift` constraints now settle (`6b1745d`). The RTL has changed again since: each window bank takes its own records from the new-record queue (`888c027`), the window loss stretches are folded from registers (`eb7fa83`), and new records pass previous records that can only close (`0c89842`, `8b819bb`, `a7712cf`), so that a long drain no longer costs the next revolution candidates. No layout of that RTL is finished. Run `routed-fifteenth` (`runs/routed_fifteenth.rst`) lays out `0c89842`, the first half of the last change, and ended its layout at -1.458 ns (TNS -753 ns) before sign-off, worse than release 1.2. Run `routed-sixteenth` (`4f2c6fe`) was stopped in placement repair, because the new-record repairs had taken CI's placement over the floorplan check's window (49.2%, 2,030,916 um2 of cells at `08553ff`). The matched filter now keeps one rounding register for all lanes and takes the oldest column's triple without a register (`95aa3f7`), 209 flip-flops fewer, and CI's placement reads 49.0% (2,021,521 um2). Run `routed-seventeenth` (`runs/routed_seventeenth.rst`) laid out that RTL with the tree stage of `29286ca` and was stopped when detailed routing began, because global route read -2.501 ns (TNS -3,439 ns), 0.65 ns worse than `routed-fifteenth` at the same stage. No layout of the present RTL is finished, and `routed-twelfth` (`5360b76`) is the last finished layout with repairs. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
+**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. Three later layouts are complete but fail sign-off, so none replaces release 1.2: `routed-tenth` on a reset crossing and a 4 ps hold miss, `routed-eleventh` (`949da7b`) on the parasitics of one net that the router left split, and `routed-twelfth` (`5360b76`, the window loss count of `8c0c65a`) on a hold miss of 20 ps at 13 register outputs in the `shift` mode, which the `shift` constraints now settle (`6b1745d`). The RTL has changed again since: each window bank takes its own records from the new-record queue (`888c027`), the window loss stretches are folded from registers (`eb7fa83`), and new records pass previous records that can only close (`0c89842`, `8b819bb`, `a7712cf`), so that a long drain costs the next revolution candidates only where the waiting records of both revolutions overfill the queue's 16 entries. No layout of that RTL is finished. Run `routed-fifteenth` (`runs/routed_fifteenth.rst`) lays out `0c89842`, the first half of the last change, and ended its layout at -1.458 ns (TNS -753 ns) before sign-off, worse than release 1.2. Run `routed-sixteenth` (`4f2c6fe`) was stopped in placement repair, because the new-record repairs had taken CI's placement over the floorplan check's window (49.2%, 2,030,916 um2 of cells at `08553ff`). The matched filter now keeps one rounding register for all lanes and takes the oldest column's triple without a register (`95aa3f7`), 209 flip-flops fewer, and CI's placement reads 49.0% (2,021,521 um2). Run `routed-seventeenth` (`runs/routed_seventeenth.rst`) laid out that RTL with the tree stage of `29286ca` and was stopped when detailed routing began, because global route read -2.501 ns (TNS -3,439 ns), 0.65 ns worse than `routed-fifteenth` at the same stage. No layout of the present RTL is finished, and `routed-twelfth` (`5360b76`) is the last finished layout with repairs. DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
 
 ## Targets
 
