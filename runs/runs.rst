@@ -618,5 +618,25 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      -
      -
      - 1,567,631 at the floorplan
+   * - ``placed-dense-85``
+     - ``8c8bb15`` with the placement density at 0.85, ``make global_route NUM_CORES=4``; see ``placed_write_data.rst``
+     - global route
+     - -2.655 global route (-1.38 after detailed placement)
+     - -2,808 global route
+     - +0.011 fast
+     - 0
+     -
+     -
+     - 1,567,359 at the floorplan
+   * - ``placed-write-data``
+     - ``8c8bb15`` with ``placed_write_data.diff`` (ring write data without clock gates) and the density at 0.85, ``make global_route NUM_CORES=4``; see ``placed_write_data.rst``
+     - global route
+     - -1.957 global route (-1.14 after detailed placement)
+     - -2,934 global route
+     - +0.006 fast
+     - 0
+     -
+     -
+     - 1,575,012 at the floorplan
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
