@@ -27,8 +27,10 @@ export GRID_STRAP_PITCH = 100.8
 
 # placement
 # A target of 0.60 sat on the smallest feasible density (0.58 with the cell padding), so the ring
-# merge was spread over the whole core. At 0.70 it gathers and the free space goes to the edges.
-export PLACE_DENSITY = 0.70
+# merge was spread over the whole core. At 0.70 it gathers and the free space goes to the edges, but
+# still fills the region west of the track column. At 0.85 the failing paths are shorter and global
+# route has no overflow (run placed-write-data).
+export PLACE_DENSITY = 0.85
 # Regions for the ring merge's units during global placement (flow/scripts/regions.tcl): the core
 # region of both window banks, the match, the reduction, the close path and the ring port
 # registers spans both track channel mouths and is up to REGION_CORE_HEIGHT tall above

@@ -1062,14 +1062,17 @@ module sed_ring_merge
         end
       end
 
-      sed_ring_register #(.WIDTH(64)) u_write_data (
-        .clk     (clk),
-        .reset_n (reset_n),
-        .scan_en (scan_en),
-        .enable  (~read & write),
-        .d       (bank_write_data[1-ring][b]),
-        .q       (sram_write_data[ring*2+b])
-      );
+      // Load the write data in every cycle. The SRAM takes it only under its write enable, and the
+      // reading bank copies it only in the cycle after a write, so the register needs no enable.
+      // A clock gate here put the late write decision on an enable timed against the gate's own
+      // clock, about 1 ns ahead of the registers.
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          sram_write_data[ring*2+b] <= '0;
+        end else begin
+          sram_write_data[ring*2+b] <= bank_write_data[1-ring][b];
+        end
+      end
 
       assign ring_read_data[ring][b] = sram_read_data[ring*2+b];
 

@@ -52,6 +52,6 @@ The runs
 
 The denser placement takes 0.32 ns and 513 ns of TNS off after detailed placement and 631 ns of TNS off at global route, with no overflow. Its worst slack at global route is no better, because the four worst endpoints there are the write data gates' enables, with skews of -0.75 to -1.06 ns. With the gates removed as well, the worst slack at global route is -1.957 ns, 0.54 ns better than ``routed-eighteenth``. The worst paths then run from the registered window update into the retired records and from the read-ahead into the close stage, still with a skew of -0.2 to -0.55 ns. The write data registers now fail on their data input instead (-1.209 ns at worst), 21 other gate enables still fail, and the mean skew over the failing endpoints stays at -0.323 ns.
 
-The change removes four clock gates and no flip-flop, yet the synthesized cell area grew by 7,653 um2 with 1,865 more cells, all of it combinational. CI's placement of ``8c8bb15`` has 141 um2 left inside the floorplan check's window, so the change is not in the RTL. The cause of the area rise was not traced. The density stays at 0.70 in the flow, because on its own it gave no better worst slack at global route and less hold margin, and the layout of ``routed-eighteenth`` was already built at 0.70.
+The change removes four clock gates and no flip-flop, yet the synthesized cell area grew by 7,653 um2 with 1,865 more cells, all of it combinational. The cause was not traced. CI's legalized global placement of the change at density 0.70 reads 48.8% (2,012,037 um2 of cells, against 2,021,521 um2 for ``8c8bb15``), because timing-driven global placement buffers less, so the change fits the floorplan check's window. Both changes are taken into the RTL and the flow together, as this run judged them. The density's share alone is the run ``placed-dense-85``. A global route of the write data change at density 0.70 was started and stopped in placement repair to free the machine for CI, so the RTL change's share alone is not known.
 
 Not checked: detailed routing and extraction of either run, and CI's placement area of ``placed-write-data``. The fast-corner hold margin at global route falls to +0.006 ns with the denser placement.
