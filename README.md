@@ -27,7 +27,7 @@ Measured figures come from the sign-off run of `routed-ninth` (`479321a`, RTL of
 | Hold at the slow and fast corners | met | met in `func` and `shift` at every corner: +0.128 ns slow, +0.078 ns typical, +0.017 ns fast (sign-off) | `routed-ninth`, `479321a` |
 | Throughput | 1000 columns per 1,000 cycles | 1000 (sign-off's bench figure) | `routed-ninth`, `479321a` |
 | Column-to-candidate latency | at most 13 cycles | 10 cycles at 5 taps, with up to half the columns blank | latency check, `479321a` |
-| Utilization at RTL freeze | 46% | 46.2% by the plan's definition at the freeze; 46.8% with the copy match cut at CI's legalized global placement, in a core of 2,915 x 2,240 um; 49.0% there with the repairs since, inside the floorplan check's window of 3 points | `routed-third`, `9f2ef3b`; CI at `619066c` and `95aa3f7` |
+| Utilization at RTL freeze | 46% | 46.2% by the plan's definition at the freeze; 46.8% with the copy match cut at CI's legalized global placement, in a core of 2,915 x 2,240 um; 49.0% there with the repairs since, and 48.6% (1,998,266 um2 of cells) at placement density 0.85 with the ring write data ungated, inside the floorplan check's window of 3 points | `routed-third`, `9f2ef3b`; CI at `619066c`, `95aa3f7` and `601c930` |
 | Planned size | 186,000 cells, twice the frozen RTL's 93,000 logic cells (the hand-off sheet's estimate was 32,000) | 199,629 cells after synthesis by sign-off's count, within its limit of 1.5 times the plan; 95,081 logic cells and 13,097 registers; 130,190 placed cells, 2,129,716 um2 of cell area with 821,070 um2 of macros | `routed-ninth`, `479321a` |
 | Setup and hold uncertainty | 250 ps and 50 ps | in both SDCs | `flow/sdc` |
 | Port budgets | 3.3 ns samples, 3.8 ns stream, 8.3 ns registers | sign-off's `sdc`, `constrained` and `exceptions` pass | `routed-ninth`, `479321a` |
@@ -61,7 +61,7 @@ Closed:
 - The specification and the interface state the window's rate condition, the drain's normal case, when a seam record in lanes 0 to 2 closes, the first capturing edge after a core reset, the size shift that a close uses, what an ignored strobe updates, and when the slave holds size-table accesses off in a core reset (`4f6ebdf`).
 - The flow's own timing of the forwarded register clock (`b850140`, `runs/corner_modes.rst`): from the clock tree on, each corner is timed in a mode of its own, so every stage reads the `s_axil_` ports and the crossings between the two clocks as sign-off does, one corner at a time, and repairs their hold like any other path. `make check-corner-timing` compares a stage's session with each corner alone.
 - The repair settings, settled on the placement of the release RTL before any further cut (`a2b4ac9`, `runs/repair_settings.rst`): placement repair takes every failing endpoint for 20 passes, then the worst one alone, which keeps the worst slack and takes 20% off the placed TNS. The specification gives the repair of every stage and its reason.
-- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. At `1fd1e04`, with the window loss stretches in the RTL (210,926 cells after synthesis against 206,125), it passed in 1,155 s at a lower priority beside the tree stage and global route of `routed-twelfth` at 12 threads, and its floorplan check read 48.5%, inside the window of 43 to 49%. At `12ff404`, with the queue change and the stretch cut, it passed in 1,327 s beside the global placement and repair of `routed-thirteenth` at 12 threads and a mutant run at 4, over the aim of 20 minutes, and its floorplan check read 48.9% (2,018,311 um2 of cells). At `08553ff` its floorplan check failed at 49.2% (2,030,916 um2, over the window by 9,254 um2), with every other part passing. At `95aa3f7` it passed in 1,094 s beside the placement repair of `routed-seventeenth` at 10 threads, and the floorplan check read 49.0% (2,021,521 um2, 141 um2 inside the window), the same cell area as a placement of the same commit at 12 threads. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
+- CI time: 779 s at `619066c` (`bash .ci/run` on a clean clone, with nothing else running, 46.8% utilization at its placement), 921 s at `ed94fe8` with a 4-thread flow run beside it, 992 s at `a295b8a` beside a sign-off run, 953 s at `ad80d45` beside a flow run, 830 s at `738654c`, 1,386 s at `479321a` beside the release run's sign-off command at 14 threads and its own checks, 1,208 s at `8c9af6e` with nothing else running, 8 s over the aim of 20 minutes on a day when every step ran about 1.4 times slower than in the earlier runs, 1,114 s with the placer at 10 threads in place of 8 (`.ci/run`), and 986 s at `9e36fd0` beside the sign-off run of `routed-tenth`, which gave the same placement (1,891,955 um2 of cells, 46.8%). At `1653845` it passed in 1,578 s, at a lower priority beside the detailed routing of `routed-eleventh` at 10 threads, over the aim of 20 minutes; its floorplan check read 47.6% after global placement. At `1fd1e04`, with the window loss stretches in the RTL (210,926 cells after synthesis against 206,125), it passed in 1,155 s at a lower priority beside the tree stage and global route of `routed-twelfth` at 12 threads, and its floorplan check read 48.5%, inside the window of 43 to 49%. At `12ff404`, with the queue change and the stretch cut, it passed in 1,327 s beside the global placement and repair of `routed-thirteenth` at 12 threads and a mutant run at 4, over the aim of 20 minutes, and its floorplan check read 48.9% (2,018,311 um2 of cells). At `08553ff` its floorplan check failed at 49.2% (2,030,916 um2, over the window by 9,254 um2), with every other part passing. At `95aa3f7` it passed in 1,094 s beside the placement repair of `routed-seventeenth` at 10 threads, and the floorplan check read 49.0% (2,021,521 um2, 141 um2 inside the window), the same cell area as a placement of the same commit at 12 threads. At `8c8bb15` it passed in 1,154 s beside the placement stages of `routed-eighteenth`, and at `601c930` in 982 s beside its ECO, where the floorplan check read 48.6%. The placement repair stage was first cut from 26 to 11 minutes by splitting the scan enable net by region (`3c8e0e5`). CI now stops the flow after global placement and runs its checks on a legalized copy of it (`7d42f1c`). The floorplan check reads 47.2% utilization there, against 48.2% after the placement repair, inside its window either way.
 
 Open:
 - Setup at the slow corner: -1.048 ns (TNS -361 ns, 1,050 endpoints) in `routed-ninth`, the release 1.2 layout, against -1.330 ns (TNS -729 ns) in release 1.1. A third of the TNS runs from the registered reduction `apply_sum` into the window banks' retired records over about 1,030 um, and the worst endpoint is a bank 1 retired record fed from a window entry, with 0.53 ns of clock skew against it. The attempts before release 1.1, each recorded in `runs/`: the calibrated estimate, placed read registers and the removal of repair buffer chains (`routed-fourth`); six merge cuts with narrow gated clock roots (`routed-fifth`, -1.636 ns); deferring the update into the retired records, which removed these paths at placement but placed at -1.957 ns and 49.4% utilization, over the floorplan's window (`placed-forward-cut`, not in the RTL); ECO sizing on every failing endpoint, which recovered 3% of the TNS (`eco-repair-tns`); the second clock tree (`routed-sixth`, -1.391 ns); and the skew stage (`routed-seventh`, -1.330 ns). The three RTL attempts since then are in the next item.
