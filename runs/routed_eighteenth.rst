@@ -90,7 +90,7 @@ The sign-off run's lines (``build/signoff``, ``--record``), as far as they had c
     PASS  mutants      2 of 2 items passed, 1051 s
     PASS  routing      6 of 6 items passed, 1054 s
 
-Hold passes in both modes at every corner, and equivalence passes, so the tree stage's fix of ``29286ca`` holds on this layout. The antenna net carries a bit of the write data that the reading bank copies (``copy_record``), into a hold buffer. The slew miss is on a branch of the scan enable. Placement repair made it: the buffer ``fanout86736`` (``sg13g2_buf_1``, in ``6_repair.odb`` and every later database) drives eight scan flip-flops around (553, 1,346) um and the event path's shift gate at (1,759, 533) um, about 2 mm away, where the ECO later put the diode ``ANTENNA_68`` beside the gate. Why repair grouped that far pin with the others was not traced, nor the cause of the antenna net.
+Hold passes in both modes at every corner, and equivalence passes, so the tree stage's fix of ``29286ca`` holds on this layout. The antenna net carries a bit of the write data that the reading bank copies (``copy_record``), into a hold buffer. The slew miss is on a branch of the scan enable. Placement repair made it: the buffer ``fanout86736`` (``sg13g2_buf_1``, in ``6_repair.odb`` and every later database) drives seven scan flip-flops around (553, 1,346) um and the event path's shift gate at (1,759, 533) um, about 2 mm away, where the ECO later put the diode ``ANTENNA_68`` beside the gate. Why repair grouped that far pin with the others was not traced, nor the cause of the antenna net.
 
 Where the setup loss comes from
 -------------------------------
