@@ -89,6 +89,9 @@ The sign-off run's lines (``build/signoff``, ``--record``), as far as they had c
     PASS  gatesim      24 of 24 items passed, 983 s
     PASS  mutants      2 of 2 items passed, 1051 s
     PASS  routing      6 of 6 items passed, 1054 s
+    PASS  ir           2 of 2 items passed, 1468 s
+    PASS  lvs          12 of 12 items passed, 1548 s
+    PASS  rtl          7 of 7 items passed, 1590 s
 
 Hold passes in both modes at every corner, and equivalence passes, so the tree stage's fix of ``29286ca`` holds on this layout. The antenna net carries a bit of the write data that the reading bank copies (``copy_record``), into a hold buffer. The slew miss is on a branch of the scan enable. Placement repair made it: the buffer ``fanout86736`` (``sg13g2_buf_1``, in ``6_repair.odb`` and every later database) drives seven scan flip-flops around (553, 1,346) um and the event path's shift gate at (1,759, 533) um, about 2 mm away, where the ECO later put the diode ``ANTENNA_68`` beside the gate. Why repair grouped that far pin with the others was not traced, nor the cause of the antenna net.
 
@@ -100,4 +103,4 @@ The worst slack grows by 0.44 ns from detailed placement to the tree and by 0.36
 Not checked
 -----------
 
-DRC, LVS, IR drop and the sign-off items after them (``rtl``, ``levels``, ``goals``, ``faults``, ``record``) were still running when this record was written, and the project's own checks (``scripts/run_checks.sh``), which ``make signoff`` starts after the sign-off command, had not started. None of them is reported here. DRC took 4,948 s in ``routed-ninth``.
+DRC and the sign-off items after it (``levels``, ``goals``, ``faults``, ``record``) were still running when this record was written, and the project's own checks (``scripts/run_checks.sh``), which ``make signoff`` starts after the sign-off command, had not started. None of them is reported here. DRC took 4,948 s in ``routed-ninth``.
