@@ -59,7 +59,7 @@ The skew stage took the register clock spread from 0.756 to 0.486 ns, but its me
 Sign-off
 --------
 
-The sign-off run's lines (``build/signoff``, ``--record``), as far as they had come when this record was written::
+The sign-off run's lines (``build/signoff``, ``--record``), ::
 
     PASS  design       14 of 14 items passed, 2 s
     PASS  placement    3 of 3 items passed, 55 s
@@ -92,6 +92,9 @@ The sign-off run's lines (``build/signoff``, ``--record``), as far as they had c
     PASS  ir           2 of 2 items passed, 1468 s
     PASS  lvs          12 of 12 items passed, 1548 s
     PASS  rtl          7 of 7 items passed, 1590 s
+    PASS  drc          3 of 3 items passed, 4232 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL ilion_sed (not signed off): 25 passed; failed: antenna, electrical; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Hold passes in both modes at every corner, and equivalence passes, so the tree stage's fix of ``29286ca`` holds on this layout. The antenna net carries a bit of the write data that the reading bank copies (``copy_record``), into a hold buffer. The slew miss is on a branch of the scan enable. Placement repair made it: the buffer ``fanout86736`` (``sg13g2_buf_1``, in ``6_repair.odb`` and every later database) drives seven scan flip-flops around (553, 1,346) um and the event path's shift gate at (1,759, 533) um, about 2 mm away, where the ECO later put the diode ``ANTENNA_68`` beside the gate. Why repair grouped that far pin with the others was not traced, nor the cause of the antenna net.
 
@@ -103,4 +106,4 @@ The worst slack grows by 0.44 ns from detailed placement to the tree and by 0.36
 Not checked
 -----------
 
-DRC and the sign-off items after it (``levels``, ``goals``, ``faults``, ``record``) were still running when this record was written, and the project's own checks (``scripts/run_checks.sh``), which ``make signoff`` starts after the sign-off command, had not started. None of them is reported here. DRC took 4,948 s in ``routed-ninth``.
+The project's own checks (``scripts/run_checks.sh``), which ``make signoff`` starts after the sign-off command, were still running when this record was written, so none of them is reported here. The sign-off run's own lock comparison did not apply in the clean clone.
