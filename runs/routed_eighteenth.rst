@@ -93,6 +93,7 @@ The sign-off run's lines (``build/signoff``, ``--record``), ::
     PASS  lvs          12 of 12 items passed, 1548 s
     PASS  rtl          7 of 7 items passed, 1590 s
     PASS  drc          3 of 3 items passed, 4232 s
+        note: density was not checked
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF FAIL ilion_sed (not signed off): 25 passed; failed: antenna, electrical; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
