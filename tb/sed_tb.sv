@@ -3454,6 +3454,32 @@ module sed_tb;
   endtask
 
   // Each reset alone in mid-traffic, and an access right after it
+  // Reset the core in each of four columns in a row while the ring is read, so that one reset
+  // falls while a track SRAM read is in flight. The read-ahead must come out of reset empty.
+  task automatic reset_during_reads(int first_column);
+    int length;
+    int step;
+    string label;
+    length = 256;
+    step = 4096;
+    for (int column = first_column; column < first_column + 4; column++) begin
+      label = $sformatf("core reset at column %0d of a revolution being read", column);
+      write_settings(300, 1000, pack_coefficients(63, 20, 5, 1, 0), 6, 4);
+      core_cycles(8);
+      for (int r = 0; r < 2; r++) begin
+        plan_pairs(length);
+        plan_push(step, 0);
+      end
+      wait_queue(length - column);
+      core_reset(20, label);
+      plan_pairs(length);
+      plan_push(step, 0);
+      flush(length, step, 0);
+      compare_events(label);
+      expect_losses(label, 0, 0, 0, 0, 0, 0);
+    end
+  endtask
+
   task automatic test_resets();
     int length;
     int step;
@@ -3608,6 +3634,7 @@ module sed_tb;
     flush(length, step, 0);
     compare_events("after both resets");
     expect_losses("after both resets", 0, 0, 0, 0, 0, 0);
+    reset_during_reads(16);
     scan_mode_resets();
   endtask
 
