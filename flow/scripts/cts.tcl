@@ -217,6 +217,32 @@ proc load_span {net} {
   return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
+
+# give a full clock net a copy of its driver, on the driver's own input
+# Below a seam pool gate both nets above the leaves already carry eight buffers, so a leaf buffer
+# whose loads spread over 800 um would keep them all. The driver's copy stands beside it and takes
+# the leaf buffer's copy, which keeps the branch's depth.
+proc make_room {net} {
+  set parent [net_driver $net]
+  if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+    return ""
+  }
+  set upper [[$parent findITerm A] getNet]
+  if {[llength [$upper getITerms]] > $::limit} {
+    return ""
+  }
+  set name [$parent getName]_room$::room_copies
+  set copy [odb::dbInst_create $::block [$parent getMaster] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect $upper
+  [$copy findITerm X] connect $output
+  $copy setLocation {*}[$parent getLocation]
+  $copy setPlacementStatus PLACED
+  incr ::room_copies
+  return $output
+}
+set room_copies 0
 set span_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
 set spread_split 0
 for {set round 0} {$round < 3} {incr round} {
@@ -246,8 +272,11 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set input [[$driver findITerm A] getNet]
     if {[llength [$input getITerms]] > $limit} {
-      puts "cts: [$driver getName] spreads over [expr {($width + $height) / $dbu}] um, its input net has no room for a copy"
-      continue
+      set input [make_room $input]
+      if {$input eq ""} {
+        puts "cts: [$driver getName] spreads over [expr {($width + $height) / $dbu}] um, its input net has no room for a copy"
+        continue
+      }
     }
     set axis [expr {$width >= $height ? 1 : 2}]
     set loads [lsort -command [list apply {{axis a b} {expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $loads]
@@ -280,7 +309,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-puts "cts: $spread_split clock buffers over [set ::env(CLOCK_LEAF_SPAN)] um of load span split"
+puts "cts: $spread_split clock buffers over [set ::env(CLOCK_LEAF_SPAN)] um of load span split, $room_copies of them below a new copy of a full net's driver"
 
 # tell the tree builder's copies of the divider gate from copies of other gates
 # Every clock gate has the divider's master, so a copy is the divider's only if it shares its enable.
