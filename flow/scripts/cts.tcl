@@ -291,7 +291,7 @@ for {set round 0} {$round < 3} {incr round} {
       set sum_x 0
       set sum_y 0
       foreach iterm $group {
-        lassign [$iterm getAvgXY] found x y
+        lassign [$iterm getAvgXY] located x y
         incr sum_x $x
         incr sum_y $y
         if {$inst eq $copy} {
