@@ -238,6 +238,8 @@ The tree stage rates clock wires for its placement estimates with a resistance a
 
 The tree builder balances the clock gates' branches against the ungated registers with a chain of delay buffers on the register trunk, and in run ``routed-eighth`` that chain set the mean at 2.56 ns. The tree stage therefore takes the last buffer of the chain off (``CLOCK_TRUNK_DELAY_CUT``) and hangs every gated branch that misses its target by more than 0.1 ns on a tap of the ungated tree. The target is the mean of the ungated registers less 0.08 ns (``CLOCK_GATED_LEAD``), because on the extracted wires of that run the gated branches came out 0.09 ns later against their estimate than the ungated tree did. Where the taps within 400 um are full, a gate gets a tap buffer of its own, hung one level higher up. A gate that still misses by 0.2 ns looks as far as 800 um, and an SRAM whose clock still leads by more than 0.7 ns gets pad buffers ahead of its tap buffer.
 
+Sign-off holds the clock pin of every flip-flop to 150 ps at the typical corner. A record's flip-flops lie along its data, so the tree builder's leaf clusters can spread far. The tree stage splits a leaf buffer whose loads spread over more than 400 um (``CLOCK_LEAF_SPAN``) and hangs the copy on the same input net. Where that net already carries eight buffers, as below every seam pool gate, its driver first gets a copy beside it, and the leaf's copy hangs there at the same depth.
+
 One wire rating cannot read both the long trunk nets and the short leaf nets, and on the routed layout the branches of the tree drift up to 0.1 ns apart from the estimate. The spread is therefore finished on the routed layout. The skew stage extracts the filled database and delays the earliest registers, by a chain of ``sg13g2_buf_2`` ahead of their leaf buffer, or ahead of the register where the tree builder hung it on an upper net, until the spread is within 0.45 ns (``CLOCK_SPREAD_TARGET``). A chain is never so long that its latest register passes the latest of all. The 0.05 ns below the limit is kept for the timing ECO, whose hold buffers and resized cells change the wires after it. A chain that drives several registers itself ends in an ``sg13g2_buf_8``, since chains of ``sg13g2_buf_2`` alone drove up to seven registers in run ``routed-eighth``, with clock edges of up to 175 ps at the typical corner.
 
 Resets

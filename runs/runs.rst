@@ -648,5 +648,25 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      -
      -
      - 1,575,012 at the floorplan
+   * - ``routed-nineteenth``
+     - ``f1e666a``, ``make final NUM_CORES=12`` in a clean clone, stopped in detailed routing; see ``clock_leaf_room.rst``
+     - detailed routing, stopped
+     - -1.957 global route (-1.526 after the tree)
+     - -2,934 global route
+     - +0.006 fast
+     - 0
+     -
+     -
+     - 1,575,012 at the floorplan
+   * - ``routed-leaf-room``
+     - ``8a10007``, the tree stage's room for spread leaves, from the stages of ``routed-nineteenth`` up to detailed placement; see ``clock_leaf_room.rst``
+     - detailed routing
+     - -2.229 global route (-1.737 after the tree)
+     - -3,314 global route
+     - +0.012 fast
+     - 0
+     -
+     -
+     - 1,575,012 at the floorplan
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.
