@@ -11,7 +11,7 @@ Clock slew under the seam pool gates
 No row of ``signoff/pending`` covers it. Two runs look at the cause and the repair:
 
 - ``routed-nineteenth`` is ``make final NUM_CORES=12`` in a clean clone of ``f1e666a``. It repeats the stages of ``placed-write-data`` to the picosecond up to global route (-1.526 ns after the tree, -1.957 ns at global route), and it was stopped in detailed routing to free the machine for the second run.
-- ``routed-leaf-room`` takes the first run's stages up to detailed placement, whose inputs are the same, and runs the tree stage of ``8a10007``, then global route at 3 threads and detailed routing at 12.
+- ``routed-leaf-room`` takes the first run's stages up to detailed placement, whose inputs are the same, and runs the tree stage of ``8a10007``, then global route at 3 threads and detailed routing at 12. Detailed routing was stopped in its third iteration (87,531 violations after the first, 43,534 after the second), so no extracted figure exists.
 
 Cause
 -----
@@ -64,4 +64,4 @@ Setup at global route is 0.27 ns worse with the new tree. The worst path is the 
 Not checked
 -----------
 
-``routed-leaf-room`` did not reach the skew stage, the ECO, the final database or sign-off, so the clock slew miss stands at its figure from ``f1e666a`` (184.21 ps, 8 of 13,552 pins) until a layout with the new tree stage signs off. It is listed as a miss in the README and not in ``signoff/pending``, since sign-off's lock check accepts only the pending rows of the locked list, and that list has no row for it.
+``routed-leaf-room`` did not finish detailed routing and did not reach extraction, the skew stage, the ECO, the final database or sign-off, so the clock slew miss stands at its figure from ``f1e666a`` (184.21 ps, 8 of 13,552 pins) until a layout with the new tree stage signs off. It is listed as a miss in the README and not in ``signoff/pending``, since sign-off's lock check accepts only the pending rows of the locked list, and that list has no row for it.

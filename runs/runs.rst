@@ -660,7 +660,7 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      - 1,575,012 at the floorplan
    * - ``routed-leaf-room``
      - ``8a10007``, the tree stage's room for spread leaves, from the stages of ``routed-nineteenth`` up to detailed placement; see ``clock_leaf_room.rst``
-     - detailed routing
+     - detailed routing, stopped in its third iteration
      - -2.229 global route (-1.737 after the tree)
      - -3,314 global route
      - +0.012 fast
