@@ -8,10 +8,11 @@ Clock slew under the seam pool gates
     ilion_sed:clocks:slew/func/typ_1p20V_25C: 184.21 ps (at most 150), u_ring_merge.g_seam[1].u_pool.g_entry[6].u_record.q[55]$_DFF_PN0_/CLK; 8 of 13552 pins over
     ilion_sed:clocks:slew/shift/typ_1p20V_25C: 184.21 ps (at most 150), u_ring_merge.g_seam[1].u_pool.g_entry[6].u_record.q[55]$_DFF_PN0_/CLK; 8 of 13552 pins over
 
-No row of ``signoff/pending`` covers it. Two runs look at the cause and the repair:
+Two runs look at the cause and the repair, and a third at the one flip-flop that the repair leaves over the limit on the estimate:
 
 - ``routed-nineteenth`` is ``make final NUM_CORES=12`` in a clean clone of ``f1e666a``. It repeats the stages of ``placed-write-data`` to the picosecond up to global route (-1.526 ns after the tree, -1.957 ns at global route), and it was stopped in detailed routing to free the machine for the second run.
 - ``routed-leaf-room`` takes the first run's stages up to detailed placement, whose inputs are the same, and runs the tree stage of ``8a10007``, then global route at 3 threads and detailed routing at 12. Detailed routing was stopped in its third iteration (87,531 violations after the first, 43,534 after the second), so no extracted figure exists.
+- ``global-route-flop-move`` takes the same stages up to detailed placement and runs the tree stage with the flip-flop move described below, then global route, both at 3 threads.
 
 Cause
 -----
@@ -57,11 +58,39 @@ The slews below are OpenSTA's ``slew_max_rise`` at the typical corner (``sg13g2_
      - 1
      - 153.5 ps, ``u_ring_a_even.read_data[63]`` (152.8 ps in ``routed-nineteenth``)
 
-No seam pool flip-flop is over the limit on the estimate. The one left is an SRAM read data register whose leaf net also drives three leaf buffers over 934 um, which the split does not touch. It reads the same in both runs, and sign-off of ``f1e666a`` did not list it among its eight pins, so it is expected under the limit once routed. That is not checked.
+No seam pool flip-flop is over the limit on the estimate. The one left is an SRAM read data register whose leaf net also drives three leaf buffers over 934 um, which the split does not touch. It reads the same in both runs.
 
-Setup at global route is 0.27 ns worse with the new tree. The worst path is the same in both runs (``g_bank[1].u_bank.intake_parity_q`` to ``next_unmatchable[1]``), and after the tree stage its launch and capture clock arrivals are the same to the picosecond. Its data path is 0.21 ns longer, so the loss comes from the repair after the tree working on a changed design, not from the clock. The cause within the repair was not traced.
+Setup at global route is 0.27 ns worse with the new tree. Its worst path (``g_bank[1].u_bank.intake_parity_q`` to ``next_unmatchable[1]``, -2.229 ns) reads -1.938 ns in ``routed-nineteenth``, 0.02 ns behind that run's worst (``apply_sum_window[73]`` into bank 1's retired records). After the tree stage its launch and capture clock arrivals are the same to the picosecond in both runs. Its data path is 0.21 ns longer, so the loss comes from the repair after the tree working on a changed design, not from the clock. The cause within the repair was not traced.
+
+Flip-flops on the nets above the leaves
+---------------------------------------
+
+The register left over the limit, ``u_ring_a_even.read_data[63]``, hangs on the net ``clknet_8_188_0_clk_core_regs``. Its driver, an ``sg13g2_buf_16`` at x = 2,102 um, feeds three leaf buffers at x = 2,480 to 2,821 um and this register at x = 2,905 um, 800 um away. The tree builder hangs a few flip-flops on the nets above the leaves like this, and neither split touches such a net.
+
+The tree stage now moves a flip-flop that stands more than half the leaf span (200 um) from its net's driver onto the nearest leaf buffer of the same net, where that buffer has room and stands within 200 um. On this placement it moves seven flip-flops: three SRAM read data registers (``u_ring_a_even.read_data[63]``, ``[44]`` and ``[17]``), two bank 0 registers and two of the event path. ``u_ring_b_even.read_data[47]``, 593 um from its driver, stays, because the leaf buffers beside it are full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage, slow setup
+     - Global route, slow setup, overflow 0
+     - Fast hold at global route
+     - Flip-flop clock pins over 150 ps, global route estimate
+   * - ``routed-leaf-room``
+     - -1.737 ns, TNS -1,532 ns
+     - -2.229 ns, TNS -3,314 ns
+     - +0.012 ns
+     - 1 (153.5 ps)
+   * - ``global-route-flop-move``
+     - -1.737 ns, TNS -1,535 ns
+     - -2.202 ns, TNS -3,310 ns
+     - +0.020 ns
+     - none, and none over 140 ps
+
+On the same estimate some clock gate clock pins read up to 164 ps (the divider's gate) in both runs. Sign-off's count of 13,552 pins is the flip-flops', so these were not judged.
 
 Not checked
 -----------
 
-``routed-leaf-room`` did not finish detailed routing and did not reach extraction, the skew stage, the ECO, the final database or sign-off, so the clock slew miss stands at its figure from ``f1e666a`` (184.21 ps, 8 of 13,552 pins) until a layout with the new tree stage signs off. It is listed as a miss in the README and not in ``signoff/pending``, since sign-off's lock check accepts only the pending rows of the locked list, and that list has no row for it.
+Neither ``routed-leaf-room`` nor ``global-route-flop-move`` reached detailed routing's end, extraction, the skew stage, the ECO, the final database or sign-off, so the clock slew miss stands in ``signoff/pending`` for both modes at its figure from ``f1e666a`` (184.21 ps, 8 of 13,552 pins) until a layout with the new tree stage signs off.

@@ -668,5 +668,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      -
      -
      - 1,575,012 at the floorplan
+   * - ``global-route-flop-move``
+     - the tree stage with the flip-flop move, as committed with this row, from the stages of ``routed-nineteenth`` up to detailed placement, ``make global_route NUM_CORES=3``; see ``clock_leaf_room.rst``
+     - global route
+     - -2.202 global route (-1.737 after the tree)
+     - -3,310 global route
+     - +0.020 fast
+     - 0
+     -
+     -
+     - 1,575,012 at the floorplan
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

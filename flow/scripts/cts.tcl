@@ -311,6 +311,64 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "cts: $spread_split clock buffers over [set ::env(CLOCK_LEAF_SPAN)] um of load span split, $room_copies of them below a new copy of a full net's driver"
 
+# move flip-flops off the nets between clock buffers where they lie far from the driver
+# The tree builder hangs a few flip-flops on the nets that feed its leaf buffers. An SRAM read data
+# register 800 um from such a net's driver read 153 ps at the typical corner on the global-route
+# estimate. A flip-flop over half the leaf span from the driver moves to the nearest leaf buffer on
+# the same net that has room and stands within that distance, so it is clocked a level later, as
+# the flip-flops around it are.
+set far_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu / 2}]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set buffers {}
+  set flops {}
+  foreach iterm [net_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      lappend buffers [$iterm getInst]
+    } elseif {[string match sg13g2_*df* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  lassign [[$driver findITerm X] getAvgXY] located driver_x driver_y
+  foreach iterm $flops {
+    lassign [$iterm getAvgXY] located x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+      continue
+    }
+    set nearest ""
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      if {$output eq "NULL" || [llength [net_loads $output]] >= $limit} {
+        continue
+      }
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $output]
+      }
+    }
+    if {$nearest eq "" || [lindex $nearest 0] > $far_limit} {
+      continue
+    }
+    puts "cts: [[$iterm getInst] getName] moves from [$net getName] to [[lindex $nearest 1] getName]"
+    $iterm disconnect
+    $iterm connect [lindex $nearest 1]
+    incr moved
+  }
+}
+puts "cts: $moved flip-flops far from their upper clock net's driver moved onto a leaf buffer"
+
 # tell the tree builder's copies of the divider gate from copies of other gates
 # Every clock gate has the divider's master, so a copy is the divider's only if it shares its enable.
 proc divider_copy {inst divider_gate} {
