@@ -678,5 +678,15 @@ Each row is a flow run that decided something. Timing is at the slow corner with
      -
      -
      - 1,575,012 at the floorplan
+   * - ``routed-twentieth``
+     - ``328452d``, ``make signoff NUM_CORES=12`` from the tree on, with the stages of ``routed-leaf-room`` up to detailed placement; see ``routed_twentieth.rst``
+     - skew stage, stopped when the session ended
+     - -2.229 global route (-1.737 after the tree)
+     - -3,314 global route
+     - +0.012 fast
+     - 0
+     - 0 router violations, 2 antenna violations after detailed routing
+     -
+     - 1,575,012 at the floorplan
 
 Cell counts leave out the buffers that ABC adds. Area is standard-cell area, with the macros given apart.

@@ -6,7 +6,7 @@ ILION-SED is the darkfield scattering event detector of an unpatterned-wafer ins
 
 The picture is the final layout of run `routed-ninth`, which release 1.2 hands off, drawn without fill (`make final-image`): the keep-out in the south-west corner, the filter lanes to the west above it, the ring merge filling the middle up to the mouths of the track SRAM channels, the track SRAM pairs and the event FIFO pair on the east edge, and the size table beside the keep-out. The vertical lines are the TopMetal1 supply straps.
 
-**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. Three later layouts are complete but fail sign-off, so none replaces release 1.2: `routed-tenth` on a reset crossing and a 4 ps hold miss, `routed-eleventh` (`949da7b`) on the parasitics of one net that the router left split, and `routed-twelfth` (`5360b76`, the window loss count of `8c0c65a`) on a hold miss of 20 ps at 13 register outputs in the `shift` mode, which the `shift` constraints now settle (`6b1745d`). The RTL has changed again since: each window bank takes its own records from the new-record queue (`888c027`), the window loss stretches are folded from registers (`eb7fa83`), and new records pass previous records that can only close (`0c89842`, `8b819bb`, `a7712cf`), so that a long drain costs the next revolution candidates only where the waiting records of both revolutions overfill the queue's 16 entries. No layout of that RTL is finished. Run `routed-fifteenth` (`runs/routed_fifteenth.rst`) lays out `0c89842`, the first half of the last change, and ended its layout at -1.458 ns (TNS -753 ns) before sign-off, worse than release 1.2. Run `routed-sixteenth` (`4f2c6fe`) was stopped in placement repair, because the new-record repairs had taken CI's placement over the floorplan check's window (49.2%, 2,030,916 um2 of cells at `08553ff`). The matched filter now keeps one rounding register for all lanes and takes the oldest column's triple without a register (`95aa3f7`), 209 flip-flops fewer, and CI's placement reads 49.0% (2,021,521 um2). Run `routed-eighteenth` (`runs/routed_eighteenth.rst`), one `make signoff NUM_CORES=11` in a clean clone of `8c8bb15` (the RTL of `60d9904` with the tree stage of `29286ca`), is the first finished layout that carries all four repairs, and the last finished layout. It is not signed off: setup misses by 1.902 ns (TNS -1,385 ns, 2,684 of 27,705 endpoints), worse than release 1.2, one net breaks the antenna rule after the ECO, and the scan enable input of ten clock gates exceeds the slew limit in both modes. Equivalence, the bench and gate-level simulation, crossings, hold in both modes at every corner, power, IR drop, routing, DRC, LVS and the clock checks pass on it (`SIGNOFF FAIL`, 25 checks passed). Release 1.2 therefore stays the hand-off. Since that run the ring ports' write data registers load without a clock gate and the placement density is 0.85 (`601c930`), which took global route from -2.501 to -1.957 ns (`runs/placed_write_data.rst`). No layout of `601c930` is finished. A `make signoff` of `f1e666a` (the same RTL and flow) fails sign-off's clock check as well: the clock pin of 8 of 13,552 flip-flops sees more than 150 ps at the typical corner, 184.21 ps at worst, under a seam pool gate where the tree stage could not split a leaf buffer whose loads spread over 812 um. The tree stage now makes room for that split (`8a10007`, `runs/clock_leaf_room.rst`), which leaves no seam pool flip-flop over the limit on the global-route estimate, but no layout with it has reached sign-off, so the clock slew is a listed miss. In release 1.2, DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
+**The design is not signed off.** Release 1.2 hands off the layout of run `routed-ninth` (`runs/routed_ninth.rst`), built by `make signoff NUM_CORES=14` in a clean clone, with the flow of commit `479321a` and the sign-off configuration of `943dadd`. Its sign-off run ended in `SIGNOFF OPEN` with 27 checks passed: every check passes except setup at the slow corner, which misses by 1.048 ns (TNS -361 ns, 1,050 of 26,795 endpoints) in the ring merge. Three RTL attempts of the setup closure have been made since release 1.1, and the miss stands in `signoff/pending` with its best figure, its cause and every attempt. Three later layouts are complete but fail sign-off, so none replaces release 1.2: `routed-tenth` on a reset crossing and a 4 ps hold miss, `routed-eleventh` (`949da7b`) on the parasitics of one net that the router left split, and `routed-twelfth` (`5360b76`, the window loss count of `8c0c65a`) on a hold miss of 20 ps at 13 register outputs in the `shift` mode, which the `shift` constraints now settle (`6b1745d`). The RTL has changed again since: each window bank takes its own records from the new-record queue (`888c027`), the window loss stretches are folded from registers (`eb7fa83`), and new records pass previous records that can only close (`0c89842`, `8b819bb`, `a7712cf`), so that a long drain costs the next revolution candidates only where the waiting records of both revolutions overfill the queue's 16 entries. No layout of that RTL is finished. Run `routed-fifteenth` (`runs/routed_fifteenth.rst`) lays out `0c89842`, the first half of the last change, and ended its layout at -1.458 ns (TNS -753 ns) before sign-off, worse than release 1.2. Run `routed-sixteenth` (`4f2c6fe`) was stopped in placement repair, because the new-record repairs had taken CI's placement over the floorplan check's window (49.2%, 2,030,916 um2 of cells at `08553ff`). The matched filter now keeps one rounding register for all lanes and takes the oldest column's triple without a register (`95aa3f7`), 209 flip-flops fewer, and CI's placement reads 49.0% (2,021,521 um2). Run `routed-eighteenth` (`runs/routed_eighteenth.rst`), one `make signoff NUM_CORES=11` in a clean clone of `8c8bb15` (the RTL of `60d9904` with the tree stage of `29286ca`), is the first finished layout that carries all four repairs, and the last finished layout. It is not signed off: setup misses by 1.902 ns (TNS -1,385 ns, 2,684 of 27,705 endpoints), worse than release 1.2, one net breaks the antenna rule after the ECO, and the scan enable input of ten clock gates exceeds the slew limit in both modes. Equivalence, the bench and gate-level simulation, crossings, hold in both modes at every corner, power, IR drop, routing, DRC, LVS and the clock checks pass on it (`SIGNOFF FAIL`, 25 checks passed). Release 1.2 therefore stays the hand-off. Since that run the ring ports' write data registers load without a clock gate and the placement density is 0.85 (`601c930`), which took global route from -2.501 to -1.957 ns (`runs/placed_write_data.rst`). No layout of `601c930` is finished. A `make signoff` of `f1e666a` (the same RTL and flow) fails sign-off's clock check as well: the clock pin of 8 of 13,552 flip-flops sees more than 150 ps at the typical corner, 184.21 ps at worst, under a seam pool gate where the tree stage could not split a leaf buffer whose loads spread over 812 um. The tree stage now makes room for that split (`8a10007`, `runs/clock_leaf_room.rst`). Run `routed-twentieth` (`runs/routed_twentieth.rst`) lays out `328452d`, which carries it: its routed database reads no flip-flop clock pin over 150 ps at the typical corner (143.3 ps at worst, an own reading before the skew stage), but the run ended in the skew stage, with no ECO, final database or sign-off, so the clock slew stays listed in `signoff/pending`. It is the last layout of the RTL on main. Since that run the tree stage also moves flip-flops that hang far from their driver on the nets above the leaves (`36361e2`). In release 1.2, DRC, LVS, antennas, routing, IR drop, the electrical limits and the clock checks pass, hold is met in both modes at every corner, and every own check passes, the plan's clock tree targets among them.
 
 ## Targets
 
@@ -34,6 +34,7 @@ Measured figures come from the sign-off run of `routed-ninth` (`479321a`, RTL of
 | SRAM read data load | at most the macro's 64 fF | sign-off's `electrical` passes | `routed-ninth`, `479321a` |
 | Clock slew | at most 150 ps at the typical corner | every clock pin within it (sign-off's `clocks` passes); worst register clock pin 118.7 ps at the slow corner (own check) | `routed-ninth`, `479321a` |
 | | | not released: 184.21 ps at worst, 8 of 13,552 flip-flop clock pins over (sign-off's `clocks` fails) | `make signoff` of `f1e666a` |
+| | | not finished: no flip-flop clock pin over, 143.3 ps at worst, on the routed database before the skew stage (own reading, nominal extraction) | `routed-twentieth`, `328452d` |
 | SRAM clock lead | 0.5 to 0.8 ns ahead of the register mean, slow corner | 0.519 to 0.678 ns at every pin (extracted) | `routed-ninth`, own clock tree check |
 | | | before: ring B odd 0.810 ns (over) | `routed-eighth`, `4529739` |
 | Clock tree, slow corner (the plan's targets) | register spread at most 0.5 ns, mean insertion delay at most 2.5 ns | `clk_core`: spread 0.468 ns, mean 2.437 ns; `clk_axil`: spread 0.106 ns, mean 2.180 ns (extracted) | `routed-ninth`, own clock tree check |
@@ -69,8 +70,9 @@ Open:
 - Setup closure after release 1.1. Every failing group of the release RTL was read at placement and at global route (`runs/release_groups.rst`): none is deeper than 24 levels of synthesized logic, and 2 to 5 ns of each failing path are repeaters over the spread of the merge, up to 2,400 um. The first RTL attempt, the deferred update of the retired records in the form of review case SC-3, passes the bench and the side-by-side test and removes its own groups, but the whole design reads -2.812 ns at global route against -2.032 ns for the release under the same settings, so it is not in the RTL (`runs/placed_deferred_update.rst`). The second, the copy match cut (`ed94fe8`), is in: it takes the global-route estimate from -2.031 ns (TNS -2,359 ns) to -1.649 ns (-1,480 ns) and 23,182 um2 off CI's placement (46.8%), and the signed-off slack from -1.330 ns (TNS -729 ns) in release 1.1 to -1.201 ns (-421 ns) in run `routed-eighth`. There a third of the TNS runs from the registered reduction into the retired records over about 1,050 um, and the two worst endpoints are the clock gating checks of two ring port write data registers, from a bank's `reader_active_q` over 39 levels, whose gate is clocked 1.0 ns before the registers. The third, a retimed order of the seam pools' entries, removes its own groups but is within a placement's spread alone and worse on top of the copy match cut, so it is left out (`runs/placed_seam_order.rst`). A netlist of equal logic with two register blocks reordered moves the placement by 0.36 ns, which bounds what one placement can tell. With the tree stage of `479321a` the same RTL signs off at -1.048 ns (-361 ns) in `routed-ninth`. After these three attempts the miss stays in `signoff/pending` and release 1.2 is the best routed layout, as the requirements provide for a target that three well-founded attempts have missed. Review cases SC-2 (paths that cross between the channel mouths) and SC-4 (named skew groups) are open. The candidates not yet tried are a copy of the registered reduction beside each bank, an earlier register for the ring ports' write enable, and a named skew group for the bank 1 retired records, which the balanced tree now clocks 0.5 ns before the entries that feed them.
 - Setup closure after release 1.2, by the merge's placement structure. The unit table of release 1.2's placement shows both window banks compact at their own mouths, and the match, the seam pools and the new-record queue far to the west and south (`runs/placed_regions.rst`). Placement regions for the merge's units (`flow/scripts/regions.tcl`, `e8eb379`) placed worse (-2.771 ns with the ring pairs stacked, against -0.782 ns for release 1.2's placement) and are off. The stacked track column (`162c1b6`) took detailed placement from -1.468 to -0.997 ns at 4 threads, and the per-bank copies of the registered reduction and the queue head (`d16c52d`) took their own groups from -83 to -56 ns, with the whole design within a placement's spread (`runs/placed_stacked.rst`). The copies of the reduction were taken out again (`08553ff`) to pay for the area of the new-record repairs, and the copies of the queue head stay. Both are in the RTL and the flow. Laid out in `routed-tenth` they read -1.831 ns at global route and -1.192 ns (TNS -492 ns) signed off, against -1.048 ns for release 1.2, so the gate of review case SC-9 was not met and the layout was routed for the repairs alone. Bank 0's retired records and select into the new-record queue, 700 to 1,200 um, now lead. Review cases SC-2, SC-4 and SC-6 to SC-9 are open or covered as `doc/design_review.rst` says.
 - The layouts after release 1.2. Run `routed-tenth` (`runs/routed_tenth.rst`, `162c1b6`) failed sign-off on the reset crossing of the synchronizer of `71640c4` and on a 4 ps hold miss. Run `routed-eleventh` (`runs/routed_eleventh.rst`, one `make signoff NUM_CORES=10` in a clean clone of `949da7b`) has the synchronizer of `2a05c7e`, and crossings, hold, DRC, LVS, IR drop and every other check pass except sign-off's parasitics, which fail on one net whose wire pieces the extractor leaves apart, and setup (-1.229 ns, TNS -421 ns, listed). Of its own checks, the clock tree check fails on the size table's clock lead (0.495 ns against 0.5 to 0.8 ns). The flow now routes such split nets again in the ECO stage and checks the final SPEF for them (`bcaa857`). Routing the split net again with its ten diodes gave the same split, so the ECO stage now takes a split net's diodes off first and lets its antenna loop add what is needed (`1fd1e04`): on `routed-eleventh`'s database the net came out whole with no antenna violation. A tighter bound for hanging an SRAM branch again (`5f92262`) made the tree worse in the first tree of the present RTL (three SRAM leads outside the window, and the size table hung on its own output and left unclocked), so `e7bfc1d` restores twice the tolerance and keeps a branch off its own output; the size table's routed drift stays a risk for the own clock tree check. Run `routed-twelfth` (`runs/routed_twelfth.rst`, one `make signoff NUM_CORES=12` in a clean clone of `5360b76`, placement kept from `bcaa857`, whose placement stages have the same content) laid out the window loss count of `8c0c65a`. At global route it read -1.930 ns (TNS -2,183 ns, overflow 0), detailed routing ended with no violations and no antenna violation, and the ECO found no split net. Its sign-off run passed 27 checks, parasitics and the reset crossing among them, and failed slack on setup (-1.270 ns, TNS -537 ns, 1,329 endpoints, listed) and on output hold in the `shift` mode at the fast corner (-0.020 ns at 13 `s_axil_` read data outputs). The `shift` constraints timed those ports against the core clock's mean arrival, which the flow never repairs in that mode, and now time them against `axil_aclk` as the functional mode does (`6b1745d`): sign-off's slack check on the same database with that SDC passes every hold item. Its own checks pass, the clock tree check among them (slow: spread 0.476 ns, mean 2.364 ns, SRAM leads 0.564 to 0.709 ns). After the ECO, the window loss stretches read -0.21 ns at worst, and the worst groups are bank 1's held records into a ring write gate (-1.270 ns, a clock gating check) and into the queue's count (-1.269 ns over about 1,350 um), the retired select (-1.127 ns) and the reduction into the retired records (-1.101 ns). Run `routed-thirteenth` (`runs/routed_thirteenth.rst`, `6b1745d`) laid out the queue change and the stretch cut: -0.63 ns (TNS -255 ns) after placement repair and -1.919 ns (TNS -1,976 ns) at global route, against -0.77 ns and -1.930 ns (-2,183 ns) for `routed-twelfth`, overflow 0, with no stretch group among the failing paths. Run `routed-fourteenth` (`runs/routed_fourteenth.rst`, `4a51065`) loaded the ring port write data registers in every cycle, which removes the clock gating check that was the worst path of the last two layouts, since the SRAM and the other bank's copy read the data only after a registered write. Its netlist differs only in the names of 256 flip-flops and a few merged registers and in four clock gates, yet it placed at -2.04 ns (TNS -1,693 ns) after repair and -2.647 ns (TNS -3,834 ns) at global route, so it was stopped and the change taken back (`4da9628`). The queue region patterns added along the way changed nothing, since the merge's regions are off, and are taken out (`58ad7db`). `routed-thirteenth` was started again in its own clone at `58ad7db`, keeping its stages through the tree, and was lost in detailed routing with the machine that held its clone, so it ends at global route. Run `routed-fifteenth` (`runs/routed_fifteenth.rst`, one `make signoff NUM_CORES=10` in a clean clone of `0c89842`) read -1.854 ns (TNS -2,155 ns, overflow 0) at global route and -1.458 ns (TNS -753 ns) signed off, with hold met in both modes at every corner. Its sign-off also fails on a fault of the tree stage: the tree builder split a seam pool clock gate into two copies, and the stage took them for copies of the divider gate and moved their 72 registers onto the divided clock. Sign-off's equivalence check finds those registers changed, the workload fails on the final netlist (so power and IR drop cannot run), and the electrical check reads a 3.0 ns clock edge and 471 fF on the divider gate. The stage now merges only the divider's own copies (`29286ca`). On the routed layout the register clock spread over 1.037 ns, and the skew stage took the mean to 2.755 ns to close it, over the plan's 2.5 ns. Run `routed-seventeenth` (`runs/routed_seventeenth.rst`, `95aa3f7`) laid out both new-record rules, the single registered window update and the filter's area cut. It read -1.70 ns (TNS -1,452 ns) after detailed placement and -2.501 ns (TNS -3,439 ns) at global route with overflow 0, against -0.877 ns and -1.854 ns for `routed-fifteenth`, and was stopped as detailed routing began. The ring writer's groups that lead in both runs have the same logic depth, but 0.9 ns more of repeaters and ends further apart. Two runs from its commit (`runs/placed_due_compare.rst`) show that the pass rule of `8b819bb` accounts for most of the lost TNS (-1,932 ns at global route without it, against -3,439 ns), while the worst slack without it is still -2.658 ns. Retiming the rule's angle compare into the queue, an exact change, takes 818 ns of TNS and 0.24 ns off at global route but adds 10,353 um2 of cells, more than CI's placement has left inside the floorplan check's window (141 um2), so it is kept as `runs/placed_due_compare.diff` and is not in the RTL. The RTL change of `888c027` is to be laid out no slower at the slow corner than release 1.2 (-1.048 ns), which no layout since release 1.2 has met. Release 1.2 stays the hand-off release, and the RTL on main differs from it in the skid gates (`af440cc`), the three repairs with the new synchronizer, the window loss count of `8c0c65a` with its stretch cut, the new-record queue of `888c027`, the pass rules for new records of `0c89842` and `8b819bb`, and the per-bank copies of the queue head.
+- Run `routed-twentieth` (`328452d`, `runs/routed_twentieth.rst`) ended in the skew stage when its session ended. Setup at global route is -2.229 ns (TNS -3,314 ns, 4,255 endpoints, 4,060 of them inside the ring merge), worse than release 1.2's -1.048 ns after routing, so the RTL still needs cuts in the ring merge before a layout can meet the setup figure of release 1.2. Detailed routing took 3.4 hours at placement density 0.85 and left two nets over the antenna ratio on Metal4 after its one antenna round. On the extracted wires the register clock spread 0.993 ns (2.057 to 3.050 ns) before the skew stage, whose floor of 2.600 ns puts the mean over the plan's 2.5 ns. The ECO stage repairs antennas once after its edits, so these two nets get one more round there, and no layout has shown whether that clears them.
 - Run `routed-eighteenth` (`8c8bb15`) fails sign-off on three items. Setup misses by 1.902 ns, and on the failing paths the clock tree works against the data: the skew is -0.32 ns on average at global route and about -1 ns at the clock gate enables, which are timed at the gate's clock, about 1 ns ahead of its registers (`runs/placed_write_data.rst`). One net, `u_ring_merge.g_bank[0].u_bank.copy_record[36]`, breaks the antenna rule on Metal3 (ratio 490 against 200) after the ECO's antenna round. The scan enable input of ten pins, among them `u_event_path.u_shift_gate.u_cell/SCE` and an antenna diode on the same net, sees a 3.25 ns edge against the limit of 2.51 ns. Placement repair's buffer `fanout86736` (`sg13g2_buf_1`) drives that gate's scan enable about 2 mm from its other loads. The cause of the antenna net was not traced. The skew stage took the register clock mean to 2.748 ns, over the plan's 2.5 ns, as in `routed-fifteenth`. The own checks of this run had not finished when the record was written (`runs/routed_eighteenth.rst` says which ran).
-- Clock pin slew at the typical corner (listed in `signoff/pending` for both modes, with the figure of `f1e666a`): 184.21 ps at `u_ring_merge.g_seam[1].u_pool.g_entry[6].u_record.q[55]`, 8 of 13,552 pins over 150 ps, in `make signoff` of `f1e666a`. The cause is the tree stage's leaf split, which skipped a spread leaf whose input net was full. Run `routed-leaf-room` (`8a10007`) takes the tree stage's repair through global route: on the global-route estimate at the typical corner the flip-flop clock pins over 150 ps fall from 9 to 1 (an SRAM read data register at 153.5 ps, 152.8 ps before, which sign-off did not list for `f1e666a`), while setup at global route reads -2.229 ns against -1.957 ns, from the repair after the tree. Its detailed routing was stopped in its third iteration, and no extraction, final layout or sign-off of it exists.
+- Clock pin slew at the typical corner (listed in `signoff/pending` for both modes, with the figure of `f1e666a`): 184.21 ps at `u_ring_merge.g_seam[1].u_pool.g_entry[6].u_record.q[55]`, 8 of 13,552 pins over 150 ps, in `make signoff` of `f1e666a`. The cause was the tree stage's leaf split, which skipped a spread leaf whose input net was full (mended in `8a10007`), and a few flip-flops hung on the nets above the leaves far from their driver (mended in `36361e2`, `runs/clock_leaf_room.rst`). Run `routed-twentieth` (`328452d`, the first mend alone) reads 143.3 ps at worst on its routed database before the skew stage, by an own reading with nominal extraction, and did not reach sign-off. No layout with both mends exists. The rows leave `signoff/pending` once a layout's sign-off passes the limit.
 - `make compare-merge` fails since `888c027` (a listed miss, outside CI): the merge of release 1.1 keeps the single queue order that review case R-13 changed, so every seed differs at the first strobe whose drain finds records of both banks in the queue (seed 8 at cycle 522, three cycles after a strobe, with three of the finished revolution's new records and two of the running revolution's queued; the queue counts of both merges agree up to that cycle). The test still builds and runs the bad cases. Before that change it passed, with `WINDOW_LOST` only reported (1,460 for release 1.1 and 15,429 for the working merge over the 12 seeds at `8c0c65a`). The bench judges the queue and the window count.
 - The skew stage pads leaves one at a time. Padding several leaves on one upper net makes that net lighter and the leaves left on it earlier, so the stage stopped at 0.468 ns in `routed-ninth` where it aimed at 0.45 ns. A chain ahead of the upper net's driver would serve such a branch.
 - The release run was not one uninterrupted `make signoff` of one commit: the clean clone ran `make placed` at `038d940`, the back end at `479321a` and the sign-off run at `943dadd`, each keeping the stages whose inputs had not changed (below).
